@@ -263,11 +263,12 @@ The page match of a write against every slot is registered in the cycle
 after the write's port register (H1), one cycle after the tap accepted it.
 
 A host write accepted by the tap in cycle ``t`` is merged into the copy
-write of its line, rather than a merge-back, whenever that line's read beat
-is accepted on ``src_r`` in cycle ``t + 9 - R_DEPTH`` or later, where
-``R_DEPTH`` is the number of cycles from the R port to the merge decision
-(given in the plan's pipeline table). This holds without contention, that is
-while no other host write to the same lane is in the three cycles before it.
+write of its line, rather than a later merge-back, whenever that line's read
+beat is accepted on ``src_r`` in cycle ``t + 1`` or later, while no other host
+write to the same lane is in the three cycles before it. Inside the block the
+write's data is in the combining bank, readable by any later merge, six
+cycles after its port register, within the nine cycles that the architecture
+allows.
 
 Throughput
 ----------

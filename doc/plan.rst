@@ -174,3 +174,130 @@ offered), DRAIN (fence request taken, waiting at least eight cycles and for
 ``slot_idle``) and RELEASE (release offered). Matching is enabled from
 ACTIVE until the release is taken, and the lane starts reading only after
 ``go``, which the scheduler sends once the slot's match entry is set.
+
+Pipelines
+---------
+
+Host write path, in ``clk_core`` cycles from the tap's port register (H0).
+The host path never stalls after H0, so each step has a fixed cycle.
+
+=====  ===================================================================
+Cycle  Work
+=====  ===================================================================
+H0     Port register at the north edge. The write was admitted with a bank
+       credit from every lane.
+H1     Page compared against every slot's source page, hit registered as
+       {lane, slot, line} (the first fixed latency). Lanes not hit get their
+       credit back.
+H2     Hit registered in the owning lane, state-table read issued. The host
+       has fixed priority on the read port.
+H3     State word back, forwarded from the two decisions still in flight.
+H4     Line-update decision, with the previous decision forwarded. READY:
+       dropped, credit returned. COPYING or DONE: the line's bank entry is
+       reused, or a fresh one (picked in advance from the free list) is
+       taken. A fresh entry on a DONE line is queued for merge-back.
+H5     State field, bank data (byte enables as the mask), byte-valid bits
+       and, for a fresh entry, the tag RAM are written. The tap's data pipe
+       (``HOST_DATA_DELAY`` = 4 after H1) feeds the bank pins directly.
+H6     The bank is readable by any later merge, three cycles inside the
+       nine-cycle bound.
+=====  ===================================================================
+
+Copy path of a lane. The walker takes the next READY line of a started slot
+once every five cycles, round robin over slots, sets it to COPYING with its
+lock bit through the line-update stage and then issues the read. From the
+cycle ``a`` in which the R beat reaches the lane:
+
+=====  ===================================================================
+Cycle  Work
+=====  ===================================================================
+a      Lock entry looked up and freed, beat written to the R buffer.
+a+1    State-table read (waits while a host write has the port).
+a+2    State word back with forwarding.
+a+3    Merge decision. The line becomes DONE, and a bank entry that the line
+       holds is claimed in the same decision.
+a+4    Bank read, after every earlier decision's bank write. The entry
+       returns to the free list and its credit to the tap.
+a+5    Valid bank bytes replace the read data in the W register.
+a+6    ``w_valid`` to the write chain, ``r_credit`` to the read front end.
+=====  ===================================================================
+
+A decision in cycle k writes the bank in k+1, and a merge or merge-back
+decided in k reads it no earlier than k+1 and never at the edge of a write
+of the same entry. An entry returns to the free list only once its read has
+been issued. The RTL asserts the visibility bound, the bank read order and
+that no entry is allocated twice. The read front end adds two cycles from
+the R port to lane 0 and one more for each lane further east.
+
+Sizing
+------
+
+``LANES`` was set by trial synthesis of the full RTL (synthesis script in
+``tools/``, slow corner, registers kept):
+
+=======  =======  ==========  ===========================
+LANES    Cells    Registers   Cell area incl. macros (um2)
+=======  =======  ==========  ===========================
+2        60,241   19,192      17,099
+3        83,541   25,733      23,793
+4        106,342  32,274      30,462
+=======  =======  ==========  ===========================
+
+Three lanes come nearest the planned 82,000 cells, so ``LANES = 3``. The
+block then has 34 macros: 30 ``fakeregfile_128x64``, 3 ``fakeram7_128x64``
+and the descriptor RAM. Throughput is set per lane (one line every five
+cycles each way), so three lanes move 0.6 lines a cycle, 40.3 GB/s at
+1.05 GHz. Every flop of ASAP7 has only an inverted output, and synthesis
+keeps each register's polarity for equivalence checking, so a register
+costs about two cells. That is why the cell count is high for the area.
+
+Lock-table reach
+----------------
+
+A lane issues one read every five cycles and holds a lock entry from issue
+until the returning beat reaches the lane. Sixteen entries therefore
+cover a round trip of 80 cycles. The block's own stages on that path (AR
+skid and port register, R port register and FIFO, the read bus stages and
+the lane's R buffer and lookup) take about eight cycles, so full rate holds
+up to about 72 cycles of memory read latency. Beyond that the rate falls in
+proportion (the ``latency`` run shows it at 120 cycles).
+
+Clocks
+------
+
+``clk_core`` enters at the north edge's centre. A trunk of our own runs down
+the spine to the branch point above the descriptor RAM and splits to the
+lane taps, with the shared tap at the branch point padded to the same delay.
+A regional clock gate (ASAP7 ICG, test enable on ``scan_en``) sits at each
+tap. The tree builder then builds each gated net alone. Insertion budget at
+the slow corner, pin to every flop and SRAM clock pin:
+
+=================  =======
+Part               Budget
+=================  =======
+Trunk to the taps  100 ps
+Regional gate      30 ps
+Subtree            200 ps
+Margin             50 ps
+Limit              380 ps
+=================  =======
+
+The margin also absorbs the 5% late derate (about 17 ps on 330 ps). Skew is
+held to 60 ps in each domain over flops and SRAM clock pins together, and
+the gate inputs are to be reached within 25 ps of each other. Each gate
+enable is a register in the scheduler, clocked at leaf latency and captured
+at tap latency, so it loses about 200 ps of the period and must cross up to
+half the die. ``pclk`` has a small tree of its own.
+
+The block is one flat level with no hardened partition, so its own timing
+run is already flat and no separate flat-timing script is needed.
+
+Power grid
+----------
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 straps over the
+macros to reach their M4 supply pins, via ladders down from M8, and an M8 and
+M9 mesh. The macros draw 30 x 3 + 3 x 3 + 5 = 104 mW at three lanes. The
+chip's bump array is assumed to feed each rail through 16 um pads on a
+40 um pitch, given to sign-off as power sources. At the typical corner's
+0.70 V, the 2% limit allows 14 mV of static drop on each rail.
