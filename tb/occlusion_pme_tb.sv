@@ -708,16 +708,19 @@ module occlusion_pme_tb;
     drain(40000);
   endtask
 
-  // visibility bound: R beats from 12 cycles before to 14 cycles after a host write to the line
-  task automatic contention_visibility();
+  // R beats at each offset from first to last cycles after a host write to
+  // the line. With served_late the source takes the line's data in the cycle
+  // before its R beat instead of at the read request.
+  task automatic contention_visibility(string name, int first, int last, bit served_late);
     pme_descriptor descriptor;
-    int offsets[27];
-    int lines[27];
+    int offsets[$];
+    int lines[$];
     int steps;
     descriptor = push_fresh();
     source.hold_page[descriptor.source] = 1'b1;
+    source.late_capture_percent = served_late ? 100 : 0;
     steps = 0;
-    for (int offset = -12; offset <= 14; offset++) begin
+    for (int offset = first; offset <= last; offset++) begin
       int line;
       longint start;
       start = cycle;
@@ -725,14 +728,15 @@ module occlusion_pme_tb;
         cycles(1);
       line = open_line(descriptor);
       if (line < 0) begin
-        fail("visibility", "no line of the held page was read");
+        fail(name, "no line of the held page was read");
         break;
       end
-      lines[steps] = line;
+      lines.push_back(line);
       cycles(1);
       if (offset >= 0) begin
         host.push({descriptor.source, 6'(line), 6'd0}, random_line(), random_strobes());
-        source.release_at[descriptor.source_line(line)] = cycle + 1 + longint'(offset);
+        source.release_at[descriptor.source_line(line)] = cycle + 1 + longint'(offset) +
+                                                          longint'(fault == "visibility_offset");
       end
       else begin
         source.release_at[descriptor.source_line(line)] = cycle + 1;
@@ -743,15 +747,19 @@ module occlusion_pme_tb;
       while ((!descriptor.read_returned[line] || host.valid || host.directed.size() > 0) &&
              cycle - start < 300)
         cycles(1);
-      offsets[steps] = int'(descriptor.return_cycle[line] - host.last_accepted);
+      offsets.push_back(int'(descriptor.return_cycle[line] - host.last_accepted));
       steps++;
     end
     source.hold_page.delete(descriptor.source);
+    source.late_capture_percent = 0;
     while (descriptor.release_taken < 0)
       cycles(1);
     for (int step = 0; step < steps; step++)
-      $display("visibility: R beat %0d cycles after the host write to line %0d, %0d merge-backs",
-               offsets[step], lines[step], descriptor.merge_backs[lines[step]]);
+      $display("%s: R beat %0d cycles after the host write to line %0d, %0d merge-backs",
+               name, offsets[step], lines[step], descriptor.merge_backs[lines[step]]);
+    for (int offset = first; offset <= last; offset++)
+      if (!(offset inside {offsets}))
+        fail(name, $sformatf("no R beat came %0d cycles after its host write", offset));
   endtask
 
   // back-to-back host writes to one line across its merge and merge-backs
@@ -776,39 +784,174 @@ module occlusion_pme_tb;
       cycles(1);
   endtask
 
-  // a lane's combining bank filled behind a stalled write port
-  task automatic contention_bank();
-    pme_descriptor group[$];
-    pme_descriptor lane_group[$];
-    int count[4];
-    int fullest;
+  // Host writes around a line's read request. The walker reads the lines of
+  // a lone page in order, one every five cycles, so we aim each write at the
+  // line three requests ahead and record where it landed. A host write can
+  // delay the walker by a cycle, so offsets that were missed are aimed at
+  // again. A write accepted eight cycles ahead always delays the request by
+  // one, so that offset is not required.
+  task automatic read_request_write(ref pme_descriptor descriptor, input int aim, output int landed);
+    int line;
+    int target;
+    longint wait_cycles;
+    longint start;
+    landed = 1000;
+    line = lines_issued(descriptor) - 1;
+    target = line + 3;
+    if (target >= PAGE_LINES) begin
+      while (descriptor.release_taken < 0)
+        cycles(1);
+      descriptor = push_fresh();
+      start = cycle;
+      while (lines_issued(descriptor) < 2 && cycle - start < 2000)
+        cycles(1);
+      line = lines_issued(descriptor) - 1;
+      target = line + 3;
+    end
+    if (line < 0 || !descriptor.read_issued[line])
+      return;
+    wait_cycles = descriptor.request_cycle[line] + 13 + longint'(aim) - cycle;
+    if (fault == "read_request_aim")
+      wait_cycles = wait_cycles + 40;
+    if (wait_cycles > 0)
+      cycles(int'(wait_cycles));
+    host.push({descriptor.source, 6'(target), 6'd0}, random_line(), random_strobes());
+    start = cycle;
+    while ((!descriptor.read_issued[target] || host.valid || host.directed.size() > 0) &&
+           cycle - start < 300)
+      cycles(1);
+    landed = int'(host.last_accepted - descriptor.request_cycle[target]);
+  endtask
+
+  task automatic contention_read_request();
+    pme_descriptor descriptor;
+    int offsets[$];
+    int landed;
+    string text;
+    longint start;
+    descriptor = push_fresh();
+    start = cycle;
+    while (lines_issued(descriptor) < 2 && cycle - start < 2000)
+      cycles(1);
+    for (int aim = -10; aim <= 4; aim++) begin
+      read_request_write(descriptor, aim, landed);
+      offsets.push_back(landed);
+    end
+    for (int offset = -7; offset <= 3; offset++)
+      for (int attempt = 0; attempt < 4 && !(offset inside {offsets}); attempt++) begin
+        read_request_write(descriptor, offset + (attempt % 2 == 0 ? attempt / 2 : -1 - attempt / 2), landed);
+        offsets.push_back(landed);
+      end
+    while (descriptor.release_taken < 0)
+      cycles(1);
+    text = "";
+    foreach (offsets[i])
+      text = {text, $sformatf(" %0d", offsets[i])};
+    $display("read request: host writes accepted%s cycles after the read request of their line", text);
+    for (int offset = -7; offset <= 3; offset++)
+      if (!(offset inside {offsets}))
+        fail("read request", $sformatf("no host write accepted %0d cycles after its line's read request", offset));
+  endtask
+
+  // two host writes to one line at spacings of one to four cycles, while the
+  // line waits for its R beat and again after its copy write
+  task automatic host_pair(pme_descriptor descriptor, int line, int spacing, string state);
+    int accepted_before;
+    longint first;
+    accepted_before = host.accepted;
+    host.push({descriptor.source, 6'(line), 6'd0}, random_line(), ALL_BYTES);
+    cycles(spacing + (fault == "pair_spacing" ? 1 : 0));
+    host.push({descriptor.source, 6'(line), 6'd0}, random_line(), random_strobes());
+    while (host.accepted < accepted_before + 1)
+      cycles(1);
+    first = host.last_accepted;
+    while (host.accepted < accepted_before + 2)
+      cycles(1);
+    if (host.last_accepted - first != longint'(spacing))
+      fail("host pair", $sformatf("writes to %s line %0d accepted %0d cycles apart, %0d intended", state, line,
+           host.last_accepted - first, spacing));
+  endtask
+
+  task automatic contention_pairs();
+    pme_descriptor descriptor;
+    bit [63:0] used;
+    longint start;
+    descriptor = push_fresh();
+    source.hold_page[descriptor.source] = 1'b1;
+    start = cycle;
+    while (lines_issued(descriptor) < 8 && cycle - start < 2000)
+      cycles(1);
+    for (int spacing = 1; spacing <= 4; spacing++)
+      host_pair(descriptor, spacing, spacing, "copying");
+    cycles(20);
+    source.hold_page.delete(descriptor.source);
+    start = cycle;
+    while (descriptor.lines_written < 12 && cycle - start < 2000)
+      cycles(1);
+    // lines 1 to 4 took the first pairs
+    used = 64'h1e;
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      int line;
+      line = 0;
+      while (line < PAGE_LINES && (!descriptor.copy_written[line] || used[line]))
+        line++;
+      if (line == PAGE_LINES) begin
+        fail("host pair", "no copied line left for a pair of writes");
+        break;
+      end
+      used[line] = 1'b1;
+      host_pair(descriptor, line, spacing, "copied");
+      cycles(20);
+    end
+    while (descriptor.release_taken < 0)
+      cycles(1);
+  endtask
+
+  // Host writes in every cycle to the first lines of a page from the cycle
+  // in which its descriptor is taken, with the source answering at once. The
+  // streams grow from one write to beyond the page's first read.
+  task automatic contention_first_lines();
+    pme_descriptor descriptor;
+    int first_read;
+    source.latency_min = 0;
+    source.latency_max = 0;
+    descriptor = push_fresh();
+    while (descriptor.release_taken < 0)
+      cycles(1);
+    first_read = int'(descriptor.first_read - descriptor.taken);
+    for (int length = 1; length <= first_read + 6; length += 3) begin
+      int accepted_before;
+      longint first;
+      accepted_before = host.accepted;
+      descriptor = push_fresh();
+      if (fault == "first_lines")
+        cycles(1);
+      for (int i = 0; i < length; i++)
+        host.push({descriptor.source, 6'(i % 3), 6'd0}, random_line(), random_strobes());
+      while (host.accepted < accepted_before + 1)
+        cycles(1);
+      first = host.last_accepted;
+      while (descriptor.release_taken < 0)
+        cycles(1);
+      if (first != descriptor.taken || host.last_accepted - first != longint'(length) - 1)
+        fail("first lines", $sformatf("%0d host writes from cycle %0d to %0d, descriptor taken in cycle %0d",
+             length, first, host.last_accepted, descriptor.taken));
+      $display("first lines: %0d host writes from the descriptor handshake, last one %0d cycles before the first read",
+               length, descriptor.first_read - host.last_accepted);
+    end
+    source.latency_min = 40;
+    source.latency_max = 60;
+  endtask
+
+  // a lane's combining bank filled behind a stalled write port, then drained
+  task automatic bank_fill(pme_descriptor lane_group[$], int lane);
     int accepted_before;
     int at_fall;
     int low_cycles;
     longint start;
     bit fell;
-    completions.hold = 1'b1;
-    for (int i = 0; i < 3 * int'(lanes) + 2; i++)
-      group.push_back(push_fresh());
-    wait_copied(group, 20000);
-    foreach (count[i])
-      count[i] = 0;
-    foreach (group[i])
-      if (group[i].lane >= 0)
-        count[group[i].lane]++;
-    fullest = 0;
-    foreach (count[i])
-      if (count[i] > count[fullest])
-        fullest = i;
-    foreach (group[i])
-      if (group[i].lane == fullest)
-        lane_group.push_back(group[i]);
-    if (lane_group.size() < 3)
-      fail("bank fill", $sformatf("no lane holds three pages (lane %0d holds %0d)", fullest, lane_group.size()));
-
     destination.stop = 1'b1;
     cycles(50);
-    host.expect_full = 1'b1;
     accepted_before = host.accepted;
     foreach (lane_group[i])
       for (int line = 0; line < PAGE_LINES; line++)
@@ -829,11 +972,11 @@ module occlusion_pme_tb;
       at_fall = at_fall - 20;
     if (!fell)
       fail("bank fill", $sformatf("host_wr_ready never fell after %0d writes to distinct lines of lane %0d",
-           host.accepted - accepted_before, fullest));
+           host.accepted - accepted_before, lane));
     else if (at_fall < 128)
-      fail("bank fill", $sformatf("host_wr_ready fell after %0d writes to distinct lines", at_fall));
+      fail("bank fill", $sformatf("host_wr_ready fell after %0d writes to distinct lines of lane %0d", at_fall, lane));
     $display("bank fill: host_wr_ready fell after %0d writes to distinct lines of lane %0d, %0d accepted before it stayed low for %0d cycles",
-             at_fall, fullest, host.accepted - accepted_before, low_cycles);
+             at_fall, lane, host.accepted - accepted_before, low_cycles);
 
     destination.stop = fault == "bank_stuck";
     start = cycle;
@@ -846,6 +989,29 @@ module occlusion_pme_tb;
     destination.stop = 1'b0;
     while (host.directed.size() > 0 || host.valid)
       cycles(1);
+  endtask
+
+  // Every lane's bank is filled in turn, because each lane has its own free
+  // list and merge-back queue. The fence requests are held, so the pages
+  // stay in flight until every lane has been filled.
+  task automatic contention_bank();
+    pme_descriptor group[$];
+    completions.hold = 1'b1;
+    for (int i = 0; i < (fault == "bank_lane" ? 2 : 3 * int'(lanes) + 2); i++)
+      group.push_back(push_fresh());
+    wait_copied(group, 20000);
+    host.expect_full = 1'b1;
+    for (int lane = 0; lane < int'(lanes); lane++) begin
+      pme_descriptor lane_group[$];
+      foreach (group[i])
+        if (group[i].lane == lane)
+          lane_group.push_back(group[i]);
+      if (lane_group.size() < 3) begin
+        fail("bank fill", $sformatf("lane %0d holds %0d pages, three needed", lane, lane_group.size()));
+        continue;
+      end
+      bank_fill(lane_group, lane);
+    end
     completions.hold = 1'b0;
     drain(20000);
     host.expect_full = 1'b0;
@@ -871,7 +1037,11 @@ module occlusion_pme_tb;
   task automatic run_contention();
     light_traffic();
     host.rate_percent = 0;
-    contention_visibility();
+    contention_visibility("visibility", -12, 14, 1'b0);
+    contention_visibility("merge edge", -2, 6, 1'b1);
+    contention_read_request();
+    contention_pairs();
+    contention_first_lines();
     contention_back_to_back();
     contention_bank();
     contention_one_lane();
@@ -963,12 +1133,69 @@ module occlusion_pme_tb;
     drain(5000);
   endtask
 
+  // A host write to a copied line, accepted in the last cycles before the
+  // fence request is offered, must still reach the destination ahead of the
+  // release. We hold the page's last write response, so that the fence request
+  // follows a fixed number of cycles after we let it go. That delay depends on
+  // the lane, so the first page of each lane measures it without a host write.
+  task automatic completion_fence_edge();
+    pme_descriptor descriptor;
+    int reach[int];
+    int aims[$];
+    int gaps[$];
+    completions.hold = 1'b0;
+    completions.ready_percent = 100;
+    host.rate_percent = 0;
+    aims = '{2, 1, 0, 3, 4, 2, 1, 5};
+    while (aims.size() > 0) begin
+      longint opened;
+      longint start;
+      descriptor = push_fresh();
+      destination.response_budget[descriptor.destination] = PAGE_LINES - 1;
+      start = cycle;
+      while ((descriptor.lines_written < PAGE_LINES || descriptor.writes_answered < PAGE_LINES - 1) &&
+             cycle - start < 5000)
+        cycles(1);
+      cycles(20);
+      destination.response_budget.delete(descriptor.destination);
+      opened = cycle;
+
+      // a write pushed now is accepted two cycles later
+      if (reach.exists(descriptor.lane)) begin
+        int gap;
+        gap = aims.pop_front() + (fault == "fence_edge" ? 6 : 0);
+        if (reach[descriptor.lane] - gap - 2 > 0)
+          cycles(reach[descriptor.lane] - gap - 2);
+        host.push({descriptor.source, 6'(pick(0, 63)), 6'd0}, random_line(), random_strobes());
+      end
+      while (descriptor.release_taken < 0 && cycle - start < 8000)
+        cycles(1);
+      if (descriptor.release_taken < 0) begin
+        fail("fence edge", $sformatf("%s not released", descriptor.name()));
+        break;
+      end
+      if (!reach.exists(descriptor.lane)) begin
+        reach[descriptor.lane] = int'(descriptor.fence_offered - opened);
+        $display("fence edge: lane %0d offers the fence request %0d cycles after its last write response is let go",
+                 descriptor.lane, reach[descriptor.lane]);
+      end
+      else begin
+        gaps.push_back(int'(descriptor.fence_offered - host.last_accepted));
+        $display("fence edge: host write to %s accepted %0d cycles before its fence request, release %0d cycles after the fence request was taken",
+                 descriptor.name(), gaps[$], descriptor.release_offered - descriptor.fence_taken);
+      end
+    end
+    if (!(1 inside {gaps}) || !(2 inside {gaps}))
+      fail("fence edge", "no host write accepted one and two cycles before a fence request");
+  endtask
+
   // fence request and release around host writes
   task automatic run_completion();
     pme_descriptor group[$];
     bit [31:0] handled;
     longint start;
     light_traffic();
+    completion_fence_edge();
     completion_steady_writes();
 
     host.rate_percent = 20;
@@ -1213,6 +1440,18 @@ module occlusion_pme_tb;
       set_control(2'b01);
     end
     drain(20000);
+
+    // A CTRL write whose setup phase comes in the first or second cycle after
+    // the release waits for apb_pready, and must then take effect.
+    for (int k = 0; k <= 2; k++) begin
+      assert_apb_reset();
+      pclk_cycles(4);
+      release_apb_reset();
+      pclk_cycles(k);
+      register_write(12'h004, 32'h1);
+      expect_register(12'h004, 32'h1, $sformatf("CTRL written from %0d cycles after an APB reset", k));
+    end
+    pclk_cycles(9);
 
     // both resets together
     for (int k = 0; k <= 4; k++) begin

@@ -17,6 +17,7 @@ package pme_axi_destination_pkg;
 
   class pme_write_response;
     bit [5:0] id;
+    page_t page;
     pme_descriptor owner;
     longint due;
     bit [1:0] response;
@@ -34,6 +35,8 @@ package pme_axi_destination_pkg;
     bit follow_valid = 0;
     bit stop = 0;
     bit [1:0] error_page[page_t];
+    // responses of a listed page go out only while its count lasts
+    int response_budget[page_t];
 
     // port
     bit awready = 0;
@@ -72,6 +75,7 @@ package pme_axi_destination_pkg;
       wready = 0;
       address_waiting = 0;
       data_waiting = 0;
+      response_budget.delete();
     endfunction
 
     function void check_ports(bit awvalid, bit [45:0] awaddr, bit [5:0] awid, bit [7:0] awlen,
@@ -124,6 +128,7 @@ package pme_axi_destination_pkg;
                          !(fault == "write_drop" && commits == 60));
       response = new();
       response.id = address.id;
+      response.page = address.address[45:12];
       response.owner = address.owner;
       response.due = cycle + longint'(pick(latency_min, latency_max));
       response.response = 0;
@@ -136,6 +141,10 @@ package pme_axi_destination_pkg;
       responses.push_back(response);
     endfunction
 
+    function bit held(pme_write_response response);
+      return response_budget.exists(response.page) && response_budget[response.page] <= 0;
+    endfunction
+
     // responses of one ID go back in order, different IDs in any order
     function void choose_response();
       pme_write_response ready_responses[$];
@@ -144,7 +153,7 @@ package pme_axi_destination_pkg;
       seen_ids = '0;
       foreach (responses[i]) begin
         response = responses[i];
-        if (!seen_ids[response.id] && response.due <= cycle)
+        if (!seen_ids[response.id] && response.due <= cycle && !held(response))
           ready_responses.push_back(response);
         seen_ids[response.id] = 1;
       end
@@ -156,6 +165,8 @@ package pme_axi_destination_pkg;
           responses.delete(i);
           break;
         end
+      if (response_budget.exists(response.page))
+        response_budget[response.page]--;
       current = response;
       bvalid = 1;
       bid = response.id;

@@ -3,10 +3,8 @@ package pme_ref_model_pkg;
   import pme_tb_pkg::*;
 
   // A host write accepted in cycle t is merged into the copy write when the
-  // line's R beat is accepted in cycle t + VISIBILITY - R_DEPTH or later.
-  // R_DEPTH is not yet stated, so we take 0, the weakest form of the bound.
-  localparam longint VISIBILITY = 9;
-  localparam longint R_DEPTH = 0;
+  // line's R beat is accepted in cycle t + VISIBILITY or later.
+  localparam longint VISIBILITY = 1;
   localparam longint CONTENTION_WINDOW = 3;
 
   // We read "every write that hit the slot is in the destination" when the
@@ -83,6 +81,7 @@ package pme_ref_model_pkg;
     bit [63:0] read_issued;
     bit [63:0] read_returned;
     bit [63:0] copy_written;
+    longint request_cycle[PAGE_LINES];
     longint capture_cycle[PAGE_LINES];
     longint return_cycle[PAGE_LINES];
     int merge_backs[PAGE_LINES];
@@ -283,6 +282,7 @@ package pme_ref_model_pkg;
         fail("lane", $sformatf("%s read by lanes %0d and %0d", descriptor.name(),
              descriptor.lane, id[5:4]));
       descriptor.read_issued[line] = 1;
+      descriptor.request_cycle[line] = cycle;
       return descriptor;
     endfunction
 
@@ -343,7 +343,7 @@ package pme_ref_model_pkg;
       longint bound;
       line_history = history[descriptor.source_line(line)];
       floor = line_history.base_cycle;
-      bound = descriptor.return_cycle[line] - VISIBILITY + R_DEPTH;
+      bound = descriptor.return_cycle[line] - VISIBILITY;
       if (fault == "visibility_tight")
         bound = descriptor.return_cycle[line] + 3;
       foreach (line_history.times[i]) begin
