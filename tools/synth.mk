@@ -4,7 +4,7 @@ SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/occlusion_pme.v
 SYNTH_INPUTS := $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/vt_share.txt
 
@@ -32,7 +32,7 @@ $(SYNTH_DIR)/vt_share.txt: $(SYNTH_NETLIST)
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 EQ_BUDGET_S ?= 3600
 
-eqcheck: $(BUILD)/eqcheck/pass
+equivalence: $(BUILD)/eqcheck/pass
 
 $(BUILD)/eqcheck/pass: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
 	rm -rf $(EQ_DIR)

@@ -1,0 +1,115 @@
+# Floorplan and placement: OpenROAD-flow-scripts run on laypnr, pictures in openroad
+
+LAYOUT_DIR ?= $(if $(BUILD),$(BUILD),build)/layout
+LAYOUT_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/occlusion_pme.v)
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_THREADS ?= 8
+PNR_EXE ?= /usr/local/bin/laypnr
+PICTURE_EXE ?= openroad
+
+ORFS_WORK = $(abspath $(LAYOUT_DIR))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/occlusion_pme/base
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ORFS_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(LAYOUT_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+	SDC_FILE=$(ORFS_RESULTS)/1_2_yosys.sdc
+PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(ASAP7_LEF)/$(macro).lef)
+
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TYPICAL_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_*VT_TT_nldm_*)) \
+	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(ASAP7_LIB)/$(macro).lib)
+TYPICAL_VOLTS = 0.70
+SLOW_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_*VT_SS_nldm_*)) \
+	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(ASAP7_LIB)/$(macro).lib)
+
+FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/floorplan.tcl \
+	flow/pins.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk
+
+.PHONY: floorplan place ir-floorplan check-floorplan check-floorplan-case place-report pictures \
+	layout-clean FORCE
+
+floorplan: $(LAYOUT_DIR)/floorplan.def
+place: $(LAYOUT_DIR)/place.def
+
+# A stage is redone when the content of its inputs changes, not their dates.
+$(LAYOUT_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(if $(filter floorplan,$*),$(FLOORPLAN_INPUTS),$(PLACE_INPUTS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.SECONDEXPANSION:
+$(LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.inputs | $$(LAYOUT_NETLIST)
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(LAYOUT_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(LAYOUT_SDC))" > $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS_MAKE) do-1_synth do-floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $(LAYOUT_DIR)/floorplan.odb
+	cp $(ORFS_RESULTS)/2_floorplan.sdc $(LAYOUT_DIR)/floorplan.sdc
+	LAYOUT_DB=$(LAYOUT_DIR)/floorplan.odb LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
+	LAYOUT_DB=$(LAYOUT_DIR)/floorplan.odb LAYOUT_DIR=$(LAYOUT_DIR) SUPPLY_VOLTS=$(TYPICAL_VOLTS) \
+	$(PNR_RUN) flow/bumps.tcl
+
+$(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place.inputs
+	$(ORFS_MAKE) do-place
+	cp $(ORFS_RESULTS)/3_place.odb $(LAYOUT_DIR)/place.odb
+	cp $(ORFS_RESULTS)/3_place.sdc $(LAYOUT_DIR)/place.sdc
+	LAYOUT_DB=$(LAYOUT_DIR)/place.odb LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+# Static IR drop at the floorplan from the bumps, with the macros' powers
+ir-floorplan: $(LAYOUT_DIR)/floorplan.def
+	LAYOUT_DB=$(LAYOUT_DIR)/floorplan.odb LAYOUT_DIR=$(LAYOUT_DIR) IR_LIBS="$(TYPICAL_LIBS)" \
+	IR_SDC=$(LAYOUT_SDC) IR_LIMITS=signoff/occlusion_pme.limits.toml IR_VOLTS=$(TYPICAL_VOLTS) \
+	$(PNR_RUN) scripts/ir_floorplan.tcl > $(LAYOUT_DIR)/ir_floorplan.log 2>&1 \
+	|| { tail -20 $(LAYOUT_DIR)/ir_floorplan.log; exit 1; }
+	@grep '^ir:\|^IR ' $(LAYOUT_DIR)/ir_floorplan.log
+
+check-floorplan: $(LAYOUT_DIR)/place.def
+	CHECK_DEF=$(LAYOUT_DIR)/place.def CHECK_NETLIST=$(LAYOUT_NETLIST) CHECK_CONFIG=flow/config.mk \
+	CHECK_LEFS="$(LAYOUT_LEFS)" \
+	$(PNR_RUN) scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1 \
+	|| { tail -40 $(LAYOUT_DIR)/check_floorplan.log; exit 1; }
+	@grep '^\(PASS\|FAIL\|SKIP\|INFO\|CHECK\) ' $(LAYOUT_DIR)/check_floorplan.log
+
+# The check must fail on a small design that breaks each of its rules
+FLOORPLAN_CASE = tests/cases/floorplan_bad
+FLOORPLAN_CASE_RULES = outline utilization orientation macro_place keepout channels pin_sides pin_groups \
+	layers scan_swap scan_enable regions
+
+check-floorplan-case:
+	@mkdir -p $(LAYOUT_DIR)
+	-CHECK_DEF=$(FLOORPLAN_CASE)/bad.def CHECK_NETLIST=$(FLOORPLAN_CASE)/netlist.v CHECK_CONFIG=flow/config.mk \
+	CHECK_LEFS="$(LAYOUT_LEFS)" \
+	$(PNR_RUN) scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan_case.log 2>&1
+	@grep '^\(PASS\|FAIL\|SKIP\|CHECK\)' $(LAYOUT_DIR)/check_floorplan_case.log
+	@for rule in $(FLOORPLAN_CASE_RULES); do \
+	  grep -q "^FAIL $$rule " $(LAYOUT_DIR)/check_floorplan_case.log \
+	  || { echo "check-floorplan-case: $$rule did not fail"; exit 1; }; \
+	done
+	@grep -q '^CHECK FAIL' $(LAYOUT_DIR)/check_floorplan_case.log
+
+place-report: $(LAYOUT_DIR)/place.def
+	LAYOUT_DB=$(LAYOUT_DIR)/place.odb LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
+	REPORT_LIBS="$(SLOW_LIBS)" REPORT_LAYERS=M2-M7 \
+	$(PNR_RUN) flow/report_place.tcl > $(LAYOUT_DIR)/report_place.log 2>&1 \
+	|| { tail -20 $(LAYOUT_DIR)/report_place.log; exit 1; }
+	@grep '^tns\|^wns\|^worst\|GRT-9012' $(LAYOUT_DIR)/report_place.log
+
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DIR=$(LAYOUT_DIR) \
+	PICTURE_LAYERS=M2-M7 $(PICTURE_EXE) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit scripts/picture.tcl
+
+pictures: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place.def
+	PICTURE_DEF=$(LAYOUT_DIR)/floorplan.def PICTURE_CONGESTION=0 $(PICTURE_RUN)
+	PICTURE_DEF=$(LAYOUT_DIR)/place.def PICTURE_CONGESTION=1 $(PICTURE_RUN)
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)
