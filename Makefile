@@ -10,7 +10,7 @@ ifeq ($(RTL),)
 $(error design.json gives no RTL files)
 endif
 
-.PHONY: all model signoff-ci vt-share signoff FORCE
+.PHONY: all model signoff-ci signoff-early ci vt-share signoff FORCE
 
 all: synth
 
@@ -22,8 +22,17 @@ vt-share: $(SYNTH_NETLIST)
 model:
 	$(MAKE) -C model
 
+SIGNOFF_THREADS ?= 8
+
 signoff-ci:
-	signoff run signoff/occlusion_pme.toml --only lock,design,bench
+	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+
+# constraints and taps on the placed design, in every mode and corner
+signoff-early: $(BUILD)/layout/place.def
+	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) --early $< --out $(BUILD)/signoff_early
+
+# Everything CI runs, as far as the layout goes today.
+ci: signoff-ci synth equivalence floorplan ir-floorplan place check-floorplan check-floorplan-case place-report signoff-early
 
 # The whole sign-off build is not set up yet, so it fails rather than pass
 # without running.

@@ -1,0 +1,44 @@
+# Occlusion-PME on OpenROAD-flow-scripts, asap7
+
+export DESIGN_NAME = occlusion_pme
+export DESIGN_NICKNAME = occlusion_pme
+export PLATFORM = asap7
+export DESIGN_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MACRO_NAMES = fakeregfile_128x64 fakeram7_128x64 fakeram_256x128
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform sets this list outright, so only an override reaches the flow.
+# DFFHQx4 and DFFLQx4 have no scan twin. Scan flops and clock gates stay free,
+# so that repair can size them.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# Floorplan: the synthesized cells and macros at 62% of a core twice as wide
+# as high, with the regions, macros and pins placed by our own scripts
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 2.16
+export MACRO_PLACEMENT_TCL = $(DESIGN_FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+export POST_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(DESIGN_FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(DESIGN_FLOW_DIR)/taps.tcl
+export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

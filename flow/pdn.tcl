@@ -1,0 +1,43 @@
+# Power grid: M1 and M2 rails, M5 to M7 ladders, M8 and M9 mesh
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+
+# M8 and M9 as dense as their rules allow: straps of 1.6 um need 1.0 um of space
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+
+# Via ladders. The default via arrays above M6 break the cut spacing of V6,
+# V7 and V8, so those connections get a wider cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid: M5 straps over each macro reach its M4 supply pins. At half
+# this pitch they crowded the routes over the macros at global routing, and
+# the M6 straps at 5.4 um still spread the macro current enough.
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    dict set macro_masters [[$inst getMaster] getName] 1
+  }
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [dict keys $macro_masters] \
+  -halo {0 0 0 0} -starts_with POWER
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 1.32 -pitch 2.88 -offset 0.72
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -1,0 +1,147 @@
+# Static IR drop of the power grid from the supply bumps
+
+read_db $::env(LAYOUT_DB)
+foreach lib $::env(IR_LIBS) {
+  read_liberty $lib
+}
+read_sdc $::env(IR_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, so we take the extraction rules'
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# Limits and macro powers from the specification's limits file
+set limits [open $::env(IR_LIMITS)]
+set macro_mw {}
+set drop_limit_pct ""
+foreach line [split [read $limits] "\n"] {
+  if { [regexp {^\s*macro_mw\.(\S+)\s*=\s*([0-9.]+)} $line -> master mw] } {
+    dict set macro_mw $master $mw
+  }
+  if { [regexp {^\s*ir_drop_pct\s*=\s*([0-9.]+)} $line -> value] } {
+    set drop_limit_pct $value
+  }
+}
+close $limits
+if { $drop_limit_pct eq "" || [dict size $macro_mw] == 0 } {
+  error "ir: no ir_drop_pct or macro_mw in $::env(IR_LIMITS)"
+}
+
+set block [ord::get_db_block]
+set supply_volts $::env(IR_VOLTS)
+
+# Macro powers
+set macro_total 0.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [[$inst getMaster] isBlock] } {
+    if { ![dict exists $macro_mw $master] } {
+      error "ir: no power for macro $master"
+    }
+    set watts [expr { [dict get $macro_mw $master] / 1000.0 }]
+    set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    set macro_total [expr { $macro_total + $watts }]
+  }
+}
+
+# Cells that have no place yet (at the floorplan) are spread evenly along the
+# rows, which is as much as a floorplan can tell about them
+set unplaced {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] && ![$inst isPlaced] } {
+    lappend unplaced $inst
+  }
+}
+if { [llength $unplaced] > 0 } {
+  set row_length 0
+  foreach row [$block getRows] {
+    set row_length [expr { $row_length + [[$row getBBox] getDX] }]
+  }
+  set step [expr { double($row_length) / [llength $unplaced] }]
+  set position 0.0
+  set rows [$block getRows]
+  set row_index 0
+  set row_start 0
+  foreach inst $unplaced {
+    set row [lindex $rows $row_index]
+    while { $position - $row_start >= [[$row getBBox] getDX] } {
+      set row_start [expr { $row_start + [[$row getBBox] getDX] }]
+      incr row_index
+      set row [lindex $rows $row_index]
+    }
+    set site_width [[$row getSite] getWidth]
+    set offset [expr { int(($position - $row_start) / $site_width) * $site_width }]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr { [[$row getBBox] xMin] + $offset }] [[$row getBBox] yMin]
+    $inst setPlacementStatus PLACED
+    set position [expr { $position + $step }]
+  }
+  puts "ir: [llength $unplaced] unplaced cells spread over the rows"
+}
+
+# The cells share evenly what the timer gives for all of them at its default
+# activity, because before the clock tree the whole clock load sits on a few
+# gates and would show as a false hot spot.
+set_power_activity -global -activity 0.1
+with_output_to_variable power_report { report_power }
+puts $power_report
+if { ![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> total_watts]
+  || ![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> macro_watts] } {
+  error "ir: no total or macro line in the power report"
+}
+set cells {}
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if { ![[$inst getMaster] isBlock] && $type ne "CORE_WELLTAP" && ![string match CORE_SPACER* $type] } {
+    lappend cells [$inst getName]
+  }
+}
+set cell_watts [expr { $total_watts - $macro_watts }]
+set watts [expr { $cell_watts / [llength $cells] }]
+foreach name $cells {
+  set_pdnsim_inst_power -inst $name -power $watts
+}
+
+set failed 0
+foreach net {VDD VSS} {
+  set_pdnsim_net_voltage -net $net -voltage [expr { $net eq "VDD" ? $supply_volts : 0.0 }]
+  set voltage_file $::env(LAYOUT_DIR)/ir_$net.csv
+  analyze_power_grid -net $net -vsrc $::env(LAYOUT_DIR)/bumps_$net.vsrc -voltage_file $voltage_file
+
+  # Worst pin of the net from the voltage file
+  set worst 0.0
+  set worst_pin ""
+  set pins 0
+  set csv [open $voltage_file]
+  gets $csv
+  while { [gets $csv line] >= 0 } {
+    set volts [lindex [split $line ","] end]
+    if { ![string is double -strict $volts] } {
+      error "ir: unreadable line in $voltage_file: $line"
+    }
+    set drop [expr { $net eq "VDD" ? $supply_volts - $volts : $volts }]
+    if { $drop > $worst } {
+      set worst $drop
+      lassign [split $line ","] instance - - x y
+      set worst_pin "$instance at $x $y"
+    }
+    incr pins
+  }
+  close $csv
+  if { $pins == 0 } {
+    error "ir: $voltage_file holds no pins"
+  }
+  set drop_pct [expr { 100.0 * $worst / $supply_volts }]
+  puts [format "ir: %s worst drop %.2f mV (%.2f%% of %.2f V) over %d pins, limit %.1f%%, at %s" \
+    $net [expr { 1000.0 * $worst }] $drop_pct $supply_volts $pins $drop_limit_pct $worst_pin]
+  if { $drop_pct > $drop_limit_pct } {
+    set failed 1
+  }
+}
+puts [format "ir: macros %.1f mW, cells %.1f mW" [expr { 1000.0 * $macro_total }] [expr { 1000.0 * $cell_watts }]]
+if { $failed } {
+  puts "IR FAIL"
+  exit 1
+}
+puts "IR PASS"
