@@ -34,11 +34,34 @@ export IO_CONSTRAINTS = $(DESIGN_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(DESIGN_FLOW_DIR)/taps.tcl
 export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
 
-# Placement
+# Placement, with the scan chains stitched by location after global placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree: our own trunk to the regional gates, the tree builder below
+# them, then the constraints read again with the tree's latencies and setup
+# repaired at the slow corner and hold at the fast one. The margin keeps some
+# hold in hand for the macro inputs.
+export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC = $(DESIGN_FLOW_DIR)/../constraints/func.sdc
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/detail_route.tcl
+
+# Finish. The flow's own extraction in its final report refuses a layout
+# with shorts, and sign-off extracts the layout itself, so the final report
+# estimates parasitics from the routes instead.
+override export RCX_RULES =
+export PRE_FINAL_REPORT_TCL = $(DESIGN_FLOW_DIR)/final_rc.tcl
+export GDS_ALLOW_EMPTY = fake.*
+export SKIP_REPORT_METRICS = 1

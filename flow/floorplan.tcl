@@ -53,59 +53,13 @@ foreach lane $lane_numbers {
   }
 }
 
-# Synthesized cell area of each region's units. Cells with a lane number
-# belong to that lane's column, the others to a strip by their unit's name or
-# else to the spine. Registers and macros keep
-# their hierarchical names, but synthesis names most gates afresh, so each
-# unnamed gate goes to the region of the first named cell that it feeds.
-set unit_patterns {
-  north {*tap*}
-  south {*apb* *config*}
-  west {*axi_read* *read_front*}
-  east {*axi_write* *write_back*}
-}
+# Region of every cell, from its unit
+source [file join [file dirname [info script]] unit_regions.tcl]
+
+# Synthesized cell area of each region's units
 set region_area [dict create north 0.0 south 0.0 west 0.0 east 0.0 spine 0.0]
 foreach lane $lane_numbers {
   dict set region_area lane$lane 0.0
-}
-set queue {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [regexp -nocase {lane[^0-9]*([0-9]+)} $name -> lane] } {
-    set region_of($inst) lane$lane
-  } elseif { [string first . $name] > 0 } {
-    set region_of($inst) spine
-    dict for {strip patterns} $unit_patterns {
-      foreach pattern $patterns {
-        if { [string match -nocase $pattern $name] } {
-          set region_of($inst) $strip
-        }
-      }
-    }
-  } else {
-    continue
-  }
-  lappend queue $inst
-}
-while { [llength $queue] > 0 } {
-  set next {}
-  foreach inst $queue {
-    foreach iterm [$inst getITerms] {
-      if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
-        continue
-      }
-      set driver [[$iterm getNet] getFirstOutput]
-      if { $driver == "NULL" } {
-        continue
-      }
-      set source [$driver getInst]
-      if { ![info exists region_of($source)] } {
-        set region_of($source) $region_of($inst)
-        lappend next $source
-      }
-    }
-  }
-  set queue $next
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -211,12 +165,37 @@ foreach lane $lane_numbers {
 }
 dict set boxes east [list $x $middle_y0 $core_x1 $middle_y1]
 
+# place_macro moves a macro by at most a track so that its pins lie on the
+# M4 tracks. In x, a pin centred on an M5 track, or a few nanometres off
+# one, draws a via from M5 straight onto the pin, whose M4 then comes too
+# near the macro's own supply rail and the next pins: such edges kept
+# hundreds of spacing faults. Pins halfway between two M5 tracks are reached
+# on M4 from outside, and those edges routed clean, so each macro is moved
+# in x by at most half a track to put its pins there.
 proc place_fixed { inst x y orient } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  $inst setOrient $orient
-  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  set block [ord::get_db_block]
+  set m5 [[$block getDataBase] getTech]
+  set grid [$block findTrackGrid [$m5 findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin - step
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  set offset [expr { (([$pin xMin] + [$pin xMax]) / 2 - $origin + $step / 2) % $step }]
+  set shift [expr { $offset <= $step / 2 ? -$offset : $step - $offset }]
+  lassign [$inst getLocation] inst_x inst_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr { $inst_x + $shift }] $inst_y
   $inst setPlacementStatus FIRM
 }
+
+# Back-to-back stacks, and the last stack of a lane beside the next lane's
+# first, keep a small gap. Macros that almost touch break the corner spacing
+# of their obstructions once place_macro has put their pins on tracks.
+set stack_gap 0.54
 
 # Lane columns. Pair A has two full stacks, pair B two stacks of two above
 # the tag RAM, which faces the free corner below pair B. MY stacks have their
@@ -224,12 +203,13 @@ proc place_fixed { inst x y orient } {
 set stack_y0 [snap $middle_y0 $core_y0 $row_height]
 foreach lane $lane_numbers {
   lassign [dict get $boxes lane$lane] column_x0 - column_x1
-  set channel [expr { floor(($column_x1 - $column_x0 - 4 * $regfile_width) / 2.0 / $site_width) * $site_width }]
+  set channel [expr { floor(($column_x1 - $column_x0 - 4 * $regfile_width - 2 * $stack_gap) / 2.0 \
+    / $site_width) * $site_width }]
   set regfiles [dict get $lane_regfiles $lane]
   set stack_x [list $column_x0 \
     [expr { $column_x0 + $regfile_width + $channel }] \
-    [expr { $column_x0 + 2 * $regfile_width + $channel }] \
-    [expr { $column_x0 + 3 * $regfile_width + 2 * $channel }]]
+    [expr { $column_x0 + 2 * $regfile_width + $channel + $stack_gap }] \
+    [expr { $column_x0 + 3 * $regfile_width + 2 * $channel + $stack_gap }]]
   set slots {}
   foreach stack {0 1} {
     for { set level 0 } { $level < $stack_depth } { incr level } {
@@ -253,11 +233,12 @@ foreach lane $lane_numbers {
 
 # Descriptor RAM in the south part of the spine, pins facing west
 lassign [dict get $boxes spine] spine_x0 - spine_x1
-set queue_x [expr { floor(($spine_x1 - $queue_width - $core_x0) / $site_width) * $site_width + $core_x0 }]
+set queue_x [expr { floor(($spine_x1 - $stack_gap - $queue_width - $core_x0) / $site_width) * $site_width \
+  + $core_x0 }]
 place_fixed [lindex $queue_ram 0] $queue_x $stack_y0 R0
 
-# The regions go into the database without members, so that they guide
-# nothing and only the floorplan check reads them
+# The regions are written without members. Global placement fills them
+# (flow/place_regions.tcl), and the floorplan check reads them.
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
@@ -282,4 +263,5 @@ dict for {name box} $boxes {
   puts [format "%-8s %8.2f %8.2f %8.2f %8.2f %10.1f %10.1f %8.3f" $name $x0 $y0 $x1 $y1 \
     $cells $free [expr { $cells / $free }]]
 }
+
 puts [format "floorplan: regfile channels %.2f um" $channel]

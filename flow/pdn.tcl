@@ -11,7 +11,9 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 is the only horizontal layer over the regfile stacks, so its straps
+# stand at twice the pitch of those on M5.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
 
 # M8 and M9 as dense as their rules allow: straps of 1.6 um need 1.0 um of space
@@ -29,15 +31,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid: M5 straps over each macro reach its M4 supply pins. At half
 # this pitch they crowded the routes over the macros at global routing, and
-# the M6 straps at 5.4 um still spread the macro current enough.
+# the M6 straps still spread the macro current enough.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
     dict set macro_masters [[$inst getMaster] getName] 1
   }
 }
+#
+# The pins sit on M4 at one edge, one every three tracks, and the router
+# reaches them from M5 just outside the macro. The halo keeps the core
+# grid's straps and via ladders 1 um clear of both sides, and the macro's
+# own straps end 0.9 um inside either edge, whichever way it is turned.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [dict keys $macro_masters] \
-  -halo {0 0 0 0} -starts_with POWER
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 1.32 -pitch 2.88 -offset 0.72
+  -halo {1.0 0 1.0 0} -starts_with POWER
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 1.2 -pitch 2.64 -offset 0.72
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -1,0 +1,264 @@
+# clk_core trunk from the pin to the regional gates, before the tree builder
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock wires are estimated as M5, where the trunk runs, rather than at the
+# platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+proc to_um { value } {
+  return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+proc region_box { name } {
+  set region [[ord::get_db_block] findRegion $name]
+  if { $region == "NULL" } {
+    error "clock_trunk: the floorplan has no region $name"
+  }
+  set box [lindex [$region getBoundaries] 0]
+  return [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
+
+proc iterm_location { iterm } {
+  set box [[$iterm getInst] getBBox]
+  if { [[[$iterm getInst] getMaster] isBlock] } {
+    set box [$iterm getBBox]
+  }
+  return [list [to_um [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [to_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+proc new_clock_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A buffer takes its name with a suffix, since a Verilog reader refuses an
+# instance named like a net.
+proc add_buffer { name master x y input output } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc late_arrival { iterm } {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+proc gate_spread { gates regions } {
+  set arrivals [lmap region $regions { late_arrival [[dict get $gates $region] findITerm CLK] }]
+  return [expr { [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] }]
+}
+
+# Clock port and its pin on the north edge
+set clock_port [$block findBTerm clk_core]
+set clock_net [$clock_port getNet]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [to_um [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]]
+
+# Regional gates on clk_core: one per lane and the shared one
+set gates {}
+set always_on_sinks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  if { $cell eq "" || ![get_property [lindex $cell 0] is_clock_gate] } {
+    lappend always_on_sinks $iterm
+    continue
+  }
+  if { [regexp {lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane] } {
+    dict set gates lane$lane $inst
+  } elseif { [string match *shared* [$inst getName]] } {
+    dict set gates shared $inst
+  } else {
+    error "clock_trunk: clock gate [$inst getName] belongs to no region"
+  }
+}
+set lanes [lsort [lsearch -all -inline [dict keys $gates] lane*]]
+if { ![dict exists $gates shared] || [llength $lanes] == 0 } {
+  error "clock_trunk: expected a shared gate and lane gates on clk_core, found [dict keys $gates]"
+}
+
+# Sink centres of each gate, and its macro clock pins, which are taken off
+# the net so that the tree builder balances the registers alone. The
+# post-tree step hangs them back on the tree.
+set ::clock_macro_pins {}
+dict for {region gate} $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$gated_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [iterm_location $iterm] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+    incr count
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      lappend ::clock_macro_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$gated_net getName]]
+      $iterm disconnect
+    }
+  }
+  if { $count == 0 } {
+    error "clock_trunk: gate [$gate getName] drives nothing"
+  }
+  set sink_centre($region) [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+  puts [format "clock_trunk: %-7s %6d sinks, centre %6.1f %6.1f" $region $count {*}$sink_centre($region)]
+}
+
+# Branch point in the spine, above the descriptor RAM and below the north
+# strip, at the height of the shared sinks' centre
+lassign [region_box spine] spine_x0 spine_y0 spine_x1 spine_y1
+set row_height [to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set ram_top $spine_y0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set bbox [$inst getBBox]
+    if { [to_um [$bbox xMax]] > $spine_x0 && [to_um [$bbox xMin]] < $spine_x1 } {
+      set ram_top [expr { max($ram_top, [to_um [$bbox yMax]]) }]
+    }
+  }
+}
+set branch_x [expr { ($spine_x0 + $spine_x1) / 2.0 }]
+set branch_y [lindex $sink_centre(shared) 1]
+set branch_y [expr { min(max($branch_y, $ram_top + 4 * $row_height), $spine_y1 - 2 * $row_height) }]
+
+# Taps: each lane's in its column at the branch height, as near its sinks'
+# centre as the column allows, and the shared one at the branch point
+foreach region $lanes {
+  lassign [region_box $region] x0 - x1
+  set x [expr { min(max([lindex $sink_centre($region) 0], $x0 + 2.0), $x1 - 4.0) }]
+  set tap($region) [list $x $branch_y]
+}
+set tap(shared) [list [expr { $branch_x + 2.0 }] [expr { $branch_y - 2 * $row_height }]]
+set tap(always_on) [list [expr { $branch_x - 2.0 }] [expr { $branch_y - 2 * $row_height }]]
+
+# Cells, all of the SLVT family that the tree builder keeps to, so that the
+# trunk and the subtrees track each other across corners
+set root_cell BUFx16f_ASAP7_75t_SL
+set arm_cell BUFx12f_ASAP7_75t_SL
+set pad_cell BUFx4f_ASAP7_75t_SL
+set gate_cell ICGx4_ASAP7_75t_SL
+
+# Root at the pin, driving the arms at the branch point
+set core_top [to_um [[$block getCoreArea] yMax]]
+set trunk_net [new_clock_net clk_core_trunk]
+set trunk_cells [list [add_buffer clk_core_root $root_cell $pin_x [expr { $core_top - 2 * $row_height }] \
+  $clock_net $trunk_net]]
+set trunk_nets [list $trunk_net]
+
+# One arm from the branch point to each gate, which moves to its tap
+foreach region [concat $lanes shared] {
+  lassign $tap($region) tap_x tap_y
+  set gate [dict get $gates $region]
+  set net [new_clock_net clk_core_${region}_arm]
+  lappend trunk_nets $net
+  set last_stage($region) [add_buffer clk_core_${region}_arm $arm_cell $branch_x $branch_y $trunk_net $net]
+  lappend trunk_cells $last_stage($region)
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $net
+  $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+  $gate setLocation [expr { round($tap_x * $dbu) }] [expr { round($tap_y * $dbu) }]
+  $gate setPlacementStatus PLACED
+}
+
+# Ungated registers hang on a leaf net of their own from the branch point.
+# The post-tree step pads their subtree to the gated ones.
+set always_on_net [new_clock_net clk_core_always_on]
+lappend trunk_cells [add_buffer clk_core_always_on_arm $arm_cell {*}$tap(always_on) \
+  $trunk_net $always_on_net]
+foreach iterm $always_on_sinks {
+  $iterm disconnect
+  $iterm connect $always_on_net
+}
+if { [llength [$clock_net getITerms]] != 1 } {
+  error "clock_trunk: clk_core still has loads besides the root buffer"
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# Gate inputs balanced by the size of each arm buffer. The arms share the
+# trunk net, so each size is timed with the others in place, one arm at a
+# time, until no change narrows the spread. A spread that no size closes
+# gets one more buffer at the earliest gate's tap, up to three times.
+set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+  BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set regions [concat $lanes shared]
+set tolerance 3.0
+for { set round 0 } { $round < 4 } { incr round } {
+  set spread [gate_spread $gates $regions]
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set before $spread
+    foreach region $regions {
+      set best_size [[$last_stage($region) getMaster] getName]
+      foreach size $sizes {
+        $last_stage($region) swapMaster [[ord::get_db] findMaster $size]
+        set trial [gate_spread $gates $regions]
+        if { $trial < $spread } {
+          set spread $trial
+          set best_size $size
+        }
+      }
+      $last_stage($region) swapMaster [[ord::get_db] findMaster $best_size]
+    }
+    if { $spread >= $before } {
+      break
+    }
+  }
+  puts [format "clock_trunk: round %d, gate inputs within %.1f ps" $round $spread]
+  if { $spread <= $tolerance || $round == 3 } {
+    break
+  }
+  set earliest [lindex [lsort -real -index 1 [lmap region $regions {
+    list $region [late_arrival [[dict get $gates $region] findITerm CLK]] }]] 0 0]
+  set gate_pin [[dict get $gates $earliest] findITerm CLK]
+  set input [$gate_pin getNet]
+  set net [new_clock_net clk_core_${earliest}_pad$round]
+  lappend trunk_nets $net
+  lappend trunk_cells [add_buffer clk_core_${earliest}_pad$round $pad_cell {*}$tap($earliest) $input $net]
+  $gate_pin disconnect
+  $gate_pin connect $net
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach region $regions {
+  puts [format "clock_trunk: %-7s gate input %.1f ps" $region \
+    [late_arrival [[dict get $gates $region] findITerm CLK]]]
+}
+
+# Trunk cells and gates stay where they are, and repair leaves them alone.
+# Double width and spacing keep the trunk's resistance and coupling down.
+foreach inst [concat $trunk_cells [dict values $gates]] {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [sta::db_to_sta_inst $inst]
+}
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# The tree builder grows a tree below each gate, below the ungated leaf net
+# and from the pclk port, and leaves the trunk as it is.
+set ::clock_tree_roots [dict create always_on [$always_on_net getName]]
+dict for {region gate} $gates {
+  dict set ::clock_tree_roots $region [[[$gate findITerm GCLK] getNet] getName]
+}
+set tree_nets [concat [dict values $::clock_tree_roots] [[[$block findBTerm pclk] getNet] getName]]
+# Each tree is built as short as it can be, since the post-tree step pads
+# the early ones itself.
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -max_skew 20 -no_tree_balance \
+  -sink_clustering_enable -repair_clock_nets]
+puts "clock_trunk: trees on $tree_nets"

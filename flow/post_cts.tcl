@@ -1,0 +1,307 @@
+# After the tree: macro clock pins back on it, subtrees balanced, then timing
+# repair against the constraints with the tree's latencies
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach name {clock_macro_pins clock_tree_roots} {
+  if { ![info exists ::$name] } {
+    error "post_cts: the trunk step left no $name"
+  }
+}
+if { ![info exists ::env(CLOCK_TREE_SDC)] } {
+  error "post_cts: CLOCK_TREE_SDC names no constraints file"
+}
+
+proc is_repeater { inst } {
+  global repeater_master
+  set master [[$inst getMaster] getName]
+  if { ![info exists repeater_master($master)] } {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    set repeater_master($master) [expr { $cell ne "" && ([get_property $cell is_buffer] \
+      || [get_property $cell is_inverter]) }]
+  }
+  return $repeater_master($master)
+}
+
+proc output_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  error "post_cts: [$inst getName] has no output"
+}
+
+# Nets and sink pins of the tree below a net, through buffers and inverters
+proc tree_below { net } {
+  set nets {}
+  set sinks {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set next {}
+    foreach net $queue {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        if { [is_repeater [$iterm getInst]] } {
+          lappend next [[output_iterm [$iterm getInst]] getNet]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set queue $next
+  }
+  return [list $nets $sinks]
+}
+
+proc late_arrival { iterm } {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+# Distance of a macro's clock from its target, or a large penalty where the
+# edge at its pins is slower than the limit
+proc macro_error { pin target slew_limit } {
+  set slew [get_property [sta::db_to_sta_pin $pin] slew_max_rise]
+  set error [expr { abs([late_arrival $pin] - $target) }]
+  if { $slew > $slew_limit } {
+    set error [expr { $error + 1000.0 + $slew }]
+  }
+  return $error
+}
+
+proc register_midpoint { sinks } {
+  set earliest inf
+  set latest -inf
+  foreach iterm $sinks {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set arrival [late_arrival $iterm]
+    set earliest [expr { min($earliest, $arrival) }]
+    set latest [expr { max($latest, $arrival) }]
+  }
+  if { $latest < $earliest } {
+    error "post_cts: a subtree has no registers"
+  }
+  return [expr { ($earliest + $latest) / 2.0 }]
+}
+
+proc add_buffer_at_root { root master name } {
+  set block [ord::get_db_block]
+  set driver [$root getFirstOutput]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    if { $iterm ne $driver } {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $output
+  set box [[$driver getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc iterm_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Macro clock pins, each macro on a buffer of its own. The nets tried for
+# its input are those on the way from the nearest registers up to the gate,
+# with the buffer beside the net's driver or beside the macro. The place is
+# kept that brings the pins closest to macro_lead before the registers'
+# midpoint, with an edge under macro_slew_limit there and least delay added
+# to the registers that the net already drives. The buffer's size is then
+# chosen the same way. Early macro clocks leave room for the macros' hold at
+# their inputs.
+set macro_lead 20.0
+set macro_slew_limit 50.0
+set macro_cell BUFx12f_ASAP7_75t_SL
+set macro_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set nearest_registers 6
+set macro_pins {}
+foreach entry $::clock_macro_pins {
+  lassign $entry inst_name pin_name root_name
+  dict lappend macro_pins [list $inst_name $root_name] $pin_name
+}
+dict for {key pin_names} $macro_pins {
+  lassign $key inst_name root_name
+  set inst [$block findInst $inst_name]
+  set root [$block findNet $root_name]
+  if { $inst == "NULL" || $root == "NULL" } {
+    error "post_cts: $inst_name or $root_name is gone"
+  }
+  if { ![info exists tree($root_name)] } {
+    set tree($root_name) [tree_below $root]
+    set register_middle($root_name) [register_midpoint [lindex $tree($root_name) 1]]
+  }
+  set target [expr { $register_middle($root_name) - $macro_lead }]
+
+  set name [string map {\\ "" [ _ ] _ . _} $inst_name]_clock
+  set pins [lmap pin_name $pin_names { $inst findITerm $pin_name }]
+  lassign [iterm_centre [lindex $pins 0]] pin_x pin_y
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_cell] ${name}_buffer]
+  [$buffer findITerm Y] connect $output
+  foreach pin $pins {
+    $pin connect $output
+  }
+  $buffer setPlacementStatus PLACED
+
+  set distances {}
+  foreach iterm [lindex $tree($root_name) 1] {
+    lassign [iterm_centre $iterm] x y
+    lappend distances [list $iterm [expr { abs($x - $pin_x) + abs($y - $pin_y) }]]
+  }
+  set candidates {}
+  foreach entry [lrange [lsort -real -index 1 $distances] 0 [expr { $nearest_registers - 1 }]] {
+    set net [[lindex $entry 0] getNet]
+    while { 1 } {
+      set driver [$net getFirstOutput]
+      if { [lsearch -exact $candidates $net] < 0 } {
+        lappend candidates $net
+      }
+      if { $net eq $root || $driver == "NULL" } {
+        break
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        if { [$iterm isInputSignal] } {
+          set net [$iterm getNet]
+        }
+      }
+    }
+  }
+  set places {}
+  foreach net $candidates {
+    lappend places [list $net - {*}[iterm_centre [$net getFirstOutput]]]
+    lappend places [list $net - $pin_x $pin_y]
+  }
+  set best_error inf
+  foreach candidate $places {
+    lassign $candidate net - x y
+    [$buffer findITerm A] disconnect
+    set neighbour [lindex [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]] 0]
+    set before [late_arrival $neighbour]
+    $buffer setLocation $x $y
+    [$buffer findITerm A] connect $net
+    set error [expr { [macro_error [lindex $pins 0] $target $macro_slew_limit] \
+      + 4.0 * abs([late_arrival $neighbour] - $before) }]
+    if { $error < $best_error } {
+      set best_error $error
+      set best $candidate
+    }
+  }
+  lassign $best net - x y
+  $buffer setLocation $x $y
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  set best_size $macro_cell
+  foreach size $macro_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    set error [macro_error [lindex $pins 0] $target $macro_slew_limit]
+    if { $error < $best_error } {
+      set best_error $error
+      set best_size $size
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best_size]
+  puts [format "post_cts: %-56s on %-24s %6.1f ps, target %6.1f, slew %5.1f" $inst_name \
+    [$net getName] [late_arrival [lindex $pins 0]] $target \
+    [get_property [sta::db_to_sta_pin [lindex $pins 0]] slew_max_rise]]
+}
+
+# Subtrees balanced at the midpoint of their registers' arrivals. An early
+# subtree gets buffers at its root, each sized to land closest to the
+# latest midpoint.
+set pad_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set pad_cell BUFx4f_ASAP7_75t_SL
+set tolerance 3.0
+dict for {region root_name} $::clock_tree_roots {
+  set root [$block findNet $root_name]
+  set tree($root_name) [tree_below $root]
+  set midpoint($region) [register_midpoint [lindex $tree($root_name) 1]]
+  puts [format "post_cts: %-9s registers' midpoint %6.1f ps" $region $midpoint($region)]
+}
+set latest [lindex [lsort -real [lmap {region value} [array get midpoint] { set value }]] end]
+dict for {region root_name} $::clock_tree_roots {
+  set root [$block findNet $root_name]
+  set reference [lindex [lsearch -all -inline -not -exact [$root getITerms] [$root getFirstOutput]] 0]
+  set start [late_arrival $reference]
+  set count 0
+  while { $latest - $midpoint($region) > $tolerance && $count < 16 } {
+    set buffer [add_buffer_at_root $root $pad_cell ${root_name}_pad$count]
+    set best_error inf
+    foreach size $pad_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      set shifted [expr { $midpoint($region) + [late_arrival $reference] - $start }]
+      if { abs($latest - $shifted) < $best_error } {
+        set best_error [expr { abs($latest - $shifted) }]
+        set best_size $size
+      }
+    }
+
+    # A pad that overshoots by more than the gap it closes is taken out again
+    if { $best_error >= $latest - $midpoint($region) } {
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          $iterm disconnect
+          $iterm connect $root
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_size]
+    incr count
+    set midpoint($region) [expr { $midpoint($region) + [late_arrival $reference] - $start }]
+    set start [late_arrival $reference]
+  }
+  puts [format "post_cts: %-9s %2d buffers at the root, midpoint %6.1f ps" $region $count $midpoint($region)]
+}
+
+# Every cell of the clock network stays as it is through repair
+foreach {region root_name} [concat $::clock_tree_roots [list pclk [[[$block findBTerm pclk] getNet] getName]]] {
+  foreach net [lindex [tree_below [$block findNet $root_name]] 0] {
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" } {
+      set_dont_touch [sta::db_to_sta_inst [$driver getInst]]
+    }
+  }
+}
+
+# Constraints again, now with propagated clocks and port budgets that
+# follow the tree
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+estimate_parasitics -placement
+
+# Setup at the slow corner and hold at the fast one
+set cells_before [llength [$block getInsts]]
+repair_timing_helper
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+puts "post_cts: repair added [expr { [llength [$block getInsts]] - $cells_before }] cells"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
