@@ -378,10 +378,174 @@ report [expr { $scan_flops > 0 && [llength $plain] == 0 ? "PASS" : "FAIL" }] sca
   "$scan_flops scan flops, [llength $plain] plain flops outside synchronizers [examples $plain]"
 report [expr { $scan_flops > 0 && [llength $off_enable] == 0 ? "PASS" : "FAIL" }] scan_enable \
   "[llength $off_enable] scan flops whose SE does not come from scan_en [examples $off_enable]"
+# Chains: 16 on clk_core and one on pclk, each from scan_in to scan_out of the
+# same index, of near-equal length on clk_core, and with no synchronizer flop
+# in or at the end of a chain. Buffers and inverters on the way are passed.
+set core_chains 16
+set length_spread 0.02
+
+proc trace_driver { net } {
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] } {
+      return [list inst $inst]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list open ""]
+}
+
+proc clock_root { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  set gate ungated
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    set bterms [$net getBTerms]
+    if { [llength $bterms] > 0 } {
+      return [list [[lindex $bterms 0] getName] $gate]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set source [$driver getInst]
+    set master_name [[$source getMaster] getName]
+    if { [string match ICG* $master_name] } {
+      if { $gate eq "ungated" } {
+        set gate [$source getName]
+      }
+      set net [[$source findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|HB|CKINV)} $master_name] } {
+      set net [[$source findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list none $gate]
+}
+
+set chain_faults {}
+set on_chain {}
+set core_lengths {}
+set apb_length 0
+set crossing_regions 0
+set chain_wire 0.0
+for { set chain 0 } { $chain <= $core_chains } { incr chain } {
+  set expected_clock [expr { $chain < $core_chains ? "clk_core" : "pclk" }]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if { $out_port == "NULL" } {
+    lappend chain_faults "no scan_out\[$chain\]"
+    continue
+  }
+  lassign [trace_driver [$out_port getNet]] kind item
+  set length 0
+  set clocks {}
+  set gates {}
+  set previous_box ""
+  while { $kind eq "inst" } {
+    set name [$item getName]
+    set master_name [[$item getMaster] getName]
+    if { [string match -nocase "*sync*" $name] } {
+      lappend chain_faults "chain $chain [expr { $length == 0 ? "ends on" : "passes" }] synchronizer flop $name"
+      break
+    }
+    if { ![string match SDF* $master_name] } {
+      lappend chain_faults "chain $chain reaches $name ($master_name)"
+      break
+    }
+    if { [dict exists $on_chain $name] } {
+      lappend chain_faults "chain $chain meets $name of chain [dict get $on_chain $name] again"
+      break
+    }
+    dict set on_chain $name $chain
+    incr length
+    lassign [clock_root $item] clock gate
+    if { $clock ni $clocks } {
+      lappend clocks $clock
+    }
+    if { $gate ni $gates } {
+      lappend gates $gate
+    }
+    set box [$item getBBox]
+    if { $previous_box ne "" } {
+      set chain_wire [expr { $chain_wire + abs([$box xMin] - [lindex $previous_box 0]) \
+        + abs([$box yMin] - [lindex $previous_box 1]) }]
+    }
+    set previous_box [list [$box xMin] [$box yMin]]
+    lassign [trace_driver [[$item findITerm SI] getNet]] kind item
+  }
+  if { $kind eq "open" } {
+    lappend chain_faults "chain $chain is open after $length flops"
+  } elseif { $kind eq "port" && $item ne "scan_in\[$chain\]" } {
+    lappend chain_faults "chain $chain starts at $item"
+  } elseif { $kind eq "port" && $length == 0 } {
+    lappend chain_faults "chain $chain holds no flop"
+  }
+  if { [llength $clocks] > 1 } {
+    lappend chain_faults "chain $chain crosses clocks [join $clocks /]"
+  } elseif { [llength $clocks] == 1 && $clocks ne $expected_clock } {
+    lappend chain_faults "chain $chain is on $clocks, expected $expected_clock"
+  }
+  if { [llength $gates] > 1 } {
+    incr crossing_regions
+  }
+  if { $chain < $core_chains } {
+    lappend core_lengths $length
+  } else {
+    set apb_length $length
+  }
+}
+
+# scan_in ports feed only chains
+foreach bterm [$block getBTerms] {
+  if { ![string match {scan_in\[*\]} [$bterm getName]] || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [string match -nocase "*sync*" [$inst getName]] } {
+      lappend chain_faults "[$bterm getName] drives synchronizer flop [$inst getName]"
+    }
+  }
+}
+
+set scan_ports [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_out\[*\]}]]
+if { $scan_ports != $core_chains + 1 } {
+  lappend chain_faults "$scan_ports scan_out ports, expected [expr { $core_chains + 1 }]"
+}
 if { $open_inputs > 0 } {
-  report SKIP chains "$open_inputs scan inputs open: the chains are stitched after global placement"
+  lappend chain_faults "$open_inputs scan inputs open"
+}
+set missed [expr { $scan_flops - [dict size $on_chain] }]
+if { $missed > 0 } {
+  lappend chain_faults "$missed scan flops on no chain"
+}
+set shortest 0
+set longest 0
+if { [llength $core_lengths] > 0 } {
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  set longest [tcl::mathfunc::max {*}$core_lengths]
+  if { $shortest == 0 || $longest > (1.0 + $length_spread) * $shortest } {
+    lappend chain_faults "clk_core chains of $shortest to $longest flops, more than [expr { round($length_spread * 100) }]% apart"
+  }
+}
+set chain_text [format "clk_core chains of %d to %d flops, %d across regional gates, pclk chain %d, %.0f um between flops" \
+  $shortest $longest $crossing_regions $apb_length [microns $chain_wire]]
+if { [llength $chain_faults] > 0 } {
+  report FAIL chains "[llength $chain_faults] faults [examples $chain_faults], $chain_text"
+  foreach fault [lrange $chain_faults 0 19] {
+    puts "     $fault"
+  }
 } else {
-  report SKIP chains "scan inputs are connected, and this check does not trace the chains"
+  report PASS chains $chain_text
 }
 
 # Placed density of each region
