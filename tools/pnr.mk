@@ -1,4 +1,4 @@
-# Floorplan and placement: OpenROAD-flow-scripts run on laypnr, pictures in openroad
+# Layout: OpenROAD-flow-scripts run on laypnr, pictures in openroad
 
 LAYOUT_DIR ?= $(if $(BUILD),$(BUILD),build)/layout
 LAYOUT_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/occlusion_pme.v)
@@ -15,6 +15,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(LAYOUT_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+	SCAN_CHAIN_LIST=$(abspath $(LAYOUT_DIR))/scan_chains.tsv \
 	SDC_FILE=$(ORFS_RESULTS)/1_2_yosys.sdc
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
@@ -31,22 +32,32 @@ SLOW_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_*VT_SS_
 	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(ASAP7_LIB)/$(macro).lib)
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/floorplan.tcl \
-	flow/pins.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk
+	flow/pins.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl flow/unit_regions.tcl
+PLACE_INPUTS = flow/config.mk $(wildcard flow/scan_stitch.tcl)
+CTS_INPUTS = flow/config.mk $(wildcard flow/clock_trunk.tcl flow/post_cts.tcl) $(wildcard constraints/*.sdc)
+GRT_INPUTS = flow/config.mk $(wildcard flow/global_route.tcl)
+ROUTE_INPUTS = flow/config.mk $(wildcard flow/detail_route.tcl)
+FINAL_INPUTS = flow/config.mk $(wildcard flow/final_rc.tcl)
 
-.PHONY: floorplan place ir-floorplan check-floorplan check-floorplan-case place-report pictures \
+.PHONY: floorplan place cts grt route final ir-floorplan check-floorplan check-floorplan-case place-report pictures \
 	layout-clean FORCE
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
+cts: $(LAYOUT_DIR)/cts.def
+grt: $(LAYOUT_DIR)/grt.def
+route: $(LAYOUT_DIR)/route.def
+final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
 # A stage is redone when the content of its inputs changes, not their dates.
 $(LAYOUT_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(if $(filter floorplan,$*),$(FLOORPLAN_INPUTS),$(PLACE_INPUTS)) > $@.new
+	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .SECONDEXPANSION:
+$(LAYOUT_DIR)/floorplan.inputs: | $$(LAYOUT_NETLIST)
+
 $(LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.inputs | $$(LAYOUT_NETLIST)
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(ORFS_RESULTS)
@@ -64,6 +75,37 @@ $(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place.inputs
 	cp $(ORFS_RESULTS)/3_place.odb $(LAYOUT_DIR)/place.odb
 	cp $(ORFS_RESULTS)/3_place.sdc $(LAYOUT_DIR)/place.sdc
 	LAYOUT_DB=$(LAYOUT_DIR)/place.odb LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+# Each later stage starts from the database that the stage before it saved.
+$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/cts.inputs
+	$(ORFS_MAKE) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(LAYOUT_DIR)/cts.odb
+	LAYOUT_DB=$(LAYOUT_DIR)/cts.odb LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+$(LAYOUT_DIR)/grt.def: $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/grt.inputs
+	$(ORFS_MAKE) do-grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(LAYOUT_DIR)/grt.odb
+	LAYOUT_DB=$(LAYOUT_DIR)/grt.odb LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+# The flow stops on a route with opens. The database is kept (flow/detail_route.tcl)
+# and the rest goes on, because the sign-off routing check then counts every
+# open and fault; any other failure stops here.
+$(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/grt.def $(LAYOUT_DIR)/route.inputs
+	$(ORFS_MAKE) do-5_2_route || grep -q 'Design has unrouted nets' $(ORFS_WORK)/logs/asap7/occlusion_pme/base/5_2_route.log
+	$(ORFS_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $(LAYOUT_DIR)/route.odb
+	LAYOUT_DB=$(LAYOUT_DIR)/route.odb LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+# The final database, its DEF, netlist and SDC, and the GDS merged by KLayout
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/route.def $(LAYOUT_DIR)/final.inputs
+	$(ORFS_MAKE) do-finish
+	cp $(ORFS_RESULTS)/6_final.def $@
+	cp $(ORFS_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
+	cp $(ORFS_RESULTS)/6_final.sdc $(LAYOUT_DIR)/final.sdc
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def
+	$(ORFS_MAKE) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # Static IR drop at the floorplan from the bumps, with the macros' powers
 ir-floorplan: $(LAYOUT_DIR)/floorplan.def
@@ -83,7 +125,7 @@ check-floorplan: $(LAYOUT_DIR)/place.def
 # The check must fail on a small design that breaks each of its rules
 FLOORPLAN_CASE = tests/cases/floorplan_bad
 FLOORPLAN_CASE_RULES = outline utilization orientation macro_place keepout channels pin_sides pin_groups \
-	layers scan_swap scan_enable regions
+	layers scan_swap scan_enable chains regions
 
 check-floorplan-case:
 	@mkdir -p $(LAYOUT_DIR)

@@ -4,7 +4,7 @@ SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/occlusion_pme.v
 SYNTH_INPUTS := $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: synth equivalence
+.PHONY: synth equivalence equivalence-final
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/vt_share.txt
 
@@ -44,4 +44,28 @@ $(BUILD)/eqcheck/pass: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
 	sed -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd, -)|" \
 	  -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -n 3 eqcheck.out; exit $$status
+	touch $@
+
+# The final netlist of the layout against the RTL. The chains drive scan_out
+# in the netlist, where the RTL ties it low, so the port is taken off both
+# sides, and scan_en is held at 0 as above. Synthesis's stages no longer
+# match the cells after placement, repair and the clock tree, so this job
+# has no hints.
+EQ_FINAL_DIR = $(realpath $(BUILD))/eqcheck_final
+
+equivalence-final: $(BUILD)/eqcheck_final/pass
+
+$(BUILD)/eqcheck_final/pass: $(LAYOUT_DIR)/final.def tools/eqcheck.yaml.in
+	rm -rf $(EQ_FINAL_DIR)
+	mkdir -p $(EQ_FINAL_DIR)/in
+	gatesyn ref --top occlusion_pme -G LANES=$(LANES) $$(sed 's/^/--lib /' $(SYNTH_DIR)/liberty.txt) \
+	  --remove-port scan_out -o $(EQ_FINAL_DIR)/in/reference.v --findings $(EQ_FINAL_DIR)/in/reference.found \
+	  $(RTL) 2> $(EQ_FINAL_DIR)/reference.log
+	sed -e '/^module occlusion_pme/,/);/{/^ *scan_out,$$/d}' -e 's/^ output \[16:0\] scan_out;/ wire [16:0] scan_out;/' \
+	  $(LAYOUT_DIR)/final.v > $(EQ_FINAL_DIR)/in/netlist.v
+	! grep -q '^ *output .*scan_out' $(EQ_FINAL_DIR)/in/netlist.v
+	sed -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd, -)|" \
+	  -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' -e '/^hints:/d' \
+	  tools/eqcheck.yaml.in > $(EQ_FINAL_DIR)/job.yaml
+	cd $(EQ_FINAL_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -n 3 eqcheck.out; exit $$status
 	touch $@

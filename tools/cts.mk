@@ -1,0 +1,37 @@
+# Trunk report of the clock tree, both corners, in laypnr sessions
+
+# This file is read before pnr.mk, whose layout folder the targets below
+# name, so the same default stands here.
+LAYOUT_DIR ?= $(if $(BUILD),$(BUILD),build)/layout
+
+FAST_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_*VT_FF_nldm_*)) \
+	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(ASAP7_LIB)/$(macro).lib)
+CLOCK_REPORT_DB ?= $(LAYOUT_DIR)/cts.odb
+CLOCK_REPORT_SPEF ?=
+CLOCK_CASE = tests/cases/clock_detuned
+
+.PHONY: clock-report clock-report-case
+
+# One session a corner, each with that corner's libraries alone
+CLOCK_REPORT_RUN = CLOCK_DB=$(1) CLOCK_SDC=$(LAYOUT_SDC) CLOCK_SPEF=$(CLOCK_REPORT_SPEF) \
+	CLOCK_CORNER=$(2) CLOCK_LIBS="$(3)" $(PNR_RUN) scripts/clock_report.tcl
+
+clock-report:
+	@status=0; \
+	$(call CLOCK_REPORT_RUN,$(CLOCK_REPORT_DB),slow,$(SLOW_LIBS)) > $(LAYOUT_DIR)/clock_report_slow.log 2>&1 || status=1; \
+	$(call CLOCK_REPORT_RUN,$(CLOCK_REPORT_DB),fast,$(FAST_LIBS)) > $(LAYOUT_DIR)/clock_report_fast.log 2>&1 || status=1; \
+	grep -h '^CLOCK' $(LAYOUT_DIR)/clock_report_slow.log $(LAYOUT_DIR)/clock_report_fast.log; \
+	for corner in slow fast; do \
+	  grep -q "^CLOCK PASS $$corner" $(LAYOUT_DIR)/clock_report_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The report must fail on the tree with one lane's subtree made late
+clock-report-case:
+	CASE_DB=$(LAYOUT_DIR)/cts.odb CASE_OUT=$(LAYOUT_DIR)/clock_detuned.odb $(PNR_RUN) $(CLOCK_CASE)/detune.tcl \
+	  > $(LAYOUT_DIR)/clock_detune.log 2>&1 || { tail -20 $(LAYOUT_DIR)/clock_detune.log; exit 1; }
+	-$(call CLOCK_REPORT_RUN,$(LAYOUT_DIR)/clock_detuned.odb,slow,$(SLOW_LIBS)) \
+	  > $(LAYOUT_DIR)/clock_report_case.log 2>&1
+	@grep '^CLOCK' $(LAYOUT_DIR)/clock_report_case.log
+	@grep -q '^CLOCK FAIL slow: .*clk_core skew' $(LAYOUT_DIR)/clock_report_case.log \
+	  || { echo "clock-report-case: the detuned tree was not failed for skew"; exit 1; }
