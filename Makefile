@@ -10,7 +10,7 @@ ifeq ($(RTL),)
 $(error design.json gives no RTL files)
 endif
 
-.PHONY: all model signoff-ci signoff-early ci vt-share signoff FORCE
+.PHONY: all model signoff-ci signoff-early signoff-layout power-sources ci vt-share signoff FORCE
 
 all: synth
 
@@ -31,11 +31,26 @@ signoff-ci:
 signoff-early: $(BUILD)/layout/place.def
 	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) --early $< --out $(BUILD)/signoff_early
 
-# Everything CI runs, as far as the layout goes today.
-ci: signoff-ci synth equivalence floorplan ir-floorplan place check-floorplan check-floorplan-case place-report signoff-early
+# The routed layout: legal placement and macros, connected supplies, routes
+# without opens or router faults, every endpoint constrained, every
+# exception matched, and slack in both modes at both corners. What fails
+# must stand in signoff/pending.
+LAYOUT_CHECKS = placement,macros,grid,routing,constrained,exceptions,sdc,slack
 
-# The whole sign-off build is not set up yet, so it fails rather than pass
-# without running.
-signoff:
-	@echo "signoff: the layout flow does not reach a routed design yet" >&2
-	@exit 1
+signoff-layout: $(BUILD)/layout/final.def $(BUILD)/layout/final.gds
+	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --only $(LAYOUT_CHECKS) \
+	  --out $(BUILD)/signoff_layout
+
+# The bump sources in the sign-off configuration must be those of this floorplan
+power-sources: $(BUILD)/layout/floorplan.def
+	cmp $(BUILD)/layout/power_sources.toml signoff/power_sources.toml
+
+# Everything CI runs
+ci: signoff-ci synth equivalence xreset xreset-case floorplan power-sources ir-floorplan \
+	place check-floorplan check-floorplan-case place-report signoff-early scan-shift-broken final \
+	equivalence-final xreset-netlist scan-shift-final clock-report clock-report-case signoff-layout
+
+# The whole sign-off run on a layout built from this checkout
+signoff: final
+	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff
+

@@ -262,6 +262,67 @@ the lane's R buffer and lookup) take about eight cycles, so full rate holds
 up to about 72 cycles of memory read latency. Beyond that the rate falls in
 proportion (the ``latency`` run shows it at 120 cycles).
 
+Floorplan
+---------
+
+The core is 278.59 x 139.05 um inside a 2.16 um margin (die 282.94 x
+143.63 um), sized by the flow from 62% utilization of the synthesized cells
+and macros at a height of half the width. ``flow/floorplan.tcl`` divides it
+into regions from each unit's synthesized area at about 57% local density,
+so that scan, the tree, hold buffers and repair still fit. The unit of an
+unnamed gate is that of the first named cell that it feeds
+(``flow/unit_regions.tcl``). The regions of the present floorplan:
+
+========  ================  ================  ==========  =========  ==================================
+Region    x (um)            y (um)            Cells um2   Density    Contents
+========  ================  ================  ==========  =========  ==================================
+north     2.16 to 280.75    129.06 to 141.21  2030        0.60       host tap, descriptor port registers
+south     2.16 to 280.75    2.16 to 8.37      129         0.07       APB, completion port registers
+west      2.16 to 11.34     8.37 to 129.06    643         0.58       AXI read front end
+lane0     11.34 to 88.02    8.37 to 129.06    3459        0.57       lane 0 and its through-path stages
+lane1     88.02 to 165.56   8.37 to 129.06    3521        0.57       lane 1
+spine     165.56 to 197.21  8.37 to 129.06    1373        0.57       scheduler, match, queue and its RAM
+lane2     197.21 to 274.37  8.37 to 129.06    3496        0.57       lane 2
+east      274.37 to 280.75  8.37 to 129.06    433         0.56       AXI write back end
+========  ================  ================  ==========  =========  ==================================
+
+Densities are of synthesized cells over the region's free area (the core
+less its macros), from run r08.
+The regions only size the floorplan and are checked at placement; they are
+not placement fences (run r04 says why).
+
+In each lane column the ten regfiles stand in four stacks. The first two
+(MY, then R0) face each other across a channel of about 21 um, as do the
+last two; the middle pair stands back to back, 0.54 um apart, and so do the
+last stack of one lane and the first of the next. The third and fourth
+stacks hold two regfiles each above the tag RAM, which takes the bottom of
+the fourth stack and faces the free corner under the third. The descriptor
+RAM sits in the south part of the spine, its pins facing west. Each macro
+is placed by ``place_macro``, which puts its M4 pins on tracks, and is then
+moved by at most half an M5 track so that its pins lie halfway between two
+M5 tracks (run r08).
+
+Pins are grouped at the middle of their edges: host tap and descriptors on
+the north edge, source read on the west, destination write on the east,
+APB and completions on the south (2,154 ports). ``clk_core`` enters at the
+north edge's centre. ``scripts/check_floorplan.tcl`` holds the placed
+design to these rules, to the utilization, the macro keep-outs and the scan
+structure, and fails on ``tests/cases/floorplan_bad``.
+
+Scan
+----
+
+Every flop but the synchronizers is swapped for the kit's scan flop after
+the floorplan (``flow/scan_swap.tcl``), and after global placement the
+flops are stitched by location (``flow/scan_stitch.tcl``) into 16 chains
+of 1,606 or 1,607 flops on ``clk_core`` and one of 122 on ``pclk``. No
+chain crosses between the two clocks, and no synchronizer is on a chain.
+Four ``clk_core`` chains pass from one regional gate's subtree to
+another's. The subtrees are balanced to each other, and shift runs at
+100 MHz, so no lock-up latch is used. The kit's scan flop has only an
+inverted output, so every stage of a chain inverts. ``scan_en`` has its own
+buffer tree of at most 16 loads a buffer.
+
 Clocks
 ------
 

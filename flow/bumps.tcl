@@ -7,10 +7,10 @@ set dbu [$block getDbUnitsPerMicron]
 # We assume the chip's bump array: 16 um pads on a 40 um pitch for each
 # rail, VSS offset from VDD by half a pitch in both directions, centred on
 # the die. M9 is thin, so a pad is modelled by feed points on every strap of
-# its net under it, at the middle and near both pad edges.
+# its net under it, one every 1.6 um (the strap's width) along the pad.
 set bump_pitch 40.0
 set pad_size 16.0
-set point_offsets {-7.0 0.0 7.0}
+set point_offsets {-7.2 -5.6 -4.0 -2.4 -0.8 0.8 2.4 4.0 5.6 7.2}
 set supply_volts $::env(SUPPLY_VOLTS)
 
 set die [$block getDieArea]

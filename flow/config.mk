@@ -46,14 +46,15 @@ export MAX_ROUTING_LAYER = M7
 
 # Clock tree: our own trunk to the regional gates, the tree builder below
 # them, then the constraints read again with the tree's latencies and setup
-# repaired at the slow corner and hold at the fast one. The margin keeps some
-# hold in hand for the macro inputs.
+# repaired at the slow corner and hold at the fast one. The margins keep some
+# slack in hand for the macro inputs and for the difference between the
+# flow's parasitics and sign-off's extraction (6 ps of setup in run r09).
 export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(DESIGN_FLOW_DIR)/../constraints/func.sdc
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
 
 # Routing
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/detail_route.tcl

@@ -12,8 +12,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # M6 is the only horizontal layer over the regfile stacks, so its straps
-# stand at twice the pitch of those on M5.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+# are narrow. At the pitch of the M5 straps they still meet every macro
+# strap every 5.4 um, which holds the drop inside the macros.
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
 
 # M8 and M9 as dense as their rules allow: straps of 1.6 um need 1.0 um of space

@@ -285,6 +285,28 @@ foreach {region root_name} [concat $::clock_tree_roots [list pclk [[[$block find
   }
 }
 
+# The scan_en tree was built before the trunk moved the regional gates to
+# their taps, and held fixed since. Its gate branches are now long, so it is
+# released for the slew repair after global routing.
+foreach inst [$block getInsts] {
+  if { [string match scan_en_buffer_* [$inst getName]] } {
+    $inst setDoNotTouch 0
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
+  }
+}
+
+# Port buffers stay, so that no repair rewrites a port into its logic
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if { [is_repeater $inst] } {
+    set_dont_touch [sta::db_to_sta_inst $inst]
+  }
+}
+
 # Constraints again, now with propagated clocks and port budgets that
 # follow the tree
 set ::clock_tree_built 1
