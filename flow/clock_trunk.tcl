@@ -258,7 +258,10 @@ dict for {region gate} $gates {
 }
 set tree_nets [concat [dict values $::clock_tree_roots] [[[$block findBTerm pclk] getNet] getName]]
 # Each tree is built as short as it can be, since the post-tree step pads
-# the early ones itself.
+# the early ones itself. Leaf clusters stay within 20 um: a cluster of 28 um
+# in the south strip was routed round the congestion there to 197 um of wire
+# and reached 110 ps of slew at the typical corner (run r09), where sign-off
+# allows 60 ps.
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -max_skew 20 -no_tree_balance \
-  -sink_clustering_enable -repair_clock_nets]
+  -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets]
 puts "clock_trunk: trees on $tree_nets"

@@ -48,13 +48,14 @@ export MAX_ROUTING_LAYER = M7
 # them, then the constraints read again with the tree's latencies and setup
 # repaired at the slow corner and hold at the fast one. The margins keep some
 # slack in hand for the macro inputs and for the difference between the
-# flow's parasitics and sign-off's extraction (6 ps of setup in run r09).
+# flow's parasitics and sign-off's extraction, which cost 6 ps of setup in
+# run r09 and 26 ps in run r10 on the scheduler's slot loads into lane 0.
 export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CLOCK_TREE_SDC = $(DESIGN_FLOW_DIR)/../constraints/func.sdc
+export CLOCK_TREE_SDC = $(DESIGN_FLOW_DIR)/flow.sdc
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 30
 
 # Routing
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/detail_route.tcl
