@@ -2,7 +2,7 @@
 
 LAYOUT_DIR ?= $(if $(BUILD),$(BUILD),build)/layout
 LAYOUT_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/occlusion_pme.v)
-LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SDC ?= flow/flow.sdc
 LAYOUT_THREADS ?= 8
 PNR_EXE ?= /usr/local/bin/laypnr
 PICTURE_EXE ?= openroad
@@ -31,7 +31,7 @@ TYPICAL_VOLTS = 0.70
 SLOW_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_*VT_SS_nldm_*)) \
 	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(ASAP7_LIB)/$(macro).lib)
 
-FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk flow/floorplan.tcl \
+FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) flow/config.mk flow/floorplan.tcl \
 	flow/pins.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl flow/unit_regions.tcl
 PLACE_INPUTS = flow/config.mk $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS = flow/config.mk $(wildcard flow/clock_trunk.tcl flow/post_cts.tcl) $(wildcard constraints/*.sdc)
@@ -149,9 +149,12 @@ place-report: $(LAYOUT_DIR)/place.def
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DIR=$(LAYOUT_DIR) \
 	PICTURE_LAYERS=M2-M7 $(PICTURE_EXE) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit scripts/picture.tcl
 
+# The README's pictures are reduced copies of the placed layout and its map
 pictures: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place.def
 	PICTURE_DEF=$(LAYOUT_DIR)/floorplan.def PICTURE_CONGESTION=0 $(PICTURE_RUN)
 	PICTURE_DEF=$(LAYOUT_DIR)/place.def PICTURE_CONGESTION=1 $(PICTURE_RUN)
+	convert $(LAYOUT_DIR)/place_layout.png -resize 800x doc/layout.png
+	convert $(LAYOUT_DIR)/place_congestion.png -resize 800x doc/congestion.png
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
