@@ -35,3 +35,66 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - not routed
      - 15,669 cells + 10,915 macros (68.9% of the core)
      - ``r02_first_placement.rst``
+   * - r03 first route, stock clock tree
+     - detailed route
+     - -13.5 (global route, repair taken back)
+     - -514 (global route)
+     - met after 8,585 buffers, then taken back
+     - 7% of the die above 100%, tightest 142%
+     - 3,297
+     - not measured
+     - ``r03_first_route.rst``
+   * - r04 lane logic held in its column (failed)
+     - global route
+     - not judged
+     - not judged
+     - not judged
+     - 27.6% of the die above 100%, tightest 194%
+     - not routed
+     - not measured
+     - ``r04_placement_regions.rst``
+   * - r05 own trunk, M6 straps at 10.8 um, gaps between stacks
+     - detailed route
+     - not judged
+     - not judged
+     - not judged
+     - 4.8% above 100%, tightest 126%
+     - 3,191
+     - not measured
+     - ``r05_trunk_and_m6.rst``
+   * - r06 straps kept clear of the macro pins
+     - detailed route
+     - not judged
+     - not judged
+     - not judged
+     - 3.9% above 100%, tightest 119%
+     - 3,119
+     - not measured
+     - ``r06_macro_grid_halo.rst``
+   * - r07 macro pins on M5 tracks (stopped)
+     - detailed route, round 6
+     - not judged
+     - not judged
+     - not judged
+     - 5.0% above 100%, tightest 132%
+     - 5,672 at round 6
+     - not measured
+     - ``r07_pins_on_m5_tracks.rst``
+   * - r08 macro pins between M5 tracks
+     - GDS
+     - not judged
+     - not judged
+     - not judged
+     - 5.0% above 100%
+     - 80
+     - not measured
+     - ``r08_pins_between_tracks.rst``
+   * - r09 scan chains, first whole sign-off run
+     - GDS, whole sign-off run
+     - -5.96 (sign-off, SS func)
+     - -9.5 (2 endpoints)
+     - +0.0 or better at every corner (sign-off)
+     - 4.6% above 100%, tightest 122%
+     - 68 (router), 34 shorts in the layout check
+     - 17,976 cells in a 38,737 core
+     - ``r09_scan_and_route_eco.rst``
