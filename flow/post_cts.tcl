@@ -324,6 +324,58 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 puts "post_cts: repair added [expr { [llength [$block getInsts]] - $cells_before }] cells"
+
+# Legalizing spreads a chain of pads that stood on one spot, so a subtree
+# with many pads comes out late: the ungated one was 23 ps behind the gated
+# ones in run r11. While the latest subtree is more than the tolerance
+# behind the next, its first pad is taken out again.
+proc subtree_midpoints { } {
+  set block [ord::get_db_block]
+  set midpoints {}
+  dict for {region root_name} $::clock_tree_roots {
+    dict set midpoints $region [register_midpoint [lindex [tree_below [$block findNet $root_name]] 1]]
+  }
+  return $midpoints
+}
+for { set trim 0 } { $trim < 4 } { incr trim } {
+  set midpoints [subtree_midpoints]
+  set order [lsort -real -decreasing -stride 2 -index 1 $midpoints]
+  lassign $order late_region late_midpoint - next_midpoint
+  if { $late_midpoint - $next_midpoint <= $tolerance } {
+    break
+  }
+  set root [$block findNet [dict get $::clock_tree_roots $late_region]]
+  set pad NULL
+  foreach iterm [$root getITerms] {
+    if { [string match *_pad*_buffer [[$iterm getInst] getName]] && [$iterm isInputSignal] } {
+      set pad [$iterm getInst]
+    }
+  }
+  if { $pad == "NULL" } {
+    break
+  }
+  set output [[$pad findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $root
+      $load setDoNotTouch $held
+    }
+  }
+  $pad setDoNotTouch 0
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "post_cts: %-9s one pad taken out, it was %.1f ps behind" $late_region \
+    [expr { $late_midpoint - $next_midpoint }]]
+}
+dict for {region value} [subtree_midpoints] {
+  puts [format "post_cts: %-9s registers' midpoint %6.1f ps after repair" $region $value]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

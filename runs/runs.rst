@@ -98,3 +98,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 68 (router), 34 shorts in the layout check
      - 17,976 cells in a 38,737 core
      - ``r09_scan_and_route_eco.rst``
+   * - r10 fixes from r09 (CI build of e75321d, and a scratch build)
+     - GDS, layout and timing checks of sign-off
+     - -15.9 (CI) and -23.5 (scratch), SS func
+     - -181 (CI, 32 ends)
+     - met (CI), -19.6 (scratch)
+     - 6.6% above 100%, tightest 134% (scratch)
+     - about 160 (CI) and 240 (scratch) markers
+     - not measured
+     - ``r10_signoff_fixes.rst``
