@@ -107,3 +107,21 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - about 160 (CI) and 240 (scratch) markers
      - not measured
      - ``r10_signoff_fixes.rst``
+   * - r11 CI build of aa2cb56, whole sign-off run
+     - GDS, whole sign-off run
+     - +14.7
+     - 0
+     - +8.0
+     - not read
+     - 66 markers, 25 shorts; 9 LVS shorts
+     - 17,519 cells in a 38,737 core
+     - ``r11_first_clean_build.rst``
+   * - r12 CI build of c61d793
+     - GDS, layout and timing checks
+     - -9.6 (4 ends)
+     - -20.1
+     - met
+     - not read
+     - about 50 markers, 24 shorts
+     - not read
+     - ``r12_pad_trim.rst``
