@@ -353,6 +353,42 @@ half the die. ``pclk`` has a small tree of its own.
 The block is one flat level with no hardened partition, so its own timing
 run is already flat and no separate flat-timing script is needed.
 
+Clock tree
+~~~~~~~~~~
+
+A root buffer at the ``clk_core`` pin drives one arm buffer for each
+regional gate at the branch point, in the spine just above the descriptor
+RAM (``flow/clock_trunk.tcl``). Each gate stands at its tap: a lane's in
+its own column, level with the branch point and as near its registers as
+the column allows, and the shared gate at the branch point. The arm buffers
+are sized, and padded at the tap where sizing is not enough, until the gate
+inputs are within 3 ps of each other. The registers on the ungated clock
+(tap port registers, skid buffer, status crossing and the always-on group)
+hang on a leaf net of their own from the branch point. The trunk nets carry
+a non-default rule of double width and spacing on M4 to M7.
+
+The tree builder grows each gated net, the ungated leaf net and ``pclk``
+alone, with leaf clusters of at most 20 um. After the tree
+(``flow/post_cts.tcl``) every macro clock pin gets a buffer of its own, hung
+so that it is clocked about 20 ps before its region's registers, to ease
+the macro inputs' hold. Each subtree is then padded at its root to the
+latest, at the midpoint of its registers' arrivals, the constraints are
+read again with propagated clocks, and setup and hold are repaired. A pad
+that legalizing has made late is taken out again.
+
+``make clock-report`` reports, at each corner, the arrival at each gate
+input and the earliest, mean and latest arrival in each region, and fails
+on the limits of the specification. From run r12, placement parasitics:
+
+===========================  ==========  ==========
+Measured after the tree      SS          FF
+===========================  ==========  ==========
+Gate inputs spread           1.6 ps      5.5 ps
+Insertion, clk_core          346.0 ps    228.6 ps
+Skew, clk_core               56.0 ps     34.1 ps
+Insertion, pclk              71.6 ps     45.7 ps
+===========================  ==========  ==========
+
 Power grid
 ----------
 
