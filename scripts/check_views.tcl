@@ -1,0 +1,238 @@
+#!/usr/bin/env tclsh
+# Hand-off views against the netlist's ports: tclsh scripts/check_views.tcl FOLDER [DESIGN]
+
+if {[llength $argv] < 1 || [llength $argv] > 2} {
+  puts stderr "usage: tclsh scripts/check_views.tcl FOLDER \[DESIGN\]"
+  exit 2
+}
+lassign $argv folder design
+if {$design eq ""} {
+  set design occlusion_pme
+}
+set corners {SS TT FF}
+set modes {func scan_shift}
+set clock clk_core
+
+set failures 0
+proc report {status rule text} {
+  if {$status eq "FAIL"} {
+    incr ::failures
+  }
+  puts [format "%-4s %-10s %s" $status $rule $text]
+}
+
+proc examples {items} {
+  if {[llength $items] == 0} {
+    return ""
+  }
+  set shown [lrange $items 0 4]
+  if {[llength $items] > 5} {
+    lappend shown "and [expr {[llength $items] - 5}] more"
+  }
+  return " ([join $shown {, }])"
+}
+
+proc usable {path} {
+  return [expr {[file isfile $path] && [file size $path] > 0}]
+}
+
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# Pins that one view has and the netlist lacks, the reverse, and those whose
+# direction differs
+proc compare {ports pins} {
+  set faults {}
+  dict for {name direction} $pins {
+    if {![dict exists $ports $name]} {
+      lappend faults "$name not in the netlist"
+    } elseif {[dict get $ports $name] ne $direction} {
+      lappend faults "$name $direction, netlist [dict get $ports $name]"
+    }
+  }
+  dict for {name direction} $ports {
+    if {![dict exists $pins $name]} {
+      lappend faults "$name missing"
+    }
+  }
+  return $faults
+}
+
+# views present
+set views [list $design.gds $design.lef $design.v]
+foreach corner $corners {
+  lappend views ${design}_$corner.lib ${design}_$corner.spef
+}
+foreach mode $modes {
+  lappend views ${design}_$mode.sdc
+}
+set missing {}
+foreach view $views {
+  set path [file join $folder $view]
+  if {![file isfile $path]} {
+    lappend missing "$view missing"
+  } elseif {[file size $path] == 0} {
+    lappend missing "$view empty"
+  }
+}
+report [expr {[llength $missing] == 0 ? "PASS" : "FAIL"}] files \
+  "[llength $views] views, [llength $missing] missing or empty[examples $missing]"
+
+# netlist ports, one entry a bit
+set ports {}
+set netlist [file join $folder $design.v]
+if {![usable $netlist]} {
+  report FAIL netlist "$design.v can't be read"
+} else {
+  set inside 0
+  set found 0
+  foreach line [split [read_text $netlist] \n] {
+    if {[regexp "^\\s*module\\s+$design\\M" $line]} {
+      set inside 1
+      set found 1
+    } elseif {$inside && [regexp {^\s*endmodule} $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*(input|output|inout)\s+(?:wire\s+)?(\[\s*-?\d+\s*:\s*-?\d+\s*\])?\s*([^;]+);} \
+      $line -> direction range names]} {
+      set bits [list ""]
+      if {$range ne ""} {
+        regexp {(-?\d+)\s*:\s*(-?\d+)} $range -> left right
+        set step [expr {$left >= $right ? -1 : 1}]
+        set bits {}
+        for {set bit $left} {$bit != $right + $step} {incr bit $step} {
+          lappend bits "\[$bit\]"
+        }
+      }
+      foreach name [split $names ,] {
+        foreach bit $bits {
+          dict set ports [string trim $name]$bit $direction
+        }
+      }
+    }
+  }
+  if {!$found} {
+    report FAIL netlist "$design.v has no module $design"
+  } else {
+    report [expr {[dict size $ports] > 0 ? "PASS" : "FAIL"}] netlist "$design.v has [dict size $ports] port bits"
+  }
+}
+
+# LEF signal pins, and supply pins
+set lef [file join $folder $design.lef]
+if {![usable $lef] || [dict size $ports] == 0} {
+  report FAIL lef_pins "$design.lef or the netlist can't be read"
+  report FAIL lef_supply "$design.lef can't be read"
+} else {
+  set pins {}
+  set supplies {}
+  set inside 0
+  set found 0
+  set pin ""
+  foreach line [split [read_text $lef] \n] {
+    if {[regexp "^\\s*MACRO\\s+$design\\s*$" $line]} {
+      set inside 1
+      set found 1
+    } elseif {!$inside} {
+      continue
+    } elseif {[regexp "^\\s*END\\s+$design\\s*$" $line]} {
+      break
+    } elseif {$pin eq "" && [regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      set direction ""
+      set use SIGNAL
+      set layers {}
+    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      if {$use in {POWER GROUND}} {
+        dict set supplies $pin [list $use [lsort -unique $layers]]
+      } else {
+        dict set pins $pin [string tolower $direction]
+      }
+      set pin ""
+    } elseif {$pin ne ""} {
+      regexp {^\s*DIRECTION\s+(\w+)} $line -> direction
+      regexp {^\s*USE\s+(\w+)} $line -> use
+      if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        lappend layers $layer
+      }
+    }
+  }
+  if {!$found} {
+    report FAIL lef_pins "$design.lef has no macro $design"
+    report FAIL lef_supply "$design.lef has no macro $design"
+  } else {
+    set faults [compare $ports $pins]
+    report [expr {[llength $faults] == 0 ? "PASS" : "FAIL"}] lef_pins \
+      "[dict size $pins] signal pins, [llength $faults] faults[examples $faults]"
+    set faults {}
+    foreach {name use} {VDD POWER VSS GROUND} {
+      if {![dict exists $supplies $name]} {
+        lappend faults "no $name"
+      } elseif {[lindex [dict get $supplies $name] 0] ne $use} {
+        lappend faults "$name not $use"
+      } elseif {"M9" ni [lindex [dict get $supplies $name] 1]} {
+        lappend faults "$name not on M9"
+      }
+    }
+    report [expr {[llength $faults] == 0 ? "PASS" : "FAIL"}] lef_supply \
+      "[dict size $supplies] supply pins, [llength $faults] faults[examples $faults]"
+  }
+}
+
+# Liberty pins and the clock's arcs, each corner
+foreach corner $corners {
+  set lib [file join $folder ${design}_$corner.lib]
+  if {![usable $lib] || [dict size $ports] == 0} {
+    report FAIL lib_pins "$corner: ${design}_$corner.lib or the netlist can't be read"
+    report FAIL lib_clock "$corner: ${design}_$corner.lib can't be read"
+    continue
+  }
+  set text [read_text $lib]
+  set start [string first "cell (\"$design\")" $text]
+  if {$start < 0} {
+    set start [string first "cell ($design)" $text]
+  }
+  if {$start < 0} {
+    report FAIL lib_pins "$corner: no cell $design"
+    report FAIL lib_clock "$corner: no cell $design"
+    continue
+  }
+
+  # Pins by brace depth: a pin's direction stands one level inside it.
+  set pins {}
+  set depth 0
+  set open {}
+  set arcs 0
+  foreach line [split [string range $text $start end] \n] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{} $line -> name]} {
+      set open [list [string trim $name] [expr {$depth + 1}]]
+      dict set pins [string trim $name] ""
+    } elseif {[llength $open] && [lindex $open 1] == $depth
+      && [regexp {^\s*direction\s*:\s*"?(\w+)"?\s*;} $line -> direction]} {
+      dict set pins [lindex $open 0] $direction
+    }
+    if {[llength $open] && [lindex $open 0] ne $clock
+      && [regexp "^\\s*related_pin\\s*:\\s*\"?$clock\"?\\s*;" $line]} {
+      incr arcs
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {[llength $open] && $depth < [lindex $open 1]} {
+      set open {}
+    }
+    if {$depth <= 0} {
+      break
+    }
+  }
+  set faults [compare $ports $pins]
+  report [expr {[llength $faults] == 0 ? "PASS" : "FAIL"}] lib_pins \
+    "$corner: [dict size $pins] pins, [llength $faults] faults[examples $faults]"
+  report [expr {$arcs > 0 ? "PASS" : "FAIL"}] lib_clock "$corner: $arcs timing arcs related to $clock"
+}
+
+if {$failures > 0} {
+  puts "CHECK FAIL ($failures rules)"
+  exit 1
+}
+puts "CHECK PASS"
