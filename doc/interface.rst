@@ -259,6 +259,12 @@ checks.
 Latencies
 ---------
 
+With CTRL.ENABLE set, a descriptor taken while no slot is busy and no other
+descriptor is queued has its first source read offered on ``src_ar``
+``39 + 8 * LANES`` cycles after its handshake (63 at three lanes in the
+testbench's ``lanes`` run), unless a host write to its source page comes in
+between.
+
 The page match of a write against every slot is registered in the cycle
 after the write's port register (H1), one cycle after the tap accepted it.
 

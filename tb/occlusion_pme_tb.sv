@@ -167,6 +167,7 @@ module occlusion_pme_tb;
   bit core_in_reset = 1'b1;
   bit ready_pending = 1'b0;
   bit used_pages[page_t];
+  longint first_offer = -1;
 
   // The host port must not let the fence request of a page be taken while
   // a write to that page waits at the tap, so cpl_ready looks at the record.
@@ -275,6 +276,8 @@ module occlusion_pme_tb;
       completions.step(cpl_valid, cpl_data, cpl_ready);
       host.step(host_wr_ready);
       descriptors.step(desc_ready);
+      if (src_arvalid === 1'b1 && first_offer < 0)
+        first_offer = cycle;
     end
 
     if (cycle >= model.window_start && cycle < model.window_end) begin
@@ -1090,9 +1093,54 @@ module occlusion_pme_tb;
     $display("lane %0d alone: %s done", lane, chosen.name());
   endtask
 
+  // Lone pages on an idle engine, first with the clock gates working and
+  // then with them held on. The turn pointer sends them to each lane in
+  // turn, so we push until every lane has started one. The second round
+  // also catches a lane that stays warm after its first page and so starts
+  // later pages early.
+  task automatic lanes_start_latency();
+    int expected;
+    bit [3:0] measured;
+    expected = 39 + 8 * int'(lanes);
+    host.rate_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      set_control(round == 0 ? 2'b01 : 2'b11);
+      measured = '0;
+      for (int i = 0; i < 3 * int'(lanes) && $countones(measured) < int'(lanes); i++) begin
+        pme_descriptor descriptor;
+        longint start;
+        longint latency;
+        drain(5000);
+        first_offer = -1;
+        descriptor = push_fresh();
+        start = cycle;
+        while ((descriptor.taken < 0 || first_offer < 0) && cycle - start < 2000)
+          cycles(1);
+        latency = first_offer - descriptor.taken + longint'(fault == "start_latency");
+        drain(5000);
+        if (descriptor.lane < 0 || first_offer < 0) begin
+          fail("start latency", $sformatf("%s never read", descriptor.name()));
+          continue;
+        end
+        if (latency != longint'(expected))
+          fail("start latency", $sformatf("%s on lane %0d: first source read offered %0d cycles after its handshake, %0d expected",
+               descriptor.name(), descriptor.lane, latency, expected));
+        if (!measured[descriptor.lane])
+          $display("start latency: lane %0d, CTRL %0d, first source read %0d cycles after the descriptor handshake",
+                   descriptor.lane, round == 0 ? 1 : 3, latency);
+        measured[descriptor.lane] = 1'b1;
+      end
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (!measured[lane])
+          fail("start latency", $sformatf("no lone page started on lane %0d", lane));
+    end
+    set_control(2'b01);
+  endtask
+
   task automatic run_lanes();
     bit [3:0] alone;
     light_traffic();
+    lanes_start_latency();
     fork
       host_bursts(100);
     join_none
