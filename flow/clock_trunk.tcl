@@ -49,6 +49,38 @@ proc add_buffer { name master x y input output } {
   return $inst
 }
 
+# Nearest x to the given one where a buffer stands clear of every macro
+proc free_x { x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  for { set step 0 } { $step < 120 } { incr step } {
+    foreach sign {1 -1} {
+      set candidate [expr { $x + $sign * $step * 0.5 }]
+      set x0 [expr { round(($candidate - 3.0) * $dbu) }]
+      set x1 [expr { round(($candidate + 4.0) * $dbu) }]
+      set y0 [expr { round(($y - 1.0) * $dbu) }]
+      set y1 [expr { round(($y + 1.0) * $dbu) }]
+      set clear 1
+      foreach box $boxes {
+        if { $x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax] } {
+          set clear 0
+          break
+        }
+      }
+      if { $clear } {
+        return $candidate
+      }
+    }
+  }
+  error "clock_trunk: no room for a trunk buffer near x $x um"
+}
+
 proc late_arrival { iterm } {
   return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
 }
@@ -117,8 +149,8 @@ dict for {region gate} $gates {
   puts [format "clock_trunk: %-7s %6d sinks, centre %6.1f %6.1f" $region $count {*}$sink_centre($region)]
 }
 
-# Branch point in the spine, above the descriptor RAM and below the north
-# strip, at the height of the shared sinks' centre
+# Branch height: the shared sinks' centre, above the descriptor RAM in the
+# spine and below the north strip
 lassign [region_box spine] spine_x0 spine_y0 spine_x1 spine_y1
 set row_height [to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set ram_top $spine_y0
@@ -130,7 +162,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set branch_x [expr { ($spine_x0 + $spine_x1) / 2.0 }]
 set branch_y [lindex $sink_centre(shared) 1]
 set branch_y [expr { min(max($branch_y, $ram_top + 4 * $row_height), $spine_y1 - 2 * $row_height) }]
 
@@ -141,6 +172,14 @@ foreach region $lanes {
   set x [expr { min(max([lindex $sink_centre($region) 0], $x0 + 2.0), $x1 - 4.0) }]
   set tap($region) [list $x $branch_y]
 }
+
+# The branch point halves the span of the lane taps, so that the longest
+# arms are as short as they can be and alike. With three lanes the spine is
+# off centre, and an arm from there to lane 0 ran 104 um and reached its gate
+# 27 ps after the others once routed (run r13).
+set tap_xs [lmap region $lanes { lindex $tap($region) 0 }]
+set branch_x [free_x [expr { ([tcl::mathfunc::min {*}$tap_xs] + [tcl::mathfunc::max {*}$tap_xs]) / 2.0 }] \
+  $branch_y]
 set tap(shared) [list [expr { $branch_x + 2.0 }] [expr { $branch_y - 2 * $row_height }]]
 set tap(always_on) [list [expr { $branch_x - 2.0 }] [expr { $branch_y - 2 * $row_height }]]
 
@@ -149,6 +188,7 @@ set tap(always_on) [list [expr { $branch_x - 2.0 }] [expr { $branch_y - 2 * $row
 set root_cell BUFx16f_ASAP7_75t_SL
 set arm_cell BUFx12f_ASAP7_75t_SL
 set pad_cell BUFx4f_ASAP7_75t_SL
+set tap_cell BUFx6f_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
 
 # Root at the pin, driving the arms at the branch point
@@ -158,7 +198,13 @@ set trunk_cells [list [add_buffer clk_core_root $root_cell $pin_x [expr { $core_
   $clock_net $trunk_net]]
 set trunk_nets [list $trunk_net]
 
-# One arm from the branch point to each gate, which moves to its tap
+# One arm from the branch point to a buffer at each tap, which drives the
+# gate beside it. The global router keeps a clock net within the clock
+# layers only where it reaches no register's clock pin, and an arm that ended
+# on the gate itself was given M2 and M3 and priced at 115 ps at the fast
+# corner after global routing, against 49 ps once routed on M6 and M7. Hold
+# repair then padded the scheduler's slot loads into lane 0 with 470 ps of
+# buffers, and they missed setup (run r12).
 foreach region [concat $lanes shared] {
   lassign $tap($region) tap_x tap_y
   set gate [dict get $gates $region]
@@ -166,8 +212,13 @@ foreach region [concat $lanes shared] {
   lappend trunk_nets $net
   set last_stage($region) [add_buffer clk_core_${region}_arm $arm_cell $branch_x $branch_y $trunk_net $net]
   lappend trunk_cells $last_stage($region)
+
+  set tap_net [new_clock_net clk_core_${region}_tap]
+  lappend trunk_nets $tap_net
+  lappend trunk_cells [add_buffer clk_core_${region}_tap $tap_cell $tap_x [expr { $tap_y + $row_height }] \
+    $net $tap_net]
   [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $net
+  [$gate findITerm CLK] connect $tap_net
   $gate swapMaster [[ord::get_db] findMaster $gate_cell]
   $gate setLocation [expr { round($tap_x * $dbu) }] [expr { round($tap_y * $dbu) }]
   $gate setPlacementStatus PLACED
