@@ -295,16 +295,64 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Port buffers stay, so that no repair rewrites a port into its logic
+# Timing-driven placement rebuffers nets, and can leave an input port on its
+# logic beside a new buffer (cpl_ready in run r11). Such a port gets its
+# buffer back.
+set port_cell BUFx4f_ASAP7_75t_SL
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net == "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]] } {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  insert_buffer -buffer_cell $port_cell -net [sta::get_full_name [get_nets -of_objects [get_ports [$bterm getName]]]] \
+    -location [list [expr { [$pin_box xMin] / double($dbu) }] [expr { [$pin_box yMin] / double($dbu) }]] \
+    -buffer_name port_${name}_buffer -net_name port_${name}
+  puts "post_cts: input [$bterm getName] had no port buffer, one inserted"
+}
+
+# Port buffers stay, so that no repair rewrites a port into its logic. Since
+# repair then cannot size them either, each is sized here for the wire it
+# drives: placement had left some buffers of east outputs in lane 0, and
+# their 200 um of wire reached 513 ps of slew at SS (run r13).
+proc driven_slew { inst } {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      foreach load [[$iterm getNet] getITerms] {
+        set pin [sta::db_to_sta_pin $load]
+        set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+      }
+    }
+  }
+  return $worst
+}
+set port_sizes {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL}
+set port_slew_target 120.0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { $net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1 } {
     continue
   }
   set inst [[lindex [$net getITerms] 0] getInst]
-  if { [is_repeater $inst] } {
-    set_dont_touch [sta::db_to_sta_inst $inst]
+  if { ![is_repeater $inst] || [$inst isDoNotTouch] } {
+    continue
   }
+  if { [string match BUF* [[$inst getMaster] getName]] && [driven_slew $inst] > $port_slew_target } {
+    foreach size $port_sizes {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      if { [driven_slew $inst] <= $port_slew_target } {
+        break
+      }
+    }
+  }
+  set_dont_touch [sta::db_to_sta_inst $inst]
 }
 
 # Constraints again, now with propagated clocks and port budgets that
