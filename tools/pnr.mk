@@ -36,16 +36,18 @@ FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
 PLACE_INPUTS = flow/config.mk $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS = flow/config.mk $(wildcard flow/clock_trunk.tcl flow/post_cts.tcl) $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/config.mk $(wildcard flow/global_route.tcl)
-ROUTE_INPUTS = flow/config.mk $(wildcard flow/detail_route.tcl)
+DRT_INPUTS = flow/config.mk $(wildcard flow/detail_route.tcl)
+ECO_INPUTS = flow/config.mk flow/eco.tcl flow/extract.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
 FINAL_INPUTS = flow/config.mk $(wildcard flow/final_rc.tcl)
 
-.PHONY: floorplan place cts grt route final ir-floorplan check-floorplan check-floorplan-case place-report pictures \
+.PHONY: floorplan place cts grt drt route final ir-floorplan check-floorplan check-floorplan-case place-report pictures \
 	layout-clean FORCE
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
 cts: $(LAYOUT_DIR)/cts.def
 grt: $(LAYOUT_DIR)/grt.def
+drt: $(LAYOUT_DIR)/drt.def
 route: $(LAYOUT_DIR)/route.def
 final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
@@ -90,8 +92,31 @@ $(LAYOUT_DIR)/grt.def: $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/grt.inputs
 # The flow stops on a route with opens. The database is kept (flow/detail_route.tcl)
 # and the rest goes on, because the sign-off routing check then counts every
 # open and fault; any other failure stops here.
-$(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/grt.def $(LAYOUT_DIR)/route.inputs
+$(LAYOUT_DIR)/drt.def: $(LAYOUT_DIR)/grt.def $(LAYOUT_DIR)/drt.inputs
 	$(ORFS_MAKE) do-5_2_route || grep -q 'Design has unrouted nets' $(ORFS_WORK)/logs/asap7/occlusion_pme/base/5_2_route.log
+	cp $(ORFS_RESULTS)/5_2_route.odb $(LAYOUT_DIR)/drt.odb
+	LAYOUT_DB=$(LAYOUT_DIR)/drt.odb LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+# ECO on the routed database, timed with its own extraction, then fill. The
+# extraction keeps the router's open faults, which it refuses by default
+# (RCX-0577), so that the repairs can run on the layout as drawn.
+ECO_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+ECO_SLOW_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_*VT_SS_nldm_*)) \
+	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(ASAP7_LIB)/$(macro).lib)
+ECO_FAST_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_*VT_FF_nldm_*)) \
+	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(ASAP7_LIB)/$(macro).lib)
+ECO_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+$(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/drt.def $(LAYOUT_DIR)/eco.inputs
+	EXTRACT_DB=$(LAYOUT_DIR)/drt.odb EXTRACT_RULES=$(ECO_RULES) EXTRACT_OPTIONS=-allow_connection_faults \
+	EXTRACT_SPEF=$(LAYOUT_DIR)/drt.spef $(PNR_RUN) flow/extract.tcl > $(LAYOUT_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/extract.log; exit 1; }
+	ECO_DB=$(LAYOUT_DIR)/drt.odb ECO_SPEF=$(LAYOUT_DIR)/drt.spef ECO_SDC=$(LAYOUT_SDC) \
+	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO_SLEW_LIMIT=320 ECO_DRC=$(LAYOUT_DIR)/eco_drc.rpt \
+	ECO_OUT=$(ORFS_RESULTS)/5_2_route.odb $(PNR_RUN) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/eco.log; exit 1; }
+	@grep '^eco:' $(LAYOUT_DIR)/eco.log
 	$(ORFS_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $(LAYOUT_DIR)/route.odb
 	LAYOUT_DB=$(LAYOUT_DIR)/route.odb LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
