@@ -1,0 +1,312 @@
+# Repair after detailed routing, timed with parasitics extracted from the
+# routed layout, then an incremental route of what changed
+
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_DB)
+
+# Constraints with the built tree, as after the tree step
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# Estimates serve only the nets that repair changes. M8 and M9 get the
+# resistance that the kit's extraction rules give them.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+proc eco_report { stage } {
+  puts "eco: $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_report before
+
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+
+# Clock balance on the extracted wires. The tree was balanced on estimated
+# wires, and the routed arms and subtrees came out up to 27 ps apart (run
+# r13). Clock cells that are early are moved to a slower threshold voltage
+# of the same footprint, so that no cell moves and no wire changes. The
+# latest branch stays as it is and sets the insertion.
+proc slower { inst } {
+  set name [[$inst getMaster] getName]
+  foreach {from to} {_SL _L _L _R} {
+    if { [string match *$from $name] } {
+      set master [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if { $master != "NULL" } {
+        return $master
+      }
+    }
+  }
+  return NULL
+}
+proc late { iterm } {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+proc clock_sinks { net } {
+  set sinks {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set next {}
+    foreach net $queue {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if { [string match BUF* [$master getName]] || [string match ICG* [$master getName]] } {
+          foreach output [[$iterm getInst] getITerms] {
+            if { [$output isOutputSignal] } {
+              lappend next [$output getNet]
+            }
+          }
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set queue $next
+  }
+  return $sinks
+}
+proc mean_arrival { iterms } {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr { $sum + [late $iterm] }]
+  }
+  return [expr { $sum / [llength $iterms] }]
+}
+
+# Swap the given cells one step slower, one at a time, while that brings
+# the measure nearer the target without passing it
+proc balance { label cells measure target tolerance } {
+  set value [uplevel #0 $measure]
+  set swaps 0
+  set changed 1
+  while { $changed && $target - $value > $tolerance } {
+    set changed 0
+    foreach inst $cells {
+      set master [slower $inst]
+      if { $master == "NULL" } {
+        continue
+      }
+      set before [$inst getMaster]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $master
+      set trial [uplevel #0 $measure]
+      if { $trial <= $target + $tolerance && $trial > $value } {
+        set value $trial
+        incr swaps
+        set changed 1
+      } else {
+        $inst swapMaster $before
+      }
+      $inst setDoNotTouch $held
+    }
+  }
+  puts [format "eco: clock %-28s %7.1f ps, target %7.1f, %d swaps" $label \
+    $value $target $swaps]
+}
+
+set clock_tolerance 2.0
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [regexp {^u_always_on\.(g_lane\\?\[([0-9]+)\\?\]\.u_gate|u_shared_gate)} [$inst getName] -> - lane] } {
+    set region [expr { $lane eq "" ? "shared" : "lane$lane" }]
+    dict set gates $region $inst
+  }
+}
+
+# Regional gate inputs, by the trunk cells of each region
+set gate_target -1e30
+dict for {region gate} $gates {
+  set gate_target [expr { max($gate_target, [late [$gate findITerm CLK]]) }]
+}
+dict for {region gate} $gates {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if { [string match clk_core_${region}_*_buffer [$inst getName]] } {
+      lappend cells $inst
+    }
+  }
+  balance "$region gate input" $cells [list late [$gate findITerm CLK]] $gate_target $clock_tolerance
+}
+
+# Subtrees, by their mean register arrival, through the pads at their roots
+set roots [dict create always_on [$block findNet clk_core_always_on]]
+dict for {region gate} $gates {
+  dict set roots $region [[$gate findITerm GCLK] getNet]
+}
+set register_sinks {}
+dict for {region root} $roots {
+  set sinks {}
+  foreach iterm [clock_sinks $root] {
+    if { ![[[$iterm getInst] getMaster] isBlock] } {
+      lappend sinks $iterm
+    }
+  }
+  dict set register_sinks $region $sinks
+}
+set subtree_target -1e30
+dict for {region sinks} $register_sinks {
+  set subtree_target [expr { max($subtree_target, [mean_arrival $sinks]) }]
+}
+dict for {region root} $roots {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if { [string match [$root getName]_pad*_buffer [$inst getName]] \
+      || [$inst getName] eq "clkbuf_0_[$root getName]" \
+      || ($region eq "always_on" && [string match clk_core_always_on_*_buffer [$inst getName]]) } {
+      lappend cells $inst
+    }
+  }
+  balance "$region registers" $cells [list mean_arrival [dict get $register_sinks $region]] \
+    $subtree_target $clock_tolerance
+}
+
+# The latest registers set the insertion. Their leaf buffers are moved to a
+# faster threshold voltage of the same footprint while the latest arrival
+# stays over the target: the shared region's tail reached 381.0 ps at SS
+# against the specification's 380 on the layout of run r17.
+proc faster { inst } {
+  set name [[$inst getMaster] getName]
+  foreach {from to} {_R _L _L _SL} {
+    if { [string match *$from $name] } {
+      set master [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if { $master != "NULL" } {
+        return $master
+      }
+    }
+  }
+  return NULL
+}
+set insertion_target 372.0
+set leaves {}
+dict for {region sinks} $register_sinks {
+  foreach iterm $sinks {
+    if { [late $iterm] > $insertion_target } {
+      dict set leaves [[[$iterm getNet] getFirstOutput] getInst] 1
+    }
+  }
+}
+set sped 0
+foreach inst [dict keys $leaves] {
+  set master [faster $inst]
+  if { $master == "NULL" } {
+    continue
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $held
+  incr sped
+}
+set latest 0.0
+dict for {region sinks} $register_sinks {
+  foreach iterm $sinks {
+    set latest [expr { max($latest, [late $iterm]) }]
+  }
+}
+puts [format "eco: clock %d leaf buffers made faster, latest register %.1f ps" $sped $latest]
+
+# Macro clock pins, each by its own buffer, to the planned lead before the
+# registers of its region
+set macro_lead 20.0
+dict for {region root} $roots {
+  foreach iterm [clock_sinks $root] {
+    if { ![[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    balance "[[$iterm getInst] getName]" [list $driver] [list late $iterm] \
+      [expr { [mean_arrival [dict get $register_sinks $region]] - $macro_lead }] $clock_tolerance
+  }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Each change reroutes its nets through crowded channels, so only what
+# fails is repaired: slew and capacitance, then the ends that miss hold, then
+# setup. A margin of 5 ps on every hold end took 1,642 buffers and left 209
+# router faults on the layout of run r13, against 93 before.
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+
+# Port buffers are kept from repair, so those whose wire is over the slew
+# limit are sized here
+set port_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL}
+proc worst_slew { inst } {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set pin [sta::db_to_sta_pin $load]
+      set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    }
+  }
+  return $worst
+}
+set slew_target [expr { 0.9 * $::env(ECO_SLEW_LIMIT) }]
+proc on_port { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" && [llength [[$iterm getNet] getBTerms]] > 0 } {
+      return 1
+    }
+  }
+  return 0
+}
+foreach inst [$block getInsts] {
+  if { ![$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]] || ![on_port $inst] } {
+    continue
+  }
+  if { [worst_slew $inst] <= $slew_target } {
+    continue
+  }
+  set before [[$inst getMaster] getName]
+  $inst setDoNotTouch 0
+  foreach size $port_sizes {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    if { [worst_slew $inst] <= $slew_target } {
+      break
+    }
+  }
+  $inst setDoNotTouch 1
+  puts [format "eco: %-16s %s to %s, slew %.1f ps" [$inst getName] $before [[$inst getMaster] getName] [worst_slew $inst]]
+}
+
+repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_pin_swap -skip_gate_cloning
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+puts "eco: repair added [expr { [llength [$block getInsts]] - $cells_before }] cells"
+
+# One pass of the router wires the changed nets. Further passes tore up
+# and rerouted the crowded channels around the faults that the first route
+# had left: on the layout of run r17, 13 new cells and one pass kept 72
+# markers (73 before), two passes left 153 and four 130. As in the flow's
+# routing step, a route that leaves faults is kept, since sign-off counts
+# every fault; any other failure stops here.
+if { [catch { detailed_route -droute_end_iter 1 -verbose 1 -output_drc $::env(ECO_DRC) } message] } {
+  if { ![string match "*unrouted nets*" $message] } {
+    error $message
+  }
+  puts "eco: $message"
+}
+global_connect
+write_db $::env(ECO_OUT)
+eco_report after
