@@ -48,9 +48,18 @@ power-sources: $(BUILD)/layout/floorplan.def
 # Everything CI runs
 ci: signoff-ci synth equivalence xreset xreset-case floorplan power-sources ir-floorplan \
 	place check-floorplan check-floorplan-case place-report signoff-early scan-shift-broken final \
-	equivalence-final xreset-netlist scan-shift-final clock-report clock-report-case signoff-layout
+	equivalence-final xreset-netlist scan-shift-final handoff handoff-check-case clock-report clock-report-case \
+	signoff-layout
 
-# The whole sign-off run on a layout built from this checkout
+# The whole sign-off run on a layout built from this checkout, then the
+# project's own checks of what the command does not measure. Every one runs,
+# and any failure fails the target.
+OWN_CHECKS = check-floorplan ir-floorplan vt-share equivalence-final xreset-netlist scan-shift-final handoff \
+	clock-report
+
 signoff: final
-	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff
+	status=0; \
+	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
