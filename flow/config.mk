@@ -58,6 +58,7 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 30
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/detail_route.tcl
 
 # Finish. The flow's own extraction in its final report refuses a layout

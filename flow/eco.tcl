@@ -1,5 +1,7 @@
 # Repair after detailed routing, timed with parasitics extracted from the
-# routed layout, then an incremental route of what changed
+# routed layout: first by threshold-voltage swaps that move no cell and no
+# wire, then, only for what those leave, by new or larger cells and one pass
+# of the router
 
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) {
@@ -32,7 +34,6 @@ proc eco_report { stage } {
 eco_report before
 
 set block [ord::get_db_block]
-set cells_before [llength [$block getInsts]]
 
 # Clock balance on the extracted wires. The tree was balanced on estimated
 # wires, and the routed arms and subtrees came out up to 27 ps apart (run
@@ -234,6 +235,133 @@ dict for {region root} $roots {
       [expr { [mean_arrival [dict get $register_sinks $region]] - $macro_lead }] $clock_tolerance
   }
 }
+# Timing misses that are left are mended the same way, so that the routed
+# wires stay as they are. Every repair that adds or resizes cells needs the
+# router again, and one pass of it over 13 to 22 new cells left anything from
+# 72 to 347 markers, against 73 and 80 before (runs r17 and r18).
+proc swap_to { inst master } {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $held
+}
+proc data_cells { path_end } {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if { [get_property $pin direction] ne "output" || [$pin is_top_level_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set name [[$inst getMaster] getName]
+    if { [[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $name] } {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# Hold ends that miss: data cells of the worst path, nearest the end first,
+# are made slower while setup keeps a slack of zero or more
+set hold_swaps 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+  lappend hold_ends [list [$path_end pin] [data_cells $path_end]]
+}
+if { [info exists hold_ends] } {
+  foreach entry $hold_ends {
+    lassign $entry end_pin cells
+    foreach inst $cells {
+      if { [get_property $end_pin slack_min] >= 0 } {
+        break
+      }
+      while { [set master [slower $inst]] != "NULL" && [get_property $end_pin slack_min] < 0 } {
+        set before [$inst getMaster]
+        swap_to $inst $master
+        if { [sta::worst_slack_cmd max] < 0 } {
+          swap_to $inst $before
+          break
+        }
+        incr hold_swaps
+      }
+    }
+  }
+}
+
+# Setup ends that miss: data cells of the worst path are made faster
+set setup_swaps 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+  lappend setup_ends [list [$path_end pin] [data_cells $path_end]]
+}
+if { [info exists setup_ends] } {
+  foreach entry $setup_ends {
+    lassign $entry end_pin cells
+    foreach inst $cells {
+      if { [get_property $end_pin slack_max] >= 0 } {
+        break
+      }
+      if { [set master [faster $inst]] != "NULL" } {
+        swap_to $inst $master
+        incr setup_swaps
+      }
+    }
+  }
+}
+puts "eco: $hold_swaps swaps for hold, $setup_swaps for setup"
+
+# Pins over the slew limit: their drivers are made faster, one flavour at a
+# time, while the pin stays over the limit
+proc slew_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if { [llength [lsort -unique $pins]] != $count } {
+    error "eco: read [llength [lsort -unique $pins]] slew violators from the report, the timer counts $count"
+  }
+  return [lsort -unique $pins]
+}
+set slew_swaps 0
+foreach name [slew_violators] {
+  set pin [get_pins $name]
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  foreach driver $drivers {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    while { [set master [faster $inst]] != "NULL" } {
+      swap_to $inst $master
+      incr slew_swaps
+      if { [lsearch [slew_violators] $name] < 0 } {
+        break
+      }
+    }
+  }
+}
+puts "eco: $slew_swaps swaps for slew"
+
+# What the swaps leave decides whether the router is needed. With nothing
+# left, no wire changes.
+proc misses { } {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [expr { [sta::worst_slack_cmd max] < 0 }] [expr { [sta::worst_slack_cmd min] < 0 }]]
+}
+eco_report "after threshold-voltage swaps"
+lassign [misses] slews caps setup hold
+puts "eco: left after swaps: $slews slew, $caps capacitance, setup miss $setup, hold miss $hold"
+
+if { $slews + $caps + $setup + $hold == 0 } {
+  write_db $::env(ECO_OUT)
+  puts "eco: no router pass"
+  exit
+}
+
+# Misses that the swaps cannot mend are repaired with new or larger cells,
+# which the router then wires.
+set cells_before [llength [$block getInsts]]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Each change reroutes its nets through crowded channels, so only what
