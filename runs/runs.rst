@@ -125,3 +125,57 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - about 50 markers, 24 shorts
      - not read
      - ``r12_pad_trim.rst``
+   * - r13 a buffer at each trunk tap (scratch build)
+     - GDS, layout, timing and clocks checks
+     - met
+     - 0
+     - -0.2 (one macro input, FF)
+     - not read
+     - 93 markers, 32 shorts
+     - not read
+     - ``r13_trunk_taps.rst``
+   * - r14 port units in edge strips (rejected)
+     - global route
+     - not judged
+     - not judged
+     - not judged
+     - 16,023 (5,732 without the strips)
+     - not routed
+     - not read
+     - ``r14_port_units_in_strips.rst``
+   * - r15 blockage over the tag RAM pocket (rejected)
+     - detailed route
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - 805; 606 with the IR study's grid
+     - not read
+     - ``r15_pocket_blockage.rst``
+   * - r16 repeaters on the trunk's arms (rejected)
+     - detailed route, trunk report
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - 54 markers
+     - not read
+     - ``r16_arm_repeaters.rst``
+   * - r17 repair stage on the routed layout (scratch build of 176560c)
+     - GDS, layout, timing and electrical checks
+     - met
+     - 0
+     - met
+     - not read
+     - 73 after detailed route, 72 to 88 after the repair pass
+     - not read
+     - ``r17_route_eco.rst``
+   * - r18 IR study's grid with the repair stage (rejected)
+     - detailed route, repair stage
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - 80, then 347 after the repair pass
+     - not read
+     - ``r18_ir_grid_eco.rst``
