@@ -360,81 +360,105 @@ if { $slews + $caps + $setup + $hold == 0 } {
 }
 
 # Misses that the swaps cannot mend are repaired with new or larger cells,
-# which the router then wires.
-set cells_before [llength [$block getInsts]]
-set_dont_use $::env(DONT_USE_CELLS)
+# which the router then wires. The repair times the new wires by estimate,
+# and a new wire can come out longer once routed: on run r19 one slew repair
+# left its own new buffer 59 ps over the limit under sign-off's extraction.
+# So each round is extracted again and judged on the routed wires, up to
+# three rounds.
+proc repair_round { } {
+  global block
+  set cells_before [llength [$block getInsts]]
+  set_dont_use $::env(DONT_USE_CELLS)
 
-# Each change reroutes its nets through crowded channels, so only what
-# fails is repaired: slew and capacitance, then the ends that miss hold, then
-# setup. A margin of 5 ps on every hold end took 1,642 buffers and left 209
-# router faults on the layout of run r13, against 93 before.
-global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
+  # Each change reroutes its nets through crowded channels, so only what
+  # fails is repaired: slew and capacitance, then the ends that miss hold, then
+  # setup. A margin of 5 ps on every hold end took 1,642 buffers and left 209
+  # router faults on the layout of run r13, against 93 before.
+  global_route -start_incremental
+  repair_design -slew_margin 0 -cap_margin 0
 
-# Port buffers are kept from repair, so those whose wire is over the slew
-# limit are sized here
-set port_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-  BUFx16f_ASAP7_75t_SL}
-proc worst_slew { inst } {
-  set worst 0.0
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isOutputSignal] } {
+  # Port buffers are kept from repair, so those whose wire is over the slew
+  # limit are sized here
+  set port_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+    BUFx16f_ASAP7_75t_SL}
+  proc worst_slew { inst } {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set pin [sta::db_to_sta_pin $load]
+        set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+      }
+    }
+    return $worst
+  }
+  set slew_target [expr { 0.9 * $::env(ECO_SLEW_LIMIT) }]
+  proc on_port { inst } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && [llength [[$iterm getNet] getBTerms]] > 0 } {
+        return 1
+      }
+    }
+    return 0
+  }
+  foreach inst [$block getInsts] {
+    if { ![$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]] || ![on_port $inst] } {
       continue
     }
-    foreach load [[$iterm getNet] getITerms] {
-      set pin [sta::db_to_sta_pin $load]
-      set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
-    }
-  }
-  return $worst
-}
-set slew_target [expr { 0.9 * $::env(ECO_SLEW_LIMIT) }]
-proc on_port { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] != "NULL" && [llength [[$iterm getNet] getBTerms]] > 0 } {
-      return 1
-    }
-  }
-  return 0
-}
-foreach inst [$block getInsts] {
-  if { ![$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]] || ![on_port $inst] } {
-    continue
-  }
-  if { [worst_slew $inst] <= $slew_target } {
-    continue
-  }
-  set before [[$inst getMaster] getName]
-  $inst setDoNotTouch 0
-  foreach size $port_sizes {
-    $inst swapMaster [[ord::get_db] findMaster $size]
     if { [worst_slew $inst] <= $slew_target } {
-      break
+      continue
     }
+    set before [[$inst getMaster] getName]
+    $inst setDoNotTouch 0
+    foreach size $port_sizes {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      if { [worst_slew $inst] <= $slew_target } {
+        break
+      }
+    }
+    $inst setDoNotTouch 1
+    puts [format "eco: %-16s %s to %s, slew %.1f ps" [$inst getName] $before [[$inst getMaster] getName] [worst_slew $inst]]
   }
-  $inst setDoNotTouch 1
-  puts [format "eco: %-16s %s to %s, slew %.1f ps" [$inst getName] $before [[$inst getMaster] getName] [worst_slew $inst]]
+
+  repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+  repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_pin_swap -skip_gate_cloning
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  puts "eco: repair added [expr { [llength [$block getInsts]] - $cells_before }] cells"
+
+  # One pass of the router wires the changed nets. Further passes tore up
+  # and rerouted the crowded channels around the faults that the first route
+  # had left: on the layout of run r17, 13 new cells and one pass kept 72
+  # markers (73 before), two passes left 153 and four 130. As in the flow's
+  # routing step, a route that leaves faults is kept, since sign-off counts
+  # every fault; any other failure stops here.
+  if { [catch { detailed_route -droute_end_iter 1 -verbose 1 -output_drc $::env(ECO_DRC) } message] } {
+    if { ![string match "*unrouted nets*" $message] } {
+      error $message
+    }
+    puts "eco: $message"
+  }
+  global_connect
 }
 
-repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
-repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_pin_swap -skip_gate_cloning
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-puts "eco: repair added [expr { [llength [$block getInsts]] - $cells_before }] cells"
-
-# One pass of the router wires the changed nets. Further passes tore up
-# and rerouted the crowded channels around the faults that the first route
-# had left: on the layout of run r17, 13 new cells and one pass kept 72
-# markers (73 before), two passes left 153 and four 130. As in the flow's
-# routing step, a route that leaves faults is kept, since sign-off counts
-# every fault; any other failure stops here.
-if { [catch { detailed_route -droute_end_iter 1 -verbose 1 -output_drc $::env(ECO_DRC) } message] } {
-  if { ![string match "*unrouted nets*" $message] } {
-    error $message
-  }
-  puts "eco: $message"
+# The layout as routed now, extracted with its faults kept, for both corners
+proc extract_again { } {
+  extract_parasitics -ext_model_file $::env(ECO_RULES) -allow_connection_faults
+  write_spef $::env(ECO_ROUND_SPEF)
+  read_spef -corner slow $::env(ECO_ROUND_SPEF)
+  read_spef -corner fast $::env(ECO_ROUND_SPEF)
 }
-global_connect
+
+set round 0
+while { $slews + $caps + $setup + $hold > 0 && $round < 3 } {
+  incr round
+  repair_round
+  extract_again
+  eco_report "round $round, extracted"
+  lassign [misses] slews caps setup hold
+  puts "eco: left after round $round: $slews slew, $caps capacitance, setup miss $setup, hold miss $hold"
+}
 write_db $::env(ECO_OUT)
-eco_report after
