@@ -10,7 +10,7 @@ ifeq ($(RTL),)
 $(error design.json gives no RTL files)
 endif
 
-.PHONY: all model signoff-ci signoff-early signoff-layout power-sources ci vt-share signoff FORCE
+.PHONY: all model signoff-ci signoff-early signoff-layout power-sources ci vt-share vt-share-final signoff FORCE
 
 all: synth
 
@@ -18,6 +18,11 @@ include $(sort $(wildcard tools/*.mk))
 
 vt-share: $(SYNTH_NETLIST)
 	tclsh scripts/vt_share.tcl $<
+
+# The share that ships: the final netlist, after the repairs, the tree and the
+# threshold-voltage swaps after routing
+vt-share-final: $(BUILD)/layout/final.def
+	tclsh scripts/vt_share.tcl $(BUILD)/layout/final.v
 
 model:
 	$(MAKE) -C model
@@ -48,18 +53,20 @@ power-sources: $(BUILD)/layout/floorplan.def
 # Everything CI runs
 ci: signoff-ci synth equivalence xreset xreset-case floorplan power-sources ir-floorplan \
 	place check-floorplan check-floorplan-case place-report signoff-early scan-shift-broken final \
-	equivalence-final xreset-netlist scan-shift-final handoff handoff-check-case clock-report clock-report-case \
-	signoff-layout
+	equivalence-final vt-share-final xreset-netlist scan-shift-final handoff handoff-check-case clock-report \
+	clock-report-case signoff-layout
 
-# The whole sign-off run on a layout built from this checkout, then the
-# project's own checks of what the command does not measure. Every one runs,
-# and any failure fails the target.
-OWN_CHECKS = check-floorplan ir-floorplan vt-share equivalence-final xreset-netlist scan-shift-final handoff \
+# The whole sign-off run on a layout built from this checkout, with its
+# figures recorded in runs/signoff.csv, then the project's own checks of what
+# the command does not measure. Every one runs, and any failure fails the
+# target.
+OWN_CHECKS = check-floorplan ir-floorplan vt-share-final equivalence-final xreset-netlist scan-shift-final handoff \
 	clock-report
 
 signoff: final
 	status=0; \
-	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --record --out $(BUILD)/signoff \
+	  || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
