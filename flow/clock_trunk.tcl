@@ -285,6 +285,12 @@ for { set round 0 } { $round < 4 } { incr round } {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# A larger arm buffer can overlap its neighbours at the branch point
+# (BUFx16f beside the shared arm's BUFx4 on one grid's placement), so the
+# sizes are legalized before the trunk is fixed in place.
+detailed_placement
+estimate_parasitics -placement
 foreach region $regions {
   puts [format "clock_trunk: %-7s gate input %.1f ps" $region \
     [late_arrival [[dict get $gates $region] findITerm CLK]]]
