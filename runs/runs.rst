@@ -179,3 +179,39 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 80, then 347 after the repair pass
      - not read
      - ``r18_ir_grid_eco.rst``
+   * - r19 slew margin at global route, swaps after routing (scratch build of 82cd371)
+     - GDS, whole sign-off run
+     - +28.3
+     - 0
+     - +8.7
+     - not read
+     - 0 (router and DRC); 2 pins over the slew limit
+     - 17,307 cells and 10,915 macros (73.5% of the core)
+     - ``r19_zero_markers.rst``
+   * - r20 denser supply grid (rejected)
+     - GDS, IR check
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - 179
+     - not read
+     - ``r20_dense_grid.rst``
+   * - r21 finer M8 and M9, wide macro straps (rejected)
+     - detailed route
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - 653
+     - not read
+     - ``r21_wide_macro_straps.rst``
+   * - r22 finer M8 and M9, M7 every 5.4 um (rejected)
+     - GDS, IR and routing checks
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - 0 after detailed route, spacing faults after repair
+     - not read
+     - ``r22_m7_straps.rst``
