@@ -287,10 +287,16 @@ for { set round 0 } { $round < 4 } { incr round } {
 }
 
 # A larger arm buffer can overlap its neighbours at the branch point
-# (BUFx16f beside the shared arm's BUFx4 on one grid's placement), so the
-# sizes are legalized before the trunk is fixed in place.
-detailed_placement
-estimate_parasitics -placement
+# (BUFx16f beside the shared arm's BUFx4 on one grid's placement, run r21),
+# so an overlap is legalized before the trunk is fixed in place. A legal
+# placement is left as it is: legalizing one anyway moved cells that the
+# router then could not fit at the gap beside lane 0's tag RAM (run r23,
+# 467 violations against none).
+if { [catch { check_placement } message] } {
+  puts "clock_trunk: $message, legalizing the sized trunk"
+  detailed_placement
+  estimate_parasitics -placement
+}
 foreach region $regions {
   puts [format "clock_trunk: %-7s gate input %.1f ps" $region \
     [late_arrival [[dict get $gates $region] findITerm CLK]]]
