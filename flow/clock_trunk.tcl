@@ -286,17 +286,35 @@ for { set round 0 } { $round < 4 } { incr round } {
   estimate_parasitics -placement
 }
 
-# A larger arm buffer can overlap its neighbours at the branch point
-# (BUFx16f beside the shared arm's BUFx4 on one grid's placement, run r21),
-# so an overlap is legalized before the trunk is fixed in place. A legal
-# placement is left as it is: legalizing one anyway moved cells that the
-# router then could not fit at the gap beside lane 0's tag RAM (run r23,
-# 467 violations against none).
-if { [catch { check_placement } message] } {
-  puts "clock_trunk: $message, legalizing the sized trunk"
+# A larger arm buffer can overlap another trunk cell at the branch point
+# (BUFx16f beside the shared arm's BUFx4 on one grid's placement, run r21).
+# Trunk cells are fixed below, so legalizing later cannot part them; such an
+# overlap is legalized here. Any other overlap is left to the tree step's
+# own legalizing: legalizing here anyway moved cells that the router then
+# could not fit at the gap beside lane 0's tag RAM (run r23, 467 violations
+# against none).
+proc trunk_overlap { cells } {
+  foreach first $cells {
+    set a [$first getBBox]
+    foreach second $cells {
+      if { $first == $second } {
+        continue
+      }
+      set b [$second getBBox]
+      if { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] } {
+        return "[$first getName] and [$second getName]"
+      }
+    }
+  }
+  return ""
+}
+set overlap [trunk_overlap [concat $trunk_cells [dict values $gates]]]
+if { $overlap ne "" } {
+  puts "clock_trunk: $overlap overlap, legalizing the sized trunk"
   detailed_placement
   estimate_parasitics -placement
 }
+
 foreach region $regions {
   puts [format "clock_trunk: %-7s gate input %.1f ps" $region \
     [late_arrival [[dict get $gates $region] findITerm CLK]]]

@@ -215,3 +215,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 after detailed route, spacing faults after repair
      - not read
      - ``r22_m7_straps.rst``
+   * - r23 trunk legalized after sizing (clean clone of 3dbcc8f, stopped)
+     - repair stage
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - 467
+     - not read
+     - ``r23_trunk_legalize.rst``
