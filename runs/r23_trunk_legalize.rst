@@ -12,6 +12,10 @@ slew limit after three rounds.
 
 The gap beside lane 0's tag RAM is routable, but only just: a few trunk
 cells moved by a micron or two decide between a clean route and hundreds of
-faults. The legalization now runs only when check_placement finds an
-overlap (8d97b3b), which keeps r19's tree step on this grid. The whole
-sign-off run on this build was stopped when the route was read.
+faults. A first fix legalized only when check_placement failed (8d97b3b),
+but at that point the placement always holds overlaps that the tree step
+legalizes later, so it gave the same tree step as r23 (a clean clone, r24,
+stopped once its tree step's database was read). The legalization now runs
+only when two trunk cells overlap each other (84fa883), the case of r21 that
+the fixed trunk cannot lose later. The whole sign-off run on r23 was
+stopped when its route was read.
