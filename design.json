@@ -73,7 +73,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=latency",
-      "+test=registers"
+      "+test=registers",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1638,6 +1638,57 @@ module occlusion_pme_tb;
     host.rate_percent = 0;
   endtask
 
+  // Every slot in use
+
+  // Pages are loaded one at a time until every slot of every lane holds one.
+  // Each of the first lines of a page gets one host write as soon as its
+  // read request has been seen, so that the copy write must carry it.
+  task automatic slots_fill(ref pme_descriptor group[$]);
+    int per_lane[4];
+    for (int i = 0; i < SLOTS_PER_LANE * int'(lanes); i++) begin
+      pme_descriptor descriptor;
+      longint start;
+      int written;
+      descriptor = push_fresh();
+      group.push_back(descriptor);
+      start = cycle;
+      written = 0;
+      while (written < 8 && cycle - start < 3000) begin
+        if (lines_issued(descriptor) > written) begin
+          host.push({descriptor.source, 6'(lines_issued(descriptor) - 1), 6'd0}, random_line(),
+                    random_strobes());
+          written = lines_issued(descriptor);
+        end
+        cycles(1);
+      end
+      if (descriptor.first_read < 0)
+        fail("slots", $sformatf("%s not started with %0d slots loaded", descriptor.name(), i));
+    end
+    foreach (per_lane[lane])
+      per_lane[lane] = 0;
+    foreach (group[i])
+      if (group[i].lane >= 0)
+        per_lane[group[i].lane]++;
+    for (int lane = 0; lane < int'(lanes); lane++)
+      if (per_lane[lane] != SLOTS_PER_LANE + (fault == "slots_count" ? 1 : 0))
+        fail("slots", $sformatf("lane %0d holds %0d pages with every slot loaded", lane, per_lane[lane]));
+    wait_copied(group, 20000);
+  endtask
+
+  // The fence requests are held until every slot has been loaded. A freed
+  // slot that kept its lane busy would show in the start latency of lone
+  // pages.
+  task automatic run_slots();
+    pme_descriptor group[$];
+    light_traffic();
+    host.rate_percent = 0;
+    completions.hold = 1'b1;
+    slots_fill(group);
+    completions.hold = 1'b0;
+    drain(20000);
+    lanes_start_latency();
+  endtask
+
   initial begin
     int seed;
     model = new();
@@ -1669,6 +1720,7 @@ module occlusion_pme_tb;
       "reset_apb": run_reset_apb();
       "latency": run_latency();
       "registers": run_registers();
+      "slots": run_slots();
       default: fail("bench", {"unknown test ", test});
     endcase
     finish_run();
