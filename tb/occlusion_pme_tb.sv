@@ -1675,15 +1675,70 @@ module occlusion_pme_tb;
     wait_copied(group, 20000);
   endtask
 
-  // The fence requests are held until every slot has been loaded. A freed
-  // slot that kept its lane busy would show in the start latency of lone
-  // pages.
+  // Bursts of every size from one to 136 host writes on each lane, behind a
+  // stalled write port, each drained before the next. The first lines of a
+  // burst free their bank entries while the port is stalled, so only the
+  // largest bursts fill the bank. The first write of a burst goes alone to
+  // its lane, which then has nothing else to merge.
+  task automatic slots_bank_sweep(pme_descriptor group[$]);
+    pme_descriptor lane_pages[4][$];
+    int next_line[4];
+    foreach (group[i])
+      if (group[i].lane >= 0)
+        lane_pages[group[i].lane].push_back(group[i]);
+    foreach (next_line[lane])
+      next_line[lane] = 0;
+    host.expect_full = 1'b1;
+    for (int size = 1; size <= 136; size++) begin
+      int target;
+      int low_cycles;
+      longint start;
+      target = int'(model.merge_back_count) + size * int'(lanes) + (fault == "bank_sweep" ? 1 : 0);
+      destination.stop = 1'b1;
+      cycles(2);
+      for (int i = 0; i < size; i++) begin
+        for (int lane = 0; lane < int'(lanes); lane++) begin
+          pme_descriptor page;
+          int line;
+          line = next_line[lane] % (PAGE_LINES * lane_pages[lane].size());
+          next_line[lane]++;
+          page = lane_pages[lane][line / PAGE_LINES];
+          host.push({page.source, 6'(line % PAGE_LINES), 6'd0}, random_line(), random_strobes());
+        end
+        if (i == 0)
+          cycles(12);
+      end
+      low_cycles = 0;
+      while ((host.directed.size() > 0 || host.valid) && low_cycles < 50) begin
+        cycles(1);
+        low_cycles = host_wr_ready !== 1'b1 ? low_cycles + 1 : 0;
+      end
+      cycles(10);
+      destination.stop = 1'b0;
+      start = cycle;
+      while ((host.directed.size() > 0 || host.valid || int'(model.merge_back_count) < target) &&
+             cycle - start < 4000)
+        cycles(1);
+      if (int'(model.merge_back_count) < target) begin
+        fail("bank sweep", $sformatf("%0d merge-backs missing 4000 cycles after a burst of %0d host writes on each lane",
+             target - int'(model.merge_back_count), size));
+        break;
+      end
+      cycles(20);
+    end
+    host.expect_full = 1'b0;
+    $display("bank sweep: bursts of 1 to 136 host writes on each lane, %0d merge-backs", model.merge_back_count);
+  endtask
+
+  // The fence requests are held until the bank sweep is over. A freed slot
+  // that kept its lane busy would show in the start latency of lone pages.
   task automatic run_slots();
     pme_descriptor group[$];
     light_traffic();
     host.rate_percent = 0;
     completions.hold = 1'b1;
     slots_fill(group);
+    slots_bank_sweep(group);
     completions.hold = 1'b0;
     drain(20000);
     lanes_start_latency();
