@@ -100,8 +100,11 @@ Bits         Field       Meaning
 ===========  ==========  ==================================================
 
 Each descriptor produces exactly two completions, first with RELEASE = 0,
-then with RELEASE = 1. Completions of different slots may interleave in any
-order.
+then with RELEASE = 1. Completions of different slots may interleave. The
+port serves the slots in turn: the record offered next is that of the first
+slot after the one offered last, in SLOT order and wrapping round from the
+last slot to slot 0, that has a record waiting. While one slot's record
+waits, every other slot therefore reports at most once.
 
 The fence request (RELEASE = 0) is offered once every one of the 64 copy
 writes of the page has its write response. Merged bytes that still wait in

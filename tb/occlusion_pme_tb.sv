@@ -1730,6 +1730,52 @@ module occlusion_pme_tb;
     $display("bank sweep: bursts of 1 to 136 host writes on each lane, %0d merge-backs", model.merge_back_count);
   endtask
 
+  // With every fence request waiting, the port serves the slots in turn, so
+  // no release may come ahead of a fence request that waits.
+  task automatic slots_completion_turns(pme_descriptor group[$]);
+    longint opened;
+    longint start;
+    string order;
+    int shown;
+    pme_descriptor first;
+    pme_descriptor late;
+    completions.ready_percent = 50;
+    completions.hold = 1'b0;
+    opened = cycle;
+    start = cycle;
+    foreach (group[i])
+      while (group[i].release_taken < 0 && cycle - start < 20000)
+        cycles(1);
+    first = null;
+    late = null;
+    foreach (group[j])
+      foreach (group[k])
+        if (j != k && group[j].release_offered >= 0 && group[k].fence_offered >= 0 &&
+            group[j].release_offered - longint'(fault == "turns" ? 100 : 0) < group[k].fence_offered &&
+            (first == null || group[j].release_offered < first.release_offered)) begin
+          first = group[j];
+          late = group[k];
+        end
+    if (first != null)
+      fail("completion turns", $sformatf("release of %s (slot %0d) offered in cycle %0d, fence request of %s (slot %0d) waiting since cycle %0d offered in cycle %0d",
+           first.name(), first.slot, first.release_offered, late.name(), late.slot, opened,
+           late.fence_offered));
+    order = "";
+    shown = 0;
+    for (longint when = opened - 1; when < cycle && shown < 30; when++)
+      foreach (group[i]) begin
+        if (group[i].fence_offered == when || (when == opened - 1 && group[i].fence_offered < opened)) begin
+          order = {order, $sformatf(" F%0d", group[i].slot)};
+          shown++;
+        end
+        if (group[i].release_offered == when) begin
+          order = {order, $sformatf(" R%0d", group[i].slot)};
+          shown++;
+        end
+      end
+    $display("completion turns: first records after the port opened:%s", order);
+  endtask
+
   // The fence requests are held until the bank sweep is over. A freed slot
   // that kept its lane busy would show in the start latency of lone pages.
   task automatic run_slots();
@@ -1739,7 +1785,7 @@ module occlusion_pme_tb;
     completions.hold = 1'b1;
     slots_fill(group);
     slots_bank_sweep(group);
-    completions.hold = 1'b0;
+    slots_completion_turns(group);
     drain(20000);
     lanes_start_latency();
   endtask
