@@ -287,6 +287,12 @@ rate while reads return within 72 cycles and the write port is ready. At
 four lanes that is 0.8 lines a cycle in each direction (53.8 GB/s at
 1.05 GHz). Host writes that hit a lane take priority over its copy traffic.
 
+The lanes share a write path that carries one line a cycle to the
+destination port. Writes that waited while the port was held off leave in
+consecutive cycles once ``dst_awready`` and ``dst_wready`` are high again,
+at least six of them when one lane copies alone, as in the testbench's
+``lanes`` run.
+
 Errors
 ------
 

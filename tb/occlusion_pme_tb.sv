@@ -1137,10 +1137,59 @@ module occlusion_pme_tb;
     set_control(2'b01);
   endtask
 
+  // A lone page on one lane copies while the write port is held off for
+  // 150 cycles. Once the port is ready again, the writes that waited must
+  // leave on consecutive cycles, at least six of them.
+  task automatic lane_write_burst(int lane);
+    pme_descriptor descriptor;
+    int run;
+    int beats;
+    longint released;
+    longint first;
+    host.rate_percent = 0;
+    descriptor = null;
+    for (int i = 0; i < 2 * int'(lanes) && descriptor == null; i++) begin
+      pme_descriptor candidate;
+      drain(5000);
+      candidate = push_fresh();
+      wait_started(candidate, 2000);
+      if (candidate.lane == lane)
+        descriptor = candidate;
+    end
+    if (descriptor == null) begin
+      fail("write burst", $sformatf("no lone page reached lane %0d", lane));
+      return;
+    end
+    while (descriptor.lines_written < 16 && descriptor.release_taken < 0)
+      cycles(1);
+    destination.stop = 1'b1;
+    cycles(150);
+    destination.stop = 1'b0;
+    released = cycle;
+    beats = destination.data_count;
+    while (destination.data_count == beats && cycle - released < 100)
+      cycles(1);
+    first = cycle;
+    run = 0;
+    while (destination.data_count != beats && run < 20) begin
+      run += destination.data_count - beats;
+      beats = destination.data_count;
+      cycles(1);
+    end
+    if (run < 6 + (fault == "write_burst" ? run : 0))
+      fail("write burst", $sformatf("lane %0d: %0d writes in consecutive cycles after the write port was held off",
+           lane, run));
+    $display("write burst: lane %0d wrote %0d lines in consecutive cycles from %0d cycles after the write port was ready again",
+             lane, run, first - released);
+    drain(5000);
+  endtask
+
   task automatic run_lanes();
     bit [3:0] alone;
     light_traffic();
     lanes_start_latency();
+    for (int lane = 0; lane < int'(lanes); lane++)
+      lane_write_burst(lane);
     fork
       host_bursts(100);
     join_none
