@@ -7,7 +7,7 @@ asynchronous resets, 17 scan chains and one supply pair, VDD and VSS, fed
 from bumps above the block. The chip places it from its LEF, times it by its
 Liberty models or flat from its netlist and SPEF, and merges its GDS.
 Figures below are read from the views that ``make handoff`` wrote from the
-CI build of commit a6efc3c.
+build of commit b873268 (run r25).
 
 Views
 -----
@@ -58,20 +58,19 @@ in the GDS, because the kit ships no layout for them. The chip must merge
 the memories' own layouts under those names.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
-values, up to rounding in the fifth digit. Extraction refuses the layout as
-routed, because the router's open faults touch the metal of 30 nets. The
-files are extracted with those faults kept, so these nets are extracted as
-drawn, and ``build/handoff/logs/corner_SS.log`` names them. With these
-parasitics the functional mode's worst setup slack at SS reads 14 ps lower
-than with sign-off's own extraction of the same layout (that log against
-the sign-off layout checks of the same build).
+values, up to rounding in the fifth digit. With these parasitics the
+functional mode's worst setup slack at SS reads 31.1 ps, against 28.3 ps
+with sign-off's own extraction of the same layout. If the router ever
+leaves an open fault that touches a net's metal, extraction refuses the
+layout, and ``make handoff`` then extracts it with the faults kept and
+names the nets in ``build/handoff/logs/corner_SS.log``. Run r25 had none.
 
 The SDC files hold the constraints that sign-off reads, written out with
 their port delays resolved and without ``set_driving_cell``. The budgets
 assume a ``BUFx4_ASAP7_75t_R`` driver at every input and 5 fF on every
-output. Without the driver, hold at FF is missed by 2.3 ps on two host write
-data inputs (``build/handoff/logs/corner_FF.log``), so the chip's drivers
-must give at least that much delay there. Each port delay counts from a
+output. Without the driver, the worst hold slack at FF is +1.1 ps
+(``build/handoff/logs/corner_FF.log``), so a chip driver faster than the
+assumed one leaves little margin at the inputs. Each port delay counts from a
 ``-reference_pin``, the register whose clock arrival stays nearest the mean
 over the block's registers at all three corners. Timed flat, these pins
 need the block's instance name in front.
@@ -104,9 +103,9 @@ East     M4     656     y 40.33 to 103.21   ``dst_awaddr`` to ``dst_awvalid``, `
 =======  =====  ======  ==================  =======================================================
 
 An input's capacitance in the models includes its wire inside the block.
-At SS the median is 1.6 fF. 92 inputs, most of them host tap, descriptor
-and read data bits, load their drivers with 10 to 21 fF, and ``scan_en``
-with 24.8 fF.
+At SS the median is 1.8 fF. 95 inputs, most of them host tap, descriptor
+and read data bits, load their drivers with 10 fF or more, and ``scan_en``
+with 27.9 fF.
 
 Clocks
 ------
@@ -121,8 +120,8 @@ edge, 20 ps of slew at the pin, without derates).
 ========  =================  =================  =================
 Clock     SS (ps)            TT (ps)            FF (ps)
 ========  =================  =================  =================
-clk_core  262.8 to 365.6     207.7 to 283.5     177.3 to 244.7
-pclk      53.7 to 59.9       43.7 to 48.9       38.1 to 43.1
+clk_core  295.0 to 352.4     224.0 to 277.8     184.4 to 239.9
+pclk      53.5 to 59.4       43.5 to 48.4       38.0 to 42.5
 ========  =================  =================  =================
 
 At SS the earliest ``clk_core`` pin is an SRAM clock pin, which is clocked
@@ -184,8 +183,10 @@ differs must be judged again.
 Not signed off
 --------------
 
-The block is not signed off. The open items (router faults with the LVS
-shorts they make, static IR drop, slew and a port buffer, setup at SS on a
-few endpoints, and the mutant count) are summarized in the README and listed with
-their figures in ``signoff/pending``, and the views carry the layout with
-those faults as it stands.
+The block is not signed off. Every check of the sign-off run on run r25
+passes except static IR drop, which reads 2.48% on VDD and 2.36% on VSS
+against 2% at the macros' supply pins, with the macro powers that the
+sign-off configuration assumes (about 8 mW for each 128x64 macro). The
+README gives the figures and the reason, and ``signoff/pending`` lists the
+item. A chip that budgets IR drop must count the block's own drop on top of
+its bumps' and grid's.

@@ -358,14 +358,20 @@ Clock tree
 
 A root buffer at the ``clk_core`` pin drives one arm buffer for each
 regional gate at the branch point, in the spine just above the descriptor
-RAM (``flow/clock_trunk.tcl``). Each gate stands at its tap: a lane's in
-its own column, level with the branch point and as near its registers as
-the column allows, and the shared gate at the branch point. The arm buffers
-are sized, and padded at the tap where sizing is not enough, until the gate
-inputs are within 3 ps of each other. The registers on the ungated clock
-(tap port registers, skid buffer, status crossing and the always-on group)
-hang on a leaf net of their own from the branch point. The trunk nets carry
-a non-default rule of double width and spacing on M4 to M7.
+RAM (``flow/clock_trunk.tcl``). The branch point stands at the middle of the
+lane taps, so that the longest arms are as short as they can be and alike
+(about 58 um at three lanes, against 104 um from the spine). Each arm ends
+on a tap buffer that drives the gate beside it: no arm reaches a register's
+clock pin, so the global router keeps the arms on the clock layers and
+prices them as they are routed (run r13). Each gate stands at its tap: a
+lane's in its own column, level with the branch point and as near its
+registers as the column allows, and the shared gate at the branch point.
+The arm buffers are sized, and padded at the tap where sizing is not
+enough, until the gate inputs are within 3 ps of each other. The registers
+on the ungated clock (tap port registers, skid buffer, status crossing and
+the always-on group) hang on a leaf net of their own from the branch point.
+The trunk nets carry a non-default rule of double width and spacing on M4
+to M7.
 
 The tree builder grows each gated net, the ungated leaf net and ``pclk``
 alone, with leaf clusters of at most 20 um. After the tree
@@ -376,18 +382,34 @@ latest, at the midpoint of its registers' arrivals, the constraints are
 read again with propagated clocks, and setup and hold are repaired. A pad
 that legalizing has made late is taken out again.
 
+The tree is balanced on estimated wires, and the routed arms and subtrees
+came out up to 27 ps apart (run r13). The repair stage after detailed
+routing (``flow/eco.tcl``) therefore extracts the routed layout and
+balances it again by moving clock cells between the threshold-voltage
+flavours of one footprint, which moves no cell and no wire: trunk cells
+until the gate inputs meet the latest, subtree pads until the subtrees'
+mean register arrivals meet the latest, the leaf buffers of registers later
+than 372 ps to a faster flavour, and each macro's clock buffer to 20 ps
+ahead of its region. Hold and setup ends that still miss, and pins over the
+slew limit, are mended the same way; new or larger cells and one router
+pass are used only for what the swaps leave.
+
 ``make clock-report`` reports, at each corner, the arrival at each gate
 input and the earliest, mean and latest arrival in each region, and fails
-on the limits of the specification. From run r12, placement parasitics:
+on the limits of the specification. It reads the routed layout with the
+extraction written for the hand-off views. From run r25, after the repair
+stage:
 
 ===========================  ==========  ==========
-Measured after the tree      SS          FF
+Measured on the routed tree  SS          FF
 ===========================  ==========  ==========
-Gate inputs spread           1.6 ps      5.5 ps
-Insertion, clk_core          346.0 ps    228.6 ps
-Skew, clk_core               56.0 ps     34.1 ps
-Insertion, pclk              71.6 ps     45.7 ps
+Gate inputs spread           2.7 ps      4.2 ps
+Insertion, clk_core          375.9 ps    253.3 ps
+Skew, clk_core               51.0 ps     52.6 ps
+Insertion, pclk              74.9 ps     48.4 ps
 ===========================  ==========  ==========
+
+Sign-off's clock checks pass on the same layout (16 of 16).
 
 Power grid
 ----------
@@ -398,3 +420,14 @@ M9 mesh. The macros draw 30 x 3 + 3 x 3 + 5 = 104 mW at three lanes. The
 chip's bump array is assumed to feed each rail through 16 um pads on a
 40 um pitch, given to sign-off as power sources. At the typical corner's
 0.70 V, the 2% limit allows 14 mV of static drop on each rail.
+
+Sign-off counts each macro at its Liberty power plus the figure above,
+about 8 mW for a 128x64 macro, so its static drop on run r25 is 2.48% on
+VDD and 2.36% on VSS, worst at macro supply pins far from a bump of that
+rail (lane 2's state table at the east edge, lane 0's data RAMs in the
+south-west). Denser grids took the drop under the limit or near it, but
+each cost routing at the gap beside lane 0's tag RAM, where the signal
+layers are fullest: finer M8 and M9 with M7 straps every 5.4 um read 1.67%
+and 2.02% (run r22), and with wider macro straps as well 1.88% and 1.80%
+with 179 router faults (run r20). The grid above stays, and the item is
+open.

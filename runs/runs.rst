@@ -224,3 +224,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 467
      - not read
      - ``r23_trunk_legalize.rst``
+   * - r25 make signoff, clean clone of 84fa883 with the testbench of b873268
+     - GDS, whole sign-off run, own checks
+     - +28.3
+     - 0
+     - +8.7
+     - not read
+     - 0 (router and DRC), LVS clean
+     - 17,307 cells and 10,915 macros (73.5% of the core)
+     - ``r25_signoff.rst``
