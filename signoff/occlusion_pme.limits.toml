@@ -15,9 +15,14 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Static IR drop is computed with these macro powers.
+# Static IR drop assumes 3 mW for each 128x64 macro and 5 mW for the
+# descriptor RAM. Sign-off adds macro_mw to the power of the macro's own
+# timing view at the workload, so no macro may count less than its figure.
+# The regfile view already carries about 5.6 mW at 1.05 GHz (1.345 pJ on each
+# edge of both clock pins), so nothing is added to it. The tag and descriptor
+# RAM views carry about 2.8 mW, so each gets its whole figure on top.
 [power]
-macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_128x64 = 0.0
 macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeram_256x128 = 5.0
 
@@ -111,3 +116,16 @@ min = 200
 figure = "bench_lanes"
 min = 2
 max = 4
+
+# Outline, fixed at RTL freeze: a 2:1 die whose core starts at 62%
+# utilization with the three-lane netlist (core about 38,740 um2).
+[[goal]]
+figure = "die_area_um2"
+min = 40600
+max = 40680
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.995
+max = 2.005
