@@ -233,3 +233,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - 17,307 cells and 10,915 macros (73.5% of the core)
      - ``r25_signoff.rst``
+   * - r29 static IR on the layout of r25, corrected macro powers
+     - IR check alone (scratch configuration with 0.001 mW for the regfile)
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - not judged
+     - as r25
+     - ``r29_ir_corrected_limits.rst``
