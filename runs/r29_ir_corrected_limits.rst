@@ -46,6 +46,6 @@ Drop on VSS                        2.36%              1.80%
 =================================  =================  ======================
 
 The grid of r19 meets the 2% limit with 0.2 points to spare, so the next
-layouts keep it. The drop now peaks at a clock buffer in lane 0's channel and
-at lane 0's tag RAM, both near the die's west third, where the bumps of the
-VDD and VSS arrays are sparsest.
+layouts keep it. The drop now peaks at a clock buffer and at lane 0's tag
+RAM, both in lane 0's column, no longer at the regfile supply pins. We did
+not study the cause further.
