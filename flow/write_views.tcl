@@ -14,11 +14,21 @@ if {[info exists ::env(VIEW_LIBS)]} {
 
 read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
+set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+
+# The constraints measure clock arrivals, so the parasitics come first.
+# Their set_load needs the parasitics read again.
+proc read_timing {spef sdc} {
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  read_spef $spef
+}
 
 switch $step {
   abstract {
-    # The supply mesh has no pins of its own. Each M9 strap becomes a pin of
-    # its net, so that the chip's bumps can land on it.
+    # The supply mesh has no pins of its own. Each M8 and M9 strap becomes a
+    # pin of its net, so that the chip grid can land on either layer.
     foreach {name type} {VDD POWER VSS GROUND} {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
@@ -27,65 +37,165 @@ switch $step {
       set bterm [odb::dbBTerm_create $net $name]
       $bterm setSigType $type
       $bterm setIoType INOUT
-      set straps 0
-      foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-          if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-            set pin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            $pin setPlacementStatus FIRM
-            incr straps
+      foreach layer {M8 M9} {
+        set straps 0
+        foreach swire [$net getSWires] {
+          foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+              set pin [odb::dbBPin_create $bterm]
+              odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+              $pin setPlacementStatus FIRM
+              incr straps
+            }
           }
         }
+        if {$straps == 0} {
+          error "views: $name has no $layer straps"
+        }
+        puts "VIEWS abstract $name pins on $straps $layer straps"
       }
-      if {$straps == 0} {
-        error "views: $name has no M9 straps"
-      }
-      puts "VIEWS abstract $name pins on $straps M9 straps"
     }
 
-    # Every layer up to M9 carries wiring over most of the block, so each is
-    # blocked over the whole outline. Pin shapes stay reachable.
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF_FULL)
+
+    # The chip grid runs over the block on M8 and M9, so the obstructions on
+    # those layers go and only the supply pins stay there.
+    set file [open $::env(VIEW_LEF_FULL)]
+    set lines [split [read $file] \n]
+    close $file
+    set kept {}
+    set in_obs 0
+    set dropping 0
+    set dropped 0
+    foreach line $lines {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+      } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        set in_obs 0
+        set dropping 0
+      } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set dropping [expr {$layer in {M8 M9 V8}}]
+        incr dropped $dropping
+      }
+      if {!$dropping} {
+        lappend kept $line
+      }
+    }
+    if {$dropped == 0} {
+      error "views: the abstract has no obstruction on M8 or M9 to take out"
+    }
+    set file [open $::env(VIEW_LEF) w]
+    puts -nonewline $file [join $kept \n]
+    close $file
+    puts "VIEWS abstract obstructions on $dropped layers above M7 taken out"
   }
 
-  corner {
-    set corner $::env(VIEW_CORNER)
-    set rules $::env(VIEW_RULES)
+  def {
+    write_def $::env(VIEW_DEF)
+  }
 
-    # parasitics
-    # Extraction refuses a layout with shorts, and the router's open faults
-    # short a few nets. We extract again with the options that keep the
-    # faults, so that the views exist. The log keeps the refusal and the
-    # nets it names.
-    # The LEF gives M8 and M9 no resistance, which extraction guesses. Only
-    # the supply mesh runs there, and no supply net goes into the SPEF, so
-    # the guess reaches no view.
-    if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-      puts "VIEWS extraction refused ($message), extracting again with $::env(VIEW_KEEP_FAULTS)"
-      extract_parasitics -ext_model_file $rules {*}$::env(VIEW_KEEP_FAULTS)
-    }
+  extract {
+    # ASAP7 has one set of extraction rules, and the corner only names the
+    # file. A layout with a connection fault is refused here, and the log
+    # names the nets.
+    extract_parasitics -ext_model_file $::env(VIEW_RULES)
     write_spef $::env(VIEW_SPEF)
+  }
 
-    # The constraints measure clock arrivals, so the parasitics come first.
-    # Their set_load needs the parasitics read again.
-    read_spef $::env(VIEW_SPEF)
-    set ::clock_tree_built 1
-    read_sdc $::env(VIEW_SDC)
-    read_spef $::env(VIEW_SPEF)
+  measure {
+    # Arrivals as sign-off sees them, from the mode's own constraints
+    read_timing $::env(VIEW_SPEF) $::env(VIEW_SDC)
+    set corner $::env(VIEW_CORNER)
 
+    # Mean arrival over the rising-edge registers, midway between early
+    # and late, as the port budgets count it. Macros and clock gates are
+    # no registers here.
+    set file [open $::env(VIEW_ARRIVALS) w]
+    puts $file "# clock early_ps late_ps mean_ps registers, at $corner"
+    foreach clock {clk_core pclk} {
+      set early 0.0
+      set late 0.0
+      set count 0
+      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set inst [$pin instance]
+        if {[get_property $inst is_macro]} {
+          continue
+        }
+        set clocked 0
+        foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+          if {[sta::is_clock $output]} {
+            set clocked 1
+          }
+        }
+        if {$clocked} {
+          continue
+        }
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+        set late [expr {$late + [get_property $pin arrival_max_rise]}]
+        incr count
+      }
+      if {$count == 0} {
+        error "views: $clock reaches no register"
+      }
+      set early [expr {$early / $count * $to_ps}]
+      set late [expr {$late / $count * $to_ps}]
+      set mean [expr {($early + $late) / 2}]
+      set reference [mean_clock_arrival $clock]
+      if {abs($reference - $mean) > 0.05} {
+        error [format "views: mean arrival of %s is %.3f ps here and %.3f ps in the constraints" \
+          $clock $mean $reference]
+      }
+      puts $file [format "%s %.2f %.2f %.2f %d" $clock $early $late $mean $count]
+      puts [format "VIEWS arrival %s %s early %.2f late %.2f mean %.2f ps over %d registers" \
+        $corner $clock $early $late $mean $count]
+    }
+    close $file
+
+    foreach clock {clk_core pclk} {
+      puts [format "VIEWS slew %s %s rise %.2f fall %.2f ps" $corner $clock \
+        [get_property [get_ports $clock] slew_max_rise] [get_property [get_ports $clock] slew_max_fall]]
+    }
     report_worst_slack -max
     report_worst_slack -min
 
-    write_timing_model -scene $corner -library_name [$block getName]_$corner $::env(VIEW_LIB)
+    source [file join [file dirname [info script]] .. scripts port_slacks.tcl]
+
+    set ::env(CLOCK_TABLE) $::env(VIEW_TABLE)
+    set ::env(CLOCK_GATES) $::env(VIEW_GATES)
+    source [file join [file dirname [info script]] .. scripts clock_table.tcl]
   }
 
-  mode {
-    # ASAP7 has one set of extraction rules, so one corner's SPEF serves all.
-    read_spef $::env(VIEW_SPEF)
-    set ::clock_tree_built 1
-    read_sdc $::env(VIEW_SDC)
-    write_sdc $::env(VIEW_MODE_SDC)
+  model {
+    read_timing $::env(VIEW_SPEF) $::env(VIEW_SDC)
+    report_worst_slack -max
+    report_worst_slack -min
+    write_timing_model -scene $::env(VIEW_CORNER) -library_name $::env(VIEW_LIB_NAME) $::env(VIEW_LIB)
+
+    # Liberty has no place for the mean insertion, which the port budgets
+    # count from, so it stands as a comment in each clock pin.
+    set file [open $::env(VIEW_ARRIVALS)]
+    set arrivals [split [read $file] \n]
+    close $file
+    set file [open $::env(VIEW_LIB)]
+    set text [read $file]
+    close $file
+    foreach line $arrivals {
+      if {[scan $line "%s %f %f %f %d" clock early late mean count] != 5} {
+        continue
+      }
+      set note [format "/* Mean arrival at the %d rising-edge registers %.2f ps (early %.2f, late %.2f),\
+        with the driver of the constraints at the pin. The port budgets count from it. */" \
+        $count $mean $early $late]
+      set at [string first "pin(\"$clock\") \{" $text]
+      if {$at < 0} {
+        error "views: the model has no pin $clock"
+      }
+      set end [expr {[string first \n $text $at] + 1}]
+      set text "[string range $text 0 [expr {$end - 1}]]      $note\n[string range $text $end end]"
+    }
+    set file [open $::env(VIEW_LIB) w]
+    puts -nonewline $file $text
+    close $file
   }
 
   default {
