@@ -63,12 +63,12 @@ proc compare {ports pins} {
 }
 
 # views present
-set views [list $design.gds $design.lef $design.v]
+set views [list $design.odb $design.gds $design.lef $design.v]
 foreach corner $corners {
-  lappend views ${design}_$corner.lib ${design}_$corner.spef
-}
-foreach mode $modes {
-  lappend views ${design}_$mode.sdc
+  lappend views ${design}_$corner.spef
+  foreach mode $modes {
+    lappend views ${design}_${mode}_$corner.lib ${design}_${mode}_$corner.sdc
+  }
 }
 set missing {}
 foreach view $views {
@@ -121,17 +121,29 @@ if {![usable $netlist]} {
   }
 }
 
-# LEF signal pins, and supply pins
+# LEF signal pins on the outline, supply pins where the chip grid lands, and
+# obstructions that leave the chip's layers free
+set supply_layers {M8 M9}
+set free_layers {M8 M9 V8}
+set blocked_layers {M1 M2 M3 M4 M5 M6 M7}
 set lef [file join $folder $design.lef]
+set lef_rules {lef_pins lef_edge lef_supply lef_obs}
 if {![usable $lef] || [dict size $ports] == 0} {
-  report FAIL lef_pins "$design.lef or the netlist can't be read"
-  report FAIL lef_supply "$design.lef can't be read"
+  foreach rule $lef_rules {
+    report FAIL $rule "$design.lef or the netlist can't be read"
+  }
 } else {
   set pins {}
+  set rects {}
   set supplies {}
+  set obstructions {}
   set inside 0
   set found 0
   set pin ""
+  set in_obs 0
+  set width ""
+  set height ""
+  set layer ""
   foreach line [split [read_text $lef] \n] {
     if {[regexp "^\\s*MACRO\\s+$design\\s*$" $line]} {
       set inside 1
@@ -140,15 +152,26 @@ if {![usable $lef] || [dict size $ports] == 0} {
       continue
     } elseif {[regexp "^\\s*END\\s+$design\\s*$" $line]} {
       break
+    } elseif {[regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+    } elseif {$pin eq "" && [regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs} {
+      if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        dict set obstructions $layer 1
+      }
     } elseif {$pin eq "" && [regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
       set direction ""
       set use SIGNAL
       set layers {}
+      set boxes {}
     } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
       if {$use in {POWER GROUND}} {
         dict set supplies $pin [list $use [lsort -unique $layers]]
       } else {
         dict set pins $pin [string tolower $direction]
+        dict set rects $pin $boxes
       }
       set pin ""
     } elseif {$pin ne ""} {
@@ -157,36 +180,88 @@ if {![usable $lef] || [dict size $ports] == 0} {
       if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
         lappend layers $layer
       }
+      if {[regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1]} {
+        lappend boxes [list $layer $x0 $y0 $x1 $y1]
+      }
     }
   }
-  if {!$found} {
-    report FAIL lef_pins "$design.lef has no macro $design"
-    report FAIL lef_supply "$design.lef has no macro $design"
+  if {!$found || $width eq ""} {
+    foreach rule $lef_rules {
+      report FAIL $rule "$design.lef has no macro $design with a size"
+    }
   } else {
     set faults [compare $ports $pins]
     report [expr {[llength $faults] == 0 ? "PASS" : "FAIL"}] lef_pins \
       "[dict size $pins] signal pins, [llength $faults] faults[examples $faults]"
+
+    # Every signal pin has a shape on the outline, on M4 (west and east) or
+    # M5 (north and south).
+    set faults {}
+    set sides {}
+    dict for {name boxes} $rects {
+      set side ""
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        if {$layer eq "M4" && abs($x0) < 1e-6} {
+          set side west
+        } elseif {$layer eq "M4" && abs($x1 - $width) < 1e-6} {
+          set side east
+        } elseif {$layer eq "M5" && abs($y0) < 1e-6} {
+          set side south
+        } elseif {$layer eq "M5" && abs($y1 - $height) < 1e-6} {
+          set side north
+        }
+      }
+      if {$side eq ""} {
+        lappend faults "$name off the outline"
+      } else {
+        dict incr sides $side
+      }
+    }
+    report [expr {[llength $faults] == 0 ? "PASS" : "FAIL"}] lef_edge \
+      "outline $width x $height um, pins by side [lsort -stride 2 $sides], [llength $faults] faults[examples $faults]"
+
     set faults {}
     foreach {name use} {VDD POWER VSS GROUND} {
       if {![dict exists $supplies $name]} {
         lappend faults "no $name"
       } elseif {[lindex [dict get $supplies $name] 0] ne $use} {
         lappend faults "$name not $use"
-      } elseif {"M9" ni [lindex [dict get $supplies $name] 1]} {
-        lappend faults "$name not on M9"
+      } else {
+        foreach layer $supply_layers {
+          if {$layer ni [lindex [dict get $supplies $name] 1]} {
+            lappend faults "$name not on $layer"
+          }
+        }
       }
     }
     report [expr {[llength $faults] == 0 ? "PASS" : "FAIL"}] lef_supply \
       "[dict size $supplies] supply pins, [llength $faults] faults[examples $faults]"
+
+    set faults {}
+    foreach layer $free_layers {
+      if {[dict exists $obstructions $layer]} {
+        lappend faults "$layer obstructed"
+      }
+    }
+    foreach layer $blocked_layers {
+      if {![dict exists $obstructions $layer]} {
+        lappend faults "$layer not obstructed"
+      }
+    }
+    report [expr {[llength $faults] == 0 ? "PASS" : "FAIL"}] lef_obs \
+      "obstructions on [lsort [dict keys $obstructions]], [llength $faults] faults[examples $faults]"
   }
 }
 
-# Liberty pins and the clock's arcs, each corner
-foreach corner $corners {
-  set lib [file join $folder ${design}_$corner.lib]
+# Liberty pins and the clock's arcs, each mode and corner
+foreach view [lsort [lmap pair [concat {*}[lmap corner $corners { lmap mode $modes { list $mode $corner } }]] {
+  join $pair _ }]] {
+  set corner $view
+  set lib [file join $folder ${design}_$view.lib]
   if {![usable $lib] || [dict size $ports] == 0} {
-    report FAIL lib_pins "$corner: ${design}_$corner.lib or the netlist can't be read"
-    report FAIL lib_clock "$corner: ${design}_$corner.lib can't be read"
+    report FAIL lib_pins "$corner: ${design}_$view.lib or the netlist can't be read"
+    report FAIL lib_clock "$corner: ${design}_$view.lib can't be read"
     continue
   }
   set text [read_text $lib]

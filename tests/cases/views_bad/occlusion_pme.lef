@@ -34,7 +34,7 @@ MACRO occlusion_pme
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0 2.5 0.084 2.524 ;
+        RECT 0.5 2.5 0.584 2.524 ;
     END
   END scan_en
   PIN VDD
@@ -47,6 +47,8 @@ MACRO occlusion_pme
   END VDD
   OBS
     LAYER M1 ;
+     RECT 0 0 10 5 ;
+    LAYER M9 ;
      RECT 0 0 10 5 ;
   END
 END occlusion_pme

@@ -1,4 +1,4 @@
-library (occlusion_pme_TT) {
+library (occlusion_pme_func_TT) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
   cell ("occlusion_pme") {
