@@ -9,7 +9,7 @@ FAST_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_*VT_FF_
 # The report judges the routed layout with its extracted parasitics. The
 # hand-off's SS extraction serves both corners, since ASAP7 has one set of
 # extraction rules.
-CLOCK_REPORT_DB ?= $(LAYOUT_DIR)/route.odb
+CLOCK_REPORT_DB ?= $(LAYOUT_DIR)/final.odb
 CLOCK_REPORT_SPEF ?= $(if $(BUILD),$(BUILD),build)/handoff/occlusion_pme_SS.spef
 CLOCK_CASE = tests/cases/clock_detuned
 
@@ -21,7 +21,7 @@ CLOCK_REPORT_RUN = CLOCK_DB=$(1) CLOCK_SDC=$(LAYOUT_SDC) CLOCK_SPEF=$(4) \
 
 # A miss that signoff/pending lists under clock_report is reported as open,
 # and the row must go once the report passes
-clock-report: $(CLOCK_REPORT_SPEF)
+clock-report: $(CLOCK_REPORT_SPEF) $(CLOCK_REPORT_DB)
 	@status=0; \
 	$(call CLOCK_REPORT_RUN,$(CLOCK_REPORT_DB),slow,$(SLOW_LIBS),$(CLOCK_REPORT_SPEF)) > $(LAYOUT_DIR)/clock_report_slow.log 2>&1 || status=1; \
 	$(call CLOCK_REPORT_RUN,$(CLOCK_REPORT_DB),fast,$(FAST_LIBS),$(CLOCK_REPORT_SPEF)) > $(LAYOUT_DIR)/clock_report_fast.log 2>&1 || status=1; \

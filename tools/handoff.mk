@@ -11,43 +11,59 @@ HANDOFF_MODES = func scan_shift
 HANDOFF_RUN = $(PNR_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_TIME = /usr/bin/time -f '%e s, %M kB'
 HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-
-# laypnr's extraction refuses a layout with shorts (RCX-0577, each shorted net
-# named by RCX-0572). This option keeps the faults, and the views are written
-# from the routes as drawn.
-HANDOFF_KEEP_FAULTS = -allow_connection_faults
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_DB = $(HANDOFF_DIR)/$(HANDOFF_DESIGN).odb
 
 HANDOFF_LIBS_SS = $(SLOW_LIBS)
 HANDOFF_LIBS_TT = $(TYPICAL_LIBS)
 HANDOFF_LIBS_FF = $(FAST_LIBS)
 
-# write_timing_model counts an input's driving cell into every arc, and
-# set_driving_cell names the slow library, so the models and the mode
-# constraints are written from copies of the constraints without it. The
-# chip gives the real drivers.
-HANDOFF_SDC = $(patsubst constraints/%,$(HANDOFF_DIR)/constraints/%,$(wildcard constraints/*.sdc))
+# The top that the abstract check times, with the block as one instance
+ABSTRACT_TOP = $(HANDOFF_DESIGN)_top
+ABSTRACT_INSTANCE = u_pme
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.gds .lef .v \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.odb .gds .lef .v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef \
+	  $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).lib _$(mode)_$(corner).sdc)))
+HANDOFF_TABLES = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+	$(HANDOFF_DIR)/trunk/trunk_$(mode)_$(corner).csv))
+ABSTRACT_RESULTS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+	$(HANDOFF_WORK)/ports_flat_$(mode)_$(corner).txt $(HANDOFF_WORK)/ports_abstract_$(mode)_$(corner).txt))
 
 VIEWS_CASE = tests/cases/views_bad
-VIEWS_CASE_RULES = files lef_pins lef_supply lib_pins lib_clock
+VIEWS_CASE_RULES = files lef_pins lef_edge lef_supply lef_obs lib_pins lib_clock
+ABSTRACT_OPEN = tests/abstract_open
 
-.PHONY: handoff handoff-check handoff-check-case
+.PHONY: handoff handoff-check handoff-check-case handoff-identity abstract-check abstract-check-case trunk-tables
 
-# The views, their check and the time that each took
-handoff: handoff-check
-	@cd $(HANDOFF_DIR)/logs && grep -H . *.time
-	@grep -h '^\[ERROR RCX\|^VIEWS extraction' $(HANDOFF_DIR)/logs/corner_*.log || true
+# The views, their checks, the trunk tables and the time that each took
+handoff: handoff-check handoff-identity abstract-check trunk-tables
+	@cd $(HANDOFF_DIR)/logs && grep -H . *.time | sed 's/^/TIME /'
+
+trunk-tables: $(HANDOFF_TABLES)
 
 handoff-check: $(HANDOFF_VIEWS)
 	tclsh scripts/check_views.tcl $(HANDOFF_DIR) $(HANDOFF_DESIGN) > $(HANDOFF_DIR)/check_views.log 2>&1; \
 	status=$$?; grep '^\(PASS\|FAIL\|CHECK\)' $(HANDOFF_DIR)/check_views.log; exit $$status
 
-$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+# The database, DEF and GDS that go out must be those that sign-off judged.
+handoff-identity: $(HANDOFF_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds
+	@mkdir -p $(HANDOFF_WORK)
+	VIEW_STEP=def VIEW_DB=$(HANDOFF_DB) VIEW_DEF=$(HANDOFF_WORK)/from_odb.def \
+	$(HANDOFF_RUN) flow/write_views.tcl > $(HANDOFF_DIR)/logs/identity_def.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/identity_def.log; exit 1; }
+	python3 scripts/check_identity.py signoff/occlusion_pme.toml $(if $(BUILD),$(BUILD),build) $(HANDOFF_DIR) \
+	  $(HANDOFF_DESIGN) $(HANDOFF_WORK)/from_odb.def > $(HANDOFF_DIR)/identity.log 2>&1; \
+	status=$$?; cat $(HANDOFF_DIR)/identity.log; exit $$status
+
+# final.def is written from the flow's last database, which the flow keeps
+# under its own name only.
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.def
+	cp $(ORFS_RESULTS)/6_final.odb $@
+
+$(HANDOFF_DB): $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(@D)/logs
+	cp $< $@
 
 $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)/logs
@@ -57,33 +73,114 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v: $(LAYOUT_DIR)/final.def
 	@mkdir -p $(@D)/logs
 	$(HANDOFF_TIME) -o $(@D)/logs/netlist.time cp $(LAYOUT_DIR)/final.v $@
 
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef: $(LAYOUT_DIR)/final.def flow/write_views.tcl
-	@mkdir -p $(@D)/logs
-	VIEW_STEP=abstract VIEW_DB=$(LAYOUT_DIR)/route.odb VIEW_LEF=$@ \
+# Only the supply mesh may run on M8 and M9, which the abstract leaves free.
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef: $(HANDOFF_DB) flow/write_views.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	awk '/^NETS /{nets=1} /^END NETS/{nets=0} nets && / M[89] /{print "signal route on M8 or M9: " $$0; found=1; exit} \
+	  END{exit found}' $(LAYOUT_DIR)/final.def
+	VIEW_STEP=abstract VIEW_DB=$(HANDOFF_DB) VIEW_LEF=$@ VIEW_LEF_FULL=$(HANDOFF_WORK)/bloated.lef \
 	$(HANDOFF_TIME) -o $(@D)/logs/abstract.time $(HANDOFF_RUN) flow/write_views.tcl \
 	  > $(@D)/logs/abstract.log 2>&1 || { tail -20 $(@D)/logs/abstract.log; rm -f $@; exit 1; }
 
-# One session a corner, because with several corners loaded a model takes
-# the slow corner's clock-to-output at every corner
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef: \
-	$(LAYOUT_DIR)/final.def flow/write_views.tcl $(HANDOFF_SDC)
-	@mkdir -p $(@D)/logs
-	VIEW_STEP=corner VIEW_DB=$(LAYOUT_DIR)/route.odb VIEW_CORNER=$* VIEW_LIBS="$* {$(HANDOFF_LIBS_$*)}" \
-	VIEW_RULES=$(HANDOFF_RULES) VIEW_KEEP_FAULTS="$(HANDOFF_KEEP_FAULTS)" VIEW_SDC=$(HANDOFF_DIR)/constraints/func.sdc \
-	VIEW_SPEF=$(@D)/$(HANDOFF_DESIGN)_$*.spef VIEW_LIB=$(@D)/$(HANDOFF_DESIGN)_$*.lib \
-	$(HANDOFF_TIME) -o $(@D)/logs/corner_$*.time $(HANDOFF_RUN) flow/write_views.tcl \
-	  > $(@D)/logs/corner_$*.log 2>&1 \
-	  || { tail -20 $(@D)/logs/corner_$*.log; rm -f $(@D)/$(HANDOFF_DESIGN)_$*.lib $(@D)/$(HANDOFF_DESIGN)_$*.spef; exit 1; }
+# Extraction without its option for connection faults, so that a layout with
+# a short or open stops here (RCX-0577, the nets named by RCX-0572).
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef: $(HANDOFF_DB) flow/write_views.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	VIEW_STEP=extract VIEW_DB=$(HANDOFF_DB) VIEW_RULES=$(HANDOFF_RULES) VIEW_SPEF=$@ \
+	$(HANDOFF_TIME) -o $(@D)/logs/extract_$*.time $(HANDOFF_RUN) flow/write_views.tcl \
+	  > $(@D)/logs/extract_$*.log 2>&1 \
+	  || { grep 'RCX-05' $(@D)/logs/extract_$*.log; tail -20 $(@D)/logs/extract_$*.log; rm -f $@; exit 1; }
 
-# The constraints as the chip reads them, with the reference pins chosen over
-# all three corners
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.sdc: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_SS.spef flow/write_views.tcl $(HANDOFF_SDC)
-	@mkdir -p $(@D)/logs
-	VIEW_STEP=mode VIEW_DB=$(LAYOUT_DIR)/route.odb \
-	VIEW_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(HANDOFF_LIBS_$(corner))})" \
-	VIEW_SPEF=$< VIEW_SDC=$(HANDOFF_DIR)/constraints/$*.sdc VIEW_MODE_SDC=$@ \
-	$(HANDOFF_TIME) -o $(@D)/logs/mode_$*.time $(HANDOFF_RUN) flow/write_views.tcl \
-	  > $(@D)/logs/mode_$*.log 2>&1 || { tail -20 $(@D)/logs/mode_$*.log; rm -f $@; exit 1; }
+# The block's parasitics as the one-instance top sees them
+$(HANDOFF_WORK)/top_%.spef: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef scripts/lift_spef.py
+	python3 scripts/lift_spef.py $< $(ABSTRACT_TOP) $(ABSTRACT_INSTANCE) $@
+
+$(HANDOFF_WORK)/top.v: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v scripts/wrap_block.tcl
+	tclsh scripts/wrap_block.tcl $< $(HANDOFF_DESIGN) $(ABSTRACT_TOP) $(ABSTRACT_INSTANCE) $@
+
+# Each mode at each corner, in sessions of their own: arrivals and trunk
+# tables under sign-off's constraints, the written constraints, the model
+# (from the constraints without set_driving_cell, which the model writer
+# would count into every arc), and the port paths timed flat and through the
+# model.
+define HANDOFF_CORNER_MODE
+$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt $(HANDOFF_DIR)/trunk/trunk_$(1)_$(2).csv &: \
+	$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(2).spef flow/write_views.tcl scripts/clock_table.tcl scripts/port_slacks.tcl \
+	$(wildcard constraints/*.sdc)
+	@mkdir -p $(HANDOFF_DIR)/trunk $(HANDOFF_WORK)
+	VIEW_STEP=measure VIEW_DB=$(HANDOFF_DB) VIEW_CORNER=$(2) VIEW_LIBS="$(2) {$$(HANDOFF_LIBS_$(2))}" \
+	VIEW_SPEF=$$< VIEW_SDC=constraints/$(1).sdc VIEW_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt \
+	VIEW_TABLE=$(HANDOFF_DIR)/trunk/trunk_$(1)_$(2).csv VIEW_GATES=$(HANDOFF_DIR)/trunk/gates_$(1)_$(2).csv \
+	PORT_SLACKS=$(HANDOFF_WORK)/ports_signoff_$(1)_$(2).txt \
+	$(HANDOFF_TIME) -o $(HANDOFF_DIR)/logs/measure_$(1)_$(2).time $$(HANDOFF_RUN) flow/write_views.tcl \
+	  > $(HANDOFF_DIR)/logs/measure_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/measure_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).sdc: $(HANDOFF_WORK)/arrivals_$(1)_$(2).txt scripts/write_sdc.tcl \
+	$(wildcard constraints/*.sdc)
+	tclsh scripts/write_sdc.tcl constraints/$(1).sdc $$< $(2) $$@
+
+$(HANDOFF_WORK)/model_$(1)_$(2).sdc: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).sdc
+	sed '/^set_driving_cell/d' $$< > $$@
+
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).lib: $(HANDOFF_WORK)/model_$(1)_$(2).sdc \
+	$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(2).spef flow/write_views.tcl
+	VIEW_STEP=model VIEW_DB=$(HANDOFF_DB) VIEW_CORNER=$(2) VIEW_LIBS="$(2) {$$(HANDOFF_LIBS_$(2))}" \
+	VIEW_SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(2).spef VIEW_SDC=$$< VIEW_LIB=$$@ \
+	VIEW_LIB_NAME=$(HANDOFF_DESIGN)_$(1)_$(2) VIEW_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt \
+	$(HANDOFF_TIME) -o $(HANDOFF_DIR)/logs/model_$(1)_$(2).time $$(HANDOFF_RUN) flow/write_views.tcl \
+	  > $(HANDOFF_DIR)/logs/model_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/model_$(1)_$(2).log; rm -f $$@; exit 1; }
+
+$(HANDOFF_WORK)/ports_flat_$(1)_$(2).txt: $(HANDOFF_WORK)/top_$(2).spef $(HANDOFF_WORK)/top.v \
+	$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).sdc scripts/check_abstract.tcl scripts/port_slacks.tcl
+	ABSTRACT_VIEW=flat ABSTRACT_LIBS="$$(HANDOFF_LIBS_$(2))" ABSTRACT_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).v \
+	ABSTRACT_TOP=$(HANDOFF_WORK)/top.v ABSTRACT_TOP_NAME=$(ABSTRACT_TOP) ABSTRACT_DESIGN=$(HANDOFF_DESIGN) \
+	ABSTRACT_SPEF=$$< ABSTRACT_SDC=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).sdc PORT_SLACKS=$$@ \
+	$(HANDOFF_TIME) -o $(HANDOFF_DIR)/logs/flat_$(1)_$(2).time $$(HANDOFF_RUN) scripts/check_abstract.tcl \
+	  > $(HANDOFF_DIR)/logs/flat_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/flat_$(1)_$(2).log; rm -f $$@; exit 1; }
+
+$(HANDOFF_WORK)/ports_abstract_$(1)_$(2).txt: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).lib $(HANDOFF_WORK)/top.v \
+	$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).sdc scripts/check_abstract.tcl scripts/port_slacks.tcl
+	ABSTRACT_VIEW=abstract ABSTRACT_LIBS="$$(HANDOFF_LIBS_$(2))" ABSTRACT_MODEL=$$< \
+	ABSTRACT_TOP=$(HANDOFF_WORK)/top.v ABSTRACT_TOP_NAME=$(ABSTRACT_TOP) ABSTRACT_DESIGN=$(HANDOFF_DESIGN) \
+	ABSTRACT_SDC=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).sdc PORT_SLACKS=$$@ \
+	$(HANDOFF_TIME) -o $(HANDOFF_DIR)/logs/abstract_$(1)_$(2).time $$(HANDOFF_RUN) scripts/check_abstract.tcl \
+	  > $(HANDOFF_DIR)/logs/abstract_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/abstract_$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+	$(eval $(call HANDOFF_CORNER_MODE,$(mode),$(corner)))))
+
+# Port paths through each model against the flat block, and the written
+# constraints against sign-off's own
+abstract-check: $(ABSTRACT_RESULTS)
+	tclsh scripts/compare_ports.tcl $(HANDOFF_WORK) $(HANDOFF_DIR) $(HANDOFF_DESIGN) $(ABSTRACT_OPEN) \
+	  "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)" > $(HANDOFF_DIR)/check_abstract.log 2>&1; \
+	status=$$?; grep '^\(PASS\|FAIL\|OPEN\|NOTE\|CHECK\)' $(HANDOFF_DIR)/check_abstract.log; exit $$status
+
+# The check must fail on a model of the functional mode at SS whose
+# clock-to-output arcs on cpl_data are 10 ps late, on those ports alone
+ABSTRACT_CASE_DIR = $(HANDOFF_DIR)/abstract_case
+abstract-check-case: $(HANDOFF_WORK)/ports_flat_func_SS.txt $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_SS.lib
+	@mkdir -p $(ABSTRACT_CASE_DIR)/work
+	tclsh scripts/skew_lib.tcl 'cpl_data\[*\]' 10 $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_SS.lib \
+	  $(ABSTRACT_CASE_DIR)/$(HANDOFF_DESIGN)_func_SS.lib
+	cp $(HANDOFF_WORK)/ports_flat_func_SS.txt $(ABSTRACT_CASE_DIR)/work/
+	ABSTRACT_VIEW=abstract ABSTRACT_LIBS="$(HANDOFF_LIBS_SS)" ABSTRACT_MODEL=$(ABSTRACT_CASE_DIR)/$(HANDOFF_DESIGN)_func_SS.lib \
+	ABSTRACT_TOP=$(HANDOFF_WORK)/top.v ABSTRACT_TOP_NAME=$(ABSTRACT_TOP) ABSTRACT_DESIGN=$(HANDOFF_DESIGN) \
+	ABSTRACT_SDC=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_SS.sdc PORT_SLACKS=$(ABSTRACT_CASE_DIR)/work/ports_abstract_func_SS.txt \
+	$(HANDOFF_RUN) scripts/check_abstract.tcl > $(ABSTRACT_CASE_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(ABSTRACT_CASE_DIR)/abstract.log; exit 1; }
+	@status=0; tclsh scripts/compare_ports.tcl $(ABSTRACT_CASE_DIR)/work $(ABSTRACT_CASE_DIR) $(HANDOFF_DESIGN) \
+	  $(ABSTRACT_OPEN) func SS > $(ABSTRACT_CASE_DIR)/check.log 2>&1 || status=$$?; \
+	grep '^\(PASS\|FAIL\|OPEN\|CHECK\)' $(ABSTRACT_CASE_DIR)/check.log | cut -c1-160; \
+	test $$status -eq 1 || { echo "abstract-check-case: the check ended with $$status, not 1"; exit 1; }; \
+	grep -q '^FAIL abstract .* cpl_data\[' $(ABSTRACT_CASE_DIR)/check.log \
+	  || { echo "abstract-check-case: cpl_data was not failed"; exit 1; }; \
+	! grep '^FAIL abstract ' $(ABSTRACT_CASE_DIR)/check.log | grep -v ' cpl_data\[' \
+	  || { echo "abstract-check-case: a port other than cpl_data failed"; exit 1; }
 
 # The check must fail on a set of views that breaks each of its rules
 handoff-check-case:
