@@ -167,28 +167,52 @@ foreach row $rows {
 }
 close $file
 
-# Each gate's enable: its latest start, the clock that start sees against
-# the gate's own input, and the slack of the gating check
-set file [open $::env(CLOCK_GATES) w]
-puts $file "region,gate,enable_start,start_clock_late_ps,gate_clock_early_ps,subtree_lost_ps,setup_slack_ps"
-dict for {region inst} $gates {
-  set enable [sta::db_to_sta_pin [$inst findITerm ENA]]
-  set paths [find_timing_paths -to $enable -path_delay max -group_path_count 50 -endpoint_path_count 50 \
-    -unique_paths_to_endpoint]
-  set path ""
-  foreach candidate $paths {
-    if { [string first / [get_full_name [get_property $candidate startpoint]]] >= 0 } {
-      set path $candidate
-      break
+# Each gate's enable: the latest path from a register, and the latest from
+# a register outside the reset synchronizers, which force every gate on in
+# reset. For each, the start register's clock against the gate's own input,
+# which is what the enable loses to the subtree, and the gating slack.
+proc table_clock_pin { pin } {
+  set name [get_full_name $pin]
+  set inst [$::table_block findInst [string range $name 0 [expr { [string last / $name] - 1 }]]]
+  if { $inst eq "NULL" } {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [table_is_leaf $iterm] } {
+      return $iterm
     }
   }
-  if { $path eq "" } {
-    table_fail "no timed path from a register ends at [$inst getName]/ENA"
-  }
-  set start [get_property $path startpoint]
-  set start_late [expr { [get_property $start arrival_max_rise] * $table_ps }]
+  return ""
+}
+
+set file [open $::env(CLOCK_GATES) w]
+puts $file "region,gate,kind,enable_start,start_clock_late_ps,gate_clock_early_ps,subtree_lost_ps,setup_slack_ps"
+dict for {region inst} $gates {
+  set enable [sta::db_to_sta_pin [$inst findITerm ENA]]
+  set paths [find_timing_paths -to $enable -path_delay max -group_path_count 200 -endpoint_path_count 200 \
+    -unique_paths_to_endpoint]
   set gate_early [table_arrival [$inst findITerm CLK] min]
-  puts $file [format "%s,%s,%s,%.2f,%.2f,%.2f,%.2f" $region [$inst getName] [get_full_name $start] $start_late \
-    $gate_early [expr { $start_late - $gate_early }] [expr { [get_property $path slack] * $table_ps }]]
+  foreach kind {any functional} {
+    set found ""
+    foreach path $paths {
+      set clock_pin [table_clock_pin [get_property $path startpoint]]
+      if { $clock_pin eq "" } {
+        continue
+      }
+      if { $kind eq "functional" && [string match *reset_sync* [[$clock_pin getInst] getName]] } {
+        continue
+      }
+      set found [list $path $clock_pin]
+      break
+    }
+    if { $found eq "" } {
+      table_fail "no timed path from a register ($kind) ends at [$inst getName]/ENA"
+    }
+    lassign $found path clock_pin
+    set start_late [table_arrival $clock_pin max]
+    puts $file [format "%s,%s,%s,%s,%.2f,%.2f,%.2f,%.2f" $region [$inst getName] $kind \
+      [[$clock_pin getInst] getName] $start_late $gate_early \
+      [expr { $start_late - $gate_early }] [expr { [get_property $path slack] * $table_ps }]]
+  }
 }
 close $file
