@@ -34,13 +34,21 @@ VIEWS_CASE = tests/cases/views_bad
 VIEWS_CASE_RULES = files lef_pins lef_edge lef_supply lef_obs lib_pins lib_clock
 ABSTRACT_OPEN = tests/abstract_open
 
-.PHONY: handoff handoff-check handoff-check-case handoff-identity abstract-check abstract-check-case trunk-tables
+.PHONY: handoff handoff-check handoff-check-case handoff-identity abstract-check abstract-check-case trunk-tables \
+	trunk-summary handoff-figures
 
 # The views, their checks, the trunk tables and the time that each took
 handoff: handoff-check handoff-identity abstract-check trunk-tables
 	@cd $(HANDOFF_DIR)/logs && grep -H . *.time | sed 's/^/TIME /'
 
 trunk-tables: $(HANDOFF_TABLES)
+
+# The figures that the integration notes quote, with the file that gives each
+trunk-summary: $(HANDOFF_TABLES)
+	python3 scripts/trunk_summary.py $(HANDOFF_DIR)/trunk func
+
+handoff-figures: handoff
+	python3 scripts/handoff_figures.py $(if $(BUILD),$(BUILD),build) $(HANDOFF_DESIGN)
 
 handoff-check: $(HANDOFF_VIEWS)
 	tclsh scripts/check_views.tcl $(HANDOFF_DIR) $(HANDOFF_DESIGN) > $(HANDOFF_DIR)/check_views.log 2>&1; \
