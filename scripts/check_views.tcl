@@ -11,7 +11,7 @@ if {$design eq ""} {
 }
 set corners {SS TT FF}
 set modes {func scan_shift}
-set clock clk_core
+set clocks {clk_core pclk}
 
 set failures 0
 proc report {status rule text} {
@@ -279,7 +279,7 @@ foreach view [lsort [lmap pair [concat {*}[lmap corner $corners { lmap mode $mod
   set pins {}
   set depth 0
   set open {}
-  set arcs 0
+  set arcs {clk_core 0 pclk 0}
   foreach line [split [string range $text $start end] \n] {
     if {[regexp {^\s*pin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{} $line -> name]} {
       set open [list [string trim $name] [expr {$depth + 1}]]
@@ -288,9 +288,9 @@ foreach view [lsort [lmap pair [concat {*}[lmap corner $corners { lmap mode $mod
       && [regexp {^\s*direction\s*:\s*"?(\w+)"?\s*;} $line -> direction]} {
       dict set pins [lindex $open 0] $direction
     }
-    if {[llength $open] && [lindex $open 0] ne $clock
-      && [regexp "^\\s*related_pin\\s*:\\s*\"?$clock\"?\\s*;" $line]} {
-      incr arcs
+    if {[llength $open] && [regexp {^\s*related_pin\s*:\s*"?(\w+)"?\s*;} $line -> related]
+      && $related in $clocks && [lindex $open 0] ne $related} {
+      dict incr arcs $related
     }
     incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
     if {[llength $open] && $depth < [lindex $open 1]} {
@@ -303,7 +303,14 @@ foreach view [lsort [lmap pair [concat {*}[lmap corner $corners { lmap mode $mod
   set faults [compare $ports $pins]
   report [expr {[llength $faults] == 0 ? "PASS" : "FAIL"}] lib_pins \
     "$corner: [dict size $pins] pins, [llength $faults] faults[examples $faults]"
-  report [expr {$arcs > 0 ? "PASS" : "FAIL"}] lib_clock "$corner: $arcs timing arcs related to $clock"
+  set missing {}
+  foreach clock $clocks {
+    if {[dict get $arcs $clock] == 0} {
+      lappend missing $clock
+    }
+  }
+  report [expr {[llength $missing] == 0 ? "PASS" : "FAIL"}] lib_clock \
+    "$corner: [join [lmap clock $clocks { format "%d arcs related to %s" [dict get $arcs $clock] $clock }] {, }]"
 }
 
 if {$failures > 0} {

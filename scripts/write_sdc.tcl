@@ -105,6 +105,9 @@ proc quote {word} {
 }
 
 proc command {name args} {
+  if {"-mean_arrival" in $args} {
+    error "write_sdc: $name counts from a mean arrival, which only port delays can have written"
+  }
   comments_for [caller]
   emit [join [concat [list $name] [lmap word $args { quote $word }]] " "]
 }
