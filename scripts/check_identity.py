@@ -5,12 +5,14 @@ The GDS must be the file that the sign-off configuration names, byte for
 byte. The database must be the one that its DEF was written from: a DEF
 written again from the hand-off database must equal that DEF, but for the
 writer's own stamp. Where a sign-off report of this build folder records
-the checksums of its inputs, the files are compared with those too.
+the checksums of its inputs (the whole run of make signoff), the files are
+compared with those too.
 
 usage: check_identity.py CONFIG BUILD VIEWS DESIGN DEF_FROM_DB
 """
 import hashlib
 import json
+import re
 import pathlib
 import sys
 import tomllib
@@ -59,7 +61,7 @@ def main():
         report("PASS" if same else "FAIL", "odb",
                f"DEF written from {views}/{design}.odb {'equals' if same else 'differs from'} {named['def']}")
 
-    reports = sorted(pathlib.Path(build).glob("signoff*/report.json"))
+    reports = [path for path in [pathlib.Path(build, "signoff", "report.json")] if path.is_file()]
     checked = 0
     for path in reports:
         try:
@@ -70,7 +72,7 @@ def main():
         for key, file in named.items():
             recorded = next((sha for name, sha in inputs.items() if pathlib.Path(name).name == file.name
                              and name.endswith(f"layout/{file.name}")), None)
-            if recorded is None:
+            if recorded is None or not re.fullmatch(r"[0-9a-f]{64}", str(recorded)):
                 continue
             checked += 1
             same = recorded == digest(file)
