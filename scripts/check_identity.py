@@ -2,9 +2,10 @@
 """The hand-off database and GDS against the layout that sign-off judged.
 
 The GDS must be the file that the sign-off configuration names, byte for
-byte. The database must be the one that its DEF was written from: a DEF
-written again from the hand-off database must equal that DEF, but for the
-writer's own stamp. Where a sign-off report of this build folder records
+byte. The database must be the one that its DEF was written from: its checksum
+must be the one recorded when the DEF was written, where the layout has
+that record, and a DEF written again from it must equal that DEF, but for
+the writer's own stamp. Where a sign-off report of this build folder records
 the checksums of its inputs (the whole run of make signoff), the files are
 compared with those too.
 
@@ -60,6 +61,17 @@ def main():
             digest(def_from_db, skip_stamp=True) == digest(named["def"], skip_stamp=True)
         report("PASS" if same else "FAIL", "odb",
                f"DEF written from {views}/{design}.odb {'equals' if same else 'differs from'} {named['def']}")
+
+    recorded_sums = pathlib.Path(build, "layout", "final.sha256")
+    database = pathlib.Path(views, f"{design}.odb")
+    if recorded_sums.is_file():
+        sums = dict(reversed(line.split()) for line in recorded_sums.read_text().splitlines() if line.strip())
+        same = database.is_file() and sums.get("final.odb") == digest(database)
+        report("PASS" if same else "FAIL", "odb_sum",
+               f"{database} {'has' if same else 'lacks'} the checksum recorded when final.def was written")
+    else:
+        print(f"NOTE odb_sum {recorded_sums} is missing (a layout built before it was recorded), so the database "
+              "rests on the DEF comparison alone")
 
     reports = [path for path in [pathlib.Path(build, "signoff", "report.json")] if path.is_file()]
     checked = 0
