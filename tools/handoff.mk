@@ -34,7 +34,7 @@ VIEWS_CASE = tests/cases/views_bad
 VIEWS_CASE_RULES = files lef_pins lef_edge lef_supply lef_obs lib_pins lib_clock
 ABSTRACT_OPEN = tests/abstract_open
 
-.PHONY: handoff handoff-check handoff-check-case handoff-identity abstract-check abstract-check-case trunk-tables \
+.PHONY: handoff handoff-check handoff-check-case handoff-identity handoff-identity-case abstract-check abstract-check-case trunk-tables \
 	trunk-summary handoff-figures
 
 # The views, their checks, the trunk tables and the time that each took
@@ -64,8 +64,8 @@ handoff-identity: $(HANDOFF_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds
 	  $(HANDOFF_DESIGN) $(HANDOFF_WORK)/from_odb.def > $(HANDOFF_DIR)/identity.log 2>&1; \
 	status=$$?; cat $(HANDOFF_DIR)/identity.log; exit $$status
 
-# final.def is written from the flow's last database, which the flow keeps
-# under its own name only.
+# A layout built before the final stage kept its database has it only under
+# the flow's own name.
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.def
 	cp $(ORFS_RESULTS)/6_final.odb $@
 
@@ -189,6 +189,19 @@ abstract-check-case: $(HANDOFF_WORK)/ports_flat_func_SS.txt $(HANDOFF_DIR)/$(HAN
 	  || { echo "abstract-check-case: cpl_data was not failed"; exit 1; }; \
 	! grep '^FAIL abstract ' $(ABSTRACT_CASE_DIR)/check.log | grep -v ' cpl_data\[' \
 	  || { echo "abstract-check-case: a port other than cpl_data failed"; exit 1; }
+
+# The identity check must fail on an empty GDS and on the DEF of detailed
+# routing before repair, which was written from another database
+IDENTITY_CASE_DIR = $(HANDOFF_DIR)/identity_case
+handoff-identity-case: $(LAYOUT_DIR)/drt.def
+	@mkdir -p $(IDENTITY_CASE_DIR)
+	@: > $(IDENTITY_CASE_DIR)/$(HANDOFF_DESIGN).gds
+	@status=0; python3 scripts/check_identity.py signoff/occlusion_pme.toml $(if $(BUILD),$(BUILD),build) \
+	  $(IDENTITY_CASE_DIR) $(HANDOFF_DESIGN) $< > $(IDENTITY_CASE_DIR)/identity.log 2>&1 || status=$$?; \
+	grep '^\(PASS\|FAIL\|CHECK\)' $(IDENTITY_CASE_DIR)/identity.log; \
+	test $$status -eq 1 || { echo "handoff-identity-case: the check ended with $$status, not 1"; exit 1; }; \
+	grep -q '^FAIL gds ' $(IDENTITY_CASE_DIR)/identity.log && grep -q '^FAIL odb ' $(IDENTITY_CASE_DIR)/identity.log \
+	  || { echo "handoff-identity-case: the GDS or the database was not failed"; exit 1; }
 
 # The check must fail on a set of views that breaks each of its rules
 handoff-check-case:

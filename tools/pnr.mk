@@ -123,9 +123,13 @@ $(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/drt.def $(LAYOUT_DIR)/eco.inputs
 	LAYOUT_DB=$(LAYOUT_DIR)/route.odb LAYOUT_DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
 # The final database, its DEF, netlist and SDC, and the GDS merged by KLayout
+# The database goes with its DEF, and the checksums of the two as written
+# tell the hand-off which database the DEF came from.
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/route.def $(LAYOUT_DIR)/final.inputs
 	$(ORFS_MAKE) do-finish
 	cp $(ORFS_RESULTS)/6_final.def $@
+	cp $(ORFS_RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
+	cd $(LAYOUT_DIR) && sha256sum final.odb final.def > final.sha256
 	cp $(ORFS_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
 	cp $(ORFS_RESULTS)/6_final.sdc $(LAYOUT_DIR)/final.sdc
 
