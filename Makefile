@@ -53,7 +53,7 @@ power-sources: $(BUILD)/layout/floorplan.def
 # Everything CI runs
 ci: signoff-ci synth equivalence xreset xreset-case floorplan power-sources ir-floorplan \
 	place check-floorplan check-floorplan-case place-report signoff-early scan-shift-broken final \
-	equivalence-final vt-share-final xreset-netlist scan-shift-final handoff handoff-check-case abstract-check-case clock-report \
+	equivalence-final vt-share-final xreset-netlist scan-shift-final handoff handoff-check-case handoff-identity-case abstract-check-case clock-report \
 	clock-report-case signoff-layout
 
 # The whole sign-off run on a layout built from this checkout, with its
