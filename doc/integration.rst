@@ -61,15 +61,19 @@ View check             Every view is present and not empty. LEF and models have 
                        VDD and VSS have pins on M8 and M9, M8 and M9 are free of obstructions and
                        M1 to M7 are obstructed. Every model has arcs on ``clk_core``.
 Identity check         The GDS equals the one named by the sign-off configuration, byte for byte.
-                       A DEF written again from the database equals ``final.def``, but for the
-                       writer's stamp. Where the build holds a sign-off report, both files match
-                       the checksums that it records (they did on run r25).
+                       The database has the checksum recorded when ``final.def`` was written, and
+                       a DEF written again from it equals ``final.def``, but for the writer's
+                       stamp. Where the build holds the report of a whole sign-off run, both files
+                       match the checksums that it records (they did on run r25).
 Abstract check         The port paths agree, through each model and flat (below), and the written
                        constraints are nowhere looser than sign-off's own.
 =====================  ==============================================================================
 
-``make handoff-check-case`` and ``make abstract-check-case`` run the first
-and the last check on bad inputs, which must fail.
+``make handoff-check-case``, ``make handoff-identity-case`` and ``make
+abstract-check-case`` run each check on bad inputs, on which it must fail.
+The DEF comparison alone would not do, because on run r25 the database
+before the final stage writes the same DEF as the final one, yet extracts
+slightly differently.
 
 Note that the three SRAM macros (``fakeregfile_128x64``,
 ``fakeram7_128x64`` and ``fakeram_256x128``, 34 instances) are empty cells
