@@ -20,8 +20,9 @@ Views
 
 ``make handoff`` writes the views into ``build/handoff/`` (``BUILD`` moves
 the folder) from the database that the layout's ``final.def`` was written
-from, and checks them. It needs the layout of ``make final``. On run r25 it
-took 2 minutes 56 seconds on four threads.
+from, and checks them. It needs the layout of ``make final``. On run r25's
+layout it took 2 minutes 56 seconds and 3 minutes 58 seconds in two runs
+from scratch on four threads.
 
 ========================================  =====================================================
 File                                      Contents
@@ -150,7 +151,9 @@ mean arrival at the block's registers, so that mean is what the chip
 balances against the registers that face the block.
 
 The constraints assume a ``BUFx4_ASAP7_75t_R`` at every input, the clock
-pins included, which gives the slew at the pin in the table. The figures
+pins included, which gives the slew at the pin in the table. The trunk
+report reads the same functional constraints, so its figures assume the
+same driver. The figures
 are the arrivals at the registers and SRAM clock pins of run r25, with the
 constraints' derates of 5% (earliest early arrival, mean of the midpoints
 between early and late, and latest late arrival).
@@ -414,7 +417,7 @@ each figure with the line's value.
 =======================================  ============================================================
 Figure in these notes                    Source
 =======================================  ============================================================
-Time of ``make handoff``                 the target's own run time (2 min 56 s on run r25)
+Time of ``make handoff``                 the target's own run time, and the ``TIME`` lines it prints
 Outline, area                            ``FIGURE outline_um``, ``FIGURE area_um2``
 Pins by edge, spans, pitch, shape        ``FIGURE pins_north`` and the other edges
 Clock pin positions                      ``FIGURE pin_clk_core``, ``FIGURE pin_pclk``
