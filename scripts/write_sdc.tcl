@@ -6,7 +6,7 @@ if {[llength $argv] != 4} {
   exit 2
 }
 lassign $argv source_sdc arrivals_file corner out_sdc
-set helper /opt/signoff/sdc.tcl
+set arrival_script /opt/signoff/sdc.tcl
 set self [file normalize [info script]]
 
 # measured arrivals
@@ -194,10 +194,11 @@ proc port_delay {name arguments} {
 proc set_input_delay {args} { port_delay set_input_delay $args }
 proc set_output_delay {args} { port_delay set_output_delay $args }
 
-# The helper is not read. Its arrivals are stated once, where it was sourced.
+# Sign-off's arrival script is not read. The arrivals are stated once, where
+# it was sourced.
 rename source tcl_source
 proc source {path} {
-  if {[file normalize $path] eq [file normalize $::helper]} {
+  if {[file normalize $path] eq [file normalize $::arrival_script]} {
     comments_for [caller]
     emit "# Mean arrival at the registers at $::corner, rising edge (ps), with the early and late"
     emit "# arrivals whose means give it. Each port delay below has one of them added."
