@@ -49,8 +49,11 @@ File                                      Contents
 ASAP7 has one set of extraction rules, so the three SPEF files are the same
 file (one checksum). Extraction runs without the option that keeps
 connection faults, and a layout with a short or an open stops it. Run r25
-extracted clean at every corner. The models of the two modes differ in the
-scan paths, which exist only with ``scan_en`` high.
+extracted clean at every corner. The models of the two modes differ by
+1 ps at most on run r25 (at SS, in the clock pin's pulse width, minimum
+period and fall insertion, and in one hold arc of ``src_rvalid``), because
+the scan paths are in both. Both are written, so that a chip timing scan
+shift reads that mode's own model.
 
 ``make handoff`` runs three checks and fails if any fails.
 
