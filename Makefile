@@ -72,7 +72,8 @@ ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan chec
 # the command does not measure. Every one runs, and any failure fails the
 # target.
 OWN_CHECKS = check-floorplan ir-floorplan vt-share-final equivalence-final xreset-netlist scan-shift-final \
-	scan-shift-broken handoff handoff-check-case clock-report clock-report-case
+	scan-shift-broken handoff handoff-check-case handoff-identity-case abstract-check-case clock-report \
+	clock-report-case
 
 signoff: final
 	status=0; \

@@ -1,4 +1,4 @@
-library (occlusion_pme_SS) {
+library (occlusion_pme_func_TT) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
   cell ("occlusion_pme") {
@@ -21,7 +21,7 @@ library (occlusion_pme_SS) {
         direction : input;
         capacitance : 1.0;
         timing() {
-          related_pin : "scan_en";
+          related_pin : "clk_core";
           timing_type : setup_rising;
           rise_constraint(scalar) {
             values("20");
@@ -31,6 +31,9 @@ library (occlusion_pme_SS) {
           }
         }
       }
+    }
+    pin("spare_out") {
+      direction : output;
     }
     pin("host_wr_ready") {
       direction : output;

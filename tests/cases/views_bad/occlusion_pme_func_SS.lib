@@ -1,4 +1,4 @@
-library (occlusion_pme_TT) {
+library (occlusion_pme_func_SS) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
   cell ("occlusion_pme") {
@@ -21,7 +21,7 @@ library (occlusion_pme_TT) {
         direction : input;
         capacitance : 1.0;
         timing() {
-          related_pin : "clk_core";
+          related_pin : "scan_en";
           timing_type : setup_rising;
           rise_constraint(scalar) {
             values("20");
@@ -31,9 +31,6 @@ library (occlusion_pme_TT) {
           }
         }
       }
-    }
-    pin("spare_out") {
-      direction : output;
     }
     pin("host_wr_ready") {
       direction : output;
