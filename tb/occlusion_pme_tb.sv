@@ -1101,7 +1101,7 @@ module occlusion_pme_tb;
   task automatic lanes_start_latency();
     int expected;
     bit [3:0] measured;
-    expected = 39 + 8 * int'(lanes);
+    expected = 40 + 8 * int'(lanes);
     host.rate_percent = 0;
     for (int round = 0; round < 2; round++) begin
       set_control(round == 0 ? 2'b01 : 2'b11);
@@ -1116,7 +1116,8 @@ module occlusion_pme_tb;
         start = cycle;
         while ((descriptor.taken < 0 || first_offer < 0) && cycle - start < 2000)
           cycles(1);
-        latency = first_offer - descriptor.taken + longint'(fault == "start_latency");
+        latency = first_offer - descriptor.taken + longint'(fault == "start_latency") -
+                  longint'(fault == "start_latency_early");
         drain(5000);
         if (descriptor.lane < 0 || first_offer < 0) begin
           fail("start latency", $sformatf("%s never read", descriptor.name()));
