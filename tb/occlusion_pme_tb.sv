@@ -165,6 +165,10 @@ module occlusion_pme_tb;
   longint stall_limit = 4000;
   int unsigned port_count[string];
   bit core_in_reset = 1'b1;
+  int unsigned core_resets = 0;
+  int unsigned core_first_edges = 0;
+  int unsigned core_offers_at_first_edge = 0;
+  int unsigned apb_resets = 0;
   bit ready_pending = 1'b0;
   bit used_pages[page_t];
   longint first_offer = -1;
@@ -199,19 +203,27 @@ module occlusion_pme_tb;
     forever #5.0 pclk = ~pclk;
   end
 
-  // outputs that fall with the core reset
-  function automatic void check_reset_outputs();
+  // outputs that fall with the core reset, from the first edge that samples it
+  function automatic void check_reset_outputs(bit first_edge);
     logic host_ready_seen;
+    logic wvalid_seen;
     host_ready_seen = host_wr_ready;
+    wvalid_seen = dst_wvalid;
     if (fault == "reset_outputs" && cycle > 1000)
       host_ready_seen = 1'b1;
+    if (fault == "reset_first_edge" && first_edge)
+      wvalid_seen = 1'b1;
     if (host_ready_seen !== 1'b0 || desc_ready !== 1'b0 || src_arvalid !== 1'b0 ||
-        src_rready !== 1'b0 || dst_awvalid !== 1'b0 || dst_wvalid !== 1'b0 ||
+        src_rready !== 1'b0 || dst_awvalid !== 1'b0 || wvalid_seen !== 1'b0 ||
         dst_bready !== 1'b0 || cpl_valid !== 1'b0)
       fail("core reset", $sformatf(
-           "ports not low in reset: host_wr_ready %b desc_ready %b src_arvalid %b src_rready %b dst_awvalid %b dst_wvalid %b dst_bready %b cpl_valid %b",
-           host_wr_ready, desc_ready, src_arvalid, src_rready, dst_awvalid, dst_wvalid, dst_bready,
-           cpl_valid));
+           "ports not low at the %s edge in reset: host_wr_ready %b desc_ready %b src_arvalid %b src_rready %b dst_awvalid %b dst_wvalid %b dst_bready %b cpl_valid %b",
+           first_edge ? "first" : "a later", host_ready_seen, desc_ready, src_arvalid, src_rready,
+           dst_awvalid, wvalid_seen, dst_bready, cpl_valid));
+    if (first_edge) begin
+      core_first_edges++;
+      core_offers_at_first_edge += int'(host_wr_valid === 1'b1 || desc_valid === 1'b1);
+    end
   endfunction
 
   function automatic void check_running_outputs();
@@ -259,7 +271,7 @@ module occlusion_pme_tb;
     int unsigned count;
     cycle++;
     if (rst_core_n !== 1'b1) begin
-      check_reset_outputs();
+      check_reset_outputs(!core_in_reset);
       if (!core_in_reset) begin
         core_in_reset = 1'b1;
         source.reset();
@@ -408,10 +420,26 @@ module occlusion_pme_tb;
 
   // resets
 
-  task automatic assert_core_reset();
-    @(posedge clk_core);
-    #(period_ns * (0.1 + 0.7 * $urandom_range(100, 0) / 100.0));
+  // Both resets are asserted at the pin within their input budget after an
+  // edge of their own clock.
+  localparam real CORE_RESET_BUDGET_NS = 0.300;
+  localparam real APB_RESET_BUDGET_NS = 4.0;
+
+  // With offered set, a descriptor is pushed and the reset waits for a cycle
+  // in which a descriptor or a host write is offered, so that the first edge
+  // in reset would take it if its ready were still high.
+  task automatic assert_core_reset(bit offered = 1'b0);
+    int tries;
+    if (offered)
+      void'(push_fresh());
+    tries = 0;
+    do begin
+      @(posedge clk_core);
+      #(CORE_RESET_BUDGET_NS * $urandom_range(100, 5) / 100.0);
+      tries++;
+    end while (offered && host_wr_valid !== 1'b1 && desc_valid !== 1'b1 && tries < 100);
     rst_core_n = 1'b0;
+    core_resets++;
   endtask
 
   // a descriptor and a host write offered while in reset, so from the first cycle after the release
@@ -440,7 +468,7 @@ module occlusion_pme_tb;
 
   task automatic core_reset_pulse(bit offer);
     realtime start;
-    assert_core_reset();
+    assert_core_reset(offer);
     start = $realtime;
     if (offer)
       offer_in_reset();
@@ -449,16 +477,28 @@ module occlusion_pme_tb;
     $display("core reset from cycle %0d, %0.2f ns", cycle, $realtime - start);
   endtask
 
+  realtime apb_reset_delay = 3.0;
+
   task automatic assert_apb_reset();
     @(posedge pclk);
-    #3.0;
+    apb_reset_delay = APB_RESET_BUDGET_NS * $urandom_range(100, 5) / 100.0;
+    #(apb_reset_delay);
     presetn = 1'b0;
+    apb_resets++;
   endtask
 
+  // released as many ns after a pclk edge as it was asserted, so that it lasts whole cycles
   task automatic release_apb_reset();
     @(posedge pclk);
-    #3.0;
+    #(apb_reset_delay);
     presetn = 1'b1;
+  endtask
+
+  // the minimum length, four pclk cycles
+  task automatic apb_reset_pulse();
+    assert_apb_reset();
+    pclk_cycles(3);
+    release_apb_reset();
   endtask
 
   // registers
@@ -527,6 +567,12 @@ module occlusion_pme_tb;
     drain(30000);
     cycles(50);
     check_counters();
+    if (core_first_edges != core_resets || apb.first_edges != apb_resets)
+      fail("reset", $sformatf("%0d of %0d core resets and %0d of %0d APB resets checked at their first edge",
+           core_first_edges, core_resets, apb.first_edges, apb_resets));
+    if (core_resets > 0 || apb_resets > 0)
+      $display("resets: %0d core and %0d APB, readies and valids low at the first edge of each; a host write or descriptor offered at %0d of the core ones",
+               core_resets, apb_resets, core_offers_at_first_edge);
     $display("pages checked %0d, host writes %0d, copy writes carrying host bytes %0d, host writes between a fence request and its release %0d",
              model.pages_checked, model.host_writes, model.merged_in_copy, model.fenced_writes);
     $display("FIGURE cycles %0d", cycle);
@@ -1515,10 +1561,8 @@ module occlusion_pme_tb;
         void'(push_fresh());
       register_write(12'h004, 32'h1);
       pclk_cycles(k);
-      assert_apb_reset();
       released_before = model.releases;
-      pclk_cycles(4);
-      release_apb_reset();
+      apb_reset_pulse();
 
       // the core keeps its counts, and the copy in pclk is at most 8 cycles old
       register_read(12'h00c, value);
@@ -1542,9 +1586,7 @@ module occlusion_pme_tb;
     // A CTRL write whose setup phase comes in the first or second cycle after
     // the release waits for apb_pready, and must then take effect.
     for (int k = 0; k <= 2; k++) begin
-      assert_apb_reset();
-      pclk_cycles(4);
-      release_apb_reset();
+      apb_reset_pulse();
       pclk_cycles(k);
       register_write(12'h004, 32'h1);
       expect_register(12'h004, 32'h1, $sformatf("CTRL written from %0d cycles after an APB reset", k));
@@ -1560,9 +1602,9 @@ module occlusion_pme_tb;
       register_write(12'h004, 32'h3);
       pclk_cycles(k);
       assert_apb_reset();
-      rst_core_n = 1'b0;
+      assert_core_reset(1'b1);
       offer_in_reset();
-      pclk_cycles(4);
+      pclk_cycles(3);
       release_apb_reset();
       release_core_reset();
       expect_register(12'h004, 32'h0, $sformatf("CTRL after both resets %0d cycles after its write", k));

@@ -65,8 +65,18 @@ module pme_apb_driver (
     penable = 0;
   endtask
 
-  always @(posedge pclk)
-    if (presetn === 1'b0 && (pready !== 1'b0 || fault == "apb_reset_ready"))
-      fail("register reset", "apb_pready high while presetn is asserted");
+  // pready low from the first edge that samples presetn asserted; power-up is not counted
+  bit in_reset = 1'b1;
+  int unsigned first_edges = 0;
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b0 && (pready !== 1'b0 || fault == "apb_reset_ready" ||
+                             (fault == "apb_first_edge" && !in_reset)))
+      fail("register reset", $sformatf("apb_pready high at the %s edge with presetn asserted",
+           in_reset ? "a later" : "first"));
+    if (presetn === 1'b0 && !in_reset)
+      first_edges++;
+    in_reset = presetn !== 1'b1;
+  end
 
 endmodule
