@@ -1627,6 +1627,42 @@ module occlusion_pme_tb;
     measure(1000, 20, "long_latency_", 1'b0);
   endtask
 
+  // The release timer runs on the shared gated clock, and a release is
+  // offered on one of its ticks, eight cycles apart. With CLOCK_FORCE set the
+  // gate never closes, so every release falls on the same phase of the cycle
+  // count, however long the engine idles between pages. A gate that closes
+  // in the idle gaps shifts the phase by the cycles it was off.
+  task automatic registers_clock_force();
+    int phases[$];
+    string text;
+    set_control(fault == "clock_force" ? 2'b01 : 2'b11);
+    host.rate_percent = 0;
+    completions.ready_percent = 100;
+    for (int round = 0; round < 6; round++) begin
+      pme_descriptor descriptor;
+      drain(5000);
+      cycles(40 + 13 * round);
+      descriptor = push_fresh();
+      drain(5000);
+      if (descriptor.release_offered < 0) begin
+        fail("clock force", $sformatf("%s never released", descriptor.name()));
+        continue;
+      end
+      phases.push_back(int'(descriptor.release_offered % 8));
+    end
+    text = "";
+    foreach (phases[i])
+      text = {text, $sformatf(" %0d", phases[i])};
+    $display("clock force: releases offered at cycle phases%s (cycle count modulo 8)", text);
+    foreach (phases[i])
+      if (phases[i] != phases[0]) begin
+        fail("clock force", $sformatf("releases at phases%s with CLOCK_FORCE set, so the shared clock stopped while idle",
+             text));
+        break;
+      end
+    set_control(2'b01);
+  endtask
+
   task automatic run_registers();
     bit [31:0] value;
     bit [31:0] identity;
@@ -1693,6 +1729,7 @@ module occlusion_pme_tb;
     drain(10000);
 
     // every gate held on
+    registers_clock_force();
     set_control(2'b11);
     host.rate_percent = 20;
     fork
