@@ -264,7 +264,7 @@ Latencies
 
 With CTRL.ENABLE set, a descriptor taken while no slot is busy and no other
 descriptor is queued has its first source read offered on ``src_ar``
-``39 + 8 * LANES`` cycles after its handshake (63 at three lanes in the
+``40 + 8 * LANES`` cycles after its handshake (64 at three lanes in the
 testbench's ``lanes`` run), unless a host write to its source page comes in
 between.
 

@@ -103,7 +103,9 @@ Scheduler to tap (page match table):
 Scheduler and lane (slot control). Every pulse is one cycle long.
 
 =========================  ======  ==============================================
-``load_valid``             sched   Load ``load_slot`` (free in this lane).
+``load_valid``             sched   Load ``load_slot`` (free in this lane). The
+                                   lane registers the load and its fields on
+                                   arrival.
 ``load_slot[2:0]``         sched
 ``load_src_page[33:0]``    sched
 ``load_dst_page[33:0]``    sched

@@ -55,6 +55,26 @@ module pme_lane
   input  logic [1:0]          b_resp
 );
 
+  // Slot loads are registered on arrival. The scheduler sits about 100 um
+  // away in the spine, and this costs the start latency one cycle.
+  logic              load_valid_q;
+  logic [2:0]        load_slot_q;
+  logic [PAGE_W-1:0] load_src_page_q;
+  logic [PAGE_W-1:0] load_dst_page_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_valid_q <= 1'b0;
+    end else begin
+      load_valid_q <= load_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_slot_q <= load_slot;
+    load_src_page_q <= load_src_page;
+    load_dst_page_q <= load_dst_page;
+  end
 
   // H2 register
   logic              h2_valid;
@@ -157,9 +177,9 @@ module pme_lane
   pme_lane_walker u_walker (
     .clk                (clk),
     .rst                (rst),
-    .load_valid         (load_valid),
-    .load_slot          (load_slot),
-    .load_src_page      (load_src_page),
+    .load_valid         (load_valid_q),
+    .load_slot          (load_slot_q),
+    .load_src_page      (load_src_page_q),
     .go_valid           (go_valid),
     .go_slot            (go_slot),
     .free_valid         (free_valid),
@@ -299,9 +319,9 @@ module pme_lane
   pme_lane_write_out u_write_out (
     .clk           (clk),
     .rst           (rst),
-    .load_valid    (load_valid),
-    .load_slot     (load_slot),
-    .load_dst_page (load_dst_page),
+    .load_valid    (load_valid_q),
+    .load_slot     (load_slot_q),
+    .load_dst_page (load_dst_page_q),
     .job_push      (job_push),
     .job_copy      (job_copy),
     .job_has_entry (job_has_entry),
@@ -341,8 +361,8 @@ module pme_lane
   pme_lane_slot_table u_slot_table (
     .clk               (clk),
     .rst               (rst),
-    .load_valid        (load_valid),
-    .load_slot         (load_slot),
+    .load_valid        (load_valid_q),
+    .load_slot         (load_slot_q),
     .free_valid        (free_valid),
     .free_slot         (free_slot),
     .init_valid        (init_valid),
