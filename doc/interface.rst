@@ -144,8 +144,9 @@ not merged, because the copy read returns it (ordering rule below).
 
 ``host_wr_ready`` is low while ``rst_core_n`` is asserted, and while any
 lane has no free combining-bank entry to promise to the write. A lane's
-combining bank holds 128 lines. Ready is otherwise high, so without a busy
-bank it does not depend on traffic.
+combining bank holds 128 lines. It is also low for single cycles while host
+writes keep a lane's copy traffic waiting (see Throughput). Ready is
+otherwise high.
 
 Ordering rule for the host port and the tier controllers. A host write must
 be ordered, at the source tier controller, ahead of every source read that
@@ -285,7 +286,18 @@ Throughput
 Each lane issues at most one source read every five cycles and sustains that
 rate while reads return within 72 cycles and the write port is ready. At
 four lanes that is 0.8 lines a cycle in each direction (53.8 GB/s at
-1.05 GHz). Host writes that hit a lane take priority over its copy traffic.
+1.05 GHz).
+
+Host writes that hit a lane take priority over its copy traffic, but they
+cannot stop it. While the host writes in every cycle to lines of one lane,
+every lane still copies at least one line every 20 cycles. To keep this, a
+lane whose read issue, copy merge or merge-back has waited 4 cycles behind
+host writes makes ``host_wr_ready`` low for one cycle, once for each such
+request. The cycle that this leaves free reaches the lanes 6 cycles later,
+so a request that is first in line waits at most 4 + 5 = 9 cycles. A lane
+that is hit in every cycle then issues a read every 5 + 9 = 14 cycles, and
+each of its merges is served within the next 15 cycles. The host loses at
+most three write cycles in every 14.
 
 The lanes share a write path that carries one line a cycle to the
 destination port. Writes that waited while the port was held off leave in

@@ -192,7 +192,7 @@ H1     Page compared against every slot's source page, hit registered as
        {lane, slot, line} (the first fixed latency). Lanes not hit get their
        credit back.
 H2     Hit registered in the owning lane, state-table read issued. The host
-       has fixed priority on the read port.
+       has priority on the read port, bounded by the tap's holes (below).
 H3     State word back, forwarded from the two decisions still in flight.
 H4     Line-update decision, with the previous decision forwarded. READY:
        dropped, credit returned. COPYING or DONE: the line's bank entry is
@@ -223,6 +223,15 @@ a+4    Bank read, after every earlier decision's bank write. The entry
 a+5    Valid bank bytes replace the read data in the W register.
 a+6    ``w_valid`` to the write chain, ``r_credit`` to the read front end.
 =====  ===================================================================
+
+Starvation holes. A walker, merge or merge-back request that has waited
+``HOLE_WAIT`` = 4 cycles behind host hits sets the lane's hole request, one
+cycle for each such request beyond those whose hole is still on its way.
+The request is registered in the lane and again beside the tap's ready
+register, which drops for one cycle. No write enters H0 in the next cycle,
+so M0 is free in every lane ``HOLE_DELAY`` = 6 cycles after the request. A
+hole that arrives after its request has been served costs the host one
+write cycle and nothing else.
 
 A decision in cycle k writes the bank in k+1, and a merge or merge-back
 decided in k reads it no earlier than k+1 and never at the edge of a write

@@ -156,6 +156,7 @@ module occlusion_pme #(
   logic [DATA_W-1:0]            host_data;
   logic [BE_W-1:0]              host_be;
   logic [LANES-1:0][1:0]        credit_return;
+  logic [LANES-1:0]             hole_request;
   logic [PAGE_W-1:0]            load_src_page;
   logic [PAGE_W-1:0]            load_dst_page;
 
@@ -182,7 +183,8 @@ module occlusion_pme #(
     .hit_line       (hit_line),
     .host_data      (host_data),
     .host_be        (host_be),
-    .credit_return  (credit_return)
+    .credit_return  (credit_return),
+    .hole_request   (hole_request)
   );
 
   // descriptor queue
@@ -556,6 +558,7 @@ module occlusion_pme #(
       .host_data     (host_data),
       .host_be       (host_be),
       .credit_return (credit_return[lane]),
+      .hole_request  (hole_request[lane]),
       .load_valid    (load_valid[lane]),
       .load_slot     (load_slot),
       .load_src_page (load_src_page),

@@ -37,7 +37,8 @@ module pme_host_tap
   output logic [LINE_W-1:0]           hit_line,
   output logic [DATA_W-1:0]           host_data,
   output logic [BE_W-1:0]             host_be,
-  input  logic [LANES-1:0][1:0]       credit_return
+  input  logic [LANES-1:0][1:0]       credit_return,
+  input  logic [LANES-1:0]            hole_request
 );
 
   localparam int SLOTS = SLOTS_PER_LANE * LANES;
@@ -172,13 +173,26 @@ module pme_host_tap
     end
   end
 
+  // A lane whose copy traffic has waited too long behind host hits asks for
+  // a hole. The request is registered here, beside the ready register, since
+  // the lanes are about 100 um away, and ready is then low for one cycle.
+  logic hole;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      hole <= 1'b0;
+    end else begin
+      hole <= |hole_request;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (rst) begin
       credit <= {LANES{CREDIT_W'(BANK_ENTRIES)}};
       host_wr_ready <= 1'b0;
     end else begin
       credit <= accept ? credit_taken : credit_base;
-      host_wr_ready <= accept ? room_for_two : room_for_one;
+      host_wr_ready <= (accept ? room_for_two : room_for_one) && !hole;
     end
   end
 

@@ -17,6 +17,7 @@ module pme_lane
   input  logic [DATA_W-1:0]   host_data,
   input  logic [BE_W-1:0]     host_be,
   output logic [1:0]          credit_return,
+  output logic                hole_request,
 
   // slot control from the scheduler
   input  logic                load_valid,
@@ -299,6 +300,7 @@ module pme_lane
     .event_entry_stale (event_entry_stale),
     .event_write       (event_write),
     .host_slots        (host_slots),
+    .hole_request      (hole_request),
     .busy              (line_update_busy)
   );
 

@@ -4,7 +4,9 @@
 // the writes of the two decisions before it forwarded, and is decided in M2
 // with the write of the decision just before it forwarded. The field write,
 // the bank write and the tag write follow in W, the cycle after the decision.
-// Host hits have fixed priority in M0, so they never wait.
+// Host hits have fixed priority in M0, so they never wait. A request that
+// has waited HOLE_WAIT cycles asks the tap to hold one host write off, which
+// frees one M0 cycle in every lane HOLE_DELAY cycles later.
 module pme_lane_line_update
   import pme_pkg::*;
 (
@@ -68,6 +70,7 @@ module pme_lane_line_update
   output logic              event_write,
 
   output logic [SLOTS_PER_LANE-1:0] host_slots,
+  output logic              hole_request,
   output logic              busy
 );
 
@@ -150,6 +153,66 @@ module pme_lane_line_update
   end
 
   assign state_read = host_valid || beat_take || merge_back_take;
+
+  // Starvation holes. Every request that has waited HOLE_WAIT cycles and
+  // still waits after this cycle needs a hole of its own, and the holes
+  // asked for in the last HOLE_DELAY - 1 cycles are still on their way, so
+  // we ask again only while the first count exceeds the second. A hole that
+  // arrives after its request was served elsewhere costs the host one cycle.
+  localparam int WAIT_W = $clog2(HOLE_WAIT);
+
+  logic              walker_waits;
+  logic              beat_waits;
+  logic              merge_back_waits;
+  logic [WAIT_W-1:0] walker_wait;
+  logic [WAIT_W-1:0] beat_wait;
+  logic [WAIT_W-1:0] merge_back_wait;
+  logic [1:0]        overdue;
+  logic [HOLE_DELAY-2:0] holes_sent;
+  logic [2:0]        holes_on_way;
+  logic              hole_needed;
+
+  assign walker_waits = walker_want && !walker_grant;
+  assign beat_waits = beat_valid && jobs_room && !beat_take;
+  assign merge_back_waits = merge_back_valid && jobs_room && !merge_back_take;
+
+  function automatic logic [WAIT_W-1:0] wait_next(input logic waits, input logic [WAIT_W-1:0] count);
+    if (!waits) begin
+      return '0;
+    end
+    if (count == WAIT_W'(HOLE_WAIT - 1)) begin
+      return count;
+    end
+    return count + 1'b1;
+  endfunction
+
+  always_comb begin
+    overdue = 2'(walker_waits && walker_wait == WAIT_W'(HOLE_WAIT - 1))
+            + 2'(beat_waits && beat_wait == WAIT_W'(HOLE_WAIT - 1))
+            + 2'(merge_back_waits && merge_back_wait == WAIT_W'(HOLE_WAIT - 1));
+    holes_on_way = '0;
+    for (int i = 0; i < HOLE_DELAY - 1; i++) begin
+      holes_on_way = holes_on_way + 3'(holes_sent[i]);
+    end
+  end
+
+  assign hole_needed = 3'(overdue) > holes_on_way;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walker_wait <= '0;
+      beat_wait <= '0;
+      merge_back_wait <= '0;
+      holes_sent <= '0;
+      hole_request <= 1'b0;
+    end else begin
+      walker_wait <= wait_next(walker_waits, walker_wait);
+      beat_wait <= wait_next(beat_waits, beat_wait);
+      merge_back_wait <= wait_next(merge_back_waits, merge_back_wait);
+      holes_sent <= {holes_sent[HOLE_DELAY-3:0], hole_needed};
+      hole_request <= hole_needed;
+    end
+  end
 
   // state table
   logic [63:0] state_word;
@@ -349,7 +412,7 @@ module pme_lane_line_update
     end
   end
 
-  assign busy = m1_valid || m2_valid || w_host || w_field_write || w_init;
+  assign busy = m1_valid || m2_valid || w_host || w_field_write || w_init || hole_request || holes_sent != '0;
 
   // Stage numbers of the host path: the tap registers the hit in H1, we
   // register it in H2 (M0 here), decide it in H4 (M2) and write the bank in

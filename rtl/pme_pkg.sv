@@ -22,4 +22,11 @@ package pme_pkg;
   // cycles between two source reads of one lane
   localparam int ISSUE_INTERVAL = 5;
 
+  // cycles that a walker, merge or merge-back request waits behind host hits
+  // before its lane asks the tap for a free cycle
+  localparam int HOLE_WAIT = 4;
+
+  // cycles from a lane's hole request to the free cycle in every lane's M0
+  localparam int HOLE_DELAY = 6;
+
 endpackage
