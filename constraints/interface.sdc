@@ -66,22 +66,22 @@ set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # resets
-# The readies and valids must fall in the cycle in which a reset is asserted,
-# and they are gated by the synchronizers' outputs. We time the assertion
-# through the synchronizers' clear pins to hold those paths to it.
+# Both resets are asserted synchronously to their own clock and released
+# through the two-flop synchronizers. The pins gate the readies and valids
+# directly, and the synchronizers' clear-to-output arcs are timed as data, so
+# that the synchronized reset reaches every register's reset input within the
+# cycle of assertion.
 set ::sta_preset_clear_arcs_enabled 1
 
-set_input_delay 0 -clock clk_core [get_ports rst_core_n]
-# Assertion is asynchronous, so it gets one clk_core period instead of a budget.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 952
-# Removal of an asynchronous reset is covered by the synchronizer, not by timing.
-set_false_path -hold -from [get_ports rst_core_n]
+set_input_delay {*}$core_clock -max 300 [get_ports rst_core_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_core_n]
 
-set_input_delay 0 -clock pclk [get_ports presetn]
-# Assertion is asynchronous, so it gets one pclk period instead of a budget.
-set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
-# Removal of an asynchronous reset is covered by the synchronizer, not by timing.
-set_false_path -hold -from [get_ports presetn]
+set_input_delay {*}$apb_clock -max 4000 [get_ports presetn]
+set_input_delay {*}$apb_clock -min 0 [get_ports presetn]
+# presetn reaches clk_core only as the APB side's synchronized level, which a
+# two-flop pme_sync takes in again. Its crossing bound counts from the pin, so
+# it is the pin's budget plus the one clk_core period of the crossings below.
+set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk_core] 4952
 
 # clock-domain crossings
 # CTRL and the status snapshot cross between pclk and clk_core by

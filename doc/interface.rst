@@ -26,13 +26,13 @@ Port                    Direction  Description
 ``clk_core``            in         Core clock, 1.05 GHz (0.952 ns). In scan
                                    shift mode it carries the 100 MHz scan
                                    clock.
-``rst_core_n``          in         Core reset, active low. Asserted
-                                   asynchronously, released synchronously
-                                   inside the block.
+``rst_core_n``          in         Core reset, active low. Asserted and
+                                   released synchronously to ``clk_core``,
+                                   and synchronized again inside the block.
 ``pclk``                in         APB clock, 100 MHz, asynchronous to
                                    ``clk_core``.
-``presetn``             in         APB reset, active low, asserted
-                                   asynchronously.
+``presetn``             in         APB reset, active low. Asserted and
+                                   released synchronously to ``pclk``.
 ``scan_en``             in         Scan shift enable. Held low in functional
                                    operation.
 ``scan_in[16:0]``       in         Scan chain inputs. Chains 0 to 15 shift on
@@ -363,7 +363,11 @@ were started finish their copies.
 Resets
 ------
 
-Both resets are asserted asynchronously and may be asserted at any time.
+Each reset is asserted and released synchronously to its own clock, with
+the input budget of that clock's interfaces: ``rst_core_n`` changes no later
+than 300 ps after a ``clk_core`` edge and ``presetn`` no later than 4 ns after
+a ``pclk`` edge. Inside the block each reset is released through a two-flop
+synchronizer.
 
 ``rst_core_n`` alone. In the cycle in which it is asserted, ``host_wr_ready``,
 ``desc_ready``, ``src_arvalid``, ``src_rready``, ``dst_awvalid``,

@@ -52,14 +52,17 @@ gate clocks every unit that is not a lane (``clk_shared``), and each lane has
 its own gate (``clk_lane[i]``). ``pclk`` clocks the APB side of the
 configuration unit.
 
-Reset. ``pme_reset_sync`` turns ``rst_core_n`` into ``core_rst_n``
-(asynchronous assertion, release after two ``clk_core`` edges). Every other
+Reset. ``rst_core_n`` is asserted synchronously to ``clk_core`` at the pin,
+and ``pme_reset_sync`` turns it into ``core_rst_n`` (release after two
+``clk_core`` edges). Every other
 ``clk_core`` flop has a synchronous reset from ``core_reset`` (active high,
 the inverse of ``core_rst_n``), because ASAP7 has no scan flop with an
 asynchronous reset. The gates are forced on while ``core_reset`` is high, so
 every gated flop sees the reset. The top ANDs every outgoing ready and valid
-with ``core_rst_n``, so they fall in the cycle in which reset is asserted.
-The pclk side does the same with its own synchronizer and ``apb_pready``.
+with the reset pin, so they fall in the cycle in which reset is asserted,
+and the registers behind them stay at 0 until ``core_rst_n`` is released.
+The pclk side does the same with ``presetn``, its own synchronizer and
+``apb_pready``.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~

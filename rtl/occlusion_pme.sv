@@ -592,17 +592,20 @@ module occlusion_pme #(
     );
   end
 
-  // Every ready and outgoing valid falls in the cycle in which its domain's
-  // reset is asserted.
-  assign host_wr_ready = tap_ready && core_rst_n;
-  assign desc_ready = queue_ready && core_rst_n;
-  assign src_arvalid = front_arvalid && core_rst_n;
-  assign src_rready = front_rready && core_rst_n;
-  assign dst_awvalid = back_awvalid && core_rst_n;
-  assign dst_wvalid = back_wvalid && core_rst_n;
-  assign dst_bready = back_bready && core_rst_n;
-  assign cpl_valid = scheduler_cpl_valid && core_rst_n;
-  assign apb_pready = apb_rst_n;
+  // Both resets are asserted synchronously to their own clock. The pins gate
+  // the readies and valids, so that they fall in the cycle of assertion
+  // without the synchronizers' clear-to-output delay in the path, and the
+  // registers behind them stay at 0 until the synchronized release.
+  // apb_pready has no register behind it, so it takes that level as well.
+  assign host_wr_ready = tap_ready && rst_core_n;
+  assign desc_ready = queue_ready && rst_core_n;
+  assign src_arvalid = front_arvalid && rst_core_n;
+  assign src_rready = front_rready && rst_core_n;
+  assign dst_awvalid = back_awvalid && rst_core_n;
+  assign dst_wvalid = back_wvalid && rst_core_n;
+  assign dst_bready = back_bready && rst_core_n;
+  assign cpl_valid = scheduler_cpl_valid && rst_core_n;
+  assign apb_pready = apb_rst_n && presetn;
 
   // scan chains are stitched after placement
   assign scan_out = '0;

@@ -41,12 +41,12 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-reason = "core reset, asserted asynchronously and released through pme_reset_sync"
+reason = "core reset, asserted synchronously to clk_core at the pin and released through pme_reset_sync, whose first flop alone sees the release at its clear pin"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-reason = "APB reset, asserted asynchronously and released through pme_reset_sync"
+reason = "APB reset, asserted synchronously to pclk at the pin and released through pme_reset_sync, whose first flop alone sees the release at its clear pin"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -143,9 +143,10 @@ names = [
 ]
 reason = "every address is a line address, aligned to 64 bytes"
 
-# Ports that the specification gives no budget. Clocks, resets and scan_en
-# need only their driver, since resets are bounded by set_max_delay and
-# scan_en is held by case analysis in both modes.
+# Clocks and scan_en need only their driver, since scan_en is held by case
+# analysis in both modes. Each reset has the budget of its own clock's
+# interface in both modes: 300 ps for rst_core_n and the APB budget for
+# presetn.
 [[timing.port]]
 name = "clk_core"
 driver = "BUFx4_ASAP7_75t_R"
@@ -156,10 +157,12 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_core_n"
+input_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "presetn"
+input_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
