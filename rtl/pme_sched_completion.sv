@@ -31,7 +31,6 @@ module pme_sched_completion
 );
 
   localparam int SLOTS = SLOTS_PER_LANE * LANES;
-  localparam int SLOT_W = $clog2(SLOTS);
 
   assign taken = cpl_valid && cpl_ready;
   assign taken_slot = cpl_data[23:19];
@@ -71,12 +70,23 @@ module pme_sched_completion
   end
 
   // record of the chosen slot
-  logic        pick_release;
-  logic [31:0] record;
+  // The slot vectors are read through copies padded with zeros to 32
+  // entries, so that a pick past the last slot reads 0.
+  logic [31:0]             release_wide;
+  logic [31:0]             rd_err_wide;
+  logic [31:0]             wr_err_wide;
+  logic [31:0][TAG_W-1:0]  tag_wide;
+  logic                    pick_release;
+  logic [31:0]             record;
 
-  assign pick_release = release_pending[SLOT_W'(pick)];
-  assign record = {8'd0, pick, pick_release && slot_wr_err[SLOT_W'(pick)], pick_release && slot_rd_err[SLOT_W'(pick)],
-                   pick_release, slot_tag[pick]};
+  assign release_wide = 32'(release_pending);
+  assign rd_err_wide = 32'(slot_rd_err);
+  assign wr_err_wide = 32'(slot_wr_err);
+  assign tag_wide = (32 * TAG_W)'(slot_tag);
+
+  assign pick_release = release_wide[pick];
+  assign record = {8'd0, pick, pick_release && wr_err_wide[pick], pick_release && rd_err_wide[pick],
+                   pick_release, tag_wide[pick]};
 
   always_ff @(posedge clk) begin
     if (rst) begin

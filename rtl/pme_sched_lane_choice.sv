@@ -89,6 +89,11 @@ module pme_sched_lane_choice
     end
   end
 
+  // padded to four lanes, so that a lane number past the last reads slot 0
+  logic [3:0][2:0] free_slot_wide;
+
+  assign free_slot_wide = 12'(lane_free_slot);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       turn <= '0;
@@ -103,7 +108,7 @@ module pme_sched_lane_choice
       end
       choice_valid <= |best;
       choice_lane <= best_lane;
-      choice_slot <= lane_free_slot[best_lane];
+      choice_slot <= free_slot_wide[best_lane];
       stat_busy <= total != '0;
       stat_slots <= total;
     end

@@ -22,7 +22,6 @@ module pme_sched_overlap
 );
 
   localparam int SLOTS = SLOTS_PER_LANE * LANES;
-  localparam int SLOT_W = $clog2(SLOTS);
 
   // slot counter
   logic [4:0] index;
@@ -43,6 +42,16 @@ module pme_sched_overlap
     end
   end
 
+  // Slots are read through copies padded with zeros to 32 entries, so that
+  // an index past the last slot reads a free slot.
+  logic [31:0]              busy_wide;
+  logic [31:0][PAGE_W-1:0]  src_page_wide;
+  logic [31:0][PAGE_W-1:0]  dst_page_wide;
+
+  assign busy_wide = 32'(slot_busy);
+  assign src_page_wide = (32 * PAGE_W)'(slot_src_page);
+  assign dst_page_wide = (32 * PAGE_W)'(slot_dst_page);
+
   // selected slot
   logic              selected_valid;
   logic              selected_last;
@@ -58,13 +67,13 @@ module pme_sched_overlap
     end else begin
       selected_valid <= scanning && !start;
       selected_last <= index_last;
-      selected_busy <= slot_busy[SLOT_W'(index)];
+      selected_busy <= busy_wide[index];
     end
   end
 
   always_ff @(posedge clk) begin
-    selected_src <= slot_src_page[index];
-    selected_dst <= slot_dst_page[index];
+    selected_src <= src_page_wide[index];
+    selected_dst <= dst_page_wide[index];
   end
 
   // compare and collect

@@ -62,8 +62,6 @@ module pme_scheduler
 );
 
   localparam int SLOTS = SLOTS_PER_LANE * LANES;
-  localparam int SLOT_W = $clog2(SLOTS);
-  localparam int LANE_W = $clog2(LANES);
 
   typedef enum logic [2:0] {
     FREE,
@@ -188,7 +186,11 @@ module pme_scheduler
   logic [LANES-1:0] lane_warm;
   logic             arm_idle;
 
-  assign fire = start_state == START_GATE && cfg_enable && lane_warm[LANE_W'(target_lane)];
+  // padded to four lanes, so that a lane number past the last is never warm
+  logic [3:0] lane_warm_wide;
+
+  assign lane_warm_wide = 4'(lane_warm);
+  assign fire = start_state == START_GATE && cfg_enable && lane_warm_wide[target_lane];
   assign head_pop = fire;
 
   always_comb begin
@@ -288,10 +290,11 @@ module pme_scheduler
   // arming: wait for the cleared line states, enable matching, then go
   arm_state_e       arm_state;
   logic [4:0]       arm_slot;
-  logic [SLOTS-1:0] slot_ready_flat;
+  logic [31:0]      slot_ready_flat;
   logic             arm_go;
 
-  assign slot_ready_flat = slot_ready;
+  // padded to 32 slots, so that a slot number past the last is never ready
+  assign slot_ready_flat = 32'(slot_ready);
   assign arm_idle = arm_state == ARM_IDLE;
   assign arm_go = arm_state == ARM_GO;
 
@@ -308,7 +311,7 @@ module pme_scheduler
           end
         end
         ARM_INIT: begin
-          if (slot_ready_flat[SLOT_W'(arm_slot)]) begin
+          if (slot_ready_flat[arm_slot]) begin
             arm_state <= ARM_MATCH;
           end
         end
