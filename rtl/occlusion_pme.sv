@@ -11,7 +11,10 @@ module occlusion_pme #(
 
   // scan
   input  logic                   scan_en,
+  // the chains are stitched after placement
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [SCAN_CHAINS-1:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [SCAN_CHAINS-1:0] scan_out,
 
   // host write tap
@@ -39,7 +42,10 @@ module occlusion_pme #(
   input  logic [511:0] src_rdata,
   input  logic [5:0]   src_rid,
   input  logic [1:0]   src_rresp,
+  // every read is one beat
+  // verilator lint_off UNUSEDSIGNAL
   input  logic         src_rlast,
+  // verilator lint_on UNUSEDSIGNAL
 
   // destination write, AXI4 AW, W and B
   output logic         dst_awvalid,

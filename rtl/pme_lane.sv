@@ -5,7 +5,10 @@
 module pme_lane
   import pme_pkg::*;
 #(
+  // names the instance only
+  // verilator lint_off UNUSEDPARAM
   parameter int LANE_INDEX = 0
+  // verilator lint_on UNUSEDPARAM
 ) (
   input  logic                clk,
   input  logic                rst,

@@ -31,7 +31,10 @@ module pme_lane_merge_back
   logic                    tag_read;
   logic                    read_valid;
   logic [6:0]              read_entry;
+  // the tag holds the slot and line in its low bits
+  // verilator lint_off UNUSEDSIGNAL
   logic [63:0]             tag_data;
+  // verilator lint_on UNUSEDSIGNAL
 
   pme_lane_find_first #(
     .WIDTH (BANK_ENTRIES)

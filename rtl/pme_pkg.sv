@@ -9,7 +9,6 @@ package pme_pkg;
   localparam int BE_W = 64;
 
   localparam int SLOTS_PER_LANE = 8;
-  localparam int LINES_PER_PAGE = 64;
   localparam int LOCK_ENTRIES = 16;
   localparam int BANK_ENTRIES = 128;
 
