@@ -26,13 +26,13 @@ Port                    Direction  Description
 ``clk_core``            in         Core clock, 1.05 GHz (0.952 ns). In scan
                                    shift mode it carries the 100 MHz scan
                                    clock.
-``rst_core_n``          in         Core reset, active low. Asserted
-                                   asynchronously, released synchronously
-                                   inside the block.
+``rst_core_n``          in         Core reset, active low. Asserted and
+                                   released synchronously to ``clk_core``,
+                                   and synchronized again inside the block.
 ``pclk``                in         APB clock, 100 MHz, asynchronous to
                                    ``clk_core``.
-``presetn``             in         APB reset, active low, asserted
-                                   asynchronously.
+``presetn``             in         APB reset, active low. Asserted and
+                                   released synchronously to ``pclk``.
 ``scan_en``             in         Scan shift enable. Held low in functional
                                    operation.
 ``scan_in[16:0]``       in         Scan chain inputs. Chains 0 to 15 shift on
@@ -144,8 +144,9 @@ not merged, because the copy read returns it (ordering rule below).
 
 ``host_wr_ready`` is low while ``rst_core_n`` is asserted, and while any
 lane has no free combining-bank entry to promise to the write. A lane's
-combining bank holds 128 lines. Ready is otherwise high, so without a busy
-bank it does not depend on traffic.
+combining bank holds 128 lines. It is also low for single cycles while host
+writes keep a lane's copy traffic waiting (see Throughput). Ready is
+otherwise high.
 
 Ordering rule for the host port and the tier controllers. A host write must
 be ordered, at the source tier controller, ahead of every source read that
@@ -264,7 +265,7 @@ Latencies
 
 With CTRL.ENABLE set, a descriptor taken while no slot is busy and no other
 descriptor is queued has its first source read offered on ``src_ar``
-``39 + 8 * LANES`` cycles after its handshake (63 at three lanes in the
+``40 + 8 * LANES`` cycles after its handshake (64 at three lanes in the
 testbench's ``lanes`` run), unless a host write to its source page comes in
 between.
 
@@ -285,7 +286,18 @@ Throughput
 Each lane issues at most one source read every five cycles and sustains that
 rate while reads return within 72 cycles and the write port is ready. At
 four lanes that is 0.8 lines a cycle in each direction (53.8 GB/s at
-1.05 GHz). Host writes that hit a lane take priority over its copy traffic.
+1.05 GHz).
+
+Host writes that hit a lane take priority over its copy traffic, but they
+cannot stop it. While the host writes in every cycle to lines of one lane,
+every lane still copies at least one line every 20 cycles. To keep this, a
+lane whose read issue, copy merge or merge-back has waited 4 cycles behind
+host writes makes ``host_wr_ready`` low for one cycle, once for each such
+request. The cycle that this leaves free reaches the lanes 6 cycles later,
+so a request that is first in line waits at most 4 + 5 = 9 cycles. A lane
+that is hit in every cycle then issues a read every 5 + 9 = 14 cycles, and
+each of its merges is served within the next 15 cycles. The host loses at
+most three write cycles in every 14.
 
 The lanes share a write path that carries one line a cycle to the
 destination port. Writes that waited while the port was held off leave in
@@ -351,7 +363,11 @@ were started finish their copies.
 Resets
 ------
 
-Both resets are asserted asynchronously and may be asserted at any time.
+Each reset is asserted and released synchronously to its own clock, with
+the input budget of that clock's interfaces: ``rst_core_n`` changes no later
+than 300 ps after a ``clk_core`` edge and ``presetn`` no later than 4 ns after
+a ``pclk`` edge. Inside the block each reset is released through a two-flop
+synchronizer.
 
 ``rst_core_n`` alone. In the cycle in which it is asserted, ``host_wr_ready``,
 ``desc_ready``, ``src_arvalid``, ``src_rready``, ``dst_awvalid``,

@@ -11,7 +11,10 @@ module occlusion_pme #(
 
   // scan
   input  logic                   scan_en,
+  // the chains are stitched after placement
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [SCAN_CHAINS-1:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [SCAN_CHAINS-1:0] scan_out,
 
   // host write tap
@@ -39,7 +42,10 @@ module occlusion_pme #(
   input  logic [511:0] src_rdata,
   input  logic [5:0]   src_rid,
   input  logic [1:0]   src_rresp,
+  // every read is one beat
+  // verilator lint_off UNUSEDSIGNAL
   input  logic         src_rlast,
+  // verilator lint_on UNUSEDSIGNAL
 
   // destination write, AXI4 AW, W and B
   output logic         dst_awvalid,
@@ -156,6 +162,7 @@ module occlusion_pme #(
   logic [DATA_W-1:0]            host_data;
   logic [BE_W-1:0]              host_be;
   logic [LANES-1:0][1:0]        credit_return;
+  logic [LANES-1:0]             hole_request;
   logic [PAGE_W-1:0]            load_src_page;
   logic [PAGE_W-1:0]            load_dst_page;
 
@@ -182,7 +189,8 @@ module occlusion_pme #(
     .hit_line       (hit_line),
     .host_data      (host_data),
     .host_be        (host_be),
-    .credit_return  (credit_return)
+    .credit_return  (credit_return),
+    .hole_request   (hole_request)
   );
 
   // descriptor queue
@@ -556,6 +564,7 @@ module occlusion_pme #(
       .host_data     (host_data),
       .host_be       (host_be),
       .credit_return (credit_return[lane]),
+      .hole_request  (hole_request[lane]),
       .load_valid    (load_valid[lane]),
       .load_slot     (load_slot),
       .load_src_page (load_src_page),
@@ -589,17 +598,20 @@ module occlusion_pme #(
     );
   end
 
-  // Every ready and outgoing valid falls in the cycle in which its domain's
-  // reset is asserted.
-  assign host_wr_ready = tap_ready && core_rst_n;
-  assign desc_ready = queue_ready && core_rst_n;
-  assign src_arvalid = front_arvalid && core_rst_n;
-  assign src_rready = front_rready && core_rst_n;
-  assign dst_awvalid = back_awvalid && core_rst_n;
-  assign dst_wvalid = back_wvalid && core_rst_n;
-  assign dst_bready = back_bready && core_rst_n;
-  assign cpl_valid = scheduler_cpl_valid && core_rst_n;
-  assign apb_pready = apb_rst_n;
+  // Both resets are asserted synchronously to their own clock. The pins gate
+  // the readies and valids, so that they fall in the cycle of assertion
+  // without the synchronizers' clear-to-output delay in the path, and the
+  // registers behind them stay at 0 until the synchronized release.
+  // apb_pready has no register behind it, so it takes that level as well.
+  assign host_wr_ready = tap_ready && rst_core_n;
+  assign desc_ready = queue_ready && rst_core_n;
+  assign src_arvalid = front_arvalid && rst_core_n;
+  assign src_rready = front_rready && rst_core_n;
+  assign dst_awvalid = back_awvalid && rst_core_n;
+  assign dst_wvalid = back_wvalid && rst_core_n;
+  assign dst_bready = back_bready && rst_core_n;
+  assign cpl_valid = scheduler_cpl_valid && rst_core_n;
+  assign apb_pready = apb_rst_n && presetn;
 
   // scan chains are stitched after placement
   assign scan_out = '0;
