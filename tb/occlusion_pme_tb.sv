@@ -455,10 +455,9 @@ module occlusion_pme_tb;
       host.offer({descriptor.source, 6'(pick(0, 63)), 6'd0}, random_line(), random_strobes());
   endtask
 
-  // release away from an edge
   task automatic release_core_reset();
-    @(negedge clk_core);
-    #(period_ns / 4.0);
+    @(posedge clk_core);
+    #(CORE_RESET_BUDGET_NS * $urandom_range(100, 5) / 100.0);
     rst_core_n = 1'b1;
     ready_due = cycle + (fault == "ready_due" ? 1 : 4);
     ready_pending = 1'b1;
