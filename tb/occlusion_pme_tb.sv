@@ -969,6 +969,7 @@ module occlusion_pme_tb;
     first_read = int'(descriptor.first_read - descriptor.taken);
     for (int length = 1; length <= first_read + 6; length += 3) begin
       int accepted_before;
+      int waits_before;
       longint first;
       accepted_before = host.accepted;
       descriptor = push_fresh();
@@ -979,11 +980,14 @@ module occlusion_pme_tb;
       while (host.accepted < accepted_before + 1)
         cycles(1);
       first = host.last_accepted;
+      waits_before = host.waits;
       while (descriptor.release_taken < 0)
         cycles(1);
-      if (first != descriptor.taken || host.last_accepted - first != longint'(length) - 1)
-        fail("first lines", $sformatf("%0d host writes from cycle %0d to %0d, descriptor taken in cycle %0d",
-             length, first, host.last_accepted, descriptor.taken));
+      // the writes wait only for the tap's holes
+      if (first != descriptor.taken ||
+          host.last_accepted - first != longint'(length) - 1 + longint'(host.waits - waits_before))
+        fail("first lines", $sformatf("%0d host writes from cycle %0d to %0d with %0d waits, descriptor taken in cycle %0d",
+             length, first, host.last_accepted, host.waits - waits_before, descriptor.taken));
       $display("first lines: %0d host writes from the descriptor handshake, last one %0d cycles before the first read",
                length, descriptor.first_read - host.last_accepted);
     end
@@ -1082,6 +1086,110 @@ module occlusion_pme_tb;
     drain(20000);
   endtask
 
+  // Host writes in every cycle to one copied line of a page, for the whole
+  // window, while pages copy on every lane. Every lane must still copy a line
+  // every 20 cycles over the window. The source answers in a fixed time and
+  // the fence requests are held, so that no lane waits for reads or for a
+  // page to load. The hammered line keeps one bank entry, so every low ready
+  // is a hole.
+  task automatic contention_starvation();
+    pme_descriptor target;
+    int unsigned copies_before[4];
+    int length;
+    int line;
+    int accepted_before;
+    int holes_before;
+    bit copying;
+    longint start;
+    length = 2000;
+    source.latency_min = 50;
+    source.latency_max = 50;
+    host.rate_percent = 0;
+    completions.hold = 1'b1;
+    foreach (copies_before[lane])
+      copies_before[lane] = model.lane_copies[lane];
+    target = push_fresh();
+    for (int i = 1; i < SLOTS_PER_LANE * int'(lanes); i++)
+      void'(push_fresh());
+
+    // every lane writing copies, and a copied line of the page to write to
+    start = cycle;
+    copying = 1'b0;
+    while (!copying && cycle - start < 3000) begin
+      cycles(1);
+      copying = target.lines_written > 0;
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (model.lane_copies[lane] == copies_before[lane])
+          copying = 1'b0;
+    end
+    if (!copying) begin
+      fail("starvation", "not every lane copied within 3000 cycles");
+      completions.hold = 1'b0;
+      return;
+    end
+    line = 0;
+    while (!target.copy_written[line])
+      line++;
+
+    accepted_before = host.accepted;
+    holes_before = host.hole_count;
+    for (int i = 0; i < length + 800; i++)
+      host.push({target.source, 6'(line), 6'd0}, random_line(), random_strobes());
+    host.bank_free = 1'b1;
+    while (host.accepted == accepted_before)
+      cycles(1);
+    model.open_gap_window(cycle + 20, longint'(length));
+    if (fault == "starve") begin
+      cycles(100);
+      source.hold_lane[(target.lane + 1) % int'(lanes)] = 1'b1;
+      cycles(1700);
+      source.hold_lane[(target.lane + 1) % int'(lanes)] = 1'b0;
+    end
+    while (cycle < model.gap_end)
+      cycles(1);
+    model.close_gap_window();
+    if (host.directed.size() == 0)
+      fail("starvation", "the host writes ended before the window");
+    for (int lane = 0; lane < int'(lanes); lane++) begin
+      int unsigned fewest;
+      int unsigned total;
+      int block;
+      bit supplied;
+      supplied = 1'b0;
+      foreach (model.active[i])
+        if (model.active[i].lane == lane && model.active[i].read_issued != '1)
+          supplied = 1'b1;
+      if (!supplied)
+        fail("starvation", $sformatf("lane %0d had no line left to read when the window ended", lane));
+      fewest = model.block_copies[lane][0];
+      block = 0;
+      total = 0;
+      foreach (model.block_copies[lane][i]) begin
+        total += model.block_copies[lane][i];
+        if (model.block_copies[lane][i] < fewest) begin
+          fewest = model.block_copies[lane][i];
+          block = i;
+        end
+      end
+      if (total * 20 < length)
+        fail("starvation", $sformatf("lane %0d copied %0d lines in %0d cycles while the host wrote line %0d of %s on lane %0d in every cycle",
+             lane, total, length, line, target.name(), target.lane));
+      $display("starvation: lane %0d copied %0d lines in %0d cycles, %0d in its slowest %0d (cycles %0d to %0d), longest wait %0d cycles",
+               lane, total, length, fewest, model.RATE_BLOCK, model.gap_start + model.RATE_BLOCK * block,
+               model.gap_start + model.RATE_BLOCK * (block + 1) - 1, model.longest_gap[lane]);
+    end
+    $display("starvation: host writes to line %0d of %s on lane %0d, %0d accepted and %0d holes in %0d cycles",
+             line, target.name(), target.lane, host.accepted - accepted_before, host.hole_count - holes_before,
+             cycle - model.gap_start + 20);
+
+    host.bank_free = 1'b0;
+    host.directed.delete();
+    completions.hold = 1'b0;
+    source.latency_min = 40;
+    source.latency_max = 60;
+    drain(30000);
+  endtask
+
   task automatic run_contention();
     light_traffic();
     host.rate_percent = 0;
@@ -1093,6 +1201,7 @@ module occlusion_pme_tb;
     contention_back_to_back();
     contention_bank();
     contention_one_lane();
+    contention_starvation();
   endtask
 
   // one lane active at each end, the others idle

@@ -21,6 +21,7 @@ package pme_host_driver_pkg;
     page_t bystanders[$];
     pme_host_write directed[$];
     bit expect_full = 0;
+    bit bank_free = 0;
     longint ready_due = 0;
 
     // port
@@ -31,7 +32,10 @@ package pme_host_driver_pkg;
 
     int unsigned accepted = 0;
     longint last_accepted = -1;
-    bit ready_was_low = 0;
+    int unsigned waits = 0;
+    longint holes[$];
+    int unsigned hole_count = 0;
+    bit holes_over = 0;
     bit dropped = 0;
 
     function new(pme_ref_model model);
@@ -109,6 +113,8 @@ package pme_host_driver_pkg;
     endfunction
 
     function void step(bit ready);
+      if (valid && !ready)
+        waits++;
       if (valid && ready) begin
         accepted++;
         last_accepted = cycle;
@@ -119,17 +125,24 @@ package pme_host_driver_pkg;
         valid = 0;
       end
 
-      // without a full combining bank the tap's ready does not depend on traffic
+      // Without a full combining bank the tap's ready falls only for the holes
+      // that host writes to pages in flight make for the lanes' copy traffic,
+      // at most three cycles in every 14.
       if (fault == "tap_ready" && accepted == 50)
         ready = 0;
-      if (!ready && cycle >= ready_due) begin
-        if (!ready_was_low && !expect_full && model.host_hits < BANK_GUARD)
-          fail("tap ready", $sformatf("host_wr_ready low with %0d host writes to pages in flight",
-               model.host_hits));
-        ready_was_low = 1;
+      if (!ready && cycle >= ready_due && !expect_full && (bank_free || model.host_hits < BANK_GUARD)) begin
+        while (holes.size() > 0 && holes[0] <= cycle - HOLE_WINDOW)
+          void'(holes.pop_front());
+        holes.push_back(cycle);
+        hole_count++;
+        if (cycle - model.last_hit > HOLE_REACH)
+          fail("tap ready", $sformatf("host_wr_ready low, last host write to a page in flight %0d cycles before",
+               cycle - model.last_hit));
+        else if (holes.size() > HOLES_PER_WINDOW && !holes_over)
+          fail("tap ready", $sformatf("host_wr_ready low in %0d of the last %0d cycles", holes.size(),
+               HOLE_WINDOW));
+        holes_over = holes.size() > HOLES_PER_WINDOW;
       end
-      else
-        ready_was_low = 0;
 
       if (!valid)
         next();

@@ -16,6 +16,13 @@ package pme_ref_model_pkg;
   // tap ready may only fall for a full bank; below this many hits no lane can be full
   localparam int BANK_GUARD = 120;
 
+  // Otherwise it falls for holes, at most three cycles in every 14. A hole
+  // follows a request that waited four cycles behind host hits; we allow it
+  // up to 16 cycles after the last write to a page in flight.
+  localparam int HOLES_PER_WINDOW = 3;
+  localparam longint HOLE_WINDOW = 14;
+  localparam longint HOLE_REACH = 16;
+
   localparam int LOG_SIZE = 4096;
 
   // writes to one source line since its copy read took the data
@@ -135,6 +142,7 @@ package pme_ref_model_pkg;
     int unsigned releases = 0;
     int unsigned error_releases = 0;
     int unsigned host_hits = 0;
+    longint last_hit = -1000;
 
     int unsigned lane_reads[4];
     int unsigned lane_copies[4];
@@ -148,6 +156,14 @@ package pme_ref_model_pkg;
     longint window_end = -1;
     int unsigned window_reads = 0;
     int unsigned window_copies = 0;
+
+    // copy writes of each lane in blocks of a window, and the longest wait between them
+    localparam longint RATE_BLOCK = 100;
+    longint gap_start = -1;
+    longint gap_end = -1;
+    longint last_copy[4];
+    longint longest_gap[4];
+    int unsigned block_copies[4][$];
 
     longint log_cycle[LOG_SIZE];
     pme_descriptor log_owner[LOG_SIZE];
@@ -393,6 +409,8 @@ package pme_ref_model_pkg;
           lane_copies[descriptor.lane]++;
         if (data_cycle >= window_start && data_cycle < window_end)
           window_copies++;
+        if (data_cycle >= gap_start && data_cycle < gap_end && descriptor.lane >= 0 && descriptor.lane < 4)
+          copy_gap(descriptor.lane, data_cycle);
         if (descriptor.read_returned[line] && !descriptor.read_error)
           check_copy(descriptor, line, data, data_cycle);
       end
@@ -469,6 +487,7 @@ package pme_ref_model_pkg;
         descriptor = null;
       if (descriptor != null) begin
         host_hits++;
+        last_hit = cycle;
         descriptor.last_host_write = cycle;
         if (descriptor.fence_taken >= 0 && descriptor.release_offered < 0)
           fenced_writes++;
@@ -619,6 +638,32 @@ package pme_ref_model_pkg;
       releases = 0;
       error_releases = 0;
       host_hits = 0;
+    endfunction
+
+    function void copy_gap(int lane, longint when);
+      if (when - last_copy[lane] > longest_gap[lane])
+        longest_gap[lane] = when - last_copy[lane];
+      last_copy[lane] = when;
+      if (when < gap_end)
+        block_copies[lane][int'((when - gap_start) / RATE_BLOCK)]++;
+    endfunction
+
+    function void open_gap_window(longint start, longint length);
+      gap_start = start;
+      gap_end = start + length;
+      foreach (last_copy[lane]) begin
+        last_copy[lane] = start;
+        longest_gap[lane] = 0;
+        block_copies[lane].delete();
+        for (longint block = 0; block < (length + RATE_BLOCK - 1) / RATE_BLOCK; block++)
+          block_copies[lane].push_back(0);
+      end
+    endfunction
+
+    // the wait from a lane's last copy write to the end of the window counts too
+    function void close_gap_window();
+      foreach (last_copy[lane])
+        copy_gap(lane, gap_end);
     endfunction
 
     function void open_window(longint start, longint length);
