@@ -1292,15 +1292,41 @@ module occlusion_pme_tb;
     set_control(2'b01);
   endtask
 
-  // A lone page on one lane copies while the write port is held off for
-  // 150 cycles. Once the port is ready again, the writes that waited must
-  // leave on consecutive cycles, at least six of them.
+  // W beats in consecutive cycles from the first one after the write port is ready again
+  task automatic write_stream(output int run);
+    int beats;
+    bit streaming;
+    longint start;
+    beats = destination.data_count;
+    run = 0;
+    streaming = 1'b1;
+    start = cycle;
+    while (streaming && cycle - start < 300) begin
+      cycles(1);
+      if (destination.data_count != beats)
+        run += destination.data_count - beats;
+      else if (run > 0)
+        streaming = 1'b0;
+      beats = destination.data_count;
+      destination.stop = fault == "write_burst" && run == 3;
+    end
+    destination.stop = 1'b0;
+  endtask
+
+  // A lone page on one lane. While the write port is held off, the source
+  // returns exactly N lines of it, for N from 1 to the six lines that the
+  // interface specification states for a lane that copies alone. The write
+  // path carries one line a cycle, so once the port is ready again all N
+  // must be written in consecutive cycles. Then the port is held off for 150
+  // cycles with every read answered, and we only record how many of the
+  // lines that the engine took leave in a row, since the specification does
+  // not say how many of them one lane keeps ready.
   task automatic lane_write_burst(int lane);
     pme_descriptor descriptor;
     int run;
-    int beats;
-    longint released;
-    longint first;
+    int waiting;
+    int unsigned errors_before;
+    longint start;
     host.rate_percent = 0;
     descriptor = null;
     for (int i = 0; i < 2 * int'(lanes) && descriptor == null; i++) begin
@@ -1315,27 +1341,57 @@ module occlusion_pme_tb;
       fail("write burst", $sformatf("no lone page reached lane %0d", lane));
       return;
     end
-    while (descriptor.lines_written < 16 && descriptor.release_taken < 0)
+    while (descriptor.lines_written < 8 && descriptor.release_taken < 0)
+      cycles(1);
+
+    // the stated backlogs
+    source.hold_page[descriptor.source] = 1'b1;
+    errors_before = errors;
+    for (int backlog = 1; backlog <= 6; backlog++) begin
+      int released;
+      start = cycle;
+      while (descriptor.lines_written != $countones(descriptor.read_returned) && cycle - start < 500)
+        cycles(1);
+      destination.stop = 1'b1;
+      cycles(2);
+      released = 0;
+      start = cycle;
+      while (released < backlog && cycle - start < 1000) begin
+        int line;
+        line = open_line(descriptor);
+        if (line >= 0) begin
+          source.release_at[descriptor.source_line(line)] = cycle;
+          released++;
+        end
+        else
+          cycles(1);
+      end
+      start = cycle;
+      while ($countones(descriptor.read_returned) - descriptor.lines_written < released && cycle - start < 500)
+        cycles(1);
+      cycles(50);
+      waiting = $countones(descriptor.read_returned) - descriptor.lines_written;
+      destination.stop = 1'b0;
+      write_stream(run);
+      if (waiting != backlog || run < waiting)
+        fail("write burst", $sformatf("lane %0d: %0d writes in consecutive cycles after the write port was held off with %0d lines read, %0d intended",
+             lane, run, waiting, backlog));
+    end
+    if (errors == errors_before)
+      $display("write burst: lane %0d wrote backlogs of 1 to 6 lines in consecutive cycles", lane);
+    source.hold_page.delete(descriptor.source);
+
+    // the lines that the engine takes in 150 cycles
+    start = cycle;
+    while (descriptor.lines_written < 24 && descriptor.release_taken < 0 && cycle - start < 2000)
       cycles(1);
     destination.stop = 1'b1;
     cycles(150);
+    waiting = $countones(descriptor.read_returned) - descriptor.lines_written;
     destination.stop = 1'b0;
-    released = cycle;
-    beats = destination.data_count;
-    while (destination.data_count == beats && cycle - released < 100)
-      cycles(1);
-    first = cycle;
-    run = 0;
-    while (destination.data_count != beats && run < 20) begin
-      run += destination.data_count - beats;
-      beats = destination.data_count;
-      cycles(1);
-    end
-    if (run < 6 + (fault == "write_burst" ? run : 0))
-      fail("write burst", $sformatf("lane %0d: %0d writes in consecutive cycles after the write port was held off",
-           lane, run));
-    $display("write burst: lane %0d wrote %0d lines in consecutive cycles from %0d cycles after the write port was ready again",
-             lane, run, first - released);
+    write_stream(run);
+    $display("write burst: lane %0d alone wrote %0d of the %0d lines it took while the write port was held off, in consecutive cycles",
+             lane, run, waiting);
     drain(5000);
   endtask
 
@@ -1917,18 +1973,33 @@ module occlusion_pme_tb;
   // burst free their bank entries while the port is stalled, so only the
   // largest bursts fill the bank. The first write of a burst goes alone to
   // its lane, which then has nothing else to merge.
+  //
+  // Every lane then holds up to a full bank of merged lines for the shared
+  // write path, which carries one line a cycle, so once the port is ready
+  // again the merge-backs must leave in consecutive cycles, as many as the
+  // banks held. The port stays held for 50 cycles after the last host write,
+  // so that the merge-backs have been decided; the specification bounds
+  // only the bank write, nine cycles after the tap's port register.
   task automatic slots_bank_sweep(pme_descriptor group[$]);
     pme_descriptor lane_pages[4][$];
     int next_line[4];
+    int bursts_in_row;
+    int largest;
     foreach (group[i])
       if (group[i].lane >= 0)
         lane_pages[group[i].lane].push_back(group[i]);
     foreach (next_line[lane])
       next_line[lane] = 0;
     host.expect_full = 1'b1;
+    bursts_in_row = 0;
+    largest = 0;
     for (int size = 1; size <= 136; size++) begin
       int target;
       int low_cycles;
+      int backlog;
+      int run;
+      int beats;
+      bit streaming;
       longint start;
       target = int'(model.merge_back_count) + size * int'(lanes) + (fault == "bank_sweep" ? 1 : 0);
       destination.stop = 1'b1;
@@ -1950,12 +2021,32 @@ module occlusion_pme_tb;
         cycles(1);
         low_cycles = host_wr_ready !== 1'b1 ? low_cycles + 1 : 0;
       end
-      cycles(10);
+      cycles(50);
       destination.stop = 1'b0;
       start = cycle;
+      backlog = int'(lanes) * (size < BANK_LINES ? size : BANK_LINES);
+      beats = destination.data_count;
+      run = 0;
+      streaming = 1'b1;
       while ((host.directed.size() > 0 || host.valid || int'(model.merge_back_count) < target) &&
-             cycle - start < 4000)
+             cycle - start < 4000) begin
         cycles(1);
+        if (destination.data_count != beats && streaming)
+          run += destination.data_count - beats;
+        else if (run > 0)
+          streaming = 1'b0;
+        beats = destination.data_count;
+        destination.stop = fault == "write_rate" && size == 64 && run == 20;
+      end
+      destination.stop = 1'b0;
+      if (run < backlog)
+        fail("write rate", $sformatf("%0d merge-backs in consecutive cycles after the write port was held off, %0d merged lines were waiting",
+             run, backlog));
+      else begin
+        bursts_in_row++;
+        if (backlog > largest)
+          largest = backlog;
+      end
       if (int'(model.merge_back_count) < target) begin
         fail("bank sweep", $sformatf("%0d merge-backs missing 4000 cycles after a burst of %0d host writes on each lane",
              target - int'(model.merge_back_count), size));
@@ -1965,6 +2056,8 @@ module occlusion_pme_tb;
     end
     host.expect_full = 1'b0;
     $display("bank sweep: bursts of 1 to 136 host writes on each lane, %0d merge-backs", model.merge_back_count);
+    $display("write rate: the merge-backs of %0d bursts left in consecutive cycles, up to %0d of them",
+             bursts_in_row, largest);
   endtask
 
   // With every fence request waiting, the port serves the slots in turn, so

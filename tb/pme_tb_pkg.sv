@@ -10,6 +10,7 @@ package pme_tb_pkg;
   localparam int PAGE_LINES = 64;
   localparam int SLOTS_PER_LANE = 8;
   localparam int READS_PER_LANE = 16;
+  localparam int BANK_LINES = 128;
 
   // run state
   int unsigned lanes = 4;
