@@ -4,6 +4,8 @@ module pme_xreset_tb;
   localparam real CORE_PERIOD_NS = 0.952;
   localparam real APB_PERIOD_NS = 10.0;
   localparam real RESET_NS = 4 * APB_PERIOD_NS;
+  localparam real CORE_RESET_DELAY_NS = 0.2;
+  localparam real APB_RESET_DELAY_NS = 2.0;
   localparam int IDLE_CYCLES = 300;
   localparam int READ_LATENCY = 20;
   localparam int WRITE_LATENCY = 6;
@@ -345,9 +347,14 @@ module pme_xreset_tb;
     rst_core_n = 1'b0;
     presetn = 1'b0;
 
-    // both resets for their minimum length, released away from the clock edges
-    #(RESET_NS + 0.2);
+    // Both resets for their minimum length. Each is released shortly after
+    // an edge of its own clock, inside its input budget.
+    #(RESET_NS);
+    @(posedge pclk);
+    #(APB_RESET_DELAY_NS);
     presetn = 1'b1;
+    @(posedge clk_core);
+    #(CORE_RESET_DELAY_NS);
     rst_core_n = 1'b1;
     release_cycle = cycle;
     core_released = 1'b1;
@@ -382,17 +389,21 @@ module pme_xreset_tb;
     expect_register(12'h008, 32'hffff_ffff, 32'h0000_0002, "STATUS after the page");
 
     // each reset alone, for its minimum length
-    @(negedge clk_core);
+    @(posedge clk_core);
+    #(CORE_RESET_DELAY_NS);
     rst_core_n = 1'b0;
     core_released = 1'b0;
-    #(RESET_NS);
+    repeat (int'(RESET_NS / CORE_PERIOD_NS) + 1)
+      @(posedge clk_core);
+    #(CORE_RESET_DELAY_NS);
     rst_core_n = 1'b1;
     release_cycle = cycle;
     core_released = 1'b1;
     core_cycles(100);
     expect_register(12'h00c, 32'hffff_ffff, 32'h0, "PAGES after the core reset");
     expect_register(12'h004, 32'hffff_ffff, 32'h1, "CTRL after the core reset");
-    @(negedge pclk);
+    @(posedge pclk);
+    #(APB_RESET_DELAY_NS);
     presetn = 1'b0;
     apb_released = 1'b0;
     #(RESET_NS);
