@@ -641,11 +641,13 @@ package pme_ref_model_pkg;
     endfunction
 
     function void copy_gap(int lane, longint when);
+      int block;
       if (when - last_copy[lane] > longest_gap[lane])
         longest_gap[lane] = when - last_copy[lane];
       last_copy[lane] = when;
+      block = int'((when - gap_start) / RATE_BLOCK);
       if (when < gap_end)
-        block_copies[lane][int'((when - gap_start) / RATE_BLOCK)]++;
+        block_copies[lane][block] = block_copies[lane][block] + 1;
     endfunction
 
     function void open_gap_window(longint start, longint length);
