@@ -175,3 +175,28 @@ Second review
        write. An entry is freed only after its read is issued.
      - ``contention`` (write one cycle before the merge), lane pipeline
        model and its variant that reads early, lane RTL assertion
+   * - S5
+     - Steady host writes to one DONE line of a lane, each reusing its bank
+       entry, take every state-table read and line-update cycle of that
+       lane while ``host_wr_ready`` stays high. Its walker, merge and
+       merge-back wait without limit, the waiting merge holds its R beat on
+       the shared read bus, and every lane stops copying.
+     - serious
+     - A walker, merge or merge-back request that has waited 4 cycles behind
+       host hits asks the tap for a hole, one for each waiting request and
+       none while its hole is on the way. The request is registered in the
+       lane and again beside the ready register, which then drops for one
+       cycle, so the M0 cycle six cycles later is free in every lane. The
+       interface specification gives the rate that this holds.
+     - to be added
+   * - S6
+     - Both resets were asserted asynchronously, and the readies and valids
+       were gated by the synchronizers' cleared outputs, so they fell at an
+       arbitrary time at a neighbour that is not in reset.
+     - serious
+     - Each reset is asserted synchronously to its own clock, with an input
+       budget of 300 ps (``rst_core_n``) and 4 ns (``presetn``), and is still
+       released through its synchronizer. The reset pins gate the ports
+       directly, and every path from them is timed against their own clock.
+     - to be added (``reset_core`` and ``reset_apb`` check that the ports
+       fall in the cycle of assertion)

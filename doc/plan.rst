@@ -19,7 +19,8 @@ Module                   Clock               Contents
 =======================  ==================  =================================================
 ``occlusion_pme``        all                 Top. Port gating in reset, unit wiring.
 ``pme_always_on``        ``clk_core``        Core reset synchronizer, gate enable OR terms,
-                                             the five regional clock gates.
+                                             the regional clock gates (one for each lane
+                                             and the shared one, four at three lanes).
 ``pme_host_tap``         shared gate         Tap port register (H0), per-lane bank credits,
                                              32 slot source pages and page comparators (H1),
                                              the shared host data pipe to the lanes.
