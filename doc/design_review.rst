@@ -188,7 +188,10 @@ Second review
        lane and again beside the ready register, which then drops for one
        cycle, so the M0 cycle six cycles later is free in every lane. The
        interface specification gives the rate that this holds.
-     - to be added
+     - ``contention``: the host writes one copied line in every cycle for
+       2,000 cycles, every lane must copy a line every 20 cycles over that
+       window, and ``host_wr_ready`` may be low in at most three of any 14
+       cycles. It fails on the hole rate, with up to five of 14
    * - S6
      - Both resets were asserted asynchronously, and the readies and valids
        were gated by the synchronizers' cleared outputs, so they fell at an
@@ -198,5 +201,6 @@ Second review
        budget of 300 ps (``rst_core_n``) and 4 ns (``presetn``), and is still
        released through its synchronizer. The reset pins gate the ports
        directly, and every path from them is timed against their own clock.
-     - to be added (``reset_core`` and ``reset_apb`` check that the ports
-       fall in the cycle of assertion)
+     - ``reset_core`` and ``reset_apb``, with both resets asserted and
+       released inside their budgets, and every ready and valid low at the
+       first edge that samples the reset; the four-state reset simulation
