@@ -420,8 +420,8 @@ module occlusion_pme_tb;
 
   // resets
 
-  // Both resets are asserted at the pin within their input budget after an
-  // edge of their own clock.
+  // Both resets are asserted and released at the pin within their input
+  // budget after an edge of their own clock.
   localparam real CORE_RESET_BUDGET_NS = 0.300;
   localparam real APB_RESET_BUDGET_NS = 4.0;
 
