@@ -428,6 +428,8 @@ module occlusion_pme_tb;
   // With offered set, a descriptor is pushed and the reset waits for a cycle
   // in which a descriptor or a host write is offered, so that the first edge
   // in reset would take it if its ready were still high.
+  realtime core_asserted = 0.0;
+
   task automatic assert_core_reset(bit offered = 1'b0);
     int tries;
     if (offered)
@@ -439,6 +441,7 @@ module occlusion_pme_tb;
       tries++;
     end while (offered && host_wr_valid !== 1'b1 && desc_valid !== 1'b1 && tries < 100);
     rst_core_n = 1'b0;
+    core_asserted = $realtime;
     core_resets++;
   endtask
 
@@ -1770,7 +1773,12 @@ module occlusion_pme_tb;
       offer_in_reset();
       pclk_cycles(3);
       release_apb_reset();
+
+      // the core reset asserts up to a few core cycles later, and lasts 40 ns too
+      while ($realtime - core_asserted < 40.0)
+        @(posedge clk_core);
       release_core_reset();
+      $display("both resets: core reset for %0.2f ns", $realtime - core_asserted);
       expect_register(12'h004, 32'h0, $sformatf("CTRL after both resets %0d cycles after its write", k));
       expect_register(12'h00c, 32'h0, "PAGES after both resets");
       expect_register(12'h010, 32'h0, "ERRORS after both resets");
