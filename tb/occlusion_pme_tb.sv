@@ -1694,6 +1694,31 @@ module occlusion_pme_tb;
       fail("register value", $sformatf("STATUS reads %08h after the core reset dropped the queue", status));
     set_control(2'b01);
     drain(20000);
+
+    // Core reset alone k pclk cycles after ENABLE is written, in each cycle
+    // of the crossing that copies CTRL into the core. The core must follow
+    // the value written once the reset ends.
+    for (int k = 0; k <= 8; k++)
+      for (int enable = 0; enable <= 1; enable++) begin
+        pme_descriptor descriptor;
+        set_control(enable ? 2'b00 : 2'b01);
+        register_write(12'h004, 32'(enable));
+        pclk_cycles(k);
+        core_reset_pulse(1'b0);
+        if (fault == "enable_lost" && enable)
+          register_write(12'h004, 32'h0);
+        descriptor = push_fresh();
+        if (enable) begin
+          wait_started(descriptor, 600);
+          if (descriptor.lane < 0)
+            fail("core reset", $sformatf("no descriptor started within 600 cycles of a core reset %0d pclk cycles after ENABLE was set",
+                 k));
+        end
+        else
+          check_stopped($sformatf("core reset %0d pclk cycles after ENABLE was cleared", k));
+        set_control(2'b01);
+        drain(5000);
+      end
   endtask
 
   // after a reset of CTRL no descriptor starts until ENABLE is written again
