@@ -19,7 +19,8 @@ Module                   Clock               Contents
 =======================  ==================  =================================================
 ``occlusion_pme``        all                 Top. Port gating in reset, unit wiring.
 ``pme_always_on``        ``clk_core``        Core reset synchronizer, gate enable OR terms,
-                                             the five regional clock gates.
+                                             the regional clock gates (one for each lane
+                                             and the shared one, four at three lanes).
 ``pme_host_tap``         shared gate         Tap port register (H0), per-lane bank credits,
                                              32 slot source pages and page comparators (H1),
                                              the shared host data pipe to the lanes.
@@ -52,14 +53,17 @@ gate clocks every unit that is not a lane (``clk_shared``), and each lane has
 its own gate (``clk_lane[i]``). ``pclk`` clocks the APB side of the
 configuration unit.
 
-Reset. ``pme_reset_sync`` turns ``rst_core_n`` into ``core_rst_n``
-(asynchronous assertion, release after two ``clk_core`` edges). Every other
+Reset. ``rst_core_n`` is asserted synchronously to ``clk_core`` at the pin,
+and ``pme_reset_sync`` turns it into ``core_rst_n`` (release after two
+``clk_core`` edges). Every other
 ``clk_core`` flop has a synchronous reset from ``core_reset`` (active high,
 the inverse of ``core_rst_n``), because ASAP7 has no scan flop with an
 asynchronous reset. The gates are forced on while ``core_reset`` is high, so
 every gated flop sees the reset. The top ANDs every outgoing ready and valid
-with ``core_rst_n``, so they fall in the cycle in which reset is asserted.
-The pclk side does the same with its own synchronizer and ``apb_pready``.
+with the reset pin, so they fall in the cycle in which reset is asserted,
+and the registers behind them stay at 0 until ``core_rst_n`` is released.
+The pclk side does the same with ``presetn``, its own synchronizer and
+``apb_pready``.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -103,7 +107,9 @@ Scheduler to tap (page match table):
 Scheduler and lane (slot control). Every pulse is one cycle long.
 
 =========================  ======  ==============================================
-``load_valid``             sched   Load ``load_slot`` (free in this lane).
+``load_valid``             sched   Load ``load_slot`` (free in this lane). The
+                                   lane registers the load and its fields on
+                                   arrival.
 ``load_slot[2:0]``         sched
 ``load_src_page[33:0]``    sched
 ``load_dst_page[33:0]``    sched
@@ -190,7 +196,7 @@ H1     Page compared against every slot's source page, hit registered as
        {lane, slot, line} (the first fixed latency). Lanes not hit get their
        credit back.
 H2     Hit registered in the owning lane, state-table read issued. The host
-       has fixed priority on the read port.
+       has priority on the read port, bounded by the tap's holes (below).
 H3     State word back, forwarded from the two decisions still in flight.
 H4     Line-update decision, with the previous decision forwarded. READY:
        dropped, credit returned. COPYING or DONE: the line's bank entry is
@@ -221,6 +227,15 @@ a+4    Bank read, after every earlier decision's bank write. The entry
 a+5    Valid bank bytes replace the read data in the W register.
 a+6    ``w_valid`` to the write chain, ``r_credit`` to the read front end.
 =====  ===================================================================
+
+Starvation holes. A walker, merge or merge-back request that has waited
+``HOLE_WAIT`` = 4 cycles behind host hits sets the lane's hole request, one
+cycle for each such request beyond those whose hole is still on its way.
+The request is registered in the lane and again beside the tap's ready
+register, which drops for one cycle. No write enters H0 in the next cycle,
+so M0 is free in every lane ``HOLE_DELAY`` = 6 cycles after the request. A
+hole that arrives after its request has been served costs the host one
+write cycle and nothing else.
 
 A decision in cycle k writes the bank in k+1, and a merge or merge-back
 decided in k reads it no earlier than k+1 and never at the edge of a write

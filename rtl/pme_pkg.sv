@@ -9,7 +9,6 @@ package pme_pkg;
   localparam int BE_W = 64;
 
   localparam int SLOTS_PER_LANE = 8;
-  localparam int LINES_PER_PAGE = 64;
   localparam int LOCK_ENTRIES = 16;
   localparam int BANK_ENTRIES = 128;
 
@@ -21,5 +20,12 @@ package pme_pkg;
 
   // cycles between two source reads of one lane
   localparam int ISSUE_INTERVAL = 5;
+
+  // cycles that a walker, merge or merge-back request waits behind host hits
+  // before its lane asks the tap for a free cycle
+  localparam int HOLE_WAIT = 4;
+
+  // cycles from a lane's hole request to the free cycle in every lane's M0
+  localparam int HOLE_DELAY = 6;
 
 endpackage

@@ -165,6 +165,10 @@ module occlusion_pme_tb;
   longint stall_limit = 4000;
   int unsigned port_count[string];
   bit core_in_reset = 1'b1;
+  int unsigned core_resets = 0;
+  int unsigned core_first_edges = 0;
+  int unsigned core_offers_at_first_edge = 0;
+  int unsigned apb_resets = 0;
   bit ready_pending = 1'b0;
   bit used_pages[page_t];
   longint first_offer = -1;
@@ -199,19 +203,27 @@ module occlusion_pme_tb;
     forever #5.0 pclk = ~pclk;
   end
 
-  // outputs that fall with the core reset
-  function automatic void check_reset_outputs();
+  // outputs that fall with the core reset, from the first edge that samples it
+  function automatic void check_reset_outputs(bit first_edge);
     logic host_ready_seen;
+    logic wvalid_seen;
     host_ready_seen = host_wr_ready;
+    wvalid_seen = dst_wvalid;
     if (fault == "reset_outputs" && cycle > 1000)
       host_ready_seen = 1'b1;
+    if (fault == "reset_first_edge" && first_edge)
+      wvalid_seen = 1'b1;
     if (host_ready_seen !== 1'b0 || desc_ready !== 1'b0 || src_arvalid !== 1'b0 ||
-        src_rready !== 1'b0 || dst_awvalid !== 1'b0 || dst_wvalid !== 1'b0 ||
+        src_rready !== 1'b0 || dst_awvalid !== 1'b0 || wvalid_seen !== 1'b0 ||
         dst_bready !== 1'b0 || cpl_valid !== 1'b0)
       fail("core reset", $sformatf(
-           "ports not low in reset: host_wr_ready %b desc_ready %b src_arvalid %b src_rready %b dst_awvalid %b dst_wvalid %b dst_bready %b cpl_valid %b",
-           host_wr_ready, desc_ready, src_arvalid, src_rready, dst_awvalid, dst_wvalid, dst_bready,
-           cpl_valid));
+           "ports not low at the %s edge in reset: host_wr_ready %b desc_ready %b src_arvalid %b src_rready %b dst_awvalid %b dst_wvalid %b dst_bready %b cpl_valid %b",
+           first_edge ? "first" : "a later", host_ready_seen, desc_ready, src_arvalid, src_rready,
+           dst_awvalid, wvalid_seen, dst_bready, cpl_valid));
+    if (first_edge) begin
+      core_first_edges++;
+      core_offers_at_first_edge += int'(host_wr_valid === 1'b1 || desc_valid === 1'b1);
+    end
   endfunction
 
   function automatic void check_running_outputs();
@@ -259,7 +271,7 @@ module occlusion_pme_tb;
     int unsigned count;
     cycle++;
     if (rst_core_n !== 1'b1) begin
-      check_reset_outputs();
+      check_reset_outputs(!core_in_reset);
       if (!core_in_reset) begin
         core_in_reset = 1'b1;
         source.reset();
@@ -408,10 +420,29 @@ module occlusion_pme_tb;
 
   // resets
 
-  task automatic assert_core_reset();
-    @(posedge clk_core);
-    #(period_ns * (0.1 + 0.7 * $urandom_range(100, 0) / 100.0));
+  // Both resets are asserted and released at the pin within their input
+  // budget after an edge of their own clock.
+  localparam real CORE_RESET_BUDGET_NS = 0.300;
+  localparam real APB_RESET_BUDGET_NS = 4.0;
+
+  // With offered set, a descriptor is pushed and the reset waits for a cycle
+  // in which a descriptor or a host write is offered, so that the first edge
+  // in reset would take it if its ready were still high.
+  realtime core_asserted = 0.0;
+
+  task automatic assert_core_reset(bit offered = 1'b0);
+    int tries;
+    if (offered)
+      void'(push_fresh());
+    tries = 0;
+    do begin
+      @(posedge clk_core);
+      #(CORE_RESET_BUDGET_NS * $urandom_range(100, 5) / 100.0);
+      tries++;
+    end while (offered && host_wr_valid !== 1'b1 && desc_valid !== 1'b1 && tries < 100);
     rst_core_n = 1'b0;
+    core_asserted = $realtime;
+    core_resets++;
   endtask
 
   // a descriptor and a host write offered while in reset, so from the first cycle after the release
@@ -427,10 +458,9 @@ module occlusion_pme_tb;
       host.offer({descriptor.source, 6'(pick(0, 63)), 6'd0}, random_line(), random_strobes());
   endtask
 
-  // release away from an edge
   task automatic release_core_reset();
-    @(negedge clk_core);
-    #(period_ns / 4.0);
+    @(posedge clk_core);
+    #(CORE_RESET_BUDGET_NS * $urandom_range(100, 5) / 100.0);
     rst_core_n = 1'b1;
     ready_due = cycle + (fault == "ready_due" ? 1 : 4);
     ready_pending = 1'b1;
@@ -440,7 +470,7 @@ module occlusion_pme_tb;
 
   task automatic core_reset_pulse(bit offer);
     realtime start;
-    assert_core_reset();
+    assert_core_reset(offer);
     start = $realtime;
     if (offer)
       offer_in_reset();
@@ -449,16 +479,28 @@ module occlusion_pme_tb;
     $display("core reset from cycle %0d, %0.2f ns", cycle, $realtime - start);
   endtask
 
+  realtime apb_reset_delay = 3.0;
+
   task automatic assert_apb_reset();
     @(posedge pclk);
-    #3.0;
+    apb_reset_delay = APB_RESET_BUDGET_NS * $urandom_range(100, 5) / 100.0;
+    #(apb_reset_delay);
     presetn = 1'b0;
+    apb_resets++;
   endtask
 
+  // released as many ns after a pclk edge as it was asserted, so that it lasts whole cycles
   task automatic release_apb_reset();
     @(posedge pclk);
-    #3.0;
+    #(apb_reset_delay);
     presetn = 1'b1;
+  endtask
+
+  // the minimum length, four pclk cycles
+  task automatic apb_reset_pulse();
+    assert_apb_reset();
+    pclk_cycles(3);
+    release_apb_reset();
   endtask
 
   // registers
@@ -527,6 +569,12 @@ module occlusion_pme_tb;
     drain(30000);
     cycles(50);
     check_counters();
+    if (core_first_edges != core_resets || apb.first_edges != apb_resets)
+      fail("reset", $sformatf("%0d of %0d core resets and %0d of %0d APB resets checked at their first edge",
+           core_first_edges, core_resets, apb.first_edges, apb_resets));
+    if (core_resets > 0 || apb_resets > 0)
+      $display("resets: %0d core and %0d APB, readies and valids low at the first edge of each; a host write or descriptor offered at %0d of the core ones",
+               core_resets, apb_resets, core_offers_at_first_edge);
     $display("pages checked %0d, host writes %0d, copy writes carrying host bytes %0d, host writes between a fence request and its release %0d",
              model.pages_checked, model.host_writes, model.merged_in_copy, model.fenced_writes);
     $display("FIGURE cycles %0d", cycle);
@@ -924,6 +972,7 @@ module occlusion_pme_tb;
     first_read = int'(descriptor.first_read - descriptor.taken);
     for (int length = 1; length <= first_read + 6; length += 3) begin
       int accepted_before;
+      int waits_before;
       longint first;
       accepted_before = host.accepted;
       descriptor = push_fresh();
@@ -934,11 +983,14 @@ module occlusion_pme_tb;
       while (host.accepted < accepted_before + 1)
         cycles(1);
       first = host.last_accepted;
+      waits_before = host.waits;
       while (descriptor.release_taken < 0)
         cycles(1);
-      if (first != descriptor.taken || host.last_accepted - first != longint'(length) - 1)
-        fail("first lines", $sformatf("%0d host writes from cycle %0d to %0d, descriptor taken in cycle %0d",
-             length, first, host.last_accepted, descriptor.taken));
+      // the writes wait only for the tap's holes
+      if (first != descriptor.taken ||
+          host.last_accepted - first != longint'(length) - 1 + longint'(host.waits - waits_before))
+        fail("first lines", $sformatf("%0d host writes from cycle %0d to %0d with %0d waits, descriptor taken in cycle %0d",
+             length, first, host.last_accepted, host.waits - waits_before, descriptor.taken));
       $display("first lines: %0d host writes from the descriptor handshake, last one %0d cycles before the first read",
                length, descriptor.first_read - host.last_accepted);
     end
@@ -1037,6 +1089,110 @@ module occlusion_pme_tb;
     drain(20000);
   endtask
 
+  // Host writes in every cycle to one copied line of a page, for the whole
+  // window, while pages copy on every lane. Every lane must still copy a line
+  // every 20 cycles over the window. The source answers in a fixed time and
+  // the fence requests are held, so that no lane waits for reads or for a
+  // page to load. The hammered line keeps one bank entry, so every low ready
+  // is a hole.
+  task automatic contention_starvation();
+    pme_descriptor target;
+    int unsigned copies_before[4];
+    int length;
+    int line;
+    int accepted_before;
+    int holes_before;
+    bit copying;
+    longint start;
+    length = 2000;
+    source.latency_min = 50;
+    source.latency_max = 50;
+    host.rate_percent = 0;
+    completions.hold = 1'b1;
+    foreach (copies_before[lane])
+      copies_before[lane] = model.lane_copies[lane];
+    target = push_fresh();
+    for (int i = 1; i < SLOTS_PER_LANE * int'(lanes); i++)
+      void'(push_fresh());
+
+    // every lane writing copies, and a copied line of the page to write to
+    start = cycle;
+    copying = 1'b0;
+    while (!copying && cycle - start < 3000) begin
+      cycles(1);
+      copying = target.lines_written > 0;
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (model.lane_copies[lane] == copies_before[lane])
+          copying = 1'b0;
+    end
+    if (!copying) begin
+      fail("starvation", "not every lane copied within 3000 cycles");
+      completions.hold = 1'b0;
+      return;
+    end
+    line = 0;
+    while (!target.copy_written[line])
+      line++;
+
+    accepted_before = host.accepted;
+    holes_before = host.hole_count;
+    for (int i = 0; i < length + 800; i++)
+      host.push({target.source, 6'(line), 6'd0}, random_line(), random_strobes());
+    host.bank_free = 1'b1;
+    while (host.accepted == accepted_before)
+      cycles(1);
+    model.open_gap_window(cycle + 20, longint'(length));
+    if (fault == "starve") begin
+      cycles(100);
+      source.hold_lane[(target.lane + 1) % int'(lanes)] = 1'b1;
+      cycles(1700);
+      source.hold_lane[(target.lane + 1) % int'(lanes)] = 1'b0;
+    end
+    while (cycle < model.gap_end)
+      cycles(1);
+    model.close_gap_window();
+    if (host.directed.size() == 0)
+      fail("starvation", "the host writes ended before the window");
+    for (int lane = 0; lane < int'(lanes); lane++) begin
+      int unsigned fewest;
+      int unsigned total;
+      int block;
+      bit supplied;
+      supplied = 1'b0;
+      foreach (model.active[i])
+        if (model.active[i].lane == lane && model.active[i].read_issued != '1)
+          supplied = 1'b1;
+      if (!supplied)
+        fail("starvation", $sformatf("lane %0d had no line left to read when the window ended", lane));
+      fewest = model.block_copies[lane][0];
+      block = 0;
+      total = 0;
+      foreach (model.block_copies[lane][i]) begin
+        total += model.block_copies[lane][i];
+        if (model.block_copies[lane][i] < fewest) begin
+          fewest = model.block_copies[lane][i];
+          block = i;
+        end
+      end
+      if (total * 20 < length)
+        fail("starvation", $sformatf("lane %0d copied %0d lines in %0d cycles while the host wrote line %0d of %s on lane %0d in every cycle",
+             lane, total, length, line, target.name(), target.lane));
+      $display("starvation: lane %0d copied %0d lines in %0d cycles, %0d in its slowest %0d (cycles %0d to %0d), longest wait %0d cycles",
+               lane, total, length, fewest, model.RATE_BLOCK, model.gap_start + model.RATE_BLOCK * block,
+               model.gap_start + model.RATE_BLOCK * (block + 1) - 1, model.longest_gap[lane]);
+    end
+    $display("starvation: host writes to line %0d of %s on lane %0d, %0d accepted and %0d holes in %0d cycles",
+             line, target.name(), target.lane, host.accepted - accepted_before, host.hole_count - holes_before,
+             cycle - model.gap_start + 20);
+
+    host.bank_free = 1'b0;
+    host.directed.delete();
+    completions.hold = 1'b0;
+    source.latency_min = 40;
+    source.latency_max = 60;
+    drain(30000);
+  endtask
+
   task automatic run_contention();
     light_traffic();
     host.rate_percent = 0;
@@ -1048,6 +1204,7 @@ module occlusion_pme_tb;
     contention_back_to_back();
     contention_bank();
     contention_one_lane();
+    contention_starvation();
   endtask
 
   // one lane active at each end, the others idle
@@ -1101,7 +1258,7 @@ module occlusion_pme_tb;
   task automatic lanes_start_latency();
     int expected;
     bit [3:0] measured;
-    expected = 39 + 8 * int'(lanes);
+    expected = 40 + 8 * int'(lanes);
     host.rate_percent = 0;
     for (int round = 0; round < 2; round++) begin
       set_control(round == 0 ? 2'b01 : 2'b11);
@@ -1116,7 +1273,8 @@ module occlusion_pme_tb;
         start = cycle;
         while ((descriptor.taken < 0 || first_offer < 0) && cycle - start < 2000)
           cycles(1);
-        latency = first_offer - descriptor.taken + longint'(fault == "start_latency");
+        latency = first_offer - descriptor.taken + longint'(fault == "start_latency") -
+                  longint'(fault == "start_latency_early");
         drain(5000);
         if (descriptor.lane < 0 || first_offer < 0) begin
           fail("start latency", $sformatf("%s never read", descriptor.name()));
@@ -1137,15 +1295,41 @@ module occlusion_pme_tb;
     set_control(2'b01);
   endtask
 
-  // A lone page on one lane copies while the write port is held off for
-  // 150 cycles. Once the port is ready again, the writes that waited must
-  // leave on consecutive cycles, at least six of them.
+  // W beats in consecutive cycles from the first one after the write port is ready again
+  task automatic write_stream(output int run);
+    int beats;
+    bit streaming;
+    longint start;
+    beats = destination.data_count;
+    run = 0;
+    streaming = 1'b1;
+    start = cycle;
+    while (streaming && cycle - start < 300) begin
+      cycles(1);
+      if (destination.data_count != beats)
+        run += destination.data_count - beats;
+      else if (run > 0)
+        streaming = 1'b0;
+      beats = destination.data_count;
+      destination.stop = fault == "write_burst" && run == 3;
+    end
+    destination.stop = 1'b0;
+  endtask
+
+  // A lone page on one lane. While the write port is held off, the source
+  // returns exactly N lines of it, for N from 1 to the six lines that the
+  // interface specification states for a lane that copies alone. The write
+  // path carries one line a cycle, so once the port is ready again all N
+  // must be written in consecutive cycles. Then the port is held off for 150
+  // cycles with every read answered, and we only record how many of the
+  // lines that the engine took leave in a row, since the specification does
+  // not say how many of them one lane keeps ready.
   task automatic lane_write_burst(int lane);
     pme_descriptor descriptor;
     int run;
-    int beats;
-    longint released;
-    longint first;
+    int waiting;
+    int unsigned errors_before;
+    longint start;
     host.rate_percent = 0;
     descriptor = null;
     for (int i = 0; i < 2 * int'(lanes) && descriptor == null; i++) begin
@@ -1160,27 +1344,57 @@ module occlusion_pme_tb;
       fail("write burst", $sformatf("no lone page reached lane %0d", lane));
       return;
     end
-    while (descriptor.lines_written < 16 && descriptor.release_taken < 0)
+    while (descriptor.lines_written < 8 && descriptor.release_taken < 0)
+      cycles(1);
+
+    // the stated backlogs
+    source.hold_page[descriptor.source] = 1'b1;
+    errors_before = errors;
+    for (int backlog = 1; backlog <= 6; backlog++) begin
+      int released;
+      start = cycle;
+      while (descriptor.lines_written != $countones(descriptor.read_returned) && cycle - start < 500)
+        cycles(1);
+      destination.stop = 1'b1;
+      cycles(2);
+      released = 0;
+      start = cycle;
+      while (released < backlog && cycle - start < 1000) begin
+        int line;
+        line = open_line(descriptor);
+        if (line >= 0) begin
+          source.release_at[descriptor.source_line(line)] = cycle;
+          released++;
+        end
+        else
+          cycles(1);
+      end
+      start = cycle;
+      while ($countones(descriptor.read_returned) - descriptor.lines_written < released && cycle - start < 500)
+        cycles(1);
+      cycles(50);
+      waiting = $countones(descriptor.read_returned) - descriptor.lines_written;
+      destination.stop = 1'b0;
+      write_stream(run);
+      if (waiting != backlog || run < waiting)
+        fail("write burst", $sformatf("lane %0d: %0d writes in consecutive cycles after the write port was held off with %0d lines read, %0d intended",
+             lane, run, waiting, backlog));
+    end
+    if (errors == errors_before)
+      $display("write burst: lane %0d wrote backlogs of 1 to 6 lines in consecutive cycles", lane);
+    source.hold_page.delete(descriptor.source);
+
+    // the lines that the engine takes in 150 cycles
+    start = cycle;
+    while (descriptor.lines_written < 24 && descriptor.release_taken < 0 && cycle - start < 2000)
       cycles(1);
     destination.stop = 1'b1;
     cycles(150);
+    waiting = $countones(descriptor.read_returned) - descriptor.lines_written;
     destination.stop = 1'b0;
-    released = cycle;
-    beats = destination.data_count;
-    while (destination.data_count == beats && cycle - released < 100)
-      cycles(1);
-    first = cycle;
-    run = 0;
-    while (destination.data_count != beats && run < 20) begin
-      run += destination.data_count - beats;
-      beats = destination.data_count;
-      cycles(1);
-    end
-    if (run < 6 + (fault == "write_burst" ? run : 0))
-      fail("write burst", $sformatf("lane %0d: %0d writes in consecutive cycles after the write port was held off",
-           lane, run));
-    $display("write burst: lane %0d wrote %0d lines in consecutive cycles from %0d cycles after the write port was ready again",
-             lane, run, first - released);
+    write_stream(run);
+    $display("write burst: lane %0d alone wrote %0d of the %0d lines it took while the write port was held off, in consecutive cycles",
+             lane, run, waiting);
     drain(5000);
   endtask
 
@@ -1480,6 +1694,31 @@ module occlusion_pme_tb;
       fail("register value", $sformatf("STATUS reads %08h after the core reset dropped the queue", status));
     set_control(2'b01);
     drain(20000);
+
+    // Core reset alone k pclk cycles after ENABLE is written, in each cycle
+    // of the crossing that copies CTRL into the core. The core must follow
+    // the value written once the reset ends.
+    for (int k = 0; k <= 8; k++)
+      for (int enable = 0; enable <= 1; enable++) begin
+        pme_descriptor descriptor;
+        set_control(enable ? 2'b00 : 2'b01);
+        register_write(12'h004, 32'(enable));
+        pclk_cycles(k);
+        core_reset_pulse(1'b0);
+        if (fault == "enable_lost" && enable)
+          register_write(12'h004, 32'h0);
+        descriptor = push_fresh();
+        if (enable) begin
+          wait_started(descriptor, 600);
+          if (descriptor.lane < 0)
+            fail("core reset", $sformatf("no descriptor started within 600 cycles of a core reset %0d pclk cycles after ENABLE was set",
+                 k));
+        end
+        else
+          check_stopped($sformatf("core reset %0d pclk cycles after ENABLE was cleared", k));
+        set_control(2'b01);
+        drain(5000);
+      end
   endtask
 
   // after a reset of CTRL no descriptor starts until ENABLE is written again
@@ -1514,10 +1753,8 @@ module occlusion_pme_tb;
         void'(push_fresh());
       register_write(12'h004, 32'h1);
       pclk_cycles(k);
-      assert_apb_reset();
       released_before = model.releases;
-      pclk_cycles(4);
-      release_apb_reset();
+      apb_reset_pulse();
 
       // the core keeps its counts, and the copy in pclk is at most 8 cycles old
       register_read(12'h00c, value);
@@ -1541,9 +1778,7 @@ module occlusion_pme_tb;
     // A CTRL write whose setup phase comes in the first or second cycle after
     // the release waits for apb_pready, and must then take effect.
     for (int k = 0; k <= 2; k++) begin
-      assert_apb_reset();
-      pclk_cycles(4);
-      release_apb_reset();
+      apb_reset_pulse();
       pclk_cycles(k);
       register_write(12'h004, 32'h1);
       expect_register(12'h004, 32'h1, $sformatf("CTRL written from %0d cycles after an APB reset", k));
@@ -1559,11 +1794,16 @@ module occlusion_pme_tb;
       register_write(12'h004, 32'h3);
       pclk_cycles(k);
       assert_apb_reset();
-      rst_core_n = 1'b0;
+      assert_core_reset(1'b1);
       offer_in_reset();
-      pclk_cycles(4);
+      pclk_cycles(3);
       release_apb_reset();
+
+      // the core reset asserts up to a few core cycles later, and lasts 40 ns too
+      while ($realtime - core_asserted < 40.0)
+        @(posedge clk_core);
       release_core_reset();
+      $display("both resets: core reset for %0.2f ns", $realtime - core_asserted);
       expect_register(12'h004, 32'h0, $sformatf("CTRL after both resets %0d cycles after its write", k));
       expect_register(12'h00c, 32'h0, "PAGES after both resets");
       expect_register(12'h010, 32'h0, "ERRORS after both resets");
@@ -1582,6 +1822,42 @@ module occlusion_pme_tb;
     for (int i = 0; i < 6 * int'(lanes); i++)
       void'(push_fresh());
     measure(1000, 20, "long_latency_", 1'b0);
+  endtask
+
+  // The release timer runs on the shared gated clock, and a release is
+  // offered on one of its ticks, eight cycles apart. With CLOCK_FORCE set the
+  // gate never closes, so every release falls on the same phase of the cycle
+  // count, however long the engine idles between pages. A gate that closes
+  // in the idle gaps shifts the phase by the cycles it was off.
+  task automatic registers_clock_force();
+    int phases[$];
+    string text;
+    set_control(fault == "clock_force" ? 2'b01 : 2'b11);
+    host.rate_percent = 0;
+    completions.ready_percent = 100;
+    for (int round = 0; round < 6; round++) begin
+      pme_descriptor descriptor;
+      drain(5000);
+      cycles(40 + 13 * round);
+      descriptor = push_fresh();
+      drain(5000);
+      if (descriptor.release_offered < 0) begin
+        fail("clock force", $sformatf("%s never released", descriptor.name()));
+        continue;
+      end
+      phases.push_back(int'(descriptor.release_offered % 8));
+    end
+    text = "";
+    foreach (phases[i])
+      text = {text, $sformatf(" %0d", phases[i])};
+    $display("clock force: releases offered at cycle phases%s (cycle count modulo 8)", text);
+    foreach (phases[i])
+      if (phases[i] != phases[0]) begin
+        fail("clock force", $sformatf("releases at phases%s with CLOCK_FORCE set, so the shared clock stopped while idle",
+             text));
+        break;
+      end
+    set_control(2'b01);
   endtask
 
   task automatic run_registers();
@@ -1650,6 +1926,7 @@ module occlusion_pme_tb;
     drain(10000);
 
     // every gate held on
+    registers_clock_force();
     set_control(2'b11);
     host.rate_percent = 20;
     fork
@@ -1729,18 +2006,33 @@ module occlusion_pme_tb;
   // burst free their bank entries while the port is stalled, so only the
   // largest bursts fill the bank. The first write of a burst goes alone to
   // its lane, which then has nothing else to merge.
+  //
+  // Every lane then holds up to a full bank of merged lines for the shared
+  // write path, which carries one line a cycle, so once the port is ready
+  // again the merge-backs must leave in consecutive cycles, as many as the
+  // banks held. The port stays held for 50 cycles after the last host write,
+  // so that the merge-backs have been decided; the specification bounds
+  // only the bank write, nine cycles after the tap's port register.
   task automatic slots_bank_sweep(pme_descriptor group[$]);
     pme_descriptor lane_pages[4][$];
     int next_line[4];
+    int bursts_in_row;
+    int largest;
     foreach (group[i])
       if (group[i].lane >= 0)
         lane_pages[group[i].lane].push_back(group[i]);
     foreach (next_line[lane])
       next_line[lane] = 0;
     host.expect_full = 1'b1;
+    bursts_in_row = 0;
+    largest = 0;
     for (int size = 1; size <= 136; size++) begin
       int target;
       int low_cycles;
+      int backlog;
+      int run;
+      int beats;
+      bit streaming;
       longint start;
       target = int'(model.merge_back_count) + size * int'(lanes) + (fault == "bank_sweep" ? 1 : 0);
       destination.stop = 1'b1;
@@ -1762,12 +2054,32 @@ module occlusion_pme_tb;
         cycles(1);
         low_cycles = host_wr_ready !== 1'b1 ? low_cycles + 1 : 0;
       end
-      cycles(10);
+      cycles(50);
       destination.stop = 1'b0;
       start = cycle;
+      backlog = int'(lanes) * (size < BANK_LINES ? size : BANK_LINES);
+      beats = destination.data_count;
+      run = 0;
+      streaming = 1'b1;
       while ((host.directed.size() > 0 || host.valid || int'(model.merge_back_count) < target) &&
-             cycle - start < 4000)
+             cycle - start < 4000) begin
         cycles(1);
+        if (destination.data_count != beats && streaming)
+          run += destination.data_count - beats;
+        else if (run > 0)
+          streaming = 1'b0;
+        beats = destination.data_count;
+        destination.stop = fault == "write_rate" && size == 64 && run == 20;
+      end
+      destination.stop = 1'b0;
+      if (run < backlog)
+        fail("write rate", $sformatf("%0d merge-backs in consecutive cycles after the write port was held off, %0d merged lines were waiting",
+             run, backlog));
+      else begin
+        bursts_in_row++;
+        if (backlog > largest)
+          largest = backlog;
+      end
       if (int'(model.merge_back_count) < target) begin
         fail("bank sweep", $sformatf("%0d merge-backs missing 4000 cycles after a burst of %0d host writes on each lane",
              target - int'(model.merge_back_count), size));
@@ -1777,6 +2089,8 @@ module occlusion_pme_tb;
     end
     host.expect_full = 1'b0;
     $display("bank sweep: bursts of 1 to 136 host writes on each lane, %0d merge-backs", model.merge_back_count);
+    $display("write rate: the merge-backs of %0d bursts left in consecutive cycles, up to %0d of them",
+             bursts_in_row, largest);
   endtask
 
   // With every fence request waiting, the port serves the slots in turn, so
