@@ -73,7 +73,7 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # cycle of assertion.
 set ::sta_preset_clear_arcs_enabled 1
 
-set_input_delay {*}$core_clock -max 300 [get_ports rst_core_n]
+set_input_delay {*}$core_clock -max 200 [get_ports rst_core_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_core_n]
 
 set_input_delay {*}$apb_clock -max 4000 [get_ports presetn]

@@ -296,8 +296,12 @@ host writes makes ``host_wr_ready`` low for one cycle, once for each such
 request. The cycle that this leaves free reaches the lanes 6 cycles later,
 so a request that is first in line waits at most 4 + 5 = 9 cycles. A lane
 that is hit in every cycle then issues a read every 5 + 9 = 14 cycles, and
-each of its merges is served within the next 15 cycles. The host loses at
-most three write cycles in every 14.
+each of its merges is served within the next 15 cycles. A lane asks for
+at most three free cycles in any six, one for each kind of request that
+waits, so while the host keeps one lane busy it loses at most three write
+cycles in any six to these holes. A line that the host writes in every
+cycle keeps its merge-back busy, and the merge-back asks again after each
+drain, so the host can lose that many.
 
 The lanes share a write path that carries one line a cycle to the
 destination port. Writes that waited while the port was held off leave in
@@ -365,7 +369,7 @@ Resets
 
 Each reset is asserted and released synchronously to its own clock, with
 the input budget of that clock's interfaces: ``rst_core_n`` changes no later
-than 300 ps after a ``clk_core`` edge and ``presetn`` no later than 4 ns after
+than 200 ps after a ``clk_core`` edge and ``presetn`` no later than 4 ns after
 a ``pclk`` edge. Inside the block each reset is released through a two-flop
 synchronizer.
 

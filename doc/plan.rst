@@ -58,8 +58,11 @@ and ``pme_reset_sync`` turns it into ``core_rst_n`` (release after two
 ``clk_core`` edges). Every other
 ``clk_core`` flop has a synchronous reset from ``core_reset`` (active high,
 the inverse of ``core_rst_n``), because ASAP7 has no scan flop with an
-asynchronous reset. The gates are forced on while ``core_reset`` is high, so
-every gated flop sees the reset. The top ANDs every outgoing ready and valid
+asynchronous reset. The gates are forced on from one edge after
+``core_reset`` rises until two edges after it falls, so every gated flop sees
+the reset. The force term comes from registers, because the gate enables are
+captured at tap latency and the reset pin's own path would reach them within
+the cycle of assertion. The top ANDs every outgoing ready and valid
 with the reset pin, so they fall in the cycle in which reset is asserted,
 and the registers behind them stay at 0 until ``core_rst_n`` is released.
 The pclk side does the same with ``presetn``, its own synchronizer and

@@ -1,7 +1,7 @@
 // Always-on group on the ungated clk_core.
 // It holds the core reset synchronizer and the regional clock gates. Each gate
 // is enabled by the scheduler's registered request, and is held on while the
-// core is in reset, for one cycle after, and while CTRL.CLOCK_FORCE is set.
+// core is in reset, for two cycles after, and while CTRL.CLOCK_FORCE is set.
 // The shared gate also opens for a descriptor waiting in the port's skid
 // buffer, which is how an idle block wakes.
 module pme_always_on #(
@@ -34,16 +34,20 @@ module pme_always_on #(
 
   assign core_reset = !core_rst_n;
 
-  // The gates stay open for one edge after the release, so that the lanes'
-  // reset registers behind them see it.
+  // The gates are held on from registers only, one edge after the reset
+  // asserts and for two edges after its release. Taken straight from the
+  // synchronizer, the reset's assertion would reach the gate enables, which
+  // are captured at tap latency, from the pin within the same cycle.
   logic reset_tail;
+  logic reset_hold;
   logic force_on;
 
   always_ff @(posedge clk_core) begin
     reset_tail <= core_reset;
+    reset_hold <= reset_tail;
   end
 
-  assign force_on = core_reset || reset_tail || cfg_clock_force;
+  assign force_on = reset_tail || reset_hold || cfg_clock_force;
 
   // shared gate
   logic shared_clock_on;

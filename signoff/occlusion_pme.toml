@@ -145,7 +145,7 @@ reason = "every address is a line address, aligned to 64 bytes"
 
 # Clocks and scan_en need only their driver, since scan_en is held by case
 # analysis in both modes. Each reset has the budget of its own clock's
-# interface in both modes: 300 ps for rst_core_n and the APB budget for
+# interface in both modes: 200 ps for rst_core_n and the APB budget for
 # presetn.
 [[timing.port]]
 name = "clk_core"
@@ -157,7 +157,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_core_n"
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
