@@ -21,11 +21,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # so that repair can size them.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-# Floorplan: the synthesized cells and macros at 62% of a core twice as wide
-# as high, with the regions, macros and pins placed by our own scripts
-export CORE_UTILIZATION = 62
-export CORE_ASPECT_RATIO = 0.5
+# Floorplan: a die twice as wide as high whose core starts at 62%
+# utilization with the netlist frozen at RTL freeze (cells and macros of
+# 24,064.7 um2 at LANES = 3), with the regions, macros and pins placed by
+# our own scripts. The outline stays fixed when the netlist changes.
+export OUTLINE_CELL_AREA = 24064.7
+export OUTLINE_UTILIZATION = 62
+export OUTLINE_ASPECT = 2.0
 export CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54

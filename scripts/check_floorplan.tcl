@@ -40,7 +40,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+foreach name {OUTLINE_UTILIZATION OUTLINE_ASPECT MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if { ![dict exists $settings $name] } {
     report FAIL settings "$name is not set in $::env(CHECK_CONFIG)"
@@ -54,11 +54,14 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set core_area [expr { $core_width * $core_height }]
 
-# Outline: twice as wide as high
-set aspect [expr { $core_height / $core_width }]
-set status [expr { abs($aspect - [dict get $settings CORE_ASPECT_RATIO]) <= 0.01 ? "PASS" : "FAIL" }]
-report $status outline [format "core %.2f x %.2f um, height/width %.3f, target %s" \
-  $core_width $core_height $aspect [dict get $settings CORE_ASPECT_RATIO]]
+# Outline: the die twice as wide as high
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set aspect [expr { $die_width / $die_height }]
+set status [expr { abs($aspect - [dict get $settings OUTLINE_ASPECT]) <= 0.005 ? "PASS" : "FAIL" }]
+report $status outline [format "die %.3f x %.3f um, %.1f um2, width/height %.4f, target %s; core %.3f x %.3f um, %.1f um2" \
+  $die_width $die_height [expr { $die_width * $die_height }] $aspect [dict get $settings OUTLINE_ASPECT] \
+  $core_width $core_height $core_area]
 
 # Utilization: the synthesized cells and the macros over the core
 set macro_area 0.0
@@ -94,12 +97,12 @@ if { ![info exists ::env(CHECK_NETLIST)] || ![file readable $::env(CHECK_NETLIST
   }
   close $netlist
   set utilization [expr { 100.0 * $synth_area / $core_area }]
-  set target [dict get $settings CORE_UTILIZATION]
+  set target [dict get $settings OUTLINE_UTILIZATION]
   if { [dict size $unknown] > 0 } {
     report FAIL utilization "netlist cells without a LEF [examples [dict keys $unknown]]"
   } else {
     set status [expr { abs($utilization - $target) <= 1.0 ? "PASS" : "FAIL" }]
-    report $status utilization [format "synthesized cells and macros %.0f um2, %.2f%% of the core, target %s%%" \
+    report $status utilization [format "synthesized cells and macros %.1f um2, %.2f%% of the core at the start, target %s%%" \
       $synth_area $utilization $target]
   }
 }
