@@ -237,8 +237,8 @@ set queue_x [expr { floor(($spine_x1 - $stack_gap - $queue_width - $core_x0) / $
   + $core_x0 }]
 place_fixed [lindex $queue_ram 0] $queue_x $stack_y0 R0
 
-# The regions are written without members. Global placement fills them
-# (flow/place_regions.tcl), and the floorplan check reads them.
+# The regions are written without members, since they are no placement
+# fences (run r04). The clock trunk and the floorplan check read their boxes.
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
