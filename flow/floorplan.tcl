@@ -197,10 +197,19 @@ proc place_fixed { inst x y orient } {
 # of their obstructions once place_macro has put their pins on tracks.
 set stack_gap 0.54
 
-# Lane columns. Pair A has two full stacks, pair B two stacks of two above
-# the tag RAM, which faces the free corner below pair B. MY stacks have their
-# pins on the right, facing the R0 stack across the channel.
+# Lane columns. Pair A has two full stacks, pair B two stacks of two, and
+# the tag RAM takes the bottom of the fourth stack, facing the free corner
+# below the third. MY stacks have their pins on the right, facing the R0
+# stack across the channel.
+#
+# The fourth stack stands on the tag RAM, a stack gap above it. Level with
+# the third, it left a pocket of 12 um between the tag RAM and the stack,
+# closed on the east by the next lane's first stack, and placement filled
+# it with cells of both lanes, whose wires then crossed the two stacks on M6
+# and came down among the next lane's regfile pins (run r30).
 set stack_y0 [snap $middle_y0 $core_y0 $row_height]
+set tag_height [expr { [$tag_master getHeight] / double($dbu) }]
+set tag_top [snap [expr { $stack_y0 + $tag_height + $stack_gap }] $core_y0 $row_height]
 foreach lane $lane_numbers {
   lassign [dict get $boxes lane$lane] column_x0 - column_x1
   set channel [expr { floor(($column_x1 - $column_x0 - 4 * $regfile_width - 2 * $stack_gap) / 2.0 \
@@ -213,18 +222,19 @@ foreach lane $lane_numbers {
   set slots {}
   foreach stack {0 1} {
     for { set level 0 } { $level < $stack_depth } { incr level } {
-      lappend slots [list [lindex $stack_x $stack] $level [lindex {MY R0} $stack]]
+      lappend slots [list [lindex $stack_x $stack] [expr { $stack_y0 + $level * $regfile_height }] \
+        [lindex {MY R0} $stack]]
     }
   }
-  foreach stack {2 3} {
-    for { set level 1 } { $level < $stack_depth } { incr level } {
-      lappend slots [list [lindex $stack_x $stack] $level [lindex {MY R0} [expr { $stack - 2 }]]]
-    }
+  for { set level 1 } { $level < $stack_depth } { incr level } {
+    lappend slots [list [lindex $stack_x 2] [expr { $stack_y0 + $level * $regfile_height }] MY]
+  }
+  for { set level 1 } { $level < $stack_depth } { incr level } {
+    lappend slots [list [lindex $stack_x 3] [expr { $tag_top + ($level - 1) * $regfile_height }] R0]
   }
   foreach inst $regfiles slot $slots {
-    lassign $slot x level orient
-    place_fixed $inst [snap $x $core_x0 $site_width] \
-      [expr { $stack_y0 + $level * $regfile_height }] $orient
+    lassign $slot x y orient
+    place_fixed $inst [snap $x $core_x0 $site_width] $y $orient
   }
   set tag [lindex [dict get $lane_tags $lane] 0]
   set tag_x [expr { [lindex $stack_x 3] + $regfile_width - [$tag_master getWidth] / double($dbu) }]
