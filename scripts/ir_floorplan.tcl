@@ -31,20 +31,6 @@ if { $drop_limit_pct eq "" || [dict size $macro_mw] == 0 } {
 set block [ord::get_db_block]
 set supply_volts $::env(IR_VOLTS)
 
-# Macro powers
-set macro_total 0.0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [[$inst getMaster] isBlock] } {
-    if { ![dict exists $macro_mw $master] } {
-      error "ir: no power for macro $master"
-    }
-    set watts [expr { [dict get $macro_mw $master] / 1000.0 }]
-    set_pdnsim_inst_power -inst [$inst getName] -power $watts
-    set macro_total [expr { $macro_total + $watts }]
-  }
-}
-
 # Cells that have no place yet (at the floorplan) are spread evenly along the
 # rows, which is as much as a floorplan can tell about them
 set unplaced {}
@@ -80,9 +66,10 @@ if { [llength $unplaced] > 0 } {
   puts "ir: [llength $unplaced] unplaced cells spread over the rows"
 }
 
-# The cells share evenly what the timer gives for all of them at its default
-# activity, because before the clock tree the whole clock load sits on a few
-# gates and would show as a false hot spot.
+# Every pin toggles at the timer's default activity and the clocks at their
+# SDC period. A macro view carries its power as energy on the clock pins, so
+# that is about the power at 1.05 GHz. Sign-off adds the specification's
+# macro_mw to what the macro's own view gives, and so do we.
 set_power_activity -global -activity 0.1
 with_output_to_variable power_report { report_power }
 puts $power_report
@@ -90,6 +77,44 @@ if { ![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> total_wa
   || ![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> macro_watts] } {
   error "ir: no total or macro line in the power report"
 }
+
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+set macro_total 0.0
+set view_total 0.0
+foreach inst $macros {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if { ![dict exists $macro_mw $master] } {
+    error "ir: no macro_mw for $master in $::env(IR_LIMITS)"
+  }
+  set cell [get_cells -quiet $name]
+  if { $cell eq "" } {
+    error "ir: the timer has no instance $name"
+  }
+  set view [lindex [sta::instance_power $cell] 3]
+  if { ![string is double -strict $view] || $view <= 0.0 } {
+    error "ir: no power from the timing view of $name"
+  }
+  set watts [expr { $view + [dict get $macro_mw $master] / 1000.0 }]
+  set_pdnsim_inst_power -inst $name -power $watts
+  dict lappend master_watts $master $view
+  set view_total [expr { $view_total + $view }]
+  set macro_total [expr { $macro_total + $watts }]
+}
+dict for {master views} $master_watts {
+  puts [format "ir: %-20s %2d macros, view %.2f to %.2f mW each, macro_mw %.1f" $master [llength $views] \
+    [expr { 1000.0 * [tcl::mathfunc::min {*}$views] }] [expr { 1000.0 * [tcl::mathfunc::max {*}$views] }] \
+    [dict get $macro_mw $master]]
+}
+
+# The cells share evenly what the timer gives for all of them, because
+# before the clock tree the whole clock load sits on a few gates and would
+# show as a false hot spot.
 set cells {}
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
@@ -139,7 +164,8 @@ foreach net {VDD VSS} {
     set failed 1
   }
 }
-puts [format "ir: macros %.1f mW, cells %.1f mW" [expr { 1000.0 * $macro_total }] [expr { 1000.0 * $cell_watts }]]
+puts [format "ir: macros %.1f mW (%.1f mW from their views), cells %.1f mW" [expr { 1000.0 * $macro_total }] \
+  [expr { 1000.0 * $view_total }] [expr { 1000.0 * $cell_watts }]]
 if { $failed } {
   puts "IR FAIL"
   exit 1
