@@ -15,8 +15,10 @@ if { $congestion } {
   global_route -allow_congestion -congestion_iterations 5
 }
 
+set routed [expr { [info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED) }]
+
 # The views are drawn in an offscreen window, which the flow opens for them
-proc save_views { name resolution congestion } {
+proc save_views { name resolution congestion routed } {
   gui::clear_highlights -1
   gui::clear_selections
   gui::fit
@@ -51,6 +53,42 @@ proc save_views { name resolution congestion } {
     gui::set_heatmap Routing Layer M6
     save_image -resolution $resolution $::env(PICTURE_DIR)/${name}_congestion_M6.png
   }
+
+  # Routed layout at the README's width. Every signal wire at full strength
+  # hides the floorplan, so signals and the lower straps are left out. M1
+  # shows where the standard cells stand, the macros are filled, the clock
+  # trunk is drawn on top and the M8 and M9 straps are a faint veil.
+  if { $routed } {
+    gui::clear_highlights -1
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Layers/M1" visible true
+    gui::set_display_controls "Layers/M1" color "#3c6e78ff"
+    foreach layer {M8 M9} {
+      gui::set_display_controls "Layers/$layer" visible true
+      gui::set_display_controls "Layers/$layer" color "#f0e0b02a"
+    }
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        gui::highlight_inst [$inst getName] 4
+      } elseif { [string match clk_core_*_buffer [$inst getName]] } {
+        gui::highlight_inst [$inst getName] 1
+      }
+    }
+    foreach net [$block getNets] {
+      if { [regexp {^clk_core(_trunk|_.*_arm|_.*_tap|_.*_pad[0-9]*)?$} [$net getName]] } {
+        gui::highlight_net [$net getName] 1
+      }
+    }
+    set width [ord::dbu_to_microns [[$block getBBox] getDX]]
+    save_image -resolution [expr { $width / 800.0 }] $::env(PICTURE_DIR)/${name}_routed.png
+  }
 }
 
-gui::show "save_views $name $resolution $congestion" false
+gui::show "save_views $name $resolution $congestion $routed" false
