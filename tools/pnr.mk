@@ -32,7 +32,7 @@ SLOW_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_*VT_SS_
 	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(ASAP7_LIB)/$(macro).lib)
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) flow/config.mk flow/outline.tcl flow/floorplan.tcl \
-	flow/pins.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl flow/unit_regions.tcl
+	flow/pins.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl flow/unit_regions.tcl flow/bumps.tcl
 PLACE_INPUTS = flow/config.mk $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS = flow/config.mk $(wildcard flow/clock_trunk.tcl flow/post_cts.tcl) $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/config.mk $(wildcard flow/global_route.tcl)
