@@ -170,25 +170,59 @@ dict set boxes east [list $x $middle_y0 $core_x1 $middle_y1]
 # one, draws a via from M5 straight onto the pin, whose M4 then comes too
 # near the macro's own supply rail and the next pins: such edges kept
 # hundreds of spacing faults. Pins halfway between two M5 tracks are reached
-# on M4 from outside, and those edges routed clean, so each macro is moved
-# in x by at most half a track to put its pins there.
+# on M4 from outside, and those edges routed clean (run r08).
+#
+# The router also ends an M4 wire on the pin at an M3 track, and of the
+# three places halfway between M5 tracks within one M5 track of the first,
+# the M3 tracks fall differently on the 24 nm pin. Where the nearest M3
+# track inside the macro lies just past the pin, the router may end the
+# wire there, on the macro's own supply rail 24 nm behind the pin: every
+# regfile edge placed so kept one to six such shorts, and no other edge
+# had one (run r30). Each macro therefore takes the place whose pins hold
+# an M3 track and leave the most room before the next one inward.
 proc place_fixed { inst x y orient } {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   set block [ord::get_db_block]
-  set m5 [[$block getDataBase] getTech]
-  set grid [$block findTrackGrid [$m5 findLayer M5]]
-  lassign [$grid getGridPatternX 0] origin - step
+  set tech [[$block getDataBase] getTech]
+  lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] origin - step
+  lassign [[$block findTrackGrid [$tech findLayer M3]] getGridPatternX 0] m3_origin - m3_step
   foreach iterm [$inst getITerms] {
     if { [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
       set pin [$iterm getBBox]
       break
     }
   }
+  set box [$inst getBBox]
+  set inward [expr { [$pin xMin] + [$pin xMax] < [$box xMin] + [$box xMax] ? 1 : -1 }]
   set offset [expr { (([$pin xMin] + [$pin xMax]) / 2 - $origin + $step / 2) % $step }]
-  set shift [expr { $offset <= $step / 2 ? -$offset : $step - $offset }]
+  set halfway [expr { $offset <= $step / 2 ? -$offset : $step - $offset }]
+
+  set best ""
+  foreach shift [list $halfway [expr { $halfway - $step }] [expr { $halfway + $step }]] {
+    set pin_x0 [expr { [$pin xMin] + $shift }]
+    set pin_x1 [expr { [$pin xMax] + $shift }]
+    set first [expr { $m3_origin + int(ceil(($pin_x0 - $m3_origin) / double($m3_step))) * $m3_step }]
+    if { $first > $pin_x1 } {
+      continue
+    }
+    if { $inward > 0 } {
+      set next [expr { $m3_origin + (($pin_x1 - $m3_origin) / $m3_step + 1) * $m3_step }]
+      set room [expr { $next - $pin_x1 }]
+    } else {
+      set next [expr { $m3_origin + int(ceil(($pin_x0 - $m3_origin) / double($m3_step)) - 1) * $m3_step }]
+      set room [expr { $pin_x0 - $next }]
+    }
+    if { $best eq "" || $room > [lindex $best 1] } {
+      set best [list $shift $room]
+    }
+  }
+  if { $best eq "" } {
+    error "floorplan: no place for [$inst getName] with an M3 track on its pins"
+  }
+
   lassign [$inst getLocation] inst_x inst_y
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr { $inst_x + $shift }] $inst_y
+  $inst setLocation [expr { $inst_x + [lindex $best 0] }] $inst_y
   $inst setPlacementStatus FIRM
 }
 
