@@ -170,25 +170,59 @@ dict set boxes east [list $x $middle_y0 $core_x1 $middle_y1]
 # one, draws a via from M5 straight onto the pin, whose M4 then comes too
 # near the macro's own supply rail and the next pins: such edges kept
 # hundreds of spacing faults. Pins halfway between two M5 tracks are reached
-# on M4 from outside, and those edges routed clean, so each macro is moved
-# in x by at most half a track to put its pins there.
+# on M4 from outside, and those edges routed clean (run r08).
+#
+# The router also ends an M4 wire on the pin at an M3 track, and of the
+# three places halfway between M5 tracks within one M5 track of the first,
+# the M3 tracks fall differently on the 24 nm pin. Where the nearest M3
+# track inside the macro lies just past the pin, the router may end the
+# wire there, on the macro's own supply rail 24 nm behind the pin: every
+# regfile edge placed so kept one to six such shorts, and no other edge
+# had one (run r30). Each macro therefore takes the place whose pins hold
+# an M3 track and leave the most room before the next one inward.
 proc place_fixed { inst x y orient } {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   set block [ord::get_db_block]
-  set m5 [[$block getDataBase] getTech]
-  set grid [$block findTrackGrid [$m5 findLayer M5]]
-  lassign [$grid getGridPatternX 0] origin - step
+  set tech [[$block getDataBase] getTech]
+  lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] origin - step
+  lassign [[$block findTrackGrid [$tech findLayer M3]] getGridPatternX 0] m3_origin - m3_step
   foreach iterm [$inst getITerms] {
     if { [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
       set pin [$iterm getBBox]
       break
     }
   }
+  set box [$inst getBBox]
+  set inward [expr { [$pin xMin] + [$pin xMax] < [$box xMin] + [$box xMax] ? 1 : -1 }]
   set offset [expr { (([$pin xMin] + [$pin xMax]) / 2 - $origin + $step / 2) % $step }]
-  set shift [expr { $offset <= $step / 2 ? -$offset : $step - $offset }]
+  set halfway [expr { $offset <= $step / 2 ? -$offset : $step - $offset }]
+
+  set best ""
+  foreach shift [list $halfway [expr { $halfway - $step }] [expr { $halfway + $step }]] {
+    set pin_x0 [expr { [$pin xMin] + $shift }]
+    set pin_x1 [expr { [$pin xMax] + $shift }]
+    set first [expr { $m3_origin + int(ceil(($pin_x0 - $m3_origin) / double($m3_step))) * $m3_step }]
+    if { $first > $pin_x1 } {
+      continue
+    }
+    if { $inward > 0 } {
+      set next [expr { $m3_origin + (($pin_x1 - $m3_origin) / $m3_step + 1) * $m3_step }]
+      set room [expr { $next - $pin_x1 }]
+    } else {
+      set next [expr { $m3_origin + int(ceil(($pin_x0 - $m3_origin) / double($m3_step)) - 1) * $m3_step }]
+      set room [expr { $pin_x0 - $next }]
+    }
+    if { $best eq "" || $room > [lindex $best 1] } {
+      set best [list $shift $room]
+    }
+  }
+  if { $best eq "" } {
+    error "floorplan: no place for [$inst getName] with an M3 track on its pins"
+  }
+
   lassign [$inst getLocation] inst_x inst_y
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr { $inst_x + $shift }] $inst_y
+  $inst setLocation [expr { $inst_x + [lindex $best 0] }] $inst_y
   $inst setPlacementStatus FIRM
 }
 
@@ -197,10 +231,19 @@ proc place_fixed { inst x y orient } {
 # of their obstructions once place_macro has put their pins on tracks.
 set stack_gap 0.54
 
-# Lane columns. Pair A has two full stacks, pair B two stacks of two above
-# the tag RAM, which faces the free corner below pair B. MY stacks have their
-# pins on the right, facing the R0 stack across the channel.
+# Lane columns. Pair A has two full stacks, pair B two stacks of two, and
+# the tag RAM takes the bottom of the fourth stack, facing the free corner
+# below the third. MY stacks have their pins on the right, facing the R0
+# stack across the channel.
+#
+# The fourth stack stands on the tag RAM, a stack gap above it. Level with
+# the third, it left a pocket of 12 um between the tag RAM and the stack,
+# closed on the east by the next lane's first stack, and placement filled
+# it with cells of both lanes, whose wires then crossed the two stacks on M6
+# and came down among the next lane's regfile pins (run r30).
 set stack_y0 [snap $middle_y0 $core_y0 $row_height]
+set tag_height [expr { [$tag_master getHeight] / double($dbu) }]
+set tag_top [snap [expr { $stack_y0 + $tag_height + $stack_gap }] $core_y0 $row_height]
 foreach lane $lane_numbers {
   lassign [dict get $boxes lane$lane] column_x0 - column_x1
   set channel [expr { floor(($column_x1 - $column_x0 - 4 * $regfile_width - 2 * $stack_gap) / 2.0 \
@@ -213,18 +256,19 @@ foreach lane $lane_numbers {
   set slots {}
   foreach stack {0 1} {
     for { set level 0 } { $level < $stack_depth } { incr level } {
-      lappend slots [list [lindex $stack_x $stack] $level [lindex {MY R0} $stack]]
+      lappend slots [list [lindex $stack_x $stack] [expr { $stack_y0 + $level * $regfile_height }] \
+        [lindex {MY R0} $stack]]
     }
   }
-  foreach stack {2 3} {
-    for { set level 1 } { $level < $stack_depth } { incr level } {
-      lappend slots [list [lindex $stack_x $stack] $level [lindex {MY R0} [expr { $stack - 2 }]]]
-    }
+  for { set level 1 } { $level < $stack_depth } { incr level } {
+    lappend slots [list [lindex $stack_x 2] [expr { $stack_y0 + $level * $regfile_height }] MY]
+  }
+  for { set level 1 } { $level < $stack_depth } { incr level } {
+    lappend slots [list [lindex $stack_x 3] [expr { $tag_top + ($level - 1) * $regfile_height }] R0]
   }
   foreach inst $regfiles slot $slots {
-    lassign $slot x level orient
-    place_fixed $inst [snap $x $core_x0 $site_width] \
-      [expr { $stack_y0 + $level * $regfile_height }] $orient
+    lassign $slot x y orient
+    place_fixed $inst [snap $x $core_x0 $site_width] $y $orient
   }
   set tag [lindex [dict get $lane_tags $lane] 0]
   set tag_x [expr { [lindex $stack_x 3] + $regfile_width - [$tag_master getWidth] / double($dbu) }]
@@ -237,8 +281,8 @@ set queue_x [expr { floor(($spine_x1 - $stack_gap - $queue_width - $core_x0) / $
   + $core_x0 }]
 place_fixed [lindex $queue_ram 0] $queue_x $stack_y0 R0
 
-# The regions are written without members. Global placement fills them
-# (flow/place_regions.tcl), and the floorplan check reads them.
+# The regions are written without members, since they are no placement
+# fences (run r04). The clock trunk and the floorplan check read their boxes.
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
