@@ -422,7 +422,7 @@ module occlusion_pme_tb;
 
   // Both resets are asserted and released at the pin within their input
   // budget after an edge of their own clock.
-  localparam real CORE_RESET_BUDGET_NS = 0.300;
+  localparam real CORE_RESET_BUDGET_NS = 0.200;
   localparam real APB_RESET_BUDGET_NS = 4.0;
 
   // With offered set, a descriptor is pushed and the reset waits for a cycle

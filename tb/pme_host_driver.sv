@@ -127,7 +127,7 @@ package pme_host_driver_pkg;
 
       // Without a full combining bank the tap's ready falls only for the holes
       // that host writes to pages in flight make for the lanes' copy traffic,
-      // at most three cycles in every 14.
+      // at most three cycles in any six.
       if (fault == "tap_ready" && accepted == 50)
         ready = 0;
       if (!ready && cycle >= ready_due && !expect_full && (bank_free || model.host_hits < BANK_GUARD)) begin

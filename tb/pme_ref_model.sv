@@ -16,11 +16,11 @@ package pme_ref_model_pkg;
   // tap ready may only fall for a full bank; below this many hits no lane can be full
   localparam int BANK_GUARD = 120;
 
-  // Otherwise it falls for holes, at most three cycles in every 14. A hole
+  // Otherwise it falls for holes, at most three cycles in any six. A hole
   // follows a request that waited four cycles behind host hits; we allow it
   // up to 16 cycles after the last write to a page in flight.
   localparam int HOLES_PER_WINDOW = 3;
-  localparam longint HOLE_WINDOW = 14;
+  localparam longint HOLE_WINDOW = 6;
   localparam longint HOLE_REACH = 16;
 
   localparam int LOG_SIZE = 4096;

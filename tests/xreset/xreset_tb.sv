@@ -4,7 +4,7 @@ module pme_xreset_tb;
   localparam real CORE_PERIOD_NS = 0.952;
   localparam real APB_PERIOD_NS = 10.0;
   localparam real RESET_NS = 4 * APB_PERIOD_NS;
-  localparam real CORE_RESET_DELAY_NS = 0.2;
+  localparam real CORE_RESET_DELAY_NS = 0.15;
   localparam real APB_RESET_DELAY_NS = 2.0;
   localparam int IDLE_CYCLES = 300;
   localparam int READ_LATENCY = 20;
