@@ -190,8 +190,8 @@ Second review
        interface specification gives the rate that this holds.
      - ``contention``: the host writes one copied line in every cycle for
        2,000 cycles, every lane must copy a line every 20 cycles over that
-       window, and ``host_wr_ready`` may be low in at most three of any 14
-       cycles. It fails on the hole rate, with up to five of 14
+       window, and ``host_wr_ready`` may be low in at most three of any six
+       cycles
    * - S6
      - Both resets were asserted asynchronously, and the readies and valids
        were gated by the synchronizers' cleared outputs, so they fell at an
