@@ -290,7 +290,8 @@ four lanes that is 0.8 lines a cycle in each direction (53.8 GB/s at
 
 Host writes that hit a lane take priority over its copy traffic, but they
 cannot stop it. While the host writes in every cycle to lines of one lane,
-every lane still copies at least one line every 20 cycles. To keep this, a
+every lane still copies at least 100 lines in any 2,000 cycles, one line
+every 20 cycles on average. To keep this, a
 lane whose read issue, copy merge or merge-back has waited 4 cycles behind
 host writes makes ``host_wr_ready`` low for one cycle, once for each such
 request. The cycle that this leaves free reaches the lanes 6 cycles later,
@@ -304,10 +305,11 @@ cycle keeps its merge-back busy, and the merge-back asks again after each
 drain, so the host can lose that many.
 
 The lanes share a write path that carries one line a cycle to the
-destination port. Writes that waited while the port was held off leave in
-consecutive cycles once ``dst_awready`` and ``dst_wready`` are high again,
-at least six of them when one lane copies alone, as in the testbench's
-``lanes`` run.
+destination port. Writes that waited while the port was held off leave one
+a cycle once ``dst_awready`` and ``dst_wready`` are high again, and so do
+merge-backs while the lanes' combining banks hold merged lines. A lane that
+copies alone can hold at least six copy writes in its write path while the
+port is held off. That figure is what the design gives, not a requirement.
 
 Errors
 ------
