@@ -231,16 +231,21 @@ proc place_fixed { inst x y orient } {
 # of their obstructions once place_macro has put their pins on tracks.
 set stack_gap 0.54
 
-# Lane columns. Pair A has two full stacks, pair B two stacks of two, and
-# the tag RAM takes the bottom of the fourth stack, facing the free corner
-# below the third. MY stacks have their pins on the right, facing the R0
-# stack across the channel.
+# Lane columns. MY stacks have their pins on the right, facing the R0 stack
+# across the channel. The middle two stacks hold three regfiles each, the
+# first and the last two, and the tag RAM takes the bottom of the last,
+# facing the third stack's lowest regfile across what is left of the
+# channel. The last stack stands on the tag RAM, a stack gap above it.
 #
-# The fourth stack stands on the tag RAM, a stack gap above it. Level with
-# the third, it left a pocket of 12 um between the tag RAM and the stack,
-# closed on the east by the next lane's first stack, and placement filled
-# it with cells of both lanes, whose wires then crossed the two stacks on M6
-# and came down among the next lane's regfile pins (run r30).
+# Every wire between neighbouring lanes crosses two stacks back to back,
+# where M6 is the only horizontal layer, or goes round above them. With the
+# short stacks at the lane boundaries, 30 um of the column above them is
+# free for those wires on every layer, against 19 um beside a full stack,
+# whose first regfile's pins the crossing wires had crowded at detailed
+# routing (runs r23 and r31). A pocket between the tag RAM and a stack
+# level with the third was closed on the east by the next lane's first
+# stack, and placement filled that dead end with cells of both lanes (run
+# r30).
 set stack_y0 [snap $middle_y0 $core_y0 $row_height]
 set tag_height [expr { [$tag_master getHeight] / double($dbu) }]
 set tag_top [snap [expr { $stack_y0 + $tag_height + $stack_gap }] $core_y0 $row_height]
@@ -254,17 +259,14 @@ foreach lane $lane_numbers {
     [expr { $column_x0 + 2 * $regfile_width + $channel + $stack_gap }] \
     [expr { $column_x0 + 3 * $regfile_width + 2 * $channel + $stack_gap }]]
   set slots {}
-  foreach stack {0 1} {
-    for { set level 0 } { $level < $stack_depth } { incr level } {
+  foreach stack {0 1 2} depth [list [expr { $stack_depth - 1 }] $stack_depth $stack_depth] {
+    for { set level 0 } { $level < $depth } { incr level } {
       lappend slots [list [lindex $stack_x $stack] [expr { $stack_y0 + $level * $regfile_height }] \
-        [lindex {MY R0} $stack]]
+        [lindex {MY R0 MY} $stack]]
     }
   }
-  for { set level 1 } { $level < $stack_depth } { incr level } {
-    lappend slots [list [lindex $stack_x 2] [expr { $stack_y0 + $level * $regfile_height }] MY]
-  }
-  for { set level 1 } { $level < $stack_depth } { incr level } {
-    lappend slots [list [lindex $stack_x 3] [expr { $tag_top + ($level - 1) * $regfile_height }] R0]
+  for { set level 0 } { $level < $stack_depth - 1 } { incr level } {
+    lappend slots [list [lindex $stack_x 3] [expr { $tag_top + $level * $regfile_height }] R0]
   }
   foreach inst $regfiles slot $slots {
     lassign $slot x y orient
