@@ -41,7 +41,7 @@ Figure                           r30           r31
 Regfile edges with M3 access     3 of 30       30 of 30
 Router violations at pins (M4)   60            0
 Router violations, M5 to V6      39            167
-Final layout, sign-off          97            629           
+Router violations, final layout  97            629
 Setup slack, func, SS            +40.3 ps      +12.5 ps
 Hold slack, FF                   +9.1 ps       +1.4 ps
 ===============================  ============  ============
