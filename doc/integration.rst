@@ -78,26 +78,27 @@ need the block's instance name in front.
 Outline and pins
 ----------------
 
-The block is 282.938 um wide and 143.629 um high (40,638 um2), with its
-origin at the lower left corner. Every signal pin is 24 nm wide and 84 nm
+The block is 285.12 um wide and 142.56 um high (40,646.7 um2), with its
+origin at the lower left corner. The outline was fixed at RTL freeze and
+stays when the netlist changes. Every signal pin is 24 nm wide and 84 nm
 deep, on a pitch of 0.096 um along its edge. The ports are described in the
 interface specification.
 
 =======  =====  ======  ==================  =======================================================
 Edge     Layer  Pins    Span (um)           Ports, from west to east or from south to north
 =======  =====  ======  ==================  =======================================================
-North    M5     755     x 80.56 to 154.86   ``host_wr_valid``, ``host_wr_ready``, ``host_wr_addr``,
+North    M5     755     x 81.66 to 155.96   ``host_wr_valid``, ``host_wr_ready``, ``host_wr_addr``,
                                             ``host_wr_be``, ``host_wr_data``, ``clk_core``
-                                            (x 141.47, the middle of the edge), ``desc_valid``,
+                                            (x 142.57, the middle of the edge), ``desc_valid``,
                                             ``desc_ready``, ``desc_data``
-South    M5     153     x 133.12 to 149.72  ``cpl_valid``, ``cpl_ready``, ``cpl_data``, ``apb_psel``,
+South    M5     153     x 134.22 to 150.83  ``cpl_valid``, ``cpl_ready``, ``cpl_data``, ``apb_psel``,
                                             ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
                                             ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
                                             ``apb_pslverr``, ``pclk``, ``presetn``, ``rst_core_n``,
                                             ``scan_en``, ``scan_in``, ``scan_out``
-West     M4     590     y 43.50 to 100.04   ``src_araddr`` to ``src_arvalid``, ``src_rdata``, then
+West     M4     590     y 42.97 to 99.52    ``src_araddr`` to ``src_arvalid``, ``src_rdata``, then
                                             ``src_rid`` to ``src_rvalid``
-East     M4     656     y 40.33 to 103.21   ``dst_awaddr`` to ``dst_awvalid``, ``dst_wdata``,
+East     M4     656     y 39.80 to 102.68   ``dst_awaddr`` to ``dst_awvalid``, ``dst_wdata``,
                                             ``dst_wlast``, ``dst_wready``, ``dst_wstrb``,
                                             ``dst_wvalid``, then ``dst_bid`` to ``dst_bvalid``
 =======  =====  ======  ==================  =======================================================
@@ -166,7 +167,7 @@ Power
 -----
 
 The block has no ring. VDD and VSS are the block's M9 straps, 54 for VDD
-and 53 for VSS, each 1.6 um wide and running north to south over the core,
+and 54 for VSS, each 1.6 um wide and running north to south over the core,
 with the two nets alternating at 2.6 um. They are the top of an M8 and M9
 mesh, which reaches the cells through via ladders. The supply is 0.70 V at
 TT.
@@ -175,7 +176,7 @@ Sign-off judges static IR drop with the chip's bumps assumed as 16 um pads
 on a 40 um pitch for each rail, the VSS array offset from the VDD array by
 half a pitch in both directions and the whole centred on the die. That puts
 21 pads of each rail over the block, the first VDD pad centred at
-(11.469, 21.814) um and the first VSS pad at (31.469, 41.814) um. The feed
+(12.560, 21.280) um and the first VSS pad at (32.560, 41.280) um. The feed
 points under these pads are in ``signoff/power_sources.toml``, which
 ``make power-sources`` holds equal to the floorplan. A chip bump map that
 differs must be judged again.

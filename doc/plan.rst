@@ -265,42 +265,80 @@ proportion (the ``latency`` run shows it at 120 cycles).
 Floorplan
 ---------
 
-The core is 278.59 x 139.05 um inside a 2.16 um margin (die 282.94 x
-143.63 um), sized by the flow from 62% utilization of the synthesized cells
-and macros at a height of half the width. ``flow/floorplan.tcl`` divides it
-into regions from each unit's synthesized area at about 57% local density,
-so that scan, the tree, hold buffers and repair still fit. The unit of an
-unnamed gate is that of the first named cell that it feeds
-(``flow/unit_regions.tcl``). The regions of the present floorplan:
+The die is twice as wide as high, and its outline was fixed at RTL freeze,
+so that chip integration keeps one LEF while the netlist changes. We sized
+it from the frozen netlist, whose synthesized cells and macros take
+24,064.7 um2 (``flow/outline.tcl``):
+
+=====================  ====================================================
+Step                   Result
+=====================  ====================================================
+Core                   24,064.7 um2 / 0.62 = 38,814 um2
+Die height h           (2h - 4.32)(h - 4.32) = 38,814 for a die 2h wide with
+                       a 2.16 um margin, so h = 142.553 um
+Core on the grid       280.80 x 138.24 um, rounded up to 5,200 sites of
+                       0.054 um and 512 rows of 0.27 um (38,817.8 um2)
+Die                    the core and its margin, 285.12 x 142.56 um
+                       (40,646.7 um2)
+=====================  ====================================================
+
+The margin is eight rows and forty sites, so the die lies on both grids too,
+and its aspect is exactly 2. With the frozen netlist the starting
+utilization is 61.99% (runs r30 to r32, from the floorplan check). A later
+netlist leaves the outline as it is and only moves that figure, which the
+check prints and holds within a point of 62%. Before run r30 the flow sized
+a core of half its width, and the die came out 282.94 x 143.63 um, an
+aspect of 1.970.
+
+``flow/floorplan.tcl`` divides the core into regions from each unit's
+synthesized area at about 57% local density, so that scan, the tree, hold
+buffers and repair still fit. The unit of an unnamed gate is that of the
+first named cell that it feeds (``flow/unit_regions.tcl``). The regions of
+runs r30 to r32:
 
 ========  ================  ================  ==========  =========  ==================================
 Region    x (um)            y (um)            Cells um2   Density    Contents
 ========  ================  ================  ==========  =========  ==================================
-north     2.16 to 280.75    129.06 to 141.21  2030        0.60       host tap, descriptor port registers
-south     2.16 to 280.75    2.16 to 8.37      129         0.07       APB, completion port registers
-west      2.16 to 11.34     8.37 to 129.06    643         0.58       AXI read front end
-lane0     11.34 to 88.02    8.37 to 129.06    3459        0.57       lane 0 and its through-path stages
-lane1     88.02 to 165.56   8.37 to 129.06    3521        0.57       lane 1
-spine     165.56 to 197.21  8.37 to 129.06    1373        0.57       scheduler, match, queue and its RAM
-lane2     197.21 to 274.37  8.37 to 129.06    3496        0.57       lane 2
-east      274.37 to 280.75  8.37 to 129.06    433         0.56       AXI write back end
+north     2.16 to 282.96    128.25 to 140.40  2030        0.60       host tap, descriptor port registers
+south     2.16 to 282.96    2.16 to 8.37      129         0.07       APB, completion port registers
+west      2.16 to 11.39     8.37 to 128.25    643         0.58       AXI read front end
+lane0     11.39 to 88.67    8.37 to 128.25    3459        0.57       lane 0 and its through-path stages
+lane1     88.67 to 166.86   8.37 to 128.25    3521        0.57       lane 1
+spine     166.86 to 198.77  8.37 to 128.25    1373        0.57       scheduler, match, queue and its RAM
+lane2     198.77 to 276.59  8.37 to 128.25    3496        0.57       lane 2
+east      276.59 to 282.96  8.37 to 128.25    433         0.57       AXI write back end
 ========  ================  ================  ==========  =========  ==================================
 
 Densities are of synthesized cells over the region's free area (the core
-less its macros), from run r08.
-The regions only size the floorplan and are checked at placement; they are
-not placement fences (run r04 says why).
+less its macros). The regions only size the floorplan and are checked at
+placement; they are not placement fences (run r04 says why).
 
-In each lane column the ten regfiles stand in four stacks. The first two
-(MY, then R0) face each other across a channel of about 21 um, as do the
-last two; the middle pair stands back to back, 0.54 um apart, and so do the
-last stack of one lane and the first of the next. The third and fourth
-stacks hold two regfiles each above the tag RAM, which takes the bottom of
-the fourth stack and faces the free corner under the third. The descriptor
-RAM sits in the south part of the spine, its pins facing west. Each macro
-is placed by ``place_macro``, which puts its M4 pins on tracks, and is then
-moved by at most half an M5 track so that its pins lie halfway between two
-M5 tracks (run r08).
+In each lane column the ten regfiles stand in four stacks of two, three,
+three and two. The first two stacks (MY, then R0) face each other across a
+channel of 21.6 um, as do the last two; the middle pair stands back to
+back, 0.54 um apart, and so do the last stack of one lane and the first of
+the next. The tag RAM takes the bottom of the last stack, whose two
+regfiles stand right on top of it, and its pins face the third stack's
+lowest regfile across 13.2 um.
+
+The short stacks stand at the lane boundaries because every wire between
+neighbouring lanes (the read bus, the write chain and the lanes' wiring to
+the spine, about 2,500 nets at x 88 um) must cross two stacks back to
+back, where M6 is the only horizontal layer, or go round above them. Above
+the short stacks 30 um of the column is free on every layer, against 19 um
+beside a full stack. With full stacks at the boundaries the crossing wires
+came down among the next lane's first regfile pins, and a shift of a few
+tens of nanometres took detailed routing there from 39 faults to 167 (runs
+r23, r30 and r31). An earlier layout had the fourth stack level with the
+third, which left a pocket of 12 um above the tag RAM that placement filled
+with cells of both lanes.
+
+The descriptor RAM sits in the south part of the spine, its pins facing
+west. Each macro is placed by ``place_macro``, which puts its M4 pins on
+tracks, and is then moved by at most an M5 track and a half so that its
+pins lie halfway between two M5 tracks (run r08) and hold an M3 track with
+the most room before the next one inward. Otherwise the router can end a
+wire on the macro's supply rail 24 nm behind the pin (run r30).
 
 Pins are grouped at the middle of their edges: host tap and descriptors on
 the north edge, source read on the west, destination write on the east,
@@ -416,18 +454,25 @@ Power grid
 
 Signals use M1 to M7. The grid has M1 and M2 rails, M5 straps over the
 macros to reach their M4 supply pins, via ladders down from M8, and an M8 and
-M9 mesh. The macros draw 30 x 3 + 3 x 3 + 5 = 104 mW at three lanes. The
-chip's bump array is assumed to feed each rail through 16 um pads on a
-40 um pitch, given to sign-off as power sources. At the typical corner's
-0.70 V, the 2% limit allows 14 mV of static drop on each rail.
+M9 mesh. The chip's bump array is assumed to feed each rail through 16 um
+pads on a 40 um pitch, given to sign-off as power sources. At the typical
+corner's 0.70 V, the 2% limit allows 14 mV of static drop on each rail.
 
-Sign-off counts each macro at its Liberty power plus the figure above,
-about 8 mW for a 128x64 macro, so its static drop on run r25 is 2.48% on
-VDD and 2.36% on VSS, worst at macro supply pins far from a bump of that
-rail (lane 2's state table at the east edge, lane 0's data RAMs in the
-south-west). Denser grids took the drop under the limit or near it, but
-each cost routing at the gap beside lane 0's tag RAM, where the signal
-layers are fullest: finer M8 and M9 with M7 straps every 5.4 um read 1.67%
-and 2.02% (run r22), and with wider macro straps as well 1.88% and 1.80%
-with 179 router faults (run r20). The grid above stays, and the item is
-open.
+Sign-off counts each macro at the power of its own timing view at the
+workload plus the specification's figure for it, which is 0 mW for a
+regfile, 3 mW for a tag RAM and 5 mW for the descriptor RAM. A regfile's
+view carries 1.345 pJ on each edge of both clock pins, about 5.8 mW at
+1.05 GHz, and a tag or descriptor RAM's about 3 mW, so the macros draw
+about 199 mW at three lanes. ``scripts/ir_floorplan.tcl`` estimates the drop
+in the same way, with every clock at its period and the cells' power shared
+evenly. On run r25's routed layout it read 2.01% on VDD and 2.02% on VSS,
+about a quarter of a point above sign-off's 1.77% and 1.80% there, and on
+the new outline 1.96% and 2.11% (runs r31 and r33). The worst points are
+macro supply pins far from a bump of their rail.
+
+When sign-off still added 3 mW to every regfile, it read 2.48% and 2.36% on
+run r25, and denser grids were tried. Each cost routing at the gap beside
+lane 0's tag RAM, where the signal layers are fullest: finer M8 and M9 with
+M7 straps every 5.4 um read 1.67% and 2.02% (run r22), and with wider macro
+straps as well 1.88% and 1.80% with 179 router faults (run r20). The grid
+above stays.
