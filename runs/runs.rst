@@ -233,3 +233,48 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - 17,307 cells and 10,915 macros (73.5% of the core)
      - ``r25_signoff.rst``
+   * - r30 die of 2:1 fixed at RTL freeze, pocket above the tag RAM closed (0597940)
+     - GDS, layout and timing checks of sign-off
+     - +40.3
+     - 0
+     - +9.1
+     - 14,388
+     - 99 after detailed route, 97 in the final layout
+     - 17,101 cells in a 38,818 core (61.99% at the start)
+     - ``r30_outline_2to1.rst``
+   * - r31 macros placed for M3 access to their pins (cfe8127)
+     - GDS, layout and timing checks of sign-off
+     - +12.5
+     - 0
+     - +1.4
+     - 14,391
+     - 167 after detailed route, 629 in the final layout
+     - 17,072 cells in a 38,818 core
+     - ``r31_pin_access.rst``
+   * - r32 short stacks at the lane boundaries (3cf86ed)
+     - GDS, layout and timing checks of sign-off
+     - see record
+     - see record
+     - see record
+     - 5,152
+     - 0 after detailed route, 1 after the repair stage
+     - see record
+     - ``r32_short_boundary_stacks.rst``
+   * - r33 IR estimate with the macros' own views, on r25 and r31
+     - static IR estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r33_ir_estimate.rst``
+   * - r34 run r32 with the trunk moved by 1.08 um (TRUNK_SHIFT)
+     - GDS, layout and timing checks of sign-off
+     - see record
+     - see record
+     - see record
+     - 5,531
+     - 0 after detailed route and after the repair stage
+     - see record
+     - ``r34_trunk_shift.rst``
