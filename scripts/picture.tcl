@@ -1,4 +1,4 @@
-# Layout picture and routing congestion map of a placed design
+# Layout pictures: placed and routed views and the congestion map
 
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
