@@ -24,8 +24,16 @@ one short on M6 in the south strip (``dst_wdata[14]`` and ``net13639`` at
 136.6, 7.55 um), which the final layout keeps. A further router call, as
 its message offers, was not tried.
 
-Sign-off's layout and timing checks on the final layout are in the table
-of ``runs.rst``.
+Sign-off's layout and timing checks on the final layout::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  slack        42 of 42 items passed
+    FAIL  routing      4 of 6 items passed
+            fail rules/Short/M6: 1 ... dst_wdata[14] and net13639 at 136.684 7.568 um
+            fail shorts: 1 shorts: dst_wdata[14] to net13639 on M6 at 136.686 7.568 um
+    figures: die_area_um2=40647 core_area_um2=38818 setup_slack_ns=0.01659 hold_slack_ns=0.004991
 
 ===============================  ============  ============  ============
 Figure                           r30           r31           r32
@@ -34,4 +42,6 @@ Global-route overflow (tracks)   14,388        14,391        5,152
 Detailed route violations        99            167           0
 After the repair stage's pass    not read      590           1
 Pins over the slew limit         2             0             0
+Setup slack, func, SS            +40.3 ps      +12.5 ps      +16.6 ps
+Hold slack, FF                   +9.1 ps       +1.4 ps       +5.0 ps
 ===============================  ============  ============  ============

@@ -253,12 +253,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - ``r31_pin_access.rst``
    * - r32 short stacks at the lane boundaries (3cf86ed)
      - GDS, layout and timing checks of sign-off
-     - see record
-     - see record
-     - see record
+     - +16.6
+     - 0
+     - +5.0
      - 5,152
-     - 0 after detailed route, 1 after the repair stage
-     - see record
+     - 0 after detailed route, 1 short after the repair stage
+     - 17,007 cells in a 38,818 core
      - ``r32_short_boundary_stacks.rst``
    * - r33 IR estimate with the macros' own views, on r25 and r31
      - static IR estimate
