@@ -37,7 +37,24 @@ Change ahead of routing            trunk         none          trunk moved
 Global-route overflow (tracks)     not read      5,152         5,531
 Detailed route violations          467           0             0
 After the repair stage's pass      not reached   1             0
+Final layout, sign-off             not run       1 short       0
+Setup slack, func, SS              not run       +16.6 ps      +3.2 ps
+Hold slack, FF                     not run       +5.0 ps       +5.0 ps
 =================================  ============  ============  ============
+
+Sign-off's layout and timing checks on the final layout::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  routing      6 of 6 items passed
+    figures: router_violations=0 setup_slack_ns=0.003167 hold_slack_ns=0.005037
+
+The floorplan check passes on its placed layout, which is r32's, since the
+trunk moved only at global routing. Setup at SS came out at +3.2 ps against
++16.6 ps on r32: the moved trunk and the repair after global routing changed
+the tree's arrivals, and the route leaves little slack in hand.
 
 One perturbation is a single sample, not a margin measured in tracks, and
 no run with another placement seed was made.

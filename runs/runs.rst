@@ -271,10 +271,10 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - ``r33_ir_estimate.rst``
    * - r34 run r32 with the trunk moved by 1.08 um (TRUNK_SHIFT)
      - GDS, layout and timing checks of sign-off
-     - see record
-     - see record
-     - see record
+     - +3.2
+     - 0
+     - +5.0
      - 5,531
-     - 0 after detailed route and after the repair stage
-     - see record
+     - 0 (router, after the repair stage and in sign-off)
+     - 17,039 cells in a 38,818 core
      - ``r34_trunk_shift.rst``
