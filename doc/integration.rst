@@ -92,24 +92,7 @@ with its origin at the lower left corner. Every signal pin is 24 nm wide and
 84 nm deep, on a pitch of 0.096 um along its edge. The ports are described
 in the interface specification.
 
-=======  =====  =====  =====================  ==================================================
-Edge     Layer  Pins   Span (um)              Ports, from west to east or from south to north
-=======  =====  =====  =====================  ==================================================
-North    M5     755    x 80.556 to 154.860    ``host_wr_valid``, ``host_wr_ready``,
-                                              ``host_wr_addr``, ``host_wr_be``, ``host_wr_data``,
-                                              ``clk_core`` (x 141.468), ``desc_valid``,
-                                              ``desc_ready``, ``desc_data``
-South    M5     153    x 133.116 to 149.724   ``cpl_valid``, ``cpl_ready``, ``cpl_data``, the APB
-                                              ports, ``pclk`` (x 146.172), ``presetn``,
-                                              ``rst_core_n``, ``scan_en``, ``scan_in``,
-                                              ``scan_out``
-West     M4     590    y 43.500 to 100.044    ``src_araddr`` to ``src_arvalid``, ``src_rdata``,
-                                              then ``src_rid`` to ``src_rvalid``
-East     M4     656    y 40.332 to 103.212    ``dst_awaddr`` to ``dst_awvalid``, ``dst_wdata``,
-                                              ``dst_wlast``, ``dst_wready``, ``dst_wstrb``,
-                                              ``dst_wvalid``, then ``dst_bid`` to ``dst_bvalid``
-=======  =====  =====  =====================  ==================================================
-
+=======  =====  =====  =====================  ===========================================
 An input's capacitance in the models includes its wire inside the block. On
 run r25 at SS the median input loads its driver with 1.8 fF. 95 inputs, most
 of them host tap, descriptor and read data bits, load it with 10 fF or more
