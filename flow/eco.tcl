@@ -35,11 +35,11 @@ eco_report before
 
 set block [ord::get_db_block]
 
-# Clock balance on the extracted wires. The tree was balanced on estimated
-# wires, and the routed arms and subtrees came out up to 27 ps apart (run
-# r13). Clock cells that are early are moved to a slower threshold voltage
-# of the same footprint, so that no cell moves and no wire changes. The
-# latest branch stays as it is and sets the insertion.
+# Data cells move between threshold voltages of one footprint, so that no
+# cell moves and no wire changes. Clock cells keep theirs: the trunk, the
+# gates and the subtrees are all SLVT so that they track across corners,
+# and the balance swaps that run r25 made here left skew at FF (52.6 ps)
+# above that at SS (51.0 ps).
 proc slower { inst } {
   set name [[$inst getMaster] getName]
   foreach {from to} {_SL _L _L _R} {
@@ -52,135 +52,6 @@ proc slower { inst } {
   }
   return NULL
 }
-proc late { iterm } {
-  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-}
-proc clock_sinks { net } {
-  set sinks {}
-  set queue [list $net]
-  while { [llength $queue] > 0 } {
-    set next {}
-    foreach net $queue {
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if { [string match BUF* [$master getName]] || [string match ICG* [$master getName]] } {
-          foreach output [[$iterm getInst] getITerms] {
-            if { [$output isOutputSignal] } {
-              lappend next [$output getNet]
-            }
-          }
-        } else {
-          lappend sinks $iterm
-        }
-      }
-    }
-    set queue $next
-  }
-  return $sinks
-}
-proc mean_arrival { iterms } {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr { $sum + [late $iterm] }]
-  }
-  return [expr { $sum / [llength $iterms] }]
-}
-
-# Swap the given cells one step slower, one at a time, while that brings
-# the measure nearer the target without passing it
-proc balance { label cells measure target tolerance } {
-  set value [uplevel #0 $measure]
-  set swaps 0
-  set changed 1
-  while { $changed && $target - $value > $tolerance } {
-    set changed 0
-    foreach inst $cells {
-      set master [slower $inst]
-      if { $master == "NULL" } {
-        continue
-      }
-      set before [$inst getMaster]
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $inst swapMaster $master
-      set trial [uplevel #0 $measure]
-      if { $trial <= $target + $tolerance && $trial > $value } {
-        set value $trial
-        incr swaps
-        set changed 1
-      } else {
-        $inst swapMaster $before
-      }
-      $inst setDoNotTouch $held
-    }
-  }
-  puts [format "eco: clock %-28s %7.1f ps, target %7.1f, %d swaps" $label \
-    $value $target $swaps]
-}
-
-set clock_tolerance 2.0
-set gates {}
-foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] && [regexp {^u_always_on\.(g_lane\\?\[([0-9]+)\\?\]\.u_gate|u_shared_gate)} [$inst getName] -> - lane] } {
-    set region [expr { $lane eq "" ? "shared" : "lane$lane" }]
-    dict set gates $region $inst
-  }
-}
-
-# Regional gate inputs, by the trunk cells of each region
-set gate_target -1e30
-dict for {region gate} $gates {
-  set gate_target [expr { max($gate_target, [late [$gate findITerm CLK]]) }]
-}
-dict for {region gate} $gates {
-  set cells {}
-  foreach inst [$block getInsts] {
-    if { [string match clk_core_${region}_*_buffer [$inst getName]] } {
-      lappend cells $inst
-    }
-  }
-  balance "$region gate input" $cells [list late [$gate findITerm CLK]] $gate_target $clock_tolerance
-}
-
-# Subtrees, by their mean register arrival, through the pads at their roots
-set roots [dict create always_on [$block findNet clk_core_always_on]]
-dict for {region gate} $gates {
-  dict set roots $region [[$gate findITerm GCLK] getNet]
-}
-set register_sinks {}
-dict for {region root} $roots {
-  set sinks {}
-  foreach iterm [clock_sinks $root] {
-    if { ![[[$iterm getInst] getMaster] isBlock] } {
-      lappend sinks $iterm
-    }
-  }
-  dict set register_sinks $region $sinks
-}
-set subtree_target -1e30
-dict for {region sinks} $register_sinks {
-  set subtree_target [expr { max($subtree_target, [mean_arrival $sinks]) }]
-}
-dict for {region root} $roots {
-  set cells {}
-  foreach inst [$block getInsts] {
-    if { [string match [$root getName]_pad*_buffer [$inst getName]] \
-      || [$inst getName] eq "clkbuf_0_[$root getName]" \
-      || ($region eq "always_on" && [string match clk_core_always_on_*_buffer [$inst getName]]) } {
-      lappend cells $inst
-    }
-  }
-  balance "$region registers" $cells [list mean_arrival [dict get $register_sinks $region]] \
-    $subtree_target $clock_tolerance
-}
-
-# The latest registers set the insertion. Their leaf buffers are moved to a
-# faster threshold voltage of the same footprint while the latest arrival
-# stays over the target: the shared region's tail reached 381.0 ps at SS
-# against the specification's 380 on the layout of run r17.
 proc faster { inst } {
   set name [[$inst getMaster] getName]
   foreach {from to} {_R _L _L _SL} {
@@ -193,53 +64,31 @@ proc faster { inst } {
   }
   return NULL
 }
-set insertion_target 372.0
-set leaves {}
-dict for {region sinks} $register_sinks {
-  foreach iterm $sinks {
-    if { [late $iterm] > $insertion_target } {
-      dict set leaves [[[$iterm getNet] getFirstOutput] getInst] 1
+proc is_clock_cell { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      return 1
     }
   }
+  return [string match ICG* [[$inst getMaster] getName]]
 }
-set sped 0
-foreach inst [dict keys $leaves] {
-  set master [faster $inst]
-  if { $master == "NULL" } {
-    continue
-  }
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster $master
-  $inst setDoNotTouch $held
-  incr sped
-}
-set latest 0.0
-dict for {region sinks} $register_sinks {
-  foreach iterm $sinks {
-    set latest [expr { max($latest, [late $iterm]) }]
-  }
-}
-puts [format "eco: clock %d leaf buffers made faster, latest register %.1f ps" $sped $latest]
 
-# Macro clock pins, each by its own buffer, to the planned lead before the
-# registers of its region
-set macro_lead 20.0
-dict for {region root} $roots {
-  foreach iterm [clock_sinks $root] {
-    if { ![[[$iterm getInst] getMaster] isBlock] } {
-      continue
-    }
-    set driver [[[$iterm getNet] getFirstOutput] getInst]
-    balance "[[$iterm getInst] getName]" [list $driver] [list late $iterm] \
-      [expr { [mean_arrival [dict get $register_sinks $region]] - $macro_lead }] $clock_tolerance
+set clock_masters {}
+foreach inst [$block getInsts] {
+  if { [is_clock_cell $inst] } {
+    dict set clock_masters [$inst getName] [[$inst getMaster] getName]
   }
 }
+puts "eco: [dict size $clock_masters] clock cells, kept as they are"
+
 # Timing misses that are left are mended the same way, so that the routed
 # wires stay as they are. Every repair that adds or resizes cells needs the
 # router again, and one pass of it over 13 to 22 new cells left anything from
 # 72 to 347 markers, against 73 and 80 before (runs r17 and r18).
 proc swap_to { inst master } {
+  if { [is_clock_cell $inst] } {
+    error "eco: [$inst getName] is a clock cell and keeps its threshold voltage"
+  }
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   $inst swapMaster $master
@@ -332,6 +181,9 @@ foreach name [slew_violators] {
   set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
   foreach driver $drivers {
     set inst [sta::sta_to_db_inst [$driver instance]]
+    if { [is_clock_cell $inst] } {
+      continue
+    }
     while { [set master [faster $inst]] != "NULL" } {
       swap_to $inst $master
       incr slew_swaps
@@ -353,7 +205,18 @@ eco_report "after threshold-voltage swaps"
 lassign [misses] slews caps setup hold
 puts "eco: left after swaps: $slews slew, $caps capacitance, setup miss $setup, hold miss $hold"
 
+proc check_clock_cells { } {
+  global block clock_masters
+  dict for {name master} $clock_masters {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" || [[$inst getMaster] getName] ne $master } {
+      error "eco: clock cell $name was changed from $master"
+    }
+  }
+}
+
 if { $slews + $caps + $setup + $hold == 0 } {
+  check_clock_cells
   write_db $::env(ECO_OUT)
   puts "eco: no router pass"
   exit
@@ -461,4 +324,5 @@ while { $slews + $caps + $setup + $hold > 0 && $round < 3 } {
   lassign [misses] slews caps setup hold
   puts "eco: left after round $round: $slews slew, $caps capacitance, setup miss $setup, hold miss $hold"
 }
+check_clock_cells
 write_db $::env(ECO_OUT)
