@@ -128,6 +128,8 @@ dict for {region gate} $gates {
   set sum_x 0.0
   set sum_y 0.0
   set count 0
+  set west inf
+  set east -inf
   foreach iterm [$gated_net getITerms] {
     if { [$iterm isOutputSignal] } {
       continue
@@ -140,13 +142,18 @@ dict for {region gate} $gates {
       lappend ::clock_macro_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [$gated_net getName]]
       $iterm disconnect
+    } else {
+      set west [expr { min($west, $x) }]
+      set east [expr { max($east, $x) }]
     }
   }
   if { $count == 0 } {
     error "clock_trunk: gate [$gate getName] drives nothing"
   }
   set sink_centre($region) [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
-  puts [format "clock_trunk: %-7s %6d sinks, centre %6.1f %6.1f" $region $count {*}$sink_centre($region)]
+  set register_middle($region) [expr { ($west + $east) / 2.0 }]
+  puts [format "clock_trunk: %-7s %6d sinks, centre %6.1f %6.1f, registers from x %6.1f to %6.1f" \
+    $region $count {*}$sink_centre($region) $west $east]
 }
 
 # Branch height: the shared sinks' centre, above the descriptor RAM in the
@@ -165,12 +172,17 @@ foreach inst [$block getInsts] {
 set branch_y [lindex $sink_centre(shared) 1]
 set branch_y [expr { min(max($branch_y, $ram_top + 4 * $row_height), $spine_y1 - 2 * $row_height) }]
 
-# Taps: each lane's in its column at the branch height, as near its sinks'
-# centre as the column allows, and the shared one at the branch point
+# Taps at the branch height, each lane's at the middle of its registers'
+# span, where the tree builder roots the lane's tree. A lane's read buffer
+# and write stage stand far from its column, so its registers span most of
+# the die. A tap held inside lane 2's column stood 88 um of wire from the
+# root of its tree, and that subtree came out 24 ps behind the others, which
+# were all padded to it (run r25).
+set core_x0 [to_um [[$block getCoreArea] xMin]]
+set core_x1 [to_um [[$block getCoreArea] xMax]]
 foreach region $lanes {
-  lassign [region_box $region] x0 - x1
-  set x [expr { min(max([lindex $sink_centre($region) 0], $x0 + 2.0), $x1 - 4.0) }]
-  set tap($region) [list $x $branch_y]
+  set x [expr { min(max($register_middle($region), $core_x0 + 2.0), $core_x1 - 4.0) }]
+  set tap($region) [list [free_x $x $branch_y] $branch_y]
 }
 
 # The branch point halves the span of the lane taps, so that the longest
@@ -183,8 +195,7 @@ set branch_x [free_x [expr { ([tcl::mathfunc::min {*}$tap_xs] + [tcl::mathfunc::
 set tap(shared) [list [expr { $branch_x + 2.0 }] [expr { $branch_y - 2 * $row_height }]]
 set tap(always_on) [list [expr { $branch_x - 2.0 }] [expr { $branch_y - 2 * $row_height }]]
 
-# Cells, all of the SLVT family that the tree builder keeps to, so that the
-# trunk and the subtrees track each other across corners
+# Trunk cells, all SLVT
 set root_cell BUFx16f_ASAP7_75t_SL
 set arm_cell BUFx12f_ASAP7_75t_SL
 set pad_cell BUFx4f_ASAP7_75t_SL
@@ -343,6 +354,13 @@ set tree_nets [concat [dict values $::clock_tree_roots] [[[$block findBTerm pclk
 # in the south strip was routed round the congestion there to 197 um of wire
 # and reached 110 ps of slew at the typical corner (run r09), where sign-off
 # allows 60 ps.
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -max_skew 20 -no_tree_balance \
+# The tree builder picks from every threshold voltage unless told, and left
+# most leaf buffers in LVT and some in RVT under an SLVT trunk (run r25).
+# It keeps to the trunk's family here, so that trunk and subtrees track
+# across corners.
+set tree_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+  BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $tree_cells -max_skew 20 -no_tree_balance \
   -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets]
 puts "clock_trunk: trees on $tree_nets"
