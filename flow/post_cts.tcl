@@ -402,6 +402,14 @@ for { set trim 0 } { $trim < 4 } { incr trim } {
   if { $pad == "NULL" } {
     break
   }
+
+  # A pad that is slower than twice the gap would leave the subtree further
+  # off early than it was late: always_on went from 3.1 ps late to 18 ps
+  # early that way (run r26).
+  set pad_delay [expr { [late_arrival [$pad findITerm Y]] - [late_arrival [$pad findITerm A]] }]
+  if { $pad_delay > 2.0 * ($late_midpoint - $next_midpoint) } {
+    break
+  }
   set output [[$pad findITerm Y] getNet]
   foreach iterm [$output getITerms] {
     if { ![$iterm isOutputSignal] } {
