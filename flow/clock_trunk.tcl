@@ -362,14 +362,20 @@ set tree_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_
   BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
-# No wire of a subtree runs further than the trunk's arms between two of its
-# cells. Without a bound the tree builder left nets of 160 to 260 um between
-# levels, whose routed delay depends on the layers and detours the router
-# gives each: subtrees balanced within 9 ps on estimated wires came out 35 ps
-# apart once routed, and clk_core's skew 91 ps at SS (run r26). Repeaters on
-# the arms themselves cost more than they saved (run r16).
+# No subtree wire runs more than 60 um between two tree cells. Without a
+# bound the tree builder left nets of 160 to 260 um between levels, whose
+# routed delay depends on the layers and detours the router gives each:
+# subtrees balanced within 9 ps on estimated wires came out 35 ps apart once
+# routed, and clk_core's skew 91 ps at SS (run r26). On shorter wires a
+# repeater costs more than it saves (run r16, on 58 um trunk arms).
 set longest_tree_wire 60
+
+# Subtree nets keep the default wire rule. The tree builder's own rule
+# doubles the spacing of its upper levels, and with 50 such nets detailed
+# routing left 78 violations in the macro channels, most of them M4 with
+# more nets than tracks (run r27). Nets of 60 um gain little from the
+# wider spacing.
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $tree_cells -max_skew 20 -no_tree_balance \
-  -distance_between_buffers $longest_tree_wire -sink_clustering_enable -sink_clustering_max_diameter 20 \
-  -repair_clock_nets]
+  -distance_between_buffers $longest_tree_wire -apply_ndr none -sink_clustering_enable \
+  -sink_clustering_max_diameter 20 -repair_clock_nets]
 puts "clock_trunk: trees on $tree_nets"
