@@ -373,8 +373,8 @@ set longest_tree_wire 60
 # Subtree nets keep the default wire rule. The tree builder's own rule
 # doubles the spacing of its upper levels, and with 50 such nets detailed
 # routing left 78 violations in the macro channels, most of them M4 with
-# more nets than tracks (run r27). Nets of 60 um gain little from the
-# wider spacing.
+# more nets than tracks, against 60 without (runs r27 and r28). Nets of
+# 60 um gain little from the wider spacing.
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $tree_cells -max_skew 20 -no_tree_balance \
   -distance_between_buffers $longest_tree_wire -apply_ndr none -sink_clustering_enable \
   -sink_clustering_max_diameter 20 -repair_clock_nets]
