@@ -328,27 +328,31 @@ Clocks
 
 ``clk_core`` enters at the north edge's centre. A trunk of our own runs down
 the spine to the branch point above the descriptor RAM and splits to the
-lane taps, with the shared tap at the branch point padded to the same delay.
-A regional clock gate (ASAP7 ICG, test enable on ``scan_en``) sits at each
-tap. The tree builder then builds each gated net alone. Insertion budget at
-the slow corner, pin to every flop and SRAM clock pin:
+regional clock gates (ASAP7 ICG, test enable on ``scan_en``), one for each
+lane and one shared. The tree builder then builds each gated net alone.
+Insertion at the slow corner, pin to every flop and SRAM clock pin, against
+its budget. The built figures are those of the latest register of run r28
+(routed layout, trunk report), with the 5% late derate inside each part:
 
-=================  =======
-Part               Budget
-=================  =======
-Trunk to the taps  100 ps
-Regional gate      30 ps
-Subtree            200 ps
-Margin             50 ps
-Limit              380 ps
-=================  =======
+=================  =======  ========
+Part               Budget   Built
+=================  =======  ========
+Trunk to the gate  100 ps   73.3 ps
+Regional gate      30 ps    16.2 ps
+Subtree            200 ps   254.4 ps
+Margin             50 ps    36.0 ps
+Limit              380 ps   380 ps
+=================  =======  ========
 
-The margin also absorbs the 5% late derate (about 17 ps on 330 ps). Skew is
+The derate accounts for about 16 ps of the 344.0 ps built, and the subtree
+includes the pad at its root. The subtree is over its budget, because every
+lane's registers span most of the die (see below), and the trunk and gate
+leave enough in hand to cover it. Skew is
 held to 60 ps in each domain over flops and SRAM clock pins together, and
 the gate inputs are to be reached within 25 ps of each other. Each gate
 enable is a register in the scheduler, clocked at leaf latency and captured
-at tap latency, so it loses about 200 ps of the period and must cross up to
-half the die. ``pclk`` has a small tree of its own.
+at gate latency, so it loses about 250 ps of the period and must cross up
+to half the die. ``pclk`` has a small tree of its own.
 
 The block is one flat level with no hardened partition, so its own timing
 run is already flat and no separate flat-timing script is needed.
@@ -358,58 +362,69 @@ Clock tree
 
 A root buffer at the ``clk_core`` pin drives one arm buffer for each
 regional gate at the branch point, in the spine just above the descriptor
-RAM (``flow/clock_trunk.tcl``). The branch point stands at the middle of the
-lane taps, so that the longest arms are as short as they can be and alike
-(about 58 um at three lanes, against 104 um from the spine). Each arm ends
-on a tap buffer that drives the gate beside it: no arm reaches a register's
-clock pin, so the global router keeps the arms on the clock layers and
-prices them as they are routed (run r13). Each gate stands at its tap: a
-lane's in its own column, level with the branch point and as near its
-registers as the column allows, and the shared gate at the branch point.
-The arm buffers are sized, and padded at the tap where sizing is not
-enough, until the gate inputs are within 3 ps of each other. The registers
-on the ungated clock (tap port registers, skid buffer, status crossing and
-the always-on group) hang on a leaf net of their own from the branch point.
-The trunk nets carry a non-default rule of double width and spacing on M4
-to M7.
+RAM (``flow/clock_trunk.tcl``). Each arm ends on a tap buffer that drives
+the gate beside it: no arm reaches a register's clock pin, so the global
+router keeps the arms on the clock layers and prices them as they are
+routed (run r13). The gates stand level with the branch point. A lane's
+read buffer and write stage are placed far from its column, so its
+registers span most of the die (lane 2's run from x 33 to 280 um), and the
+tree builder roots each tree near the middle of its registers' span. Each
+lane's gate therefore stands at the middle of that span, and the shared
+gate at the branch point. When the lane gates were held in their own
+columns, lane 2's stood 88 um of wire from the root of its tree, its
+subtree came out 24 ps behind the others, and they were all padded to it
+(run r25). The branch point stands at the middle of the lane gates, and the
+longest arm is about 26 um. The arm buffers are sized, and padded at the
+tap where sizing is not enough, until the gate inputs are within 3 ps of
+each other. The registers on the ungated clock (tap port registers, skid
+buffer, status crossing and the always-on group) hang on a leaf net of
+their own from the branch point. The trunk nets carry a non-default rule of
+double width and spacing on M4 to M7.
 
 The tree builder grows each gated net, the ungated leaf net and ``pclk``
-alone, with leaf clusters of at most 20 um. After the tree
-(``flow/post_cts.tcl``) every macro clock pin gets a buffer of its own, hung
-so that it is clocked about 20 ps before its region's registers, to ease
-the macro inputs' hold. Each subtree is then padded at its root to the
-latest, at the midpoint of its registers' arrivals, the constraints are
+alone, from SLVT buffers only, with leaf clusters of at most 20 um and no
+wire longer than 60 um between two cells of a tree. Left to itself it took
+most leaf buffers in LVT under the SLVT trunk, and it left nets of 160 to
+260 um between levels. The routed delay of such a net depends on the
+layers and detours that the router gives it, so subtrees balanced within
+9 ps on estimated wires came out 35 ps apart once routed (run r26). The
+tree's nets keep the default wire rule: with the doubled spacing that the
+tree builder gives its upper levels, detailed routing left 78 violations in
+the macro channels, against 60 without (runs r27 and r28). After the tree
+(``flow/post_cts.tcl``) every macro clock pin gets a buffer of its own,
+hung so that it is clocked about 20 ps before its region's registers, to
+ease the macro inputs' hold (15.0 to 18.5 ps ahead of the region's mean at
+SS on run r28). Each subtree is then padded at its root to
+the latest, at the midpoint of its registers' arrivals, the constraints are
 read again with propagated clocks, and setup and hold are repaired. A pad
-that legalizing has made late is taken out again.
+that legalizing has made late is taken out again, but only where its delay
+is under twice the gap it closes.
 
-The tree is balanced on estimated wires, and the routed arms and subtrees
-came out up to 27 ps apart (run r13). The repair stage after detailed
-routing (``flow/eco.tcl``) therefore extracts the routed layout and
-balances it again by moving clock cells between the threshold-voltage
-flavours of one footprint, which moves no cell and no wire: trunk cells
-until the gate inputs meet the latest, subtree pads until the subtrees'
-mean register arrivals meet the latest, the leaf buffers of registers later
-than 372 ps to a faster flavour, and each macro's clock buffer to 20 ps
-ahead of its region. Hold and setup ends that still miss, and pins over the
-slew limit, are mended the same way; new or larger cells and one router
-pass are used only for what the swaps leave.
+The tree is balanced on estimated wires only. The trunk, the gates and
+every cell of the subtrees are SLVT, so that they track across corners,
+and the repair stage after detailed routing (``flow/eco.tcl``) leaves
+every clock cell as it is. It fails if a clock cell has changed. That
+stage moves data cells between the threshold-voltage flavours of one
+footprint, for hold and setup ends that miss and for pins over the slew
+limit, and uses new or larger cells, with a router pass in each of up to
+three rounds, only for what the swaps leave. Run r25 had instead balanced its routed tree by swapping clock
+cells between flavours, and its skew at FF (52.6 ps) came out above its
+skew at SS (51.0 ps).
 
 ``make clock-report`` reports, at each corner, the arrival at each gate
 input and the earliest, mean and latest arrival in each region, and fails
 on the limits of the specification. It reads the routed layout with the
-extraction written for the hand-off views. From run r25, after the repair
+extraction written for the hand-off views. From run r28, after the repair
 stage:
 
 ===========================  ==========  ==========
 Measured on the routed tree  SS          FF
 ===========================  ==========  ==========
-Gate inputs spread           2.7 ps      4.2 ps
-Insertion, clk_core          375.9 ps    253.3 ps
-Skew, clk_core               51.0 ps     52.6 ps
-Insertion, pclk              74.9 ps     48.4 ps
+Gate inputs spread           2.4 ps      2.4 ps
+Insertion, clk_core          344.0 ps    225.7 ps
+Skew, clk_core               53.2 ps     32.4 ps
+Insertion, pclk              93.6 ps     58.0 ps
 ===========================  ==========  ==========
-
-Sign-off's clock checks pass on the same layout (16 of 16).
 
 Power grid
 ----------

@@ -233,3 +233,30 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - 17,307 cells and 10,915 macros (73.5% of the core)
      - ``r25_signoff.rst``
+   * - r26 lane taps at their trees' roots, SLVT subtrees, no clock swaps after routing (rejected)
+     - repair stage, trunk report
+     - -46.0 (repair stage's timing)
+     - not read
+     - +4.1 (repair stage's timing)
+     - not read
+     - 122 after detailed route, 153 after the repair stage
+     - not read
+     - ``r26_taps_at_tree_roots.rst``
+   * - r27 no tree wire longer than 60 um (routing failed)
+     - repair stage, trunk report, sign-off slack, electrical and routing checks (clocks stopped)
+     - met (sign-off, 42 of 42 slack items)
+     - not read
+     - met (sign-off)
+     - not read
+     - 78 after detailed route, 238 after the repair stage; sign-off 71 shorts
+     - not read
+     - ``r27_tree_wire_bound.rst``
+   * - r28 subtree nets on the default wire rule (routing open)
+     - repair stage, trunk report, sign-off slack, electrical and routing checks (clocks unfinished)
+     - +39.5 (sign-off, func SS)
+     - 0
+     - +11.3 (sign-off, FF)
+     - not read
+     - 60 after detailed route, 154 after the repair stage; sign-off 170, 53 of them M6 shorts
+     - not read
+     - ``r28_tree_default_rule.rst``
