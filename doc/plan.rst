@@ -496,12 +496,19 @@ workload plus the specification's figure for it, which is 0 mW for a
 regfile, 3 mW for a tag RAM and 5 mW for the descriptor RAM. A regfile's
 view carries 1.345 pJ on each edge of both clock pins, about 5.8 mW at
 1.05 GHz, and a tag or descriptor RAM's about 3 mW, so the macros draw
-about 199 mW at three lanes. ``scripts/ir_floorplan.tcl`` estimates the drop
+about 199 mW at three lanes. ``scripts/ir_static.tcl`` estimates the drop
 in the same way, with every clock at its period and the cells' power shared
 evenly. On run r25's routed layout it read 2.01% on VDD and 2.02% on VSS,
 about a quarter of a point above sign-off's 1.77% and 1.80% there, and on
 the new outline 1.96% and 2.11% (runs r31 and r33). The worst points are
 macro supply pins far from a bump of their rail.
+
+Sign-off 1.6d refuses to run its own ir check with a macro figure of 0 mW.
+Until it does, ``make ir-final`` stands in for it on the routed layout. It
+runs the same script with every instance's power taken from the power report
+of the sign-off run on that layout, plus each macro's figure, which is what
+the check itself would count. The floorplan estimate above stays an upper
+bound for early work and is not judged against the limit.
 
 When sign-off still added 3 mW to every regfile, it read 2.48% and 2.36% on
 run r25, and denser grids were tried. Each cost routing at the gap beside
