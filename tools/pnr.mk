@@ -40,7 +40,7 @@ DRT_INPUTS = flow/config.mk $(wildcard flow/detail_route.tcl)
 ECO_INPUTS = flow/config.mk flow/eco.tcl flow/extract.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
 FINAL_INPUTS = flow/config.mk $(wildcard flow/final_rc.tcl)
 
-.PHONY: floorplan place cts grt drt route final ir-floorplan check-floorplan check-floorplan-case place-report pictures \
+.PHONY: floorplan place cts grt drt route final ir-floorplan ir-final check-floorplan check-floorplan-case place-report pictures \
 	layout-clean FORCE
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
@@ -141,9 +141,22 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def
 ir-floorplan: $(LAYOUT_DIR)/floorplan.def
 	LAYOUT_DB=$(LAYOUT_DIR)/floorplan.odb LAYOUT_DIR=$(LAYOUT_DIR) IR_LIBS="$(TYPICAL_LIBS)" \
 	IR_SDC=$(LAYOUT_SDC) IR_LIMITS=signoff/occlusion_pme.limits.toml IR_VOLTS=$(TYPICAL_VOLTS) \
-	$(PNR_RUN) scripts/ir_floorplan.tcl > $(LAYOUT_DIR)/ir_floorplan.log 2>&1 \
+	$(PNR_RUN) scripts/ir_static.tcl > $(LAYOUT_DIR)/ir_floorplan.log 2>&1 \
 	|| { tail -20 $(LAYOUT_DIR)/ir_floorplan.log; exit 1; }
 	@grep '^ir:\|^IR ' $(LAYOUT_DIR)/ir_floorplan.log
+
+# Static IR on the routed layout, with each instance's power from the whole
+# sign-off run's power report (make signoff runs it after that run)
+IR_POWER_TSV ?= $(if $(BUILD),$(BUILD),build)/signoff/power/instances.tsv
+
+ir-final: $(LAYOUT_DIR)/final.def
+	@test -s $(IR_POWER_TSV) || { echo "ir-final: no power report at $(IR_POWER_TSV)"; exit 1; }
+	LAYOUT_DB=$(LAYOUT_DIR)/final.odb LAYOUT_DIR=$(LAYOUT_DIR) IR_LIBS="$(TYPICAL_LIBS)" \
+	IR_SDC=$(LAYOUT_SDC) IR_LIMITS=signoff/occlusion_pme.limits.toml IR_VOLTS=$(TYPICAL_VOLTS) \
+	IR_POWER_TSV=$(IR_POWER_TSV) IR_PREFIX=ir_final \
+	$(PNR_RUN) scripts/ir_static.tcl > $(LAYOUT_DIR)/ir_final.log 2>&1 \
+	|| { tail -20 $(LAYOUT_DIR)/ir_final.log; exit 1; }
+	@grep '^ir:\|^IR ' $(LAYOUT_DIR)/ir_final.log
 
 check-floorplan: $(LAYOUT_DIR)/place.def
 	CHECK_DEF=$(LAYOUT_DIR)/place.def CHECK_NETLIST=$(LAYOUT_NETLIST) CHECK_CONFIG=flow/config.mk \
