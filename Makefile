@@ -71,7 +71,7 @@ ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan chec
 # figures recorded in runs/signoff.csv, then the project's own checks of what
 # the command does not measure. Every one runs, and any failure fails the
 # target.
-OWN_CHECKS = check-floorplan ir-floorplan vt-share-final equivalence-final xreset-netlist scan-shift-final \
+OWN_CHECKS = check-floorplan ir-final vt-share-final equivalence-final xreset-netlist scan-shift-final \
 	scan-shift-broken handoff handoff-check-case handoff-identity-case abstract-check-case clock-report \
 	clock-report-case
 
