@@ -189,7 +189,7 @@ Second review
        cycle, so the M0 cycle six cycles later is free in every lane. The
        interface specification gives the rate that this holds.
      - ``contention``: the host writes one copied line in every cycle for
-       2,000 cycles, every lane must copy a line every 20 cycles over that
+       2,000 cycles, every lane must copy at least 100 lines in that
        window, and ``host_wr_ready`` may be low in at most three of any six
        cycles
    * - S6
@@ -198,9 +198,111 @@ Second review
        arbitrary time at a neighbour that is not in reset.
      - serious
      - Each reset is asserted synchronously to its own clock, with an input
-       budget of 300 ps (``rst_core_n``) and 4 ns (``presetn``), and is still
+       budget of 200 ps (``rst_core_n``) and 4 ns (``presetn``), and is still
        released through its synchronizer. The reset pins gate the ports
        directly, and every path from them is timed against their own clock.
+       The clock gates are forced on from registers, so the reset's path
+       through the synchronizer's clear no longer reaches their enables.
      - ``reset_core`` and ``reset_apb``, with both resets asserted and
        released inside their budgets, and every ready and valid low at the
-       first edge that samples the reset; the four-state reset simulation
+       first edge that samples the reset; the four-state reset simulation;
+       sign-off's ``slack`` check on the paths from both reset pins
+
+Reading of the first full pass
+------------------------------
+
+The files and run records of the first full pass were read against the
+requirements, without a new run. These rows are the findings that needed a
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Setup slack at SS (+28.3 ps on run r25) was the size of the
+       build-to-build swing of the scheduler's slot loads into lane 0,
+       about 100 um from the spine, which moved by about 25 ps.
+     - serious
+     - The lane registers every slot load on arrival. The start latency
+       grows by one cycle to 40 + 8 * LANES, which the interface
+       specification states.
+     - ``lanes`` and ``slots`` (start latency of exactly 64 cycles); the top
+       setup paths at SS in the record of run RFINAL
+   * - L2
+     - Clock insertion (375.9 ps against 380 ps) was met only by swapping
+       trunk and leaf cells between threshold voltages after routing, so the
+       trunk and the subtrees no longer tracked across corners, and skew at
+       FF was worse than at SS.
+     - serious
+     - The lane gates stand at the middle of their registers' span, every
+       clock cell is SLVT, subtree wires are at most 60 um between two tree
+       cells, and the repair stage swaps data cells only. The plan states the
+       insertion budget as built.
+     - trunk report (``make clock-report``) of runs r28 and RFINAL; the
+       repair stage fails if a clock cell's master changes
+   * - L3
+     - The equivalence job treated every X of the RTL as a free value,
+       because the RTL read past the end of some arrays at three lanes.
+     - serious
+     - Every variable index reads a copy padded to its full range, and the
+       job keeps X strict.
+     - ``make equivalence-final``; lint at two, three and four lanes
+   * - L4
+     - The floorplan IR estimate gave each macro only the specification's
+       figure, where sign-off adds it to the power of the macro's own view.
+     - minor
+     - The estimate counts the view's power plus the figure, and the routed
+       layout is judged with sign-off's own instance powers.
+     - run r33 (estimate against sign-off on one layout); ``make ir-final``
+   * - L5
+     - Denser grids were tried over the whole die, where the drop was at
+       regfile supply pins, and they cost routing in the congested gap.
+     - minor
+     - With the corrected macro powers the grid of run r19 meets the limit
+       (1.77% and 1.80% on run r25), so the grid is unchanged.
+     - run r29; ``make ir-final`` on run RFINAL
+   * - L6
+     - The gap beside lane 0's tag RAM routed clean only by luck: one more
+       legalization of the trunk gave 467 router violations (run r23).
+     - serious
+     - Each macro takes the pin position that leaves its M3 access free, and
+       the short stacks stand at the lane boundaries, which leaves 30 um of
+       free routing above them. Global-route overflow fell from 14,391 to
+       5,152 tracks.
+     - runs r31, r32 and r34 (the trunk moved by 1.08 um and legalized,
+       routed with no violation)
+   * - L7
+     - Two rules of the interface specification were written from what the
+       design does to kill mutants (six writes in a row, CLOCK_FORCE), and
+       the CLOCK_FORCE mutant was explained away.
+     - minor
+     - The write-rate tests follow the stated rate of one line a cycle (the
+       six-line backlog is marked as the design's figure), and run
+       ``registers`` shows that CLOCK_FORCE keeps the shared clock running
+       through idle time.
+     - ``lanes``, ``slots``, ``registers``; mutants 28 and 106 caught
+   * - L8
+     - The README credited run r25 with figures that only older runs gave,
+       the plan counted five regional gates at three lanes, a floorplan
+       script cited a file that does not exist, and the routed picture was
+       unreadable.
+     - minor
+     - Each figure names the run that made it, the plan counts four gates,
+       the citation is gone and the picture draws macros, regions, trunk and
+       straps apart.
+     - README results table; ``doc/routed.png``
+   * - L9
+     - The flow's repair constraints leave ``scan_en`` free, so the repair
+       stage times scan-in paths at the functional period and adds buffers
+       there.
+     - minor
+     - Kept, because the free enable is what gives shift paths their hold
+       repair. Run r28's final netlist has 804 repair buffers that drive
+       only scan inputs (775 for hold, 29 for slew).
+     - run r28; sign-off's slack check in scan shift mode
