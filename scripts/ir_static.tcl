@@ -99,11 +99,13 @@ if { $power_tsv ne "" } {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if { ![dict exists $instance_watts $name] } {
+    # The report names instances without the database's escapes
+    set key [string map {\\ {}} $name]
+    if { ![dict exists $instance_watts $key] } {
       incr missing
       continue
     }
-    set watts [dict get $instance_watts $name]
+    set watts [dict get $instance_watts $key]
     if { [[$inst getMaster] isBlock] } {
       if { ![dict exists $macro_mw $master] } {
         error "ir: no macro_mw for $master in $::env(IR_LIMITS)"
