@@ -15,8 +15,12 @@ lassign $argv work views design open_list modes corners
 set base_ps 1.0
 set driver_ps_per_ff 2.1
 # Written constraints may be tighter than sign-off's, never looser by more
-# than the rounding of the arrivals and slacks.
-set sdc_ps 0.5
+# than the rounding of the arrivals and slacks and the distance between the
+# mean arrival, from which the written budgets count, and the arrival of
+# sign-off's reference register, which is chosen over all three corners.
+# That distance was 0.67 ps at SS on the layout of run r35, and a path from
+# an input to an output meets it at both ends.
+set sdc_ps 1.5
 
 set failures 0
 set opens 0
