@@ -197,6 +197,152 @@ puts "eco: $slew_swaps swaps for slew"
 
 # What the swaps leave decides whether the router is needed. With nothing
 # left, no wire changes.
+# Subtree balance on the routed wires. The tree step balances the subtrees
+# on estimated wires, and once routed the subtrees whose registers spread
+# furthest come out later: on the integrated layout lane 0's leaves arrived
+# 22 ps before lanes 1 and 2 at SS, for 67 ps of skew. The subtree with the
+# earliest leaf gets an SLVT buffer after its gate, as long as that narrows
+# the spread and keeps the latest leaf where it was, so that the tree stays
+# in one family and the insertion does not grow. The router wires the new
+# nets in the first repair round below.
+proc leaf_sinks { net stop_at_gates } {
+  set sinks {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set next {}
+    foreach net $queue {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        set name [$master getName]
+        if { [string match ICG* $name] && $stop_at_gates } {
+          continue
+        }
+        if { [string match BUF* $name] || [string match ICG* $name] } {
+          foreach output [[$iterm getInst] getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend next [$output getNet]
+            }
+          }
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set queue $next
+  }
+  return $sinks
+}
+proc leaf_span { iterms } {
+  set early 1e9
+  set late -1e9
+  foreach iterm $iterms {
+    set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    set early [expr { min($early, $arrival) }]
+    set late [expr { max($late, $arrival) }]
+  }
+  return [list $early $late]
+}
+
+set regions {}
+set gate_of {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [regexp {^u_always_on\.(g_lane\\?\[([0-9]+)\\?\]\.u_gate|u_shared_gate)} [$inst getName] -> - lane] } {
+    set region [expr { $lane eq "" ? "shared" : "lane$lane" }]
+    dict set gate_of $region $inst
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        dict set regions $region [leaf_sinks [$iterm getNet] 0]
+      }
+    }
+  }
+}
+dict set regions always_on [leaf_sinks [[$block findBTerm clk_core] getNet] 1]
+if { [dict size $gate_of] == 0 } {
+  error "eco: no regional clock gate found"
+}
+
+proc clock_spans { } {
+  global regions
+  set spans {}
+  foreach region [dict keys $regions] {
+    dict set spans $region [leaf_span [dict get $regions $region]]
+  }
+  return $spans
+}
+proc domain_of { spans } {
+  set early 1e9
+  set late -1e9
+  set first ""
+  dict for {region span} $spans {
+    lassign $span region_early region_late
+    if { $region_early < $early } {
+      set early $region_early
+      set first $region
+    }
+    set late [expr { max($late, $region_late) }]
+  }
+  return [list $early $late $first]
+}
+
+set spans [clock_spans]
+lassign [domain_of $spans] early late first
+puts [format "eco: clock leaves %.1f to %.1f ps at SS, skew %.1f ps, earliest in %s" $early $late \
+  [expr { $late - $early }] $first]
+set want_pads [dict exists $gate_of $first]
+set pads 0
+
+# Called in the first repair round, after incremental routing has started,
+# so that the router sees the new nets
+proc clock_pads { } {
+  global block gate_of pads
+  set spans [clock_spans]
+  lassign [domain_of $spans] early late first
+  set units [$block getDbUnitsPerMicron]
+  while { $pads < 4 && [dict exists $gate_of $first] } {
+    set gate [dict get $gate_of $first]
+    foreach iterm [$gate getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set gate_net [$iterm getNet]
+      }
+    }
+    lassign [$gate getLocation] x y
+    # The gate and its net are held from repair, so they are released for
+    # the one edit
+    set gate_held [$gate isDoNotTouch]
+    set net_held [$gate_net isDoNotTouch]
+    $gate setDoNotTouch 0
+    $gate_net setDoNotTouch 0
+    set pad [insert_buffer -net [$gate_net getName] -buffer_cell BUFx4f_ASAP7_75t_SL \
+      -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+      -buffer_name clock_pad -net_name clock_pad_net]
+    $gate setDoNotTouch $gate_held
+    $gate_net setDoNotTouch $net_held
+    if { [catch { $pad getName } pad_name] } {
+      set pad_name [get_full_name $pad]
+    }
+    set trial [clock_spans]
+    lassign [domain_of $trial] trial_early trial_late trial_first
+    if { $trial_late > $late + 0.5 || $trial_late - $trial_early >= $late - $early } {
+      # remove_buffers strips every buffer when its argument matches nothing
+      if { [$block findInst $pad_name] == "NULL" } {
+        error "eco: the new pad $pad_name is not in the database"
+      }
+      remove_buffers $pad_name
+      puts [format "eco: clock pad after %s taken back, skew would be %.1f ps, latest %.1f ps" $first \
+        [expr { $trial_late - $trial_early }] $trial_late]
+      break
+    }
+    incr pads
+    puts [format "eco: clock pad after %s, leaves %.1f to %.1f ps, skew %.1f ps" $first $trial_early $trial_late \
+      [expr { $trial_late - $trial_early }]]
+    lassign [list $trial_early $trial_late $trial_first] early late first
+  }
+  puts "eco: $pads clock pads"
+}
+
 proc misses { } {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [expr { [sta::worst_slack_cmd max] < 0 }] [expr { [sta::worst_slack_cmd min] < 0 }]]
@@ -215,7 +361,7 @@ proc check_clock_cells { } {
   }
 }
 
-if { $slews + $caps + $setup + $hold == 0 } {
+if { $slews + $caps + $setup + $hold + $want_pads == 0 } {
   check_clock_cells
   write_db $::env(ECO_OUT)
   puts "eco: no router pass"
@@ -238,6 +384,9 @@ proc repair_round { } {
   # setup. A margin of 5 ps on every hold end took 1,642 buffers and left 209
   # router faults on the layout of run r13, against 93 before.
   global_route -start_incremental
+  if { $::round == 1 && $::want_pads } {
+    clock_pads
+  }
   repair_design -slew_margin 0 -cap_margin 0
 
   # Port buffers are kept from repair, so those whose wire is over the slew
@@ -316,7 +465,7 @@ proc extract_again { } {
 }
 
 set round 0
-while { $slews + $caps + $setup + $hold > 0 && $round < 3 } {
+while { ($slews + $caps + $setup + $hold > 0 || ($round == 0 && $want_pads)) && $round < 3 } {
   incr round
   repair_round
   extract_again
