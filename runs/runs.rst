@@ -314,3 +314,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 60 after detailed route, 154 after the repair stage; sign-off 170, 53 of them M6 shorts
      - not read
      - ``r28_tree_default_rule.rst``
+   * - r35 post-freeze RTL, 2:1 outline and new tree together (integration build)
+     - repair stage, layout and timing checks, trunk report
+     - +14.4
+     - 0
+     - +3.9
+     - not read
+     - 0
+     - 17,138 cells and 10,915 macros
+     - ``r35_integration.rst``
