@@ -11,7 +11,8 @@ at most 60 um). Scratch build of the integration branch, 8 layout threads.
 Synthesis gave 83,862 cells (26,098 registers, 23,924 um2), against 82,422
 for the same RTL without the registered gate force. The difference is in the
 synthesis tool's choice between builds of equal area (0.1% apart), not in
-the logic. The measured starting utilization in the fixed outline is 62.1%.
+the logic. The floorplan check was not run on this build; run r36 gives the
+starting utilization.
 
 Sign-off's layout and timing checks (``--only
 placement,macros,grid,routing,slack,electrical``) all passed, with setup
