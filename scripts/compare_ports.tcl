@@ -18,9 +18,10 @@ set driver_ps_per_ff 2.1
 # than the rounding of the arrivals and slacks and the distance between the
 # mean arrival, from which the written budgets count, and the arrival of
 # sign-off's reference register, which is chosen over all three corners.
-# That distance was 0.67 ps at SS on the layout of run r35, and a path from
-# an input to an output meets it at both ends.
-set sdc_ps 1.5
+# That distance was 0.67 ps at SS on the layout of run r35 and 0.77 ps on
+# run r36, so we allow 1 ps at each end of a path from an input to an
+# output.
+set sdc_ps 2.0
 
 set failures 0
 set opens 0
