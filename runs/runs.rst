@@ -323,3 +323,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0
      - 17,138 cells and 10,915 macros
      - ``r35_integration.rst``
+   * - r36 make signoff, clean build of cf48fad (2:1 outline, post-freeze RTL)
+     - GDS, whole sign-off run, own checks
+     - +14.4
+     - 0
+     - +3.9
+     - not read
+     - 0 (router and DRC), LVS clean
+     - 17,138 cells and 10,915 macros
+     - ``r36_signoff.rst``
