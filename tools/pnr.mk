@@ -9,7 +9,9 @@ PICTURE_EXE ?= openroad
 
 ORFS_WORK = $(abspath $(LAYOUT_DIR))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/occlusion_pme/base
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own stages run one at a time, also under CI's parallel make,
+# because each starts from the database that the one before it wrote.
+ORFS_MAKE = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) \
