@@ -8,21 +8,21 @@ pair, VDD and VSS, fed from bumps above the block. The chip places it from
 its LEF, times it by its Liberty models or flat from its netlist and SPEF,
 and merges its GDS.
 
-Every figure below names the run that made it. Figures of run r25 come from
-``make handoff`` on the routed layout of commit b873268. The outline, the
-pins and the clock figures all change with the next layout (a die of about
-285.1 x 142.55 um), and every one of them is printed again by ``make
-handoff-figures`` from the views of that layout (section Figures and their
-sources).
+Every figure below names the run that made it. The release layout is that
+of run r36, ``make signoff`` from a clean build of commit cf48fad, and its
+figures were printed from that build by ``make handoff-figures``, ``make
+trunk-summary`` and the trunk report (section Figures and their sources).
+The block is not signed off on run r36. Sign-off's power check stopped and
+its IR check is open (section Power), while 26 of its checks pass and six
+do not apply. Sign-off found +14.4 ps of setup slack on the routed layout
+in the functional mode at SS and +3.9 ps of hold slack at FF.
 
 Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` (``BUILD`` moves
 the folder) from the database that the layout's ``final.def`` was written
-from, and checks them. It needs the layout of ``make final``. On run r25's
-layout it took 2 minutes 56 seconds and 3 minutes 58 seconds in two runs
-from scratch on four threads.
+from, and checks them. It needs the layout of ``make final``.
 
 ========================================  =====================================================
 File                                      Contents
@@ -34,26 +34,27 @@ File                                      Contents
                                           M8 and M9 straps, M1 to M7 obstructed over the outline
 ``occlusion_pme.v``                       Netlist of the routed layout, with the scan chains
                                           stitched and the clock tree, without fill and tap cells
-``occlusion_pme_SS.spef``                 Parasitics of every signal net, for SS; ``_TT`` and
-                                          ``_FF`` for the other corners
+``occlusion_pme_SS.spef``                 Parasitics of every signal net, for SS (``_TT`` and
+                                          ``_FF`` for the other corners)
 ``occlusion_pme_func_SS.sdc``             Constraints of the functional mode at SS, read without
-                                          any script of ours; one file for each mode and corner
+                                          any script of ours, and one such file for each mode
+                                          and corner
 ``occlusion_pme_func_SS.lib``             Timing model of the functional mode at SS (0.63 V,
-                                          100 C); likewise ``scan_shift`` and TT (0.70 V, 25 C)
-                                          and FF (0.77 V, 0 C)
+                                          100 C), and likewise ``scan_shift`` and TT (0.70 V,
+                                          25 C) and FF (0.77 V, 0 C)
 ``trunk/trunk_func_SS.csv``               Clock arrival at every trunk cell, gate and leaf, for
                                           each mode and corner (section Clock trunk)
 ``trunk/gates_func_SS.csv``               Enable timing of each regional gate, likewise
 ========================================  =====================================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files are the same
-file (one checksum). Extraction runs without the option that keeps
-connection faults, and a layout with a short or an open stops it. Run r25
-extracted clean at every corner. The models of the two modes differ by
-1 ps at most on run r25 (at SS, in the clock pin's pulse width, minimum
-period and fall insertion, and in one hold arc of ``src_rvalid``), because
-the scan paths are in both. Both are written, so that a chip timing scan
-shift reads that mode's own model.
+file (one checksum on run r36). Extraction runs without the option that
+keeps connection faults, and a layout with a short or an open stops it.
+Run r36 extracted clean at every corner. The models of the two modes differ
+by less than 1 ps on run r36 (0.86 ps at most, at SS, in the clock pin's
+values and in arcs of ``src_rvalid`` and ``desc_valid``), because the scan
+paths are in both. Both are written, so that a chip timing scan shift reads
+that mode's own model.
 
 ``make handoff`` runs three checks and fails if any fails.
 
@@ -68,16 +69,19 @@ Identity check         The GDS equals the one named by the sign-off configuratio
                        The database has the checksum recorded when ``final.def`` was written, and
                        a DEF written again from it equals ``final.def``, but for the writer's
                        stamp. Where the build holds the report of a whole sign-off run, both files
-                       match the checksums that it records (they did on run r25).
+                       match the checksums that it records (they did on run r36).
 Abstract check         The port paths agree, through each model and flat (below), and the written
                        constraints are nowhere looser than sign-off's own.
 =====================  ==============================================================================
 
-``make handoff-check-case``, ``make handoff-identity-case`` and ``make
-abstract-check-case`` run each check on bad inputs, on which it must fail.
-The DEF comparison alone would not do, because on run r25 the database
-before the final stage writes the same DEF as the final one, yet extracts
-slightly differently.
+On run r36 the view and identity checks passed. The abstract check of that
+run failed on 25 port checks by 0.04 ps at most, and it passes on the same
+views with the tolerance that it now allows (section Constraints and port
+budgets). ``make handoff-check-case``, ``make handoff-identity-case`` and
+``make abstract-check-case`` run each check on bad inputs, on which it must
+fail. The DEF comparison alone would not do, because on run r25 the
+database before the final stage wrote the same DEF as the final one, yet
+extracted slightly differently.
 
 Note that the three SRAM macros (``fakeregfile_128x64``,
 ``fakeram7_128x64`` and ``fakeram_256x128``, 34 instances) are empty cells
@@ -87,44 +91,67 @@ the memories' own layouts under those names.
 Outline and pins
 ----------------
 
-On run r25 the block is 282.938 um wide and 143.629 um high (40,638 um2),
-with its origin at the lower left corner. Every signal pin is 24 nm wide and
-84 nm deep, on a pitch of 0.096 um along its edge. The ports are described
-in the interface specification.
+On run r36 the die is 285.12 um wide and 142.56 um high (40,646.7 um2,
+aspect 2.000), with its origin at the lower left corner, and the core is
+280.8 x 138.24 um. Every signal pin is 24 nm wide and 84 nm deep, on a pitch
+of 0.096 um along its edge. The ports are described in the interface
+specification. The pins of run r36 by edge:
 
-=======  =====  =====  =====================  ===========================================
+=====  =====  =====  ======================  =====================  =====================
+Edge   Layer  Pins   Span (um)               First pin              Last pin
+=====  =====  =====  ======================  =====================  =====================
+North  M5     755    x 81.660 to 155.964     ``host_wr_valid``      ``desc_data[127]``
+East   M4     656    y 39.804 to 102.684     ``dst_awaddr[0]``      ``dst_bvalid``
+South  M5     153    x 134.220 to 150.828    ``cpl_valid``          ``scan_out[16]``
+West   M4     590    y 42.972 to 99.516      ``src_araddr[0]``      ``src_rvalid``
+=====  =====  =====  ======================  =====================  =====================
+
+``clk_core`` is on the north edge at x = 142.572 um and ``pclk`` on the
+south edge at x = 147.276 um.
+
 An input's capacitance in the models includes its wire inside the block. On
-run r25 at SS the median input loads its driver with 1.8 fF. 95 inputs, most
-of them host tap, descriptor and read data bits, load it with 10 fF or more
-(19.2 fF on ``host_wr_addr[22]``), and ``scan_en`` with 27.9 fF.
+run r36 at SS the median input loads its driver with 1.8 fF. 32 inputs, most
+of them host tap address and data bits and source read data bits, load it with 10 fF or more
+(20.2 fF on ``host_wr_addr[20]``), and ``scan_en`` with 35.5 fF. The clock
+pins load it with 2.8 fF (``clk_core``) and 8.5 fF (``pclk``).
 
 Power
 -----
 
 The block has no ring. Its supply pins are the straps of its M8 and M9
-mesh: on run r25, 27 M8 and 54 M9 straps of VDD and 27 M8 and 53 M9 straps
-of VSS. The M9 straps are 1.6 um wide and run north to south over the core,
-the two nets alternating at 2.6 um. The mesh reaches the cells through via
-ladders. The LEF leaves M8 and M9 free apart from these pins, so the chip
-grid can cross the block on either layer and drop vias onto its straps. The
-supply is 0.70 V at TT.
+mesh, 1.6 um wide, the two nets alternating at 2.6 um. On run r36 these are
+27 M8 and 54 M9 straps of VDD and 26 M8 and 54 M9 straps of VSS, the M9
+straps running north to south over the core. The mesh reaches the cells
+through via ladders. The LEF leaves M8 and M9 free apart from these pins, so
+the chip grid can cross the block on either layer and drop vias onto its
+straps. The supply is 0.70 V at TT.
 
 Static IR drop is judged with the chip's bumps assumed as 16 um pads on a
 40 um pitch for each rail, the VSS array offset from the VDD array by half a
-pitch in both directions and the whole centred on the die. On run r25 that
+pitch in both directions and the whole centred on the die. On run r36 that
 puts 21 pads of each rail over the block, the first VDD pad centred at
-(11.469, 21.814) um and the first VSS pad at (31.469, 41.814) um. The feed
+(12.560, 21.280) um and the first VSS pad at (32.560, 41.280) um. The feed
 points under the pads are in ``signoff/power_sources.toml``, which ``flow/
 bumps.tcl`` writes from the floorplan and ``make power-sources`` holds equal
 to it. A chip bump map that differs must be judged again.
 
 Drops in a hierarchy add. The specification allows the block 2% of static
-drop on each rail (14 mV at 0.70 V), counted from its own supply pins, where
-it assumes the full supply, to its cells. The chip's grid and bumps must
-therefore bring the supply to the block's pins within what the chip's total
-budget leaves after the block's 2%. Note that run r25 misses the block's own
-limit at macro supply pins (2.48% on VDD, 2.36% on VSS), with the macro
-powers that the sign-off configuration assumes, and the item is open.
+drop on each rail (14 mV at 0.70 V), counted from its own supply pins to its
+cells, and the block assumes the full supply at those pins. The chip's share
+of the drop, in its grid and bumps down to the block's pins, adds to the
+block's 2%. The chip must therefore bring the supply to the block's pins
+within what its total budget leaves after the block's 2%.
+
+Sign-off 1.6d does not run its power and IR checks with the specification's
+figure of 0 mW for ``fakeregfile_128x64`` (added to the macro's own view),
+so on run r36 neither gave a figure. The project's check ``make ir-final``
+stands in. It runs the same static analysis on the routed layout, with each
+instance's power from sign-off's own power report and the specification's
+macro figures (246.6 mW in all on run r36, 183.9 mW of it in the macros).
+On run r36 it read 1.78% on VDD and 2.24% on VSS against 2%, the worst VSS
+drop at a lane 0 macro clock buffer at (39.42, 45.36) um. The block
+therefore does not meet its IR figure by its own check. Sign-off's own
+figure on the r36 layout has not been measured, and the item is open.
 
 Clocks
 ------
@@ -134,40 +161,45 @@ Clocks
 between the two needs balancing. The chip tree must deliver each clock to
 its pin early by the block's insertion. The port budgets count from the
 mean arrival at the block's registers, so that mean is what the chip
-balances against the registers that face the block.
+balances against the registers that face the block. On run r36 sign-off
+found every ``clk_core`` port register within 18.7 ps of that mean at SS
+(limit 47.6 ps), and the clock slew at the registers 25.4 ps at most (at
+TT, limit 60 ps).
 
 The constraints assume a ``BUFx4_ASAP7_75t_R`` at every input, the clock
 pins included, which gives the slew at the pin in the table. The trunk
 report reads the same functional constraints, so its figures assume the
-same driver. The figures
-are the arrivals at the registers and SRAM clock pins of run r25, with the
-constraints' derates of 5% (earliest early arrival, mean of the midpoints
-between early and late, and latest late arrival).
+same driver. The figures are the arrivals at the registers and SRAM clock
+pins of run r36, with the constraints' derates of 5% (earliest early
+arrival, mean of the midpoints between early and late, and latest late
+arrival).
 
 ========  ======  ==========  ===============  ===============  ===============
 Clock     Corner  Pin slew    Minimum (ps)     Mean (ps)        Maximum (ps)
 ========  ======  ==========  ===============  ===============  ===============
-clk_core  SS      20.4 ps     283.9            328.1            375.9
-clk_core  TT      13.8 ps     214.1            253.4            294.2
-clk_core  FF      10.4 ps     175.8            213.3            253.2
-pclk      SS      29.3 ps     60.7             67.4             74.9
-pclk      TT      19.5 ps     46.2             51.4             57.2
-pclk      FF      14.4 ps     39.0             43.4             48.4
+clk_core  SS      20.6 ps     277.0            319.1            368.1
+clk_core  TT      13.9 ps     211.5            244.8            283.9
+clk_core  FF      10.5 ps     176.0            205.4            239.9
+pclk      SS      42.0 ps     69.0             75.5             82.0
+pclk      TT      27.8 ps     51.1             55.9             60.8
+pclk      FF      20.3 ps     42.1             46.1             50.2
 ========  ======  ==========  ===============  ===============  ===============
 
-The earliest ``clk_core`` leaf is an SRAM clock pin, which is clocked ahead
-of its region's registers on purpose (design plan, section Clock tree), and
-the latest is a register. The models give the same insertion without
-derates as their minimum and maximum clock tree paths (on run r25 at the
-pin slews above, 295.1 to 352.5 ps at SS, 222.8 to 276.6 ps at TT and 182.9
-to 238.4 ps at FF for ``clk_core``). Liberty has no place for the mean, so
-each model states it in a comment in the clock pin.
+On run r36 the earliest and the latest ``clk_core`` leaf are both
+registers. The SRAM clock pins are clocked ahead of their region's
+registers on purpose (design plan, section Clocks), and at SS their mean
+arrival is 14.7 to 25.9 ps ahead of their lane's mean. The models give the
+same insertion without derates as their minimum and maximum clock tree
+paths (on run r36 at the pin slews above, 287.5 to 344.8 ps at SS, 219.8 to
+266.7 ps at TT and 183.0 to 225.6 ps at FF for ``clk_core``). Liberty has
+no place for the mean, so each model states it in a comment in the clock
+pin.
 
 Constraints and port budgets
 ----------------------------
 
 Each port budget counts from the mean arrival of its clock at the block's
-registers. The table gives the budgets of the functional mode, in ps: an
+registers. The table gives the budgets of the functional mode, in ps. An
 input arrives at most the input figure after the mean arrival, and an
 output must leave the outside the output figure before the next one. Every
 minimum is 0.
@@ -181,6 +213,8 @@ Source read, AXI4 AR and R       ``src_*``                                 clk_c
 Destination write, AW, W and B   ``dst_*``                                 clk_core  475    380
 Completions                      ``cpl_*``                                 clk_core  335    335
 Configuration, APB               ``apb_*``                                 pclk      4000   4000
+Core reset                       ``rst_core_n``                            clk_core  200
+APB reset                        ``presetn``                               pclk      4000
 Scan                             ``scan_in[15:0]``, ``scan_out[15:0]``     clk_core  300    300
 Scan                             ``scan_in[16]``, ``scan_out[16]``         pclk      300    300
 ===============================  ========================================  ========  =====  ======
@@ -191,49 +225,69 @@ output loads 5 fF.
 
 The written SDC files (one for each mode and corner) hold what the
 constraints of ``constraints/`` hold, in the same order and with the same
-comments, so every exception keeps its reason: the clocks, their
+comments, so every exception keeps its reason. They give the clocks, their
 uncertainty (30 ps setup, 8 ps hold), the derates (5%, and 10% on the SRAM
 macros, whose timing views are typical only), case analysis on ``scan_en``,
-drivers and loads, and the bounds on the resets and on the crossings between
-the two clocks. The timer must time through the preset and clear arcs of
-the reset synchronizers, which the files ask for with OpenSTA's
+drivers and loads, the reset budgets and the bounds on the crossings
+between the two clocks. The timer must time through the preset and clear
+arcs of the reset synchronizers, which the files ask for with OpenSTA's
 ``sta_preset_clear_arcs_enabled``.
 
 In the written files each budget has the mean arrival of its corner added,
 since a port delay counts from the clock's edge at the port. For example the
-host tap inputs at SS read ``-max 782.15`` (430 ps and the late mean
-arrival, 352.15 ps) and ``-min 304.1`` (the early one). The late arrival is
-added where the outside's side of the path is late (an input's maximum, an
-output's minimum) and the early one elsewhere, so the budgets keep the
-derates of the clock path that sign-off gave them. The comment where the
-budgets start states the three arrivals of each clock at that corner.
+host tap inputs at SS on run r36 read ``-max 772.09`` (430 ps and the late
+mean arrival, 342.09 ps) and ``-min 296.08`` (the early one). The late
+arrival is added where the outside's side of the path is late (an input's
+maximum, an output's minimum) and the early one elsewhere, so the budgets
+keep the derates of the clock path that sign-off gave them. The comment
+where the budgets start states the three arrivals of each clock at that
+corner.
 
 Sign-off itself measures the budgets against one register near the mean,
 and credits the clock path that the port's own register shares with it. The
-written files give no such credit. On run r25 they time the inputs within
-0.4 ps of sign-off and the outputs up to 35.7 ps tighter at SS (31.4 ps at
-TT, 18.6 ps at FF, the scan outputs at the far end).
+written files give no such credit, so they are mostly tighter. On run r36
+the tightest port check was 31.84 ps tighter than sign-off's at SS
+(``dst_wdata[98]`` setup), 23.14 ps at TT and 21.79 ps at FF (``scan_out[0]``
+hold). Sign-off's register sits 0.77 ps from the mean arrival at SS on run
+r36, and a path from an input to an output meets that distance at both
+ends. The paths from ``rst_core_n`` to the readies and valids that it gates
+are such paths, and there the written files were up to 1.54 ps looser than
+sign-off at SS. The abstract check allows 2 ps for this. The check of run
+r36 still allowed 1.5 ps, which is why it failed on 25 of these port checks.
 
 Resets
 ------
 
-Each reset is asserted synchronously to its own clock at the block's pin:
-``rst_core_n`` within 300 ps of the mean arrival of ``clk_core`` and
-``presetn`` within 4 ns of that of ``pclk``. Inside, each is released through
-a reset synchronizer (``pme_reset_sync``), so the release needs no timing
-from the chip. The constraints of run r25 still bound the assertion by one
-period of each clock with clock latency ignored. Those bounds go with the
-new budgets, and the views written after the change carry the budgets.
+Both resets are asserted and released synchronously to their own clock at
+the block's pin. ``rst_core_n`` changes within 200 ps after a ``clk_core``
+edge and ``presetn`` within 4 ns after a ``pclk`` edge, each counted like
+the other port budgets from the mean arrival of its clock at the registers.
+Inside, each is released through a two-flop synchronizer
+(``pme_reset_sync``). The interface specification, section Resets, gives
+the whole behaviour.
 
-When ``rst_core_n`` is asserted, ``host_wr_ready``, ``desc_ready``,
-``src_arvalid``, ``src_rready``, ``dst_awvalid``, ``dst_wvalid``,
-``dst_bready`` and ``cpl_valid`` fall in the same cycle, and when
-``presetn`` is asserted ``apb_pready`` does. The minimum assertion is 4
-``pclk`` cycles (40 ns) for each reset, and the longer of the two when both
-are asserted. After the release the ports accept transfers from the fourth
-``clk_core`` cycle, and ``apb_pready`` stays low until the second ``pclk``
-edge. The interface specification, section Resets, gives the whole
-behaviour.
+The reset pins gate every ready and valid directly, so these fall in the
+cycle in which the reset is asserted. When ``rst_core_n`` is asserted,
+``host_wr_ready``, ``desc_ready``, ``src_arvalid``, ``src_rready``,
+``dst_awvalid``, ``dst_wvalid``, ``dst_bready`` and ``cpl_valid`` fall, and
+when ``presetn`` is asserted ``apb_pready`` does. The chip therefore sees a
+path from each reset pin to these outputs, which the models carry. On run
+r36 the tightest is ``rst_core_n`` to ``host_wr_ready``, with 64.4 ps of
+setup slack at SS in sign-off. The synchronizers' clear-to-output arcs are
+timed as data, so the synchronized reset reaches every register's reset
+input within the cycle of assertion. ``presetn`` reaches ``clk_core`` only
+as the APB side's synchronized level, so its crossing bound (4,952 ps,
+with clock latency ignored) counts from the pin.
+
+The regional clock gates are forced on from registers, one edge after the
+core reset asserts and for two edges after its release, and while
+CTRL.CLOCK_FORCE is set. No gate enable is therefore timed from the reset
+pin or the synchronizer (section Clock trunk).
+
+The minimum assertion is 4 ``pclk`` cycles (40 ns) for each reset, and the
+longer of the two when both are asserted. After the release the ports
+accept transfers from the fourth ``clk_core`` cycle, and ``apb_pready``
+stays low until the second ``pclk`` edge.
 
 Scan
 ----
@@ -242,9 +296,9 @@ Scan
 Ports                                    Clock     Chains
 =======================================  ========  ==================================================
 ``scan_en``                              none      Shift enable, held low in functional operation
-``scan_in[15:0]``, ``scan_out[15:0]``    clk_core  Chains 0 to 15, with 1,607 flops in chains 0 to 9
-                                                   and 1,606 in chains 10 to 15 (run r25)
-``scan_in[16]``, ``scan_out[16]``        pclk      Chain 16, with 122 flops (run r25)
+``scan_in[15:0]``, ``scan_out[15:0]``    clk_core  Chains 0 to 15, with 1,623 flops in chains 0 to 7
+                                                   and 1,622 in chains 8 to 15 (run r36)
+``scan_in[16]``, ``scan_out[16]``        pclk      Chain 16, with 122 flops (run r36)
 =======================================  ========  ==================================================
 
 Shift runs at 100 MHz on both clocks. Every stage inverts, because the
@@ -282,22 +336,26 @@ against 33.51 ps at 5.76 and 2.88 fF and 5 ps of input slew, the steepest
 part of its table). On top of that we allow 1 ps for the interpolation of
 the model's tables and the rounding of its values. A port fails when its
 slack differs by more than 1 ps plus 2.1 ps/fF times the sum of its own
-capacitance (inputs) and that of its clock pin, which is 6.7 ps for a
-``clk_core`` output and 47.2 ps for ``host_wr_addr[22]``.
+capacitance (inputs) and that of its clock pin. On run r36 that is 6.9 ps
+for a ``clk_core`` output and 49.2 ps for ``host_wr_addr[20]``.
 
-On run r25 every port passes but the listed ones. The largest differences
-are on heavily loaded inputs, where the models read the setup slack 8.6 ps
-low at SS (``host_wr_addr[22]``), 6.7 ps at TT and 5.5 ps at FF, and the
-hold slack up to 7.1 ps high at SS (5.2 ps at FF). The outputs agree within
-1.2 ps at every corner. The
-listed misses (``tests/abstract_open``) all come from the latency-free
-bounds on the resets: the models turn the bound on ``rst_core_n`` into a
-setup check against ``clk_core``, 185 ps looser than flat at SS, and the
-written budgets bound reset assertion to the gated readies and valids by
-the early clock arrival looser than sign-off does. With the reset budgets
-above these rows no longer miss, and they must then go from the list. On a
-copy of the SS model with the clock-to-output arcs of ``cpl_data`` made
-10 ps late, the check fails on those 32 ports alone, in setup and in hold.
+On run r36 every port passes but the listed ones. The largest differences
+are on heavily loaded inputs, where the models read the setup slack of
+``host_wr_addr[19]`` 10.24 ps low at SS, 7.93 ps at TT and 5.86 ps at FF.
+The listed misses (``tests/abstract_open``, 9 port checks on run r36) are
+of two kinds:
+
+- ``presetn`` setup in both modes at every corner. The model writes the
+  pin's latency-free crossing bound into ``clk_core`` as a setup check
+  against ``clk_core``, which reads 298.0 ps looser than flat at SS,
+  225.4 ps at TT and 185.5 ps at FF.
+- ``rst_core_n`` setup in scan shift, which the model reads 55.0 ps looser
+  than flat at SS, 42.6 ps at TT and 36.3 ps at FF. The cause has not been
+  found.
+
+On a copy of the SS model with the clock-to-output arcs of ``cpl_data``
+made 10 ps late, the check fails on those 32 ports alone, in setup and in
+hold (64 failures on run r36).
 
 Typical-only macro views
 ------------------------
@@ -318,76 +376,71 @@ change to the trunk. Positions are cell origins. Arrivals in this section
 are late arrivals at SS unless stated, as the trunk report counts them.
 
 ==================================  ======================  =================  ==========
-Trunk cell (run r25)                Cell                    Position (um)      Input (ps)
+Trunk cell (run r36)                Cell                    Position (um)      Input (ps)
 ==================================  ======================  =================  ==========
-``clk_core_root_buffer``            BUFx16f_ASAP7_75t_SL    141.80, 140.81     6.2
-``clk_core_lane0_arm_buffer``       BUFx12f_ASAP7_75t_L     142.13, 93.83      37.1
-``clk_core_lane1_arm_buffer``       BUFx4_ASAP7_75t_L       142.26, 93.28      36.9
-``clk_core_lane2_arm_buffer``       BUFx16f_ASAP7_75t_SL    142.29, 94.09      37.1
-``clk_core_shared_arm_buffer``      BUFx4_ASAP7_75t_L       141.24, 93.56      37.0
-``clk_core_always_on_arm_buffer``   BUFx12f_ASAP7_75t_L     140.24, 93.02      37.1
-``clk_core_lane0_tap_buffer``       BUFx6f_ASAP7_75t_SL     77.71, 93.83       71.2
-``clk_core_lane1_tap_buffer``       BUFx6f_ASAP7_75t_SL     140.89, 94.09      71.5
-``clk_core_lane2_tap_buffer``       BUFx6f_ASAP7_75t_SL     195.80, 93.83      69.4
-``clk_core_shared_tap_buffer``      BUFx6f_ASAP7_75t_SL     144.13, 93.28      71.3
+``clk_core_root_buffer``            BUFx16f_ASAP7_75t_SL    143.37, 139.72     6.3
+``clk_core_lane0_arm_buffer``       BUFx12f_ASAP7_75t_SL    148.18, 93.56      38.2
+``clk_core_lane1_arm_buffer``       BUFx6f_ASAP7_75t_SL     148.93, 93.56      38.1
+``clk_core_lane2_arm_buffer``       BUFx12f_ASAP7_75t_SL    148.93, 94.09      38.2
+``clk_core_shared_arm_buffer``      BUFx6f_ASAP7_75t_SL     148.28, 93.02      38.1
+``clk_core_always_on_arm_buffer``   BUFx12f_ASAP7_75t_SL    146.50, 93.02      38.0
+``clk_core_lane0_tap_buffer``       BUFx6f_ASAP7_75t_SL     142.78, 94.09      57.7
+``clk_core_lane1_tap_buffer``       BUFx6f_ASAP7_75t_SL     151.58, 94.09      57.5
+``clk_core_lane2_tap_buffer``       BUFx6f_ASAP7_75t_SL     153.68, 94.09      57.2
+``clk_core_shared_tap_buffer``      BUFx6f_ASAP7_75t_SL     150.77, 93.28      57.2
 ==================================  ======================  =================  ==========
 
-The nets from the root to the gates carry the rule ``clock_trunk``, double
-width and double spacing on M4 to M7 (9 nets on run r25). The ungated arm's
-output and the nets of the trees below the gates carry the tree builder's
-rule ``CTS_NDR_0``, double spacing at the default width (25 nets).
+The trunk nets to the gates carry the rule ``clock_trunk``, double width
+and double spacing on M4 to M7 (9 nets on run r36). The always-on arm and
+the trees below the gates are routed on the default rule.
 
-Gate inputs on run r25 (ps):
+Gate inputs on run r36 (ps):
 
 ======  =====  =====  =====  ======  ======
 Corner  lane0  lane1  lane2  shared  Spread
 ======  =====  =====  =====  ======  ======
-SS      90.0   87.7   88.2   87.4    2.7
-TT      69.7   67.4   69.8   67.2    2.6
-FF      59.0   56.5   60.6   56.4    4.2
+SS      72.8   72.6   72.1   72.3    0.6
+TT      56.8   56.4   56.3   56.1    0.6
+FF      49.1   48.4   48.6   48.2    0.9
 ======  =====  =====  =====  ======  ======
 
-Leaves of each region on run r25 (late arrivals, ps):
+Leaves of each region on run r36 (late arrivals, ps):
 
 =========  =============  ======  ==============================  ==============================
 Region     Flops          SRAMs   SS minimum, mean, maximum       FF minimum, mean, maximum
 =========  =============  ======  ==============================  ==============================
-always_on  418            0       339.9, 354.5, 364.8             203.3, 208.7, 216.6
-lane0      3,978          21      328.0, 353.4, 371.1             201.4, 226.0, 239.2
-lane1      3,978          21      324.8, 351.2, 375.9             200.6, 218.8, 245.4
-lane2      3,978          21      326.2, 350.1, 362.8             207.8, 225.2, 235.4
-shared     13,362         1       326.8, 352.5, 373.7             213.8, 233.1, 253.3
-pclk       130            0       71.9, 73.2, 74.9                45.4, 46.7, 48.4
+always_on  420            0       340.9, 344.7, 349.1             207.8, 213.3, 217.6
+lane0      4,062          21      316.2, 342.7, 361.7             201.7, 219.5, 236.1
+lane1      4,062          21      328.2, 349.0, 367.9             202.2, 219.7, 236.2
+lane2      4,062          21      317.0, 349.9, 368.1             206.2, 226.3, 239.9
+shared     13,362         1       319.5, 337.3, 363.5             201.6, 217.5, 239.6
+pclk       130            0       80.9, 81.5, 82.0                49.0, 49.6, 50.2
 =========  =============  ======  ==============================  ==============================
 
-Against the specification's limits on run r25 (trunk report):
+Against the specification's limits on run r36 (trunk report):
 
 ==========================  ============  ==========  ============  ==========  =========
 Figure                      SS            SS margin   FF            FF margin   Limit
 ==========================  ============  ==========  ============  ==========  =========
-clk_core insertion          375.9 ps      4.1 ps      253.3 ps      126.7 ps    380 ps
-clk_core skew               51.0 ps       9.0 ps      52.6 ps       7.4 ps      60 ps
-Gate input spread           2.7 ps        22.3 ps     4.2 ps        20.8 ps     25 ps
+clk_core insertion          368.1 ps      11.9 ps     239.9 ps      140.1 ps    380 ps
+clk_core skew               51.8 ps       8.2 ps      38.2 ps       21.8 ps     60 ps
+Gate input spread           0.6 ps        24.4 ps     0.9 ps        24.1 ps     25 ps
 ==========================  ============  ==========  ============  ==========  =========
 
 Each gate's enable is launched by a register at the leaves and checked at
 the gate's own input, earlier by the whole subtree, so it loses that delay
-from its cycle. The latest start of every gate is the core reset
-synchronizer's last stage, because reset forces every gate on. The table
-also gives the latest start outside the synchronizers. Both are from the
-functional mode at SS on run r25.
+from its cycle. Since the gates are forced on from registers, the latest
+start of every gate on run r36 is the CLOCK_FORCE register, with the
+synchronizers counted or not. The figures are from the functional mode at
+SS.
 
 ======  ===============================================  ===========  ==========
 Gate    Latest start                                     Lost (ps)    Slack (ps)
 ======  ===============================================  ===========  ==========
-lane0   ``u_always_on.u_core_reset_sync.stage_last``     281.8        64.8
-lane0   ``u_config.cfg_clock_force``                     283.1        227.4
-lane1   ``u_always_on.u_core_reset_sync.stage_last``     284.4        159.1
-lane1   ``u_config.cfg_clock_force``                     285.7        324.9
-lane2   ``u_always_on.u_core_reset_sync.stage_last``     283.3        158.9
-lane2   ``u_config.cfg_clock_force``                     284.6        325.3
-shared  ``u_always_on.u_core_reset_sync.stage_last``     284.7        170.5
-shared  ``u_queue.skid_count[1]``                        289.3        245.0
+lane0   ``u_config.cfg_clock_force``                     284.18       190.79
+lane1   ``u_config.cfg_clock_force``                     284.40       169.47
+lane2   ``u_config.cfg_clock_force``                     284.75       179.63
+shared  ``u_config.cfg_clock_force``                     284.69       162.78
 ======  ===============================================  ===========  ==========
 
 Figures and their sources
@@ -403,20 +456,23 @@ each figure with the line's value.
 =======================================  ============================================================
 Figure in these notes                    Source
 =======================================  ============================================================
-Time of ``make handoff``                 the target's own run time, and the ``TIME`` lines it prints
 Outline, area                            ``FIGURE outline_um``, ``FIGURE area_um2``
+Core, aspect, slack, port skew, clock    the whole sign-off run's report (``figures``)
+slew
 Pins by edge, spans, pitch, shape        ``FIGURE pins_north`` and the other edges
 Clock pin positions                      ``FIGURE pin_clk_core``, ``FIGURE pin_pclk``
 Input capacitances                       the models' pin capacitances (``occlusion_pme_func_SS.lib``)
-Supply straps                            ``FIGURE straps_VDD_M8`` and the three others
+Differences between the modes' models    the models of the two modes, compared (not printed)
+Supply straps                            ``FIGURE straps_VDD_M8`` and the three others, and the LEF
 Bumps over the block, first pads         ``FIGURE bumps_VDD``, ``FIGURE bumps_VSS``
-Static IR drop                           ``runs/signoff.csv`` of the whole sign-off run
+Static IR drop                           ``make ir-final`` (``build/layout/ir_final.log``)
 Pin slew, insertion table                ``FIGURE port_slew_*``, ``FIGURE insertion_*``
 Models' clock tree paths                 ``FIGURE model_tree_*``
 Mean, early and late arrivals            ``FIGURE arrival_*``, and each written SDC's comment
 Written budgets against sign-off's       ``FIGURE abstract_check ... sdc``
-Abstract check differences               ``FIGURE abstract_check ... abstract``
-Scan chain lengths                       ``FIGURE scan_chains_*``
+Abstract check differences               ``FIGURE abstract_check ... abstract``, and the ``OPEN``
+                                         lines of the check's log
+Scan chain lengths                       ``FIGURE scan_chains_*``, ``build/layout/scan_chains.tsv``
 Trunk cells, positions, inputs           ``TRUNK ... cell`` lines
 Rules on trunk and tree nets             the DEF's ``NONDEFAULTRULES`` and nets (not printed)
 Gate inputs and spread                   ``TRUNK ... gate`` lines, ``CLOCK`` lines of the trunk report
@@ -428,10 +484,12 @@ Gate enables                             ``TRUNK ... enable`` lines
 Not checked
 -----------
 
-The block is not signed off: static IR drop is open on run r25. The scan
+The block is not signed off. On run r36 sign-off's power check stopped and
+its IR check is open, and ``make ir-final`` reads 2.24% on VSS against 2%.
+The time that ``make handoff`` takes was not measured on run r36. The scan
 chains of the handed-off netlist are checked by the scan shift simulation
 of the final netlist (``make scan-shift-final``), not by ``make handoff``.
 The tolerance of the abstract check is a bound, not a measured error, so a
-model error of up to 6.7 ps on a ``clk_core`` output, and more on a heavily
+model error of up to 6.9 ps on a ``clk_core`` output, and more on a heavily
 loaded input, would pass it. The chip tree's own slew at the clock pins was
-not varied: every figure above assumes the constraints' driver.
+not varied, and every figure above assumes the constraints' driver.
