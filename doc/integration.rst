@@ -150,8 +150,12 @@ instance's power from sign-off's own power report and the specification's
 macro figures (246.6 mW in all on run r36, 183.9 mW of it in the macros).
 On run r36 it read 1.78% on VDD and 2.24% on VSS against 2%, the worst VSS
 drop at a lane 0 macro clock buffer at (39.42, 45.36) um. The block
-therefore does not meet its IR figure by its own check. Sign-off's own
-figure on the r36 layout has not been measured, and the item is open.
+therefore does not meet its IR figure by its own check. Sign-off's own IR
+check, run on a scratch copy of the configuration with 0.001 mW in place of
+the regfile's 0 mW, read 1.50% on VDD and 1.89% on VSS on the same layout
+(worst at lane 0's tag RAM), so the two analyses disagree at that clock
+buffer by a third of a point. The item stays open until sign-off runs its
+own check with the specification's figures.
 
 Clocks
 ------
