@@ -332,3 +332,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - 17,138 cells and 10,915 macros
      - ``r36_signoff.rst``
+   * - r37 sign-off command again on r36's build, power row added
+     - whole sign-off run (SIGNOFF OPEN, open: power and ir, both stopped by the command)
+     - +14.4
+     - 0
+     - +3.9
+     - not read
+     - 0 (router and DRC), LVS clean
+     - as r36
+     - ``r37_signoff_rerun.rst``
