@@ -401,7 +401,10 @@ Limit              380 ps   380 ps
 =================  =======  ========
 
 The derate accounts for about 16 ps of the 344.0 ps built, and the subtree
-includes the pad at its root. The subtree is over its budget, because every
+includes the pad at its root. On the 2:1 outline (run r36) the gate inputs
+are reached at 72.1 to 72.8 ps and the latest register at 368.1 ps, so the
+margin is 11.9 ps, short of the 50 ps planned. The lane subtrees route about
+24 ps slower there than on run r28's layout, whose outline was the old one. The subtree is over its budget, because every
 lane's registers span most of the die (see below), and the trunk and gate
 leave enough in hand to cover it. Skew is
 held to 60 ps in each domain over flops and SRAM clock pins together, and
@@ -465,22 +468,28 @@ footprint, for hold and setup ends that miss and for pins over the slew
 limit, and uses new or larger cells, with a router pass in each of up to
 three rounds, only for what the swaps leave. Run r25 had instead balanced its routed tree by swapping clock
 cells between flavours, and its skew at FF (52.6 ps) came out above its
-skew at SS (51.0 ps).
+skew at SS (51.0 ps). What the repair stage may still do to the tree is add
+structure: it measures every region's leaves on the extracted wires and puts
+an SLVT buffer after the gate of the region with the earliest leaf, one at a
+time, as long as that narrows the skew and leaves the latest leaf where it
+was. On the 2:1 outline lane 0's leaves came out 22 ps before those of lanes
+1 and 2 once routed, for 67.1 ps of skew at SS, and one pad after lane 0's
+gate brought it to 51.8 ps (runs r35 and r36).
 
 ``make clock-report`` reports, at each corner, the arrival at each gate
 input and the earliest, mean and latest arrival in each region, and fails
 on the limits of the specification. It reads the routed layout with the
-extraction written for the hand-off views. From run r28, after the repair
-stage:
+extraction written for the hand-off views. After the repair stage, on the
+old outline (run r28) and on the 2:1 outline (run r36):
 
-===========================  ==========  ==========
-Measured on the routed tree  SS          FF
-===========================  ==========  ==========
-Gate inputs spread           2.4 ps      2.4 ps
-Insertion, clk_core          344.0 ps    225.7 ps
-Skew, clk_core               53.2 ps     32.4 ps
-Insertion, pclk              93.6 ps     58.0 ps
-===========================  ==========  ==========
+===========================  ===========  ===========  ===========  ===========
+Measured on the routed tree  r28, SS      r28, FF      r36, SS      r36, FF
+===========================  ===========  ===========  ===========  ===========
+Gate inputs spread           2.4 ps       2.4 ps       0.6 ps       0.9 ps
+Insertion, clk_core          344.0 ps     225.7 ps     368.1 ps     239.9 ps
+Skew, clk_core               53.2 ps      32.4 ps      51.8 ps      38.2 ps
+Insertion, pclk              93.6 ps      58.0 ps      82.0 ps      50.3 ps
+===========================  ===========  ===========  ===========  ===========
 
 Power grid
 ----------
