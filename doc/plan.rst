@@ -459,7 +459,7 @@ read again with propagated clocks, and setup and hold are repaired. A pad
 that legalizing has made late is taken out again, but only where its delay
 is under twice the gap it closes.
 
-The tree is balanced on estimated wires only. The trunk, the gates and
+The tree step balances on estimated wires. The trunk, the gates and
 every cell of the subtrees are SLVT, so that they track across corners,
 and the repair stage after detailed routing (``flow/eco.tcl``) leaves
 every clock cell as it is. It fails if a clock cell has changed. That
