@@ -233,7 +233,7 @@ change.
        grows by one cycle to 40 + 8 * LANES, which the interface
        specification states.
      - ``lanes`` and ``slots`` (start latency of exactly 64 cycles); the top
-       setup paths at SS in the record of run RFINAL
+       setup paths at SS in the record of run r36
    * - L2
      - Clock insertion (375.9 ps against 380 ps) was met only by swapping
        trunk and leaf cells between threshold voltages after routing, so the
@@ -244,7 +244,7 @@ change.
        clock cell is SLVT, subtree wires are at most 60 um between two tree
        cells, and the repair stage swaps data cells only. The plan states the
        insertion budget as built.
-     - trunk report (``make clock-report``) of runs r28 and RFINAL; the
+     - trunk report (``make clock-report``) of runs r28 and r36; the
        repair stage fails if a clock cell's master changes
    * - L3
      - The equivalence job treated every X of the RTL as a free value,
@@ -266,7 +266,7 @@ change.
      - minor
      - With the corrected macro powers the grid of run r19 meets the limit
        (1.77% and 1.80% on run r25), so the grid is unchanged.
-     - run r29; ``make ir-final`` on run RFINAL
+     - run r29; ``make ir-final`` on run r36
    * - L6
      - The gap beside lane 0's tag RAM routed clean only by luck: one more
        legalization of the trunk gave 467 router violations (run r23).
