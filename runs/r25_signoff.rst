@@ -25,7 +25,7 @@ The sign-off run (2,480 s)::
               g_lane[2].u_lane.u_line_update.u_state_table.u_macro (269.596, 92.544)
               drop/VSS: 2.3574 % (at most 2), 16.5 mV at
               g_lane[0].u_lane.u_bank.g_data[6].u_data.u_macro (53.852, 58.56)
-    N/A   lock  there is no ../shared/lock, so nothing was compared
+    N/A   lock  (no locked limits beside the clone, so nothing was compared)
     SIGNOFF OPEN occlusion_pme (not signed off): 26 passed; open: ir
 
 ===============================  ============  ============
