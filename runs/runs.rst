@@ -341,3 +341,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - as r36
      - ``r37_signoff_rerun.rst``
+   * - r38 release run on r36's build
+     - whole sign-off run with --release (SIGNOFF FAIL on power and ir, stopped by the command)
+     - +14.4
+     - 0
+     - +3.9
+     - not read
+     - 0 (router and DRC), LVS clean
+     - as r36
+     - ``r38_release.rst``
