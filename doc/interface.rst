@@ -48,22 +48,22 @@ raised, stays high with its payload stable until the transfer.
 Descriptor port
 ---------------
 
-===================  =========  ================================================
-Port                 Direction  Description
-===================  =========  ================================================
-``desc_valid``       in         A descriptor is offered.
-``desc_ready``       out        The queue can take it.
-``desc_data[127:0]`` in         The descriptor (below).
-===================  =========  ================================================
+====================  =========  ================================================
+Port                  Direction  Description
+====================  =========  ================================================
+``desc_valid``        in         A descriptor is offered.
+``desc_ready``        out        The queue can take it.
+``desc_data[127:0]``  in         The descriptor (below).
+====================  =========  ================================================
 
-===========  ==========  ==================================================
-Bits         Field       Meaning
-===========  ==========  ==================================================
-``[33:0]``   SRC_PAGE    Source page number.
-``[67:34]``  DST_PAGE    Destination page number.
-``[83:68]``  TAG         Returned in both completions.
-``[127:84]`` reserved    Ignored.
-===========  ==========  ==================================================
+============  ==========  ==================================================
+Bits          Field       Meaning
+============  ==========  ==================================================
+``[33:0]``    SRC_PAGE    Source page number.
+``[67:34]``   DST_PAGE    Destination page number.
+``[83:68]``   TAG         Returned in both completions.
+``[127:84]``  reserved    Ignored.
+============  ==========  ==================================================
 
 The queue holds 256 descriptors besides a two-entry skid buffer at the
 port. ``desc_ready`` is low while the queue is full and while ``rst_core_n``

@@ -14,32 +14,32 @@ Units and internal interfaces
 The block is one flat level. ``LANES`` lanes of eight slots each do the
 copying. Everything else is shared.
 
-=======================  ==================  =================================================
-Module                   Clock               Contents
-=======================  ==================  =================================================
-``occlusion_pme``        all                 Top. Port gating in reset, unit wiring.
-``pme_always_on``        ``clk_core``        Core reset synchronizer, gate enable OR terms,
-                                             the regional clock gates (one for each lane
-                                             and the shared one, four at three lanes).
-``pme_host_tap``         shared gate         Tap port register (H0), per-lane bank credits,
-                                             32 slot source pages and page comparators (H1),
-                                             the shared host data pipe to the lanes.
-``pme_desc_queue``       shared gate         Skid buffer, ``fakeram_256x128`` queue, head
-                                             register.
-``pme_scheduler``        shared gate         Overlap check, lane and slot choice, slot table,
-                                             gate enables, completion queue and port.
-``pme_apb_config``       ``pclk``            APB registers, request/acknowledge crossings
-                                             into and out of ``clk_core``.
-``pme_axi_read``         shared gate         AR arbiter over the lanes, R port registers,
-                                             per-lane R credits, head of the read bus.
-``pme_read_bus_stage``   shared gate         One register stage of the read bus per lane.
-``pme_write_chain_stage``  shared gate       One two-entry stage of the write chain per lane.
-``pme_axi_write``        shared gate         Tail of the write chain, AW, W and B port
-                                             registers, B return to the lanes.
-``pme_lane``             lane gate           Eight slots, line walker, lock table, line-update
-                                             stage, state table, combining bank, merge,
-                                             merge-back.
-=======================  ==================  =================================================
+=========================  ==================  =================================================
+Module                     Clock               Contents
+=========================  ==================  =================================================
+``occlusion_pme``          all                 Top. Port gating in reset, unit wiring.
+``pme_always_on``          ``clk_core``        Core reset synchronizer, gate enable OR terms,
+                                               the regional clock gates (one for each lane
+                                               and the shared one, four at three lanes).
+``pme_host_tap``           shared gate         Tap port register (H0), per-lane bank credits,
+                                               32 slot source pages and page comparators (H1),
+                                               the shared host data pipe to the lanes.
+``pme_desc_queue``         shared gate         Skid buffer, ``fakeram_256x128`` queue, head
+                                               register.
+``pme_scheduler``          shared gate         Overlap check, lane and slot choice, slot table,
+                                               gate enables, completion queue and port.
+``pme_apb_config``         ``pclk``            APB registers, request/acknowledge crossings
+                                               into and out of ``clk_core``.
+``pme_axi_read``           shared gate         AR arbiter over the lanes, R port registers,
+                                               per-lane R credits, head of the read bus.
+``pme_read_bus_stage``     shared gate         One register stage of the read bus per lane.
+``pme_write_chain_stage``  shared gate         One two-entry stage of the write chain per lane.
+``pme_axi_write``          shared gate         Tail of the write chain, AW, W and B port
+                                               registers, B return to the lanes.
+``pme_lane``               lane gate           Eight slots, line walker, lock table, line-update
+                                               stage, state table, combining bank, merge,
+                                               merge-back.
+=========================  ==================  =================================================
 
 Wrappers: ``pme_regfile_128x64`` (``fakeregfile_128x64``),
 ``pme_ram_128x64`` (``fakeram7_128x64``), ``pme_ram_256x128``

@@ -73,19 +73,17 @@ r25's layout (1.96% against 1.80% on VSS), with the same instance powers,
 so the 2.24% here does not show by itself that sign-off would miss. Sign-off's
 figure on this layout, from a scratch configuration, is in run r37's record.
 
-==============================  ==========  ==========
-Figure                          r25         r36
-==============================  ==========  ==========
-Cells (synthesis)               82,251      83,862
-Die                             282.94 x    285.12 x
-                                143.63 um   142.56 um
-Setup slack, func SS            +28.3 ps    +14.4 ps
-Setup slack, scan shift SS      +131.2 ps   +131.0 ps
-Hold slack, FF                  +8.7 ps     +3.9 ps
-Insertion, SS                   375.9 ps    368.1 ps
-Skew, SS / FF                   51.0 / 52.6 51.8 / 38.2
-Router violations, DRC          0, 0        0, 0
-Coverage, lines and branches    99.6, 98.9  99.8, 99.1
-Mutants, all draw and control   27 of 30,   28 of 30,
-                                100%        100%
-==============================  ==========  ==========
+==============================  ==================  ==================
+Figure                          r25                 r36
+==============================  ==================  ==================
+Cells (synthesis)               82,251              83,862
+Die                             282.94 x 143.63 um  285.12 x 142.56 um
+Setup slack, func SS            +28.3 ps            +14.4 ps
+Setup slack, scan shift SS      +131.2 ps           +131.0 ps
+Hold slack, FF                  +8.7 ps             +3.9 ps
+Insertion, SS                   375.9 ps            368.1 ps
+Skew, SS / FF                   51.0 / 52.6 ps      51.8 / 38.2 ps
+Router violations, DRC          0, 0                0, 0
+Coverage, lines and branches    99.6%, 98.9%        99.8%, 99.1%
+Mutants, all draw and control   27 of 30, 100%      28 of 30, 100%
+==============================  ==================  ==================
