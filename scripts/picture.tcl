@@ -4,6 +4,80 @@ foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
+set routed [expr { [info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED) }]
+
+# Shapes of the routed view, which scripts/routed_picture.py draws. Each cell
+# takes the region of its unit as the floorplan assigns it, and what the
+# floorplan leaves unassigned (tie cells, a few gates) goes to the spine, as
+# it does there. Fill and tap cells are left out.
+proc write_box { channel kind label box } {
+  puts $channel "$kind $label [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+if { $routed } {
+  source [file join [file dirname [info script]] .. flow unit_regions.tcl]
+  set shapes [open $::env(PICTURE_DIR)/[file rootname [file tail $::env(PICTURE_DEF)]]_routed.txt w]
+  puts $shapes "units [$block getDefUnits]"
+  write_box $shapes die - [$block getDieArea]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      write_box $shapes region [$region getName] $box
+    }
+  }
+
+  # Cells and macros
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      write_box $shapes macro - [$inst getBBox]
+    } elseif { [string match clk_core_*_buffer [$inst getName]] } {
+      write_box $shapes trunk cell [$inst getBBox]
+    } elseif { [$master getType] ni {CORE_SPACER CORE_WELLTAP} } {
+      set region [expr { [info exists region_of($inst)] ? $region_of($inst) : "spine" }]
+      write_box $shapes cell $region [$inst getBBox]
+    }
+  }
+
+  # Clock trunk: the pin's net and every net that a trunk buffer drives
+  set path [odb::dbWirePath]
+  set segment [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { [$net getName] ne "clk_core" && ($driver == "NULL"
+         || ![string match clk_core_*_buffer [[$driver getInst] getName]]) } {
+      continue
+    }
+    if { [$net getWire] == "NULL" } {
+      error "picture: trunk net [$net getName] has no routed wire"
+    }
+    $paths begin [$net getWire]
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $segment] } {
+        set shape [$segment cget -shape]
+        if { ![$shape isVia] } {
+          write_box $shapes trunk [[$shape getTechLayer] getName] $shape
+        }
+      }
+    }
+  }
+
+  # Top straps
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach strap [$swire getWires] {
+        if { ![$strap isVia] && [[$strap getTechLayer] getName] in {M8 M9} } {
+          write_box $shapes strap [[$strap getTechLayer] getName] $strap
+        }
+      }
+    }
+  }
+  close $shapes
+}
+
 set name [file rootname [file tail $::env(PICTURE_DEF)]]
 set width [[[ord::get_db_block] getBBox] getDX]
 set resolution [expr { [ord::dbu_to_microns $width] / 1600.0 }]
@@ -15,10 +89,8 @@ if { $congestion } {
   global_route -allow_congestion -congestion_iterations 5
 }
 
-set routed [expr { [info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED) }]
-
 # The views are drawn in an offscreen window, which the flow opens for them
-proc save_views { name resolution congestion routed } {
+proc save_views { name resolution congestion } {
   gui::clear_highlights -1
   gui::clear_selections
   gui::fit
@@ -53,42 +125,6 @@ proc save_views { name resolution congestion routed } {
     gui::set_heatmap Routing Layer M6
     save_image -resolution $resolution $::env(PICTURE_DIR)/${name}_congestion_M6.png
   }
-
-  # Routed layout at the README's width. Every signal wire at full strength
-  # hides the floorplan, so signals and the lower straps are left out. M1
-  # shows where the standard cells stand, the macros are filled, the clock
-  # trunk is drawn on top and the M8 and M9 straps are a faint veil.
-  if { $routed } {
-    gui::clear_highlights -1
-    gui::set_display_controls "*" visible false
-    gui::set_display_controls "Instances/*" visible true
-    gui::set_display_controls "Instances/Physical/*" visible false
-    gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Nets/Power" visible true
-    gui::set_display_controls "Nets/Ground" visible true
-    gui::set_display_controls "Misc/Scale bar" visible true
-    gui::set_display_controls "Layers/M1" visible true
-    gui::set_display_controls "Layers/M1" color "#3c6e78ff"
-    foreach layer {M8 M9} {
-      gui::set_display_controls "Layers/$layer" visible true
-      gui::set_display_controls "Layers/$layer" color "#f0e0b02a"
-    }
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-      if { [[$inst getMaster] isBlock] } {
-        gui::highlight_inst [$inst getName] 4
-      } elseif { [string match clk_core_*_buffer [$inst getName]] } {
-        gui::highlight_inst [$inst getName] 1
-      }
-    }
-    foreach net [$block getNets] {
-      if { [regexp {^clk_core(_trunk|_.*_arm|_.*_tap|_.*_pad[0-9]*)?$} [$net getName]] } {
-        gui::highlight_net [$net getName] 1
-      }
-    }
-    set width [ord::dbu_to_microns [[$block getBBox] getDX]]
-    save_image -resolution [expr { $width / 800.0 }] $::env(PICTURE_DIR)/${name}_routed.png
-  }
 }
 
-gui::show "save_views $name $resolution $congestion $routed" false
+gui::show "save_views $name $resolution $congestion" false
