@@ -10,7 +10,8 @@ ifeq ($(RTL),)
 $(error design.json gives no RTL files)
 endif
 
-.PHONY: all model ci-rtl ci-layout signoff-ci signoff-early signoff-layout power-sources ci vt-share vt-share-final signoff FORCE
+.PHONY: all model ci-rtl ci-layout signoff-ci signoff-early signoff-layout power-sources ci vt-share vt-share-final signoff \
+	mutant-proofs mutant-proofs-case FORCE
 
 all: synth
 
@@ -30,6 +31,17 @@ model:
 SIGNOFF_THREADS ?= 8
 
 CI_SIGNOFF_THREADS ?= 4
+
+# Survivors of sign-off's mutant check that no port can show, each proved
+# equal to its module, and the failing cases of those proofs
+MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proofs
+
+mutant-proofs:
+	python3 tests/mutants/prove.py --out $(MUTANT_PROOF_DIR) line_update line_update_cone merge_back
+
+mutant-proofs-case:
+	python3 tests/mutants/prove.py --out $(MUTANT_PROOF_DIR) --expect different line_update_combining \
+	  line_update_cone_combining merge_back_entry5 merge_back_queue_twice
 
 # The RTL, the testbench, mutants and coverage. CI runs them beside the layout.
 signoff-ci:
@@ -62,7 +74,7 @@ power-sources: $(BUILD)/layout/floorplan.def
 ci:
 	$(MAKE) -j 3 ci-rtl ci-layout
 
-ci-rtl: signoff-ci xreset xreset-case
+ci-rtl: signoff-ci xreset xreset-case mutant-proofs mutant-proofs-case
 
 ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan check-floorplan-case place-report \
 	signoff-early final equivalence-final signoff-layout
