@@ -117,6 +117,53 @@ proc iterm_centre { iterm } {
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Core M5 straps, clear of the macros. The grid's halo leaves up to 6.4 um of
+# bare rail at a channel's edge, and a macro clock buffer there raised the
+# rail's drop four times over (run r39), so the buffer goes under a strap
+# once its place is chosen. Choosing among places already under straps moved
+# the macro clocks by up to 23 ps (run r41).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set ::core_straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if { [$box isVia] || [[$box getTechLayer] getName] ne "M5" } {
+      continue
+    }
+    set strap_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set over_macro 0
+    foreach macro $macro_boxes {
+      if { $strap_x > [$macro xMin] && $strap_x < [$macro xMax]
+        && [$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax] } {
+        set over_macro 1
+      }
+    }
+    if { !$over_macro } {
+      lappend ::core_straps [list $strap_x [$box yMin] [$box yMax]]
+    }
+  }
+}
+if { [llength $::core_straps] == 0 } {
+  error "post_cts: no core M5 straps on VSS"
+}
+
+proc under_strap { x y width } {
+  set best_x $x
+  set best_distance inf
+  foreach strap $::core_straps {
+    lassign $strap strap_x y_min y_max
+    if { $y >= $y_min && $y <= $y_max && abs($strap_x - $x) < $best_distance } {
+      set best_distance [expr { abs($strap_x - $x) }]
+      set best_x $strap_x
+    }
+  }
+  return [expr { $best_x - $width / 2 }]
+}
+
 # Macro clock pins, each macro on a buffer of its own. The nets tried for
 # its input are those on the way from the nearest registers up to the gate,
 # with the buffer beside the net's driver or beside the macro. The place is
@@ -205,7 +252,7 @@ dict for {key pin_names} $macro_pins {
     }
   }
   lassign $best net - x y
-  $buffer setLocation $x $y
+  $buffer setLocation [under_strap $x $y [[$buffer getMaster] getWidth]] $y
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $net
   set best_size $macro_cell
