@@ -350,3 +350,30 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - as r36
      - ``r38_release.rst``
+   * - r39 sign-off's power and ir again on r36's build; IR stand-in study
+     - power and ir stopped by the command as before; grid what-ifs on r36's routed database
+     - as r36
+     - as r36
+     - as r36
+     - as r36
+     - as r36
+     - as r36
+     - ``r39_ir_rail_ends.rst``
+   * - r40 M7 straps every 5.4 um, macro clock buffers under the straps
+     - global route (stopped: placement and tree changed, lane 0 subtree 48 ps later)
+     - -40.3 (repair taken back)
+     - -5,364.7
+     - not read
+     - 4.6% of the die over 100% (r36 3.2%)
+     - not routed
+     - as r36
+     - ``r40_m7_every_5um4.rst``
+   * - r41 macro clock buffers chosen among places under the straps
+     - repair stage, trunk report, IR stand-in (skew 65.9 ps fails the trunk report)
+     - not read
+     - not read
+     - not read
+     - 3.1% of the die over 100%
+     - 0 (router)
+     - as r36
+     - ``r41_clock_buffers_under_straps.rst``
