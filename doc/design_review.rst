@@ -264,9 +264,14 @@ change.
      - Denser grids were tried over the whole die, where the drop was at
        regfile supply pins, and they cost routing in the congested gap.
      - minor
-     - With the corrected macro powers the grid of run r19 meets the limit
-       (1.77% and 1.80% on run r25), so the grid is unchanged.
-     - run r29; ``make ir-final`` on run r36
+     - With the corrected macro powers sign-off's own analysis meets the
+       limit on the grid of run r19 (1.77% and 1.80% on run r25), so the grid
+       is unchanged. The project's stand-in still missed on VSS (2.24% on run
+       r36) at bare rail ends beside the regfile stacks, where the halo takes
+       out the nearest strap pair and the macro clock buffers stood. The tree
+       step now places each of those buffers under a core strap pair. Denser
+       M7 straps were tried and changed the placement and the tree (run r40).
+     - runs r29, r39 and r40; ``make ir-final`` on run r42
    * - L6
      - The gap beside lane 0's tag RAM routed clean only by luck: one more
        legalization of the trunk gave 467 router violations (run r23).
