@@ -401,9 +401,9 @@ Limit              380 ps   380 ps
 =================  =======  ========
 
 The derate accounts for about 16 ps of the 344.0 ps built, and the subtree
-includes the pad at its root. On the 2:1 outline (run r36) the gate inputs
-are reached at 72.1 to 72.8 ps and the latest register at 368.1 ps, so the
-margin is 11.9 ps, short of the 50 ps planned. The lane subtrees route about
+includes the pad at its root. On the 2:1 outline (run r42) the gate inputs
+are reached at 71.8 to 72.5 ps and the latest register at 373.2 ps, so the
+margin is 6.8 ps, short of the 50 ps planned (11.9 ps on run r36). The lane subtrees route about
 24 ps slower there than on run r28's layout, whose outline was the old one. The subtree is over its budget, because every
 lane's registers span most of the die (see below), and the trunk and gate
 leave enough in hand to cover it. Skew is
@@ -474,22 +474,25 @@ an SLVT buffer after the gate of the region with the earliest leaf, one at a
 time, as long as that narrows the skew and leaves the latest leaf where it
 was. On the 2:1 outline lane 0's leaves came out 22 ps before those of lanes
 1 and 2 once routed, for 67.1 ps of skew at SS, and one pad after lane 0's
-gate brought it to 51.8 ps (runs r35 and r36).
+gate brought it to 51.8 ps (runs r35 and r36). On run r42, with the macro
+clock buffers under the straps, lane 2 held the earliest leaf (71.6 ps of
+skew), and pads after lane 2's and then lane 0's gate brought it to
+57.3 ps.
 
 ``make clock-report`` reports, at each corner, the arrival at each gate
 input and the earliest, mean and latest arrival in each region, and fails
 on the limits of the specification. It reads the routed layout with the
 extraction written for the hand-off views. After the repair stage, on the
-old outline (run r28) and on the 2:1 outline (run r36):
+old outline (run r28) and on the 2:1 outline (runs r36 and r42):
 
-===========================  ===========  ===========  ===========  ===========
-Measured on the routed tree  r28, SS      r28, FF      r36, SS      r36, FF
-===========================  ===========  ===========  ===========  ===========
-Gate inputs spread           2.4 ps       2.4 ps       0.6 ps       0.9 ps
-Insertion, clk_core          344.0 ps     225.7 ps     368.1 ps     239.9 ps
-Skew, clk_core               53.2 ps      32.4 ps      51.8 ps      38.2 ps
-Insertion, pclk              93.6 ps      58.0 ps      82.0 ps      50.3 ps
-===========================  ===========  ===========  ===========  ===========
+===========================  =========  =========  =========  =========  =========  =========
+Measured on the routed tree  r28, SS    r28, FF    r36, SS    r36, FF    r42, SS    r42, FF
+===========================  =========  =========  =========  =========  =========  =========
+Gate inputs spread           2.4 ps     2.4 ps     0.6 ps     0.9 ps     0.7 ps     0.6 ps
+Insertion, clk_core          344.0 ps   225.7 ps   368.1 ps   239.9 ps   373.2 ps   245.0 ps
+Skew, clk_core               53.2 ps    32.4 ps    51.8 ps    38.2 ps    57.3 ps    40.3 ps
+Insertion, pclk              93.6 ps    58.0 ps    82.0 ps    50.3 ps    81.1 ps    49.9 ps
+===========================  =========  =========  =========  =========  =========  =========
 
 Power grid
 ----------
@@ -518,6 +521,15 @@ runs the same script with every instance's power taken from the power report
 of the sign-off run on that layout, plus each macro's figure, which is what
 the check itself would count. The floorplan estimate above stays an upper
 bound for early work and is not judged against the limit.
+
+The M1 and M2 rails carry current sideways to the nearest M5 strap pair,
+every 5.4 um. The halo keeps those straps 1 um clear of a macro, so a
+channel can end in up to 6.4 um of bare rail beside a regfile stack. A
+macro's clock buffer (up to BUFx16f) stood there, beside the RAM's
+clock pin, and the rail under it dropped 16 mV against 4 mV on the rows
+around it (run r39). The tree step therefore puts each macro clock buffer
+under the nearest strap pair once its net and place are chosen, a move of
+at most 2.7 um (run r42: 1.79% on VDD and 1.97% on VSS).
 
 When sign-off still added 3 mW to every regfile, it read 2.48% and 2.36% on
 run r25, and denser grids were tried. Each cost routing at the gap beside

@@ -377,3 +377,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router)
      - as r36
      - ``r41_clock_buffers_under_straps.rst``
+   * - r42 make signoff, macro clock buffers under the straps (commit 70d1993)
+     - GDS, whole sign-off run (SIGNOFF OPEN, open: power and ir, both stopped by the command), own checks all pass
+     - +22.4
+     - 0
+     - +5.4
+     - 3.5% of the die over 100%
+     - 0 (router and DRC), LVS clean
+     - 17,007 cells and 10,915 macros
+     - ``r42_signoff.rst``
