@@ -5,9 +5,10 @@ The GDS must be the file that the sign-off configuration names, byte for
 byte. The database must be the one that its DEF was written from: its checksum
 must be the one recorded when the DEF was written, where the layout has
 that record, and a DEF written again from it must equal that DEF, but for
-the writer's own stamp. Where a sign-off report of this build folder records
-the checksums of its inputs (the whole run of make signoff), the files are
-compared with those too.
+the writer's own stamp. The sign-off report of this build folder must record
+the checksums of both files (the whole run of make signoff records them when
+the build folder lies in the checkout), and the files are compared with those
+too.
 
 usage: check_identity.py CONFIG BUILD VIEWS DESIGN DEF_FROM_DB
 """
@@ -91,7 +92,7 @@ def main():
             report("PASS" if same else "FAIL", "report",
                    f"{file} {'matches' if same else 'does not match'} the checksum that {path} records")
     if checked == 0:
-        print(f"NOTE report no sign-off report under {build} records these files, so none was compared")
+        report("FAIL", "report", f"no sign-off report under {build} records these files, so none was compared")
 
     for path in sorted(pathlib.Path(views).glob(f"{design}*")):
         if path.is_file():
