@@ -8,14 +8,15 @@ pair, VDD and VSS, fed from bumps above the block. The chip places it from
 its LEF, times it by its Liberty models or flat from its netlist and SPEF,
 and merges its GDS.
 
-Every figure below names the run that made it. The release layout is that
-of run r36, ``make signoff`` from a clean build of commit cf48fad, and its
-figures were printed from that build by ``make handoff-figures``, ``make
-trunk-summary`` and the trunk report (section Figures and their sources).
-The block is not signed off on run r36. Sign-off's power check stopped and
-its IR check is open (section Power), while 26 of its checks pass and six
-do not apply. Sign-off found +14.4 ps of setup slack on the routed layout
-in the functional mode at SS and +3.9 ps of hold slack at FF.
+Every figure below names the run that made it. The views that ``make
+handoff`` builds and checks now come from the layout of run r42, ``make
+signoff`` on a build of commit 70d1993, and its figures were printed from
+that build by ``make handoff-figures``, ``make trunk-summary`` and the trunk
+report (section Figures and their sources). The block is not signed off on
+run r42. Sign-off's power and IR checks are open (section Power), while 26
+of its checks pass and six do not apply. Sign-off found +22.4 ps of setup
+slack on the routed layout in the functional mode at SS and +5.4 ps of hold
+slack at FF.
 
 Views
 -----
@@ -48,13 +49,15 @@ File                                      Contents
 ========================================  =====================================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files are the same
-file (one checksum on run r36). Extraction runs without the option that
+file (one checksum on run r42). Extraction runs without the option that
 keeps connection faults, and a layout with a short or an open stops it.
-Run r36 extracted clean at every corner. The models of the two modes differ
-by less than 1 ps on run r36 (0.86 ps at most, at SS, in the clock pin's
-values and in arcs of ``src_rvalid`` and ``desc_valid``), because the scan
-paths are in both. Both are written, so that a chip timing scan shift reads
-that mode's own model.
+Run r42 extracted clean at every corner. The models of the two modes differ
+little, because the scan paths are in both. On run r42 the largest
+difference is in the hold arcs of ``src_arready``, which the scan shift
+model has up to 3.24 ps higher at SS (1.53 ps at TT, 0.45 ps at FF). The
+other differences are below 1 ps, in the clock pin's values and in arcs of
+``desc_valid`` and ``src_rvalid``. Both are written, so that a chip timing
+scan shift reads that mode's own model.
 
 ``make handoff`` runs three checks and fails if any fails.
 
@@ -69,15 +72,15 @@ Identity check         The GDS equals the one named by the sign-off configuratio
                        The database has the checksum recorded when ``final.def`` was written, and
                        a DEF written again from it equals ``final.def``, but for the writer's
                        stamp. Where the build holds the report of a whole sign-off run, both files
-                       match the checksums that it records (they did on run r36).
+                       match the checksums that it records.
 Abstract check         The port paths agree, through each model and flat (below), and the written
                        constraints are nowhere looser than sign-off's own.
 =====================  ==============================================================================
 
-On run r36 the view and identity checks passed. The abstract check of that
-run failed on 25 port checks by 0.04 ps at most, and it passes on the same
-views with the tolerance that it now allows (section Constraints and port
-budgets). ``make handoff-check-case``, ``make handoff-identity-case`` and
+On run r42 the three checks passed, the abstract check with its 9 listed
+misses (section Timing models) and the identity check without the
+comparison against sign-off's checksums (section Not checked). ``make
+handoff-check-case``, ``make handoff-identity-case`` and
 ``make abstract-check-case`` run each check on bad inputs, on which it must
 fail. The DEF comparison alone would not do, because on run r25 the
 database before the final stage wrote the same DEF as the final one, yet
@@ -91,11 +94,11 @@ the memories' own layouts under those names.
 Outline and pins
 ----------------
 
-On run r36 the die is 285.12 um wide and 142.56 um high (40,646.7 um2,
+On run r42 the die is 285.12 um wide and 142.56 um high (40,646.7 um2,
 aspect 2.000), with its origin at the lower left corner, and the core is
 280.8 x 138.24 um. Every signal pin is 24 nm wide and 84 nm deep, on a pitch
 of 0.096 um along its edge. The ports are described in the interface
-specification. The pins of run r36 by edge:
+specification. The pins of run r42 by edge:
 
 =====  =====  =====  ======================  =====================  =====================
 Edge   Layer  Pins   Span (um)               First pin              Last pin
@@ -110,16 +113,17 @@ West   M4     590    y 42.972 to 99.516      ``src_araddr[0]``      ``src_rvalid
 south edge at x = 147.276 um.
 
 An input's capacitance in the models includes its wire inside the block. On
-run r36 at SS the median input loads its driver with 1.8 fF. 32 inputs, most
-of them host tap address and data bits and source read data bits, load it with 10 fF or more
-(20.2 fF on ``host_wr_addr[20]``), and ``scan_en`` with 35.5 fF. The clock
-pins load it with 2.8 fF (``clk_core``) and 8.5 fF (``pclk``).
+run r42 at SS the median input loads its driver with 1.7 fF. 34 inputs, most
+of them host tap address and data bits and source read data bits, load it
+with 10 fF or more (22.3 fF on ``host_wr_addr[19]``), and ``scan_en`` with
+25.6 fF. The clock pins load it with 2.8 fF (``clk_core``) and 8.1 fF
+(``pclk``).
 
 Power
 -----
 
 The block has no ring. Its supply pins are the straps of its M8 and M9
-mesh, 1.6 um wide, the two nets alternating at 2.6 um. On run r36 these are
+mesh, 1.6 um wide, the two nets alternating at 2.6 um. On run r42 these are
 27 M8 and 54 M9 straps of VDD and 26 M8 and 54 M9 straps of VSS, the M9
 straps running north to south over the core. The mesh reaches the cells
 through via ladders. The LEF leaves M8 and M9 free apart from these pins, so
@@ -128,7 +132,7 @@ straps. The supply is 0.70 V at TT.
 
 Static IR drop is judged with the chip's bumps assumed as 16 um pads on a
 40 um pitch for each rail, the VSS array offset from the VDD array by half a
-pitch in both directions and the whole centred on the die. On run r36 that
+pitch in both directions and the whole centred on the die. On run r42 that
 puts 21 pads of each rail over the block, the first VDD pad centred at
 (12.560, 21.280) um and the first VSS pad at (32.560, 41.280) um. The feed
 points under the pads are in ``signoff/power_sources.toml``, which ``flow/
@@ -144,18 +148,21 @@ within what its total budget leaves after the block's 2%.
 
 Sign-off 1.6d does not run its power and IR checks with the specification's
 figure of 0 mW for ``fakeregfile_128x64`` (added to the macro's own view),
-so on run r36 neither gave a figure. The project's check ``make ir-final``
+so on run r42 neither gave a figure. The project's check ``make ir-final``
 stands in. It runs the same static analysis on the routed layout, with each
 instance's power from sign-off's own power report and the specification's
-macro figures (246.6 mW in all on run r36, 183.9 mW of it in the macros).
-On run r36 it read 1.78% on VDD and 2.24% on VSS against 2%, the worst VSS
-drop at a lane 0 macro clock buffer at (39.42, 45.36) um. The block
-therefore does not meet its IR figure by its own check. Sign-off's own IR
-check, run on a scratch copy of the configuration with 0.001 mW in place of
-the regfile's 0 mW, read 1.50% on VDD and 1.89% on VSS on the same layout
-(worst at lane 0's tag RAM), so the two analyses disagree at that clock
-buffer by a third of a point. The item stays open until sign-off runs its
-own check with the specification's figures.
+macro figures (246.3 mW in all on run r42, 183.9 mW of it in the macros).
+On run r42 it read 1.79% on VDD and 1.97% on VSS against 2%, the worst VSS
+drop at the supply pin of lane 0's data RAM 6 at (54.24, 58.56) um. The
+block therefore meets its IR figure by its own check, narrowly on VSS. On
+run r36 the worst VSS drop (2.24%) was at a lane 0 macro clock buffer at
+(39.42, 45.36) um. Run r42 keeps the grid, floorplan and placement of run
+r36, and its tree step places each macro clock buffer under the nearest
+core M5 strap pair. Sign-off's own IR check was run on a scratch copy of the
+configuration, with 0.001 mW in place of the regfile's 0 mW, on the layout
+of run r36 only, where it read 1.50% on VDD and 1.89% on VSS (worst at
+lane 0's tag RAM). It was not run again on run r42. The item stays open
+until sign-off runs its own check with the specification's figures.
 
 Clocks
 ------
@@ -165,39 +172,41 @@ Clocks
 between the two needs balancing. The chip tree must deliver each clock to
 its pin early by the block's insertion. The port budgets count from the
 mean arrival at the block's registers, so that mean is what the chip
-balances against the registers that face the block. On run r36 sign-off
-found every ``clk_core`` port register within 18.7 ps of that mean at SS
-(limit 47.6 ps), and the clock slew at the registers 25.4 ps at most (at
+balances against the registers that face the block. On run r42 sign-off
+found every ``clk_core`` port register within 19.9 ps of that mean at SS
+(limit 47.6 ps), and the clock slew at the registers 25.8 ps at most (at
 TT, limit 60 ps).
 
 The constraints assume a ``BUFx4_ASAP7_75t_R`` at every input, the clock
 pins included, which gives the slew at the pin in the table. The trunk
 report reads the same functional constraints, so its figures assume the
 same driver. The figures are the arrivals at the registers and SRAM clock
-pins of run r36, with the constraints' derates of 5% (earliest early
+pins of run r42, with the constraints' derates of 5% (earliest early
 arrival, mean of the midpoints between early and late, and latest late
 arrival).
 
 ========  ======  ==========  ===============  ===============  ===============
 Clock     Corner  Pin slew    Minimum (ps)     Mean (ps)        Maximum (ps)
 ========  ======  ==========  ===============  ===============  ===============
-clk_core  SS      20.6 ps     277.0            319.1            368.1
-clk_core  TT      13.9 ps     211.5            244.8            283.9
-clk_core  FF      10.5 ps     176.0            205.4            239.9
-pclk      SS      42.0 ps     69.0             75.5             82.0
-pclk      TT      27.8 ps     51.1             55.9             60.8
-pclk      FF      20.3 ps     42.1             46.1             50.2
+clk_core  SS      20.5 ps     276.3            324.2            373.2
+clk_core  TT      13.8 ps     214.3            248.5            289.2
+clk_core  FF      10.5 ps     178.8            208.1            245.0
+pclk      SS      40.4 ps     68.2             74.6             81.1
+pclk      TT      26.7 ps     50.6             55.3             60.2
+pclk      FF      19.5 ps     41.8             45.7             49.9
 ========  ======  ==========  ===============  ===============  ===============
 
-On run r36 the earliest and the latest ``clk_core`` leaf are both
-registers. The SRAM clock pins are clocked ahead of their region's
-registers on purpose (design plan, section Clocks), and at SS their mean
-arrival is 14.7 to 25.9 ps ahead of their lane's mean. The models give the
-same insertion without derates as their minimum and maximum clock tree
-paths (on run r36 at the pin slews above, 287.5 to 344.8 ps at SS, 219.8 to
-266.7 ps at TT and 183.0 to 225.6 ps at FF for ``clk_core``). Liberty has
-no place for the mean, so each model states it in a comment in the clock
-pin.
+On run r42 the latest ``clk_core`` leaf is a register at every corner. The
+earliest is a register at FF, but at SS and TT it is the write clock pin
+of lane 2's data RAM 5 (``g_lane[2].u_lane.u_bank.g_data[5].u_data.u_macro``,
+pin ``wclk``), so at those corners the table's minimum is that pin's. The
+SRAM clock pins are clocked ahead of their region's registers on purpose
+(design plan, section Clocks), and at SS their mean arrival is 17.1 to 30.3
+ps ahead of their lane's mean. The models give the same insertion without
+derates as their minimum and maximum clock tree paths (on run r42 at the pin
+slews above, 287.4 to 349.8 ps at SS, 223.4 to 271.7 ps at TT and 186.0 to
+230.5 ps at FF for ``clk_core``). Liberty has no place for the mean, so each
+model states it in a comment in the clock pin.
 
 Constraints and port budgets
 ----------------------------
@@ -239,8 +248,8 @@ arcs of the reset synchronizers, which the files ask for with OpenSTA's
 
 In the written files each budget has the mean arrival of its corner added,
 since a port delay counts from the clock's edge at the port. For example the
-host tap inputs at SS on run r36 read ``-max 772.09`` (430 ps and the late
-mean arrival, 342.09 ps) and ``-min 296.08`` (the early one). The late
+host tap inputs at SS on run r42 read ``-max 777.48`` (430 ps and the late
+mean arrival, 347.48 ps) and ``-min 300.9`` (the early one). The late
 arrival is added where the outside's side of the path is late (an input's
 maximum, an output's minimum) and the early one elsewhere, so the budgets
 keep the derates of the clock path that sign-off gave them. The comment
@@ -249,15 +258,18 @@ corner.
 
 Sign-off itself measures the budgets against one register near the mean,
 and credits the clock path that the port's own register shares with it. The
-written files give no such credit, so they are mostly tighter. On run r36
-the tightest port check was 31.84 ps tighter than sign-off's at SS
-(``dst_wdata[98]`` setup), 23.14 ps at TT and 21.79 ps at FF (``scan_out[0]``
-hold). Sign-off's register sits 0.77 ps from the mean arrival at SS on run
-r36, and a path from an input to an output meets that distance at both
-ends. The paths from ``rst_core_n`` to the readies and valids that it gates
-are such paths, and there the written files were up to 1.54 ps looser than
-sign-off at SS. The abstract check allows 2 ps for this. The check of run
-r36 still allowed 1.5 ps, which is why it failed on 25 of these port checks.
+written files give no such credit, so they are mostly tighter. On run r42
+the tightest port check in the functional mode was 34.69 ps tighter than
+sign-off's at SS (``scan_out[15]`` setup), 34.78 ps at TT
+(``dst_wdata[248]`` hold) and 24.92 ps at FF (``scan_out[12]`` setup).
+Sign-off's register does not sit exactly at the mean arrival (0.77 ps from
+it at SS on run r36, not measured again on run r42), and a path from an
+input to an output meets that distance at both ends. The paths from
+``rst_core_n`` to the readies and valids that it gates are such paths, and
+on run r42 the written files were at most 0.19 ps looser than sign-off on
+them (at TT, ``src_arvalid`` and ``dst_bready``). The abstract check allows
+2 ps for this. On run r36 they were up to 1.54 ps looser at SS, and the
+check, which then allowed 1.5 ps, failed on 25 of these port checks.
 
 Resets
 ------
@@ -276,7 +288,7 @@ cycle in which the reset is asserted. When ``rst_core_n`` is asserted,
 ``dst_awvalid``, ``dst_wvalid``, ``dst_bready`` and ``cpl_valid`` fall, and
 when ``presetn`` is asserted ``apb_pready`` does. The chip therefore sees a
 path from each reset pin to these outputs, which the models carry. On run
-r36 the tightest is ``rst_core_n`` to ``host_wr_ready``, with 64.4 ps of
+r42 the tightest is ``rst_core_n`` to ``host_wr_ready``, with 56.6 ps of
 setup slack at SS in sign-off. The synchronizers' clear-to-output arcs are
 timed as data, so the synchronized reset reaches every register's reset
 input within the cycle of assertion. ``presetn`` reaches ``clk_core`` only
@@ -301,8 +313,8 @@ Ports                                    Clock     Chains
 =======================================  ========  ==================================================
 ``scan_en``                              none      Shift enable, held low in functional operation
 ``scan_in[15:0]``, ``scan_out[15:0]``    clk_core  Chains 0 to 15, with 1,623 flops in chains 0 to 7
-                                                   and 1,622 in chains 8 to 15 (run r36)
-``scan_in[16]``, ``scan_out[16]``        pclk      Chain 16, with 122 flops (run r36)
+                                                   and 1,622 in chains 8 to 15 (run r42)
+``scan_in[16]``, ``scan_out[16]``        pclk      Chain 16, with 122 flops (run r42)
 =======================================  ========  ==================================================
 
 Shift runs at 100 MHz on both clocks. Every stage inverts, because the
@@ -340,26 +352,26 @@ against 33.51 ps at 5.76 and 2.88 fF and 5 ps of input slew, the steepest
 part of its table). On top of that we allow 1 ps for the interpolation of
 the model's tables and the rounding of its values. A port fails when its
 slack differs by more than 1 ps plus 2.1 ps/fF times the sum of its own
-capacitance (inputs) and that of its clock pin. On run r36 that is 6.9 ps
-for a ``clk_core`` output and 49.2 ps for ``host_wr_addr[20]``.
+capacitance (inputs) and that of its clock pin. On run r42 that is 6.9 ps
+for a ``clk_core`` output and 53.7 ps for ``host_wr_addr[19]``.
 
-On run r36 every port passes but the listed ones. The largest differences
+On run r42 every port passes but the listed ones. The largest differences
 are on heavily loaded inputs, where the models read the setup slack of
-``host_wr_addr[19]`` 10.24 ps low at SS, 7.93 ps at TT and 5.86 ps at FF.
-The listed misses (``tests/abstract_open``, 9 port checks on run r36) are
+``host_wr_addr[19]`` 10.95 ps low at SS, 8.64 ps at TT and 6.38 ps at FF.
+The listed misses (``tests/abstract_open``, 9 port checks on run r42) are
 of two kinds:
 
 - ``presetn`` setup in both modes at every corner. The model writes the
   pin's latency-free crossing bound into ``clk_core`` as a setup check
-  against ``clk_core``, which reads 298.0 ps looser than flat at SS,
-  225.4 ps at TT and 185.5 ps at FF.
-- ``rst_core_n`` setup in scan shift, which the model reads 55.0 ps looser
-  than flat at SS, 42.6 ps at TT and 36.3 ps at FF. The cause has not been
+  against ``clk_core``, which reads 294.7 ps looser than flat at SS,
+  223.0 ps at TT and 183.4 ps at FF.
+- ``rst_core_n`` setup in scan shift, which the model reads 54.8 ps looser
+  than flat at SS, 42.5 ps at TT and 36.2 ps at FF. The cause has not been
   found.
 
 On a copy of the SS model with the clock-to-output arcs of ``cpl_data``
 made 10 ps late, the check fails on those 32 ports alone, in setup and in
-hold (64 failures on run r36).
+hold (64 failures on run r42).
 
 Typical-only macro views
 ------------------------
@@ -380,71 +392,71 @@ change to the trunk. Positions are cell origins. Arrivals in this section
 are late arrivals at SS unless stated, as the trunk report counts them.
 
 ==================================  ======================  =================  ==========
-Trunk cell (run r36)                Cell                    Position (um)      Input (ps)
+Trunk cell (run r42)                Cell                    Position (um)      Input (ps)
 ==================================  ======================  =================  ==========
 ``clk_core_root_buffer``            BUFx16f_ASAP7_75t_SL    143.37, 139.72     6.3
-``clk_core_lane0_arm_buffer``       BUFx12f_ASAP7_75t_SL    148.18, 93.56      38.2
-``clk_core_lane1_arm_buffer``       BUFx6f_ASAP7_75t_SL     148.93, 93.56      38.1
-``clk_core_lane2_arm_buffer``       BUFx12f_ASAP7_75t_SL    148.93, 94.09      38.2
-``clk_core_shared_arm_buffer``      BUFx6f_ASAP7_75t_SL     148.28, 93.02      38.1
-``clk_core_always_on_arm_buffer``   BUFx12f_ASAP7_75t_SL    146.50, 93.02      38.0
-``clk_core_lane0_tap_buffer``       BUFx6f_ASAP7_75t_SL     142.78, 94.09      57.7
-``clk_core_lane1_tap_buffer``       BUFx6f_ASAP7_75t_SL     151.58, 94.09      57.5
-``clk_core_lane2_tap_buffer``       BUFx6f_ASAP7_75t_SL     153.68, 94.09      57.2
-``clk_core_shared_tap_buffer``      BUFx6f_ASAP7_75t_SL     150.77, 93.28      57.2
+``clk_core_lane0_arm_buffer``       BUFx12f_ASAP7_75t_SL    148.18, 93.56      37.9
+``clk_core_lane1_arm_buffer``       BUFx6f_ASAP7_75t_SL     148.93, 93.56      37.9
+``clk_core_lane2_arm_buffer``       BUFx12f_ASAP7_75t_SL    148.93, 94.09      38.0
+``clk_core_shared_arm_buffer``      BUFx6f_ASAP7_75t_SL     148.28, 93.02      37.9
+``clk_core_always_on_arm_buffer``   BUFx12f_ASAP7_75t_SL    146.50, 93.02      37.8
+``clk_core_lane0_tap_buffer``       BUFx6f_ASAP7_75t_SL     142.78, 94.09      57.1
+``clk_core_lane1_tap_buffer``       BUFx6f_ASAP7_75t_SL     151.58, 94.09      57.3
+``clk_core_lane2_tap_buffer``       BUFx6f_ASAP7_75t_SL     153.68, 94.09      56.9
+``clk_core_shared_tap_buffer``      BUFx6f_ASAP7_75t_SL     150.77, 93.28      57.0
 ==================================  ======================  =================  ==========
 
 The trunk nets to the gates carry the rule ``clock_trunk``, double width
-and double spacing on M4 to M7 (9 nets on run r36). The always-on arm and
+and double spacing on M4 to M7 (9 nets on run r42). The always-on arm and
 the trees below the gates are routed on the default rule.
 
-Gate inputs on run r36 (ps):
+Gate inputs on run r42 (ps):
 
 ======  =====  =====  =====  ======  ======
 Corner  lane0  lane1  lane2  shared  Spread
 ======  =====  =====  =====  ======  ======
-SS      72.8   72.6   72.1   72.3    0.6
-TT      56.8   56.4   56.3   56.1    0.6
-FF      49.1   48.4   48.6   48.2    0.9
+SS      72.1   72.5   71.8   72.0    0.7
+TT      56.3   56.3   56.1   56.0    0.4
+FF      48.6   48.4   48.5   48.0    0.6
 ======  =====  =====  =====  ======  ======
 
-Leaves of each region on run r36 (late arrivals, ps):
+Leaves of each region on run r42 (late arrivals, ps):
 
 =========  =============  ======  ==============================  ==============================
 Region     Flops          SRAMs   SS minimum, mean, maximum       FF minimum, mean, maximum
 =========  =============  ======  ==============================  ==============================
-always_on  420            0       340.9, 344.7, 349.1             207.8, 213.3, 217.6
-lane0      4,062          21      316.2, 342.7, 361.7             201.7, 219.5, 236.1
-lane1      4,062          21      328.2, 349.0, 367.9             202.2, 219.7, 236.2
-lane2      4,062          21      317.0, 349.9, 368.1             206.2, 226.3, 239.9
-shared     13,362         1       319.5, 337.3, 363.5             201.6, 217.5, 239.6
-pclk       130            0       80.9, 81.5, 82.0                49.0, 49.6, 50.2
+always_on  420            0       337.0, 341.0, 345.3             206.9, 211.1, 215.1
+lane0      4,062          21      329.7, 356.4, 372.4             208.5, 224.8, 238.2
+lane1      4,062          21      331.9, 355.8, 373.2             206.1, 225.8, 245.0
+lane2      4,062          21      315.9, 354.5, 372.1             207.2, 229.9, 244.8
+shared     13,362         1       324.9, 340.2, 362.3             204.7, 218.6, 237.4
+pclk       130            0       80.1, 80.6, 81.1                48.7, 49.2, 49.9
 =========  =============  ======  ==============================  ==============================
 
-Against the specification's limits on run r36 (trunk report):
+Against the specification's limits on run r42 (trunk report):
 
 ==========================  ============  ==========  ============  ==========  =========
 Figure                      SS            SS margin   FF            FF margin   Limit
 ==========================  ============  ==========  ============  ==========  =========
-clk_core insertion          368.1 ps      11.9 ps     239.9 ps      140.1 ps    380 ps
-clk_core skew               51.8 ps       8.2 ps      38.2 ps       21.8 ps     60 ps
-Gate input spread           0.6 ps        24.4 ps     0.9 ps        24.1 ps     25 ps
+clk_core insertion          373.2 ps      6.8 ps      245.0 ps      135.0 ps    380 ps
+clk_core skew               57.3 ps       2.7 ps      40.3 ps       19.7 ps     60 ps
+Gate input spread           0.7 ps        24.3 ps     0.6 ps        24.4 ps     25 ps
 ==========================  ============  ==========  ============  ==========  =========
 
 Each gate's enable is launched by a register at the leaves and checked at
 the gate's own input, earlier by the whole subtree, so it loses that delay
 from its cycle. Since the gates are forced on from registers, the latest
-start of every gate on run r36 is the CLOCK_FORCE register, with the
+start of every gate on run r42 is the CLOCK_FORCE register, with the
 synchronizers counted or not. The figures are from the functional mode at
 SS.
 
 ======  ===============================================  ===========  ==========
 Gate    Latest start                                     Lost (ps)    Slack (ps)
 ======  ===============================================  ===========  ==========
-lane0   ``u_config.cfg_clock_force``                     284.18       190.79
-lane1   ``u_config.cfg_clock_force``                     284.40       169.47
-lane2   ``u_config.cfg_clock_force``                     284.75       179.63
-shared  ``u_config.cfg_clock_force``                     284.69       162.78
+lane0   ``u_config.cfg_clock_force``                     281.11       164.37
+lane1   ``u_config.cfg_clock_force``                     280.88       172.10
+lane2   ``u_config.cfg_clock_force``                     281.39       160.76
+shared  ``u_config.cfg_clock_force``                     281.30       150.83
 ======  ===============================================  ===========  ==========
 
 Figures and their sources
@@ -488,12 +500,16 @@ Gate enables                             ``TRUNK ... enable`` lines
 Not checked
 -----------
 
-The block is not signed off. On run r36 sign-off's power check stopped and
-its IR check is open, and ``make ir-final`` reads 2.24% on VSS against 2%.
-The time that ``make handoff`` takes was not measured on run r36. The scan
-chains of the handed-off netlist are checked by the scan shift simulation
-of the final netlist (``make scan-shift-final``), not by ``make handoff``.
-The tolerance of the abstract check is a bound, not a measured error, so a
-model error of up to 6.9 ps on a ``clk_core`` output, and more on a heavily
-loaded input, would pass it. The chip tree's own slew at the clock pins was
-not varied, and every figure above assumes the constraints' driver.
+The block is not signed off. On run r42 sign-off's power and IR checks are
+open, and the static drop rests on ``make ir-final`` (1.97% on VSS against
+2%), since sign-off's own IR figure is of run r36's layout only. The
+sign-off report in the build of run r42 records no checksum of the final DEF
+or GDS, so on that run the identity check compared neither file with
+sign-off's (both matched on run r36). The time that ``make handoff`` takes
+was not measured on run r42. The scan chains of the handed-off netlist are
+checked by the scan shift simulation of the final netlist (``make
+scan-shift-final``), not by ``make handoff``. The tolerance of the abstract
+check is a bound, not a measured error, so a model error of up to 6.9 ps on
+a ``clk_core`` output, and more on a heavily loaded input, would pass it.
+The chip tree's own slew at the clock pins was not varied, and every figure
+above assumes the constraints' driver.
