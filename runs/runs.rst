@@ -386,3 +386,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - 17,007 cells and 10,915 macros
      - ``r42_signoff.rst``
+   * - r43 release run on r42's build
+     - whole sign-off run with --release (SIGNOFF FAIL on power and ir, stopped by the command)
+     - +22.4
+     - 0
+     - +5.4
+     - as r42
+     - 0 (router and DRC), LVS clean
+     - as r42
+     - ``r43_release.rst``
