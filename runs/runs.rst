@@ -395,3 +395,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - as r42
      - ``r43_release.rst``
+   * - r44 make signoff from an empty build folder at e5fb244
+     - GDS, whole sign-off run (SIGNOFF OPEN, open: power and ir), own checks all pass; same DEF and database as r42
+     - +22.4
+     - 0
+     - +5.4
+     - as r42
+     - 0 (router and DRC), LVS clean
+     - as r42
+     - ``r44_signoff_clean.rst``
