@@ -78,8 +78,9 @@ Abstract check         The port paths agree, through each model and flat (below)
 =====================  ==============================================================================
 
 On run r42 the three checks passed, the abstract check with its 9 listed
-misses (section Timing models) and the identity check without the
-comparison against sign-off's checksums (section Not checked). ``make
+misses (section Timing models). Run r44 built the same layout again from
+an empty build folder in the checkout, and there the identity check also
+compared the routed DEF and GDS with the checksums that sign-off recorded. ``make
 handoff-check-case``, ``make handoff-identity-case`` and
 ``make abstract-check-case`` run each check on bad inputs, on which it must
 fail. The DEF comparison alone would not do, because on run r25 the
@@ -502,10 +503,7 @@ Not checked
 
 The block is not signed off. On run r42 sign-off's power and IR checks are
 open, and the static drop rests on ``make ir-final`` (1.97% on VSS against
-2%), since sign-off's own IR figure is of run r36's layout only. The
-sign-off report in the build of run r42 records no checksum of the final DEF
-or GDS, so on that run the identity check compared neither file with
-sign-off's (both matched on run r36). The time that ``make handoff`` takes
+2%), since sign-off's own IR figure is of run r36's layout only. The time that ``make handoff`` takes
 was not measured on run r42. The scan chains of the handed-off netlist are
 checked by the scan shift simulation of the final netlist (``make
 scan-shift-final``), not by ``make handoff``. The tolerance of the abstract
