@@ -243,8 +243,10 @@ change.
      - The lane gates stand at the middle of their registers' span, every
        clock cell is SLVT, subtree wires are at most 60 um between two tree
        cells, and the repair stage swaps data cells only. The plan states the
-       insertion budget as built.
-     - trunk report (``make clock-report``) of runs r28 and r36; the
+       insertion budget as built. The margin left is 11.9 ps on run r36 and
+       6.8 ps on run r42, short of the 20 ps aimed at, and is listed as a
+       weakness.
+     - trunk report (``make clock-report``) of runs r28, r36 and r42; the
        repair stage fails if a clock cell's master changes
    * - L3
      - The equivalence job treated every X of the RTL as a free value,
