@@ -33,8 +33,7 @@ set supply_volts $::env(IR_VOLTS)
 
 # On a routed layout the power of every instance can come from the power
 # report of a sign-off run (IR_POWER_TSV, in watts), to which the macros get
-# their macro_mw as sign-off adds it. This stands in for sign-off's own ir
-# check where that cannot run.
+# their macro_mw as sign-off adds it.
 set power_tsv [expr { [info exists ::env(IR_POWER_TSV)] ? $::env(IR_POWER_TSV) : "" }]
 set prefix [expr { [info exists ::env(IR_PREFIX)] ? $::env(IR_PREFIX) : "ir" }]
 
@@ -225,14 +224,8 @@ foreach net {VDD VSS} {
 }
 puts [format "ir: macros %.1f mW (%.1f mW from their views), cells %.1f mW" [expr { 1000.0 * $macro_total }] \
   [expr { 1000.0 * $view_total }] [expr { 1000.0 * $cell_watts }]]
-# The estimate runs every clock ungated and shares the cells' power evenly,
-# so it reads high and only the routed layout's figure is judged.
-if { $power_tsv eq "" } {
-  puts "IR ESTIMATE [expr { $failed ? {over} : {within} }] the limit"
-  exit 0
-}
-if { $failed } {
-  puts "IR FAIL"
-  exit 1
-}
-puts "IR PASS"
+# Sign-off's ir check judges the drop. Both figures here are estimates: at
+# the floorplan every clock runs ungated and the cells' power is shared out
+# evenly, and on the routed layout the grid's resistances are the platform's
+# and not those of sign-off's analysis, so that figure reads higher.
+puts "IR ESTIMATE [expr { $failed ? {over} : {within} }] the limit"

@@ -18,11 +18,13 @@ top_supply_layer = "M9"
 # Static IR drop assumes 3 mW for each 128x64 macro and 5 mW for the
 # descriptor RAM. Sign-off adds macro_mw to the power of the macro's own
 # timing view at the workload, so no macro may count less than its figure.
-# The regfile view already carries about 5.6 mW at 1.05 GHz (1.345 pJ on each
-# edge of both clock pins), so nothing is added to it. The tag and descriptor
-# RAM views carry about 2.8 mW, so each gets its whole figure on top.
+# The regfile view already carries about 5.3 mW at the workload (1.345 pJ on
+# each edge of both clock pins at 1.05 GHz), more than 3 mW. Sign-off takes
+# only a figure above zero, so the regfile gets 0.01 mW, the least that is
+# added to any macro. The tag and descriptor RAM views carry about 2.8 mW,
+# so each gets its whole figure on top.
 [power]
-macro_mw.fakeregfile_128x64 = 0.0
+macro_mw.fakeregfile_128x64 = 0.01
 macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeram_256x128 = 5.0
 
