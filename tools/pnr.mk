@@ -147,8 +147,8 @@ ir-floorplan: $(LAYOUT_DIR)/floorplan.def
 	|| { tail -20 $(LAYOUT_DIR)/ir_floorplan.log; exit 1; }
 	@grep '^ir:\|^IR ' $(LAYOUT_DIR)/ir_floorplan.log
 
-# Static IR on the routed layout, with each instance's power from the whole
-# sign-off run's power report (make signoff runs it after that run)
+# Static IR estimate on the routed layout, with each instance's power from the whole
+# sign-off run's power report (make signoff prints it after that run)
 IR_POWER_TSV ?= $(if $(BUILD),$(BUILD),build)/signoff/power/instances.tsv
 
 ir-final: $(LAYOUT_DIR)/final.def
