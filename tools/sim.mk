@@ -22,3 +22,39 @@ bench:
 	    --cache $(BENCH_DIR)/cache $$args +period_ns=$$period > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	  tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
 	done
+
+# Reset runs from a random two-state start
+#
+# The design starts in a random two-state state, drawn from the seed, with
+# the bench's own variables as declared. Each seed runs every entry of
+# RANDOM_START_RUNS and passes as a bench run does, so a design assertion
+# that fires fails it through the exit code.
+RANDOM_START_DIR ?= $(BUILD)/random_start
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
+RANDOM_START_RUNS ?= reset_core reset_apb
+
+.PHONY: bench-random-start
+
+# $(1): the option file of the bench, $(2): the folder of the logs
+define random_start_runs
+	@mkdir -p $(2)
+	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	failed=0; \
+	for seed in $(RANDOM_START_SEEDS); do for run in $(RANDOM_START_RUNS); do \
+	  log=$(2)/$$run.seed$$seed.log; \
+	  poppy sim -f $(1) -v $(BENCH_CELLS) --top occlusion_pme_tb --seed $(BENCH_SEED) --threads $(THREADS) \
+	    --cache $(2)/cache --two-state=random:$$seed --two-state-module occlusion_pme \
+	    +test=$$run +period_ns=$$period > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
+	    echo "random start $$seed, $$run: pass"; \
+	  else \
+	    echo "random start $$seed, $$run: FAIL (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; done; \
+	echo "$$failed failed" > $(2)/failed.txt
+endef
+
+bench-random-start:
+	$(call random_start_runs,tb/bench.f,$(RANDOM_START_DIR))
+	@test "$$(cat $(RANDOM_START_DIR)/failed.txt)" = "0 failed" || { \
+	  grep -h -A1 -E '^ERROR: ' $(RANDOM_START_DIR)/*.log | head -n 20; exit 1; }
