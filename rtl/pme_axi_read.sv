@@ -228,15 +228,20 @@ module pme_axi_read
     end
   end
 
+  // Checks from the first reset on. Only they read the flag, so synthesis
+  // drops it.
+  logic reset_applied = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_applied <= reset_applied || rst;
+    if (reset_applied && !rst) begin
       fifo_room: assert (!(taken && second_valid));
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_credit_check
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (reset_applied && !rst) begin
         credit_in_range: assert (!(rbus_credit[lane] && credit[lane] == CREDIT_W'(R_BUFFER)));
       end
     end

@@ -196,15 +196,23 @@ module pme_host_tap
     end
   end
 
+  // Checks from the first reset on. Only they read the flag, so synthesis
+  // drops it.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    reset_applied <= reset_applied || rst;
+  end
+
   // the first fixed latency: a write in H0 has its hit registered one cycle later
   hit_follows_port_register : assert property (
-    @(posedge clk_core) disable iff (rst)
+    @(posedge clk_core) disable iff (rst || !reset_applied)
     h0_valid |=> h1_valid && hit_line == $past(h0_line) && hit_valid == $past(lane_hit)
   );
 
   // the overlap rule leaves at most one slot per source page
   single_slot_per_page : assert property (
-    @(posedge clk_core) disable iff (rst)
+    @(posedge clk_core) disable iff (rst || !reset_applied)
     h0_valid |-> $onehot0(slot_hit)
   );
 

@@ -56,8 +56,13 @@ module pme_lane_bank
     .write_mask    (host_be | {BE_W{write_fresh}})
   );
 
+  // Checks from the first reset on. Only they read the flag, so synthesis
+  // drops it.
+  logic reset_applied = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_applied <= reset_applied || rst;
+    if (reset_applied && !rst) begin
       bank_read_apart_from_write: assert (!(read_valid && write_valid && read_entry == write_entry));
     end
   end

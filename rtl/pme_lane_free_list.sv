@@ -64,8 +64,14 @@ module pme_lane_free_list
 
   assign all_free = &free_q;
 
+  // Checks from the first reset on. The flag starts at 0 in every simulator,
+  // also from a random two-state start, so no check judges state that the
+  // reset has not set yet. Only the checks read it, and synthesis drops it.
+  logic reset_applied = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_applied <= reset_applied || rst;
+    if (reset_applied && !rst) begin
       entry_allocated_once: assert (!alloc || (pick_valid && free_q[pick_entry]));
       entry_released_once_a: assert (!release_a || !free_q[release_a_entry]);
       entry_released_once_b: assert (!release_b || !free_q[release_b_entry]);

@@ -414,19 +414,27 @@ module pme_lane_line_update
 
   assign busy = m1_valid || m2_valid || w_host || w_field_write || w_init || hole_request || holes_sent != '0;
 
+  // Checks from the first reset on. Only they read the flag, so synthesis
+  // drops it.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_applied <= reset_applied || rst;
+  end
+
   // Stage numbers of the host path: the tap registers the hit in H1, we
   // register it in H2 (M0 here), decide it in H4 (M2) and write the bank in
   // H5 (W). A merge decided after it reads the bank in H6 at the earliest,
   // well within the nine-cycle visibility bound.
   // The tap admits a write only with a bank credit for every lane, so a
   // fresh entry is always there when a hit needs one.
-  host_entry_available: assert property (@(posedge clk) disable iff (rst)
+  host_entry_available: assert property (@(posedge clk) disable iff (rst || !reset_applied)
     !alloc || pick_valid);
-  host_in_h3: assert property (@(posedge clk) disable iff (rst)
+  host_in_h3: assert property (@(posedge clk) disable iff (rst || !reset_applied)
     host_valid |=> (m1_valid && m1.op == OP_HOST));
-  host_decided_in_h4: assert property (@(posedge clk) disable iff (rst)
+  host_decided_in_h4: assert property (@(posedge clk) disable iff (rst || !reset_applied)
     (m1_valid && m1.op == OP_HOST) |=> (m2_valid && m2.op == OP_HOST));
-  host_bank_written_in_h5: assert property (@(posedge clk) disable iff (rst)
+  host_bank_written_in_h5: assert property (@(posedge clk) disable iff (rst || !reset_applied)
     (m2_valid && m2.op == OP_HOST && !host_drop) |=> bank_write);
 
 endmodule

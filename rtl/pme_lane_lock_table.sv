@@ -55,8 +55,13 @@ module pme_lane_lock_table
   assign lookup_line = line_q[lookup_index];
   assign busy = |used_q;
 
+  // Checks from the first reset on. Only they read the flag, so synthesis
+  // drops it.
+  logic reset_applied = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_applied <= reset_applied || rst;
+    if (reset_applied && !rst) begin
       lock_alloc_free: assert (!alloc || free_found);
       lock_release_used: assert (!release_valid || used_q[release_index]);
     end

@@ -110,8 +110,13 @@ module pme_lane_r_buffer
   assign pend_valid = (pending != '0);
   assign busy = (held != '0);
 
+  // Checks from the first reset on. Only they read the flag, so synthesis
+  // drops it.
+  logic reset_applied = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_applied <= reset_applied || rst;
+    if (reset_applied && !rst) begin
       beat_has_credit: assert (!(r_valid && held == COUNT_W'(R_BUFFER)));
     end
   end

@@ -186,8 +186,13 @@ module pme_lane_walker
 
   assign busy = ar_valid || lock_busy || (granted != '0);
 
+  // Checks from the first reset on. Only they read the flag, so synthesis
+  // drops it.
+  logic reset_applied = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_applied <= reset_applied || rst;
+    if (reset_applied && !rst) begin
       ar_register_free: assert (!decide || !ar_valid || ar_ready);
     end
   end

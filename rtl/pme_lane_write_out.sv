@@ -201,8 +201,13 @@ module pme_lane_write_out
 
   assign busy = (job_count != '0) || out_valid || w_valid || (b_count != '0);
 
+  // Checks from the first reset on. Only they read the flag, so synthesis
+  // drops it.
+  logic reset_applied = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_applied <= reset_applied || rst;
+    if (reset_applied && !rst) begin
       job_queue_room: assert (!job_push || job_count != 3'(JOBS) || issue);
       response_expected: assert (!b_valid || b_count != '0);
     end

@@ -457,7 +457,15 @@ module pme_scheduler
     .lane_warm      (lane_warm)
   );
 
+  // Checks from the first reset on. Only they read the flag, so synthesis
+  // drops it.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_applied <= reset_applied || rst;
+  end
+
   // a slot is never loaded behind the scan's back
-  load_outside_scan : assert property (@(posedge clk) disable iff (rst) fire |-> !scanning);
+  load_outside_scan : assert property (@(posedge clk) disable iff (rst || !reset_applied) fire |-> !scanning);
 
 endmodule

@@ -165,8 +165,13 @@ module pme_write_chain_stage
     end
   end
 
+  // Checks from the first reset on. Only they read the flag, so synthesis
+  // drops it.
+  logic reset_applied = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_applied <= reset_applied || rst;
+    if (reset_applied && !rst) begin
       one_source: assert (!(w_ready && in_ready));
       push_has_room: assert (!(push && filled[1]));
     end
