@@ -58,3 +58,26 @@ bench-random-start:
 	$(call random_start_runs,tb/bench.f,$(RANDOM_START_DIR))
 	@test "$$(cat $(RANDOM_START_DIR)/failed.txt)" = "0 failed" || { \
 	  grep -h -A1 -E '^ERROR: ' $(RANDOM_START_DIR)/*.log | head -n 20; exit 1; }
+
+# The failing case: a copy of the RTL with the checks guarded by the reset
+# alone, as before they waited for the first reset. The runs must fail, and
+# the free list's release check must be among the failures.
+RANDOM_START_CASE := $(BUILD)/random_start_case
+
+.PHONY: bench-random-start-case
+
+bench-random-start-case:
+	rm -rf $(RANDOM_START_CASE)
+	mkdir -p $(RANDOM_START_CASE)
+	cp -r rtl $(RANDOM_START_CASE)/rtl
+	sed -i -e 's/if (reset_applied && !rst) begin/if (!rst) begin/' \
+	  -e 's/disable iff (rst || !reset_applied)/disable iff (rst)/' $(RANDOM_START_CASE)/rtl/*.sv
+	! grep -q -E 'reset_applied &&|\|\| !reset_applied' $(RANDOM_START_CASE)/rtl/*.sv
+	! cmp -s rtl/pme_lane_free_list.sv $(RANDOM_START_CASE)/rtl/pme_lane_free_list.sv
+	sed 's|^rtl/|$(RANDOM_START_CASE)/rtl/|' tb/bench.f > $(RANDOM_START_CASE)/bench.f
+	$(call random_start_runs,$(RANDOM_START_CASE)/bench.f,$(RANDOM_START_CASE))
+	@if [ "$$(cat $(RANDOM_START_CASE)/failed.txt)" = "0 failed" ]; then \
+	  echo "bench-random-start-case: every run passed with the old guards" >&2; exit 1; fi
+	@grep -l -E 'u_free_list\.entry_released_once_[ab]' $(RANDOM_START_CASE)/*.log > /dev/null || { \
+	  echo "bench-random-start-case: no free-list release check fired" >&2; exit 1; }
+	@echo "bench-random-start-case: failed as expected ($$(cat $(RANDOM_START_CASE)/failed.txt) of $$(ls $(RANDOM_START_CASE)/*.log | wc -l) runs)"
