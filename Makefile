@@ -74,7 +74,7 @@ power-sources: $(BUILD)/layout/floorplan.def
 ci:
 	$(MAKE) -j 3 ci-rtl ci-layout
 
-ci-rtl: signoff-ci xreset xreset-case mutant-proofs mutant-proofs-case
+ci-rtl: signoff-ci xreset xreset-case bench-random-start bench-random-start-case mutant-proofs mutant-proofs-case
 
 ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan check-floorplan-case place-report \
 	signoff-early final equivalence-final signoff-layout
