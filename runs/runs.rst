@@ -404,3 +404,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - as r42
      - ``r44_signoff_clean.rst``
+   * - r45 design checks qualified on the first reset (RTL only)
+     - synthesis (netlist byte for byte that of r44), reset runs from random starts, bench, four-state reset, equivalence
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - ``r45_reset_qualified_assertions.rst``
