@@ -22,3 +22,62 @@ bench:
 	    --cache $(BENCH_DIR)/cache $$args +period_ns=$$period > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	  tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
 	done
+
+# Reset runs from a random two-state start
+#
+# The design starts in a random two-state state, drawn from the seed, with
+# the bench's own variables as declared. Each seed runs every entry of
+# RANDOM_START_RUNS and passes as a bench run does, so a design assertion
+# that fires fails it through the exit code.
+RANDOM_START_DIR ?= $(BUILD)/random_start
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
+RANDOM_START_RUNS ?= reset_core reset_apb
+
+.PHONY: bench-random-start
+
+# $(1): the option file of the bench, $(2): the folder of the logs
+define random_start_runs
+	@mkdir -p $(2)
+	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	failed=0; \
+	for seed in $(RANDOM_START_SEEDS); do for run in $(RANDOM_START_RUNS); do \
+	  log=$(2)/$$run.seed$$seed.log; \
+	  poppy sim -f $(1) -v $(BENCH_CELLS) --top occlusion_pme_tb --seed $(BENCH_SEED) --threads $(THREADS) \
+	    --cache $(2)/cache --two-state=random:$$seed --two-state-module occlusion_pme \
+	    +test=$$run +period_ns=$$period > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
+	    echo "random start $$seed, $$run: pass"; \
+	  else \
+	    echo "random start $$seed, $$run: FAIL (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; done; \
+	echo "$$failed failed" > $(2)/failed.txt
+endef
+
+bench-random-start:
+	$(call random_start_runs,tb/bench.f,$(RANDOM_START_DIR))
+	@test "$$(cat $(RANDOM_START_DIR)/failed.txt)" = "0 failed" || { \
+	  grep -h -A1 -E '^ERROR: ' $(RANDOM_START_DIR)/*.log | head -n 20; exit 1; }
+
+# The failing case: a copy of the RTL with the checks guarded by the reset
+# alone, as before they waited for the first reset. The runs must fail, and
+# the free list's release check must be among the failures.
+RANDOM_START_CASE := $(BUILD)/random_start_case
+
+.PHONY: bench-random-start-case
+
+bench-random-start-case:
+	rm -rf $(RANDOM_START_CASE)
+	mkdir -p $(RANDOM_START_CASE)
+	cp -r rtl $(RANDOM_START_CASE)/rtl
+	sed -i -e 's/if (reset_applied && !rst) begin/if (!rst) begin/' \
+	  -e 's/disable iff (rst || !reset_applied)/disable iff (rst)/' $(RANDOM_START_CASE)/rtl/*.sv
+	! grep -q -E 'reset_applied &&|\|\| !reset_applied' $(RANDOM_START_CASE)/rtl/*.sv
+	! cmp -s rtl/pme_lane_free_list.sv $(RANDOM_START_CASE)/rtl/pme_lane_free_list.sv
+	sed 's|^rtl/|$(RANDOM_START_CASE)/rtl/|' tb/bench.f > $(RANDOM_START_CASE)/bench.f
+	$(call random_start_runs,$(RANDOM_START_CASE)/bench.f,$(RANDOM_START_CASE))
+	@if [ "$$(cat $(RANDOM_START_CASE)/failed.txt)" = "0 failed" ]; then \
+	  echo "bench-random-start-case: every run passed with the old guards" >&2; exit 1; fi
+	@grep -l -E 'u_free_list\.entry_released_once_[ab]' $(RANDOM_START_CASE)/*.log > /dev/null || { \
+	  echo "bench-random-start-case: no free-list release check fired" >&2; exit 1; }
+	@echo "bench-random-start-case: failed as expected ($$(cat $(RANDOM_START_CASE)/failed.txt) of $$(ls $(RANDOM_START_CASE)/*.log | wc -l) runs)"
