@@ -170,14 +170,16 @@ foreach mode $modes {
       }
       lassign $entry direction flat_setup flat_hold
       lassign [dict get $abstract $port] - abstract_setup abstract_hold
-      if {![dict exists $pins $port]} {
-        report FAIL abstract "$mode $corner $port is no pin of the model"
+      lassign [split $port @] pin row_clock
+      if {![dict exists $pins $pin]} {
+        report FAIL abstract "$mode $corner $pin is no pin of the model"
         continue
       }
-      set pin_ff [expr {$direction eq "input" ? [dict get $pins $port capacitance] : 0.0}]
+      set pin_ff [expr {$direction eq "input" ? [dict get $pins $pin capacitance] : 0.0}]
       set clock_ff 0.0
-      foreach clock [dict get $pins $port clocks] {
-        if {[dict exists $pins $clock] && $clock ne $port} {
+      set clocks [expr {$row_clock eq "" ? [dict get $pins $pin clocks] : [list $row_clock]}]
+      foreach clock $clocks {
+        if {[dict exists $pins $clock] && $clock ne $pin} {
           set clock_ff [expr {max($clock_ff, [dict get $pins $clock capacitance])}]
         }
       }
