@@ -135,6 +135,7 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).lib: $(HANDOFF_WORK)/model_$(1)_$(2).
 	$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(2).spef flow/write_views.tcl
 	VIEW_STEP=model VIEW_DB=$(HANDOFF_DB) VIEW_CORNER=$(2) VIEW_LIBS="$(2) {$$(HANDOFF_LIBS_$(2))}" \
 	VIEW_SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(2).spef VIEW_SDC=$$< VIEW_LIB=$$@ \
+	VIEW_RAW_LIB=$(HANDOFF_WORK)/raw_$(1)_$(2).lib VIEW_IDEAL_LIB=$(HANDOFF_WORK)/ideal_$(1)_$(2).lib \
 	VIEW_LIB_NAME=$(HANDOFF_DESIGN)_$(1)_$(2) VIEW_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt \
 	$(HANDOFF_TIME) -o $(HANDOFF_DIR)/logs/model_$(1)_$(2).time $$(HANDOFF_RUN) flow/write_views.tcl \
 	  > $(HANDOFF_DIR)/logs/model_$(1)_$(2).log 2>&1 \
@@ -169,8 +170,13 @@ abstract-check: $(ABSTRACT_RESULTS)
 	status=$$?; grep '^\(PASS\|FAIL\|OPEN\|NOTE\|CHECK\)' $(HANDOFF_DIR)/check_abstract.log; exit $$status
 
 # The check must fail on a model of the functional mode at SS whose
-# clock-to-output arcs on cpl_data are 10 ps late, on those ports alone
+# clock-to-output arcs on cpl_data are 10 ps late, on those ports alone, and
+# on that mode's model as the writer gives it, whose setup arcs from the
+# resets into the other clock count that clock's latency, on those alone.
+# rst_core_n's arc into pclk is hidden behind its clk_core setup in the
+# pin's own row, so it must fail in its row for pclk.
 ABSTRACT_CASE_DIR = $(HANDOFF_DIR)/abstract_case
+ABSTRACT_RAW_CASE_DIR = $(HANDOFF_DIR)/abstract_raw_case
 abstract-check-case: $(HANDOFF_WORK)/ports_flat_func_SS.txt $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_SS.lib
 	@mkdir -p $(ABSTRACT_CASE_DIR)/work
 	tclsh scripts/skew_lib.tcl 'cpl_data\[*\]' 10 $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_SS.lib \
@@ -189,6 +195,24 @@ abstract-check-case: $(HANDOFF_WORK)/ports_flat_func_SS.txt $(HANDOFF_DIR)/$(HAN
 	  || { echo "abstract-check-case: cpl_data was not failed"; exit 1; }; \
 	! grep '^FAIL abstract ' $(ABSTRACT_CASE_DIR)/check.log | grep -v ' cpl_data\[' \
 	  || { echo "abstract-check-case: a port other than cpl_data failed"; exit 1; }
+	@mkdir -p $(ABSTRACT_RAW_CASE_DIR)/work
+	cp $(HANDOFF_WORK)/raw_func_SS.lib $(ABSTRACT_RAW_CASE_DIR)/$(HANDOFF_DESIGN)_func_SS.lib
+	cp $(HANDOFF_WORK)/ports_flat_func_SS.txt $(ABSTRACT_RAW_CASE_DIR)/work/
+	ABSTRACT_VIEW=abstract ABSTRACT_LIBS="$(HANDOFF_LIBS_SS)" ABSTRACT_MODEL=$(ABSTRACT_RAW_CASE_DIR)/$(HANDOFF_DESIGN)_func_SS.lib \
+	ABSTRACT_TOP=$(HANDOFF_WORK)/top.v ABSTRACT_TOP_NAME=$(ABSTRACT_TOP) ABSTRACT_DESIGN=$(HANDOFF_DESIGN) \
+	ABSTRACT_SDC=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_SS.sdc PORT_SLACKS=$(ABSTRACT_RAW_CASE_DIR)/work/ports_abstract_func_SS.txt \
+	$(HANDOFF_RUN) scripts/check_abstract.tcl > $(ABSTRACT_RAW_CASE_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(ABSTRACT_RAW_CASE_DIR)/abstract.log; exit 1; }
+	@status=0; tclsh scripts/compare_ports.tcl $(ABSTRACT_RAW_CASE_DIR)/work $(ABSTRACT_RAW_CASE_DIR) $(HANDOFF_DESIGN) \
+	  $(ABSTRACT_OPEN) func SS > $(ABSTRACT_RAW_CASE_DIR)/check.log 2>&1 || status=$$?; \
+	grep '^\(PASS\|FAIL\|OPEN\|CHECK\)' $(ABSTRACT_RAW_CASE_DIR)/check.log | cut -c1-160; \
+	test $$status -eq 1 || { echo "abstract-check-case: the unmended model ended the check with $$status, not 1"; exit 1; }; \
+	grep -q '^FAIL abstract func SS rst_core_n@pclk setup ' $(ABSTRACT_RAW_CASE_DIR)/check.log \
+	  || { echo "abstract-check-case: rst_core_n's setup into pclk was not failed"; exit 1; }; \
+	grep -q '^FAIL abstract func SS presetn setup ' $(ABSTRACT_RAW_CASE_DIR)/check.log \
+	  || { echo "abstract-check-case: presetn's setup was not failed"; exit 1; }; \
+	! grep '^FAIL abstract ' $(ABSTRACT_RAW_CASE_DIR)/check.log | grep -v ' \(presetn\|presetn@clk_core\|rst_core_n@pclk\) setup ' \
+	  || { echo "abstract-check-case: the unmended model failed on another port check"; exit 1; }
 
 # The identity check must fail on an empty GDS and on the DEF of detailed
 # routing before repair, which was written from another database
