@@ -25,6 +25,25 @@ proc read_timing {spef sdc} {
   read_spef $spef
 }
 
+# First and last index of a pin's timing group that has the related pin and
+# timing type given, or nothing
+proc timing_group {text pin related type} {
+  set start [string first "    pin(\"$pin\") \{" $text]
+  if {$start < 0} {
+    return {}
+  }
+  set pin_end [string first "\n    \}\n" $text $start]
+  while {[set start [string first "      timing() \{" $text $start]] >= 0 && $start < $pin_end} {
+    set end [expr {[string first "\n      \}\n" $text $start] + 7}]
+    set group [string range $text $start $end]
+    if {[string first "related_pin : \"$related\";" $group] >= 0 && [string first "timing_type : $type;" $group] >= 0} {
+      return [list $start $end]
+    }
+    set start $end
+  }
+  return {}
+}
+
 switch $step {
   abstract {
     # The supply mesh has no pins of its own. Each M8 and M9 strap becomes a
@@ -169,15 +188,87 @@ switch $step {
     read_timing $::env(VIEW_SPEF) $::env(VIEW_SDC)
     report_worst_slack -max
     report_worst_slack -min
-    write_timing_model -scene $::env(VIEW_CORNER) -library_name $::env(VIEW_LIB_NAME) $::env(VIEW_LIB)
+    write_timing_model -scene $::env(VIEW_CORNER) -library_name $::env(VIEW_LIB_NAME) $::env(VIEW_RAW_LIB)
+
+    # latency-free crossings
+    # The model writer subtracts the capturing register's clock latency from
+    # every setup arc, also where the path is bounded by a max delay that
+    # ignores latency, so such an arc reads looser than flat timing by that
+    # latency. Those arcs are taken from a second model with ideal clocks.
+    # Its registers see no clock slew, which raises their setup time by a
+    # few ps, so the arcs err on the tight side.
+    set file [open $::env(VIEW_SDC)]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*set_max_delay\s} $line] && ![string match "*-ignore_clock_latency*" $line]} {
+        error "views: a max delay that counts clock latency, which the crossing arcs don't allow for: $line"
+      }
+    }
+    close $file
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    set crossings {}
+    foreach port [all_inputs] {
+      if {[get_full_name $port] in $clock_ports} {
+        continue
+      }
+      foreach clock [all_clocks] {
+        foreach end [find_timing_paths -from $port -to $clock -path_delay max] {
+          if {[$end is_path_delay]} {
+            lappend crossings [get_full_name $port] [get_name $clock]
+            break
+          }
+        }
+      }
+    }
+    unset_propagated_clock [all_clocks]
+    write_timing_model -scene $::env(VIEW_CORNER) -library_name $::env(VIEW_LIB_NAME) $::env(VIEW_IDEAL_LIB)
+
+    set file [open $::env(VIEW_RAW_LIB)]
+    set text [read $file]
+    close $file
+    set file [open $::env(VIEW_IDEAL_LIB)]
+    set ideal [read $file]
+    close $file
+    set templates {}
+    foreach {port clock} $crossings {
+      set kept [timing_group $text $port $clock setup_rising]
+      set taken [timing_group $ideal $port $clock setup_rising]
+      if {[llength $kept] == 0 || [llength $taken] == 0} {
+        error "views: $port has no setup arc against $clock in both models"
+      }
+      set group [string range $ideal {*}$taken]
+      set names [lsort -unique [regexp -all -inline {_constraint\(\w+\)} $group]]
+      if {[llength $names] == 0} {
+        error "views: the setup arc of $port against $clock has no table"
+      }
+      foreach reference $names {
+        regexp {\((\w+)\)} $reference -> template
+        set start [string first "  lu_table_template($template) \{" $ideal]
+        set end [string first "\n  \}\n" $ideal $start]
+        set name latency_free_[expr {[llength $templates] + 1}]
+        lappend templates "[string map [list "($template)" "($name)"] [string range $ideal $start $end+3]]\n"
+        set group [string map [list "($template)" "($name)"] $group]
+      }
+      regexp {values\("([-0-9.e]+)} [string range $text {*}$kept] -> before
+      regexp {values\("([-0-9.e]+)} $group -> after
+      set text [string replace $text {*}$kept $group]
+      puts [format "VIEWS crossing %s setup against %s without clock latency, first entry %.2f ps (was %.2f)" \
+        $port $clock $after $before]
+    }
+    set at [string first "\n  cell (" $text]
+    if {$at < 0} {
+      error "views: the model has no cell"
+    }
+    set text "[string range $text 0 $at][join $templates {}][string range $text $at+1 end]"
 
     # Liberty has no place for the mean insertion, which the port budgets
     # count from, so it stands as a comment in each clock pin.
     set file [open $::env(VIEW_ARRIVALS)]
     set arrivals [split [read $file] \n]
-    close $file
-    set file [open $::env(VIEW_LIB)]
-    set text [read $file]
     close $file
     foreach line $arrivals {
       if {[scan $line "%s %f %f %f %d" clock early late mean count] != 5} {
