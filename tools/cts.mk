@@ -7,10 +7,10 @@ LAYOUT_DIR ?= $(if $(BUILD),$(BUILD),build)/layout
 FAST_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_*VT_FF_nldm_*)) \
 	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(ASAP7_LIB)/$(macro).lib)
 # The report judges the routed layout with its extracted parasitics. The
-# hand-off's SS extraction serves both corners, since ASAP7 has one set of
+# hand-off's one extraction serves both corners, since ASAP7 has one set of
 # extraction rules.
 CLOCK_REPORT_DB ?= $(LAYOUT_DIR)/final.odb
-CLOCK_REPORT_SPEF ?= $(if $(BUILD),$(BUILD),build)/handoff/occlusion_pme_SS.spef
+CLOCK_REPORT_SPEF ?= $(if $(BUILD),$(BUILD),build)/handoff/occlusion_pme.spef
 CLOCK_CASE = tests/cases/clock_detuned
 
 .PHONY: clock-report clock-report-case

@@ -22,8 +22,8 @@ HANDOFF_LIBS_FF = $(FAST_LIBS)
 ABSTRACT_TOP = $(HANDOFF_DESIGN)_top
 ABSTRACT_INSTANCE = u_pme
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.odb .gds .lef .v \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.odb .gds .lef .v .spef \
+	$(foreach corner,$(HANDOFF_CORNERS), \
 	  $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).lib _$(mode)_$(corner).sdc)))
 HANDOFF_TABLES = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	$(HANDOFF_DIR)/trunk/trunk_$(mode)_$(corner).csv))
@@ -91,16 +91,20 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef: $(HANDOFF_DB) flow/write_views.tcl
 	  > $(@D)/logs/abstract.log 2>&1 || { tail -20 $(@D)/logs/abstract.log; rm -f $@; exit 1; }
 
 # Extraction without its option for connection faults, so that a layout with
-# a short or open stops here (RCX-0577, the nets named by RCX-0572).
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef: $(HANDOFF_DB) flow/write_views.tcl
+# a short or open stops here (RCX-0577, the nets named by RCX-0572). ASAP7
+# has one set of extraction rules, so one SPEF serves every corner, and the
+# per-corner copies of earlier builds are removed.
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef: $(HANDOFF_DB) flow/write_views.tcl
 	@mkdir -p $(HANDOFF_WORK)
+	rm -f $(foreach corner,$(HANDOFF_CORNERS),$(@D)/$(HANDOFF_DESIGN)_$(corner).spef $(HANDOFF_WORK)/top_$(corner).spef \
+	  $(@D)/logs/extract_$(corner).log $(@D)/logs/extract_$(corner).time)
 	VIEW_STEP=extract VIEW_DB=$(HANDOFF_DB) VIEW_RULES=$(HANDOFF_RULES) VIEW_SPEF=$@ \
-	$(HANDOFF_TIME) -o $(@D)/logs/extract_$*.time $(HANDOFF_RUN) flow/write_views.tcl \
-	  > $(@D)/logs/extract_$*.log 2>&1 \
-	  || { grep 'RCX-05' $(@D)/logs/extract_$*.log; tail -20 $(@D)/logs/extract_$*.log; rm -f $@; exit 1; }
+	$(HANDOFF_TIME) -o $(@D)/logs/extract.time $(HANDOFF_RUN) flow/write_views.tcl \
+	  > $(@D)/logs/extract.log 2>&1 \
+	  || { grep 'RCX-05' $(@D)/logs/extract.log; tail -20 $(@D)/logs/extract.log; rm -f $@; exit 1; }
 
 # The block's parasitics as the one-instance top sees them
-$(HANDOFF_WORK)/top_%.spef: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef scripts/lift_spef.py
+$(HANDOFF_WORK)/top.spef: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef scripts/lift_spef.py
 	python3 scripts/lift_spef.py $< $(ABSTRACT_TOP) $(ABSTRACT_INSTANCE) $@
 
 $(HANDOFF_WORK)/top.v: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v scripts/wrap_block.tcl
@@ -113,7 +117,7 @@ $(HANDOFF_WORK)/top.v: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v scripts/wrap_block.tcl
 # model.
 define HANDOFF_CORNER_MODE
 $(HANDOFF_WORK)/arrivals_$(1)_$(2).txt $(HANDOFF_DIR)/trunk/trunk_$(1)_$(2).csv &: \
-	$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(2).spef flow/write_views.tcl scripts/clock_table.tcl scripts/port_slacks.tcl \
+	$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef flow/write_views.tcl scripts/clock_table.tcl scripts/port_slacks.tcl \
 	$(wildcard constraints/*.sdc)
 	@mkdir -p $(HANDOFF_DIR)/trunk $(HANDOFF_WORK)
 	VIEW_STEP=measure VIEW_DB=$(HANDOFF_DB) VIEW_CORNER=$(2) VIEW_LIBS="$(2) {$$(HANDOFF_LIBS_$(2))}" \
@@ -132,16 +136,16 @@ $(HANDOFF_WORK)/model_$(1)_$(2).sdc: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).
 	sed '/^set_driving_cell/d' $$< > $$@
 
 $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).lib: $(HANDOFF_WORK)/model_$(1)_$(2).sdc \
-	$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(2).spef flow/write_views.tcl
+	$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef flow/write_views.tcl
 	VIEW_STEP=model VIEW_DB=$(HANDOFF_DB) VIEW_CORNER=$(2) VIEW_LIBS="$(2) {$$(HANDOFF_LIBS_$(2))}" \
-	VIEW_SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(2).spef VIEW_SDC=$$< VIEW_LIB=$$@ \
+	VIEW_SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef VIEW_SDC=$$< VIEW_LIB=$$@ \
 	VIEW_RAW_LIB=$(HANDOFF_WORK)/raw_$(1)_$(2).lib VIEW_IDEAL_LIB=$(HANDOFF_WORK)/ideal_$(1)_$(2).lib \
 	VIEW_LIB_NAME=$(HANDOFF_DESIGN)_$(1)_$(2) VIEW_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt \
 	$(HANDOFF_TIME) -o $(HANDOFF_DIR)/logs/model_$(1)_$(2).time $$(HANDOFF_RUN) flow/write_views.tcl \
 	  > $(HANDOFF_DIR)/logs/model_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/model_$(1)_$(2).log; rm -f $$@; exit 1; }
 
-$(HANDOFF_WORK)/ports_flat_$(1)_$(2).txt: $(HANDOFF_WORK)/top_$(2).spef $(HANDOFF_WORK)/top.v \
+$(HANDOFF_WORK)/ports_flat_$(1)_$(2).txt: $(HANDOFF_WORK)/top.spef $(HANDOFF_WORK)/top.v \
 	$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).sdc scripts/check_abstract.tcl scripts/port_slacks.tcl
 	ABSTRACT_VIEW=flat ABSTRACT_LIBS="$$(HANDOFF_LIBS_$(2))" ABSTRACT_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).v \
 	ABSTRACT_TOP=$(HANDOFF_WORK)/top.v ABSTRACT_TOP_NAME=$(ABSTRACT_TOP) ABSTRACT_DESIGN=$(HANDOFF_DESIGN) \
