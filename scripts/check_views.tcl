@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Hand-off views against the netlist's ports: tclsh scripts/check_views.tcl FOLDER [DESIGN]
+# Hand-off views against the netlist's ports and one another: tclsh scripts/check_views.tcl FOLDER [DESIGN]
 
 if {[llength $argv] < 1 || [llength $argv] > 2} {
   puts stderr "usage: tclsh scripts/check_views.tcl FOLDER \[DESIGN\]"
@@ -63,9 +63,8 @@ proc compare {ports pins} {
 }
 
 # views present
-set views [list $design.odb $design.gds $design.lef $design.v]
+set views [list $design.odb $design.gds $design.lef $design.v $design.spef]
 foreach corner $corners {
-  lappend views ${design}_$corner.spef
   foreach mode $modes {
     lappend views ${design}_${mode}_$corner.lib ${design}_${mode}_$corner.sdc
   }
@@ -311,6 +310,81 @@ foreach view [lsort [lmap pair [concat {*}[lmap corner $corners { lmap mode $mod
   }
   report [expr {[llength $missing] == 0 ? "PASS" : "FAIL"}] lib_clock \
     "$corner: [join [lmap clock $clocks { format "%d arcs related to %s" [dict get $arcs $clock] $clock }] {, }]"
+}
+
+# The constraints of one mode at each corner must be the same file but for
+# the port delays, each moved by the change in its clock's arrival: the late
+# one for an input's maximum and an output's minimum, the early one
+# elsewhere, as scripts/write_sdc.tcl adds them. Values are rounded to
+# 0.01 ps, so we allow 0.02 ps.
+proc read_sdc_lines {path corner} {
+  set lines {}
+  set delays {}
+  set arrivals {}
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^#\s+(\S+)\s+mean\s+\S+,\s+early\s+(\S+),\s+late\s+(\S+),} $line -> clock early late]} {
+      dict set arrivals $clock [dict create early $early late $late]
+      set line "# arrivals of $clock"
+    } elseif {[regexp {^(set_input_delay|set_output_delay)\s+-clock\s+(\S+)\s+(-max|-min)\s+(\S+)\s+(.*)$} $line \
+      -> command clock side value objects]} {
+      lappend delays [list $command $clock $side $value]
+      set line "$command -clock $clock $side DELAY $objects"
+    } elseif {[regexp {^\s*#} $line]} {
+      regsub -all "\\m$corner\\M" $line CORNER line
+    }
+    lappend lines $line
+  }
+  return [list $lines $delays $arrivals]
+}
+
+foreach mode $modes {
+  set faults {}
+  set reference ""
+  set compared 0
+  foreach corner $corners {
+    set path [file join $folder ${design}_${mode}_$corner.sdc]
+    if {![usable $path]} {
+      lappend faults "$corner can't be read"
+      continue
+    }
+    lassign [read_sdc_lines $path $corner] lines delays arrivals
+    if {$reference eq ""} {
+      set reference [list $corner $lines $delays $arrivals]
+      continue
+    }
+    lassign $reference first first_lines first_delays first_arrivals
+    incr compared
+    if {[llength $lines] != [llength $first_lines]} {
+      lappend faults "$corner has [llength $lines] lines, $first [llength $first_lines]"
+      continue
+    }
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+      if {[lindex $lines $index] ne [lindex $first_lines $index]} {
+        lappend faults "$corner line [expr {$index + 1}] differs from $first"
+      }
+    }
+    foreach delay $delays other $first_delays {
+      lassign $delay command clock side value
+      set before [lindex $other 3]
+      if {![dict exists $arrivals $clock] || ![dict exists $first_arrivals $clock]} {
+        lappend faults "$corner states no arrival of $clock"
+        continue
+      }
+      set late [expr {($command eq "set_input_delay") == ($side eq "-max")}]
+      set key [expr {$late ? "late" : "early"}]
+      set shift [expr {[dict get $arrivals $clock $key] - [dict get $first_arrivals $clock $key]}]
+      if {$command eq "set_output_delay"} {
+        set shift [expr {-$shift}]
+      }
+      if {abs($value - $before - $shift) > 0.02} {
+        lappend faults [format "%s %s %s %s moved %+.2f ps from %s, its arrival %+.2f ps" \
+          $corner $command $clock $side [expr {$value - $before}] $first $shift]
+      }
+    }
+  }
+  report [expr {[llength $faults] == 0 && $compared > 0 ? "PASS" : "FAIL"}] sdc_corners \
+    "$mode: [expr {$compared + ($reference ne "")}] corners, [llength [lindex $reference 2]] port delays,\
+    [llength $faults] faults[examples $faults]"
 }
 
 if {$failures > 0} {
