@@ -31,7 +31,7 @@ ABSTRACT_RESULTS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_
 	$(HANDOFF_WORK)/ports_flat_$(mode)_$(corner).txt $(HANDOFF_WORK)/ports_abstract_$(mode)_$(corner).txt))
 
 VIEWS_CASE = tests/cases/views_bad
-VIEWS_CASE_RULES = files lef_pins lef_edge lef_supply lef_obs lib_pins lib_clock
+VIEWS_CASE_RULES = files lef_pins lef_edge lef_supply lef_obs lib_pins lib_clock sdc_corners
 ABSTRACT_OPEN = tests/abstract_open
 
 .PHONY: handoff handoff-check handoff-check-case handoff-identity handoff-identity-case abstract-check abstract-check-case trunk-tables \
