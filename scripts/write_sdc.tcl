@@ -201,7 +201,8 @@ proc source {path} {
   if {[file normalize $path] eq [file normalize $::arrival_script]} {
     comments_for [caller]
     emit "# Mean arrival at the registers at $::corner, rising edge (ps), with the early and late"
-    emit "# arrivals whose means give it. Each port delay below has one of them added."
+    emit "# arrivals whose means give it. Each port delay below has one of them added, and"
+    emit "# the files of the other corners differ from this one in those delays alone."
     dict for {clock times} $::arrival {
       emit [format "#   %-9s mean %s, early %s, late %s, over %d registers" $clock \
         [number [dict get $times mean]] [number [dict get $times early]] [number [dict get $times late]] \
