@@ -22,16 +22,20 @@ HANDOFF_LIBS_FF = $(FAST_LIBS)
 ABSTRACT_TOP = $(HANDOFF_DESIGN)_top
 ABSTRACT_INSTANCE = u_pme
 
+# scan_en is measured once, at SS in scan shift mode.
+HANDOFF_SCAN_EN = $(HANDOFF_DIR)/scan_en_arrival.txt
+HANDOFF_SCAN_EN_RUN = scan_shift_SS
+
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.odb .gds .lef .v .spef \
 	$(foreach corner,$(HANDOFF_CORNERS), \
-	  $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).lib _$(mode)_$(corner).sdc)))
+	  $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).lib _$(mode)_$(corner).sdc))) $(HANDOFF_SCAN_EN)
 HANDOFF_TABLES = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	$(HANDOFF_DIR)/trunk/trunk_$(mode)_$(corner).csv))
 ABSTRACT_RESULTS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	$(HANDOFF_WORK)/ports_flat_$(mode)_$(corner).txt $(HANDOFF_WORK)/ports_abstract_$(mode)_$(corner).txt))
 
 VIEWS_CASE = tests/cases/views_bad
-VIEWS_CASE_RULES = files lef_pins lef_edge lef_supply lef_obs lib_pins lib_clock sdc_corners
+VIEWS_CASE_RULES = files lef_pins lef_edge lef_supply lef_obs lib_pins lib_clock sdc_corners scan_en
 ABSTRACT_OPEN = tests/abstract_open
 
 .PHONY: handoff handoff-check handoff-check-case handoff-identity handoff-identity-case abstract-check abstract-check-case trunk-tables \
@@ -39,6 +43,7 @@ ABSTRACT_OPEN = tests/abstract_open
 
 # The views, their checks, the trunk tables and the time that each took
 handoff: handoff-check handoff-identity abstract-check trunk-tables
+	@sed -n 's/^\(latest\|earliest\|before_next_edge\|after_last_edge\) /SCAN_EN &/p' $(HANDOFF_SCAN_EN)
 	@cd $(HANDOFF_DIR)/logs && grep -H . *.time | sed 's/^/TIME /'
 
 trunk-tables: $(HANDOFF_TABLES)
@@ -111,12 +116,13 @@ $(HANDOFF_WORK)/top.v: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v scripts/wrap_block.tcl
 	tclsh scripts/wrap_block.tcl $< $(HANDOFF_DESIGN) $(ABSTRACT_TOP) $(ABSTRACT_INSTANCE) $@
 
 # Each mode at each corner, in sessions of their own: arrivals and trunk
-# tables under sign-off's constraints, the written constraints, the model
-# (from the constraints without set_driving_cell, which the model writer
-# would count into every arc), and the port paths timed flat and through the
-# model.
+# tables under sign-off's constraints (and the scan enable's arrivals once),
+# the written constraints, the model (from the constraints without
+# set_driving_cell, which the model writer would count into every arc), and
+# the port paths timed flat and through the model.
 define HANDOFF_CORNER_MODE
-$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt $(HANDOFF_DIR)/trunk/trunk_$(1)_$(2).csv &: \
+$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt $(HANDOFF_DIR)/trunk/trunk_$(1)_$(2).csv \
+	$(if $(filter $(HANDOFF_SCAN_EN_RUN),$(1)_$(2)),$(HANDOFF_SCAN_EN)) &: \
 	$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef flow/write_views.tcl scripts/clock_table.tcl scripts/port_slacks.tcl \
 	$(wildcard constraints/*.sdc)
 	@mkdir -p $(HANDOFF_DIR)/trunk $(HANDOFF_WORK)
@@ -124,6 +130,7 @@ $(HANDOFF_WORK)/arrivals_$(1)_$(2).txt $(HANDOFF_DIR)/trunk/trunk_$(1)_$(2).csv 
 	VIEW_SPEF=$$< VIEW_SDC=constraints/$(1).sdc VIEW_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt \
 	VIEW_TABLE=$(HANDOFF_DIR)/trunk/trunk_$(1)_$(2).csv VIEW_GATES=$(HANDOFF_DIR)/trunk/gates_$(1)_$(2).csv \
 	PORT_SLACKS=$(HANDOFF_WORK)/ports_signoff_$(1)_$(2).txt \
+	$(if $(filter $(HANDOFF_SCAN_EN_RUN),$(1)_$(2)),VIEW_SCAN_EN=$(HANDOFF_SCAN_EN)) \
 	$(HANDOFF_TIME) -o $(HANDOFF_DIR)/logs/measure_$(1)_$(2).time $$(HANDOFF_RUN) flow/write_views.tcl \
 	  > $(HANDOFF_DIR)/logs/measure_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/measure_$(1)_$(2).log; exit 1; }
