@@ -182,6 +182,97 @@ switch $step {
     set ::env(CLOCK_TABLE) $::env(VIEW_TABLE)
     set ::env(CLOCK_GATES) $::env(VIEW_GATES)
     source [file join [file dirname [info script]] .. scripts clock_table.tcl]
+
+    # scan enable
+    # Both modes hold scan_en by case analysis, so nothing times it. Here it
+    # is freed and launched at 0 ps from a clock of its own, and its arrival
+    # at every scan-enable pin (SE on the scan flops and the clock gates) is
+    # read, with how long before and after a clock edge at the pins it may
+    # change.
+    if {[info exists ::env(VIEW_SCAN_EN)]} {
+      set period [get_property [get_clocks clk_core] period]
+      if {[get_property [get_clocks pclk] period] != $period} {
+        error "views: the scan enable is timed against one shift period, and the clocks differ"
+      }
+      unset_case_analysis [get_ports scan_en]
+      create_clock -name scan_en_launch -period $period
+      set_input_delay 0 -clock scan_en_launch [get_ports scan_en]
+
+      set pins [get_pins -hierarchical */SE]
+      set flops 0
+      set gates 0
+      set untimed {}
+      set latest {}
+      set earliest {}
+      foreach pin $pins {
+        set gate 0
+        foreach output [get_pins -of_objects [get_property $pin instance] -filter "direction == output"] {
+          if {[sta::is_clock $output]} {
+            set gate 1
+          }
+        }
+        if {$gate} {
+          incr gates
+        } else {
+          incr flops
+        }
+        set name [get_full_name $pin]
+        foreach edge {rise fall} {
+          set late [get_property $pin arrival_max_$edge]
+          set early [get_property $pin arrival_min_$edge]
+          if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e20 || abs($early) > 1e20} {
+            lappend untimed $name
+            continue
+          }
+          if {$latest eq "" || $late > [lindex $latest 0]} {
+            set latest [list $late $edge $name]
+          }
+          if {$earliest eq "" || $early < [lindex $earliest 0]} {
+            set earliest [list $early $edge $name]
+          }
+        }
+      }
+      if {$flops == 0} {
+        error "views: no scan-enable pin found"
+      }
+      if {[llength $untimed] > 0} {
+        error "views: scan_en reaches no arrival at [llength [lsort -unique $untimed]] scan-enable pins, such as [lindex $untimed 0]"
+      }
+
+      set before {}
+      foreach end [find_timing_paths -from [get_ports scan_en] -to $pins -path_delay max -group_path_count 1] {
+        set lead [expr {$period - [get_property $end slack]}]
+        if {$before eq "" || $lead > [lindex $before 0]} {
+          set before [list $lead [get_name [get_property $end endpoint_clock]] [get_full_name [get_property $end endpoint]]]
+        }
+      }
+      set after {}
+      foreach end [find_timing_paths -from [get_ports scan_en] -to $pins -path_delay min -group_path_count 1] {
+        set lag [expr {-[get_property $end slack]}]
+        if {$after eq "" || $lag > [lindex $after 0]} {
+          set after [list $lag [get_name [get_property $end endpoint_clock]] [get_full_name [get_property $end endpoint]]]
+        }
+      }
+      if {$before eq "" || $after eq ""} {
+        error "views: no setup or hold check at a scan-enable pin"
+      }
+
+      set file [open $::env(VIEW_SCAN_EN) w]
+      puts $file "# scan_en at the scan-enable pins at $corner (ps), from the routed layout and its extracted"
+      puts $file "# parasitics, with the constraints of [file tail $::env(VIEW_SDC)] less their case analysis on scan_en."
+      puts $file "# Arrivals count from a change at the pin, its driver included. before_next_edge is how long"
+      puts $file "# before the next edge of the clock at its pin scan_en must change at the latest, and"
+      puts $file "# after_last_edge how long after the last edge at the earliest (negative: before it)."
+      puts $file "scan_flops $flops"
+      puts $file "clock_gates $gates"
+      puts $file [format "latest %.2f %s %s" {*}$latest]
+      puts $file [format "earliest %.2f %s %s" {*}$earliest]
+      puts $file [format "before_next_edge %.2f %s %s" {*}$before]
+      puts $file [format "after_last_edge %.2f %s %s" {*}$after]
+      close $file
+      puts [format "VIEWS scan_en %d scan flops and %d clock gates, latest %.2f ps, earliest %.2f ps" \
+        $flops $gates [lindex $latest 0] [lindex $earliest 0]]
+    }
   }
 
   model {
