@@ -63,7 +63,7 @@ proc compare {ports pins} {
 }
 
 # views present
-set views [list $design.odb $design.gds $design.lef $design.v $design.spef]
+set views [list $design.odb $design.gds $design.lef $design.v $design.spef scan_en_arrival.txt]
 foreach corner $corners {
   foreach mode $modes {
     lappend views ${design}_${mode}_$corner.lib ${design}_${mode}_$corner.sdc
@@ -386,6 +386,42 @@ foreach mode $modes {
     "$mode: [expr {$compared + ($reference ne "")}] corners, [llength [lindex $reference 2]] port delays,\
     [llength $faults] faults[examples $faults]"
 }
+
+# The scan enable's measured arrivals
+set path [file join $folder scan_en_arrival.txt]
+set faults {}
+set values {}
+if {![usable $path]} {
+  lappend faults "scan_en_arrival.txt can't be read"
+} else {
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[regexp {^(scan_flops|clock_gates)\s+(\d+)\s*$} $line -> key count]} {
+      dict set values $key $count
+    } elseif {[regexp {^(latest|earliest|before_next_edge|after_last_edge)\s+(-?[0-9.]+)\s+\S+\s+\S+\s*$} $line -> key time]} {
+      dict set values $key $time
+    } else {
+      lappend faults "can't read '$line'"
+    }
+  }
+  foreach key {scan_flops clock_gates latest earliest before_next_edge after_last_edge} {
+    if {![dict exists $values $key]} {
+      lappend faults "no $key"
+    }
+  }
+  if {[dict exists $values scan_flops] && [dict get $values scan_flops] == 0} {
+    lappend faults "no scan flop"
+  }
+  if {[dict exists $values latest] && [dict exists $values earliest]
+    && [dict get $values earliest] > [dict get $values latest]} {
+    lappend faults "earliest after latest"
+  }
+}
+report [expr {[llength $faults] == 0 ? "PASS" : "FAIL"}] scan_en \
+  "[join [lmap key {scan_flops clock_gates latest earliest} { expr {[dict exists $values $key] ? "$key [dict get $values $key]" : "$key none"} }] {, }],\
+  [llength $faults] faults[examples $faults]"
 
 if {$failures > 0} {
   puts "CHECK FAIL ($failures rules)"
