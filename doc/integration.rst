@@ -35,23 +35,28 @@ File                                      Contents
                                           M8 and M9 straps, M1 to M7 obstructed over the outline
 ``occlusion_pme.v``                       Netlist of the routed layout, with the scan chains
                                           stitched and the clock tree, without fill and tap cells
-``occlusion_pme_SS.spef``                 Parasitics of every signal net, for SS (``_TT`` and
-                                          ``_FF`` for the other corners)
+``occlusion_pme.spef``                    Parasitics of every signal net, for every corner
 ``occlusion_pme_func_SS.sdc``             Constraints of the functional mode at SS, read without
                                           any script of ours, and one such file for each mode
-                                          and corner
+                                          and corner (section Constraints at each corner)
 ``occlusion_pme_func_SS.lib``             Timing model of the functional mode at SS (0.63 V,
                                           100 C), and likewise ``scan_shift`` and TT (0.70 V,
                                           25 C) and FF (0.77 V, 0 C)
 ``trunk/trunk_func_SS.csv``               Clock arrival at every trunk cell, gate and leaf, for
                                           each mode and corner (section Clock trunk)
 ``trunk/gates_func_SS.csv``               Enable timing of each regional gate, likewise
+``scan_en_arrival.txt``                   Arrival of ``scan_en`` at every scan-enable pin at SS,
+                                          and when it may change (section Scan)
 ========================================  =====================================================
 
-ASAP7 has one set of extraction rules, so the three SPEF files are the same
-file (one checksum on run r42). Extraction runs without the option that
-keeps connection faults, and a layout with a short or an open stops it.
-Run r42 extracted clean at every corner. The models of the two modes differ
+One SPEF serves every corner. ASAP7 has one set of extraction rules, with
+no corner of its own, so an extraction for SS, TT or FF gives the same
+file, and on run r42 the three files that the hand-off then wrote, one for
+each corner, were the same bytes. The chip reads this one file at every
+corner with that corner's Liberty, as the abstract check does. Extraction
+runs without the option that keeps connection faults, and a layout with a
+short or an open stops it. Run r42 extracted clean. The models of the two
+modes differ
 little, because the scan paths are in both. On run r42 the largest
 difference is in the hold arcs of ``src_arready``, which the scan shift
 model has up to 3.24 ps higher at SS (1.53 ps at TT, 0.45 ps at FF). The
@@ -67,25 +72,29 @@ Check                  What must hold
 View check             Every view is present and not empty. LEF and models have exactly the
                        netlist's ports with their directions, every signal pin touches the outline,
                        VDD and VSS have pins on M8 and M9, M8 and M9 are free of obstructions and
-                       M1 to M7 are obstructed. Every model has arcs on ``clk_core``.
+                       M1 to M7 are obstructed. Every model has arcs on ``clk_core``. The
+                       constraints of a mode are the same at every corner but for the port
+                       delays, each moved by its clock's change in arrival, and the scan enable's
+                       file holds all its figures.
 Identity check         The GDS equals the one named by the sign-off configuration, byte for byte.
                        The database has the checksum recorded when ``final.def`` was written, and
                        a DEF written again from it equals ``final.def``, but for the writer's
                        stamp. Where the build holds the report of a whole sign-off run, both files
                        match the checksums that it records.
-Abstract check         The port paths agree, through each model and flat (below), and the written
+Abstract check         The port paths agree, through each model and flat (below), also into each
+                       clock on its own where an input's paths reach both, and the written
                        constraints are nowhere looser than sign-off's own.
 =====================  ==============================================================================
 
-On run r42 the three checks passed, the abstract check with its 9 listed
-misses (section Timing models). Run r44 built the same layout again from
-an empty build folder in the checkout, and there the identity check also
-compared the routed DEF and GDS with the checksums that sign-off recorded. ``make
-handoff-check-case``, ``make handoff-identity-case`` and
-``make abstract-check-case`` run each check on bad inputs, on which it must
-fail. The DEF comparison alone would not do, because on run r25 the
-database before the final stage wrote the same DEF as the final one, yet
-extracted slightly differently.
+On run r42 the three checks passed, the abstract check with no listed miss
+(section Timing models). Run r44 built the same layout again from an empty
+build folder in the checkout, and there the identity check also compared
+the routed DEF and GDS with the checksums that sign-off recorded. ``make
+handoff-check-case``, ``make handoff-identity-case`` and ``make
+abstract-check-case`` run each check on bad inputs, on which it must fail.
+The DEF comparison alone would not do, because on run r25 the database
+before the final stage wrote the same DEF as the final one, yet extracted
+slightly differently.
 
 Note that the three SRAM macros (``fakeregfile_128x64``,
 ``fakeram7_128x64`` and ``fakeram_256x128``, 34 instances) are empty cells
@@ -272,6 +281,40 @@ them (at TT, ``src_arvalid`` and ``dst_bready``). The abstract check allows
 2 ps for this. On run r36 they were up to 1.54 ps looser at SS, and the
 check, which then allowed 1.5 ps, failed on 25 of these port checks.
 
+Constraints at each corner
+--------------------------
+
+The budgets are the same at every corner, but the mean arrival that they
+count from is not, because the block's own tree is slower at SS than at FF.
+The same budget is therefore a larger port delay at SS, and each mode has
+one file for each corner. The three files of a mode are the same but for the
+port delays, and each of those differs between corners by exactly its
+clock's change in arrival (the view check holds both). On run r42, in ps:
+
+======  ==============  =============  ==========  =========  ======================
+Corner  clk_core early  clk_core late  pclk early  pclk late  Host tap input maximum
+======  ==============  =============  ==========  =========  ======================
+SS      300.90          347.48         68.54       80.60      777.48
+TT      231.08          265.90         51.00       59.65      695.90
+FF      193.85          222.36         42.25       49.23      652.36
+======  ==============  =============  ==========  =========  ======================
+
+Chip timing must read, at each corner, that corner's file of the mode that
+it times, one file to each corner or scene. One file read at every corner
+would be wrong in both directions. The SS file read at FF, for example,
+puts each ``clk_core`` input 125.12 ps later than its budget allows for
+setup, and relaxes its hold by 107.05 ps (300.90 against 193.85 ps).
+
+We do not hand over one file a mode with the budgets counted from a budget
+clock whose latency the chip would set at each corner, because the reset
+pins' crossing bounds ignore clock latency and would then drop the budget
+clock's latency too. On a scratch copy of the functional file at SS (run
+r42), with ``rst_core_n``'s budget on a virtual clock that had the SS
+arrivals as its source latency, the pin's checks against ``clk_core`` came
+out as before, but its bound into ``pclk`` read 484.90 ps of slack against
+137.42 ps, looser by the whole late arrival (347.48 ps). ``presetn``'s bound
+into ``clk_core`` is written the same way and was not tried.
+
 Resets
 ------
 
@@ -295,6 +338,19 @@ timed as data, so the synchronized reset reaches every register's reset
 input within the cycle of assertion. ``presetn`` reaches ``clk_core`` only
 as the APB side's synchronized level, so its crossing bound (4,952 ps,
 with clock latency ignored) counts from the pin.
+
+The chip checks that bound through the model. The written constraints keep
+it as it stands in ours::
+
+    set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk_core] 4952
+
+and each model carries the path as a setup arc of ``presetn`` against
+``clk_core`` with no clock latency in it, so the chip's timer, applying the
+bound to the block's pin, reads the same path as flat timing does. The path
+from ``rst_core_n`` through the core synchronizer's clear-to-output arc
+into the ``pclk`` side's synchronizer, under the 952 ps bound from
+``clk_core`` to ``pclk``, is carried the same way. On run r42 both read a
+few ps tighter through the models than flat (section Timing models).
 
 The regional clock gates are forced on from registers, one edge after the
 core reset asserts and for two edges after its release, and while
@@ -323,9 +379,32 @@ kit's scan flop has only an inverting output, so a chain of odd length
 returns its pattern inverted. The chains' first and last flops and the
 regions that they pass are listed in ``build/layout/scan_chains.tsv``.
 ``scan_en`` is held by case analysis in both modes, low in the functional
-mode and high in scan shift, so no path from it is timed. The tester must
-therefore change ``scan_en`` only while both clocks are stopped, or allow
-it a whole shift period (10 ns) before the next edge. The block has no
+mode and high in scan shift, so sign-off times no path from it. ``make
+handoff`` times it instead, at SS on the routed layout with its extracted
+parasitics, under the scan shift constraints less that case analysis, and
+writes ``scan_en_arrival.txt``. The pin drives a buffer tree to the SE pin
+of every scan flop (26,082 on run r42) and of the 4 regional clock gates.
+On run r42:
+
+===============================  ========================  ===============================================
+Figure                           Value                     Pin
+===============================  ========================  ===============================================
+Latest arrival                   1127.30 ps, rising        ``g_lane[2].u_read_stage.out_data[242]$_DFF_P_``
+Earliest arrival                 596.49 ps, falling        ``g_lane[0].u_read_stage.out_data[360]$_DFF_P_``
+Change before the next edge      at least 984.49 ps        ``u_config.u_status_receive.data[13]$_DFFE_PP_``
+                                                           (``pclk``)
+Change after the last edge       from 219.95 ps before it  ``g_lane[0].u_lane.u_r_buffer.data_q[0][31]``
+                                                           ``$_SDFFE_PP0P_`` (``clk_core``)
+===============================  ========================  ===============================================
+
+The last two count from the clock edges at the block's pins and include the
+clock insertion, the flops' setup and hold and the constraints' uncertainty
+(30 ps and 8 ps). The tester must therefore change ``scan_en`` at least
+985 ps before the next edge of either clock at the block's pins, which is
+about a tenth of the 10 ns shift period. A change at or after the last
+edge is safe at SS by 220 ps. The arrivals assume the constraints'
+``BUFx4_ASAP7_75t_R`` at the pin (37.2 ps into the pin's 25.6 fF at SS),
+and the chip's own driver changes them by its difference. The block has no
 capture mode of its own.
 
 Timing models
@@ -335,11 +414,12 @@ Each model is written in a session with its corner alone, because with
 several corners loaded every model takes the slow corner's
 clock-to-output. The models come from the written constraints without
 ``set_driving_cell``, which the model writer would count into every arc.
-Their arcs are nominal, so the chip must apply its derates to the
-``occlusion_pme`` cell as to any other cell (the block's are 5%). They
-carry no clock uncertainty. The model writer leaves out exceptions given
-with ``-to``, which here are only the bounds on the crossings inside the
-block.
+Their delay arcs are nominal, so the chip must apply its derates to the
+``occlusion_pme`` cell as to any other cell (the block's are 5%). Their
+setup and hold arcs already carry the block's derates on the paths inside
+it, as flat timing does. They carry no clock uncertainty. The model writer
+leaves out exceptions given with ``-to``, which here are only the bounds on
+the crossings inside the block.
 
 The abstract check times a top that holds the block as one instance, once
 through each model and once flat from the netlist with its SPEF, under the
@@ -356,19 +436,50 @@ slack differs by more than 1 ps plus 2.1 ps/fF times the sum of its own
 capacitance (inputs) and that of its clock pin. On run r42 that is 6.9 ps
 for a ``clk_core`` output and 53.7 ps for ``host_wr_addr[19]``.
 
-On run r42 every port passes but the listed ones. The largest differences
-are on heavily loaded inputs, where the models read the setup slack of
-``host_wr_addr[19]`` 10.95 ps low at SS, 8.64 ps at TT and 6.38 ps at FF.
-The listed misses (``tests/abstract_open``, 9 port checks on run r42) are
-of two kinds:
+A port's worst slack can hide a miss into its other clock, so an input
+whose paths reach both clocks (``rst_core_n`` and ``presetn``) is also
+compared into each clock on its own, with that clock pin's capacitance in
+the tolerance.
 
-- ``presetn`` setup in both modes at every corner. The model writes the
-  pin's latency-free crossing bound into ``clk_core`` as a setup check
-  against ``clk_core``, which reads 294.7 ps looser than flat at SS,
-  223.0 ps at TT and 183.4 ps at FF.
-- ``rst_core_n`` setup in scan shift, which the model reads 54.8 ps looser
-  than flat at SS, 42.5 ps at TT and 36.2 ps at FF. The cause has not been
-  found.
+On run r42 every port passes, and the check lists no open miss. The
+largest differences are on heavily loaded inputs, where the models read the
+setup slack of ``host_wr_addr[19]`` 10.95 ps low at SS, 8.64 ps at TT and
+6.38 ps at FF.
+
+The models of earlier builds read two reset paths looser than flat timing,
+and the check listed them as open. The worst path from ``rst_core_n`` in
+scan shift runs through the clear-to-output arc of the core reset
+synchronizer (``u_always_on.u_core_reset_sync.stage_last``, RESETN to QN)
+into the first stage of the ``pclk`` side's synchronizer
+(``u_config.u_core_up_sync.stage_first``), under the 952 ps bound from
+``clk_core`` to ``pclk``, which ignores clock latency. The model writer
+subtracts the capturing register's clock latency from every setup arc, also
+under such a bound, so the arc of ``rst_core_n`` against ``pclk`` lacked
+that register's early clock arrival (48.1 ps at SS). The case analysis on
+``scan_en`` plays no part: both modes' models carry the same arc, and in
+the functional mode the pin's setup into ``clk_core`` (9.5 ps of slack at
+SS) hid it. ``presetn``'s arc against ``clk_core``, under its own 4,952 ps
+bound, lacked the ``clk_core`` latency in the same way. The model step now
+writes a second model with ideal clocks and takes from it the setup arcs of
+every input whose paths into a clock end on a max delay. With ideal clocks
+the registers see no clock slew, which raises their setup time by a few ps,
+so these arcs read a little tighter than flat timing. Setup slack on run
+r42, in ps:
+
+==============  ============  ======  ======  =================  ===============
+Pin             Into          Corner  Flat    Model before       Model now
+==============  ============  ======  ======  =================  ===============
+``presetn``     ``clk_core``  SS      536.67  831.36 (+294.69)   528.17 (-8.50)
+``presetn``     ``clk_core``  TT      668.19  891.19 (+223.00)   663.83 (-4.36)
+``presetn``     ``clk_core``  FF      742.16  925.55 (+183.39)   737.60 (-4.56)
+``rst_core_n``  ``pclk``      SS      137.42  192.19 (+54.77)    134.26 (-3.16)
+``rst_core_n``  ``pclk``      TT      305.78  348.27 (+42.49)    303.07 (-2.71)
+``rst_core_n``  ``pclk``      FF      395.89  432.10 (+36.21)    394.14 (-1.75)
+==============  ============  ======  ======  =================  ===============
+
+The figures are the same in both modes. ``make abstract-check-case`` runs
+the check on the functional model at SS as the writer gives it, where it
+must fail on these two pins alone, ``rst_core_n`` in its row for ``pclk``.
 
 On a copy of the SS model with the clock-to-output arcs of ``cpl_data``
 made 10 ps late, the check fails on those 32 ports alone, in setup and in
@@ -486,9 +597,18 @@ Static IR drop                           ``make ir-final`` (``build/layout/ir_fi
 Pin slew, insertion table                ``FIGURE port_slew_*``, ``FIGURE insertion_*``
 Models' clock tree paths                 ``FIGURE model_tree_*``
 Mean, early and late arrivals            ``FIGURE arrival_*``, and each written SDC's comment
+Port delays at each corner               the written SDC files
+Budget clock trial                       a scratch session on a copy of the written SDC (not kept)
 Written budgets against sign-off's       ``FIGURE abstract_check ... sdc``
-Abstract check differences               ``FIGURE abstract_check ... abstract``, and the ``OPEN``
-                                         lines of the check's log
+Abstract check differences               ``FIGURE abstract_check ... abstract``
+Reset paths, flat and through the model  ``work/ports_flat_*`` and ``work/ports_abstract_*`` (rows
+                                         ``PIN@CLOCK``), the raw model's case
+                                         (``abstract_raw_case/check.log``), the ``OPEN`` lines of the
+                                         check's log before the change, and the model step's
+                                         ``VIEWS crossing`` lines (``logs/model_*.log``)
+Scan enable                              ``scan_en_arrival.txt`` (``SCAN_EN`` lines of ``make
+                                         handoff``)
+Time of ``make handoff``                 the shell's time of the run, and its ``TIME`` lines
 Scan chain lengths                       ``FIGURE scan_chains_*``, ``build/layout/scan_chains.tsv``
 Trunk cells, positions, inputs           ``TRUNK ... cell`` lines
 Rules on trunk and tree nets             the DEF's ``NONDEFAULTRULES`` and nets (not printed)
@@ -503,11 +623,26 @@ Not checked
 
 The block is not signed off. On run r42 sign-off's power and IR checks are
 open, and the static drop rests on ``make ir-final`` (1.97% on VSS against
-2%), since sign-off's own IR figure is of run r36's layout only. The time that ``make handoff`` takes
-was not measured on run r42. The scan chains of the handed-off netlist are
+2%), since sign-off's own IR figure is of run r36's layout only. ``make
+handoff`` took 1 minute 20 seconds on run r42's layout from an empty
+``build/handoff`` (``make -j 3``, four threads a session), and its three
+failing cases 6 seconds more. The scan chains of the handed-off netlist are
 checked by the scan shift simulation of the final netlist (``make
 scan-shift-final``), not by ``make handoff``. The tolerance of the abstract
 check is a bound, not a measured error, so a model error of up to 6.9 ps on
 a ``clk_core`` output, and more on a heavily loaded input, would pass it.
 The chip tree's own slew at the clock pins was not varied, and every figure
 above assumes the constraints' driver.
+
+Outputs are not compared into each clock on its own, because a search from a
+whole clock takes about 0.15 s a port in flat timing. On run r42 no output
+of any model has arcs from both clocks, so nothing can hide there now. The
+reset pins' setup arcs into the other clock read 1.8 to 8.5 ps tighter than
+flat timing, in part because the ideal-clock model sees no clock slew at the
+registers. That is a reading, not a bound. Their hold arcs into the other
+clock are left as the writer gives them, with the latency credited. This
+does not matter, because hold between the two clocks is a false path in the
+constraints. ``scan_en`` was timed at SS alone, so the 220 ps by which a
+change at the last edge is safe is not known at FF, where the insertion and
+the buffer tree are both faster. The budget clock was tried on
+``rst_core_n`` alone.
