@@ -22,16 +22,20 @@ HANDOFF_LIBS_FF = $(FAST_LIBS)
 ABSTRACT_TOP = $(HANDOFF_DESIGN)_top
 ABSTRACT_INSTANCE = u_pme
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.odb .gds .lef .v \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef \
-	  $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).lib _$(mode)_$(corner).sdc)))
+# scan_en is measured once, at SS in scan shift mode.
+HANDOFF_SCAN_EN = $(HANDOFF_DIR)/scan_en_arrival.txt
+HANDOFF_SCAN_EN_RUN = scan_shift_SS
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.odb .gds .lef .v .spef \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).lib _$(mode)_$(corner).sdc))) $(HANDOFF_SCAN_EN)
 HANDOFF_TABLES = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	$(HANDOFF_DIR)/trunk/trunk_$(mode)_$(corner).csv))
 ABSTRACT_RESULTS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	$(HANDOFF_WORK)/ports_flat_$(mode)_$(corner).txt $(HANDOFF_WORK)/ports_abstract_$(mode)_$(corner).txt))
 
 VIEWS_CASE = tests/cases/views_bad
-VIEWS_CASE_RULES = files lef_pins lef_edge lef_supply lef_obs lib_pins lib_clock
+VIEWS_CASE_RULES = files lef_pins lef_edge lef_supply lef_obs lib_pins lib_clock sdc_corners scan_en
 ABSTRACT_OPEN = tests/abstract_open
 
 .PHONY: handoff handoff-check handoff-check-case handoff-identity handoff-identity-case abstract-check abstract-check-case trunk-tables \
@@ -39,6 +43,7 @@ ABSTRACT_OPEN = tests/abstract_open
 
 # The views, their checks, the trunk tables and the time that each took
 handoff: handoff-check handoff-identity abstract-check trunk-tables
+	@sed -n 's/^\(latest\|earliest\|before_next_edge\|after_last_edge\) /SCAN_EN &/p' $(HANDOFF_SCAN_EN)
 	@cd $(HANDOFF_DIR)/logs && grep -H . *.time | sed 's/^/TIME /'
 
 trunk-tables: $(HANDOFF_TABLES)
@@ -91,35 +96,41 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef: $(HANDOFF_DB) flow/write_views.tcl
 	  > $(@D)/logs/abstract.log 2>&1 || { tail -20 $(@D)/logs/abstract.log; rm -f $@; exit 1; }
 
 # Extraction without its option for connection faults, so that a layout with
-# a short or open stops here (RCX-0577, the nets named by RCX-0572).
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef: $(HANDOFF_DB) flow/write_views.tcl
+# a short or open stops here (RCX-0577, the nets named by RCX-0572). ASAP7
+# has one set of extraction rules, so one SPEF serves every corner, and the
+# per-corner copies of earlier builds are removed.
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef: $(HANDOFF_DB) flow/write_views.tcl
 	@mkdir -p $(HANDOFF_WORK)
+	rm -f $(foreach corner,$(HANDOFF_CORNERS),$(@D)/$(HANDOFF_DESIGN)_$(corner).spef $(HANDOFF_WORK)/top_$(corner).spef \
+	  $(@D)/logs/extract_$(corner).log $(@D)/logs/extract_$(corner).time)
 	VIEW_STEP=extract VIEW_DB=$(HANDOFF_DB) VIEW_RULES=$(HANDOFF_RULES) VIEW_SPEF=$@ \
-	$(HANDOFF_TIME) -o $(@D)/logs/extract_$*.time $(HANDOFF_RUN) flow/write_views.tcl \
-	  > $(@D)/logs/extract_$*.log 2>&1 \
-	  || { grep 'RCX-05' $(@D)/logs/extract_$*.log; tail -20 $(@D)/logs/extract_$*.log; rm -f $@; exit 1; }
+	$(HANDOFF_TIME) -o $(@D)/logs/extract.time $(HANDOFF_RUN) flow/write_views.tcl \
+	  > $(@D)/logs/extract.log 2>&1 \
+	  || { grep 'RCX-05' $(@D)/logs/extract.log; tail -20 $(@D)/logs/extract.log; rm -f $@; exit 1; }
 
 # The block's parasitics as the one-instance top sees them
-$(HANDOFF_WORK)/top_%.spef: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef scripts/lift_spef.py
+$(HANDOFF_WORK)/top.spef: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef scripts/lift_spef.py
 	python3 scripts/lift_spef.py $< $(ABSTRACT_TOP) $(ABSTRACT_INSTANCE) $@
 
 $(HANDOFF_WORK)/top.v: $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v scripts/wrap_block.tcl
 	tclsh scripts/wrap_block.tcl $< $(HANDOFF_DESIGN) $(ABSTRACT_TOP) $(ABSTRACT_INSTANCE) $@
 
 # Each mode at each corner, in sessions of their own: arrivals and trunk
-# tables under sign-off's constraints, the written constraints, the model
-# (from the constraints without set_driving_cell, which the model writer
-# would count into every arc), and the port paths timed flat and through the
-# model.
+# tables under sign-off's constraints (and the scan enable's arrivals once),
+# the written constraints, the model (from the constraints without
+# set_driving_cell, which the model writer would count into every arc), and
+# the port paths timed flat and through the model.
 define HANDOFF_CORNER_MODE
-$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt $(HANDOFF_DIR)/trunk/trunk_$(1)_$(2).csv &: \
-	$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(2).spef flow/write_views.tcl scripts/clock_table.tcl scripts/port_slacks.tcl \
+$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt $(HANDOFF_DIR)/trunk/trunk_$(1)_$(2).csv \
+	$(if $(filter $(HANDOFF_SCAN_EN_RUN),$(1)_$(2)),$(HANDOFF_SCAN_EN)) &: \
+	$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef flow/write_views.tcl scripts/clock_table.tcl scripts/port_slacks.tcl \
 	$(wildcard constraints/*.sdc)
 	@mkdir -p $(HANDOFF_DIR)/trunk $(HANDOFF_WORK)
 	VIEW_STEP=measure VIEW_DB=$(HANDOFF_DB) VIEW_CORNER=$(2) VIEW_LIBS="$(2) {$$(HANDOFF_LIBS_$(2))}" \
 	VIEW_SPEF=$$< VIEW_SDC=constraints/$(1).sdc VIEW_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt \
 	VIEW_TABLE=$(HANDOFF_DIR)/trunk/trunk_$(1)_$(2).csv VIEW_GATES=$(HANDOFF_DIR)/trunk/gates_$(1)_$(2).csv \
 	PORT_SLACKS=$(HANDOFF_WORK)/ports_signoff_$(1)_$(2).txt \
+	$(if $(filter $(HANDOFF_SCAN_EN_RUN),$(1)_$(2)),VIEW_SCAN_EN=$(HANDOFF_SCAN_EN)) \
 	$(HANDOFF_TIME) -o $(HANDOFF_DIR)/logs/measure_$(1)_$(2).time $$(HANDOFF_RUN) flow/write_views.tcl \
 	  > $(HANDOFF_DIR)/logs/measure_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/measure_$(1)_$(2).log; exit 1; }
@@ -132,15 +143,16 @@ $(HANDOFF_WORK)/model_$(1)_$(2).sdc: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).
 	sed '/^set_driving_cell/d' $$< > $$@
 
 $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).lib: $(HANDOFF_WORK)/model_$(1)_$(2).sdc \
-	$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(2).spef flow/write_views.tcl
+	$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef flow/write_views.tcl
 	VIEW_STEP=model VIEW_DB=$(HANDOFF_DB) VIEW_CORNER=$(2) VIEW_LIBS="$(2) {$$(HANDOFF_LIBS_$(2))}" \
-	VIEW_SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(2).spef VIEW_SDC=$$< VIEW_LIB=$$@ \
+	VIEW_SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).spef VIEW_SDC=$$< VIEW_LIB=$$@ \
+	VIEW_RAW_LIB=$(HANDOFF_WORK)/raw_$(1)_$(2).lib VIEW_IDEAL_LIB=$(HANDOFF_WORK)/ideal_$(1)_$(2).lib \
 	VIEW_LIB_NAME=$(HANDOFF_DESIGN)_$(1)_$(2) VIEW_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).txt \
 	$(HANDOFF_TIME) -o $(HANDOFF_DIR)/logs/model_$(1)_$(2).time $$(HANDOFF_RUN) flow/write_views.tcl \
 	  > $(HANDOFF_DIR)/logs/model_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/model_$(1)_$(2).log; rm -f $$@; exit 1; }
 
-$(HANDOFF_WORK)/ports_flat_$(1)_$(2).txt: $(HANDOFF_WORK)/top_$(2).spef $(HANDOFF_WORK)/top.v \
+$(HANDOFF_WORK)/ports_flat_$(1)_$(2).txt: $(HANDOFF_WORK)/top.spef $(HANDOFF_WORK)/top.v \
 	$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).sdc scripts/check_abstract.tcl scripts/port_slacks.tcl
 	ABSTRACT_VIEW=flat ABSTRACT_LIBS="$$(HANDOFF_LIBS_$(2))" ABSTRACT_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).v \
 	ABSTRACT_TOP=$(HANDOFF_WORK)/top.v ABSTRACT_TOP_NAME=$(ABSTRACT_TOP) ABSTRACT_DESIGN=$(HANDOFF_DESIGN) \
@@ -169,8 +181,13 @@ abstract-check: $(ABSTRACT_RESULTS)
 	status=$$?; grep '^\(PASS\|FAIL\|OPEN\|NOTE\|CHECK\)' $(HANDOFF_DIR)/check_abstract.log; exit $$status
 
 # The check must fail on a model of the functional mode at SS whose
-# clock-to-output arcs on cpl_data are 10 ps late, on those ports alone
+# clock-to-output arcs on cpl_data are 10 ps late, on those ports alone, and
+# on that mode's model as the writer gives it, whose setup arcs from the
+# resets into the other clock count that clock's latency, on those alone.
+# rst_core_n's arc into pclk is hidden behind its clk_core setup in the
+# pin's own row, so it must fail in its row for pclk.
 ABSTRACT_CASE_DIR = $(HANDOFF_DIR)/abstract_case
+ABSTRACT_RAW_CASE_DIR = $(HANDOFF_DIR)/abstract_raw_case
 abstract-check-case: $(HANDOFF_WORK)/ports_flat_func_SS.txt $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_SS.lib
 	@mkdir -p $(ABSTRACT_CASE_DIR)/work
 	tclsh scripts/skew_lib.tcl 'cpl_data\[*\]' 10 $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_SS.lib \
@@ -189,6 +206,24 @@ abstract-check-case: $(HANDOFF_WORK)/ports_flat_func_SS.txt $(HANDOFF_DIR)/$(HAN
 	  || { echo "abstract-check-case: cpl_data was not failed"; exit 1; }; \
 	! grep '^FAIL abstract ' $(ABSTRACT_CASE_DIR)/check.log | grep -v ' cpl_data\[' \
 	  || { echo "abstract-check-case: a port other than cpl_data failed"; exit 1; }
+	@mkdir -p $(ABSTRACT_RAW_CASE_DIR)/work
+	cp $(HANDOFF_WORK)/raw_func_SS.lib $(ABSTRACT_RAW_CASE_DIR)/$(HANDOFF_DESIGN)_func_SS.lib
+	cp $(HANDOFF_WORK)/ports_flat_func_SS.txt $(ABSTRACT_RAW_CASE_DIR)/work/
+	ABSTRACT_VIEW=abstract ABSTRACT_LIBS="$(HANDOFF_LIBS_SS)" ABSTRACT_MODEL=$(ABSTRACT_RAW_CASE_DIR)/$(HANDOFF_DESIGN)_func_SS.lib \
+	ABSTRACT_TOP=$(HANDOFF_WORK)/top.v ABSTRACT_TOP_NAME=$(ABSTRACT_TOP) ABSTRACT_DESIGN=$(HANDOFF_DESIGN) \
+	ABSTRACT_SDC=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_SS.sdc PORT_SLACKS=$(ABSTRACT_RAW_CASE_DIR)/work/ports_abstract_func_SS.txt \
+	$(HANDOFF_RUN) scripts/check_abstract.tcl > $(ABSTRACT_RAW_CASE_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(ABSTRACT_RAW_CASE_DIR)/abstract.log; exit 1; }
+	@status=0; tclsh scripts/compare_ports.tcl $(ABSTRACT_RAW_CASE_DIR)/work $(ABSTRACT_RAW_CASE_DIR) $(HANDOFF_DESIGN) \
+	  $(ABSTRACT_OPEN) func SS > $(ABSTRACT_RAW_CASE_DIR)/check.log 2>&1 || status=$$?; \
+	grep '^\(PASS\|FAIL\|OPEN\|CHECK\)' $(ABSTRACT_RAW_CASE_DIR)/check.log | cut -c1-160; \
+	test $$status -eq 1 || { echo "abstract-check-case: the unmended model ended the check with $$status, not 1"; exit 1; }; \
+	grep -q '^FAIL abstract func SS rst_core_n@pclk setup ' $(ABSTRACT_RAW_CASE_DIR)/check.log \
+	  || { echo "abstract-check-case: rst_core_n's setup into pclk was not failed"; exit 1; }; \
+	grep -q '^FAIL abstract func SS presetn setup ' $(ABSTRACT_RAW_CASE_DIR)/check.log \
+	  || { echo "abstract-check-case: presetn's setup was not failed"; exit 1; }; \
+	! grep '^FAIL abstract ' $(ABSTRACT_RAW_CASE_DIR)/check.log | grep -v ' \(presetn\|presetn@clk_core\|rst_core_n@pclk\) setup ' \
+	  || { echo "abstract-check-case: the unmended model failed on another port check"; exit 1; }
 
 # The identity check must fail on an empty GDS and on the DEF of detailed
 # routing before repair, which was written from another database
