@@ -15,6 +15,7 @@ occlusion_pme,exceptions,7
 occlusion_pme,hold_slack_ns,0.005439
 occlusion_pme,max_delays_ns,5.904
 occlusion_pme,period_ns,0.952
+occlusion_pme,power_mw,246.57
 occlusion_pme,read_lines_per_kcycle_per_lane,200
 occlusion_pme,setup_slack_ns,0.02237
 occlusion_pme,synth_cells,83828
