@@ -244,8 +244,8 @@ change.
        clock cell is SLVT, subtree wires are at most 60 um between two tree
        cells, and the repair stage swaps data cells only. The plan states the
        insertion budget as built. The margin left is 11.9 ps on run r36 and
-       6.8 ps on run r42, short of the 20 ps aimed at, and is listed as a
-       weakness.
+       6.8 ps on run r42, short of the plan's 50 ps budget, and is listed as
+       a weakness.
      - trunk report (``make clock-report``) of runs r28, r36 and r42; the
        repair stage fails if a clock cell's master changes
    * - L3
@@ -259,21 +259,24 @@ change.
      - The floorplan IR estimate gave each macro only the specification's
        figure, where sign-off adds it to the power of the macro's own view.
      - minor
-     - The estimate counts the view's power plus the figure, and the routed
-       layout is judged with sign-off's own instance powers.
-     - run r33 (estimate against sign-off on one layout); ``make ir-final``
+     - The estimate counts the view's power plus the figure. Sign-off's own
+       ir check judges the routed layout, and the estimate is printed beside
+       it.
+     - run r33 (estimate against sign-off on one layout); sign-off's ``ir``
+       on run r51
    * - L5
      - Denser grids were tried over the whole die, where the drop was at
        regfile supply pins, and they cost routing in the congested gap.
      - minor
      - With the corrected macro powers sign-off's own analysis meets the
        limit on the grid of run r19 (1.77% and 1.80% on run r25), so the grid
-       is unchanged. The project's stand-in still missed on VSS (2.24% on run
+       is unchanged. The project's estimate still missed on VSS (2.24% on run
        r36) at bare rail ends beside the regfile stacks, where the halo takes
        out the nearest strap pair and the macro clock buffers stood. The tree
        step now places each of those buffers under a core strap pair. Denser
        M7 straps were tried and changed the placement and the tree (run r40).
-     - runs r29, r39 and r40; ``make ir-final`` on run r42
+     - runs r29, r39 and r40; sign-off's ``ir`` on run r51 (1.50% and
+       1.89%)
    * - L6
      - The gap beside lane 0's tag RAM routed clean only by luck: one more
        legalization of the trunk gave 467 router violations (run r23).
@@ -313,3 +316,87 @@ change.
        repair. Run r28's final netlist has 804 repair buffers that drive
        only scan inputs (775 for hold, 29 for slew).
      - run r28; sign-off's slack check in scan shift mode
+
+Reading before release 1.0
+--------------------------
+
+The files and run records of commit ebe7753 were read again before the
+release, without a new run. The fixes were then run in the release's own
+build (run r51) and release run (run r52).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The timing model read ``presetn``'s setup 294.7 ps looser than flat
+       timing at SS and ``rst_core_n``'s in scan shift 54.8 ps looser, and
+       rows of the abstract check's open list waived both. Chip timing
+       through the model would pass a reset path that flat timing fails.
+       Both pins end on latency-free crossing bounds, into ``clk_core``
+       (``presetn``) and into ``pclk`` through the reset synchronizer's
+       clear arc (``rst_core_n``), and the model writer took the capturing
+       clock's latency off those setup arcs as well.
+     - serious
+     - The model step takes the setup arcs of such inputs from a second
+       model written with ideal clocks, which reads 1.8 to 8.5 ps tighter
+       than flat timing. An input whose paths reach both clocks is compared
+       with flat timing once for each clock. The open list is empty.
+     - ``make abstract-check`` (no open row) and
+       ``make abstract-check-case``, which must fail on the model as the
+       writer gives it, on exactly those three port rows
+   * - M2
+     - The ``[[retimed]]`` entry of the sign-off configuration names
+       registers that synthesis does not move (``u_axi_write.aw_line*`` and
+       ``g_lane*.u_write_stage.entry_addr*``). It stands because sign-off's
+       RTL check pairs the bits of registers declared from bit 6 with the
+       wrong partners, and it costs their fan-out that check's proof.
+     - serious
+     - Declaring the registers from bit 0 changes the netlist, so it waits
+       for the next layout. The README lists the entry with its reason.
+     - equivalence of the final netlist with the RTL
+       (``make equivalence-final`` and sign-off's ``equiv``) on run r51,
+       which covers those registers
+   * - M3
+     - Figures stood without a record of the run that made them: 16 of 16
+       clock checks, an aim of 20 ps of insertion margin against the plan's
+       50 ps, the plan's built budget from run r28 on the old outline, the
+       scan chain lengths of an older netlist, and 24 figures in run r43's
+       record where ``runs/signoff.csv`` holds 22.
+     - minor
+     - Every figure of the README and the plan names its run, and the
+       release's figures come from runs r51 and r52.
+     - README results table; runs r51 and r52
+   * - M4
+     - The three SPEF files of the hand-off were the same bytes, and the six
+       constraint files gave each corner's port budgets as absolute numbers
+       without saying why.
+     - minor
+     - One SPEF goes out, because one set of extraction rules serves every
+       corner. The constraints stay one file per mode and corner, because
+       the latency-free crossing bounds cannot take a clock latency; the
+       integration notes explain the shift, and the view check requires the
+       files of a mode to differ only by it.
+     - ``make handoff-check`` and ``make handoff-check-case``
+   * - M5
+     - ``scan_en`` is held by case analysis and never timed, and the tester
+       was told to allow a whole shift period.
+     - minor
+     - The hand-off measures its arrival at every scan flop and clock gate
+       at SS on the routed layout, and the integration notes give the
+       tester's wait from it.
+     - ``scan_en_arrival.txt`` of ``make handoff`` on run r51
+   * - M6
+     - From a random two-state start, design checks of the free list, the
+       walker and the lock table fired at the first clock edge, before the
+       lane's registered reset had loaded.
+     - minor
+     - Every design check waits for its module's first reset, through a flag
+       that only the checks read, so the synthesized netlist stays byte for
+       byte the same (run r45).
+     - ``make bench-random-start`` and its failing case, in CI

@@ -9,14 +9,16 @@ its LEF, times it by its Liberty models or flat from its netlist and SPEF,
 and merges its GDS.
 
 Every figure below names the run that made it. The views that ``make
-handoff`` builds and checks now come from the layout of run r42, ``make
-signoff`` on a build of commit 70d1993, and its figures were printed from
-that build by ``make handoff-figures``, ``make trunk-summary`` and the trunk
-report (section Figures and their sources). The block is not signed off on
-run r42. Sign-off's power and IR checks are open (section Power), while 26
-of its checks pass and six do not apply. Sign-off found +22.4 ps of setup
-slack on the routed layout in the functional mode at SS and +5.4 ps of hold
-slack at FF.
+handoff`` builds and checks come from the build of run r51, ``make
+signoff`` from an empty build folder at commit 044a13e, whose routed layout
+is that of run r42 with the same database and DEF checksums. The figures
+were printed from that build by ``make handoff-figures``, ``make
+trunk-summary`` and the trunk report (section Figures and their sources).
+The block is signed off: run r51 ended ``SIGNOFF PASS`` with 28 checks
+passing and every project check passing, and sign-off's release run on the
+same build (run r52) passed too. Sign-off found +22.4 ps of setup slack on
+the routed layout in the functional mode at SS and +5.4 ps of hold slack at
+FF.
 
 Views
 -----
@@ -51,13 +53,13 @@ File                                      Contents
 
 One SPEF serves every corner. ASAP7 has one set of extraction rules, with
 no corner of its own, so an extraction for SS, TT or FF gives the same
-file, and on run r42 the three files that the hand-off then wrote, one for
+file, and on run r51 the three files that the hand-off then wrote, one for
 each corner, were the same bytes. The chip reads this one file at every
 corner with that corner's Liberty, as the abstract check does. Extraction
 runs without the option that keeps connection faults, and a layout with a
-short or an open stops it. Run r42 extracted clean. The models of the two
+short or an open stops it. Run r51 extracted clean. The models of the two
 modes differ
-little, because the scan paths are in both. On run r42 the largest
+little, because the scan paths are in both. On run r51 the largest
 difference is in the hold arcs of ``src_arready``, which the scan shift
 model has up to 3.24 ps higher at SS (1.53 ps at TT, 0.45 ps at FF). The
 other differences are below 1 ps, in the clock pin's values and in arcs of
@@ -86,10 +88,9 @@ Abstract check         The port paths agree, through each model and flat (below)
                        constraints are nowhere looser than sign-off's own.
 =====================  ==============================================================================
 
-On run r42 the three checks passed, the abstract check with no listed miss
-(section Timing models). Run r44 built the same layout again from an empty
-build folder in the checkout, and there the identity check also compared
-the routed DEF and GDS with the checksums that sign-off recorded. ``make
+On run r51 the three checks passed, the abstract check with no listed miss
+(section Timing models), and the identity check also compared the routed
+DEF and GDS with the checksums that sign-off recorded. ``make
 handoff-check-case``, ``make handoff-identity-case`` and ``make
 abstract-check-case`` run each check on bad inputs, on which it must fail.
 The DEF comparison alone would not do, because on run r25 the database
@@ -104,11 +105,11 @@ the memories' own layouts under those names.
 Outline and pins
 ----------------
 
-On run r42 the die is 285.12 um wide and 142.56 um high (40,646.7 um2,
+On run r51 the die is 285.12 um wide and 142.56 um high (40,646.7 um2,
 aspect 2.000), with its origin at the lower left corner, and the core is
 280.8 x 138.24 um. Every signal pin is 24 nm wide and 84 nm deep, on a pitch
 of 0.096 um along its edge. The ports are described in the interface
-specification. The pins of run r42 by edge:
+specification. The pins of run r51 by edge:
 
 =====  =====  =====  ======================  =====================  =====================
 Edge   Layer  Pins   Span (um)               First pin              Last pin
@@ -123,7 +124,7 @@ West   M4     590    y 42.972 to 99.516      ``src_araddr[0]``      ``src_rvalid
 south edge at x = 147.276 um.
 
 An input's capacitance in the models includes its wire inside the block. On
-run r42 at SS the median input loads its driver with 1.7 fF. 34 inputs, most
+run r51 at SS the median input loads its driver with 1.7 fF. 34 inputs, most
 of them host tap address and data bits and source read data bits, load it
 with 10 fF or more (22.3 fF on ``host_wr_addr[19]``), and ``scan_en`` with
 25.6 fF. The clock pins load it with 2.8 fF (``clk_core``) and 8.1 fF
@@ -133,7 +134,7 @@ Power
 -----
 
 The block has no ring. Its supply pins are the straps of its M8 and M9
-mesh, 1.6 um wide, the two nets alternating at 2.6 um. On run r42 these are
+mesh, 1.6 um wide, the two nets alternating at 2.6 um. On run r51 these are
 27 M8 and 54 M9 straps of VDD and 26 M8 and 54 M9 straps of VSS, the M9
 straps running north to south over the core. The mesh reaches the cells
 through via ladders. The LEF leaves M8 and M9 free apart from these pins, so
@@ -142,7 +143,7 @@ straps. The supply is 0.70 V at TT.
 
 Static IR drop is judged with the chip's bumps assumed as 16 um pads on a
 40 um pitch for each rail, the VSS array offset from the VDD array by half a
-pitch in both directions and the whole centred on the die. On run r42 that
+pitch in both directions and the whole centred on the die. On run r51 that
 puts 21 pads of each rail over the block, the first VDD pad centred at
 (12.560, 21.280) um and the first VSS pad at (32.560, 41.280) um. The feed
 points under the pads are in ``signoff/power_sources.toml``, which ``flow/
@@ -156,23 +157,29 @@ of the drop, in its grid and bumps down to the block's pins, adds to the
 block's 2%. The chip must therefore bring the supply to the block's pins
 within what its total budget leaves after the block's 2%.
 
-Sign-off 1.6d does not run its power and IR checks with the specification's
-figure of 0 mW for ``fakeregfile_128x64`` (added to the macro's own view),
-so on run r42 neither gave a figure. The project's check ``make ir-final``
-stands in. It runs the same static analysis on the routed layout, with each
-instance's power from sign-off's own power report and the specification's
-macro figures (246.3 mW in all on run r42, 183.9 mW of it in the macros).
-On run r42 it read 1.79% on VDD and 1.97% on VSS against 2%, the worst VSS
-drop at the supply pin of lane 0's data RAM 6 at (54.24, 58.56) um. The
-block therefore meets its IR figure by its own check, narrowly on VSS. On
-run r36 the worst VSS drop (2.24%) was at a lane 0 macro clock buffer at
-(39.42, 45.36) um. Run r42 keeps the grid, floorplan and placement of run
-r36, and its tree step places each macro clock buffer under the nearest
-core M5 strap pair. Sign-off's own IR check was run on a scratch copy of the
-configuration, with 0.001 mW in place of the regfile's 0 mW, on the layout
-of run r36 only, where it read 1.50% on VDD and 1.89% on VSS (worst at
-lane 0's tag RAM). It was not run again on run r42. The item stays open
-until sign-off runs its own check with the specification's figures.
+The specification assumes 3 mW for each 128x64 macro and 5 mW for the
+descriptor RAM. Sign-off counts each macro at its own view's power at the
+workload plus the figure that the limits add to it. From sign-off's power
+report of run r52, per macro:
+
+=====================  ======  ==========  =========  =========
+Macro                  Count   View        Added      Each
+=====================  ======  ==========  =========  =========
+Regfile 128x64         30      5.30 mW     0.01 mW    5.31 mW
+Tag RAM 128x64         3       2.71 mW     3 mW       5.71 mW
+Descriptor RAM         1       2.78 mW     5 mW       7.78 mW
+=====================  ======  ==========  =========  =========
+
+The regfile's view already carries more than 3 mW, so it gets only the least
+figure that sign-off takes. The block draws 246.6 mW in all at the
+workload (typical corner, activity of the throughput run), 184.2 mW of it
+in the macros. Sign-off's static IR check read 1.50% on VDD and 1.89% on
+VSS against 2% (run r52). The worst VSS point is the supply pin of lane 0's
+tag RAM at (79.81, 18.82) um and the worst VDD point that of lane 2's
+byte-valid RAM at (271.90, 47.47) um, both at the foot of a macro column and
+far from a bump of their rail. The project's own estimate on the same layout
+(``make ir-final``, the platform's grid resistances) reads higher, 1.79% on VDD and
+1.97% on VSS (run r51), and is not judged.
 
 Clocks
 ------
@@ -182,7 +189,7 @@ Clocks
 between the two needs balancing. The chip tree must deliver each clock to
 its pin early by the block's insertion. The port budgets count from the
 mean arrival at the block's registers, so that mean is what the chip
-balances against the registers that face the block. On run r42 sign-off
+balances against the registers that face the block. On run r51 sign-off
 found every ``clk_core`` port register within 19.9 ps of that mean at SS
 (limit 47.6 ps), and the clock slew at the registers 25.8 ps at most (at
 TT, limit 60 ps).
@@ -191,7 +198,7 @@ The constraints assume a ``BUFx4_ASAP7_75t_R`` at every input, the clock
 pins included, which gives the slew at the pin in the table. The trunk
 report reads the same functional constraints, so its figures assume the
 same driver. The figures are the arrivals at the registers and SRAM clock
-pins of run r42, with the constraints' derates of 5% (earliest early
+pins of run r51, with the constraints' derates of 5% (earliest early
 arrival, mean of the midpoints between early and late, and latest late
 arrival).
 
@@ -206,14 +213,14 @@ pclk      TT      26.7 ps     50.6             55.3             60.2
 pclk      FF      19.5 ps     41.8             45.7             49.9
 ========  ======  ==========  ===============  ===============  ===============
 
-On run r42 the latest ``clk_core`` leaf is a register at every corner. The
+On run r51 the latest ``clk_core`` leaf is a register at every corner. The
 earliest is a register at FF, but at SS and TT it is the write clock pin
 of lane 2's data RAM 5 (``g_lane[2].u_lane.u_bank.g_data[5].u_data.u_macro``,
 pin ``wclk``), so at those corners the table's minimum is that pin's. The
 SRAM clock pins are clocked ahead of their region's registers on purpose
 (design plan, section Clocks), and at SS their mean arrival is 17.1 to 30.3
 ps ahead of their lane's mean. The models give the same insertion without
-derates as their minimum and maximum clock tree paths (on run r42 at the pin
+derates as their minimum and maximum clock tree paths (on run r51 at the pin
 slews above, 287.4 to 349.8 ps at SS, 223.4 to 271.7 ps at TT and 186.0 to
 230.5 ps at FF for ``clk_core``). Liberty has no place for the mean, so each
 model states it in a comment in the clock pin.
@@ -258,7 +265,7 @@ arcs of the reset synchronizers, which the files ask for with OpenSTA's
 
 In the written files each budget has the mean arrival of its corner added,
 since a port delay counts from the clock's edge at the port. For example the
-host tap inputs at SS on run r42 read ``-max 777.48`` (430 ps and the late
+host tap inputs at SS on run r51 read ``-max 777.48`` (430 ps and the late
 mean arrival, 347.48 ps) and ``-min 300.9`` (the early one). The late
 arrival is added where the outside's side of the path is late (an input's
 maximum, an output's minimum) and the early one elsewhere, so the budgets
@@ -268,15 +275,15 @@ corner.
 
 Sign-off itself measures the budgets against one register near the mean,
 and credits the clock path that the port's own register shares with it. The
-written files give no such credit, so they are mostly tighter. On run r42
+written files give no such credit, so they are mostly tighter. On run r51
 the tightest port check in the functional mode was 34.69 ps tighter than
 sign-off's at SS (``scan_out[15]`` setup), 34.78 ps at TT
 (``dst_wdata[248]`` hold) and 24.92 ps at FF (``scan_out[12]`` setup).
 Sign-off's register does not sit exactly at the mean arrival (0.77 ps from
-it at SS on run r36, not measured again on run r42), and a path from an
+it at SS on run r36, not measured again on run r51), and a path from an
 input to an output meets that distance at both ends. The paths from
 ``rst_core_n`` to the readies and valids that it gates are such paths, and
-on run r42 the written files were at most 0.19 ps looser than sign-off on
+on run r51 the written files were at most 0.19 ps looser than sign-off on
 them (at TT, ``src_arvalid`` and ``dst_bready``). The abstract check allows
 2 ps for this. On run r36 they were up to 1.54 ps looser at SS, and the
 check, which then allowed 1.5 ps, failed on 25 of these port checks.
@@ -289,7 +296,7 @@ count from is not, because the block's own tree is slower at SS than at FF.
 The same budget is therefore a larger port delay at SS, and each mode has
 one file for each corner. The three files of a mode are the same but for the
 port delays, and each of those differs between corners by exactly its
-clock's change in arrival (the view check holds both). On run r42, in ps:
+clock's change in arrival (the view check holds both). On run r51, in ps:
 
 ======  ==============  =============  ==========  =========  ======================
 Corner  clk_core early  clk_core late  pclk early  pclk late  Host tap input maximum
@@ -309,7 +316,7 @@ We do not hand over one file a mode with the budgets counted from a budget
 clock whose latency the chip would set at each corner, because the reset
 pins' crossing bounds ignore clock latency and would then drop the budget
 clock's latency too. On a scratch copy of the functional file at SS (run
-r42), with ``rst_core_n``'s budget on a virtual clock that had the SS
+r42, the same layout), with ``rst_core_n``'s budget on a virtual clock that had the SS
 arrivals as its source latency, the pin's checks against ``clk_core`` came
 out as before, but its bound into ``pclk`` read 484.90 ps of slack against
 137.42 ps, looser by the whole late arrival (347.48 ps). ``presetn``'s bound
@@ -332,7 +339,7 @@ cycle in which the reset is asserted. When ``rst_core_n`` is asserted,
 ``dst_awvalid``, ``dst_wvalid``, ``dst_bready`` and ``cpl_valid`` fall, and
 when ``presetn`` is asserted ``apb_pready`` does. The chip therefore sees a
 path from each reset pin to these outputs, which the models carry. On run
-r42 the tightest is ``rst_core_n`` to ``host_wr_ready``, with 56.6 ps of
+r51 the tightest is ``rst_core_n`` to ``host_wr_ready``, with 56.6 ps of
 setup slack at SS in sign-off. The synchronizers' clear-to-output arcs are
 timed as data, so the synchronized reset reaches every register's reset
 input within the cycle of assertion. ``presetn`` reaches ``clk_core`` only
@@ -349,7 +356,7 @@ and each model carries the path as a setup arc of ``presetn`` against
 bound to the block's pin, reads the same path as flat timing does. The path
 from ``rst_core_n`` through the core synchronizer's clear-to-output arc
 into the ``pclk`` side's synchronizer, under the 952 ps bound from
-``clk_core`` to ``pclk``, is carried the same way. On run r42 both read a
+``clk_core`` to ``pclk``, is carried the same way. On run r51 both read a
 few ps tighter through the models than flat (section Timing models).
 
 The regional clock gates are forced on from registers, one edge after the
@@ -370,8 +377,8 @@ Ports                                    Clock     Chains
 =======================================  ========  ==================================================
 ``scan_en``                              none      Shift enable, held low in functional operation
 ``scan_in[15:0]``, ``scan_out[15:0]``    clk_core  Chains 0 to 15, with 1,623 flops in chains 0 to 7
-                                                   and 1,622 in chains 8 to 15 (run r42)
-``scan_in[16]``, ``scan_out[16]``        pclk      Chain 16, with 122 flops (run r42)
+                                                   and 1,622 in chains 8 to 15 (run r51)
+``scan_in[16]``, ``scan_out[16]``        pclk      Chain 16, with 122 flops (run r51)
 =======================================  ========  ==================================================
 
 Shift runs at 100 MHz on both clocks. Every stage inverts, because the
@@ -383,8 +390,8 @@ mode and high in scan shift, so sign-off times no path from it. ``make
 handoff`` times it instead, at SS on the routed layout with its extracted
 parasitics, under the scan shift constraints less that case analysis, and
 writes ``scan_en_arrival.txt``. The pin drives a buffer tree to the SE pin
-of every scan flop (26,082 on run r42) and of the 4 regional clock gates.
-On run r42:
+of every scan flop (26,082 on run r51) and of the 4 regional clock gates.
+On run r51:
 
 ===============================  ========================  ===============================================
 Figure                           Value                     Pin
@@ -433,7 +440,7 @@ against 33.51 ps at 5.76 and 2.88 fF and 5 ps of input slew, the steepest
 part of its table). On top of that we allow 1 ps for the interpolation of
 the model's tables and the rounding of its values. A port fails when its
 slack differs by more than 1 ps plus 2.1 ps/fF times the sum of its own
-capacitance (inputs) and that of its clock pin. On run r42 that is 6.9 ps
+capacitance (inputs) and that of its clock pin. On run r51 that is 6.9 ps
 for a ``clk_core`` output and 53.7 ps for ``host_wr_addr[19]``.
 
 A port's worst slack can hide a miss into its other clock, so an input
@@ -441,7 +448,7 @@ whose paths reach both clocks (``rst_core_n`` and ``presetn``) is also
 compared into each clock on its own, with that clock pin's capacitance in
 the tolerance.
 
-On run r42 every port passes, and the check lists no open miss. The
+On run r51 every port passes, and the check lists no open miss. The
 largest differences are on heavily loaded inputs, where the models read the
 setup slack of ``host_wr_addr[19]`` 10.95 ps low at SS, 8.64 ps at TT and
 6.38 ps at FF.
@@ -464,7 +471,7 @@ writes a second model with ideal clocks and takes from it the setup arcs of
 every input whose paths into a clock end on a max delay. With ideal clocks
 the registers see no clock slew, which raises their setup time by a few ps,
 so these arcs read a little tighter than flat timing. Setup slack on run
-r42, in ps:
+r51, in ps:
 
 ==============  ============  ======  ======  =================  ===============
 Pin             Into          Corner  Flat    Model before       Model now
@@ -483,7 +490,7 @@ must fail on these two pins alone, ``rst_core_n`` in its row for ``pclk``.
 
 On a copy of the SS model with the clock-to-output arcs of ``cpl_data``
 made 10 ps late, the check fails on those 32 ports alone, in setup and in
-hold (64 failures on run r42).
+hold (64 failures on run r51).
 
 Typical-only macro views
 ------------------------
@@ -504,7 +511,7 @@ change to the trunk. Positions are cell origins. Arrivals in this section
 are late arrivals at SS unless stated, as the trunk report counts them.
 
 ==================================  ======================  =================  ==========
-Trunk cell (run r42)                Cell                    Position (um)      Input (ps)
+Trunk cell (run r51)                Cell                    Position (um)      Input (ps)
 ==================================  ======================  =================  ==========
 ``clk_core_root_buffer``            BUFx16f_ASAP7_75t_SL    143.37, 139.72     6.3
 ``clk_core_lane0_arm_buffer``       BUFx12f_ASAP7_75t_SL    148.18, 93.56      37.9
@@ -519,10 +526,10 @@ Trunk cell (run r42)                Cell                    Position (um)      I
 ==================================  ======================  =================  ==========
 
 The trunk nets to the gates carry the rule ``clock_trunk``, double width
-and double spacing on M4 to M7 (9 nets on run r42). The always-on arm and
+and double spacing on M4 to M7 (9 nets on run r51). The always-on arm and
 the trees below the gates are routed on the default rule.
 
-Gate inputs on run r42 (ps):
+Gate inputs on run r51 (ps):
 
 ======  =====  =====  =====  ======  ======
 Corner  lane0  lane1  lane2  shared  Spread
@@ -532,7 +539,7 @@ TT      56.3   56.3   56.1   56.0    0.4
 FF      48.6   48.4   48.5   48.0    0.6
 ======  =====  =====  =====  ======  ======
 
-Leaves of each region on run r42 (late arrivals, ps):
+Leaves of each region on run r51 (late arrivals, ps):
 
 =========  =============  ======  ==============================  ==============================
 Region     Flops          SRAMs   SS minimum, mean, maximum       FF minimum, mean, maximum
@@ -545,7 +552,7 @@ shared     13,362         1       324.9, 340.2, 362.3             204.7, 218.6, 
 pclk       130            0       80.1, 80.6, 81.1                48.7, 49.2, 49.9
 =========  =============  ======  ==============================  ==============================
 
-Against the specification's limits on run r42 (trunk report):
+Against the specification's limits on run r51 (trunk report):
 
 ==========================  ============  ==========  ============  ==========  =========
 Figure                      SS            SS margin   FF            FF margin   Limit
@@ -558,7 +565,7 @@ Gate input spread           0.7 ps        24.3 ps     0.6 ps        24.4 ps     
 Each gate's enable is launched by a register at the leaves and checked at
 the gate's own input, earlier by the whole subtree, so it loses that delay
 from its cycle. Since the gates are forced on from registers, the latest
-start of every gate on run r42 is the CLOCK_FORCE register, with the
+start of every gate on run r51 is the CLOCK_FORCE register, with the
 synchronizers counted or not. The figures are from the functional mode at
 SS.
 
@@ -621,9 +628,8 @@ Gate enables                             ``TRUNK ... enable`` lines
 Not checked
 -----------
 
-The block is not signed off. On run r42 sign-off's power and IR checks are
-open, and the static drop rests on ``make ir-final`` (1.97% on VSS against
-2%), since sign-off's own IR figure is of run r36's layout only. ``make
+Sign-off's static IR check leaves 0.11 points of margin on VSS (1.89% on
+run r51), and it assumes the bump map above. ``make
 handoff`` took 1 minute 20 seconds on run r42's layout from an empty
 ``build/handoff`` (``make -j 3``, four threads a session), and its three
 failing cases 6 seconds more. The scan chains of the handed-off netlist are
@@ -635,7 +641,7 @@ The chip tree's own slew at the clock pins was not varied, and every figure
 above assumes the constraints' driver.
 
 Outputs are not compared into each clock on its own, because a search from a
-whole clock takes about 0.15 s a port in flat timing. On run r42 no output
+whole clock takes about 0.15 s a port in flat timing. On run r51 no output
 of any model has arcs from both clocks, so nothing can hide there now. The
 reset pins' setup arcs into the other clock read 1.8 to 8.5 ps tighter than
 flat timing, in part because the ideal-clock model sees no clock slew at the

@@ -371,7 +371,8 @@ Scan
 Every flop but the synchronizers is swapped for the kit's scan flop after
 the floorplan (``flow/scan_swap.tcl``), and after global placement the
 flops are stitched by location (``flow/scan_stitch.tcl``) into 16 chains
-of 1,606 or 1,607 flops on ``clk_core`` and one of 122 on ``pclk``. No
+of 1,622 or 1,623 flops on ``clk_core`` and one of 122 on ``pclk`` (run
+r42). No
 chain crosses between the two clocks, and no synchronizer is on a chain.
 Four ``clk_core`` chains pass from one regional gate's subtree to
 another's. The subtrees are balanced to each other, and shift runs at
@@ -387,26 +388,26 @@ the spine to the branch point above the descriptor RAM and splits to the
 regional clock gates (ASAP7 ICG, test enable on ``scan_en``), one for each
 lane and one shared. The tree builder then builds each gated net alone.
 Insertion at the slow corner, pin to every flop and SRAM clock pin, against
-its budget. The built figures are those of the latest register of run r28
-(routed layout, trunk report), with the 5% late derate inside each part:
+its budget. The built figures are those of the latest register of run r51
+(routed layout, trunk report and sign-off's timing report), with the 5%
+late derate inside each part:
 
 =================  =======  ========
 Part               Budget   Built
 =================  =======  ========
-Trunk to the gate  100 ps   73.3 ps
-Regional gate      30 ps    16.2 ps
-Subtree            200 ps   254.4 ps
-Margin             50 ps    36.0 ps
+Trunk to the gate  100 ps   72.5 ps
+Regional gate      30 ps    16.7 ps
+Subtree            200 ps   284.0 ps
+Margin             50 ps    6.8 ps
 Limit              380 ps   380 ps
 =================  =======  ========
 
-The derate accounts for about 16 ps of the 344.0 ps built, and the subtree
-includes the pad at its root. On the 2:1 outline (run r42) the gate inputs
-are reached at 71.8 to 72.5 ps and the latest register at 373.2 ps, so the
-margin is 6.8 ps, short of the 50 ps planned (11.9 ps on run r36). The lane subtrees route about
-24 ps slower there than on run r28's layout, whose outline was the old one. The subtree is over its budget, because every
-lane's registers span most of the die (see below), and the trunk and gate
-leave enough in hand to cover it. Skew is
+The gate inputs are reached at 71.8 to 72.5 ps and the latest register, in
+lane 1, at 373.2 ps. The subtree includes the pad at its root and is over
+its budget by 84 ps, because every lane's registers span most of the die
+(see below). The trunk and gate leave 41 ps in hand, which covers most of
+it, and the margin is 6.8 ps against the 50 ps planned. On run r28, on the
+old outline, the subtree was 254.4 ps and the margin 36.0 ps. Skew is
 held to 60 ps in each domain over flops and SRAM clock pins together, and
 the gate inputs are to be reached within 25 ps of each other. Each gate
 enable is a register in the scheduler, clocked at leaf latency and captured
@@ -503,24 +504,36 @@ M9 mesh. The chip's bump array is assumed to feed each rail through 16 um
 pads on a 40 um pitch, given to sign-off as power sources. At the typical
 corner's 0.70 V, the 2% limit allows 14 mV of static drop on each rail.
 
-Sign-off counts each macro at the power of its own timing view at the
-workload plus the specification's figure for it, which is 0 mW for a
-regfile, 3 mW for a tag RAM and 5 mW for the descriptor RAM. A regfile's
-view carries 1.345 pJ on each edge of both clock pins, about 5.8 mW at
-1.05 GHz, and a tag or descriptor RAM's about 3 mW, so the macros draw
-about 199 mW at three lanes. ``scripts/ir_static.tcl`` estimates the drop
-in the same way, with every clock at its period and the cells' power shared
-evenly. On run r25's routed layout it read 2.01% on VDD and 2.02% on VSS,
-about a quarter of a point above sign-off's 1.77% and 1.80% there, and on
-the new outline 1.96% and 2.11% (runs r31 and r33). The worst points are
-macro supply pins far from a bump of their rail.
+The specification assumes 3 mW for each 128x64 macro and 5 mW for the
+descriptor RAM. Sign-off counts each macro at the power of its own timing
+view at the workload plus the figure that the limits give it. A regfile's
+view carries 1.345 pJ on each edge of both clock pins, 5.3 mW at the
+workload, which is already more than 3 mW, so the limits add only 0.01 mW to
+it (sign-off takes no figure of zero). The tag and descriptor RAMs' views
+carry about 2.7 and 2.8 mW, so they get their whole 3 and 5 mW on top:
 
-Sign-off 1.6d refuses to run its own ir check with a macro figure of 0 mW.
-Until it does, ``make ir-final`` stands in for it on the routed layout. It
-runs the same script with every instance's power taken from the power report
-of the sign-off run on that layout, plus each macro's figure, which is what
-the check itself would count. The floorplan estimate above stays an upper
-bound for early work and is not judged against the limit.
+=====================  ======  ==========  =========  =========
+Macro                  Count   View        Added      Each
+=====================  ======  ==========  =========  =========
+Regfile 128x64         30      5.30 mW     0.01 mW    5.31 mW
+Tag RAM 128x64         3       2.71 mW     3 mW       5.71 mW
+Descriptor RAM         1       2.78 mW     5 mW       7.78 mW
+=====================  ======  ==========  =========  =========
+
+The views' figures are those of sign-off's power report on run r51, and
+the macros draw about 184 mW of the block's 246.6 mW there. Sign-off's ir
+check judges the drop. On run r51 it read 1.50% on VDD and 1.89% on VSS.
+The worst VSS point is the supply pin of lane 0's tag RAM (79.81, 18.82 um),
+and the worst VDD point lane 2's byte-valid RAM (271.90, 47.47 um), both at
+the bottom of a macro column, far from a bump of their rail.
+
+``scripts/ir_static.tcl`` estimates the drop for early work. At the
+floorplan (``make ir-floorplan``) it runs every clock at its period and
+shares the cells' power evenly, so it reads about a quarter of a point high.
+On the routed layout (``make ir-final``) it takes every instance's power
+from sign-off's power report, but the grid's resistances are the
+platform's, and it reads higher than sign-off (1.79% and 1.97% on run r51). Neither
+figure is judged.
 
 The M1 and M2 rails carry current sideways to the nearest M5 strap pair,
 every 5.4 um. The halo keeps those straps 1 um clear of a macro, so a
@@ -529,7 +542,8 @@ macro's clock buffer (up to BUFx16f) stood there, beside the RAM's
 clock pin, and the rail under it dropped 16 mV against 4 mV on the rows
 around it (run r39). The tree step therefore puts each macro clock buffer
 under the nearest strap pair once its net and place are chosen, a move of
-at most 2.7 um (run r42: 1.79% on VDD and 1.97% on VSS).
+at most 2.7 um (run r42). The estimate on the routed layout fell from 2.24%
+to 1.97% on VSS.
 
 When sign-off still added 3 mW to every regfile, it read 2.48% and 2.36% on
 run r25, and denser grids were tried. Each cost routing at the gap beside

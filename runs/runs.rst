@@ -413,3 +413,21 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - as r42
      - as r42
      - ``r45_reset_qualified_assertions.rst``
+   * - r51 make signoff from an empty build folder at 044a13e
+     - GDS, whole sign-off run (SIGNOFF PASS, 28 passed), own checks all pass; same DEF and database as r42
+     - +22.4
+     - 0
+     - +5.4
+     - as r42
+     - 0 (router and DRC), LVS clean
+     - 17,007 cells and 10,915 macros
+     - ``r51_signoff_pass.rst``
+   * - r52 release run on r51's build at 30e889e
+     - whole sign-off run with --release (SIGNOFF PASS, 29 passed)
+     - +22.4
+     - 0
+     - +5.4
+     - as r42
+     - 0 (router and DRC), LVS clean
+     - as r51
+     - ``r52_release.rst``
