@@ -85,8 +85,13 @@ proc late_arrival { iterm } {
   return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
 }
 
+# Arrival at a gate's input plus the lead that the gate is meant to have
+proc gate_aim { gates region } {
+  return [expr { [late_arrival [[dict get $gates $region] findITerm CLK]] + [dict get $::gate_lead $region] }]
+}
+
 proc gate_spread { gates regions } {
-  set arrivals [lmap region $regions { late_arrival [[dict get $gates $region] findITerm CLK] }]
+  set arrivals [lmap region $regions { gate_aim $gates $region }]
   return [expr { [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] }]
 }
 
@@ -128,6 +133,9 @@ dict for {region gate} $gates {
   set sum_x 0.0
   set sum_y 0.0
   set count 0
+  set register_x 0.0
+  set register_y 0.0
+  set registers 0
   set west inf
   set east -inf
   foreach iterm [$gated_net getITerms] {
@@ -145,6 +153,9 @@ dict for {region gate} $gates {
     } else {
       set west [expr { min($west, $x) }]
       set east [expr { max($east, $x) }]
+      set register_x [expr { $register_x + $x }]
+      set register_y [expr { $register_y + $y }]
+      incr registers
     }
   }
   if { $count == 0 } {
@@ -152,6 +163,8 @@ dict for {region gate} $gates {
   }
   set sink_centre($region) [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
   set register_middle($region) [expr { ($west + $east) / 2.0 }]
+  set register_centre($region) [list [expr { $register_x / max($registers, 1) }] \
+    [expr { $register_y / max($registers, 1) }]]
   puts [format "clock_trunk: %-7s %6d sinks, centre %6.1f %6.1f, registers from x %6.1f to %6.1f" \
     $region $count {*}$sink_centre($region) $west $east]
 }
@@ -180,9 +193,34 @@ set branch_y [expr { min(max($branch_y, $ram_top + 4 * $row_height), $spine_y1 -
 # were all padded to it (run r25).
 set core_x0 [to_um [[$block getCoreArea] xMin]]
 set core_x1 [to_um [[$block getCoreArea] xMax]]
+set core_y0 [to_um [[$block getCoreArea] yMin]]
+set variant [expr { [info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "" }]
 foreach region $lanes {
+  if { $variant eq "lane_columns" } {
+    continue
+  }
   set x [expr { min(max($register_middle($region), $core_x0 + 2.0), $core_x1 - 4.0) }]
   set tap($region) [list [free_x $x $branch_y] $branch_y]
+}
+
+# With lane columns each lane's registers stand in its own column, and its
+# tap and gate stand at their centre, clear of the macros.
+foreach region $lanes {
+  if { $variant ne "lane_columns" } {
+    continue
+  }
+  lassign [region_box $region] column_x0 column_y0 column_x1 column_y1
+  lassign $register_centre($region) x y
+  set x [expr { min(max($x, $column_x0 + 3.0), $column_x1 - 4.0) }]
+  set y [expr { $core_y0 + round(($y - $core_y0) / $row_height) * $row_height }]
+  set y [expr { min(max($y, $column_y0 + 2 * $row_height), $column_y1 - 2 * $row_height) }]
+  set x [free_x $x $y]
+  if { $x < $column_x0 || $x > $column_x1 - 4.0 } {
+    error "clock_trunk: no room for the $region tap in its column near y $y um"
+  }
+  set tap($region) [list $x $y]
+  puts [format "clock_trunk: %-7s tap at %6.1f %6.1f, registers' centre %6.1f %6.1f" $region $x $y \
+    {*}$register_centre($region)]
 }
 
 # The branch point halves the span of the lane taps, so that the longest
@@ -260,6 +298,18 @@ set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set regions [concat $lanes shared]
 set tolerance 3.0
+
+# With lane columns the lane subtrees are far shorter than the shared one,
+# which spans the die, so the shared gate is meant to be reached that much
+# earlier. The lead leaves 10 ps of the 25 ps allowed between gate inputs
+# for what routing changes.
+set ::gate_lead [dict create]
+foreach region $regions {
+  dict set ::gate_lead $region 0.0
+}
+if { $variant eq "lane_columns" } {
+  dict set ::gate_lead shared 15.0
+}
 for { set round 0 } { $round < 4 } { incr round } {
   set spread [gate_spread $gates $regions]
   for { set pass 0 } { $pass < 4 } { incr pass } {
@@ -285,7 +335,7 @@ for { set round 0 } { $round < 4 } { incr round } {
     break
   }
   set earliest [lindex [lsort -real -index 1 [lmap region $regions {
-    list $region [late_arrival [[dict get $gates $region] findITerm CLK]] }]] 0 0]
+    list $region [gate_aim $gates $region] }]] 0 0]
   set gate_pin [[dict get $gates $earliest] findITerm CLK]
   set input [$gate_pin getNet]
   set net [new_clock_net clk_core_${earliest}_pad$round]

@@ -311,3 +311,13 @@ dict for {name box} $boxes {
 }
 
 puts [format "floorplan: regfile channels %.2f um" $channel]
+
+# Floorplan variant. By default the regions have no members. With
+# lane_columns each lane's column holds the lane's own cells.
+set variant [expr { [info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "" }]
+if { $variant ni {"" lane_columns} } {
+  error "floorplan: unknown FLOORPLAN $variant"
+}
+if { $variant eq "lane_columns" } {
+  source [file join [file dirname [info script]] lane_columns.tcl]
+}
