@@ -33,9 +33,15 @@ TYPICAL_VOLTS = 0.70
 SLOW_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_*VT_SS_nldm_*)) \
 	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(ASAP7_LIB)/$(macro).lib)
 
+# Floorplan variant: unset for the released floorplan, lane_columns for lane
+# regions with members and the lane gates in their columns. The hooks read
+# it from the environment.
+FLOORPLAN ?=
+export FLOORPLAN
+
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) flow/config.mk flow/outline.tcl flow/floorplan.tcl \
-	flow/pins.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl flow/unit_regions.tcl flow/bumps.tcl
-PLACE_INPUTS = flow/config.mk $(wildcard flow/scan_stitch.tcl)
+	flow/lane_columns.tcl flow/pins.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl flow/unit_regions.tcl flow/bumps.tcl
+PLACE_INPUTS = flow/config.mk $(wildcard flow/scan_stitch.tcl flow/lane_release.tcl)
 CTS_INPUTS = flow/config.mk $(wildcard flow/clock_trunk.tcl flow/post_cts.tcl) $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/config.mk $(wildcard flow/global_route.tcl)
 DRT_INPUTS = flow/config.mk $(wildcard flow/detail_route.tcl)
@@ -43,7 +49,7 @@ ECO_INPUTS = flow/config.mk flow/eco.tcl flow/extract.tcl $(LAYOUT_SDC) $(wildca
 FINAL_INPUTS = flow/config.mk $(wildcard flow/final_rc.tcl)
 
 .PHONY: floorplan place cts grt drt route final ir-floorplan ir-final check-floorplan check-floorplan-case place-report pictures \
-	layout-clean FORCE
+	lane-spread layout-clean FORCE
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
@@ -53,10 +59,12 @@ drt: $(LAYOUT_DIR)/drt.def
 route: $(LAYOUT_DIR)/route.def
 final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
-# A stage is redone when the content of its inputs changes, not their dates.
+# A stage is redone when the content of its inputs changes, not their dates,
+# or when the floorplan variant does. Unset, the variant adds nothing, so the
+# released floorplan keeps its hashes.
 $(LAYOUT_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@{ sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS); $(if $(FLOORPLAN),echo "FLOORPLAN=$(FLOORPLAN)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .SECONDEXPANSION:
@@ -190,6 +198,17 @@ place-report: $(LAYOUT_DIR)/place.def
 	$(PNR_RUN) flow/report_place.tcl > $(LAYOUT_DIR)/report_place.log 2>&1 \
 	|| { tail -20 $(LAYOUT_DIR)/report_place.log; exit 1; }
 	@grep '^tns\|^wns\|^worst\|GRT-9012' $(LAYOUT_DIR)/report_place.log
+
+# Lane registers outside their columns on the placed layout, the units that
+# pull them there, and the placed picture with cells coloured by lane
+lane-spread: $(LAYOUT_DIR)/place.def
+	SPREAD_DB=$(LAYOUT_DIR)/place.odb SPREAD_SHAPES=$(LAYOUT_DIR)/place_lanes.txt \
+	$(PNR_RUN) scripts/lane_spread.tcl > $(LAYOUT_DIR)/lane_spread.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/lane_spread.log; exit 1; }
+	@grep -q '^SPREAD done' $(LAYOUT_DIR)/lane_spread.log || { echo "lane-spread: the report did not finish"; exit 1; }
+	@grep '^SPREAD\|^PULL\|^NETS' $(LAYOUT_DIR)/lane_spread.log
+	python3 scripts/lane_picture.py $(LAYOUT_DIR)/place_lanes.txt $(LAYOUT_DIR)/place_lanes.png 1600 \
+	  "$(if $(FLOORPLAN),$(FLOORPLAN),released floorplan): placed cells by lane"
 
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DIR=$(LAYOUT_DIR) \
 	PICTURE_LAYERS=M2-M7 $(PICTURE_EXE) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit scripts/picture.tcl
