@@ -200,8 +200,11 @@ place-report: $(LAYOUT_DIR)/place.def
 	@grep '^tns\|^wns\|^worst\|GRT-9012' $(LAYOUT_DIR)/report_place.log
 
 # Lane registers outside their columns on the placed layout, the units that
-# pull them there, and the placed picture with cells coloured by lane
-lane-spread: $(LAYOUT_DIR)/place.def
+# pull them there, and the placed picture with cells coloured by lane. The
+# report reads the placed database as it stands and never redoes a stage,
+# since the floorplan stage clears the flow's work folder with its logs.
+lane-spread:
+	@test -s $(LAYOUT_DIR)/place.odb || { echo "lane-spread: no placed database in $(LAYOUT_DIR)"; exit 1; }
 	SPREAD_DB=$(LAYOUT_DIR)/place.odb SPREAD_SHAPES=$(LAYOUT_DIR)/place_lanes.txt \
 	$(PNR_RUN) scripts/lane_spread.tcl > $(LAYOUT_DIR)/lane_spread.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/lane_spread.log; exit 1; }
