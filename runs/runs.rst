@@ -404,3 +404,48 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - as r42
      - ``r44_signoff_clean.rst``
+   * - r46 why the lanes leave their columns, on r42's placed database
+     - placement (read only)
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - ``r46_lane_spread.rst``
+   * - r47 lanes and their bus stages fenced in their columns (failed)
+     - global route (failed on congestion)
+     - -123.9 (tree step)
+     - -907.6 (tree step)
+     - +13.0 (tree step)
+     - 104,496, 32.8% of the die above 100%
+     - not routed
+     - not read; 11,117 cells added by the tree step's repair
+     - ``r47_lanes_fenced.rst``
+   * - r48 fences released after global placement (failed)
+     - global route (failed on congestion)
+     - +30.6 (tree step)
+     - 0 (tree step)
+     - +14.7 (tree step)
+     - 83,202, 29.8% of the die above 100%
+     - not routed
+     - not read
+     - ``r48_fences_released.rst``
+   * - r49 bus stages left free
+     - global route
+     - +23.5 (tree step)
+     - 0 (tree step)
+     - +15.0 (tree step)
+     - 23,985, 15.9% of the die above 100%
+     - not routed
+     - not read
+     - ``r49_stages_free.rst``
+   * - r50 lane registers held, the rest placed again, shared gate 15 ps ahead (FLOORPLAN=lane_columns)
+     - global route (stopped: estimated insertion 372.0 ps, overflow twice r42's)
+     - +35.0 (tree step)
+     - 0 (tree step)
+     - +15.0 (tree step)
+     - 11,847, 8.6% of the die above 100%
+     - not routed
+     - not read
+     - ``r50_second_placement.rst``
