@@ -331,6 +331,18 @@ Densities are of synthesized cells over the region's free area (the core
 less its macros). The regions only size the floorplan and are checked at
 placement; they are not placement fences (run r04 says why).
 
+Without fences each lane's registers spread over most of the die: the read
+bus, the write chain and the scheduler's slot loads pull them out of their
+columns (run r46), and each lane subtree then spans the die. A second
+floorplan, selected with ``FLOORPLAN=lane_columns``, fences each lane's own
+registers and the gates that feed them in its column for global placement,
+then holds the registers and places everything else again without fences.
+The lane taps and gates stand at the centre of their registers, and the
+shared gate is aimed 15 ps ahead of the lane gates. It brings the lane
+subtrees well inside their budget, but the shared registers move out to the
+strips, so the shared subtree and the insertion grow, and global routing
+overflows twice as much (runs r47 to r50). It is not the release floorplan.
+
 In each lane column the ten regfiles stand in four stacks of two, three,
 three and two. The first two stacks (MY, then R0) face each other across a
 channel of 21.6 um, as do the last two; the middle pair stands back to
