@@ -300,9 +300,9 @@ set regions [concat $lanes shared]
 set tolerance 3.0
 
 # With lane columns the lane subtrees are far shorter than the shared one,
-# which spans the die, so the shared gate is meant to be reached that much
-# earlier. The lead leaves 10 ps of the 25 ps allowed between gate inputs
-# for what routing changes.
+# which spans the die, so the shared gate is reached 15 ps before the lane
+# gates. That leaves 10 ps of the 25 ps allowed between gate inputs for what
+# routing changes.
 set ::gate_lead [dict create]
 foreach region $regions {
   dict set ::gate_lead $region 0.0
