@@ -196,7 +196,7 @@ set core_x1 [to_um [[$block getCoreArea] xMax]]
 set core_y0 [to_um [[$block getCoreArea] yMin]]
 set variant [expr { [info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "" }]
 foreach region $lanes {
-  if { $variant eq "lane_columns" } {
+  if { $variant ne "" } {
     continue
   }
   set x [expr { min(max($register_middle($region), $core_x0 + 2.0), $core_x1 - 4.0) }]
@@ -206,7 +206,7 @@ foreach region $lanes {
 # With lane columns each lane's registers stand in its own column, and its
 # tap and gate stand at their centre, clear of the macros.
 foreach region $lanes {
-  if { $variant ne "lane_columns" } {
+  if { $variant eq "" } {
     continue
   }
   lassign [region_box $region] column_x0 column_y0 column_x1 column_y1
@@ -307,7 +307,7 @@ set ::gate_lead [dict create]
 foreach region $regions {
   dict set ::gate_lead $region 0.0
 }
-if { $variant eq "lane_columns" } {
+if { $variant ne "" } {
   dict set ::gate_lead shared 15.0
 }
 for { set round 0 } { $round < 4 } { incr round } {

@@ -44,10 +44,10 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# With lane columns, global placement holds each lane's cells in its column,
-# and the groups go before the chains are stitched, so that repair,
-# legalizing and the clock tree may use every row.
-ifeq ($(FLOORPLAN),lane_columns)
+# With a lane column variant, global placement holds each lane's cells in
+# its column, and the groups go before the chains are stitched, so that
+# repair, legalizing and the clock tree may use every row.
+ifneq ($(FLOORPLAN),)
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/lane_release.tcl
 endif
 

@@ -312,12 +312,14 @@ dict for {name box} $boxes {
 
 puts [format "floorplan: regfile channels %.2f um" $channel]
 
-# Floorplan variant. By default the regions have no members. With
-# lane_columns each lane's column holds the lane's own cells.
+# Floorplan variant. By default the regions have no members. Every other
+# variant fences each lane's own cells in its column for global placement:
+# the whole column with lane_columns, and with lane_sized only as much of its
+# middle as those cells fill at the planned density.
 set variant [expr { [info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "" }]
-if { $variant ni {"" lane_columns} } {
+if { $variant ni {"" lane_columns lane_sized} } {
   error "floorplan: unknown FLOORPLAN $variant"
 }
-if { $variant eq "lane_columns" } {
+if { $variant ne "" } {
   source [file join [file dirname [info script]] lane_columns.tcl]
 }

@@ -21,6 +21,13 @@ foreach region [$block getRegions] {
     odb::dbGroup_destroy $group
   }
 }
+
+# Sized fences are regions of their own, which go with their groups
+foreach region [$block getRegions] {
+  if { [string match *_fence [$region getName]] } {
+    odb::dbRegion_destroy $region
+  }
+}
 puts "lane_release: [llength $held] lane registers held, the other cells placed again"
 
 global_placement -incremental -density [place_density_with_lb_addon] \
