@@ -44,13 +44,26 @@ if { [catch { read_sdc $::env(CLOCK_SDC) } message] } {
 }
 set_propagated_clock [all_clocks]
 
-# Parasitics from the routed design's SPEF, or else estimated from the
-# placement with clock wires on M5, as the clock tree step does
+# Parasitics from the routed design's SPEF, or else estimated with clock
+# wires on M5, as the clock tree step does: from the placement, or with
+# CLOCK_ESTIMATE=global_routing from the global routes of a database that
+# has them
+set estimate [expr { [info exists ::env(CLOCK_ESTIMATE)] ? $::env(CLOCK_ESTIMATE) : "placement" }]
+if { $estimate ni {placement global_routing} } {
+  fail "input: CLOCK_ESTIMATE = $estimate is neither placement nor global_routing"
+}
 if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" } {
   if { ![file readable $::env(CLOCK_SPEF)] || [catch { read_spef $::env(CLOCK_SPEF) } message] } {
     fail "input: parasitics $::env(CLOCK_SPEF) cannot be read"
   }
   set parasitics "extracted ($::env(CLOCK_SPEF))"
+} elseif { $estimate eq "global_routing" } {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  if { [catch { estimate_parasitics -global_routing } message] } {
+    fail "input: $::env(CLOCK_DB) has no global routes to estimate from"
+  }
+  set parasitics "estimated from the global routes"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
