@@ -8,6 +8,19 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
+# Clock layers for the _trunk variants. With the taps at the column centres
+# the lane arms run about 94 um, and the global router put them on M4 and M5,
+# lane 1's on M2 and M3, where the global-route estimate reached lane 0's
+# gate at 139 ps against 78 ps for the shared one (run r50). Clock nets that
+# reach no register or macro clock pin are kept to M6 and M7, here as well
+# as in global routing, because the trunk is priced by the layers that it
+# will be routed on.
+set variant [expr { [info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "" }]
+set trunk_variant [string match *_trunk $variant]
+if { $trunk_variant } {
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+}
+
 proc to_um { value } {
   return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
@@ -185,6 +198,24 @@ foreach inst [$block getInsts] {
 set branch_y [lindex $sink_centre(shared) 1]
 set branch_y [expr { min(max($branch_y, $ram_top + 4 * $row_height), $spine_y1 - 2 * $row_height) }]
 
+# With the _trunk variants the branch point stands halfway up the band
+# between the regfile stacks and the north strip. From a branch beside the
+# descriptor RAM the arms to lanes 0 and 1 ran west over lane 1's middle
+# stacks, where M6 is the only horizontal layer and the most crowded, and
+# the global router took them down to M2 and M3 round the stacks (run r54).
+# From the band the horizontal legs have every layer, and the drops to the
+# taps run upright in the channels.
+if { $trunk_variant } {
+  set stack_top 0.0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] && [string match g_lane* [$inst getName]] } {
+      set stack_top [expr { max($stack_top, [to_um [[$inst getBBox] yMax]]) }]
+    }
+  }
+  set core_bottom [to_um [[$block getCoreArea] yMin]]
+  set branch_y [expr { $core_bottom + round((($stack_top + $spine_y1) / 2.0 - $core_bottom) / $row_height) * $row_height }]
+}
+
 # Taps at the branch height, each lane's at the middle of its registers'
 # span, where the tree builder roots the lane's tree. A lane's read buffer
 # and write stage stand far from its column, so its registers span most of
@@ -194,7 +225,6 @@ set branch_y [expr { min(max($branch_y, $ram_top + 4 * $row_height), $spine_y1 -
 set core_x0 [to_um [[$block getCoreArea] xMin]]
 set core_x1 [to_um [[$block getCoreArea] xMax]]
 set core_y0 [to_um [[$block getCoreArea] yMin]]
-set variant [expr { [info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "" }]
 foreach region $lanes {
   if { $variant ne "" } {
     continue
@@ -240,6 +270,12 @@ set pad_cell BUFx4f_ASAP7_75t_SL
 set tap_cell BUFx6f_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
 
+# The shared gate drives the first split of a tree that spans the die,
+# 94 um of wire, and took 35 ps where the lane gates, which drive their
+# pads, took 16 ps (run r50). With the _trunk variants it is the largest
+# gate of the kit.
+set shared_gate_cell [expr { $trunk_variant ? "ICGx8DC_ASAP7_75t_SL" : $gate_cell }]
+
 # Root at the pin, driving the arms at the branch point
 set core_top [to_um [[$block getCoreArea] yMax]]
 set trunk_net [new_clock_net clk_core_trunk]
@@ -268,7 +304,7 @@ foreach region [concat $lanes shared] {
     $net $tap_net]
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $tap_net
-  $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+  $gate swapMaster [[ord::get_db] findMaster [expr { $region eq "shared" ? $shared_gate_cell : $gate_cell }]]
   $gate setLocation [expr { round($tap_x * $dbu) }] [expr { round($tap_y * $dbu) }]
   $gate setPlacementStatus PLACED
 }
@@ -298,6 +334,14 @@ set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set regions [concat $lanes shared]
 set tolerance 3.0
+
+# A weak arm buffer leaves its arm at the mercy of the route: lane 1's
+# BUFx2 on 40 um reached its tap with 125 ps of slew once globally routed
+# (run r54). With the _trunk variants the arms take strong buffers only, and
+# the early gates are padded at their taps, on nets of a micron or two.
+if { $trunk_variant } {
+  set sizes {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+}
 
 # With lane columns the lane subtrees are far shorter than the shared one,
 # which spans the die, so the shared gate is reached 15 ps before the lane

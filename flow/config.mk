@@ -51,9 +51,12 @@ ifneq ($(FLOORPLAN),)
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/lane_release.tcl
 endif
 
-# Routing
+# Routing. The _trunk variants hold the clock nets that reach no register
+# or macro clock pin to CLOCK_LAYERS, in the tree step and in global routing.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CLOCK_LAYERS = M6-M7
 
 # Clock tree: our own trunk to the regional gates, the tree builder below
 # them, then the constraints read again with the tree's latencies and setup

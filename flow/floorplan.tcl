@@ -314,10 +314,12 @@ puts [format "floorplan: regfile channels %.2f um" $channel]
 
 # Floorplan variant. By default the regions have no members. Every other
 # variant fences each lane's own cells in its column for global placement:
-# the whole column with lane_columns, and with lane_sized only as much of its
-# middle as those cells fill at the planned density.
+# the whole column with lane_columns and lane_trunk, and with lane_sized and
+# lane_sized_trunk only as much of its middle as those cells fill at the
+# planned density. The _trunk variants change the clock trunk and its
+# routing, not the floorplan.
 set variant [expr { [info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "" }]
-if { $variant ni {"" lane_columns lane_sized} } {
+if { $variant ni {"" lane_columns lane_sized lane_trunk lane_sized_trunk} } {
   error "floorplan: unknown FLOORPLAN $variant"
 }
 if { $variant ne "" } {

@@ -32,3 +32,8 @@ if { [info exists ::env(TRUNK_SHIFT)] && $::env(TRUNK_SHIFT) ne "" } {
   check_placement -verbose
   puts "global_route: [llength $trunk] trunk cells moved by [expr { $shift / double([$block getDbUnitsPerMicron]) }] um"
 }
+
+# Clock layers of the _trunk variants, as in the tree step (clock_trunk.tcl)
+if { [info exists ::env(FLOORPLAN)] && [string match *_trunk $::env(FLOORPLAN)] } {
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+}

@@ -89,6 +89,19 @@ proc register_midpoint { sinks } {
   return [expr { ($earliest + $latest) / 2.0 }]
 }
 
+proc register_spread { sinks } {
+  set earliest inf
+  set latest -inf
+  foreach iterm $sinks {
+    if { ![[[$iterm getInst] getMaster] isBlock] } {
+      set arrival [late_arrival $iterm]
+      set earliest [expr { min($earliest, $arrival) }]
+      set latest [expr { max($latest, $arrival) }]
+    }
+  }
+  return [expr { $latest - $earliest }]
+}
+
 proc add_buffer_at_root { root master name } {
   set block [ord::get_db_block]
   set driver [$root getFirstOutput]
@@ -277,6 +290,8 @@ set pad_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_A
   BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set pad_cell BUFx4f_ASAP7_75t_SL
 set tolerance 3.0
+set variant [expr { [info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "" }]
+set trunk_variant [string match *_trunk $variant]
 dict for {region root_name} $::clock_tree_roots {
   set root [$block findNet $root_name]
   set tree($root_name) [tree_below $root]
@@ -291,6 +306,30 @@ dict for {region root_name} $::clock_tree_roots {
   set count 0
   while { $latest - $midpoint($region) > $tolerance && $count < 16 } {
     set buffer [add_buffer_at_root $root $pad_cell ${root_name}_pad$count]
+
+    # The first pad takes over the subtree's first level from the gate.
+    # Sized for delay it came out BUFx2 on 97 um of wire, and lane 0's
+    # registers spread over 21 ps behind it against 2 ps as built (run
+    # r50). With the _trunk variants it is sized for the narrowest spread
+    # of the registers, and the pads ahead of it for delay.
+    if { $trunk_variant && $count == 0 } {
+      set sinks [lindex $tree($root_name) 1]
+      set best_spread inf
+      foreach size $pad_sizes {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        set spread [register_spread $sinks]
+        if { $spread < $best_spread - 0.5 } {
+          set best_spread $spread
+          set best_size $size
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $best_size]
+      incr count
+      set midpoint($region) [register_midpoint $sinks]
+      set start [late_arrival $reference]
+      puts [format "post_cts: %-9s first pad %s, registers within %.1f ps" $region $best_size $best_spread]
+      continue
+    }
     set best_error inf
     foreach size $pad_sizes {
       $buffer swapMaster [[ord::get_db] findMaster $size]
@@ -413,7 +452,7 @@ estimate_parasitics -placement
 # delayed every ready and valid that the pin gates by 145 ps (run r53). With
 # a lane column variant its reset pins get a buffer of their own, so that the
 # padding stays on their branch.
-if { [info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne "" } {
+if { $variant ne "" } {
   set reset_pins {}
   foreach inst [$block getInsts] {
     if { [string match u_always_on.u_core_reset_sync.* [$inst getName]] && [$inst findITerm RESETN] != "NULL" } {
