@@ -33,9 +33,11 @@ TYPICAL_VOLTS = 0.70
 SLOW_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_*VT_SS_nldm_*)) \
 	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(ASAP7_LIB)/$(macro).lib)
 
-# Floorplan variant: unset for the released floorplan, lane_columns for lane
-# regions with members and the lane gates in their columns. The hooks read
-# it from the environment.
+# Floorplan variant: unset for the released floorplan; lane_columns or
+# lane_sized for lane fences over the whole column or sized to the lane's
+# cells, with the lane gates in their columns; lane_trunk and
+# lane_sized_trunk add the trunk of those variants (clock layers, branch
+# point above the stacks). The hooks read it from the environment.
 FLOORPLAN ?=
 export FLOORPLAN
 
