@@ -331,6 +331,27 @@ proc clock_pads { } {
         error "eco: the new pad $pad_name is not in the database"
       }
       remove_buffers $pad_name
+
+      # remove_buffers can keep a pad with only a warning (RSZ-0097): on run
+      # r56 a pad reported as taken back stayed after the shared gate and
+      # added 24.6 ps to every shared leaf. Such a pad is undone by hand,
+      # the gate driving its own net again.
+      set pad_inst [$block findInst $pad_name]
+      if { $pad_inst != "NULL" } {
+        set pad_input [[$pad_inst findITerm A] getNet]
+        set pad_output [[$pad_inst findITerm Y] getNet]
+        $gate setDoNotTouch 0
+        foreach iterm [$pad_input getITerms] {
+          if { [$iterm getInst] ne $pad_inst } {
+            $iterm disconnect
+            $iterm connect $pad_output
+          }
+        }
+        $gate setDoNotTouch $gate_held
+        odb::dbInst_destroy $pad_inst
+        odb::dbNet_destroy $pad_input
+        puts "eco: clock pad $pad_name undone by hand"
+      }
       puts [format "eco: clock pad after %s taken back, skew would be %.1f ps, latest %.1f ps" $first \
         [expr { $trial_late - $trial_early }] $trial_late]
       break
