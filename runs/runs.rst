@@ -449,3 +449,57 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - not routed
      - not read
      - ``r50_second_placement.rst``
+   * - r53 lane fences sized to the lane's cells (FLOORPLAN=lane_sized)
+     - global route (stopped: lane arms slow on the global routes, overflow as r50's)
+     - -134.1 (tree step, ports behind the reset pin; registers +32.0)
+     - -721.3 (tree step)
+     - +15.0 (tree step)
+     - 12,254, 8.2% of the die above 100%
+     - not routed
+     - not read
+     - ``r53_sized_fences.rst``
+   * - r54 trunk held to M6 and M7, shared gate ICGx8DC (FLOORPLAN=lane_trunk)
+     - global route (stopped: arms of lanes 0 and 1 routed round lane 1's stacks)
+     - +41.5 (tree step)
+     - 0 (tree step)
+     - +15.0 (tree step)
+     - 12,752, 9.1% of the die above 100%
+     - not routed
+     - not read
+     - ``r54_trunk_layers.rst``
+   * - r55 branch point above the stacks, strong arms (FLOORPLAN=lane_trunk)
+     - global route (stopped: skew 68.0 ps on the global routes)
+     - +43.4 (tree step)
+     - 0 (tree step)
+     - +14.9 (tree step)
+     - 12,528, 8.9% of the die above 100%
+     - not routed
+     - not read
+     - ``r55_branch_above_stacks.rst``
+   * - r56 sized fences with the new trunk (FLOORPLAN=lane_sized_trunk)
+     - final (trunk report fails: a pad reported as taken back stayed after the shared gate)
+     - +36.4 (tree step)
+     - 0 (tree step)
+     - +14.9 (tree step)
+     - 12,295, 8.1% of the die above 100%
+     - 0
+     - not read
+     - ``r56_sized_with_trunk.rst``
+   * - r57 r56 with the refused pad removal undone by hand
+     - final (trunk report passes: 340.2 ps, 47.8 ps at SS)
+     - +20.6 (flow's constraints, own extraction)
+     - 0
+     - +7.4 (FF)
+     - 12,295 (as r56)
+     - 0
+     - not read
+     - ``r57_pad_taken_back.rst``
+   * - r58 released floorplan from an empty folder, after the repair stage's change
+     - final (same DEF at every stage and same final database as r42)
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - ``r57_pad_taken_back.rst``
