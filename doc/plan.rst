@@ -343,6 +343,29 @@ subtrees well inside their budget, but the shared registers move out to the
 strips, so the shared subtree and the insertion grow, and global routing
 overflows twice as much (runs r47 to r50). It is not the release floorplan.
 
+Three variants followed. With ``lane_sized`` each lane's fence is trimmed
+at both column edges until the lane's cells fill it at 0.60, so that the
+bus stages and the tap's data pipe keep room beside the short stacks. The
+shared subtree came out 17 ps shorter and the insertion estimate at the
+tree step 347.5 ps, but timed on the global routes the arms to lanes 0 and
+1 were slow, because they had been routed low round lane 1's middle stacks,
+and the estimate there was 440.3 ps with 116.6 ps of skew (run r53).
+``lane_trunk`` keeps the clock nets above the leaves on M6 and M7, puts the
+branch point in the free band above the stacks, gives the arms strong
+buffers and the shared gate the largest ICG. On the placement of r50 it
+reached 345.6 ps and 68.0 ps on the global routes, the skew set by lane pads
+that overshoot (run r55). Both together, ``lane_sized_trunk``, were routed:
+340.2 ps of insertion and 47.8 ps of skew at SS with no pad after any gate,
+gate inputs 22.2 ps apart, setup +20.6 ps and hold +7.4 ps with the flow's
+constraints, and no router violation (run r57). Every variant still
+overflows global routing about twice as much as the released floorplan
+(11,847 to 12,752 tracks against 5,269), because the read bus to lane 2,
+the write chain from lane 0 and the tap's data pipe all cross lane 1's
+middle stacks, where M6 is the only horizontal layer. The lane gate inputs
+stay at 90 to 98 ps, since each arm still runs up to 134 um to the centre
+of its column, and so the shared gate, 15 ps ahead, uses most of the 25 ps
+window. None of these layouts has been through sign-off.
+
 In each lane column the ten regfiles stand in four stacks of two, three,
 three and two. The first two stacks (MY, then R0) face each other across a
 channel of 21.6 um, as do the last two; the middle pair stands back to
