@@ -8,6 +8,19 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
+# Clock layers for the _trunk variants. With the taps at the column centres
+# the lane arms run about 94 um, and the global router put them on M4 and M5,
+# lane 1's on M2 and M3, where the global-route estimate reached lane 0's
+# gate at 139 ps against 78 ps for the shared one (run r50). Clock nets that
+# reach no register or macro clock pin are kept to M6 and M7, here as well
+# as in global routing, because the trunk is priced by the layers that it
+# will be routed on.
+set variant [expr { [info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "" }]
+set trunk_variant [string match *_trunk $variant]
+if { $trunk_variant } {
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+}
+
 proc to_um { value } {
   return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
@@ -85,8 +98,13 @@ proc late_arrival { iterm } {
   return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
 }
 
+# Arrival at a gate's input plus the lead that the gate is meant to have
+proc gate_aim { gates region } {
+  return [expr { [late_arrival [[dict get $gates $region] findITerm CLK]] + [dict get $::gate_lead $region] }]
+}
+
 proc gate_spread { gates regions } {
-  set arrivals [lmap region $regions { late_arrival [[dict get $gates $region] findITerm CLK] }]
+  set arrivals [lmap region $regions { gate_aim $gates $region }]
   return [expr { [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] }]
 }
 
@@ -128,6 +146,9 @@ dict for {region gate} $gates {
   set sum_x 0.0
   set sum_y 0.0
   set count 0
+  set register_x 0.0
+  set register_y 0.0
+  set registers 0
   set west inf
   set east -inf
   foreach iterm [$gated_net getITerms] {
@@ -145,6 +166,9 @@ dict for {region gate} $gates {
     } else {
       set west [expr { min($west, $x) }]
       set east [expr { max($east, $x) }]
+      set register_x [expr { $register_x + $x }]
+      set register_y [expr { $register_y + $y }]
+      incr registers
     }
   }
   if { $count == 0 } {
@@ -152,6 +176,8 @@ dict for {region gate} $gates {
   }
   set sink_centre($region) [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
   set register_middle($region) [expr { ($west + $east) / 2.0 }]
+  set register_centre($region) [list [expr { $register_x / max($registers, 1) }] \
+    [expr { $register_y / max($registers, 1) }]]
   puts [format "clock_trunk: %-7s %6d sinks, centre %6.1f %6.1f, registers from x %6.1f to %6.1f" \
     $region $count {*}$sink_centre($region) $west $east]
 }
@@ -172,6 +198,24 @@ foreach inst [$block getInsts] {
 set branch_y [lindex $sink_centre(shared) 1]
 set branch_y [expr { min(max($branch_y, $ram_top + 4 * $row_height), $spine_y1 - 2 * $row_height) }]
 
+# With the _trunk variants the branch point stands halfway up the band
+# between the regfile stacks and the north strip. From a branch beside the
+# descriptor RAM the arms to lanes 0 and 1 ran west over lane 1's middle
+# stacks, where M6 is the only horizontal layer and the most crowded, and
+# the global router took them down to M2 and M3 round the stacks (run r54).
+# From the band the horizontal legs have every layer, and the drops to the
+# taps run upright in the channels.
+if { $trunk_variant } {
+  set stack_top 0.0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] && [string match g_lane* [$inst getName]] } {
+      set stack_top [expr { max($stack_top, [to_um [[$inst getBBox] yMax]]) }]
+    }
+  }
+  set core_bottom [to_um [[$block getCoreArea] yMin]]
+  set branch_y [expr { $core_bottom + round((($stack_top + $spine_y1) / 2.0 - $core_bottom) / $row_height) * $row_height }]
+}
+
 # Taps at the branch height, each lane's at the middle of its registers'
 # span, where the tree builder roots the lane's tree. A lane's read buffer
 # and write stage stand far from its column, so its registers span most of
@@ -180,9 +224,33 @@ set branch_y [expr { min(max($branch_y, $ram_top + 4 * $row_height), $spine_y1 -
 # were all padded to it (run r25).
 set core_x0 [to_um [[$block getCoreArea] xMin]]
 set core_x1 [to_um [[$block getCoreArea] xMax]]
+set core_y0 [to_um [[$block getCoreArea] yMin]]
 foreach region $lanes {
+  if { $variant ne "" } {
+    continue
+  }
   set x [expr { min(max($register_middle($region), $core_x0 + 2.0), $core_x1 - 4.0) }]
   set tap($region) [list [free_x $x $branch_y] $branch_y]
+}
+
+# With lane columns each lane's registers stand in its own column, and its
+# tap and gate stand at their centre, clear of the macros.
+foreach region $lanes {
+  if { $variant eq "" } {
+    continue
+  }
+  lassign [region_box $region] column_x0 column_y0 column_x1 column_y1
+  lassign $register_centre($region) x y
+  set x [expr { min(max($x, $column_x0 + 3.0), $column_x1 - 4.0) }]
+  set y [expr { $core_y0 + round(($y - $core_y0) / $row_height) * $row_height }]
+  set y [expr { min(max($y, $column_y0 + 2 * $row_height), $column_y1 - 2 * $row_height) }]
+  set x [free_x $x $y]
+  if { $x < $column_x0 || $x > $column_x1 - 4.0 } {
+    error "clock_trunk: no room for the $region tap in its column near y $y um"
+  }
+  set tap($region) [list $x $y]
+  puts [format "clock_trunk: %-7s tap at %6.1f %6.1f, registers' centre %6.1f %6.1f" $region $x $y \
+    {*}$register_centre($region)]
 }
 
 # The branch point halves the span of the lane taps, so that the longest
@@ -201,6 +269,12 @@ set arm_cell BUFx12f_ASAP7_75t_SL
 set pad_cell BUFx4f_ASAP7_75t_SL
 set tap_cell BUFx6f_ASAP7_75t_SL
 set gate_cell ICGx4_ASAP7_75t_SL
+
+# The shared gate drives the first split of a tree that spans the die,
+# 94 um of wire, and took 35 ps where the lane gates, which drive their
+# pads, took 16 ps (run r50). With the _trunk variants it is the largest
+# gate of the kit.
+set shared_gate_cell [expr { $trunk_variant ? "ICGx8DC_ASAP7_75t_SL" : $gate_cell }]
 
 # Root at the pin, driving the arms at the branch point
 set core_top [to_um [[$block getCoreArea] yMax]]
@@ -230,7 +304,7 @@ foreach region [concat $lanes shared] {
     $net $tap_net]
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $tap_net
-  $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+  $gate swapMaster [[ord::get_db] findMaster [expr { $region eq "shared" ? $shared_gate_cell : $gate_cell }]]
   $gate setLocation [expr { round($tap_x * $dbu) }] [expr { round($tap_y * $dbu) }]
   $gate setPlacementStatus PLACED
 }
@@ -260,6 +334,26 @@ set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set regions [concat $lanes shared]
 set tolerance 3.0
+
+# A weak arm buffer leaves its arm at the mercy of the route: lane 1's
+# BUFx2 on 40 um reached its tap with 125 ps of slew once globally routed
+# (run r54). With the _trunk variants the arms take strong buffers only, and
+# the early gates are padded at their taps, on nets of a micron or two.
+if { $trunk_variant } {
+  set sizes {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+}
+
+# With lane columns the lane subtrees are far shorter than the shared one,
+# which spans the die, so the shared gate is reached 15 ps before the lane
+# gates. That leaves 10 ps of the 25 ps allowed between gate inputs for what
+# routing changes.
+set ::gate_lead [dict create]
+foreach region $regions {
+  dict set ::gate_lead $region 0.0
+}
+if { $variant ne "" } {
+  dict set ::gate_lead shared 15.0
+}
 for { set round 0 } { $round < 4 } { incr round } {
   set spread [gate_spread $gates $regions]
   for { set pass 0 } { $pass < 4 } { incr pass } {
@@ -285,7 +379,7 @@ for { set round 0 } { $round < 4 } { incr round } {
     break
   }
   set earliest [lindex [lsort -real -index 1 [lmap region $regions {
-    list $region [late_arrival [[dict get $gates $region] findITerm CLK]] }]] 0 0]
+    list $region [gate_aim $gates $region] }]] 0 0]
   set gate_pin [[dict get $gates $earliest] findITerm CLK]
   set input [$gate_pin getNet]
   set net [new_clock_net clk_core_${earliest}_pad$round]

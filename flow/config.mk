@@ -44,9 +44,19 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Routing
+# With a lane column variant, global placement holds each lane's cells in
+# its column, and the groups go before the chains are stitched, so that
+# repair, legalizing and the clock tree may use every row.
+ifneq ($(FLOORPLAN),)
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/lane_release.tcl
+endif
+
+# Routing. The _trunk variants hold the clock nets that reach no register
+# or macro clock pin to CLOCK_LAYERS, in the tree step and in global routing.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CLOCK_LAYERS = M6-M7
 
 # Clock tree: our own trunk to the regional gates, the tree builder below
 # them, then the constraints read again with the tree's latencies and setup

@@ -233,6 +233,33 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - 17,307 cells and 10,915 macros (73.5% of the core)
      - ``r25_signoff.rst``
+   * - r26 lane taps at their trees' roots, SLVT subtrees, no clock swaps after routing (rejected)
+     - repair stage, trunk report
+     - -46.0 (repair stage's timing)
+     - not read
+     - +4.1 (repair stage's timing)
+     - not read
+     - 122 after detailed route, 153 after the repair stage
+     - not read
+     - ``r26_taps_at_tree_roots.rst``
+   * - r27 no tree wire longer than 60 um (routing failed)
+     - repair stage, trunk report, sign-off slack, electrical and routing checks (clocks stopped)
+     - met (sign-off, 42 of 42 slack items)
+     - not read
+     - met (sign-off)
+     - not read
+     - 78 after detailed route, 238 after the repair stage; sign-off 71 shorts
+     - not read
+     - ``r27_tree_wire_bound.rst``
+   * - r28 subtree nets on the default wire rule (routing open)
+     - repair stage, trunk report, sign-off slack, electrical and routing checks (clocks unfinished)
+     - +39.5 (sign-off, func SS)
+     - 0
+     - +11.3 (sign-off, FF)
+     - not read
+     - 60 after detailed route, 154 after the repair stage; sign-off 170, 53 of them M6 shorts
+     - not read
+     - ``r28_tree_default_rule.rst``
    * - r29 static IR on the layout of r25, corrected macro powers
      - IR check alone (scratch configuration with 0.001 mW for the regfile)
      - not judged
@@ -287,33 +314,6 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router, after the repair stage and in sign-off)
      - 17,039 cells in a 38,818 core
      - ``r34_trunk_shift.rst``
-   * - r26 lane taps at their trees' roots, SLVT subtrees, no clock swaps after routing (rejected)
-     - repair stage, trunk report
-     - -46.0 (repair stage's timing)
-     - not read
-     - +4.1 (repair stage's timing)
-     - not read
-     - 122 after detailed route, 153 after the repair stage
-     - not read
-     - ``r26_taps_at_tree_roots.rst``
-   * - r27 no tree wire longer than 60 um (routing failed)
-     - repair stage, trunk report, sign-off slack, electrical and routing checks (clocks stopped)
-     - met (sign-off, 42 of 42 slack items)
-     - not read
-     - met (sign-off)
-     - not read
-     - 78 after detailed route, 238 after the repair stage; sign-off 71 shorts
-     - not read
-     - ``r27_tree_wire_bound.rst``
-   * - r28 subtree nets on the default wire rule (routing open)
-     - repair stage, trunk report, sign-off slack, electrical and routing checks (clocks unfinished)
-     - +39.5 (sign-off, func SS)
-     - 0
-     - +11.3 (sign-off, FF)
-     - not read
-     - 60 after detailed route, 154 after the repair stage; sign-off 170, 53 of them M6 shorts
-     - not read
-     - ``r28_tree_default_rule.rst``
    * - r35 post-freeze RTL, 2:1 outline and new tree together (integration build)
      - repair stage, layout and timing checks, trunk report
      - +14.4
@@ -413,6 +413,51 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - as r42
      - as r42
      - ``r45_reset_qualified_assertions.rst``
+   * - r46 why the lanes leave their columns, on r42's placed database
+     - placement (read only)
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - ``r46_lane_spread.rst``
+   * - r47 lanes and their bus stages fenced in their columns (failed)
+     - global route (failed on congestion)
+     - -123.9 (tree step)
+     - -907.6 (tree step)
+     - +13.0 (tree step)
+     - 104,496, 32.8% of the die above 100%
+     - not routed
+     - not read; 11,117 cells added by the tree step's repair
+     - ``r47_lanes_fenced.rst``
+   * - r48 fences released after global placement (failed)
+     - global route (failed on congestion)
+     - +30.6 (tree step)
+     - 0 (tree step)
+     - +14.7 (tree step)
+     - 83,202, 29.8% of the die above 100%
+     - not routed
+     - not read
+     - ``r48_fences_released.rst``
+   * - r49 bus stages left free
+     - global route
+     - +23.5 (tree step)
+     - 0 (tree step)
+     - +15.0 (tree step)
+     - 23,985, 15.9% of the die above 100%
+     - not routed
+     - not read
+     - ``r49_stages_free.rst``
+   * - r50 lane registers held, the rest placed again, shared gate 15 ps ahead (FLOORPLAN=lane_columns)
+     - global route (stopped: estimated insertion 372.0 ps, overflow twice r42's)
+     - +35.0 (tree step)
+     - 0 (tree step)
+     - +15.0 (tree step)
+     - 11,847, 8.6% of the die above 100%
+     - not routed
+     - not read
+     - ``r50_second_placement.rst``
    * - r51 make signoff from an empty build folder at 044a13e
      - GDS, whole sign-off run (SIGNOFF PASS, 28 passed), own checks all pass; same DEF and database as r42
      - +22.4
@@ -431,3 +476,57 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - as r51
      - ``r52_release.rst``
+   * - r53 lane fences sized to the lane's cells (FLOORPLAN=lane_sized)
+     - global route (stopped: lane arms slow on the global routes, overflow as r50's)
+     - -134.1 (tree step, ports behind the reset pin; registers +32.0)
+     - -721.3 (tree step)
+     - +15.0 (tree step)
+     - 12,254, 8.2% of the die above 100%
+     - not routed
+     - not read
+     - ``r53_sized_fences.rst``
+   * - r54 trunk held to M6 and M7, shared gate ICGx8DC (FLOORPLAN=lane_trunk)
+     - global route (stopped: arms of lanes 0 and 1 routed round lane 1's stacks)
+     - +41.5 (tree step)
+     - 0 (tree step)
+     - +15.0 (tree step)
+     - 12,752, 9.1% of the die above 100%
+     - not routed
+     - not read
+     - ``r54_trunk_layers.rst``
+   * - r55 branch point above the stacks, strong arms (FLOORPLAN=lane_trunk)
+     - global route (stopped: skew 68.0 ps on the global routes)
+     - +43.4 (tree step)
+     - 0 (tree step)
+     - +14.9 (tree step)
+     - 12,528, 8.9% of the die above 100%
+     - not routed
+     - not read
+     - ``r55_branch_above_stacks.rst``
+   * - r56 sized fences with the new trunk (FLOORPLAN=lane_sized_trunk)
+     - final (trunk report fails: a pad reported as taken back stayed after the shared gate)
+     - +36.4 (tree step)
+     - 0 (tree step)
+     - +14.9 (tree step)
+     - 12,295, 8.1% of the die above 100%
+     - 0
+     - not read
+     - ``r56_sized_with_trunk.rst``
+   * - r57 r56 with the refused pad removal undone by hand
+     - final (trunk report passes: 340.2 ps, 47.8 ps at SS)
+     - +20.6 (flow's constraints, own extraction)
+     - 0
+     - +7.4 (FF)
+     - 12,295 (as r56)
+     - 0
+     - not read
+     - ``r57_pad_taken_back.rst``
+   * - r58 released floorplan from an empty folder, after the repair stage's change
+     - final (same DEF at every stage and same final database as r42)
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - ``r57_pad_taken_back.rst``
