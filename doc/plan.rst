@@ -364,7 +364,10 @@ the write chain from lane 0 and the tap's data pipe all cross lane 1's
 middle stacks, where M6 is the only horizontal layer. The lane gate inputs
 stay at 90 to 98 ps, since each arm still runs up to 134 um to the centre
 of its column, and so the shared gate, 15 ps ahead, uses most of the 25 ps
-window. None of these layouts has been through sign-off.
+window. Sign-off's whole run on the routed layout of run r57 passed every
+check but the comparison with release 1.0's recorded figures, with +47.1 ps
+of setup at SS and +9.1 ps of hold at FF in its own timing (run r59). That
+layout was built in a scratch folder, so it is not signed off.
 
 In each lane column the ten regfiles stand in four stacks of two, three,
 three and two. The first two stacks (MY, then R0) face each other across a

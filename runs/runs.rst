@@ -530,3 +530,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - as r42
      - as r42
      - ``r57_pad_taken_back.rst``
+   * - r59 whole sign-off run on r57's lane column layout
+     - whole sign-off run (SIGNOFF FAIL on record alone: setup better than release 1.0's recorded figure)
+     - +47.1
+     - 0
+     - +9.1
+     - as r57
+     - 0 (router and DRC), LVS clean
+     - 16,849 cells and 10,915 macros
+     - ``r59_signoff_lane_columns.rst``
