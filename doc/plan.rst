@@ -366,8 +366,11 @@ stay at 90 to 98 ps, since each arm still runs up to 134 um to the centre
 of its column, and so the shared gate, 15 ps ahead, uses most of the 25 ps
 window. Sign-off's whole run on the routed layout of run r57 passed every
 check but the comparison with release 1.0's recorded figures, with +47.1 ps
-of setup at SS and +9.1 ps of hold at FF in its own timing (run r59). That
-layout was built in a scratch folder, so it is not signed off.
+of setup at SS and +9.1 ps of hold at FF in its own timing (run r59), and
+``make signoff`` with this floorplan from an empty build folder, in a clone
+outside the project checkout, built the same layout and passed (run r60),
+without the lock comparison. It becomes the release floorplan only after
+its perturbing run, the review of this plan's change and a release run.
 
 In each lane column the ten regfiles stand in four stacks of two, three,
 three and two. The first two stacks (MY, then R0) face each other across a

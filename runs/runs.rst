@@ -539,3 +539,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - 16,849 cells and 10,915 macros
      - ``r59_signoff_lane_columns.rst``
+   * - r60 make signoff with FLOORPLAN=lane_sized_trunk from an empty build folder, clone of ea712a1
+     - GDS, whole sign-off run (SIGNOFF PASS, 27 passed, lock not applicable outside the checkout), own checks all pass; same layout as r57
+     - +47.1
+     - 0
+     - +9.1
+     - 12,295 (as r57)
+     - 0 (router and DRC), LVS clean
+     - 16,849 cells and 10,915 macros
+     - ``r60_signoff_lane_sized_trunk.rst``
