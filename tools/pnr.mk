@@ -41,11 +41,20 @@ SLOW_LIBS = $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_*VT_SS_
 FLOORPLAN ?=
 export FLOORPLAN
 
+# M7_STRAP_SHIFT (um) moves the M7 straps across the trunk, for a run that
+# shows how far the clock tree moves with the grid
+M7_STRAP_SHIFT ?=
+export M7_STRAP_SHIFT
+
+# The router's own bound on a net's length, which the _trunk variants put on
+# their trunk nets before global routing
+export ROUTE_BOUNDS_TCL = $(abspath tools/route_bounds.tcl)
+
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) flow/config.mk flow/outline.tcl flow/floorplan.tcl \
 	flow/lane_columns.tcl flow/pins.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl flow/unit_regions.tcl flow/bumps.tcl
 PLACE_INPUTS = flow/config.mk $(wildcard flow/scan_stitch.tcl flow/lane_release.tcl)
 CTS_INPUTS = flow/config.mk $(wildcard flow/clock_trunk.tcl flow/post_cts.tcl) $(wildcard constraints/*.sdc)
-GRT_INPUTS = flow/config.mk $(wildcard flow/global_route.tcl)
+GRT_INPUTS = flow/config.mk $(wildcard flow/global_route.tcl) tools/route_bounds.tcl
 DRT_INPUTS = flow/config.mk $(wildcard flow/detail_route.tcl)
 ECO_INPUTS = flow/config.mk flow/eco.tcl flow/extract.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
 FINAL_INPUTS = flow/config.mk $(wildcard flow/final_rc.tcl)
@@ -62,11 +71,12 @@ route: $(LAYOUT_DIR)/route.def
 final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
 # A stage is redone when the content of its inputs changes, not their dates,
-# or when the floorplan variant does. Unset, the variant adds nothing, so the
-# released floorplan keeps its hashes.
+# or when the floorplan variant or the strap shift does. Unset, they add
+# nothing, so the released floorplan keeps its hashes.
 $(LAYOUT_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS); $(if $(FLOORPLAN),echo "FLOORPLAN=$(FLOORPLAN)";) } > $@.new
+	@{ sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS); $(if $(FLOORPLAN),echo "FLOORPLAN=$(FLOORPLAN)";) \
+	  $(if $(M7_STRAP_SHIFT),echo "M7_STRAP_SHIFT=$(M7_STRAP_SHIFT)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .SECONDEXPANSION:
