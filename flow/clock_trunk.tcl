@@ -322,6 +322,56 @@ if { [llength [$clock_net getITerms]] != 1 } {
   error "clock_trunk: clk_core still has loads besides the root buffer"
 }
 
+# Shared spine of the _trunk variants. The shared registers span the die,
+# and below the shared gate the tree builder took eight levels and 230 ps to
+# reach them, against four or five levels and 128 to 158 ps in each lane's
+# column (run r63). The shared gate therefore drives arms of its own, on the
+# clock layers as the trunk's do, each to a root buffer above the centre of
+# one quarter of the shared registers taken from west to east, and the tree
+# builder grows a tree below each root. The roots stand in the band above
+# the stacks, level with the branch point, so that the arms run straight
+# along it: with the roots among the stacks the arms took M6 over them, the
+# only horizontal layer there, and the router's detours round it left 43
+# pins over the slew limit where 4 had been (runs r63 and r66).
+set shared_roots {}
+if { $trunk_variant } {
+  set shared_net [[[dict get $gates shared] findITerm GCLK] getNet]
+  set shared_sinks {}
+  foreach iterm [$shared_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend shared_sinks [list $iterm {*}[iterm_location $iterm]]
+    }
+  }
+  set shared_sinks [lsort -real -index 1 $shared_sinks]
+  set quarters 4
+  set sink_count [llength $shared_sinks]
+  lassign $tap(shared) gate_x gate_y
+  for { set quarter 0 } { $quarter < $quarters } { incr quarter } {
+    set part [lrange $shared_sinks [expr { $quarter * $sink_count / $quarters }] \
+      [expr { ($quarter + 1) * $sink_count / $quarters - 1 }]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $part {
+      set sum_x [expr { $sum_x + [lindex $entry 1] }]
+      set sum_y [expr { $sum_y + [lindex $entry 2] }]
+    }
+    set y $branch_y
+    set x [free_x [expr { $sum_x / [llength $part] }] $y]
+    set spine_net [new_clock_net clk_core_shared${quarter}_spine]
+    lappend trunk_nets $spine_net
+    lappend trunk_cells [add_buffer clk_core_shared${quarter}_spine $arm_cell $gate_x \
+      [expr { $gate_y + $row_height }] $shared_net $spine_net]
+    set root_net [new_clock_net clk_core_shared${quarter}_root]
+    lappend trunk_cells [add_buffer clk_core_shared${quarter}_root $arm_cell $x $y $spine_net $root_net]
+    foreach entry $part {
+      [lindex $entry 0] disconnect
+      [lindex $entry 0] connect $root_net
+    }
+    lappend shared_roots shared$quarter $root_net
+    puts [format "clock_trunk: shared%d  root at %6.1f %6.1f, %d registers" $quarter $x $y [llength $part]]
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -346,12 +396,15 @@ if { $trunk_variant } {
 # With lane columns the lane subtrees are far shorter than the shared one,
 # which spans the die, so the shared gate is reached 15 ps before the lane
 # gates. That leaves 10 ps of the 25 ps allowed between gate inputs for what
-# routing changes.
+# routing changes, and a strap shift took lane 0's arm 31 ps behind the
+# shared gate (run r62). With the shared spine of the _trunk variants the
+# shared subtrees are about as short as the lanes', and every gate is aimed
+# at the same time.
 set ::gate_lead [dict create]
 foreach region $regions {
   dict set ::gate_lead $region 0.0
 }
-if { $variant ne "" } {
+if { $variant ne "" && !$trunk_variant } {
   dict set ::gate_lead shared 15.0
 }
 for { set round 0 } { $round < 4 } { incr round } {
@@ -440,6 +493,12 @@ foreach net $trunk_nets {
 # and from the pclk port, and leaves the trunk as it is.
 set ::clock_tree_roots [dict create always_on [$always_on_net getName]]
 dict for {region gate} $gates {
+  if { $region eq "shared" && [llength $shared_roots] > 0 } {
+    foreach {quarter root_net} $shared_roots {
+      dict set ::clock_tree_roots $quarter [$root_net getName]
+    }
+    continue
+  }
   dict set ::clock_tree_roots $region [[[$gate findITerm GCLK] getNet] getName]
 }
 set tree_nets [concat [dict values $::clock_tree_roots] [[[$block findBTerm pclk] getNet] getName]]

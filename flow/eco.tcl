@@ -389,6 +389,13 @@ if { $slews + $caps + $setup + $hold + $want_pads == 0 } {
   exit
 }
 
+# Router passes of the repair rounds, by floorplan (see repair_round)
+if { [info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne "" } {
+  set ::eco_route_passes {}
+} else {
+  set ::eco_route_passes {-droute_end_iter 1}
+}
+
 # Misses that the swaps cannot mend are repaired with new or larger cells,
 # which the router then wires. The repair times the new wires by estimate,
 # and a new wire can come out longer once routed: on run r19 one slew repair
@@ -462,13 +469,16 @@ proc repair_round { } {
   global_route -end_incremental
   puts "eco: repair added [expr { [llength [$block getInsts]] - $cells_before }] cells"
 
-  # One pass of the router wires the changed nets. Further passes tore up
-  # and rerouted the crowded channels around the faults that the first route
-  # had left: on the layout of run r17, 13 new cells and one pass kept 72
-  # markers (73 before), two passes left 153 and four 130. As in the flow's
-  # routing step, a route that leaves faults is kept, since sign-off counts
-  # every fault; any other failure stops here.
-  if { [catch { detailed_route -droute_end_iter 1 -verbose 1 -output_drc $::env(ECO_DRC) } message] } {
+  # With the lane column floorplans the router goes on until the changed
+  # nets are clean. One pass left 32 and 18 faults round the new cells on
+  # the layouts of runs r61 and r64, which became shorts in sign-off's LVS,
+  # where the flow's own route of the same layouts had closed. Release 1.0's
+  # floorplan keeps the one pass that it was signed off with: on the layout
+  # of run r17, 13 new cells and one pass kept 72 markers (73 before), two
+  # passes left 153 and four 130. As in the flow's routing step, a route
+  # that leaves faults is kept, since sign-off counts every fault; any other
+  # failure stops here.
+  if { [catch { detailed_route {*}$::eco_route_passes -verbose 1 -output_drc $::env(ECO_DRC) } message] } {
     if { ![string match "*unrouted nets*" $message] } {
       error $message
     }

@@ -36,4 +36,41 @@ if { [info exists ::env(TRUNK_SHIFT)] && $::env(TRUNK_SHIFT) ne "" } {
 # Clock layers of the _trunk variants, as in the tree step (clock_trunk.tcl)
 if { [info exists ::env(FLOORPLAN)] && [string match *_trunk $::env(FLOORPLAN)] } {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+  # Trunk nets go first, within the clock layers, and at most 5% plus 4 um
+  # over the half perimeter of their pins. Without a bound the lane 0 arm
+  # was globally routed round the crowded M6 band at the branch point, partly
+  # on M2 and M3, and reached its gate 31 ps behind the shared one once
+  # routed (run r62). The router's bound on a net's length is not an
+  # OpenROAD command, so it comes from the tool's include as ROUTE_BOUNDS_TCL.
+  if { ![info exists ::env(ROUTE_BOUNDS_TCL)] || ![file readable $::env(ROUTE_BOUNDS_TCL)] } {
+    error "global_route: ROUTE_BOUNDS_TCL names no readable script"
+  }
+  source $::env(ROUTE_BOUNDS_TCL)
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bounded 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { $name ne "clk_core_trunk" && ![string match clk_core_*_arm $name] \
+      && ![string match clk_core_shared*_spine $name] } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    }
+    set half_perimeter [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    set limit [expr { 1.05 * $half_perimeter + 4.0 }]
+    bound_net_length [get_nets $name] $limit $::env(CLOCK_LAYERS)
+    puts [format "global_route: %-24s at most %6.1f um" $name $limit]
+    incr bounded
+  }
+  if { $bounded == 0 } {
+    error "global_route: no trunk nets found"
+  }
 }

@@ -15,7 +15,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # are narrow. At the pitch of the M5 straps they still meet every macro
 # strap every 5.4 um, which holds the drop inside the macros.
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+# M7_STRAP_SHIFT moves the M7 straps across the clock arms, for a run that
+# shows how far the tree moves with the grid
+set m7_offset 2.0
+if { [info exists ::env(M7_STRAP_SHIFT)] && $::env(M7_STRAP_SHIFT) ne "" } {
+  set m7_offset [expr { $m7_offset + $::env(M7_STRAP_SHIFT) }]
+}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset $m7_offset
 
 # M8 and M9 as dense as their rules allow: straps of 1.6 um need 1.0 um of space
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
