@@ -369,8 +369,24 @@ check but the comparison with release 1.0's recorded figures, with +47.1 ps
 of setup at SS and +9.1 ps of hold at FF in its own timing (run r59), and
 ``make signoff`` with this floorplan from an empty build folder, in a clone
 outside the project checkout, built the same layout and passed (run r60),
-without the lock comparison. It becomes the release floorplan only after
-its perturbing run, the review of this plan's change and a release run.
+without the lock comparison.
+
+Rebuilt with a netlist that differs only in some register names, the same
+floorplan missed (runs r61 and r62). The tree builder gave the shared
+subtree a level more, and the insertion rose to 367.7 ps. The repair stage
+after routing left router faults that became shorts in sign-off's LVS. A
+shift of the M7 straps by half their pitch sent lane 0's arm round the M6
+band at the branch point, and the gate inputs came 31.0 ps apart. The
+third attempt (runs r63 to r71) bounded the trunk nets' length in the
+router, gave the shared gate a spine of four arms to four tree roots, aimed
+every gate level and let the repair stage's router run to closure. The
+tree then met every aim, on shifted straps too (318.1 to 360.1 ps of
+insertion, 40.7 to 52.2 ps of skew, gate inputs 7.0 to 23.3 ps apart), but
+global routing still overflowed 12,457 to 13,273 tracks, and the repair
+stage's route closed on some builds and not on others. So the lane column
+floorplan is not the release floorplan, and release 1.0's stays the
+default. The variants remain selectable, with their trunk changes, so that
+these runs can be repeated.
 
 In each lane column the ten regfiles stand in four stacks of two, three,
 three and two. The first two stacks (MY, then R0) face each other across a

@@ -548,3 +548,57 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router and DRC), LVS clean
      - 16,849 cells and 10,915 macros
      - ``r60_signoff_lane_sized_trunk.rst``
+   * - r61 make signoff with FLOORPLAN=lane_sized_trunk at 3c7ddbe (registers from bit 0), in the checkout
+     - GDS, sign-off stopped after 20 checks: lvs (8 shorts) and electrical (4 slew pins) fail, rtl passes without the retimed entry
+     - +46.2
+     - 0
+     - +7.5
+     - 13,273
+     - 32 left by the repair stage
+     - not read
+     - ``r61_new_netlist_lane_columns.rst``
+   * - r62 perturbing run: r61 with the M7 straps shifted by 5.4 um
+     - GDS, trunk report (FAIL: gate inputs 31.0 ps apart at SS)
+     - +1.7 (flow)
+     - not read
+     - +4.6 (flow)
+     - 12,457
+     - 1
+     - not read
+     - ``r62_strap_shift.rst``
+   * - r63 and r64: trunk nets bounded in the router; repair stage's route run to closure (r64b)
+     - GDS (r63 released straps, r64 shifted)
+     - +27.8 (r63, flow)
+     - not read
+     - +11.8 (r63, flow)
+     - 13,273 / 12,577
+     - r63 0; r64 18, then 0 with the route run to closure
+     - not read
+     - ``r63_bounded_arms.rst``
+   * - r64c, r65, r66: spine of four arms below the shared gate
+     - GDS, trunk report passes (r64c 318.1 ps, skew 40.7 ps, gates 23.3 ps apart; r66 346.1, 52.2, 7.0)
+     - +8.1 / +16.1 (flow)
+     - not read
+     - +9.2 / +2.7 (flow)
+     - 12,577 / 12,997
+     - 0, with 1 and 7 slew pins left
+     - not read
+     - ``r65_shared_spine.rst``
+   * - r67 to r71: repair stage with a slew margin, with detoured nets bounded, spine roots in the band
+     - GDS; routes left 36 to 80 faults on r67, r68 and r70, r69 stopped; r71's trunk report passes (360.1 ps, 48.9 ps, gates 10.3 ps apart)
+     - +2.5 to +44.1 (flow)
+     - not read
+     - -2.7 to +3.4 (flow)
+     - 12,627 to 13,132
+     - 0 to 148
+     - not read
+     - ``r67_repair_closure.rst``
+   * - r72 release 1.0 rebuilt at 7dd27f5 with the lane column changes in the flow
+     - GDS, same final database and DEF as r42
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - as r42
+     - ``r72_release_rebuild.rst``
