@@ -379,10 +379,11 @@ shift of the M7 straps by half their pitch sent lane 0's arm round the M6
 band at the branch point, and the gate inputs came 31.0 ps apart. The
 third attempt (runs r63 to r71) bounded the trunk nets' length in the
 router, gave the shared gate a spine of four arms to four tree roots, aimed
-every gate level and let the repair stage's router run to closure. The
-tree then met every aim, on shifted straps too (318.1 to 360.1 ps of
-insertion, 40.7 to 52.2 ps of skew, gate inputs 7.0 to 23.3 ps apart), but
-global routing still overflowed 12,457 to 13,273 tracks, and the repair
+every gate level and let the repair stage's router run to closure. Its
+best tree met the clock aims on shifted straps (318.1 ps of insertion,
+40.7 ps of skew and gate inputs 23.3 ps apart, run r64c), and across its
+runs the insertion was 318.1 to 360.1 ps and the skew 40.7 to 52.2 ps, with
+the flow's setup slack at +2.5 to +44.1 ps. Global routing still overflowed 12,457 to 13,273 tracks, and the repair
 stage's route closed on some builds and not on others. So the lane column
 floorplan is not the release floorplan, and release 1.0's stays the
 default. The variants remain selectable, with their trunk changes, so that
