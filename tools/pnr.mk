@@ -46,6 +46,10 @@ export FLOORPLAN
 M7_STRAP_SHIFT ?=
 export M7_STRAP_SHIFT
 
+# CLOCK_SPINES=1 gives every regional gate a spine of four arms to tree roots
+CLOCK_SPINES ?=
+export CLOCK_SPINES
+
 # The router's own bound on a net's length, which the _trunk variants put on
 # their trunk nets before global routing
 export ROUTE_BOUNDS_TCL = $(abspath tools/route_bounds.tcl)
@@ -76,7 +80,8 @@ final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 $(LAYOUT_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS); $(if $(FLOORPLAN),echo "FLOORPLAN=$(FLOORPLAN)";) \
-	  $(if $(M7_STRAP_SHIFT),echo "M7_STRAP_SHIFT=$(M7_STRAP_SHIFT)";) } > $@.new
+	  $(if $(M7_STRAP_SHIFT),echo "M7_STRAP_SHIFT=$(M7_STRAP_SHIFT)";) \
+	  $(if $(CLOCK_SPINES),echo "CLOCK_SPINES=$(CLOCK_SPINES)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .SECONDEXPANSION:
