@@ -17,7 +17,8 @@ set_propagated_clock [all_clocks]
 # will be routed on.
 set variant [expr { [info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "" }]
 set trunk_variant [string match *_trunk $variant]
-if { $trunk_variant } {
+set spine_every_gate [expr { [info exists ::env(CLOCK_SPINES)] && $::env(CLOCK_SPINES) ne "" }]
+if { $trunk_variant || $spine_every_gate } {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 }
 
@@ -205,15 +206,16 @@ set branch_y [expr { min(max($branch_y, $ram_top + 4 * $row_height), $spine_y1 -
 # the global router took them down to M2 and M3 round the stacks (run r54).
 # From the band the horizontal legs have every layer, and the drops to the
 # taps run upright in the channels.
-if { $trunk_variant } {
-  set stack_top 0.0
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] && [string match g_lane* [$inst getName]] } {
-      set stack_top [expr { max($stack_top, [to_um [[$inst getBBox] yMax]]) }]
-    }
+set stack_top 0.0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [string match g_lane* [$inst getName]] } {
+    set stack_top [expr { max($stack_top, [to_um [[$inst getBBox] yMax]]) }]
   }
-  set core_bottom [to_um [[$block getCoreArea] yMin]]
-  set branch_y [expr { $core_bottom + round((($stack_top + $spine_y1) / 2.0 - $core_bottom) / $row_height) * $row_height }]
+}
+set core_bottom [to_um [[$block getCoreArea] yMin]]
+set band_y [expr { $core_bottom + round((($stack_top + $spine_y1) / 2.0 - $core_bottom) / $row_height) * $row_height }]
+if { $trunk_variant } {
+  set branch_y $band_y
 }
 
 # Taps at the branch height, each lane's at the middle of its registers'
@@ -333,42 +335,49 @@ if { [llength [$clock_net getITerms]] != 1 } {
 # along it: with the roots among the stacks the arms took M6 over them, the
 # only horizontal layer there, and the router's detours round it left 43
 # pins over the slew limit where 4 had been (runs r63 and r66).
-set shared_roots {}
-if { $trunk_variant } {
-  set shared_net [[[dict get $gates shared] findITerm GCLK] getNet]
-  set shared_sinks {}
-  foreach iterm [$shared_net getITerms] {
+# CLOCK_SPINES gives every regional gate such a spine on release 1.0's
+# floorplan, where each region's registers span the die. Its routed leaves
+# spread over 78.7 ps at SS (run r73), so it is not used by default.
+set spine_roots [dict create]
+set spine_regions {}
+if { $spine_every_gate } {
+  set spine_regions [dict keys $gates]
+} elseif { $trunk_variant } {
+  set spine_regions shared
+}
+foreach region $spine_regions {
+  set gated_net [[[dict get $gates $region] findITerm GCLK] getNet]
+  set spine_sinks {}
+  foreach iterm [$gated_net getITerms] {
     if { [$iterm isInputSignal] } {
-      lappend shared_sinks [list $iterm {*}[iterm_location $iterm]]
+      lappend spine_sinks [list $iterm {*}[iterm_location $iterm]]
     }
   }
-  set shared_sinks [lsort -real -index 1 $shared_sinks]
+  set spine_sinks [lsort -real -index 1 $spine_sinks]
   set quarters 4
-  set sink_count [llength $shared_sinks]
-  lassign $tap(shared) gate_x gate_y
+  set sink_count [llength $spine_sinks]
+  lassign $tap($region) gate_x gate_y
   for { set quarter 0 } { $quarter < $quarters } { incr quarter } {
-    set part [lrange $shared_sinks [expr { $quarter * $sink_count / $quarters }] \
+    set part [lrange $spine_sinks [expr { $quarter * $sink_count / $quarters }] \
       [expr { ($quarter + 1) * $sink_count / $quarters - 1 }]]
     set sum_x 0.0
-    set sum_y 0.0
     foreach entry $part {
       set sum_x [expr { $sum_x + [lindex $entry 1] }]
-      set sum_y [expr { $sum_y + [lindex $entry 2] }]
     }
-    set y $branch_y
+    set y $band_y
     set x [free_x [expr { $sum_x / [llength $part] }] $y]
-    set spine_net [new_clock_net clk_core_shared${quarter}_spine]
+    set spine_net [new_clock_net clk_core_${region}${quarter}_spine]
     lappend trunk_nets $spine_net
-    lappend trunk_cells [add_buffer clk_core_shared${quarter}_spine $arm_cell $gate_x \
-      [expr { $gate_y + $row_height }] $shared_net $spine_net]
-    set root_net [new_clock_net clk_core_shared${quarter}_root]
-    lappend trunk_cells [add_buffer clk_core_shared${quarter}_root $arm_cell $x $y $spine_net $root_net]
+    lappend trunk_cells [add_buffer clk_core_${region}${quarter}_spine $arm_cell $gate_x \
+      [expr { $gate_y + $row_height }] $gated_net $spine_net]
+    set root_net [new_clock_net clk_core_${region}${quarter}_root]
+    lappend trunk_cells [add_buffer clk_core_${region}${quarter}_root $arm_cell $x $y $spine_net $root_net]
     foreach entry $part {
       [lindex $entry 0] disconnect
       [lindex $entry 0] connect $root_net
     }
-    lappend shared_roots shared$quarter $root_net
-    puts [format "clock_trunk: shared%d  root at %6.1f %6.1f, %d registers" $quarter $x $y [llength $part]]
+    dict lappend spine_roots $region $region$quarter $root_net
+    puts [format "clock_trunk: %-8s root at %6.1f %6.1f, %d registers" $region$quarter $x $y [llength $part]]
   }
 }
 
@@ -493,8 +502,8 @@ foreach net $trunk_nets {
 # and from the pclk port, and leaves the trunk as it is.
 set ::clock_tree_roots [dict create always_on [$always_on_net getName]]
 dict for {region gate} $gates {
-  if { $region eq "shared" && [llength $shared_roots] > 0 } {
-    foreach {quarter root_net} $shared_roots {
+  if { [dict exists $spine_roots $region] } {
+    foreach {quarter root_net} [dict get $spine_roots $region] {
       dict set ::clock_tree_roots $quarter [$root_net getName]
     }
     continue

@@ -105,6 +105,13 @@ proc data_cells { path_end } {
     if { [[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $name] } {
       continue
     }
+
+    # A path from a register can list the clock buffers that launch it,
+    # which stay as they are (the spines of run r73 put a leaf buffer first
+    # on such a hold path)
+    if { [is_clock_cell $inst] } {
+      continue
+    }
     lappend cells $inst
   }
   return $cells
@@ -390,7 +397,8 @@ if { $slews + $caps + $setup + $hold + $want_pads == 0 } {
 }
 
 # Router passes of the repair rounds, by floorplan (see repair_round)
-if { [info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne "" } {
+if { ([info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne "")
+  || ([info exists ::env(CLOCK_SPINES)] && $::env(CLOCK_SPINES) ne "") } {
   set ::eco_route_passes {}
 } else {
   set ::eco_route_passes {-droute_end_iter 1}

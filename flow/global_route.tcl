@@ -33,8 +33,10 @@ if { [info exists ::env(TRUNK_SHIFT)] && $::env(TRUNK_SHIFT) ne "" } {
   puts "global_route: [llength $trunk] trunk cells moved by [expr { $shift / double([$block getDbUnitsPerMicron]) }] um"
 }
 
-# Clock layers of the _trunk variants, as in the tree step (clock_trunk.tcl)
-if { [info exists ::env(FLOORPLAN)] && [string match *_trunk $::env(FLOORPLAN)] } {
+# Clock layers of the _trunk variants and of the spines below every gate, as
+# in the tree step (clock_trunk.tcl)
+if { ([info exists ::env(FLOORPLAN)] && [string match *_trunk $::env(FLOORPLAN)])
+  || ([info exists ::env(CLOCK_SPINES)] && $::env(CLOCK_SPINES) ne "") } {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
   # Trunk nets go first, within the clock layers, and at most 5% plus 4 um
@@ -53,7 +55,7 @@ if { [info exists ::env(FLOORPLAN)] && [string match *_trunk $::env(FLOORPLAN)] 
   foreach net [$block getNets] {
     set name [$net getName]
     if { $name ne "clk_core_trunk" && ![string match clk_core_*_arm $name] \
-      && ![string match clk_core_shared*_spine $name] } {
+      && ![string match clk_core_*_spine $name] } {
       continue
     }
     set xs {}
