@@ -11,5 +11,8 @@ came out the same as run r42's::
     final.odb   959f1681...016ce136 (as r42 and r51)
     final.def   2663092c...222b6604 (as r42 and r51)
 
-So sign-off's figures of run r51 and the release run r52 stand for this
-commit. Sign-off was not run again on it.
+Run r76 repeated the build at commit 1bdb11e, which adds the spines of
+run r73 behind ``CLOCK_SPINES`` and leaves clock buffers out of the repair
+stage's data cells, and gave the same two checksums again. So sign-off's
+figures of run r51 and the release run r52 stand for these commits.
+Sign-off was not run again on them.

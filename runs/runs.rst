@@ -593,7 +593,7 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 to 148
      - not read
      - ``r67_repair_closure.rst``
-   * - r72 release 1.0 rebuilt at 7dd27f5 with the lane column changes in the flow
+   * - r72 and r76 release 1.0 rebuilt at 7dd27f5 and 1bdb11e with the lane column and spine changes in the flow
      - GDS, same final database and DEF as r42
      - as r42
      - as r42
@@ -602,3 +602,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - as r42
      - as r42
      - ``r72_release_rebuild.rst``
+   * - r73 spine below every regional gate on release 1.0's floorplan (CLOCK_SPINES=1)
+     - GDS, trunk report fails (skew 78.7 ps at SS, insertion 353.7 ps)
+     - +0.7 (flow)
+     - not read
+     - +4.5 (flow)
+     - 5,874
+     - 0, 2 slew pins left
+     - not read
+     - ``r73_spines_release_floorplan.rst``
