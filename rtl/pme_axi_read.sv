@@ -50,7 +50,7 @@ module pme_axi_read
   localparam int CREDIT_W = $clog2(R_BUFFER + 1);
 
   logic [LANES-1:0]             held;
-  logic [LANES-1:0][ADDR_W-1:6] held_addr;
+  logic [LANES-1:0][LINE_ADDR_W-1:0] held_addr;
   logic [LANES-1:0][3:0]        held_lock;
   logic [LANES-1:0]             caught;
   logic [LANES-1:0]             granted;
@@ -61,7 +61,7 @@ module pme_axi_read
   logic                         grant_any;
   logic [1:0]                   grant_lane;
   logic                         port_free;
-  logic [ADDR_W-1:6]            ar_line;
+  logic [LINE_ADDR_W-1:0]       ar_line;
 
   // round robin, starting after the last grant
   assign held_wide = 4'(held);

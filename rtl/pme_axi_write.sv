@@ -54,8 +54,8 @@ module pme_axi_write
   logic       aw_free;
   logic       w_free;
   logic       take;
-  logic [1:0]        aw_lane;
-  logic [ADDR_W-1:6] aw_line;
+  logic [1:0]             aw_lane;
+  logic [LINE_ADDR_W-1:0] aw_line;
 
   // chain_ready follows the port readies within the cycle, so that the two
   // port registers are the only storage here

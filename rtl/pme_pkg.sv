@@ -5,6 +5,7 @@ package pme_pkg;
   localparam int LINE_W = 6;
   localparam int TAG_W = 16;
   localparam int ADDR_W = 46;
+  localparam int LINE_ADDR_W = ADDR_W - 6;
   localparam int DATA_W = 512;
   localparam int BE_W = 64;
 

@@ -40,18 +40,18 @@ module pme_write_chain_stage
   output logic [BE_W-1:0]   out_strb
 );
 
-  logic [1:0]        entry_lane [2];
-  logic [ADDR_W-1:6] entry_addr [2];
-  logic [DATA_W-1:0] entry_data [2];
-  logic [BE_W-1:0]   entry_strb [2];
-  logic [1:0]        filled;
-  logic [1:0]        filled_next;
-  logic              write_ptr;
-  logic              read_ptr;
-  logic              push_lane;
-  logic              push_west;
-  logic              push;
-  logic              pop;
+  logic [1:0]             entry_lane [2];
+  logic [LINE_ADDR_W-1:0] entry_addr [2];
+  logic [DATA_W-1:0]      entry_data [2];
+  logic [BE_W-1:0]        entry_strb [2];
+  logic [1:0]             filled;
+  logic [1:0]             filled_next;
+  logic                   write_ptr;
+  logic                   read_ptr;
+  logic                   push_lane;
+  logic                   push_west;
+  logic                   push;
+  logic                   pop;
 
   assign push_lane = w_valid && w_ready;
   assign push_west = in_valid && in_ready;

@@ -63,13 +63,6 @@ from = ["u_config.u_ctrl_send.held", "u_config.u_status_send.held"]
 to = ["u_config.u_ctrl_receive.data", "u_config.u_status_receive.data"]
 reason = "the held word stays still from the request toggle until its acknowledge, and the receiver loads it only on the synchronized request"
 
-# The check pairs these bits of line addresses declared from bit 6 with RTL
-# bits of other indices, and finds no partner for bits 40 to 45. The
-# equivalence check proves the synthesized netlist equal to the RTL.
-[[retimed]]
-registers = ["u_axi_write.aw_line*", "g_lane*.u_write_stage.entry_addr*"]
-reason = "register bits named with an offset of 6 that the RTL check pairs wrongly; proved by the equivalence check of the synthesized netlist"
-
 # Ports that the specification leaves unused. Scan ports are not listed,
 # because the chains are stitched in the final netlist.
 [[allow]]
