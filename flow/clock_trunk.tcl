@@ -336,8 +336,11 @@ if { [llength [$clock_net getITerms]] != 1 } {
 # only horizontal layer there, and the router's detours round it left 43
 # pins over the slew limit where 4 had been (runs r63 and r66).
 # CLOCK_SPINES gives every regional gate such a spine on release 1.0's
-# floorplan, where each region's registers span the die. Its routed leaves
-# spread over 78.7 ps at SS (run r73), so it is not used by default.
+# floorplan, where each region's registers span the die. The quarter trees
+# came out 30 ps shorter than a tree over the whole die (run r73), but the
+# macro clocks, aimed on estimated wires, arrived up to 37 ps ahead of their
+# quarters' registers once routed, so the repair stage pads them on the
+# routed wires (run r85).
 set spine_roots [dict create]
 set spine_regions {}
 if { $spine_every_gate } {

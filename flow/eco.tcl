@@ -271,6 +271,49 @@ if { [dict size $gate_of] == 0 } {
   error "eco: no regional clock gate found"
 }
 
+# Macro clock pins with a spine below every gate. The macros' own clock
+# buffers are aimed on estimated wires, and once routed the regfiles of
+# lanes 1 and 2 came out up to 37 ps ahead of their quarters' earliest
+# registers, which set the skew at 78.7 ps (run r80). Each macro's buffer
+# then counts as a region of its own and is padded like a gate. The pad is
+# a copy of the macro's buffer, since it takes over that buffer's wire,
+# which can be long: a BUFx2 there made the macro 110 ps later (run r82).
+set spines [expr { [info exists ::env(CLOCK_SPINES)] && $::env(CLOCK_SPINES) ne "" }]
+set pad_limit 4
+set pad_cell_of {}
+if { $spines } {
+  set macro_pins {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal] } {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        error "eco: the clock net of [$inst getName] has no driver"
+      }
+      dict set gate_of [$inst getName] [$driver getInst]
+      dict set pad_cell_of [$inst getName] [[[$driver getInst] getMaster] getName]
+      dict lappend regions [$inst getName] $iterm
+      dict set macro_pins $iterm 1
+    }
+  }
+  dict for {region sinks} $regions {
+    if { [dict exists $pad_cell_of $region] } {
+      continue
+    }
+    dict set regions $region [lmap iterm $sinks {
+      if { [dict exists $macro_pins $iterm] } { continue }
+      set iterm }]
+  }
+  set pad_limit 48
+  puts "eco: [dict size $pad_cell_of] macro clocks judged alone"
+}
+
 proc clock_spans { } {
   global regions
   set spans {}
@@ -304,11 +347,11 @@ set pads 0
 # Called in the first repair round, after incremental routing has started,
 # so that the router sees the new nets
 proc clock_pads { } {
-  global block gate_of pads
+  global block gate_of pads pad_limit pad_cell_of
   set spans [clock_spans]
   lassign [domain_of $spans] early late first
   set units [$block getDbUnitsPerMicron]
-  while { $pads < 4 && [dict exists $gate_of $first] } {
+  while { $pads < $pad_limit && [dict exists $gate_of $first] } {
     set gate [dict get $gate_of $first]
     foreach iterm [$gate getITerms] {
       if { [$iterm isOutputSignal] } {
@@ -322,7 +365,8 @@ proc clock_pads { } {
     set net_held [$gate_net isDoNotTouch]
     $gate setDoNotTouch 0
     $gate_net setDoNotTouch 0
-    set pad [insert_buffer -net [$gate_net getName] -buffer_cell BUFx4f_ASAP7_75t_SL \
+    set pad_cell [expr { [dict exists $pad_cell_of $first] ? [dict get $pad_cell_of $first] : "BUFx4f_ASAP7_75t_SL" }]
+    set pad [insert_buffer -net [$gate_net getName] -buffer_cell $pad_cell \
       -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
       -buffer_name clock_pad -net_name clock_pad_net]
     $gate setDoNotTouch $gate_held
