@@ -46,8 +46,9 @@ export FLOORPLAN
 M7_STRAP_SHIFT ?=
 export M7_STRAP_SHIFT
 
-# CLOCK_SPINES=1 gives every regional gate a spine of four arms to tree roots
-CLOCK_SPINES ?=
+# CLOCK_SPINES=1 gives every regional gate a spine of four arms to tree
+# roots, and is the default; CLOCK_SPINES= builds release 1.0's tree
+CLOCK_SPINES ?= 1
 export CLOCK_SPINES
 
 # The router's own bound on a net's length, which the _trunk variants put on
