@@ -6,19 +6,19 @@ occlusion_pme,bench_long_latency_read_lines_per_kcycle,368
 occlusion_pme,bench_long_latency_write_lines_per_kcycle,366
 occlusion_pme,bench_read_lines_per_kcycle,600
 occlusion_pme,bench_write_lines_per_kcycle,600
-occlusion_pme,cell_area_um2,17006.9
+occlusion_pme,cell_area_um2,17153.8
 occlusion_pme,core_area_um2,38817.8
 occlusion_pme,die_area_um2,40646.7
 occlusion_pme,die_aspect,2
 occlusion_pme,excepted_endpoints,366
 occlusion_pme,exceptions,7
-occlusion_pme,hold_slack_ns,0.005439
+occlusion_pme,hold_slack_ns,0.004318
 occlusion_pme,max_delays_ns,5.904
 occlusion_pme,period_ns,0.952
-occlusion_pme,power_mw,246.57
+occlusion_pme,power_mw,251.237
 occlusion_pme,read_lines_per_kcycle_per_lane,200
-occlusion_pme,setup_slack_ns,0.02237
+occlusion_pme,setup_slack_ns,0.006782
 occlusion_pme,synth_cells,83828
 occlusion_pme,timed_endpoints,114814
-occlusion_pme,wire_length_um,1.28537e+06
+occlusion_pme,wire_length_um,1.29603e+06
 occlusion_pme,write_lines_per_kcycle_per_lane,200
