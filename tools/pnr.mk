@@ -236,16 +236,17 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DI
 
 # make pictures writes the README's pictures, which are committed as generated
 # files: doc/routed.png, the routed layout with cells by unit that KLayout
-# draws from the shapes that openroad writes out, and doc/layout.png and
-# doc/congestion.png, reduced copies of the placed layout and its congestion map
+# draws from the shapes that openroad writes out, and doc/layout.png, a
+# reduced copy of the placed layout. openroad's global route stops on the
+# placed layout of run r87 (GRT-0229, an edge's usage at 65535), so the
+# congestion map is no longer drawn.
 pictures: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/final.def
 	PICTURE_DEF=$(LAYOUT_DIR)/floorplan.def PICTURE_CONGESTION=0 $(PICTURE_RUN)
-	PICTURE_DEF=$(LAYOUT_DIR)/place.def PICTURE_CONGESTION=1 $(PICTURE_RUN)
+	PICTURE_DEF=$(LAYOUT_DIR)/place.def PICTURE_CONGESTION=0 $(PICTURE_RUN)
 	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_CONGESTION=0 PICTURE_ROUTED=1 $(PICTURE_RUN)
 	python3 scripts/routed_picture.py $(LAYOUT_DIR)/final_routed.txt $(LAYOUT_DIR)/final_routed.png 1600
 	convert $(LAYOUT_DIR)/final_routed.png -resize 800x doc/routed.png
 	convert $(LAYOUT_DIR)/place_layout.png -resize 800x doc/layout.png
-	convert $(LAYOUT_DIR)/place_congestion.png -resize 800x doc/congestion.png
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
