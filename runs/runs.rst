@@ -611,3 +611,48 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0, 2 slew pins left
      - not read
      - ``r73_spines_release_floorplan.rst``
+   * - r77 to r79 line address registers from bit 0 on release 1.0's tree; leaf clusters capped at 16 (r78, r79)
+     - GDS, trunk reports fail (insertion 431.0, 404.3 and 402.1 ps at SS)
+     - -58.1, -31.2, +0.5 (flow)
+     - not read
+     - +10.1, +5.7, +6.1 (flow)
+     - 4,310 / 4,580 / 5,453
+     - 0
+     - not read
+     - ``r77_renamed_registers_release_tree.rst``
+   * - r80 to r85 spines below every gate (r80 = r73 again, r81 with the bit 0 netlist), macro clock pads on the routed wires (r82, r83 with BUFx2, taken back; r84, r85 with copies of the macro buffers)
+     - GDS, trunk reports pass on r84 (356.4 ps, 44.8 ps) and r85 (337.3 ps, 41.0 ps); sign-off's slack and electrical pass on r85
+     - +6.8 (sign-off, r85); +1.7 and -17.4 (flow, r84 and r85)
+     - not read
+     - +4.3 (sign-off, r85)
+     - 5,874 / 4,782
+     - 0
+     - not read
+     - ``r80_spine_macro_pads.rst``
+   * - r86 W port registers grouped in the east strip
+     - detailed route, 1,564 violations left, extraction refused
+     - +3.7 (flow, before extraction)
+     - not read
+     - +0.4 (flow)
+     - 16,379
+     - 1,564
+     - not read
+     - ``r86_w_port_group.rst``
+   * - r87 make signoff at 22d0eac (spines, macro pads, bit 0 netlist), empty build folder
+     - SIGNOFF PASS, 28 checks, every project check passes
+     - +6.8
+     - 0
+     - +4.3
+     - 4,782
+     - 0, clean
+     - 17,153.8 (cells)
+     - ``r87_signoff_spines.rst``
+   * - r88 perturbing run of r87's flow, M7 straps shifted 5.4 um
+     - GDS, trunk report passes (349.4 ps, 39.4 ps at SS; 243.8 ps, 46.0 ps at FF)
+     - -25.3 (flow)
+     - not read
+     - +0.3 (flow)
+     - 4,641
+     - 0
+     - not read
+     - ``r88_spine_strap_shift.rst``
