@@ -400,3 +400,99 @@ build (run r51) and release run (run r52).
        that only the checks read, so the synthesized netlist stays byte for
        byte the same (run r45).
      - ``make bench-random-start`` and its failing case, in CI
+
+Review of the spine tree
+------------------------
+
+A spine of four arms below every regional gate, each to a tree root over
+one quarter of the gate's registers, and macro clocks padded by the repair
+stage on the routed wires, changed the plan's clocking. The changed plan
+was reviewed against the requirements by a reviewer who saw only those two
+documents. Release 1.1 carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The repair stage pads after a gate, which moves all four of its
+       quarters. If routing made one arm slow, that gate would hold the
+       latest leaf while its other quarters were early, no pad could be
+       taken, and one arm detour of the size seen on the lane column
+       floorplan (about 28 ps) would take skew from 41.0 ps to about
+       69 ps.
+     - serious
+     - The spine arms are held to M6 and M7 and bounded to 5% plus 4 um
+       over the half perimeter of their pins in the router, so that a
+       detour cannot move a quarter, and the plan states the bound and the
+       M7 straps that the arms cross. A pad at each quarter root was not
+       added, because the perturbing run stays within the aims without it.
+     - run r88 (M7 straps shifted by half their pitch: 349.4 ps, skew
+       39.4 ps, gates 0.7 ps apart)
+   * - C2
+     - A macro pad made one macro 110 ps later (run r82), so pads must be
+       judged on the routed result and their order against hold repair
+       must be stated.
+     - serious
+     - The pad of run r82 was taken back by the stage's own rule, which
+       times each pad and keeps it only if the latest leaf stays where it
+       was and skew narrows. Pads go in at the start of the first repair
+       round, before slew, hold and setup repair, and every round is
+       extracted and timed again. The plan says so.
+     - runs r85 and r87 (trunk report and sign-off's slack on the
+       extracted layout)
+   * - C3
+     - The plan read as if a post-tree pad that legalizing made late were
+       taken out only when it helps.
+     - none
+     - The rule is as intended: a pad is taken out when its delay is under
+       twice the lateness that removing it closes, since otherwise the
+       subtree would end further early than it was late (run r26). The
+       plan's sentence is reworded.
+     - run r26
+   * - C4
+     - The repair stage's macro pads have no placement rule, and a clock
+       buffer on bare rail beside a regfile dropped 16 mV (run r39).
+     - serious
+     - Each pad is inserted at its macro buffer's place, which the tree
+       step put under a strap pair. Sign-off's ir check judges the padded
+       layout.
+     - run r87 (sign-off's ir)
+   * - C5
+     - With spines, the tree step still aims each macro clock 20 ps ahead
+       of its region's registers, and the repair stage then pads 48 of them
+       back.
+     - minor
+     - Not changed for this release: the aim is kept for the macros' hold,
+       and the pads restore skew. Aiming at each quarter's earliest
+       register is listed as a further step.
+     - run r87
+   * - C6
+     - The insertion budget was release 1.0's, the spine had no line of its
+       own, a quarter's reach was given as 70 um although its registers lie
+       up to 121 um from its root, and the gate enables' loss was given as
+       250 ps.
+     - minor
+     - The plan's budget table is redone from the release run with the
+       spine as a line of its own, and the reach and the enable loss are
+       corrected.
+     - run r87
+   * - C7
+     - Scan chains stitched by location cross quarter trees many times, and
+       hold in scan shift does not depend on the shift frequency.
+     - minor
+     - Sign-off times hold in both modes at FF, scan shift included, and
+       the repair stage repairs hold with ``scan_en`` free.
+     - run r87 (sign-off's slack, 48 items, both modes and corners)
+   * - C8
+     - The spine was made the default on insertion and skew alone, without
+       setup, hold, routing faults, IR, power and SLVT share of its layout.
+     - minor
+     - ``make signoff`` on the spine layout judges them all before the
+       release.
+     - run r87

@@ -385,8 +385,9 @@ best tree met the clock aims on shifted straps (318.1 ps of insertion,
 runs the insertion was 318.1 to 360.1 ps and the skew 40.7 to 52.2 ps, with
 the flow's setup slack at +2.5 to +44.1 ps. Global routing still overflowed 12,457 to 13,273 tracks, and the repair
 stage's route closed on some builds and not on others. So the lane column
-floorplan is not the release floorplan, and release 1.0's stays the
-default. The variants remain selectable, with their trunk changes, so that
+floorplan is not the release floorplan. Release 1.1 keeps release 1.0's
+floorplan and gives every gate a spine of its own instead (see *Clock
+tree*). The variants remain selectable, with their trunk changes, so that
 these runs can be repeated.
 
 In each lane column the ten regfiles stand in four stacks of two, three,
@@ -429,12 +430,14 @@ Scan
 Every flop but the synchronizers is swapped for the kit's scan flop after
 the floorplan (``flow/scan_swap.tcl``), and after global placement the
 flops are stitched by location (``flow/scan_stitch.tcl``) into 16 chains
-of 1,622 or 1,623 flops on ``clk_core`` and one of 122 on ``pclk`` (run
-r42). No
-chain crosses between the two clocks, and no synchronizer is on a chain.
-Four ``clk_core`` chains pass from one regional gate's subtree to
-another's. The subtrees are balanced to each other, and shift runs at
-100 MHz, so no lock-up latch is used. The kit's scan flop has only an
+of 1,622 or 1,623 flops on ``clk_core`` and one of 122 on ``pclk`` (runs
+r42 and r87). No chain crosses between the two clocks, and no synchronizer
+is on a chain. Four ``clk_core`` chains pass from one regional gate's
+subtree to another's, and with the spines every chain also passes between
+quarter trees. No lock-up latch is used: the trees are balanced to each
+other, and sign-off times hold in scan shift at every corner, where the
+worst hold slack on run r87 is +4.3 ps at FF, the same path as in the
+functional mode. The kit's scan flop has only an
 inverted output, so every stage of a chain inverts. ``scan_en`` has its own
 buffer tree of at most 16 loads a buffer.
 
@@ -444,33 +447,35 @@ Clocks
 ``clk_core`` enters at the north edge's centre. A trunk of our own runs down
 the spine to the branch point above the descriptor RAM and splits to the
 regional clock gates (ASAP7 ICG, test enable on ``scan_en``), one for each
-lane and one shared. The tree builder then builds each gated net alone.
+lane and one shared. Each gate drives a spine of four arms to tree roots,
+one over each quarter of its registers, and the tree builder builds a tree
+below each root.
 Insertion at the slow corner, pin to every flop and SRAM clock pin, against
-its budget. The built figures are those of the latest register of run r51
-(routed layout, trunk report and sign-off's timing report), with the 5%
-late derate inside each part:
+its budget. The built figures are those of the latest register of run r87
+(routed layout, trunk report and the extracted timing), with the 5% late
+derate inside each part:
 
 =================  =======  ========
 Part               Budget   Built
 =================  =======  ========
-Trunk to the gate  100 ps   72.5 ps
-Regional gate      30 ps    16.7 ps
-Subtree            200 ps   284.0 ps
-Margin             50 ps    6.8 ps
+Trunk to the gate  100 ps   72.8 ps
+Regional gate      30 ps    27.7 ps
+Subtree            200 ps   236.8 ps
+Margin             50 ps    42.7 ps
 Limit              380 ps   380 ps
 =================  =======  ========
 
-The gate inputs are reached at 71.8 to 72.5 ps and the latest register, in
-lane 1, at 373.2 ps. The subtree includes the pad at its root and is over
-its budget by 84 ps, because every lane's registers span most of the die
-(see below). The trunk and gate leave 41 ps in hand, which covers most of
-it, and the margin is 6.8 ps against the 50 ps planned. On run r28, on the
-old outline, the subtree was 254.4 ps and the margin 36.0 ps. Skew is
-held to 60 ps in each domain over flops and SRAM clock pins together, and
-the gate inputs are to be reached within 25 ps of each other. Each gate
-enable is a register in the scheduler, clocked at leaf latency and captured
-at gate latency, so it loses about 250 ps of the period and must cross up
-to half the die. ``pclk`` has a small tree of its own.
+The gate inputs are reached at 72.5 to 73.1 ps and the latest register, in
+lane 1, at 337.3 ps. Its subtree is 87.6 ps of spine (the arm buffer, the
+arm and the root buffer) and 149.2 ps of quarter tree, 37 ps over the
+budget, and the trunk and gate leave 29.5 ps in hand. With one tree below
+each gate, release 1.0 built 284.0 ps of subtree and kept 6.8 ps of margin
+(run r51). Skew is held to 60 ps in each domain over flops and SRAM clock
+pins together, and the gate inputs are to be reached within 25 ps of each
+other. Each gate enable is a register in the scheduler, clocked at leaf
+latency and captured at gate latency, so it loses about 240 ps of the
+period and must cross up to half the die. ``pclk`` has a small tree of its
+own.
 
 The block is one flat level with no hardened partition, so its own timing
 run is already flat and no separate flat-timing script is needed.
@@ -499,8 +504,25 @@ buffer, status crossing and the always-on group) hang on a leaf net of
 their own from the branch point. The trunk nets carry a non-default rule of
 double width and spacing on M4 to M7.
 
-The tree builder grows each gated net, the ungated leaf net and ``pclk``
-alone, from SLVT buffers only, with leaf clusters of at most 20 um and no
+Below each gate a spine of four arms runs on M6 and M7 to four root
+buffers in the band above the stacks, each above the middle of one quarter
+of the gate's registers taken from west to east, and the tree builder grows
+a tree below each root. From a gate at the centre of the die the tree
+builder needed seven to nine levels to reach a region's registers, and how
+many it took changed with the netlist: with some registers renamed the
+insertion went from 373.2 ps to 431.0 ps at SS (run r77), and leaf clusters
+capped at 16 registers gave 402 to 404 ps (runs r78 and r79). A quarter
+tree spans about 70 um of the die's width, with registers up to about
+120 um from its root, and on two netlists the routed insertion came out at
+356.4 and 337.3 ps (runs r84 and r85). The spine arms, like the trunk, are
+held to M6 and M7, where they cross the M7 straps of the grid, and bounded
+in the router to 5% plus 4 um over the half perimeter of their pins, so
+that a detour cannot move one quarter alone. The repair stage pads whole
+gates and single macros, not single quarters. ``CLOCK_SPINES=`` builds the tree of release
+1.0, with one tree below each gate.
+
+The tree builder grows each quarter root's net, the ungated leaf net and
+``pclk`` alone, from SLVT buffers only, with leaf clusters of at most 20 um and no
 wire longer than 60 um between two cells of a tree. Left to itself it took
 most leaf buffers in LVT under the SLVT trunk, and it left nets of 160 to
 260 um between levels. The routed delay of such a net depends on the
@@ -514,9 +536,10 @@ hung so that it is clocked about 20 ps before its region's registers, to
 ease the macro inputs' hold (15.0 to 18.5 ps ahead of the region's mean at
 SS on run r28). Each subtree is then padded at its root to
 the latest, at the midpoint of its registers' arrivals, the constraints are
-read again with propagated clocks, and setup and hold are repaired. A pad
-that legalizing has made late is taken out again, but only where its delay
-is under twice the gap it closes.
+read again with propagated clocks, and setup and hold are repaired. Where
+legalizing has made a padded subtree the latest, its first pad is taken out
+again if the pad's delay is under twice that lateness, since the subtree
+would otherwise end further early than it was late (run r26).
 
 The tree step balances on estimated wires. The trunk, the gates and
 every cell of the subtrees are SLVT, so that they track across corners,
@@ -538,26 +561,50 @@ clock buffers under the straps, lane 2 held the earliest leaf (71.6 ps of
 skew), and pads after lane 2's and then lane 0's gate brought it to
 57.3 ps.
 
+With the spines the macro clocks are the earliest leaves. Each macro's
+buffer is aimed 20 ps ahead of its region's registers before the quarter
+roots are padded to one another, and once routed the regfiles of lanes 1
+and 2 came out up to 37 ps ahead of their quarters' earliest registers,
+for 78.7 ps of skew at SS (runs r73 and r80). The repair stage therefore
+also counts each macro's clock as a region of its own and pads it in the
+same way, with a copy of the macro's own buffer placed at that buffer,
+under its strap pair, since the pad takes over the buffer's wire. Each pad
+is timed as it goes in and taken back unless the skew narrows and the
+latest leaf stays where it was (a BUFx2 there made one macro 110 ps later
+and was taken back, run r82). The pads go in at the start of the first
+repair round, before slew, hold and setup repair, and every round is
+extracted and timed again. On runs r85 and r87, 48 pads brought the skew
+from 79.4 ps to 41.0 ps without moving the latest leaf. The macros' hold at their inputs, which the early clocks
+were to ease, then rests on the repair stage's hold repair, and sign-off's
+hold slack at FF was +4.3 ps on that layout, at a regfile's write data.
+
 ``make clock-report`` reports, at each corner, the arrival at each gate
 input and the earliest, mean and latest arrival in each region, and fails
 on the limits of the specification. It reads the routed layout with the
 extraction written for the hand-off views. After the repair stage, on the
-old outline (run r28) and on the 2:1 outline (runs r36 and r42):
+2:1 outline:
 
 ===========================  =========  =========  =========  =========  =========  =========
-Measured on the routed tree  r28, SS    r28, FF    r36, SS    r36, FF    r42, SS    r42, FF
+Measured on the routed tree  r36, SS    r36, FF    r42, SS    r42, FF    r87, SS    r87, FF
 ===========================  =========  =========  =========  =========  =========  =========
-Gate inputs spread           2.4 ps     2.4 ps     0.6 ps     0.9 ps     0.7 ps     0.6 ps
-Insertion, clk_core          344.0 ps   225.7 ps   368.1 ps   239.9 ps   373.2 ps   245.0 ps
-Skew, clk_core               53.2 ps    32.4 ps    51.8 ps    38.2 ps    57.3 ps    40.3 ps
-Insertion, pclk              93.6 ps    58.0 ps    82.0 ps    50.3 ps    81.1 ps    49.9 ps
+Gate inputs spread           0.6 ps     0.9 ps     0.7 ps     0.6 ps     0.6 ps     0.9 ps
+Insertion, clk_core          368.1 ps   239.9 ps   373.2 ps   245.0 ps   337.3 ps   231.7 ps
+Skew, clk_core               51.8 ps    38.2 ps    57.3 ps    40.3 ps    41.0 ps    39.0 ps
+Insertion, pclk              82.0 ps    50.3 ps    81.1 ps    49.9 ps    102.2 ps   63.2 ps
 ===========================  =========  =========  =========  =========  =========  =========
+
+Runs r36 and r42 have one tree below each gate, and run r87 the spines.
+With the M7 straps shifted by half their pitch, the spine tree gave 349.4
+ps of insertion and 39.4 ps of skew at SS, and 243.8 and 46.0 ps at FF
+(run r88). ``pclk``'s tree came out a level deeper on run r87 than on run
+r42 with the same 130 registers.
 
 Power grid
 ----------
 
 Signals use M1 to M7. The grid has M1 and M2 rails, M5 straps over the
-macros to reach their M4 supply pins, via ladders down from M8, and an M8 and
+macros to reach their M4 supply pins, via ladders down from M8 with M7
+straps every 10.8 um, and an M8 and
 M9 mesh. The chip's bump array is assumed to feed each rail through 16 um
 pads on a 40 um pitch, given to sign-off as power sources. At the typical
 corner's 0.70 V, the 2% limit allows 14 mV of static drop on each rail.
@@ -578,19 +625,21 @@ Tag RAM 128x64         3       2.71 mW     3 mW       5.71 mW
 Descriptor RAM         1       2.78 mW     5 mW       7.78 mW
 =====================  ======  ==========  =========  =========
 
-The views' figures are those of sign-off's power report on run r51, and
-the macros draw about 184 mW of the block's 246.6 mW there. Sign-off's ir
-check judges the drop. On run r51 it read 1.50% on VDD and 1.89% on VSS.
+The views' figures are those of sign-off's power report on run r87, and
+the macros draw 184.2 mW of the block's 251.2 mW there. Sign-off's ir
+check judges the drop. On run r87 it read 1.59% on VDD and 1.90% on VSS.
 The worst VSS point is the supply pin of lane 0's tag RAM (79.81, 18.82 um),
-and the worst VDD point lane 2's byte-valid RAM (271.90, 47.47 um), both at
-the bottom of a macro column, far from a bump of their rail.
+at the bottom of a macro column, far from a bump of its rail, and the worst
+VDD point a leaf buffer of the shared tree at the east edge (280.58,
+67.77 um). On release 1.0's layout (run r51) the figures were 1.50% and
+1.89%, the worst VDD point lane 2's byte-valid RAM.
 
 ``scripts/ir_static.tcl`` estimates the drop for early work. At the
 floorplan (``make ir-floorplan``) it runs every clock at its period and
 shares the cells' power evenly, so it reads about a quarter of a point high.
 On the routed layout (``make ir-final``) it takes every instance's power
 from sign-off's power report, but the grid's resistances are the
-platform's, and it reads higher than sign-off (1.79% and 1.97% on run r51). Neither
+platform's, and it reads higher than sign-off (1.80% and 1.97% on run r87). Neither
 figure is judged.
 
 The M1 and M2 rails carry current sideways to the nearest M5 strap pair,
