@@ -33,15 +33,16 @@ SIGNOFF_THREADS ?= 8
 CI_SIGNOFF_THREADS ?= 4
 
 # Survivors of sign-off's mutant check that no port can show, each proved
-# equal to its module, and the failing cases of those proofs
+# equal to its module, the lane's queue-once rule that one of those proofs
+# rests on, and the failing cases of these proofs
 MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proofs
 
 mutant-proofs:
-	python3 tests/mutants/prove.py --out $(MUTANT_PROOF_DIR) line_update line_update_cone merge_back
+	python3 tests/mutants/prove.py --out $(MUTANT_PROOF_DIR) line_update line_update_cone merge_back queue_once
 
 mutant-proofs-case:
 	python3 tests/mutants/prove.py --out $(MUTANT_PROOF_DIR) --expect different line_update_combining \
-	  line_update_cone_combining merge_back_entry5 merge_back_queue_twice
+	  line_update_cone_combining merge_back_entry5 merge_back_queue_twice queue_once_copying
 
 # The RTL, the testbench, mutants and coverage. CI runs them beside the layout.
 signoff-ci:

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Equivalence proofs of mutants that no port shows, and their failing cases."""
+"""Equivalence proofs of mutants that no port shows, a lane rule that one needs, and their failing cases."""
 import argparse
+import os
 import pathlib
+import signal
 import subprocess
 import sys
 import time
@@ -12,6 +14,14 @@ LINE_UPDATE_FILES = ["rtl/pme_pkg.sv", "rtl/pme_lane_line_update.sv", "rtl/pme_r
                      "rtl/models/fakeregfile_128x64.sv"]
 MERGE_BACK_FILES = ["rtl/pme_pkg.sv", "rtl/pme_lane_merge_back.sv", "rtl/pme_lane_find_first.sv",
                     "rtl/pme_ram_128x64.sv", "rtl/models/fakeram7_128x64.sv"]
+
+LANE_FILES = ["rtl/pme_pkg.sv", "rtl/pme_lane.sv", "rtl/pme_lane_bank.sv", "rtl/pme_lane_find_first.sv",
+              "rtl/pme_lane_free_list.sv", "rtl/pme_lane_line_update.sv", "rtl/pme_lane_lock_table.sv",
+              "rtl/pme_lane_merge_back.sv", "rtl/pme_lane_r_buffer.sv", "rtl/pme_lane_slot_table.sv",
+              "rtl/pme_lane_walker.sv", "rtl/pme_lane_write_out.sv", "rtl/pme_ram_128x64.sv",
+              "rtl/pme_regfile_128x64.sv", "rtl/models/fakeregfile_128x64.sv",
+              "tests/queue_once/formal_cells.v", "tests/queue_once/queue_once_rule.sv",
+              "tests/queue_once/queue_once_tb.sv"]
 
 LINE_UPDATE_WRITE = "= w_init ? 16'b0 : w_field;"
 MERGE_BACK_CLEAR = "end else if (tag_read && pick_entry == 7'(e)) begin"
@@ -34,6 +44,9 @@ PROOFS = {
         "old": MERGE_BACK_CLEAR,
         "new": "end else if ((e == 0 ? !tag_read : tag_read) && pick_entry == 7'(e)) begin",
     },
+    # the queueing rule that the merge-back proof keeps at its inputs, on the
+    # lane (depth 0 asks for a proof, any other depth for a trace)
+    "queue_once": {"files": LANE_FILES, "depth": 0},
 
     # failing cases: the combining bit of the same field, the survivor's
     # change on entry 5, which an idle queue does not point at, and survivor 15
@@ -49,6 +62,14 @@ PROOFS = {
         "module": "pme_lane_merge_back", "top": "merge_back_miter", "files": MERGE_BACK_FILES,
         "old": MERGE_BACK_CLEAR,
         "new": "end else if ((e == 5 ? !tag_read : tag_read) && pick_entry == 7'(e)) begin",
+    },
+    # a fresh entry queued on a line that is still being copied, so the copy
+    # write frees it before its merge-back candidate is taken
+    "queue_once_copying": {
+        "module": "pme_lane_line_update", "files": LANE_FILES, "depth": 48,
+        "old": "tag_queue <= field.state == DONE;",
+        "new": "tag_queue <= field.state != READY;",
+        "parameters": ["SINGLE_SLOT=1"],
     },
     "merge_back_queue_twice": {
         "module": "pme_lane_merge_back", "top": "merge_back_miter", "files": MERGE_BACK_FILES,
@@ -73,12 +94,17 @@ select -assert-none o:* %ci* w:u_state_table.u_macro.wdata_in[{unread}] %i
 """
 
 
+# A step that runs too long is stopped with every process it started, since
+# the formal tools leave their solvers running otherwise.
 def run(command, log, seconds):
     with open(log, "w") as out:
+        process = subprocess.Popen(command, cwd=log.parent, stdout=out, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
         try:
-            return subprocess.run(command, cwd=log.parent, stdout=out, stderr=subprocess.STDOUT,
-                                  timeout=seconds).returncode
+            return process.wait(timeout=seconds)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             return None
 
 
@@ -90,6 +116,58 @@ def write_mutant(proof, folder):
     mutant = source.replace(header, "module " + proof["module"] + "_mutant\n")
     mutant = mutant.replace(proof["old"], proof["new"])
     (folder / "mutant.sv").write_text(mutant)
+
+
+LANE_SCRIPT = """[options]
+mode {mode}
+{depth}
+[engines]
+{engine}
+
+[script]
+read_verilog -formal {cells}
+read_slang --ignore-assertions --blackboxed-module formal_assert --blackboxed-module formal_assume --blackboxed-module fakeram7_128x64 --top queue_once_tb{overrides} {files}
+hierarchy -top queue_once_tb
+proc
+flatten
+memory -nomap
+memory_map t:$mem_v2 c:*state_table* %d
+opt -fast
+"""
+
+
+# The check runs on the lane from its reset with the block's own RTL, or with
+# a copy of one module edited for a failing case. A proof asks PDR for an
+# invariant, and a failing case searches for a trace with bounded model
+# checking.
+def check_lane(proof, folder, seconds):
+    files = [str(ROOT / name) for name in proof["files"]]
+    if "old" in proof:
+        source = (ROOT / "rtl" / (proof["module"] + ".sv")).read_text()
+        if source.count(proof["old"]) != 1:
+            sys.exit("prove: the line to change is not found once in " + proof["module"])
+        (folder / "copy.sv").write_text(source.replace(proof["old"], proof["new"]))
+        files[files.index(str(ROOT / "rtl" / (proof["module"] + ".sv")))] = str(folder / "copy.sv")
+    cells = files.pop(files.index(str(ROOT / "tests/queue_once/formal_cells.v")))
+    if proof["depth"]:
+        settings = {"mode": "bmc", "depth": "depth {}\n".format(proof["depth"]), "engine": "smtbmc yices"}
+    else:
+        settings = {"mode": "prove", "depth": "", "engine": "abc pdr"}
+    overrides = "".join(" -G " + parameter for parameter in proof.get("parameters", []))
+    (folder / "lane.sby").write_text(LANE_SCRIPT.format(cells=cells, files=" ".join(files), overrides=overrides,
+                                                        **settings))
+
+    status = run(["sby", "-f", "lane.sby"], folder / "sby.log", seconds)
+    if status is None:
+        return "undecided (sby stopped after {} s)".format(seconds)
+    text = (folder / "sby.log").read_text()
+    if "DONE (PASS" in text and not proof["depth"]:
+        return "equal"
+    if "DONE (PASS" in text:
+        return "undecided (no trace within {} cycles)".format(proof["depth"])
+    if "DONE (FAIL" in text and (folder / "lane/engine_0/trace.vcd").exists():
+        return "different"
+    return "error (sby exit {}, see sby.log)".format(status)
 
 
 def prove_miter(proof, folder, seconds):
@@ -152,6 +230,8 @@ def main():
         start = time.monotonic()
         if "unread" in proof:
             verdict = check_cone(proof, folder, args.seconds)
+        elif "depth" in proof:
+            verdict = check_lane(proof, folder, args.seconds)
         else:
             verdict = prove_miter(proof, folder, args.seconds)
         print("{}: {} ({:.0f} s)".format(name, verdict, time.monotonic() - start), flush=True)
