@@ -45,8 +45,9 @@ PROOFS = {
         "new": "end else if ((e == 0 ? !tag_read : tag_read) && pick_entry == 7'(e)) begin",
     },
     # the queueing rule that the merge-back proof keeps at its inputs, on the
-    # lane (depth 0 asks for a proof, any other depth for a trace)
-    "queue_once": {"files": LANE_FILES, "depth": 0},
+    # lane with its helper invariants (depth 0 asks for a proof, any other
+    # depth for a trace)
+    "queue_once": {"files": LANE_FILES + ["tests/queue_once/queue_once_invariants.sv"], "depth": 0},
 
     # failing cases: the combining bit of the same field, the survivor's
     # change on entry 5, which an idle queue does not point at, and survivor 15
@@ -137,9 +138,10 @@ opt -fast
 
 
 # The check runs on the lane from its reset with the block's own RTL, or with
-# a copy of one module edited for a failing case. A proof asks PDR for an
-# invariant, and a failing case searches for a trace with bounded model
-# checking.
+# a copy of one module edited for a failing case. A proof is a one-step
+# induction over the rule and its helper invariants, on z3 because of the
+# 128-bit count among them, and a failing case searches for a trace with
+# bounded model checking.
 def check_lane(proof, folder, seconds):
     files = [str(ROOT / name) for name in proof["files"]]
     if "old" in proof:
@@ -152,7 +154,7 @@ def check_lane(proof, folder, seconds):
     if proof["depth"]:
         settings = {"mode": "bmc", "depth": "depth {}\n".format(proof["depth"]), "engine": "smtbmc yices"}
     else:
-        settings = {"mode": "prove", "depth": "", "engine": "abc pdr"}
+        settings = {"mode": "prove", "depth": "depth 1\n", "engine": "smtbmc z3"}
     overrides = "".join(" -G " + parameter for parameter in proof.get("parameters", []))
     (folder / "lane.sby").write_text(LANE_SCRIPT.format(cells=cells, files=" ".join(files), overrides=overrides,
                                                         **settings))
@@ -167,6 +169,8 @@ def check_lane(proof, folder, seconds):
         return "undecided (no trace within {} cycles)".format(proof["depth"])
     if "DONE (FAIL" in text and (folder / "lane/engine_0/trace.vcd").exists():
         return "different"
+    if "DONE (UNKNOWN" in text:
+        return "undecided (induction failed, see lane/engine_0/trace_induct.vcd)"
     return "error (sby exit {}, see sby.log)".format(status)
 
 
