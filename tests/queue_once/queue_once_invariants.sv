@@ -440,7 +440,7 @@ module queue_once_invariants
   // line or on a line in the walk stages, and the M1 and M2 views of such a
   // line are its field. If the line holds an entry, the entry is not free,
   // held by no release path and held by no other line with a read.
-  logic [6:0]  lines_ok;
+  logic [7:0]  lines_ok;
   logic [15:0] token_field [TOKENS];
 
   always_comb begin
@@ -479,7 +479,7 @@ module queue_once_invariants
             lines_ok[6] = 1'b0;
           end
           if (field[3] && token_field[u][3] && field[10:4] == token_field[u][10:4]) begin
-            lines_ok[6] = 1'b0;
+            lines_ok[7] = 1'b0;
           end
         end
       end
@@ -493,6 +493,7 @@ module queue_once_invariants
   formal_assert read_views_m1 (.enable(checked), .holds(lines_ok[4]));
   formal_assert read_views_m2 (.enable(checked), .holds(lines_ok[5]));
   formal_assert reads_apart (.enable(checked), .holds(lines_ok[6]));
+  formal_assert read_entries_apart (.enable(checked), .holds(lines_ok[7]));
 
 endmodule
 
