@@ -9,16 +9,15 @@ its LEF, times it by its Liberty models or flat from its netlist and SPEF,
 and merges its GDS.
 
 Every figure below names the run that made it. The views that ``make
-handoff`` builds and checks come from the build of run r51, ``make
-signoff`` from an empty build folder at commit 044a13e, whose routed layout
-is that of run r42 with the same database and DEF checksums. The figures
-were printed from that build by ``make handoff-figures``, ``make
-trunk-summary`` and the trunk report (section Figures and their sources).
-The block is signed off: run r51 ended ``SIGNOFF PASS`` with 28 checks
-passing and every project check passing, and sign-off's release run on the
-same build (run r52) passed too. Sign-off found +22.4 ps of setup slack on
-the routed layout in the functional mode at SS and +5.4 ps of hold slack at
-FF.
+handoff`` builds and checks come from the build of release 1.1, run r87,
+``make signoff`` from an empty build folder at commit 22d0eac, which also
+made the routed layout. The figures were printed from that build by ``make
+handoff-figures``, ``make trunk-summary`` and the trunk report (section
+Figures and their sources). The block is signed off: run r87 ended
+``SIGNOFF PASS`` with 28 checks passing and every project check passing,
+and sign-off's release run on the same build (run r89) passed too.
+Sign-off found +6.8 ps of setup slack on the routed layout in the
+functional mode at SS and +4.3 ps of hold slack at FF (run r87).
 
 Views
 -----
@@ -57,14 +56,12 @@ file, and on run r51 the three files that the hand-off then wrote, one for
 each corner, were the same bytes. The chip reads this one file at every
 corner with that corner's Liberty, as the abstract check does. Extraction
 runs without the option that keeps connection faults, and a layout with a
-short or an open stops it. Run r51 extracted clean. The models of the two
-modes differ
-little, because the scan paths are in both. On run r51 the largest
-difference is in the hold arcs of ``src_arready``, which the scan shift
-model has up to 3.24 ps higher at SS (1.53 ps at TT, 0.45 ps at FF). The
-other differences are below 1 ps, in the clock pin's values and in arcs of
-``desc_valid`` and ``src_rvalid``. Both are written, so that a chip timing
-scan shift reads that mode's own model.
+short or an open stops it. Run r87 extracted clean. The models of the two
+modes differ little, because the scan paths are in both. On run r87 every
+difference is below 1 ps, the largest in the clock pin's values (0.63 ps at
+SS, 0.32 ps at TT and 0.26 ps at FF) and the others in the hold arcs of
+``src_rvalid``. Both are written, so that a chip timing scan shift reads
+that mode's own model.
 
 ``make handoff`` runs three checks and fails if any fails.
 
@@ -88,7 +85,7 @@ Abstract check         The port paths agree, through each model and flat (below)
                        constraints are nowhere looser than sign-off's own.
 =====================  ==============================================================================
 
-On run r51 the three checks passed, the abstract check with no listed miss
+On run r87 the three checks passed, the abstract check with no listed miss
 (section Timing models), and the identity check also compared the routed
 DEF and GDS with the checksums that sign-off recorded. ``make
 handoff-check-case``, ``make handoff-identity-case`` and ``make
@@ -105,11 +102,11 @@ the memories' own layouts under those names.
 Outline and pins
 ----------------
 
-On run r51 the die is 285.12 um wide and 142.56 um high (40,646.7 um2,
+On run r87 the die is 285.12 um wide and 142.56 um high (40,646.7 um2,
 aspect 2.000), with its origin at the lower left corner, and the core is
 280.8 x 138.24 um. Every signal pin is 24 nm wide and 84 nm deep, on a pitch
 of 0.096 um along its edge. The ports are described in the interface
-specification. The pins of run r51 by edge:
+specification. The pins of run r87 by edge:
 
 =====  =====  =====  ======================  =====================  =====================
 Edge   Layer  Pins   Span (um)               First pin              Last pin
@@ -124,17 +121,16 @@ West   M4     590    y 42.972 to 99.516      ``src_araddr[0]``      ``src_rvalid
 south edge at x = 147.276 um.
 
 An input's capacitance in the models includes its wire inside the block. On
-run r51 at SS the median input loads its driver with 1.7 fF. 34 inputs, most
-of them host tap address and data bits and source read data bits, load it
-with 10 fF or more (22.3 fF on ``host_wr_addr[19]``), and ``scan_en`` with
-25.6 fF. The clock pins load it with 2.8 fF (``clk_core``) and 8.1 fF
-(``pclk``).
+run r87 at SS the median input loads its driver with 1.9 fF. 37 inputs, most
+of them host tap address and data bits, load it with 10 fF or more (18.7 fF
+on ``host_wr_addr[12]``), and ``scan_en`` with 37.8 fF. The clock pins load
+it with 2.8 fF (``clk_core``) and 9.2 fF (``pclk``).
 
 Power
 -----
 
 The block has no ring. Its supply pins are the straps of its M8 and M9
-mesh, 1.6 um wide, the two nets alternating at 2.6 um. On run r51 these are
+mesh, 1.6 um wide, the two nets alternating at 2.6 um. On run r87 these are
 27 M8 and 54 M9 straps of VDD and 26 M8 and 54 M9 straps of VSS, the M9
 straps running north to south over the core. The mesh reaches the cells
 through via ladders. The LEF leaves M8 and M9 free apart from these pins, so
@@ -143,7 +139,7 @@ straps. The supply is 0.70 V at TT.
 
 Static IR drop is judged with the chip's bumps assumed as 16 um pads on a
 40 um pitch for each rail, the VSS array offset from the VDD array by half a
-pitch in both directions and the whole centred on the die. On run r51 that
+pitch in both directions and the whole centred on the die. On run r87 that
 puts 21 pads of each rail over the block, the first VDD pad centred at
 (12.560, 21.280) um and the first VSS pad at (32.560, 41.280) um. The feed
 points under the pads are in ``signoff/power_sources.toml``, which ``flow/
@@ -160,7 +156,7 @@ within what its total budget leaves after the block's 2%.
 The specification assumes 3 mW for each 128x64 macro and 5 mW for the
 descriptor RAM. Sign-off counts each macro at its own view's power at the
 workload plus the figure that the limits add to it. From sign-off's power
-report of run r52, per macro:
+report of run r89, per macro:
 
 =====================  ======  ==========  =========  =========
 Macro                  Count   View        Added      Each
@@ -171,15 +167,17 @@ Descriptor RAM         1       2.78 mW     5 mW       7.78 mW
 =====================  ======  ==========  =========  =========
 
 The regfile's view already carries more than 3 mW, so it gets only the least
-figure that sign-off takes. The block draws 246.6 mW in all at the
+figure that sign-off takes. The block draws 251.2 mW in all at the
 workload (typical corner, activity of the throughput run), 184.2 mW of it
-in the macros. Sign-off's static IR check read 1.50% on VDD and 1.89% on
-VSS against 2% (run r52). The worst VSS point is the supply pin of lane 0's
-tag RAM at (79.81, 18.82) um and the worst VDD point that of lane 2's
-byte-valid RAM at (271.90, 47.47) um, both at the foot of a macro column and
-far from a bump of their rail. The project's own estimate on the same layout
-(``make ir-final``, the platform's grid resistances) reads higher, 1.79% on VDD and
-1.97% on VSS (run r51), and is not judged.
+in the macros (run r89). Sign-off's static IR check read 1.59% on VDD and
+1.90% on VSS against 2% (run r89). The worst VSS point is the supply pin of
+lane 0's tag RAM at (79.81, 18.82) um, at the foot of a macro column and far
+from a VSS bump. The worst VDD point is a leaf buffer of the shared
+region's easternmost quarter tree (``clkbuf_leaf_146_clk_core_shared3_root``)
+at (280.58, 67.77) um, at the east edge of the core. The project's own
+estimate on the same layout (``make ir-final``, the platform's grid
+resistances) reads higher, 1.80% on VDD and 1.97% on VSS (run r87), and is
+not judged.
 
 Clocks
 ------
@@ -189,41 +187,43 @@ Clocks
 between the two needs balancing. The chip tree must deliver each clock to
 its pin early by the block's insertion. The port budgets count from the
 mean arrival at the block's registers, so that mean is what the chip
-balances against the registers that face the block. On run r51 sign-off
-found every ``clk_core`` port register within 19.9 ps of that mean at SS
-(limit 47.6 ps), and the clock slew at the registers 25.8 ps at most (at
+balances against the registers that face the block. On run r87 sign-off
+found every ``clk_core`` port register within 17.3 ps of that mean at SS
+(limit 47.6 ps), and the clock slew at the registers 27.0 ps at most (at
 TT, limit 60 ps).
 
 The constraints assume a ``BUFx4_ASAP7_75t_R`` at every input, the clock
 pins included, which gives the slew at the pin in the table. The trunk
 report reads the same functional constraints, so its figures assume the
 same driver. The figures are the arrivals at the registers and SRAM clock
-pins of run r51, with the constraints' derates of 5% (earliest early
+pins of run r87, with the constraints' derates of 5% (earliest early
 arrival, mean of the midpoints between early and late, and latest late
 arrival).
 
 ========  ======  ==========  ===============  ===============  ===============
 Clock     Corner  Pin slew    Minimum (ps)     Mean (ps)        Maximum (ps)
 ========  ======  ==========  ===============  ===============  ===============
-clk_core  SS      20.5 ps     276.3            324.2            373.2
-clk_core  TT      13.8 ps     214.3            248.5            289.2
-clk_core  FF      10.5 ps     178.8            208.1            245.0
-pclk      SS      40.4 ps     68.2             74.6             81.1
-pclk      TT      26.7 ps     50.6             55.3             60.2
-pclk      FF      19.5 ps     41.8             45.7             49.9
+clk_core  SS      20.4 ps     255.3            289.9            337.3
+clk_core  TT      13.8 ps     198.1            226.2            267.5
+clk_core  FF      10.4 ps     166.9            192.9            231.7
+pclk      SS      45.7 ps     86.1             93.9             102.2
+pclk      TT      30.4 ps     64.6             70.3             76.1
+pclk      FF      22.1 ps     53.6             58.2             63.2
 ========  ======  ==========  ===============  ===============  ===============
 
-On run r51 the latest ``clk_core`` leaf is a register at every corner. The
-earliest is a register at FF, but at SS and TT it is the write clock pin
-of lane 2's data RAM 5 (``g_lane[2].u_lane.u_bank.g_data[5].u_data.u_macro``,
-pin ``wclk``), so at those corners the table's minimum is that pin's. The
-SRAM clock pins are clocked ahead of their region's registers on purpose
-(design plan, section Clocks), and at SS their mean arrival is 17.1 to 30.3
-ps ahead of their lane's mean. The models give the same insertion without
-derates as their minimum and maximum clock tree paths (on run r51 at the pin
-slews above, 287.4 to 349.8 ps at SS, 223.4 to 271.7 ps at TT and 186.0 to
-230.5 ps at FF for ``clk_core``). Liberty has no place for the mean, so each
-model states it in a comment in the clock pin.
+On run r87 the latest ``clk_core`` leaf is a register at every corner. The
+earliest is a register at SS and FF, but at TT it is the write clock pin of
+lane 2's state table
+(``g_lane[2].u_lane.u_line_update.u_state_table.u_macro``, pin ``wclk``),
+so at that corner the table's minimum is that pin's. The SRAM clock pins
+are aimed ahead of their region's registers on purpose, and the repair
+stage then pads each macro's clock on the routed wires to narrow the skew
+(design plan, section Clock tree). At SS on run r87 their mean arrival is
+6.7 to 11.1 ps ahead of their lane's mean. The models give the same
+insertion without derates as their minimum and maximum clock tree paths (on
+run r87 at the pin slews above, 264.9 to 315.7 ps at SS, 206.3 to 251.1 ps
+at TT and 173.6 to 217.9 ps at FF for ``clk_core``). Liberty has no place
+for the mean, so each model states it in a comment in the clock pin.
 
 Constraints and port budgets
 ----------------------------
@@ -265,8 +265,8 @@ arcs of the reset synchronizers, which the files ask for with OpenSTA's
 
 In the written files each budget has the mean arrival of its corner added,
 since a port delay counts from the clock's edge at the port. For example the
-host tap inputs at SS on run r51 read ``-max 777.48`` (430 ps and the late
-mean arrival, 347.48 ps) and ``-min 300.9`` (the early one). The late
+host tap inputs at SS on run r87 read ``-max 742.48`` (430 ps and the late
+mean arrival, 312.48 ps) and ``-min 267.37`` (the early one). The late
 arrival is added where the outside's side of the path is late (an input's
 maximum, an output's minimum) and the early one elsewhere, so the budgets
 keep the derates of the clock path that sign-off gave them. The comment
@@ -275,18 +275,19 @@ corner.
 
 Sign-off itself measures the budgets against one register near the mean,
 and credits the clock path that the port's own register shares with it. The
-written files give no such credit, so they are mostly tighter. On run r51
-the tightest port check in the functional mode was 34.69 ps tighter than
-sign-off's at SS (``scan_out[15]`` setup), 34.78 ps at TT
-(``dst_wdata[248]`` hold) and 24.92 ps at FF (``scan_out[12]`` setup).
+written files give no such credit, so they are mostly tighter. On run r87
+the tightest port check in the functional mode was 33.34 ps tighter than
+sign-off's at SS (``dst_wdata[83]`` hold), 28.86 ps at TT
+(``dst_wdata[1]`` setup) and 18.78 ps at FF (``scan_out[10]`` setup).
 Sign-off's register does not sit exactly at the mean arrival (0.77 ps from
-it at SS on run r36, not measured again on run r51), and a path from an
+it at SS on run r36, not measured again on run r87), and a path from an
 input to an output meets that distance at both ends. The paths from
 ``rst_core_n`` to the readies and valids that it gates are such paths, and
-on run r51 the written files were at most 0.19 ps looser than sign-off on
-them (at TT, ``src_arvalid`` and ``dst_bready``). The abstract check allows
-2 ps for this. On run r36 they were up to 1.54 ps looser at SS, and the
-check, which then allowed 1.5 ps, failed on 25 of these port checks.
+on run r87 the written files were at most 1.46 ps looser than sign-off's
+constraints on them (at SS, ``cpl_valid``, ``desc_ready`` and
+``src_arvalid`` among others). The abstract check allows 2 ps for this.
+On run r36 they were up to 1.54 ps looser at SS, and the check, which then
+allowed 1.5 ps, failed on 25 of these port checks.
 
 Constraints at each corner
 --------------------------
@@ -296,31 +297,32 @@ count from is not, because the block's own tree is slower at SS than at FF.
 The same budget is therefore a larger port delay at SS, and each mode has
 one file for each corner. The three files of a mode are the same but for the
 port delays, and each of those differs between corners by exactly its
-clock's change in arrival (the view check holds both). On run r51, in ps:
+clock's change in arrival (the view check holds both). On run r87, in ps:
 
 ======  ==============  =============  ==========  =========  ======================
 Corner  clk_core early  clk_core late  pclk early  pclk late  Host tap input maximum
 ======  ==============  =============  ==========  =========  ======================
-SS      300.90          347.48         68.54       80.60      777.48
-TT      231.08          265.90         51.00       59.65      695.90
-FF      193.85          222.36         42.25       49.23      652.36
+SS      267.37          312.48         87.10       100.63     742.48
+TT      209.32          243.02         65.32       75.32      673.02
+FF      178.96          206.87         54.19       62.25      636.87
 ======  ==============  =============  ==========  =========  ======================
 
 Chip timing must read, at each corner, that corner's file of the mode that
 it times, one file to each corner or scene. One file read at every corner
-would be wrong in both directions. The SS file read at FF, for example,
-puts each ``clk_core`` input 125.12 ps later than its budget allows for
-setup, and relaxes its hold by 107.05 ps (300.90 against 193.85 ps).
+would be wrong in both directions. The SS file read at FF on run r87, for
+example, puts each ``clk_core`` input 105.61 ps later than its budget allows
+for setup, and relaxes its hold by 88.41 ps (267.37 against 178.96 ps).
 
 We do not hand over one file a mode with the budgets counted from a budget
 clock whose latency the chip would set at each corner, because the reset
 pins' crossing bounds ignore clock latency and would then drop the budget
-clock's latency too. On a scratch copy of the functional file at SS (run
-r42, the same layout), with ``rst_core_n``'s budget on a virtual clock that had the SS
-arrivals as its source latency, the pin's checks against ``clk_core`` came
-out as before, but its bound into ``pclk`` read 484.90 ps of slack against
-137.42 ps, looser by the whole late arrival (347.48 ps). ``presetn``'s bound
-into ``clk_core`` is written the same way and was not tried.
+clock's latency too. On a scratch copy of the functional file at SS of
+release 1.0 (run r42), with ``rst_core_n``'s budget on a virtual clock that
+had the SS arrivals as its source latency, the pin's checks against
+``clk_core`` came out as before, but its bound into ``pclk`` read 484.90 ps
+of slack against 137.42 ps, looser by the whole late arrival (347.48 ps).
+``presetn``'s bound into ``clk_core`` is written the same way and was not
+tried.
 
 Resets
 ------
@@ -339,8 +341,11 @@ cycle in which the reset is asserted. When ``rst_core_n`` is asserted,
 ``dst_awvalid``, ``dst_wvalid``, ``dst_bready`` and ``cpl_valid`` fall, and
 when ``presetn`` is asserted ``apb_pready`` does. The chip therefore sees a
 path from each reset pin to these outputs, which the models carry. On run
-r51 the tightest is ``rst_core_n`` to ``host_wr_ready``, with 56.6 ps of
-setup slack at SS in sign-off. The synchronizers' clear-to-output arcs are
+r87 the tightest is ``rst_core_n`` to ``host_wr_ready``, with 29.1 ps of
+setup slack at SS in sign-off. The hand-off's flat timing, which gives no
+credit for the shared clock path, reads -18.09 ps of setup slack through
+``rst_core_n`` at SS on run r87 under the written constraints, and -19.55
+ps under sign-off's constraints. The synchronizers' clear-to-output arcs are
 timed as data, so the synchronized reset reaches every register's reset
 input within the cycle of assertion. ``presetn`` reaches ``clk_core`` only
 as the APB side's synchronized level, so its crossing bound (4,952 ps,
@@ -356,7 +361,7 @@ and each model carries the path as a setup arc of ``presetn`` against
 bound to the block's pin, reads the same path as flat timing does. The path
 from ``rst_core_n`` through the core synchronizer's clear-to-output arc
 into the ``pclk`` side's synchronizer, under the 952 ps bound from
-``clk_core`` to ``pclk``, is carried the same way. On run r51 both read a
+``clk_core`` to ``pclk``, is carried the same way. On run r87 both read a
 few ps tighter through the models than flat (section Timing models).
 
 The regional clock gates are forced on from registers, one edge after the
@@ -377,8 +382,8 @@ Ports                                    Clock     Chains
 =======================================  ========  ==================================================
 ``scan_en``                              none      Shift enable, held low in functional operation
 ``scan_in[15:0]``, ``scan_out[15:0]``    clk_core  Chains 0 to 15, with 1,623 flops in chains 0 to 7
-                                                   and 1,622 in chains 8 to 15 (run r51)
-``scan_in[16]``, ``scan_out[16]``        pclk      Chain 16, with 122 flops (run r51)
+                                                   and 1,622 in chains 8 to 15 (run r87)
+``scan_in[16]``, ``scan_out[16]``        pclk      Chain 16, with 122 flops (run r87)
 =======================================  ========  ==================================================
 
 Shift runs at 100 MHz on both clocks. Every stage inverts, because the
@@ -390,28 +395,31 @@ mode and high in scan shift, so sign-off times no path from it. ``make
 handoff`` times it instead, at SS on the routed layout with its extracted
 parasitics, under the scan shift constraints less that case analysis, and
 writes ``scan_en_arrival.txt``. The pin drives a buffer tree to the SE pin
-of every scan flop (26,082 on run r51) and of the 4 regional clock gates.
-On run r51:
+of every scan flop (26,082 on run r87) and of the 4 regional clock gates.
+On run r87:
 
 ===============================  ========================  ===============================================
 Figure                           Value                     Pin
 ===============================  ========================  ===============================================
-Latest arrival                   1127.30 ps, rising        ``g_lane[2].u_read_stage.out_data[242]$_DFF_P_``
-Earliest arrival                 596.49 ps, falling        ``g_lane[0].u_read_stage.out_data[360]$_DFF_P_``
-Change before the next edge      at least 984.49 ps        ``u_config.u_status_receive.data[13]$_DFFE_PP_``
-                                                           (``pclk``)
-Change after the last edge       from 219.95 ps before it  ``g_lane[0].u_lane.u_r_buffer.data_q[0][31]``
+Latest arrival                   1322.46 ps, rising        ``g_lane[0].u_lane.u_r_buffer.data_q[2][428]``
+                                                           ``$_SDFFE_PP0P_``
+Earliest arrival                 772.07 ps, falling        ``u_tap.data_stage[0][210]$_DFF_P_``
+Change before the next edge      at least 1247.66 ps       ``u_always_on.u_shared_gate.u_cell``
+                                                           (``clk_core``)
+Change after the last edge       from 436.50 ps before it  ``g_lane[1].u_lane.u_write_out.w_data[418]``
                                                            ``$_SDFFE_PP0P_`` (``clk_core``)
 ===============================  ========================  ===============================================
 
 The last two count from the clock edges at the block's pins and include the
-clock insertion, the flops' setup and hold and the constraints' uncertainty
-(30 ps and 8 ps). The tester must therefore change ``scan_en`` at least
-985 ps before the next edge of either clock at the block's pins, which is
-about a tenth of the 10 ns shift period. A change at or after the last
-edge is safe at SS by 220 ps. The arrivals assume the constraints'
-``BUFx4_ASAP7_75t_R`` at the pin (37.2 ps into the pin's 25.6 fF at SS),
-and the chip's own driver changes them by its difference. The block has no
+clock insertion, the setup and hold of the flops and clock gates and the
+constraints' uncertainty (30 ps and 8 ps). On run r87 the shared region's
+clock gate sets the first. The tester must therefore change ``scan_en`` at
+least 1,248 ps before the next edge of either clock at the block's pins,
+which is about an eighth of the 10 ns shift period. A change at or after
+the last edge is safe at SS by 436.5 ps. The arrivals assume the
+constraints' ``BUFx4_ASAP7_75t_R`` at the pin, which on run r87 drives the
+pin's 37.8 fF at SS (on run r51 it gave 37.2 ps into 25.6 fF), and the
+chip's own driver changes them by its difference. The block has no
 capture mode of its own.
 
 Timing models
@@ -440,18 +448,19 @@ against 33.51 ps at 5.76 and 2.88 fF and 5 ps of input slew, the steepest
 part of its table). On top of that we allow 1 ps for the interpolation of
 the model's tables and the rounding of its values. A port fails when its
 slack differs by more than 1 ps plus 2.1 ps/fF times the sum of its own
-capacitance (inputs) and that of its clock pin. On run r51 that is 6.9 ps
-for a ``clk_core`` output and 53.7 ps for ``host_wr_addr[19]``.
+capacitance (inputs) and that of its clock pin. On run r87 that is 6.8 ps
+for a ``clk_core`` output and 46.0 ps for ``host_wr_addr[12]``.
 
 A port's worst slack can hide a miss into its other clock, so an input
 whose paths reach both clocks (``rst_core_n`` and ``presetn``) is also
 compared into each clock on its own, with that clock pin's capacitance in
 the tolerance.
 
-On run r51 every port passes, and the check lists no open miss. The
-largest differences are on heavily loaded inputs, where the models read the
-setup slack of ``host_wr_addr[19]`` 10.95 ps low at SS, 8.64 ps at TT and
-6.38 ps at FF.
+On run r87 every port passes, and the check lists no open miss. The
+largest differences are in the hold slack of ``host_wr_addr[12]``, which
+the models read 6.30 ps high at SS, in the setup slack of
+``host_wr_addr[14]``, 5.63 ps low at TT, and in the setup slack of
+``presetn``, 7.58 ps low at FF (one of the reset arcs below).
 
 The models of earlier builds read two reset paths looser than flat timing,
 and the check listed them as open. The worst path from ``rst_core_n`` in
@@ -462,26 +471,28 @@ into the first stage of the ``pclk`` side's synchronizer
 ``clk_core`` to ``pclk``, which ignores clock latency. The model writer
 subtracts the capturing register's clock latency from every setup arc, also
 under such a bound, so the arc of ``rst_core_n`` against ``pclk`` lacked
-that register's early clock arrival (48.1 ps at SS). The case analysis on
-``scan_en`` plays no part: both modes' models carry the same arc, and in
-the functional mode the pin's setup into ``clk_core`` (9.5 ps of slack at
-SS) hid it. ``presetn``'s arc against ``clk_core``, under its own 4,952 ps
-bound, lacked the ``clk_core`` latency in the same way. The model step now
+that register's early clock arrival (88.5 ps at SS on run r87). The case
+analysis on ``scan_en`` plays no part: both modes' models carry the same
+arc, and in the functional mode the pin's setup into ``clk_core`` (-18.09
+ps of slack at SS on run r87, flat) hid it. ``presetn``'s arc against
+``clk_core``, under its own 4,952 ps bound, lacked the ``clk_core`` latency
+in the same way. The model step now
 writes a second model with ideal clocks and takes from it the setup arcs of
 every input whose paths into a clock end on a max delay. With ideal clocks
 the registers see no clock slew, which raises their setup time by a few ps,
 so these arcs read a little tighter than flat timing. Setup slack on run
-r51, in ps:
+r87, in ps (the writer's own model, before the change, is timed at SS
+only):
 
 ==============  ============  ======  ======  =================  ===============
 Pin             Into          Corner  Flat    Model before       Model now
 ==============  ============  ======  ======  =================  ===============
-``presetn``     ``clk_core``  SS      536.67  831.36 (+294.69)   528.17 (-8.50)
-``presetn``     ``clk_core``  TT      668.19  891.19 (+223.00)   663.83 (-4.36)
-``presetn``     ``clk_core``  FF      742.16  925.55 (+183.39)   737.60 (-4.56)
-``rst_core_n``  ``pclk``      SS      137.42  192.19 (+54.77)    134.26 (-3.16)
-``rst_core_n``  ``pclk``      TT      305.78  348.27 (+42.49)    303.07 (-2.71)
-``rst_core_n``  ``pclk``      FF      395.89  432.10 (+36.21)    394.14 (-1.75)
+``presetn``     ``clk_core``  SS      548.85  829.66 (+280.81)   542.74 (-6.11)
+``presetn``     ``clk_core``  TT      675.71  not timed          674.92 (-0.79)
+``presetn``     ``clk_core``  FF      746.88  not timed          739.30 (-7.58)
+``rst_core_n``  ``pclk``      SS      195.69  268.38 (+72.69)    189.75 (-5.94)
+``rst_core_n``  ``pclk``      TT      334.51  not timed          330.81 (-3.70)
+``rst_core_n``  ``pclk``      FF      406.28  not timed          404.77 (-1.51)
 ==============  ============  ======  ======  =================  ===============
 
 The figures are the same in both modes. ``make abstract-check-case`` runs
@@ -490,7 +501,7 @@ must fail on these two pins alone, ``rst_core_n`` in its row for ``pclk``.
 
 On a copy of the SS model with the clock-to-output arcs of ``cpl_data``
 made 10 ps late, the check fails on those 32 ports alone, in setup and in
-hold (64 failures on run r51).
+hold (64 failures on run r87).
 
 Typical-only macro views
 ------------------------
@@ -505,77 +516,82 @@ Clock trunk
 
 A root buffer at the ``clk_core`` pin drives one arm buffer for each
 regional gate at the branch point, and each arm ends on a tap buffer beside
-its gate. The trunk tables list the arrival at every trunk cell, gate and
-leaf, found by walking the clock nets from the pin, so they follow any
-change to the trunk. Positions are cell origins. Arrivals in this section
+its gate. Below each gate a spine of four arms runs to four tree roots, one
+over each quarter of the gate's registers, and each root has a tree of its
+own. The repair stage pads the macro clocks on the routed wires, each
+macro's clock buffer counted as a region of its own. The trunk tables list
+the arrival at every trunk cell, gate and leaf (not at the spine cells),
+found by walking the clock nets from the pin, so they follow any change to
+the trunk. Positions are cell origins. Arrivals in this section
 are late arrivals at SS unless stated, as the trunk report counts them.
 
 ==================================  ======================  =================  ==========
-Trunk cell (run r51)                Cell                    Position (um)      Input (ps)
+Trunk cell (run r87)                Cell                    Position (um)      Input (ps)
 ==================================  ======================  =================  ==========
-``clk_core_root_buffer``            BUFx16f_ASAP7_75t_SL    143.37, 139.72     6.3
-``clk_core_lane0_arm_buffer``       BUFx12f_ASAP7_75t_SL    148.18, 93.56      37.9
-``clk_core_lane1_arm_buffer``       BUFx6f_ASAP7_75t_SL     148.93, 93.56      37.9
-``clk_core_lane2_arm_buffer``       BUFx12f_ASAP7_75t_SL    148.93, 94.09      38.0
-``clk_core_shared_arm_buffer``      BUFx6f_ASAP7_75t_SL     148.28, 93.02      37.9
-``clk_core_always_on_arm_buffer``   BUFx12f_ASAP7_75t_SL    146.50, 93.02      37.8
-``clk_core_lane0_tap_buffer``       BUFx6f_ASAP7_75t_SL     142.78, 94.09      57.1
-``clk_core_lane1_tap_buffer``       BUFx6f_ASAP7_75t_SL     151.58, 94.09      57.3
-``clk_core_lane2_tap_buffer``       BUFx6f_ASAP7_75t_SL     153.68, 94.09      56.9
-``clk_core_shared_tap_buffer``      BUFx6f_ASAP7_75t_SL     150.77, 93.28      57.0
+``clk_core_root_buffer``            BUFx16f_ASAP7_75t_SL    143.15, 139.72     6.2
+``clk_core_lane0_arm_buffer``       BUFx12f_ASAP7_75t_SL    146.83, 93.83      38.2
+``clk_core_lane1_arm_buffer``       BUFx12f_ASAP7_75t_SL    146.99, 92.75      38.2
+``clk_core_lane2_arm_buffer``       BUFx12f_ASAP7_75t_SL    145.85, 93.56      38.1
+``clk_core_shared_arm_buffer``      BUFx6f_ASAP7_75t_SL     146.61, 93.56      38.2
+``clk_core_always_on_arm_buffer``   BUFx12f_ASAP7_75t_SL    145.04, 93.28      38.0
+``clk_core_lane0_tap_buffer``       BUFx6f_ASAP7_75t_SL     138.94, 93.56      58.0
+``clk_core_lane1_tap_buffer``       BUFx6f_ASAP7_75t_SL     151.79, 94.64      57.8
+``clk_core_lane2_tap_buffer``       BUFx6f_ASAP7_75t_SL     154.01, 94.09      57.7
+``clk_core_shared_tap_buffer``      BUFx6f_ASAP7_75t_SL     148.39, 93.28      57.4
 ==================================  ======================  =================  ==========
 
-The trunk nets to the gates carry the rule ``clock_trunk``, double width
-and double spacing on M4 to M7 (9 nets on run r51). The always-on arm and
-the trees below the gates are routed on the default rule.
+The trunk nets to the gates and the spine arms carry the rule
+``clock_trunk``, double width and double spacing on M4 to M7 (25 nets on
+run r87, 9 of the trunk and 16 of the spines). The always-on arm and the
+trees below the spine roots are routed on the default rule.
 
-Gate inputs on run r51 (ps):
+Gate inputs on run r87 (ps):
 
 ======  =====  =====  =====  ======  ======
 Corner  lane0  lane1  lane2  shared  Spread
 ======  =====  =====  =====  ======  ======
-SS      72.1   72.5   71.8   72.0    0.7
-TT      56.3   56.3   56.1   56.0    0.4
-FF      48.6   48.4   48.5   48.0    0.6
+SS      73.1   73.0   72.8   72.5    0.7
+TT      57.2   57.1   56.9   56.4    0.8
+FF      49.5   49.4   49.3   48.6    1.0
 ======  =====  =====  =====  ======  ======
 
-Leaves of each region on run r51 (late arrivals, ps):
+Leaves of each region on run r87 (late arrivals, ps):
 
 =========  =============  ======  ==============================  ==============================
 Region     Flops          SRAMs   SS minimum, mean, maximum       FF minimum, mean, maximum
 =========  =============  ======  ==============================  ==============================
-always_on  420            0       337.0, 341.0, 345.3             206.9, 211.1, 215.1
-lane0      4,062          21      329.7, 356.4, 372.4             208.5, 224.8, 238.2
-lane1      4,062          21      331.9, 355.8, 373.2             206.1, 225.8, 245.0
-lane2      4,062          21      315.9, 354.5, 372.1             207.2, 229.9, 244.8
-shared     13,362         1       324.9, 340.2, 362.3             204.7, 218.6, 237.4
-pclk       130            0       80.1, 80.6, 81.1                48.7, 49.2, 49.9
+always_on  420            0       317.9, 322.2, 327.7             203.4, 207.2, 211.5
+lane0      4,062          21      297.1, 311.9, 330.1             194.5, 207.5, 223.3
+lane1      4,062          21      298.6, 317.7, 337.3             192.7, 207.3, 231.7
+lane2      4,062          21      296.3, 312.2, 327.2             193.1, 207.1, 214.3
+shared     13,362         1       301.2, 310.8, 329.6             195.5, 206.5, 222.0
+pclk       130            0       99.5, 100.6, 102.2              61.2, 62.3, 63.2
 =========  =============  ======  ==============================  ==============================
 
-Against the specification's limits on run r51 (trunk report):
+Against the specification's limits on run r87 (trunk summary):
 
 ==========================  ============  ==========  ============  ==========  =========
 Figure                      SS            SS margin   FF            FF margin   Limit
 ==========================  ============  ==========  ============  ==========  =========
-clk_core insertion          373.2 ps      6.8 ps      245.0 ps      135.0 ps    380 ps
-clk_core skew               57.3 ps       2.7 ps      40.3 ps       19.7 ps     60 ps
-Gate input spread           0.7 ps        24.3 ps     0.6 ps        24.4 ps     25 ps
+clk_core insertion          337.3 ps      42.7 ps     231.7 ps      148.3 ps    380 ps
+clk_core skew               41.0 ps       19.0 ps     39.0 ps       21.0 ps     60 ps
+Gate input spread           0.7 ps        24.3 ps     1.0 ps        24.0 ps     25 ps
 ==========================  ============  ==========  ============  ==========  =========
 
 Each gate's enable is launched by a register at the leaves and checked at
 the gate's own input, earlier by the whole subtree, so it loses that delay
 from its cycle. Since the gates are forced on from registers, the latest
-start of every gate on run r51 is the CLOCK_FORCE register, with the
+start of every gate on run r87 is the CLOCK_FORCE register, with the
 synchronizers counted or not. The figures are from the functional mode at
 SS.
 
 ======  ===============================================  ===========  ==========
 Gate    Latest start                                     Lost (ps)    Slack (ps)
 ======  ===============================================  ===========  ==========
-lane0   ``u_config.cfg_clock_force``                     281.11       164.37
-lane1   ``u_config.cfg_clock_force``                     280.88       172.10
-lane2   ``u_config.cfg_clock_force``                     281.39       160.76
-shared  ``u_config.cfg_clock_force``                     281.30       150.83
+lane0   ``u_config.cfg_clock_force``                     264.34       229.54
+lane1   ``u_config.cfg_clock_force``                     264.48       237.87
+lane2   ``u_config.cfg_clock_force``                     264.56       232.22
+shared  ``u_config.cfg_clock_force``                     265.03       211.99
 ======  ===============================================  ===========  ==========
 
 Figures and their sources
@@ -628,27 +644,28 @@ Gate enables                             ``TRUNK ... enable`` lines
 Not checked
 -----------
 
-Sign-off's static IR check leaves 0.11 points of margin on VSS (1.89% on
-run r51), and it assumes the bump map above. ``make
+Sign-off's static IR check leaves 0.10 points of margin on VSS (1.90% on
+run r89), and it assumes the bump map above. ``make
 handoff`` took 1 minute 20 seconds on run r42's layout from an empty
 ``build/handoff`` (``make -j 3``, four threads a session), and its three
 failing cases 6 seconds more. The scan chains of the handed-off netlist are
 checked by the scan shift simulation of the final netlist (``make
 scan-shift-final``), not by ``make handoff``. The tolerance of the abstract
-check is a bound, not a measured error, so a model error of up to 6.9 ps on
-a ``clk_core`` output, and more on a heavily loaded input, would pass it.
+check is a bound, not a measured error, so a model error of up to 6.8 ps on
+a ``clk_core`` output (run r87), and more on a heavily loaded input, would
+pass it.
 The chip tree's own slew at the clock pins was not varied, and every figure
 above assumes the constraints' driver.
 
 Outputs are not compared into each clock on its own, because a search from a
-whole clock takes about 0.15 s a port in flat timing. On run r51 no output
+whole clock takes about 0.15 s a port in flat timing. On run r87 no output
 of any model has arcs from both clocks, so nothing can hide there now. The
-reset pins' setup arcs into the other clock read 1.8 to 8.5 ps tighter than
-flat timing, in part because the ideal-clock model sees no clock slew at the
+reset pins' setup arcs into the other clock read 0.79 to 7.58 ps tighter
+than flat timing on run r87, in part because the ideal-clock model sees no clock slew at the
 registers. That is a reading, not a bound. Their hold arcs into the other
 clock are left as the writer gives them, with the latency credited. This
 does not matter, because hold between the two clocks is a false path in the
-constraints. ``scan_en`` was timed at SS alone, so the 220 ps by which a
-change at the last edge is safe is not known at FF, where the insertion and
+constraints. ``scan_en`` was timed at SS alone, so the 436.5 ps by which a
+change at the last edge is safe (run r87) is not known at FF, where the insertion and
 the buffer tree are both faster. The budget clock was tried on
 ``rst_core_n`` alone.

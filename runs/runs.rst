@@ -656,3 +656,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0
      - not read
      - ``r88_spine_strap_shift.rst``
+   * - r89 release run of release 1.1 at 11c1deb, on r87's build
+     - SIGNOFF PASS, 29 checks, record 25 of 25
+     - +6.8
+     - 0
+     - +4.3
+     - as r87
+     - 0, clean
+     - as r87
+     - ``r89_release_1_1.rst``
