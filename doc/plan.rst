@@ -518,12 +518,12 @@ tree spans about 70 um of the die's width, with registers up to about
 held to M6 and M7, where they cross the M7 straps of the grid, and bounded
 in the router to 5% plus 4 um over the half perimeter of their pins, so
 that a detour cannot move one quarter alone. The repair stage pads whole
-gates and single macros, not single quarters. ``CLOCK_SPINES=`` builds the tree of release
-1.0, with one tree below each gate.
+gates and single macros, not single quarters. ``CLOCK_SPINES=`` builds the
+tree of release 1.0, with one tree below each gate.
 
 The tree builder grows each quarter root's net, the ungated leaf net and
-``pclk`` alone, from SLVT buffers only, with leaf clusters of at most 20 um and no
-wire longer than 60 um between two cells of a tree. Left to itself it took
+``pclk`` alone, from SLVT buffers only, with leaf clusters of at most
+20 um and no wire longer than 60 um between two cells of a tree. Left to itself it took
 most leaf buffers in LVT under the SLVT trunk, and it left nets of 160 to
 260 um between levels. The routed delay of such a net depends on the
 layers and detours that the router gives it, so subtrees balanced within
@@ -574,9 +574,10 @@ latest leaf stays where it was (a BUFx2 there made one macro 110 ps later
 and was taken back, run r82). The pads go in at the start of the first
 repair round, before slew, hold and setup repair, and every round is
 extracted and timed again. On runs r85 and r87, 48 pads brought the skew
-from 79.4 ps to 41.0 ps without moving the latest leaf. The macros' hold at their inputs, which the early clocks
-were to ease, then rests on the repair stage's hold repair, and sign-off's
-hold slack at FF was +4.3 ps on that layout, at a regfile's write data.
+from 79.4 ps to 41.0 ps without moving the latest leaf. The macros' hold
+at their inputs, which the early clocks were to ease, then rests on the
+repair stage's hold repair, and sign-off's hold slack at FF was +4.3 ps on
+that layout, at a regfile's write data.
 
 ``make clock-report`` reports, at each corner, the arrival at each gate
 input and the earliest, mean and latest arrival in each region, and fails
