@@ -81,3 +81,20 @@ bench-random-start-case:
 	@grep -l -E 'u_free_list\.entry_released_once_[ab]' $(RANDOM_START_CASE)/*.log > /dev/null || { \
 	  echo "bench-random-start-case: no free-list release check fired" >&2; exit 1; }
 	@echo "bench-random-start-case: failed as expected ($$(cat $(RANDOM_START_CASE)/failed.txt) of $$(ls $(RANDOM_START_CASE)/*.log | wc -l) runs)"
+
+# The lane alone: host writes that hit a slot after its idle sample, then
+# the slot freed and loaded again for another page (release-race), and the
+# same writes drained before the release (release-race-promise). A run
+# passes when its last line is RACE PASS. release-race fails on the RTL of
+# release 1.1 and both are run by hand, outside CI and make signoff.
+RACE_DIR ?= $(BUILD)/release_race
+
+.PHONY: release-race release-race-promise
+
+release-race release-race-promise:
+	@mkdir -p $(RACE_DIR)
+	poppy sim -f tests/release_race/release_race.f --top release_race_tb --threads $(THREADS) \
+	  --cache $(RACE_DIR)/cache $(if $(filter release-race-promise,$@),+promise) > $(RACE_DIR)/$@.log 2>&1 \
+	  || { tail -n 20 $(RACE_DIR)/$@.log; exit 1; }
+	@grep -E '^(ERROR|RACE)' $(RACE_DIR)/$@.log | head -n 20
+	@tail -n 1 $(RACE_DIR)/$@.log | grep -qx 'RACE PASS'
