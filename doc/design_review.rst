@@ -496,3 +496,32 @@ documents. Release 1.1 carries the fixes.
      - ``make signoff`` on the spine layout judges them all before the
        release.
      - run r87
+
+Finding after release 1.1
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Slot 0 copied and idle, the destination port holding off, then host
+       writes that hit slot 0's lines after the scheduler's idle sample.
+       The release is taken and slot 0 loaded again for another page: the
+       old writes' merge-backs go to the new destination page, a line of
+       the new load is left DONE before its copy (an INIT clear is not
+       forwarded to the merge-back's decision), and the slot's entry count
+       wraps to 250, so the new load never reports idle. The host port
+       promises to send no such write, but the interface specification
+       gives it the outcome "merged", not harm to another page.
+     - serious
+     - None in release 1.1. The release must wait for the slot's idle
+       output again when it is taken, or the free must wait until the
+       slot's entries and writes are zero. Listed in the README.
+     - ``make release-race`` (fails), ``make release-race-promise``
+       (passes); lane level only, by hand
