@@ -15,6 +15,12 @@ endif
 
 all: synth
 
+# The ECO's patched copy (below)
+ECO_DIR ?= $(BUILD)/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = design.json rtl tb tests
+
 include $(sort $(wildcard tools/*.mk))
 
 vt-share: $(SYNTH_NETLIST)
@@ -102,3 +108,24 @@ signoff: final
 	$(MAKE) ir-final || echo "signoff: the IR estimate did not run"; \
 	exit $$status
 
+# Release 1.2 is an ECO on release 1.1's routed database. Release 1.1's RTL,
+# testbench and tests stay as they are, so that make still builds that
+# database. The patches in eco/ are applied to a copy of them, which the
+# ECO's synthesis, bench and sign-off read through the copy's design.json.
+
+.PHONY: eco-source
+
+eco-source: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/source.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ find $(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design.py -type f | LC_ALL=C sort | xargs sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/source.sha256
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SOURCE) > $@.new
+	mv $@.new $@

@@ -112,15 +112,20 @@ the combining bank, and merge-backs in flight, do not hold it back, so a page
 that the host keeps writing still completes. By taking it (``cpl_ready`` high), the host port
 promises that it is now holding every new write to the source page, and
 that every earlier write to the page has already been accepted by the tap.
-The engine keeps merging writes that hit the slot until then and afterwards.
+The tap matches the slot's page up to the cycle in which the fence request
+is taken. A write that the tap accepts in that cycle or earlier is merged
+like any other. A write to the page that the tap accepts in any later cycle
+breaks the promise. It still goes to its normal target in the source page,
+since the tap never changes that, but it is not merged, so the destination
+keeps the line as the copy and the earlier merges left it. Such a write
+changes no other page, and no later load of the slot.
+
 The release (RELEASE = 1) is offered once the fence request has been taken,
 at least eight cycles have passed, and every write that hit the slot is in
 the destination with its write response received. After the release is
-taken the slot is free. The host port may then redirect the page to its
-destination and let the held writes go there. A write that reaches the tap
-while the release is offered may or may not be merged (the host port sends
-none, since it holds them from the fence on). A write that reaches the tap
-after the release was taken is not merged.
+taken the slot is free and may be loaded again for another page. The host
+port may then redirect the page to its destination and let the held writes
+go there.
 
 Host write tap
 --------------
@@ -245,7 +250,12 @@ A host write and a merge-back of its line              A write that arrives whil
                                                        in flight.
 A host write to a slot whose fence request is offered  Merged like any other.
                                                        The tap does not stall it.
-A host write to a slot whose fence request was taken   Merged (the host port should send none).
+A host write accepted as the fence request is taken    Merged like any other.
+A host write accepted after the fence request's take   Not merged. It reaches its normal target
+                                                       only, and the destination line keeps the
+                                                       copy with the earlier merges. No other page
+                                                       and no later load of the slot changes.
+                                                       The host port sends none.
 A host write after the release was taken               Not merged. The slot is free.
 A host write to a destination page                     Not seen by the engine. The host port must
                                                        not write a destination page before the
