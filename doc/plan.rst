@@ -181,8 +181,16 @@ A slot goes through FREE, INIT (the lane clears the slot's 16 state words),
 ACTIVE (matching, then reading and writing), FENCE (fence request queued or
 offered), DRAIN (fence request taken, waiting at least eight cycles and for
 ``slot_idle``) and RELEASE (release offered). Matching is enabled from
-ACTIVE until the release is taken, and the lane starts reading only after
-``go``, which the scheduler sends once the slot's match entry is set.
+ACTIVE until the fence request is taken, and the lane starts reading only
+after ``go``, which the scheduler sends once the slot's match entry is set.
+
+Matching stops with the fence request, not with the release, because the
+idle sample in DRAIN must be the last word on the slot. A write accepted in
+the cycle of the take reaches H1 two cycles later and shows in
+``slot_idle`` from H2, while the sample comes ten or more cycles after the
+take. Release 1.1 kept matching until the release was taken, so a host
+write that broke the fence promise could hit the slot after its idle
+sample and still be in the lane when the slot was freed and loaded again.
 
 Pipelines
 ---------
