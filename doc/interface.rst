@@ -118,7 +118,10 @@ like any other. A write to the page that the tap accepts in any later cycle
 breaks the promise. It still goes to its normal target in the source page,
 since the tap never changes that, but it is not merged, so the destination
 keeps the line as the copy and the earlier merges left it. Such a write
-changes no other page, and no later load of the slot.
+changes no other page, and no later load of the slot. Where a descriptor's
+source and destination page are the same, the bytes of such a write may
+hold either value, depending on the order in which the tier controller
+takes it and the merges.
 
 The release (RELEASE = 1) is offered once the fence request has been taken,
 at least eight cycles have passed, and every write that hit the slot is in
@@ -134,7 +137,8 @@ Host write tap
 Port                     Direction  Description
 =======================  =========  ==============================================
 ``host_wr_valid``        in         A host write is offered to the tap.
-``host_wr_ready``        out        The tap takes it. Driven by a register.
+``host_wr_ready``        out        The tap takes it. Driven by a register
+                                    and gated by ``rst_core_n``.
 ``host_wr_addr[45:0]``   in         Byte address. Bits [5:0] are ignored.
 ``host_wr_data[511:0]``  in         The line's data. Byte ``i`` is
                                     ``data[8*i+7:8*i]``.
@@ -256,7 +260,9 @@ A host write accepted after the fence request's take   Not merged. It reaches it
                                                        copy with the earlier merges. No other page
                                                        and no later load of the slot changes.
                                                        The host port sends none.
-A host write after the release was taken               Not merged. The slot is free.
+A host write after the release was taken               Not merged by the released slot. A slot
+                                                       loaded with that page since then merges
+                                                       it like any other.
 A host write to a destination page                     Not seen by the engine. The host port must
                                                        not write a destination page before the
                                                        release.
@@ -390,7 +396,10 @@ synchronizer.
 ``dst_wvalid``, ``dst_bready`` and ``cpl_valid`` fall, and they stay low
 until the reset has been released and the logic behind each port is ready.
 Every slot is freed, the queue and all outstanding reads and writes are
-dropped, and the counters PAGES and ERRORS return to 0. The same reset
+dropped, and the counters PAGES and ERRORS return to 0. A slot whose fence
+request was taken before the reset gets no release, and the destination
+page of every slot that had started is undefined, so the host port must end
+the holds that it keeps for those pages. The same reset
 clears the tier controllers' ends of both AXI links, so no response of an
 earlier transaction arrives afterwards. CTRL keeps its value (it lives in
 ``pclk``) and is copied into the core again after the release. The minimum

@@ -185,10 +185,15 @@ ACTIVE until the fence request is taken, and the lane starts reading only
 after ``go``, which the scheduler sends once the slot's match entry is set.
 
 Matching stops with the fence request, not with the release, because the
-idle sample in DRAIN must be the last word on the slot. A write accepted in
-the cycle of the take reaches H1 two cycles later and shows in
-``slot_idle`` from H2, while the sample comes ten or more cycles after the
-take. Release 1.1 kept matching until the release was taken, so a host
+idle sample in DRAIN must be the last word on the slot. The take in cycle T
+registers ``match_clear`` for T+1, and the tap's entry reads as cleared from
+T+2. A write accepted in T is compared in T+1 from its port register (H0)
+and still hits; it shows in ``slot_idle`` from T+3 (H2). A write accepted
+in T+1 is compared in T+2 and misses. ``match_clear`` wins over a
+``match_set`` wanted in the same cycle, which waits one cycle, and ``go``
+waits for the set. DRAIN leaves after two ticks of a free-running
+eight-cycle timer, so the idle sample comes 10 to 17 cycles after the take
+and the release is offered at the earliest in T+12. Release 1.1 kept matching until the release was taken, so a host
 write that broke the fence promise could hit the slot after its idle
 sample and still be in the lane when the slot was freed and loaded again.
 
