@@ -14,6 +14,9 @@ HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_DB = $(HANDOFF_DIR)/$(HANDOFF_DESIGN).odb
 
+# The configuration whose layout goes out
+SIGNOFF_CONFIG ?= signoff/occlusion_pme.toml
+
 HANDOFF_LIBS_SS = $(SLOW_LIBS)
 HANDOFF_LIBS_TT = $(TYPICAL_LIBS)
 HANDOFF_LIBS_FF = $(FAST_LIBS)
@@ -65,8 +68,8 @@ handoff-identity: $(HANDOFF_DB) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds
 	VIEW_STEP=def VIEW_DB=$(HANDOFF_DB) VIEW_DEF=$(HANDOFF_WORK)/from_odb.def \
 	$(HANDOFF_RUN) flow/write_views.tcl > $(HANDOFF_DIR)/logs/identity_def.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/identity_def.log; exit 1; }
-	python3 scripts/check_identity.py signoff/occlusion_pme.toml $(if $(BUILD),$(BUILD),build) $(HANDOFF_DIR) \
-	  $(HANDOFF_DESIGN) $(HANDOFF_WORK)/from_odb.def > $(HANDOFF_DIR)/identity.log 2>&1; \
+	python3 scripts/check_identity.py $(SIGNOFF_CONFIG) $(if $(BUILD),$(BUILD),build) $(HANDOFF_DIR) \
+	  $(HANDOFF_DESIGN) $(HANDOFF_WORK)/from_odb.def $(LAYOUT_DIR) > $(HANDOFF_DIR)/identity.log 2>&1; \
 	status=$$?; cat $(HANDOFF_DIR)/identity.log; exit $$status
 
 # A layout built before the final stage kept its database has it only under

@@ -53,9 +53,11 @@ $(BUILD)/eqcheck/pass: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
 # has no hints.
 EQ_FINAL_DIR = $(realpath $(BUILD))/eqcheck_final
 
-equivalence-final: $(BUILD)/eqcheck_final/pass
+EQ_FINAL_STAMP ?= $(BUILD)/eqcheck_final/pass
 
-$(BUILD)/eqcheck_final/pass: $(LAYOUT_DIR)/final.def tools/eqcheck.yaml.in
+equivalence-final: $(EQ_FINAL_STAMP)
+
+$(EQ_FINAL_STAMP): $(LAYOUT_DIR)/final.def tools/eqcheck.yaml.in
 	rm -rf $(EQ_FINAL_DIR)
 	mkdir -p $(EQ_FINAL_DIR)/in
 	gatesyn ref --top occlusion_pme -G LANES=$(LANES) $$(sed 's/^/--lib /' $(SYNTH_DIR)/liberty.txt) \
