@@ -28,8 +28,8 @@ vt-share: $(SYNTH_NETLIST)
 
 # The share that ships: the final netlist, after the repairs, the tree and the
 # threshold-voltage swaps after routing
-vt-share-final: $(BUILD)/layout/final.def
-	tclsh scripts/vt_share.tcl $(BUILD)/layout/final.v
+vt-share-final: $(LAYOUT_DIR)/final.def
+	tclsh scripts/vt_share.tcl $(LAYOUT_DIR)/final.v
 
 model:
 	$(MAKE) -C model
@@ -95,12 +95,15 @@ ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan chec
 # figures recorded in runs/signoff.csv, then the project's own checks of what
 # the command does not measure. Every one runs, and any failure fails the
 # target. The static IR estimate on sign-off's instance powers is printed
-# beside sign-off's own ir figure and not judged.
+# beside sign-off's own ir figure and not judged. make signoff signs off
+# release 1.2, the ECO below, and make signoff-1.1 release 1.1's layout.
 OWN_CHECKS = check-floorplan vt-share-final equivalence-final xreset-netlist scan-shift-final \
 	scan-shift-broken handoff handoff-check-case handoff-identity-case abstract-check-case clock-report \
 	clock-report-case
 
-signoff: final
+.PHONY: signoff-1.1
+
+signoff-1.1: final
 	status=0; \
 	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --record --out $(BUILD)/signoff \
 	  || status=1; \
@@ -129,3 +132,53 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/source.sha256
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_SOURCE) > $@.new
 	mv $@.new $@
+
+# Release 1.2 sign-off: release 1.1's layout, the ECO stage on it, and the
+# ECO's configuration. The own checks then run on the ECO's layout, netlist
+# and patched RTL, from empty folders. make treats the ECO's layout as given
+# there, so that no stage of release 1.1's flow is redone in its folder.
+# The failing cases of the checks and the floorplan check keep release 1.1's
+# layout, which the ECO leaves in place.
+ECO_CONFIG = signoff/occlusion_pme_eco.toml
+ECO_LAYOUT_DIR = $(ECO_DIR)/layout
+ECO_CHECKS = vt-share-final equivalence-final xreset-netlist scan-shift-final handoff abstract-check-case \
+	clock-report reset-paths
+RELEASE_CASES = check-floorplan scan-shift-broken handoff-check-case handoff-identity-case clock-report-case \
+	reset-paths-case
+ECO_MAKE = $(MAKE) -k LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff SCAN_DIR=$(ECO_DIR)/scan \
+	SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.tsv XRESET_DIR=$(ECO_DIR)/xreset \
+	EQ_FINAL_DIR=$(abspath $(ECO_DIR))/eqcheck_final EQ_FINAL_STAMP=$(ECO_DIR)/eqcheck_final/pass \
+	CLOCK_REPORT_SPEF=$(ECO_DIR)/handoff/occlusion_pme.spef SIGNOFF_CONFIG=$(ECO_CONFIG) \
+	RTL="$$($(ECO_RTL_OF) $(ECO_DIR)/design.json)" \
+	-o $(ECO_LAYOUT_DIR)/final.def -o $(ECO_LAYOUT_DIR)/final.gds -o $(ECO_LAYOUT_DIR)/final.odb
+
+.PHONY: signoff eco-checks
+
+signoff: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D build=$(BUILD) --record --out $(BUILD)/signoff \
+	  || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) -k $(RELEASE_CASES) || status=1; \
+	$(ECO_MAKE) ir-final || echo "signoff: the IR estimate did not run"; \
+	exit $$status
+
+eco-checks: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds
+	rm -rf $(ECO_DIR)/handoff $(ECO_DIR)/scan $(ECO_DIR)/xreset $(ECO_DIR)/eqcheck_final
+	$(ECO_MAKE) $(ECO_CHECKS)
+
+# Flat timing of every path from the reset pins under the hand-off's written
+# constraints, in each mode at each corner, must read zero or more. The case
+# holds release 1.1's rows at SS (run r87), which must fail.
+.PHONY: reset-paths reset-paths-case
+
+reset-paths: $(ABSTRACT_RESULTS)
+	python3 scripts/check_reset_paths.py $(HANDOFF_WORK) "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)" \
+	  > $(HANDOFF_DIR)/reset_paths.log 2>&1; status=$$?; grep -v '^PASS' $(HANDOFF_DIR)/reset_paths.log; exit $$status
+
+reset-paths-case:
+	@status=0; python3 scripts/check_reset_paths.py tests/cases/reset_paths_bad func SS > /dev/null || status=$$?; \
+	test $$status -eq 1 || { echo "reset-paths-case: the check ended with $$status, not 1"; exit 1; }
+	@python3 scripts/check_reset_paths.py tests/cases/reset_paths_bad func SS | grep -q '^FAIL func SS rst_core_n setup ' \
+	  || { echo "reset-paths-case: rst_core_n's setup was not failed"; exit 1; }
+	@echo "reset-paths-case: failed as expected"

@@ -10,7 +10,7 @@ the checksums of both files (the whole run of make signoff records them when
 the build folder lies in the checkout), and the files are compared with those
 too.
 
-usage: check_identity.py CONFIG BUILD VIEWS DESIGN DEF_FROM_DB
+usage: check_identity.py CONFIG BUILD VIEWS DESIGN DEF_FROM_DB [LAYOUT]
 """
 import hashlib
 import json
@@ -31,9 +31,10 @@ def digest(path, skip_stamp=False):
 
 
 def main():
-    if len(sys.argv) != 6:
+    if len(sys.argv) not in (6, 7):
         sys.exit(__doc__.strip().splitlines()[-1])
-    config, build, views, design, def_from_db = sys.argv[1:]
+    config, build, views, design, def_from_db = sys.argv[1:6]
+    layout = sys.argv[6] if len(sys.argv) == 7 else str(pathlib.Path(build, "layout"))
     with open(config, "rb") as handle:
         files = tomllib.load(handle).get("files", {})
     failures = 0
@@ -63,7 +64,7 @@ def main():
         report("PASS" if same else "FAIL", "odb",
                f"DEF written from {views}/{design}.odb {'equals' if same else 'differs from'} {named['def']}")
 
-    recorded_sums = pathlib.Path(build, "layout", "final.sha256")
+    recorded_sums = pathlib.Path(layout, "final.sha256")
     database = pathlib.Path(views, f"{design}.odb")
     if recorded_sums.is_file():
         sums = dict(reversed(line.split()) for line in recorded_sums.read_text().splitlines() if line.strip())
@@ -83,8 +84,8 @@ def main():
             report("FAIL", "report", f"{path} can't be read: {error}")
             continue
         for key, file in named.items():
-            recorded = next((sha for name, sha in inputs.items() if pathlib.Path(name).name == file.name
-                             and name.endswith(f"layout/{file.name}")), None)
+            recorded = next((sha for name, sha in inputs.items()
+                             if pathlib.Path(name).resolve() == file.resolve()), None)
             if recorded is None or not re.fullmatch(r"[0-9a-f]{64}", str(recorded)):
                 continue
             checked += 1
