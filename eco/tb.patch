@@ -440,10 +440,10 @@ index 0000000..ed5bd6e
 +tests/release_race_eco/release_race_eco_tb.sv
 diff --git a/tests/release_race_eco/release_race_eco_tb.sv b/tests/release_race_eco/release_race_eco_tb.sv
 new file mode 100644
-index 0000000..638960f
+index 0000000..6a856c6
 --- /dev/null
 +++ b/tests/release_race_eco/release_race_eco_tb.sv
-@@ -0,0 +1,671 @@
+@@ -0,0 +1,708 @@
 +// One lane behind the host write tap and the scheduler, with host writes
 +// after a fence request is taken, the release and the same slot loaded again
 +module release_race_eco_tb;
@@ -645,6 +645,7 @@ index 0000000..638960f
 +  int cycle = 0;
 +  int errors = 0;
 +  int init_hazards = 0;
++  int set_collisions = 0;
 +  logic [63:0] unwalked [SLOTS_PER_LANE] = '{default: '0};
 +  logic        wrapped [SLOTS_PER_LANE] = '{default: 1'b0};
 +
@@ -1101,12 +1102,48 @@ index 0000000..638960f
 +               load_cycle[tag + 1] - release_taken[tag], last_accept - take);
 +    end
 +
-+    // the last page, without writes
++    // The last page's fence request is taken in the cycle in which the
++    // scheduler wants to set the match entry of the next page, in another
++    // slot. The set must wait and still come, so the writes to that page's
++    // copied lines are merged.
 +    wait_for("fence request", fence_offered, ROUNDS);
++    push(ROUNDS + 1);
++    begin
++      int start;
++      start = cycle;
++      while (u_scheduler.arm_state != 2'd2 && cycle - start < WAIT_LIMIT) step();
++    end
++    cpl_ready = 1'b1;
++    step();
++    cpl_ready = 1'b0;
++    if (set_collisions == 0) begin
++      fail("no fence request taken in the cycle of a match set", 1'b1);
++    end
++    for (int line = 20; line < 23; line++) begin
++      host_write(ROUNDS, line, 60 + line);
++    end
++    begin
++      int start;
++      start = cycle;
++      while (copied[ROUNDS + 1][3:0] != 4'hf && cycle - start < WAIT_LIMIT) step();
++    end
++    for (int line = 0; line < 4; line++) begin
++      host_write(ROUNDS + 1, line, 70 + line);
++    end
 +    cpl_ready = 1'b1;
 +    wait_for("release", release_taken, ROUNDS);
++    wait_for("release", release_taken, ROUNDS + 1);
++    $display("tag %0d in slot %0d: fence request taken as the match entry of tag %0d in slot %0d was to be set",
++             ROUNDS, slot_of[ROUNDS], ROUNDS + 1, slot_of[ROUNDS + 1]);
 +    step(20);
 +    finish();
++  end
++
++  // fence takes in the cycle of a wanted match set
++  always @(posedge clk) begin
++    if (!rst && u_scheduler.arm_state == 2'd2 && u_scheduler.taken && !u_scheduler.taken_release) begin
++      set_collisions++;
++    end
 +  end
 +
 +  initial begin
