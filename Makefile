@@ -10,7 +10,7 @@ ifeq ($(RTL),)
 $(error design.json gives no RTL files)
 endif
 
-.PHONY: all model ci-rtl ci-layout signoff-ci signoff-early signoff-layout power-sources ci vt-share vt-share-final signoff \
+.PHONY: all model ci-rtl ci-layout signoff-ci signoff-ci-eco signoff-early signoff-layout power-sources ci vt-share vt-share-final signoff \
 	mutant-proofs mutant-proofs-case queue-once-proof FORCE
 
 all: synth
@@ -60,6 +60,11 @@ signoff-ci:
 	signoff run signoff/occlusion_pme.toml -j $(CI_SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff_ci
 
+# The same checks on the ECO's patched copy of the RTL and testbench
+signoff-ci-eco: $(ECO_DIR)/design.json
+	signoff run signoff/occlusion_pme_eco.toml -j $(CI_SIGNOFF_THREADS) -D build=$(BUILD) \
+	  --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci_eco
+
 # constraints and taps on the placed design, in every mode and corner
 signoff-early: $(BUILD)/layout/place.def
 	signoff run signoff/occlusion_pme.toml -j $(CI_SIGNOFF_THREADS) --early $< --out $(BUILD)/signoff_early
@@ -86,7 +91,8 @@ power-sources: $(BUILD)/layout/floorplan.def
 ci:
 	$(MAKE) -j 3 ci-rtl ci-layout
 
-ci-rtl: signoff-ci xreset xreset-case bench-random-start bench-random-start-case mutant-proofs mutant-proofs-case
+ci-rtl: signoff-ci xreset xreset-case bench-random-start bench-random-start-case mutant-proofs mutant-proofs-case \
+	signoff-ci-eco eco-bench-case eco-release-race eco-release-race-case
 
 ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan check-floorplan-case place-report \
 	signoff-early final equivalence-final signoff-layout
