@@ -520,8 +520,110 @@ Finding after release 1.1
        promises to send no such write, but the interface specification
        gives it the outcome "merged", not harm to another page.
      - serious
-     - None in release 1.1. The release must wait for the slot's idle
-       output again when it is taken, or the free must wait until the
-       slot's entries and writes are zero. Listed in the README.
-     - ``make release-race`` (fails), ``make release-race-promise``
-       (passes); lane level only, by hand
+     - Release 1.2: the tap stops matching the slot's page when its fence
+       request is taken, so the idle sample in DRAIN sees every write that
+       can hit the slot, and the slot is idle whenever the release frees
+       it (assertion ``free_when_idle`` in the scheduler). The interface
+       specification gives a write after the take its outcome: not merged,
+       no other page or later load changed. Release 1.1's lane test stays
+       as it was and still fails.
+     - ``+test=completion`` (late writes in every cycle from the take to
+       the same slot's next load), ``make eco-release-race`` (lane behind
+       the real tap and scheduler), ``make eco-bench-case`` and
+       ``make eco-release-race-case`` (both fail on release 1.1's RTL),
+       the message model's variant ``late_write_until_release``; run r90
+
+Review of the release 1.2 change
+--------------------------------
+
+The tap's match entry is now cleared when the fence request is taken rather
+than when the release is. The changed interface specification and plan were
+reviewed against the requirements by a reviewer who saw only those three
+documents and worked cycle by cycle through a late write in each cycle from
+the take to the next load's first reads, each reset alone in the middle of
+it, a full combining bank at the take, and fence and release records of
+different slots interleaving. No case harmed another page or hung a slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The outcome of a write accepted one cycle after the take (not
+       merged) needs ``match_clear`` in that cycle, which the plan did not
+       give. A fence take in the cycle in which another slot's match entry
+       is to be set needs both on one match port.
+     - moderate
+     - The plan gives the clear's cycle and its priority over the set,
+       which waits one cycle (``go`` waits for the set).
+     - ``make eco-release-race`` (take in the cycle of another slot's set)
+   * - E2
+     - ``rst_core_n`` between a fence take and its release: no release
+       comes for that tag, and the specification did not say what the host
+       port must do with the writes that it holds for the page.
+     - moderate
+     - The specification says that such a slot gets no release, that the
+       destination pages of started slots are undefined, and that the
+       host port ends its holds.
+     - ``+test=completion`` (core reset between a take and the next load)
+   * - E3
+     - After a reset of one domain alone, no bound is given for the CTRL
+       copy across the crossing, so the first descriptor's latency after
+       ``rst_core_n`` and the stop after ``presetn`` have no defined cycle.
+     - moderate
+     - None in release 1.2. The behaviour is unchanged from release 1.1,
+       and the bounds are not derived in the documents.
+     - ``+test=reset_core``, ``+test=reset_apb`` (behaviour as built)
+   * - E4
+     - A status read in the first access after ``presetn`` alone can only
+       return a reset value or an old copy, and the specification gives
+       neither the window nor the value.
+     - moderate
+     - None in release 1.2, as E3.
+     - ``+test=reset_apb`` (behaviour as built)
+   * - E5
+     - The specification counts the hit register (H1) one cycle after the
+       write is accepted and the plan two.
+     - minor
+     - The plan counts each step from the port register H0.
+     - documents only
+   * - E6
+     - The window of the idle sample and the earliest release were not
+       derived.
+     - minor
+     - The plan derives them: the sample 10 to 17 cycles after the take,
+       the release offered at the earliest in the twelfth cycle.
+     - The bench checks eight cycles or more, the specification's figure.
+   * - E7
+     - The row for a write after the release said "not merged", which is
+       wrong when a later descriptor loads the same page.
+     - minor
+     - Not merged by the released slot; a slot loaded with the page since
+       then merges it.
+     - documents only
+   * - E8
+     - With the same source and destination page, a late write goes
+       straight to the page that merges also write, so the two outcomes
+       of the specification cannot both hold.
+     - minor
+     - The specification leaves such a write's bytes either value.
+     - ``+test=completion`` (a self copy among the late-write rounds)
+   * - E9
+     - ``host_wr_ready`` was called "driven by a register", but the reset
+       pin gates it, so the chip sees a path from ``rst_core_n``.
+     - minor
+     - The specification says so. The hand-off's flat timing of that path
+       is checked by ``make reset-paths``.
+     - ``make reset-paths``, run r90
+   * - E10
+     - "Ports accept transfers from the fourth cycle after the release"
+       does not follow from the plan's two-flop synchronizer without
+       saying which edge counts as the first.
+     - minor
+     - None in release 1.2: documents only, not changed.
+     - ``+test=reset_core`` (behaviour as built)
