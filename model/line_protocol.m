@@ -7,6 +7,11 @@ const
   PAGES: 4;
   DESCRIPTORS: 3;
   HOST_WRITES: 2;
+
+  -- Host writes that break the fence promise, out of HOST_WRITES. The
+  -- release check relies on there being at most one.
+  LATE_WRITES: 1;
+
   BANK_ENTRIES: 2;
   LOCK_ENTRIES: 2;
   WRITE_QUEUE: 3;
@@ -14,6 +19,16 @@ const
   -- The release waits until every write that was in H0 or H1 when the fence
   -- request was taken has passed H1. False removes that wait.
   RELEASE_WAITS_FOR_TAP: true;
+
+  -- The tap stops matching a slot's page when its fence request is taken
+  -- (release 1.2). True keeps it matching until the release is taken, as
+  -- release 1.1 does.
+  MATCH_UNTIL_RELEASE: false;
+
+  -- A late write leaves its line in the destination as the copy left it
+  -- (release 1.2). True also accepts it merged there, which is release
+  -- 1.1's outcome.
+  LATE_WRITE_MERGED: false;
 
 type
   SlotId: scalarset(SLOTS);
@@ -25,6 +40,7 @@ type
   DescriptorId: 0 .. DESCRIPTORS - 1;
   WriteId: 1 .. HOST_WRITES;
   WriteCount: 0 .. HOST_WRITES;
+  LateCount: 0 .. LATE_WRITES;
   MaskCode: 1 .. 3;
   EntryCount: 0 .. BANK_ENTRIES;
   QueueIndex: 0 .. WRITE_QUEUE - 1;
@@ -38,7 +54,7 @@ type
   LineData: array [GroupId] of Value;
   GroupSet: array [GroupId] of boolean;
 
-  SlotPhase: enum { FREE, ACTIVE, FENCE, DRAIN };
+  SlotPhase: enum { FREE, ACTIVE, FENCE, DRAIN, RELEASE };
   LineState: enum { READY, COPYING, DONE };
   HostStage: enum { IDLE, TAP, HIT, LANE };
 
@@ -48,11 +64,17 @@ type
     pointer: EntryId;
   end;
 
+  -- The lane's counts are cleared by a load, as in the slot table. A count
+  -- taken below zero wraps, and the slot never reports idle again.
   Slot: record
     phase: SlotPhase;
     descriptor: DescriptorId;
     lines: array [LineId] of LineField;
     older_writes: array [WriteId] of boolean;
+    entries: EntryCount;
+    writes: QueueCount;
+    wrapped: boolean;
+    fence_image: array [LineId] of LineData;
   end;
 
   HostWrite: record
@@ -72,12 +94,15 @@ type
     data: LineData;
   end;
 
+  -- owner is not in the RTL. It names the descriptor whose data the entry
+  -- or write carries, so that the checks can see data reach another page.
   BankEntry: record
     busy: boolean;
     slot: SlotId;
     line: LineId;
     data: LineData;
     valid: GroupSet;
+    owner: DescriptorId;
   end;
 
   LineWrite: record
@@ -86,6 +111,7 @@ type
     copy: boolean;
     data: LineData;
     strobe: GroupSet;
+    owner: DescriptorId;
   end;
 
 var
@@ -94,6 +120,7 @@ var
   slots: array [SlotId] of Slot;
   host: array [WriteId] of HostWrite;
   writes_sent: WriteCount;
+  late_sent: LateCount;
   credits: EntryCount;
   locks: array [LockId] of LockEntry;
   bank: array [EntryId] of BankEntry;
@@ -188,15 +215,8 @@ end;
 
 function slot_idle(s: SlotId): boolean;
 begin
-  for e: EntryId do
-    if bank[e].busy & bank[e].slot = s then
-      return false;
-    end;
-  end;
-  for i: QueueIndex do
-    if i < write_count & write_queue[i].slot = s then
-      return false;
-    end;
+  if slots[s].entries != 0 | slots[s].writes != 0 | slots[s].wrapped then
+    return false;
   end;
   for w: WriteId do
     if host[w].stage = LANE & host[w].slot = s then
@@ -219,6 +239,11 @@ begin
   return true;
 end;
 
+function held(s: SlotId): boolean;
+begin
+  return slots[s].phase = DRAIN | slots[s].phase = RELEASE;
+end;
+
 -- Host port contract
 function host_may_write(p: PageId): boolean;
 begin
@@ -226,11 +251,40 @@ begin
     if slots[s].phase != FREE & slot_destination(s) = p then
       return false;
     end;
-    if slots[s].phase = DRAIN & slot_source(s) = p then
+    if held(s) & slot_source(s) = p then
       return false;
     end;
   end;
   return true;
+end;
+
+-- A write that breaks the contract, to a source page between its fence
+-- request being taken and its release
+function late_write_allowed(p: PageId): boolean;
+begin
+  if late_sent = LATE_WRITES then
+    return false;
+  end;
+  for s: SlotId do
+    if slots[s].phase != FREE & slot_destination(s) = p then
+      return false;
+    end;
+  end;
+  return exists s: SlotId do held(s) & slot_source(s) = p end;
+end;
+
+-- Whether the tap matches a write against a slot's page. With the fix, a
+-- slot whose fence request was taken only matches the writes that were in
+-- H0 or H1 at the take.
+function matches(s: SlotId; w: WriteId): boolean;
+begin
+  if slots[s].phase = FREE then
+    return false;
+  elsif slots[s].phase = ACTIVE | slots[s].phase = FENCE | MATCH_UNTIL_RELEASE then
+    return true;
+  else
+    return slots[s].older_writes[w];
+  end;
 end;
 
 -- The host path keeps its order, and H0 and H1 hold one write each.
@@ -275,6 +329,8 @@ begin
       count := count + 4;
     elsif slots[s].phase = DRAIN then
       count := count + 3;
+    elsif slots[s].phase = RELEASE then
+      count := count + 1;
     end;
     if slots[s].phase != FREE then
       for l: LineId do
@@ -308,7 +364,7 @@ end;
 procedure leave_tap(w: WriteId);
 begin
   for s: SlotId do
-    if slots[s].phase = DRAIN then
+    if held(s) then
       slots[s].older_writes[w] := false;
     end;
   end;
@@ -333,22 +389,45 @@ begin
   undefine locks[k].data;
 end;
 
+procedure entry_returned(s: SlotId);
+begin
+  if slots[s].entries = 0 then
+    slots[s].wrapped := true;
+  else
+    slots[s].entries := slots[s].entries - 1;
+  end;
+end;
+
+procedure write_answered(s: SlotId);
+begin
+  if slots[s].writes = 0 then
+    slots[s].wrapped := true;
+  else
+    slots[s].writes := slots[s].writes - 1;
+  end;
+end;
+
 procedure free_entry(e: EntryId);
 begin
+  entry_returned(bank[e].slot);
   bank[e].busy := false;
   undefine bank[e].slot;
   undefine bank[e].line;
   undefine bank[e].data;
   undefine bank[e].valid;
+  undefine bank[e].owner;
   credits := credits + 1;
 end;
 
-procedure push_write(s: SlotId; l: LineId; copy: boolean; data: LineData; strobe: GroupSet);
+procedure push_write(s: SlotId; l: LineId; copy: boolean; data: LineData; strobe: GroupSet;
+                     owner: DescriptorId);
 begin
+  slots[s].writes := slots[s].writes + 1;
   write_queue[write_count].slot := s;
   write_queue[write_count].line := l;
   write_queue[write_count].copy := copy;
   write_queue[write_count].strobe := strobe;
+  write_queue[write_count].owner := owner;
   for g: GroupId do
     if strobe[g] then
       write_queue[write_count].data[g] := data[g];
@@ -374,11 +453,16 @@ begin
     undefine slots[s].descriptor;
     undefine slots[s].lines;
     undefine slots[s].older_writes;
+    slots[s].entries := 0;
+    slots[s].writes := 0;
+    slots[s].wrapped := false;
+    undefine slots[s].fence_image;
   end;
   for w: WriteId do
     retire_host(w);
   end;
   writes_sent := 0;
+  late_sent := 0;
   credits := BANK_ENTRIES;
   for k: LockId do
     free_lock(k);
@@ -389,6 +473,7 @@ begin
     undefine bank[e].line;
     undefine bank[e].data;
     undefine bank[e].valid;
+    undefine bank[e].owner;
   end;
   undefine merge_back;
   merge_back_count := 0;
@@ -419,6 +504,9 @@ ruleset s: SlotId do
       slots[s].lines[l].combining := false;
       undefine slots[s].lines[l].pointer;
     end;
+    slots[s].entries := 0;
+    slots[s].writes := 0;
+    slots[s].wrapped := false;
     next_descriptor := next_descriptor + 1;
     assert "no progress" work_left() < before;
   end;
@@ -426,10 +514,11 @@ end;
 
 -- Host port and tap
 
--- The source memory takes the write when the tap accepts it.
+-- The source memory takes the write when the tap accepts it, late or not.
 ruleset d: DescriptorId; l: LineId; m: MaskCode do
   rule "host write accepted"
-    writes_sent < HOST_WRITES & credits > 0 & host_may_write(source_page(d)) &
+    writes_sent < HOST_WRITES & credits > 0 &
+    (host_may_write(source_page(d)) | late_write_allowed(source_page(d))) &
     ahead_not_in(writes_sent + 1, TAP)
   ==>
   var
@@ -438,6 +527,14 @@ ruleset d: DescriptorId; l: LineId; m: MaskCode do
   begin
     before := work_left();
     w := writes_sent + 1;
+    if !host_may_write(source_page(d)) then
+      late_sent := late_sent + 1;
+      cover "write accepted after the fence request was taken" true;
+      if exists e: EntryId do bank[e].busy & bank[e].line = l &
+           held(bank[e].slot) & slot_source(bank[e].slot) = source_page(d) end then
+        cover "late write to a line whose merged bytes are pending" true;
+      end;
+    end;
     for g: GroupId do
       host[w].enables[g] := mask_has(m, g);
       if mask_has(m, g) then
@@ -464,7 +561,10 @@ ruleset w: WriteId do
     before := work_left();
     hits := 0;
     for s: SlotId do
-      if slots[s].phase != FREE & slot_source(s) = host[w].page then
+      if matches(s, w) & slot_source(s) = host[w].page then
+        if held(s) then
+          cover "write from before the take matched in the drain" true;
+        end;
         hits := hits + 1;
         host[w].slot := s;
         host[w].descriptor := slots[s].descriptor;
@@ -488,13 +588,8 @@ ruleset w: WriteId do
     before: Work;
   begin
     before := work_left();
-    alias s: host[w].slot do
-      if slots[s].phase = FREE | slots[s].descriptor != host[w].descriptor then
-        error "hit reaches the lane after its slot was released";
-      end;
-      if slots[s].phase = FENCE then
-        cover "write hits a slot whose fence request is offered" true;
-      end;
+    if slots[host[w].slot].phase = FENCE then
+      cover "write hits a slot whose fence request is offered" true;
     end;
     leave_tap(w);
     host[w].stage := LANE;
@@ -511,13 +606,12 @@ ruleset w: WriteId do
   begin
     before := work_left();
     alias s: host[w].slot; l: host[w].line do
-      if slots[s].phase = FREE | slots[s].descriptor != host[w].descriptor then
-        error "host write decided after its slot was released";
-      end;
       alias field: slots[s].lines[l] do
 
-        -- drop
-        if field.state = READY then
+        -- drop, also for a slot that is no longer loaded
+        if slots[s].phase = FREE then
+          credits := credits + 1;
+        elsif field.state = READY then
           cover "write dropped on a READY line" true;
           credits := credits + 1;
 
@@ -531,6 +625,9 @@ ruleset w: WriteId do
               bank[e].data[g] := host_value(w);
               bank[e].valid[g] := true;
             end;
+          end;
+          if host[w].descriptor != slots[s].descriptor then
+            bank[e].owner := host[w].descriptor;
           end;
           cover "write reuses the line's bank entry" true;
           credits := credits + 1;
@@ -550,6 +647,8 @@ ruleset w: WriteId do
           bank[e].busy := true;
           bank[e].slot := s;
           bank[e].line := l;
+          bank[e].owner := host[w].descriptor;
+          slots[s].entries := slots[s].entries + 1;
           for g: GroupId do
             bank[e].valid[g] := host[w].enables[g];
             if host[w].enables[g] then
@@ -623,6 +722,7 @@ ruleset k: LockId do
     data: LineData;
     all_bytes: GroupSet;
     e: EntryId;
+    owner: DescriptorId;
     before: Work;
   begin
     before := work_left();
@@ -631,6 +731,7 @@ ruleset k: LockId do
         error "read data for a line that is not being copied";
       end;
       data := locks[k].data;
+      owner := slots[s].descriptor;
       alias field: slots[s].lines[l] do
         if field.combining then
           e := field.pointer;
@@ -640,6 +741,9 @@ ruleset k: LockId do
             if bank[e].valid[g] then
               data[g] := bank[e].data[g];
             end;
+          end;
+          if bank[e].owner != owner then
+            owner := bank[e].owner;
           end;
           cover "host bytes merged into a copy write" true;
           free_entry(e);
@@ -651,7 +755,7 @@ ruleset k: LockId do
       for g: GroupId do
         all_bytes[g] := true;
       end;
-      push_write(s, l, true, data, all_bytes);
+      push_write(s, l, true, data, all_bytes, owner);
     end;
     free_lock(k);
     assert "no progress" work_left() < before;
@@ -670,17 +774,22 @@ begin
   before := work_left();
   e := merge_back[0];
   assert "merge-back of a free entry" bank[e].busy;
+
+  -- An entry whose line no longer points at it, because a load has cleared
+  -- the line, is returned without a write, as the lane does. Within one
+  -- load that would lose host bytes.
   alias s: bank[e].slot; l: bank[e].line do
     alias field: slots[s].lines[l] do
-      if field.state != DONE | !field.combining | field.pointer != e then
+      if field.combining & field.pointer = e then
+        field.combining := false;
+        undefine field.pointer;
+        push_write(s, l, false, bank[e].data, bank[e].valid, bank[e].owner);
+        cover "merge-back written" true;
+      elsif slots[s].phase != FREE & bank[e].owner = slots[s].descriptor then
         error "stale merge-back entry";
       end;
-      field.combining := false;
-      undefine field.pointer;
     end;
-    push_write(s, l, false, bank[e].data, bank[e].valid);
   end;
-  cover "merge-back written" true;
   free_entry(e);
   for i: MergeIndex do
     if i + 1 < merge_back_count then
@@ -703,7 +812,10 @@ begin
   before := work_left();
   alias head: write_queue[0] do
     if slots[head.slot].phase = FREE then
-      error "write response for a free slot";
+      error "destination write after the slot was released";
+    end;
+    if head.owner != slots[head.slot].descriptor then
+      error "destination page written with data of another page";
     end;
     if !head.copy & exists i: QueueIndex do
          i < write_count & write_queue[i].copy &
@@ -719,6 +831,7 @@ begin
         memory[slot_destination(head.slot)][head.line][g] := head.data[g];
       end;
     end;
+    write_answered(head.slot);
   end;
   for i: QueueIndex do
     if i + 1 < write_count then
@@ -760,15 +873,30 @@ ruleset s: SlotId do
     for w: WriteId do
       slots[s].older_writes[w] := host[w].stage = TAP | host[w].stage = HIT;
     end;
+    for l: LineId do
+      slots[s].fence_image[l] := memory[slot_source(s)][l];
+    end;
     assert "no progress" work_left() < before;
   end;
 
-  -- Nothing can change the slot between the release being offered and
-  -- taken, because the host port holds the page and every earlier write has
-  -- been drained, so the two events are one rule. For the same reason the
-  -- source page is still as it was at the fence.
-  rule "release offered and taken"
+  -- The idle sample and the offer are one event. The host port may take
+  -- the release any time later.
+  rule "release offered"
     slots[s].phase = DRAIN & slot_idle(s) & (!RELEASE_WAITS_FOR_TAP | tap_clear(s))
+  ==>
+  var
+    before: Work;
+  begin
+    before := work_left();
+    slots[s].phase := RELEASE;
+    assert "no progress" work_left() < before;
+  end;
+
+  -- The destination must hold the source as it was when the fence request
+  -- was taken. With release 1.1's outcome a group may also hold the source
+  -- as it is now, which with one late write is that write's value.
+  rule "release taken"
+    slots[s].phase = RELEASE
   ==>
   var
     before: Work;
@@ -776,22 +904,27 @@ ruleset s: SlotId do
     before := work_left();
     for l: LineId do
       for g: GroupId do
-        if memory[slot_destination(s)][l][g] != memory[slot_source(s)][l][g] then
+        if memory[slot_destination(s)][l][g] != slots[s].fence_image[l][g] &
+           !(LATE_WRITE_MERGED &
+             memory[slot_destination(s)][l][g] = memory[slot_source(s)][l][g]) then
           error "destination differs from the source at the fence";
         end;
       end;
     end;
+
+    -- The lane keeps the slot's state words, counts and destination page
+    -- until the next load.
     slots[s].phase := FREE;
-    undefine slots[s].descriptor;
-    undefine slots[s].lines;
     undefine slots[s].older_writes;
+    undefine slots[s].fence_image;
     assert "no progress" work_left() < before;
   end;
 end;
 
 rule "all descriptors released"
   next_descriptor = DESCRIPTORS & forall s: SlotId do slots[s].phase = FREE end &
-  forall w: WriteId do host[w].stage = IDLE end
+  forall w: WriteId do host[w].stage = IDLE end &
+  forall e: EntryId do !bank[e].busy end & write_count = 0
 ==>
 begin
 end;
@@ -809,12 +942,14 @@ ruleset s: SlotId; l: LineId do
     bank[slots[s].lines[l].pointer].line = l;
 end;
 
+-- A load clears its lines, and an entry that one of them pointed at waits
+-- for merge-back, which returns it.
 ruleset e: EntryId do
-  invariant "bank entry owned by exactly one line"
+  invariant "bank entry owned by its line or queued"
     bank[e].busy ->
-    slots[bank[e].slot].phase != FREE &
-    slots[bank[e].slot].lines[bank[e].line].combining &
-    slots[bank[e].slot].lines[bank[e].line].pointer = e;
+    (slots[bank[e].slot].lines[bank[e].line].combining &
+     slots[bank[e].slot].lines[bank[e].line].pointer = e) |
+    exists i: MergeIndex do i < merge_back_count & merge_back[i] = e end;
 end;
 
 -- Collisions the run must reach
