@@ -64,8 +64,7 @@ type
     pointer: EntryId;
   end;
 
-  -- The lane's counts are cleared by a load, as in the slot table. A count
-  -- taken below zero wraps, and the slot never reports idle again.
+  -- The lane's counts are cleared by a load, as in the slot table.
   Slot: record
     phase: SlotPhase;
     descriptor: DescriptorId;
@@ -73,7 +72,6 @@ type
     older_writes: array [WriteId] of boolean;
     entries: EntryCount;
     writes: QueueCount;
-    wrapped: boolean;
     fence_image: array [LineId] of LineData;
   end;
 
@@ -215,7 +213,7 @@ end;
 
 function slot_idle(s: SlotId): boolean;
 begin
-  if slots[s].entries != 0 | slots[s].writes != 0 | slots[s].wrapped then
+  if slots[s].entries != 0 | slots[s].writes != 0 then
     return false;
   end;
   for w: WriteId do
@@ -389,22 +387,22 @@ begin
   undefine locks[k].data;
 end;
 
+-- A count that wraps no longer follows the slot's work, so the slot
+-- either never reports idle or reports it with work left.
 procedure entry_returned(s: SlotId);
 begin
   if slots[s].entries = 0 then
-    slots[s].wrapped := true;
-  else
-    slots[s].entries := slots[s].entries - 1;
+    error "slot count wraps";
   end;
+  slots[s].entries := slots[s].entries - 1;
 end;
 
 procedure write_answered(s: SlotId);
 begin
   if slots[s].writes = 0 then
-    slots[s].wrapped := true;
-  else
-    slots[s].writes := slots[s].writes - 1;
+    error "slot count wraps";
   end;
+  slots[s].writes := slots[s].writes - 1;
 end;
 
 procedure free_entry(e: EntryId);
@@ -455,7 +453,6 @@ begin
     undefine slots[s].older_writes;
     slots[s].entries := 0;
     slots[s].writes := 0;
-    slots[s].wrapped := false;
     undefine slots[s].fence_image;
   end;
   for w: WriteId do
@@ -506,7 +503,6 @@ ruleset s: SlotId do
     end;
     slots[s].entries := 0;
     slots[s].writes := 0;
-    slots[s].wrapped := false;
     next_descriptor := next_descriptor + 1;
     assert "no progress" work_left() < before;
   end;
