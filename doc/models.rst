@@ -13,8 +13,8 @@ The models are checked with rumur (Debian package ``rumur``) outside CI.
 ``make -C model model`` generates each verifier, compiles it with
 ``-O2 -mcx16`` and runs it on two threads. A run fails on any error, on a
 cover that is never reached, and when it takes more than five minutes.
-``make -C model variants`` changes one constant of a model at a time, and
-each of these runs must fail with a named error. ``BUILD_DIR`` sets where
+``make -C model variants`` changes one or two constants of a model at a
+time, and each of these runs must fail with a named error. ``BUILD_DIR`` sets where
 the verifiers and their logs are written.
 
 Line protocol model
@@ -24,7 +24,8 @@ The model holds one lane with two slots, pages of two lines and lines of two
 byte groups. Three descriptors are queued. P0 to P1 and P2 to P3 run side by
 side, and P1 back to P0 waits at the queue head under the overlap rule until
 the first slot is released, then loads into a released slot. Two host writes
-go to any line of a source page with any non-empty set of byte groups. The
+go to any line of a source page with any non-empty set of byte groups, and
+one of them may be a late write, which breaks the host port's promise. The
 lane has two bank entries, two lock entries and room for three writes
 awaiting their responses.
 
@@ -37,19 +38,27 @@ Actor                       Events
 ==========================  ===================================================
 Scheduler                   Loads the head descriptor into a free slot when
                             neither of its pages equals a page of a slot that
-                            is not free. Matching and reading start with the
-                            load.
+                            is not free. The load sets the slot's lines READY
+                            and clears its counts. Matching and reading start
+                            with the load.
 Host port                   Offers a write while the tap has a credit. The
                             source memory takes the write when the tap accepts
                             it. No write goes to the destination of a slot
-                            that is not free, nor to a source page between its
-                            fence request being taken and its release.
+                            that is not free. No write goes to a source page
+                            between its fence request being taken and its
+                            release, except the one late write.
 Tap                         Page match at H1, which registers a hit or retires
-                            the write and its credit. The hit reaches the lane
-                            at H2, where the slot counts it.
-Line update (H4)            Drops a write to a READY line, reuses the line's
-                            bank entry, or takes a fresh one. A fresh entry on
-                            a DONE line is queued for merge-back.
+                            the write and its credit. A slot matches from its
+                            load until its fence request is taken, and after
+                            the take only the writes that were in H0 or H1 at
+                            the take. With ``MATCH_UNTIL_RELEASE`` (release
+                            1.1) it matches until its release is taken. The
+                            hit carries the slot and reaches the lane at H2,
+                            where the slot counts it.
+Line update (H4)            Drops a write to a READY line or to a slot that is
+                            no longer loaded, reuses the line's bank entry, or
+                            takes a fresh one. A fresh entry on a DONE line is
+                            queued for merge-back.
 Walker                      Takes any READY line of any active slot while a
                             lock entry is free, sets it to COPYING and issues
                             the read.
@@ -60,71 +69,106 @@ Merge                       Claims the line's bank entry, replaces the read
                             bytes with the valid bank bytes, sets the line to
                             DONE and queues the copy write.
 Merge-back                  Claims the oldest queued entry and queues a write
-                            whose strobes are the entry's byte-valid bits.
+                            whose strobes are the entry's byte-valid bits. An
+                            entry that its line no longer points at, because a
+                            load has cleared the line, is returned without a
+                            write.
 Destination tier            Applies and answers the lane's writes in order, as
-controller                  they share one AWID.
+controller                  they share one AWID. A write goes to the
+                            destination page that its slot holds when the
+                            write is applied.
 Completion                  Offers the fence request when every line is DONE
                             and every copy write has its response, even while
                             merged bytes wait in the bank. The host port takes
-                            it. The release is offered and taken once the slot
-                            is idle and the eight cycles have passed.
+                            it. The release is offered once the slot is idle
+                            and the eight cycles have passed, and the host
+                            port takes it at any later time.
 ==========================  ===================================================
 
-The slot is idle when it holds no bank entry, has no write without its
-response and has no counted hit. The eight cycles after the fence are
-modelled by what they achieve, because the host path never stalls: every
-write that was in H0 or H1 when the fence request was taken has reached H2
-or left.
+The slot is idle when its entry count and write count are zero and it has no
+counted hit. As in the lane's slot table, a load clears the counts, and a
+release leaves them, the state words and the destination page as they are.
+The eight cycles after the fence are modelled by what they achieve, because
+the host path never stalls: every write that was in H0 or H1 when the fence
+request was taken has reached H2 or left.
+
+A late write may change its own source page and nothing else. The source
+memory takes it like any write. Its line in the destination keeps the copy
+with the earlier merges, and no other page and no later load of the slot
+sees it. A write that the tap accepts in the cycle of the take is not late:
+the model places it before the take, and it is merged. ``LATE_WRITE_MERGED``
+also accepts the late write merged into its own line, which is release 1.1's
+outcome. The variants ``match_until_release`` and
+``match_until_release_every`` set it, so that they show the harm done to
+other pages rather than stop at the outcome that release 1.1 specifies.
 
 ================================  =============================================
 Check                             How it is made
 ================================  =============================================
-Destination equals the source at  At the release every byte group of the
-the fence                         destination is compared with the source. The
-                                  host port holds the source page from the fence
-                                  to the release, and a destination write into
-                                  the source page of a slot that is not free is
-                                  an error, so the source at the release is the
-                                  source at the fence.
+Destination equals the source at  When the fence request is taken the model
+the fence                         keeps an image of the source page. When the
+                                  release is taken every byte group of the
+                                  destination is compared with that image, so
+                                  a late write that was merged is an error. A
+                                  destination write into the source page of a
+                                  slot that is not free is an error.
 No write lost                     Each host write has its own value, so a lost
                                   write shows as a difference at the release.
+No write after the release        A write that reaches the destination while
+                                  its slot is free is an error, since the page
+                                  has been handed back to the host port.
+No data of another page           Every bank entry and write carries the
+                                  descriptor whose data it holds, a field that
+                                  the RTL does not have. A write applied to the
+                                  destination of another descriptor is an
+                                  error.
+Slot counts                       An entry returned or a write answered while
+                                  its slot's count is zero is an error. The
+                                  count would wrap, and the slot would never
+                                  report idle, or report it with work left.
 Copy write before merge-backs     A merge-back ahead of its line's copy write in
                                   the write queue is an error.
 Bank entry ownership              A line with combining-valid points at an entry
                                   whose tag names that line, and every busy
-                                  entry is pointed at by its line. Credits,
-                                  writes in the host path and busy entries add
-                                  up to the bank size.
-No unexpected message             A hit that reaches the lane after its slot was
-                                  released, read data for a line that is not
-                                  COPYING, a stale merge-back entry and a write
-                                  response for a free slot are errors.
+                                  entry is pointed at by its line or waits for
+                                  merge-back. A merge-back entry that its line
+                                  no longer points at, within one load, is an
+                                  error. Credits, writes in the host path and
+                                  busy entries add up to the bank size.
+No unexpected message             Read data for a line that is not COPYING is an
+                                  error.
 No deadlock                       Every rule but the final one lowers a count of
                                   remaining work, which each rule asserts, so
-                                  the state graph has no cycle. A state with no
-                                  successor other than the one with every
-                                  descriptor released is an error, so every
-                                  started descriptor is released.
+                                  the state graph has no cycle. The final state
+                                  has every descriptor released, every bank
+                                  entry free and every write answered. Any
+                                  other state with no successor is an error.
 ================================  =============================================
 
 Covers confirm that the run reaches a write dropped on a READY line, a write
 reusing its line's entry, host bytes merged into a copy write, a merge-back,
 a write hitting a slot whose fence request is offered, a fence request
 offered while merged bytes are still pending, a release held by a write
-still in H0 or H1, a descriptor loaded beside an active slot, a slot
-reloaded after a release, both slots holding bank entries, and a merge held
-by a full write queue.
+still in H0 or H1, a write from before the take matched after it, a late
+write, a late write to a line whose merged bytes are still pending, a
+descriptor loaded beside an active slot, a slot reloaded after a release,
+both slots holding bank entries, and a merge held by a full write queue.
 
 The model leaves out error responses and the sticky error bits, both resets,
 the queue capacity and CTRL.ENABLE, and more than one lane. The completion
 port is not one queue, since each slot offers its records independently.
-The release offer and its acceptance are one event, because nothing can
-change the slot between them. The host path advances at any speed, in
-order, rather than one stage a cycle. Host writes go only to the three
-source pages, and with two entries and two writes the tap never runs out of
-credits (the lane pipeline model covers that). A descriptor whose source
-equals its destination is not modelled, since the release comparison would
-then be empty.
+The host path advances at any speed, in order, rather than one stage a
+cycle. A hit can therefore stay in the lane for longer than the RTL allows,
+and with release 1.1's rules the model can reach sequences that the RTL's
+latencies rule out, such as a late write decided on a line of the next load.
+With the fixed rules a pass holds for any speed. The load clears the state
+words in one step, so the line that design review P1 leaves DONE in the new
+load (an INIT clear not forwarded to a merge-back decision) is a pipeline
+effect outside this model. Only one host write may be late, and host writes
+go only to the three source pages. With two entries and two writes the tap
+never runs out of credits (the lane pipeline model covers that). A
+descriptor whose source equals its destination is not modelled, since the
+release comparison would then be empty.
 
 Lane pipeline model
 -------------------
@@ -219,9 +263,9 @@ the variants).
 ==========================  ============  ===========  ===========  ======  ======
 Run                         Bank entries  States       Rules fired  Time    Result
 ==========================  ============  ===========  ===========  ======  ======
-line_protocol               2             6,090,703    21,240,172   115 s   pass
-lane_pipeline               3             1,234,132    2,513,017    110 s   pass
-lane_pipeline_two_entries   2             580,557      1,286,765    42 s    pass
+line_protocol               2             7,051,777    24,310,074   167 s   pass
+lane_pipeline               3             1,234,132    2,513,017    105 s   pass
+lane_pipeline_two_entries   2             580,557      1,286,765    39 s    pass
 ==========================  ============  ===========  ===========  ======  ======
 
 The lane pipeline's time is mostly its liveness check. A separate run with
@@ -230,17 +274,26 @@ decision instead of two, also passes (1,213,925 states, 103 s). The bank
 timing therefore has one cycle of slack.
 
 Each variant fails as it must. The traces are the shortest ones.
+``match_until_release_every`` runs on past its first error and stops at
+200 errors, among which it must find each of the three that it names.
 
-======================  ===================================  =========  ==============================================
-Variant                 Change                               States     Error
-======================  ===================================  =========  ==============================================
-release_without_wait    release without the eight-cycle      293,470    destination differs from the source at the
-                        wait                                            fence
-bank_read_at_decision   bank read in the decision cycle      313,278    bank entry read at the edge of its write
-short_forwarding        two decisions forwarded, not three   78,947     decision on an old line state
-read_before_decision    walker's AR sent before its          1,395,605  destination differs from the source when
-                        decision                                        quiet
-======================  ===================================  =========  ==============================================
+=========================  ===================================  =========  ==============================================
+Variant                    Change                               States     Error
+=========================  ===================================  =========  ==============================================
+release_without_wait       release without the eight-cycle      441,322    destination differs from the source at the
+                           wait                                            fence
+late_write_merged          matching until the release is        1,774,917  destination differs from the source at the
+                           taken                                           fence
+match_until_release        the same, with release 1.1's         1,774,931  destination write after the slot was released
+                           outcome for the late write
+match_until_release_every  the same, past the first error       2,275,520  destination write after the slot was
+                                                                           released, slot count wraps, destination page
+                                                                           written with data of another page
+bank_read_at_decision      bank read in the decision cycle      313,278    bank entry read at the edge of its write
+short_forwarding           two decisions forwarded, not three   78,947     decision on an old line state
+read_before_decision       walker's AR sent before its          1,395,605  destination differs from the source when
+                           decision                                        quiet
+=========================  ===================================  =========  ==============================================
 
 Counterexamples as testbench sequences
 --------------------------------------
@@ -288,6 +341,49 @@ drops it. In the testbench, host writes to the first lines of a page are
 accepted in every cycle from the cycle the descriptor is taken, with the
 source answering at its shortest latency.
 
+Slot reloaded after late writes (design review P1). Found with release
+1.1's rules (``match_until_release``, 19 events). P0 to P1 is loaded,
+both lines are read, merged and written, their responses come back,
+and the fence request is offered and taken. The host then writes byte group
+0 of P0's line 0, breaking its promise. The slot is idle, so the release is
+offered, and only then does the tap match the write, which release 1.1 still
+does. The hit reaches the lane, finds line 0 DONE and takes a fresh entry
+for merge-back, and the merge-back queues its write. The host port takes the
+release, and the write reaches P1 after it, which is the error. The run that
+goes on past its first error (``match_until_release_every``) gives the two
+other endings, each a shortest trace:
+
+=============================================  ======  ==========================================
+Error                                          Events  Ending after the write takes its entry
+=============================================  ======  ==========================================
+destination write after the slot was released  19      The merge-back queues its write, the
+                                                       release is taken and the write reaches
+                                                       P1.
+slot count wraps                               19      The release is taken, the slot is loaded
+                                                       with P2 to P3, and the merge-back, now
+                                                       stale, returns its entry to a cleared
+                                                       count.
+destination page written with data of          20      The merge-back queues its write, the
+another page                                           release is taken, the slot is loaded
+                                                       with P2 to P3, and the write takes P0's
+                                                       host byte to P3.
+=============================================  ======  ==========================================
+
+Judged by release 1.2's outcome instead (``late_write_merged``, 19
+events), release 1.1's rules fail on the late write's own line. The write
+hits the slot during the drain, its merge-back is written and answered
+before the release is offered, and the release finds the destination line
+holding the write.
+
+In the testbench this is the sequence of a slot reloaded after late writes:
+host writes to a source page accepted after its fence request was taken,
+with the destination port holding off the lane's writes, then the release
+taken and the slot loaded again for another page. On release 1.2 the late
+writes must reach their source page only, the old destination line must
+keep the copy with the earlier merges, and the new load must start with
+its lines READY and its counts at zero and write only its own data to its
+destination page.
+
 Decisions for the specification
 -------------------------------
 
@@ -300,8 +396,9 @@ Host port and completion:
   tap accepts a write may miss the write. The engine is correct under this
   reading of the ordering rule.
 - A write that the tap accepts in the cycle in which the fence request is
-  taken should count as earlier and be merged. The eight-cycle wait covers
-  it, and the line protocol model, whose events are atomic, assumes it.
+  taken counts as earlier and is merged. The eight-cycle wait covers it,
+  and the line protocol model, whose events are atomic, places it before
+  the take.
 - The eight cycles before the release cover the two cycles from H0 to H2,
   where a slot starts counting a hit. They hold only because the host path
   never stalls after H0.
@@ -312,8 +409,16 @@ Host port and completion:
   overwritten by the copy, and the destination still ends as the source at
   the fence. The host port rule can therefore count from the descriptor
   being taken, as the host port cannot see the load.
-- Matching for a slot starts before its first read and ends when its
-  release is taken.
+- Matching for a slot starts before its first read and ends when its fence
+  request is taken. Matching until the release lets a late write hit the
+  slot after the idle sample and still be in the lane when the slot is
+  freed and loaded again (design review P1).
+- A late write changes its own source page only. It is not merged, so the
+  destination line keeps the copy with the earlier merges, and it reaches
+  no other page and no later load of the slot.
+- A load clears the slot's counts, and a release leaves the slot's state
+  words and destination page in place. Both are safe only because nothing
+  of the slot is left in the lane when its release is taken.
 
 Lane:
 
