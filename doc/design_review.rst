@@ -531,7 +531,8 @@ Finding after release 1.1
        the same slot's next load), ``make eco-release-race`` (lane behind
        the real tap and scheduler), ``make eco-bench-case`` and
        ``make eco-release-race-case`` (both fail on release 1.1's RTL),
-       the message model's variant ``late_write_until_release``; run r90
+       the message model's variants ``late_write_merged`` and
+       ``match_until_release_every``; run r90
 
 Review of the release 1.2 change
 --------------------------------
