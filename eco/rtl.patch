@@ -1,8 +1,16 @@
-diff --git a/rtl/pme_scheduler.sv b/rtl/pme_scheduler.sv
-index c47e98f..a96e63f 100644
+--- a/rtl/pme_host_match.sv
++++ b/rtl/pme_host_match.sv
+@@ -1,6 +1,6 @@
+ // Slot source pages and the page comparators of the host write tap.
+ // A page is stored when its slot is loaded and compared only once matching
+-// has been enabled, from the slot's start until its release is taken.
++// has been enabled, from the slot's start until its fence request is taken.
+ module pme_host_match
+   import pme_pkg::*;
+ #(
 --- a/rtl/pme_scheduler.sv
 +++ b/rtl/pme_scheduler.sv
-@@ -132,8 +132,14 @@ module pme_scheduler
+@@ -132,8 +132,14 @@
    );
  
    logic slot_freed;
@@ -17,7 +25,7 @@ index c47e98f..a96e63f 100644
  
    // lane and slot for the next load
    logic       choice_valid;
-@@ -315,9 +321,9 @@ module pme_scheduler
+@@ -315,9 +321,9 @@
              arm_state <= ARM_MATCH;
            end
          end
@@ -29,7 +37,7 @@ index c47e98f..a96e63f 100644
              arm_state <= ARM_GO;
            end
          end
-@@ -337,9 +343,9 @@ module pme_scheduler
+@@ -337,9 +343,9 @@
        free_valid <= '0;
        free_slot <= '0;
      end else begin
@@ -42,7 +50,7 @@ index c47e98f..a96e63f 100644
          match_index <= taken_slot;
        end else if (arm_state == ARM_MATCH) begin
          match_index <= arm_slot;
-@@ -468,4 +474,12 @@ module pme_scheduler
+@@ -468,4 +474,12 @@
    // a slot is never loaded behind the scan's back
    load_outside_scan : assert property (@(posedge clk) disable iff (rst || !reset_applied) fire |-> !scanning);
  
