@@ -182,3 +182,22 @@ reset-paths-case:
 	@python3 scripts/check_reset_paths.py tests/cases/reset_paths_bad func SS | grep -q '^FAIL func SS rst_core_n setup ' \
 	  || { echo "reset-paths-case: rst_core_n's setup was not failed"; exit 1; }
 	@echo "reset-paths-case: failed as expected"
+
+# The ECO's final netlist against the patched netlist, point by point, by
+# random states and a proof of every point. The case is release 1.1's own
+# netlist, which must fail on the registers that the patch changes.
+.PHONY: eco-equivalence eco-equivalence-case
+
+eco-equivalence: $(ECO_LAYOUT_DIR)/final.def
+	python3 scripts/eco_equivalence.py $(ECO_SYNTH_DIR)/liberty.txt $(ECO_NETLIST) $(ECO_LAYOUT_DIR)/final.v \
+	  $(ECO_DIR)/equivalence > $(ECO_DIR)/equivalence.log 2>&1 || { tail -20 $(ECO_DIR)/equivalence.log; exit 1; }
+	grep '^eco_equivalence:' $(ECO_DIR)/equivalence.log
+
+eco-equivalence-case: $(ECO_LAYOUT_DIR)/final.def
+	@status=0; python3 scripts/eco_equivalence.py $(ECO_SYNTH_DIR)/liberty.txt $(ECO_NETLIST) \
+	  $(ECO_LAYOUT_DIR)/start.v $(ECO_DIR)/equivalence_case > $(ECO_DIR)/equivalence_case.log 2>&1 || status=$$?; \
+	test $$status -eq 1 || { echo "eco-equivalence-case: the check ended with $$status, not 1"; exit 1; }
+	@grep -q '^differs: reg:u_scheduler.match_set' $(ECO_DIR)/equivalence_case.log \
+	  || { echo "eco-equivalence-case: match_set was not found changed"; exit 1; }
+	@grep '^eco_equivalence:' $(ECO_DIR)/equivalence_case.log
+	@echo "eco-equivalence-case: failed as expected"
