@@ -107,7 +107,7 @@ set lines [split [read $patch] "\n"]
 close $patch
 
 proc reference_net { fields } {
-  global block touched
+  global block
   set fields [lassign $fields kind]
   switch $kind {
     new {
@@ -141,7 +141,6 @@ proc reference_net { fields } {
       error "functional_eco: unknown reference $kind"
     }
   }
-  dict set touched [$net getName] 1
   return $net
 }
 
@@ -162,37 +161,55 @@ foreach line $lines {
     pin {
       set fields [lassign $fields - name pin]
       set iterm [[find_inst $name] findITerm $pin]
-      $iterm connect [reference_net $fields]
+      set net [reference_net $fields]
+      $iterm connect $net
+      dict set touched [$net getName] 1
     }
   }
 }
 
-# Registers take their new cones at D. Scan input and enable stay as they are.
+# Gates of the old cones that nothing else reads are rewired where they
+# stand. Registers take their new cones at D; scan input and enable stay as
+# they are.
 set old_inputs {}
 set endpoints {}
 set reconnected 0
+set rewired 0
 foreach line $lines {
   set fields [split $line "\t"]
-  if { [lindex $fields 0] ne "load" } {
+  set kind [lindex $fields 0]
+  if { $kind ni {rewire load} } {
     continue
   }
   set fields [lassign $fields - name pin]
   set inst [find_inst $name]
-  if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || $pin ne "D" } {
-    error "functional_eco: $name/$pin is not a register's D pin"
+  if { $kind eq "load" } {
+    if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || $pin ne "D" } {
+      error "functional_eco: $name/$pin is not a register's D pin"
+    }
+    lappend endpoints [$inst findITerm D]
   }
-  set iterm [$inst findITerm D]
-  lappend endpoints $iterm
+  set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
+  set net [reference_net $fields]
+  if { $old eq $net } {
+    continue
+  }
   $iterm disconnect
-  $iterm connect [reference_net $fields]
+  $iterm connect $net
+  dict set touched [$net getName] 1
   if { $old != "NULL" } {
     lappend old_inputs $old
     dict set touched [$old getName] 1
   }
-  incr reconnected
+  if { $kind eq "load" } {
+    incr reconnected
+  } else {
+    incr rewired
+  }
 }
 figure registers_reconnected $reconnected
+figure gate_pins_rewired $rewired
 figure cells_added [llength $new_cells]
 
 # Dead gates: cells that now drive nothing, swept back from the old D nets

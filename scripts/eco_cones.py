@@ -345,6 +345,62 @@ def main():
     log(f"patch: {len(cells)} new cells, {len(reused)} existing nets reused, {len(loads_out)} register inputs, "
         f"{rectified} rectified in the old cone")
 
+    # A copied gate whose original nothing else reads is edited where it
+    # stands instead, so that it keeps its place and name. Its original
+    # function must not be read by another copy either.
+    readers = {}
+    for inst in layout_netlist.instances.values():
+        directions = library.pins.get(inst.cell, {})
+        for pin, net in inst.pins.items():
+            if directions.get(pin.split("[")[0]) != "output":
+                readers.setdefault(net, []).append((inst.name, pin))
+    reconnected = {(inst, pin) for inst, pin, _ in loads_out}
+    still_read = {reference[1] for _, _, reference in pins + loads_out if reference[0] == "net"}
+    origins = [origin for _, _, kind, origin in cells if kind == "layout"]
+    dead = set()
+    grew = True
+    while grew:
+        grew = False
+        for origin in dict.fromkeys(origins):
+            if origin in dead:
+                continue
+            inst = layout_netlist.instances[origin]
+            outputs = [inst.pins[p] for p in library.outputs(inst.cell) if p in inst.pins]
+            if any(net in layout_netlist.outputs or net in still_read for net in outputs):
+                continue
+            if all((reader, pin) in reconnected or reader in dead
+                   for net in outputs for reader, pin in readers.get(net, [])):
+                dead.add(origin)
+                grew = True
+    in_place = {}
+    for name, _, kind, origin in cells:
+        if kind == "layout" and origin in dead and origin not in in_place.values():
+            in_place[name] = origin
+    renamed = {}
+    for copy, origin in in_place.items():
+        inst = layout_netlist.instances[origin]
+        for pin in library.outputs(inst.cell):
+            renamed[f"eco_net_{copy}_{pin}"] = ["net", inst.pins[pin]]
+
+    def mapped(reference):
+        return renamed.get(reference[1], reference) if reference[0] == "new" else reference
+
+    rewires = []
+    kept_pins = []
+    for inst, pin, reference in pins:
+        reference = mapped(reference)
+        if inst in in_place:
+            origin = layout_netlist.instances[in_place[inst]]
+            if pin in library.inputs(origin.cell) and reference != ["net", origin.pins.get(pin)]:
+                rewires.append((in_place[inst], pin, reference))
+            continue
+        kept_pins.append((inst, pin, reference))
+    pins = kept_pins
+    loads_out = [(inst, pin, mapped(reference)) for inst, pin, reference in loads_out]
+    cells = [cell for cell in cells if cell[0] not in in_place]
+    log(f"patch: {len(in_place)} gates of the old cones edited in place, {len(rewires)} of their pins rewired, "
+        f"{len(cells)} new cells")
+
     # The layout netlist with the patch applied must equal the new netlist
     patched = nl.Netlist.__new__(nl.Netlist)
     patched.__dict__.update(layout_netlist.__dict__)
@@ -368,10 +424,10 @@ def main():
         patched.instances[name] = nl.Instance(name, master, {})
     for inst, pin, reference in pins:
         patched.instances[inst].pins[pin] = net_of(reference)
-    for inst, pin, reference in loads_out:
-        original = layout_netlist.instances.get(inst)
+    for inst, pin, reference in rewires + loads_out:
+        original = patched.instances.get(inst)
         if original is None:
-            fail(f"register {inst} is not in the layout")
+            fail(f"{inst} is not in the layout")
         copy = nl.Instance(inst, original.cell, dict(original.pins))
         copy.pins[pin] = net_of(reference)
         patched.instances[inst] = copy
@@ -387,14 +443,16 @@ def main():
             handle.write(f"cell\t{name}\t{master}\t{kind}\t{origin}\n")
         for inst, pin, reference in pins:
             handle.write("pin\t" + "\t".join([inst, pin] + reference) + "\n")
+        for inst, pin, reference in rewires:
+            handle.write("rewire\t" + "\t".join([inst, pin] + reference) + "\n")
         for inst, pin, reference in loads_out:
             handle.write("load\t" + "\t".join([inst, pin] + reference) + "\n")
     with open(os.path.join(out_dir, "reused.tsv"), "w") as handle:
         handle.write("# new netlist net\texisting net\n")
         for net, existing in reused:
             handle.write(f"{net}\t{existing}\n")
-    log(f"eco_cones: PASS {len(changed)} changed registers, {len(cells)} new cells, "
-        f"{len(reused)} reused nets, in {time.time() - started:.0f} s")
+    log(f"eco_cones: PASS {len(changed)} changed registers, {len(cells)} new cells, {len(in_place)} gates "
+        f"edited in place, {len(reused)} reused nets, in {time.time() - started:.0f} s")
 
 
 if __name__ == "__main__":
