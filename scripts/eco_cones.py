@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Functional patch of a routed netlist
 
-usage: eco_cones.py LIBERTY_LIST OLD_NETLIST NEW_NETLIST LAYOUT_NETLIST OUT_DIR
+usage: eco_cones.py LIBERTY_LIST OLD_NETLIST NEW_NETLIST LAYOUT_NETLIST OUT_DIR [--copy-cones]
 """
 
 import os
@@ -96,6 +96,7 @@ def check_polarity(library, cells):
 
 def main():
     liberty_list, old_path, new_path, layout_path, out_dir = sys.argv[1:6]
+    rectifying = "--copy-cones" not in sys.argv[6:]
     os.makedirs(out_dir, exist_ok=True)
     started = time.time()
     library = nl.Library(open(liberty_list).read().split())
@@ -332,7 +333,7 @@ def main():
     rectified = 0
     for key in sorted(changed):
         inst, pin = key[4:].rsplit("/", 1)
-        plan = rectification(key)
+        plan = rectification(key) if rectifying else None
         if plan is None:
             log(f"rectify: {key}: no single net, the new cone is copied")
             loads_out.append((inst, pin, resolve(new.points[key])))
@@ -398,6 +399,9 @@ def main():
     pins = kept_pins
     loads_out = [(inst, pin, mapped(reference)) for inst, pin, reference in loads_out]
     cells = [cell for cell in cells if cell[0] not in in_place]
+    flops = [name for name, master, _, _ in cells if library.kind(master) != "comb"]
+    if flops:
+        fail(f"the patch would add registers or clock gates, which join no scan chain: {flops}")
     log(f"patch: {len(in_place)} gates of the old cones edited in place, {len(rewires)} of their pins rewired, "
         f"{len(cells)} new cells")
 
