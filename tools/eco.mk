@@ -41,6 +41,10 @@ ECO_FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILL
 # slew limit, which leaves room for sign-off's extraction of the new wires
 ECO_SETUP_TARGET ?= 50
 ECO_SLEW_TARGET ?= 240
+
+# ECO_CONES_ARGS=--copy-cones copies each changed register's whole cone from
+# the patched netlist instead of rectifying its old cone at one net
+ECO_CONES_ARGS ?=
 ECO_LAYOUT_INPUTS = eco/start.sha256 flow/functional_eco.tcl flow/eco_netlist.tcl flow/config.mk \
 	scripts/eco_cones.py scripts/netlist_logic.py $(wildcard flow/eco_reset_ports.tcl) \
 	$(LAYOUT_SDC) $(wildcard constraints/*.sdc)
@@ -57,7 +61,7 @@ $(ECO_LAYOUT_DIR)/eco.inputs: $$(SYNTH_NETLIST) $(ECO_NETLIST) \
 	$$(if $$(wildcard $$(LAYOUT_DIR)/final.def),,$$(LAYOUT_DIR)/final.def) FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(ECO_LAYOUT_INPUTS) $(SYNTH_NETLIST) $(ECO_NETLIST) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb; \
-	  echo "ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_SLEW_TARGET=$(ECO_SLEW_TARGET)"; } > $@.new
+	  echo "ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_CONES_ARGS=$(ECO_CONES_ARGS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_LAYOUT_DIR)/final.def: $(ECO_LAYOUT_DIR)/eco.inputs
@@ -69,7 +73,7 @@ $(ECO_LAYOUT_DIR)/final.def: $(ECO_LAYOUT_DIR)/eco.inputs
 	$(PNR_RUN) flow/eco_netlist.tcl > $(ECO_LAYOUT_DIR)/start_netlist.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT_DIR)/start_netlist.log; exit 1; }
 	python3 scripts/eco_cones.py $(ECO_SYNTH_DIR)/liberty.txt $(SYNTH_NETLIST) $(ECO_NETLIST) \
-	  $(ECO_LAYOUT_DIR)/start.v $(ECO_LAYOUT_DIR)/cones > $(ECO_LAYOUT_DIR)/cones.log 2>&1 \
+	  $(ECO_LAYOUT_DIR)/start.v $(ECO_LAYOUT_DIR)/cones $(ECO_CONES_ARGS) > $(ECO_LAYOUT_DIR)/cones.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT_DIR)/cones.log; exit 1; }
 	grep '^changed:\|^rectify:\|^eco_cones:' $(ECO_LAYOUT_DIR)/cones.log
 	ECO_START_DB=$(LAYOUT_DIR)/final.odb ECO_PATCH=$(ECO_LAYOUT_DIR)/cones/patch.tsv ECO_SDC=$(LAYOUT_SDC) \
