@@ -19,9 +19,10 @@ SCAN_OUTPUTS = [r"scan_out\[\d+\]"]
 
 # Copies of the layout's own gates keep its sizes, threshold voltages and
 # structure, which put the late synchronous resets last. A cell from the new
-# synthesis comes unsized and in its own structure, and a cone copied whole
-# from it missed setup by up to 355 ps at SS, so such a cell costs ten
-# copies when the replacement net is chosen.
+# synthesis comes unsized and in its own structure, where the reset enters
+# early: on release 1.1's layout the match_index cones copied whole from it
+# lost over 500 ps of setup slack at SS against the cones they replaced. Such
+# a cell costs ten copies when the replacement net is chosen.
 NEW_CELL_COST = 10
 
 
