@@ -101,7 +101,6 @@ global_route -start_incremental
 # Patch
 set touched {}
 set new_cells {}
-set copy_of {}
 set patch [open $::env(ECO_PATCH)]
 set lines [split [read $patch] "\n"]
 close $patch
@@ -148,15 +147,12 @@ foreach line $lines {
   set fields [split $line "\t"]
   switch [lindex $fields 0] {
     cell {
-      lassign $fields - name master_name kind origin
+      lassign $fields - name master_name
       set master [$db findMaster $master_name]
       if { $master == "NULL" } {
         error "functional_eco: no master $master_name"
       }
       lappend new_cells [odb::dbInst_create $block $master $name]
-      if { $kind eq "layout" } {
-        dict set copy_of $name $origin
-      }
     }
     pin {
       set fields [lassign $fields - name pin]
@@ -242,8 +238,6 @@ proc has_loads { net } {
   return 0
 }
 set removed {}
-set removed_places {}
-set taken_places {}
 set queue [lmap net $old_inputs { $net getName }]
 while { [llength $queue] > 0 } {
   set next {}
@@ -282,8 +276,6 @@ while { [llength $queue] > 0 } {
         }
       }
       lappend removed [$inst getName]
-      dict set removed_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
-        [$inst getOrient]]
       odb::dbInst_destroy $inst
     }
     dict unset touched $name
@@ -308,30 +300,13 @@ if { [file exists $hook] } {
   }
 }
 
-# A copy whose original was removed takes its place, which is legal as it
-# stands. Other new cells start at the middle of the pins they connect to,
-# with cells that touch only new cells placed after their neighbours.
-set placed {}
-foreach inst $new_cells {
-  set name [$inst getName]
-  if { ![dict exists $copy_of $name] || ![dict exists $removed_places [dict get $copy_of $name]] } {
-    continue
-  }
-  lassign [dict get $removed_places [dict get $copy_of $name]] master_name x y orient
-  if { $master_name ne [[$inst getMaster] getName] || [dict exists $taken_places "$x $y"] } {
-    continue
-  }
-  dict set taken_places "$x $y" 1
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  dict set placed $name 1
-}
-figure cells_in_old_places [dict size $placed]
+# New cells start at the middle of the pins they connect to, with cells
+# that touch only new cells placed after their neighbours
 proc pin_centre { iterm } {
   set box [[$iterm getInst] getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
+set placed {}
 for { set pass 0 } { $pass < 10 } { incr pass } {
   set waiting 0
   foreach inst $new_cells {
