@@ -288,7 +288,7 @@ foreach name $removed {
   puts "eco_removed: $name"
 }
 
-# The lead's hook for the reset pins' buffering to the output port gates
+# The reset pins' buffering to the output port gates
 set hook [file join [file dirname [info script]] eco_reset_ports.tcl]
 if { [file exists $hook] } {
   puts "functional_eco: sourcing $hook"

@@ -15,14 +15,15 @@ gds = "$build/eco/layout/final.gds"
 
 # The start is release 1.1's final layout as make builds it from this
 # checkout, which the ECO stage checks against run r87's checksum. The
-# patch changes the next state of nine scheduler registers, whose cones are
-# copied in, and the cones they leave unread are removed. The reset pins'
-# buffers are rewired where they stand.
+# patch changes the next state of eight scheduler registers. Their old
+# cones are mended where they stand, so no start cell is removed or moved
+# and the tree keeps every cell and sink, and no entry needs an exception.
+# The reset pins' buffers are rewired where they stand too.
 [frozen]
 start = "$build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# Goals of the patch, set before its first run. The nine registers' new
+# Goals of the patch, set before its first run. The changed registers' new
 # cones read the completion register, cpl_ready and the arm state, about
 # 25 gates in all, and their old cones are about as large. Timing repair
 # may add a few buffers on the changed nets. Each new or removed cell
