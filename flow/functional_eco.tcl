@@ -289,15 +289,9 @@ foreach name $removed {
 }
 
 # The reset pins' buffering to the output port gates
-set hook [file join [file dirname [info script]] eco_reset_ports.tcl]
-if { [file exists $hook] } {
-  puts "functional_eco: sourcing $hook"
-  source $hook
-  if { [info exists reset_changed_nets] } {
-    foreach name $reset_changed_nets {
-      dict set touched $name 1
-    }
-  }
+source [file join [file dirname [info script]] eco_reset_ports.tcl]
+foreach name $reset_changed_nets {
+  dict set touched $name 1
 }
 
 # New cells start at the middle of the pins they connect to, with cells
