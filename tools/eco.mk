@@ -105,7 +105,7 @@ ECO_SLEW_TARGET ?= 240
 # the patched netlist instead of rectifying its old cone at one net
 ECO_CONES_ARGS ?=
 ECO_LAYOUT_INPUTS = eco/start.sha256 flow/functional_eco.tcl flow/eco_netlist.tcl flow/config.mk \
-	scripts/eco_cones.py scripts/netlist_logic.py $(wildcard flow/eco_reset_ports.tcl) \
+	scripts/eco_cones.py scripts/netlist_logic.py flow/eco_reset_ports.tcl \
 	$(LAYOUT_SDC) $(wildcard constraints/*.sdc)
 
 .PHONY: eco-layout eco-equivalence eco-timing
