@@ -10,7 +10,7 @@ ifeq ($(RTL),)
 $(error design.json gives no RTL files)
 endif
 
-.PHONY: all model ci-rtl ci-layout signoff-ci signoff-ci-eco signoff-early signoff-layout power-sources ci vt-share vt-share-final signoff \
+.PHONY: all model ci-rtl ci-layout signoff-ci signoff-ci-eco signoff-layout-eco signoff-early signoff-layout power-sources ci vt-share vt-share-final signoff \
 	mutant-proofs mutant-proofs-case queue-once-proof FORCE
 
 all: synth
@@ -81,6 +81,12 @@ signoff-layout: $(BUILD)/layout/final.def $(BUILD)/layout/final.gds
 	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --only $(LAYOUT_CHECKS) \
 	  --out $(BUILD)/signoff_layout
 
+# The same on the ECO's layout, which CI builds on release 1.1's, with the
+# frozen table against release 1.1's layout
+signoff-layout-eco: $(ECO_DIR)/layout/final.def $(ECO_DIR)/layout/final.gds
+	signoff run signoff/occlusion_pme_eco.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --only $(LAYOUT_CHECKS),frozen \
+	  --out $(BUILD)/signoff_layout_eco
+
 # The bump sources in the sign-off configuration must be those of this floorplan
 power-sources: $(BUILD)/layout/floorplan.def
 	cmp $(BUILD)/layout/power_sources.toml signoff/power_sources.toml
@@ -95,7 +101,7 @@ ci-rtl: signoff-ci xreset xreset-case bench-random-start bench-random-start-case
 	signoff-ci-eco eco-bench-case eco-release-race eco-release-race-case
 
 ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan check-floorplan-case place-report \
-	signoff-early final equivalence-final signoff-layout
+	signoff-early final eco-layout eco-equivalence eco-equivalence-case eco-equivalence-final signoff-layout-eco
 
 # The whole sign-off run on a layout built from this checkout, with its
 # figures recorded in runs/signoff.csv, then the project's own checks of what
@@ -168,6 +174,13 @@ signoff: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds
 	$(MAKE) -k $(RELEASE_CASES) || status=1; \
 	$(ECO_MAKE) ir-final || echo "signoff: the IR estimate did not run"; \
 	exit $$status
+
+# The final netlist of the ECO against the patched RTL
+.PHONY: eco-equivalence-final
+
+eco-equivalence-final: $(ECO_LAYOUT_DIR)/final.def
+	rm -rf $(ECO_DIR)/eqcheck_final
+	$(ECO_MAKE) equivalence-final
 
 eco-checks: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds
 	rm -rf $(ECO_DIR)/handoff $(ECO_DIR)/scan $(ECO_DIR)/xreset $(ECO_DIR)/eqcheck_final
