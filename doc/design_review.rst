@@ -532,7 +532,7 @@ Finding after release 1.1
        the real tap and scheduler), ``make eco-bench-case`` and
        ``make eco-release-race-case`` (both fail on release 1.1's RTL),
        the message model's variants ``late_write_merged`` and
-       ``match_until_release_every``; run r90
+       ``match_until_release_every``; run r93
 
 Review of the release 1.2 change
 --------------------------------
@@ -620,7 +620,7 @@ different slots interleaving. No case harmed another page or hung a slot.
      - minor
      - The specification says so. The hand-off's flat timing of that path
        is checked by ``make reset-paths``.
-     - ``make reset-paths``, run r90
+     - ``make reset-paths``, run r93
    * - E10
      - "Ports accept transfers from the fourth cycle after the release"
        does not follow from the plan's two-flop synchronizer without
