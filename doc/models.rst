@@ -11,8 +11,9 @@ given is a testbench sequence below.
 
 The models are checked with rumur (Debian package ``rumur``) outside CI.
 ``make -C model model`` generates each verifier, compiles it with
-``-O2 -mcx16`` and runs it on two threads. A run fails on any error, on a
-cover that is never reached, and when it takes more than five minutes.
+``-O2 -mcx16`` and runs it on two threads, the three runs side by side. A
+run fails on any error, on a cover that is never reached, and when it takes
+more than five minutes.
 ``make -C model variants`` changes one or two constants of a model at a
 time, and each of these runs must fail with a named error. ``BUILD_DIR`` sets where
 the verifiers and their logs are written.

@@ -71,10 +71,21 @@ define fails_every
 	  "$$(grep -o '[0-9]* states, [0-9]* rules fired' $(BUILD_DIR)/$(1).log)"
 endef
 
-model: | $(BUILD_DIR)
+# The three runs go side by side, two threads each, so that make model ends
+# within five minutes.
+model:
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found (Debian package rumur)"; exit 1; }
+	$(MAKE) --no-print-directory -j 3 model-line-protocol model-lane-pipeline model-lane-pipeline-two-entries
+
+.PHONY: model-line-protocol model-lane-pipeline model-lane-pipeline-two-entries
+
+model-line-protocol: | $(BUILD_DIR)
 	$(call passes,line_protocol,line_protocol.m,stuck)
+
+model-lane-pipeline: | $(BUILD_DIR)
 	$(call passes,lane_pipeline,lane_pipeline.m,off)
+
+model-lane-pipeline-two-entries: | $(BUILD_DIR)
 	sed 's/^  BANK_ENTRIES: 3;/  BANK_ENTRIES: 2;/' lane_pipeline.m > $(BUILD_DIR)/lane_pipeline_two_entries.m
 	grep -q '^  BANK_ENTRIES: 2;' $(BUILD_DIR)/lane_pipeline_two_entries.m
 	$(call passes,lane_pipeline_two_entries,$(BUILD_DIR)/lane_pipeline_two_entries.m,off)
