@@ -8,16 +8,79 @@ pair, VDD and VSS, fed from bumps above the block. The chip places it from
 its LEF, times it by its Liberty models or flat from its netlist and SPEF,
 and merges its GDS.
 
-Every figure below names the run that made it. The views that ``make
-handoff`` builds and checks come from the build of release 1.1, run r87,
-``make signoff`` from an empty build folder at commit 22d0eac, which also
-made the routed layout. The figures were printed from that build by ``make
-handoff-figures``, ``make trunk-summary`` and the trunk report (section
-Figures and their sources). The block is signed off: run r87 ended
-``SIGNOFF PASS`` with 28 checks passing and every project check passing,
-and sign-off's release run on the same build (run r89) passed too.
-Sign-off found +6.8 ps of setup slack on the routed layout in the
-functional mode at SS and +4.3 ps of hold slack at FF (run r87).
+Every figure below names the run that made it. Release 1.2 is an ECO on
+release 1.1's routed database, and its views come from the ECO's layout:
+``make signoff`` builds release 1.1's layout, applies the ECO and builds
+the views from the result (``build/eco/handoff``; run r93). The ECO changes
+eight registers' logic and the reset pins' buffering and moves no cell, so
+the pins, outline, clock tree and placement are release 1.1's. Section
+Release 1.2 gives what changed and its figures. The other figures come from
+release 1.1's build, run r87, ``make signoff`` from an empty build folder
+at commit 22d0eac, printed by ``make handoff-figures``, ``make
+trunk-summary`` and the trunk report (section Figures and their sources),
+except where they name run r93. Release 1.1 was signed off by run r87 and
+its release run r89. Sign-off found +6.8 ps of setup slack on release
+1.1's layout in the functional mode at SS and +4.3 ps of hold slack at FF
+(run r87).
+
+Release 1.2
+-----------
+
+Release 1.2 fixes a fault of the host write tap, so that a host write that
+breaks the fence promise can no longer reach the slot's next load (the
+interface specification gives such a write's outcome). The tap's match
+entry for a slot is now cleared when its fence request is taken, not when
+its release is. The change was made as an ECO on release 1.1's routed
+database, which make still builds, and the same stage feeds the port gates
+of the reset pins ahead of their hold delay cells.
+
+Nothing changed at the ports: names, pins, their shapes, edges and order,
+and the outline are release 1.1's, which sign-off's frozen table checks
+against release 1.1's final layout. The timing models and written
+constraints were built again from the ECO's layout.
+
+=======================================  =====================  ===================================
+Inside                                   Release 1.2 (run r93)  Remark
+=======================================  =====================  ===================================
+Registers whose logic changed            8                      ``u_scheduler.match_set``,
+                                                                ``match_clear``, ``match_index[4:0]``,
+                                                                ``arm_state[0]``
+Cells added                              9                      one AND3 (the fence request taken)
+                                                                and copies of 8 shared gates
+Cells removed, moved                     0, 0                   18 gates rewired where they stand
+Cells resized                            1                      the AND3, to SLVT
+Nets rerouted                            48                     sign-off's count, the reset pins'
+                                                                seven nets among them
+Router violations, DRC, LVS              0, clean, clean
+Registers added                          none                   so every scan chain is unchanged
+=======================================  =====================  ===================================
+
+The reset pins' input buffers now sit at the pins, with the delay cells
+that hold repair put ahead of them (four on ``rst_core_n``, three on
+``presetn``) moved behind them, where they feed only the synchronizers'
+clear pins. The port gates of the readies and valids take the buffers'
+nets directly, so they no longer carry about 100 ps of hold delay at SS.
+Flat timing of the delivered netlist and SPEF under the delivered
+constraints, worst slack of every path from each pin in the functional
+mode, in ps:
+
+==============  ======  =====================  =====================
+Pin             Corner  Release 1.1 (r87)      Release 1.2 (r93)
+                        setup / hold           setup / hold
+==============  ======  =====================  =====================
+``rst_core_n``  SS      -18.09 / 17.97         +63.57 / 18.28
+``rst_core_n``  TT      +58.20 / 14.17         +124.62 / 14.20
+``rst_core_n``  FF      +97.15 / 14.30         +149.66 / 11.17
+``presetn``     SS      +548.85 / 51.92        +549.29 / 52.66
+``presetn``     TT      +675.71 / 29.48        +675.99 / 30.14
+``presetn``     FF      +746.88 / 18.65        +747.10 / 19.07
+==============  ======  =====================  =====================
+
+In scan shift the pins read at least +194.36 ps of setup and +11.17 ps of
+hold at every corner. ``make reset-paths`` fails on any row of these pins
+below zero, in either mode at any corner. Hold at FF fell by 3.13 ps on
+``rst_core_n``, because ``cpl_valid``'s gate, which sat on the
+synchronizer's branch, now takes the input buffer's net too.
 
 Views
 -----
@@ -340,12 +403,14 @@ cycle in which the reset is asserted. When ``rst_core_n`` is asserted,
 ``host_wr_ready``, ``desc_ready``, ``src_arvalid``, ``src_rready``,
 ``dst_awvalid``, ``dst_wvalid``, ``dst_bready`` and ``cpl_valid`` fall, and
 when ``presetn`` is asserted ``apb_pready`` does. The chip therefore sees a
-path from each reset pin to these outputs, which the models carry. On run
-r87 the tightest is ``rst_core_n`` to ``host_wr_ready``, with 29.1 ps of
-setup slack at SS in sign-off. The hand-off's flat timing, which gives no
-credit for the shared clock path, reads -18.09 ps of setup slack through
-``rst_core_n`` at SS on run r87 under the written constraints, and -19.55
-ps under sign-off's constraints. The synchronizers' clear-to-output arcs are
+path from each reset pin to these outputs, which the models carry. On
+release 1.1 (run r87) the tightest was ``rst_core_n`` to
+``host_wr_ready``, with 29.1 ps of setup slack at SS in sign-off, and the
+hand-off's flat timing, which gives no credit for the shared clock path,
+read -18.09 ps under the written constraints and -19.55 ps under sign-off's,
+because the pin's hold delay cells lay ahead of the port gates. Release
+1.2 moves them behind the input buffer, and flat timing reads +63.57 ps
+(section Release 1.2). The synchronizers' clear-to-output arcs are
 timed as data, so the synchronized reset reaches every register's reset
 input within the cycle of assertion. ``presetn`` reaches ``clk_core`` only
 as the APB side's synchronized level, so its crossing bound (4,952 ps,

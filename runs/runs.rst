@@ -665,3 +665,31 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0, clean
      - as r87
      - ``r89_release_1_1.rst``
+   * - r90 ECO of release 1.2 on r87's layout: whole cones of the eight changed registers copied from the patched netlist
+     - ECO stage, own extraction only
+     - -355 on ``match_index[0]`` (own extraction, SS)
+     - not read
+     - not read
+     - n/a (incremental)
+     - not read
+     - as r87, 22 cells added, 22 removed
+     - ``r90_functional_eco.rst``
+   * - r91 ECO: old cones mended at one net, copied gates in their originals' places
+     - ECO stage, sign-off's placement, frozen, electrical, slack and routing
+     - +6.9
+     - 0
+     - not read
+     - n/a (incremental)
+     - 0
+     - as r87, 27 cells added, 18 removed (frozen placement fails)
+     - ``r90_functional_eco.rst``
+   * - r92 ECO: old gates rewired where they stand
+     - ECO stage, sign-off's placement, frozen, electrical, slack, routing, equiv, drc and lvs
+     - +6.8
+     - 0
+     - +4.3
+     - n/a (incremental)
+     - 0, clean
+     - as r87, 9 cells added, none removed or moved
+     - ``r90_functional_eco.rst``
+
