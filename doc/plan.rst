@@ -672,3 +672,37 @@ lane 0's tag RAM, where the signal layers are fullest: finer M8 and M9 with
 M7 straps every 5.4 um read 1.67% and 2.02% (run r22), and with wider macro
 straps as well 1.88% and 1.80% with 179 router faults (run r20). The grid
 above stays.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes the scheduler's match port as an ECO on release 1.1's
+routed database, so that the layout that was signed off is changed only
+where the patch needs it. make builds release 1.1's layout from the
+checkout, and the ECO stage (``make eco-layout``) checks its DEF against
+run r87's checksum before it starts.
+
+The stage compares release 1.1's synthesised netlist with that of the
+patched RTL point by point: every register's next state, every macro input
+and every output, matched by name. Random states sort out the points that
+differ, and a proof settles the rest, so an undecided point stops the
+stage. The patch changes eight registers. In release 1.1 their cones all
+read one net, the release taken, and in the patched netlist the fence
+request taken. The stage therefore mends each old cone at that net: the
+patched netlist's gate for the fence taken (an AND3) is added, 18 gates
+that only the changed registers read are rewired where they stand, and 8
+gates that other logic shares are copied with their sizes. Before the
+layout is touched, the mended netlist is proved equal to the patched one at
+every point. Copying the whole cones from the patched netlist instead
+(``ECO_CONES_ARGS=--copy-cones``) lost over 500 ps of setup on these
+registers (run r90), because its cells are unsized.
+
+The new cells start at the middle of their pins and are legalized with
+every other cell locked, and the stage fails if any start cell moved. The
+wires of the nets whose pins changed are destroyed and routed again
+incrementally, the new cells are sized on the stage's own extraction until
+the changed registers keep 50 ps of setup and their loads 240 ps of slew,
+and the fillers come back where they were, new ones filling the gaps. The
+same stage moves each reset pin's input buffer to the pin and its hold
+delay cells behind it (``flow/eco_reset_ports.tcl``), so that only the
+synchronizers' clear pins see that delay.
