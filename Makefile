@@ -172,7 +172,8 @@ signoff: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds
 	  || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) -k $(RELEASE_CASES) || status=1; \
-	$(ECO_MAKE) ir-final || echo "signoff: the IR estimate did not run"; \
+	cp $(LAYOUT_DIR)/bumps_VDD.vsrc $(LAYOUT_DIR)/bumps_VSS.vsrc $(ECO_LAYOUT_DIR)/ \
+	  && $(ECO_MAKE) ir-final || echo "signoff: the IR estimate did not run"; \
 	exit $$status
 
 # The final netlist of the ECO against the patched RTL
