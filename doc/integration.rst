@@ -48,7 +48,8 @@ Registers whose logic changed            8                      ``u_scheduler.ma
 Cells added                              9                      one AND3 (the fence request taken)
                                                                 and copies of 8 shared gates
 Cells removed, moved                     0, 0                   18 gates rewired where they stand
-Cells resized                            1                      the AND3, to SLVT
+Cells resized                            0                      of the start cells; the new AND3
+                                                                took an SLVT size
 Nets rerouted                            48                     sign-off's count, the reset pins'
                                                                 seven nets among them
 Router violations, DRC, LVS              0, clean, clean
