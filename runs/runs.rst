@@ -692,4 +692,13 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0, clean
      - as r87, 9 cells added, none removed or moved
      - ``r90_functional_eco.rst``
+   * - r93 make signoff of release 1.2 at 0ad5e69 (release 1.1's layout, then the ECO), empty build folder
+     - SIGNOFF PASS, 29 checks (frozen and goals among them), every project check passes
+     - +6.8
+     - 0
+     - +4.3
+     - as r87
+     - 0, clean
+     - 17,154.7 (cells)
+     - ``r93_signoff_release_1_2.rst``
 
