@@ -11,7 +11,8 @@ and merges its GDS.
 Every figure below names the run that made it. Release 1.2 is an ECO on
 release 1.1's routed database, and its views come from the ECO's layout:
 ``make signoff`` builds release 1.1's layout, applies the ECO and builds
-the views from the result (``build/eco/handoff``; run r93). The ECO changes
+the views from the result (``build/eco/handoff``; run r93, whose release
+run r94 passed too). The ECO changes
 eight registers' logic and the reset pins' buffering and moves no cell, so
 the pins, outline, clock tree and placement are release 1.1's. Section
 Release 1.2 gives what changed and its figures. The other figures come from

@@ -701,4 +701,13 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0, clean
      - 17,154.7 (cells)
      - ``r93_signoff_release_1_2.rst``
+   * - r94 release run of release 1.2 at 251ed2a, on r93's build
+     - SIGNOFF PASS, 30 checks, record 25 of 25
+     - +6.8
+     - 0
+     - +4.3
+     - as r87
+     - 0, clean
+     - as r93
+     - ``r94_release_1_2.rst``
 
