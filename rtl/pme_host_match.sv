@@ -1,6 +1,6 @@
 // Slot source pages and the page comparators of the host write tap.
 // A page is stored when its slot is loaded and compared only once matching
-// has been enabled, from the slot's start until its release is taken.
+// has been enabled, from the slot's start until its fence request is taken.
 module pme_host_match
   import pme_pkg::*;
 #(

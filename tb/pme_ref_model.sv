@@ -151,6 +151,7 @@ package pme_ref_model_pkg;
     int unsigned pages_checked = 0;
     int unsigned merge_back_count = 0;
     int unsigned fenced_writes = 0;
+    int unsigned late_writes = 0;
 
     longint window_start = -1;
     longint window_end = -1;
@@ -442,13 +443,18 @@ package pme_ref_model_pkg;
       end
     endfunction
 
+    // A write accepted after the fence request's take is not merged.
     function void check_merge_back(pme_descriptor descriptor, int line, line_t data,
                                    strobe_t strobes, longint data_cycle);
       pme_line_history line_history;
       strobe_t written;
       strobe_t match;
+      longint high;
       line_history = history[descriptor.source_line(line)];
-      written = line_history.written(line_history.base_cycle, data_cycle);
+      high = data_cycle;
+      if (descriptor.fence_taken >= 0 && descriptor.fence_taken < high)
+        high = descriptor.fence_taken;
+      written = line_history.written(line_history.base_cycle, high);
       merge_back_count++;
       if (fault == "merge_back" && merge_back_count == 5)
         strobes = ALL_BYTES;
@@ -457,7 +463,7 @@ package pme_ref_model_pkg;
              line, descriptor.name(), strobes, written));
       if (fault == "merge_data" && merge_back_count == 5)
         data = ~data;
-      match = line_history.matching(data, line_history.base_cycle, data_cycle);
+      match = line_history.matching(data, line_history.base_cycle, high);
       if ((strobes & ~match) != 0)
         fail("merge-back data", $sformatf("line %0d of %s byte %0d holds no value the host wrote",
              line, descriptor.name(), first_zero(match | ~strobes)));
@@ -486,11 +492,18 @@ package pme_ref_model_pkg;
       if (descriptor != null && descriptor.source != address[45:12])
         descriptor = null;
       if (descriptor != null) begin
+        if (descriptor.fence_taken >= 0 && descriptor.release_offered < 0)
+          fenced_writes++;
+        // after the take the tap no longer matches the page
+        if (descriptor.fence_taken >= 0 && cycle > descriptor.fence_taken) begin
+          late_writes++;
+          descriptor = null;
+        end
+      end
+      if (descriptor != null) begin
         host_hits++;
         last_hit = cycle;
         descriptor.last_host_write = cycle;
-        if (descriptor.fence_taken >= 0 && descriptor.release_offered < 0)
-          fenced_writes++;
       end
       entry = int'(cycle % longint'(LOG_SIZE));
       log_cycle[entry] = cycle;
@@ -593,13 +606,15 @@ package pme_ref_model_pkg;
           history.delete(descriptor.source_line(line));
     endfunction
 
-    // destination page against the source page as it stood when the fence request was taken
+    // destination page against the source page as it stood when the fence
+    // request was taken, with the writes accepted in that cycle and none later
     function void check_page(pme_descriptor descriptor);
       longint low;
+      longint high;
       int bad_lines;
       low = descriptor.fence_taken;
-      if (descriptor.release_offered - RELEASE_REACH > low)
-        low = descriptor.release_offered - RELEASE_REACH;
+      // a later write to a self copy lands on its destination
+      high = descriptor.source == descriptor.destination ? descriptor.release_taken : low;
       bad_lines = 0;
       pages_checked++;
       for (int line = 0; line < PAGE_LINES; line++) begin
@@ -614,7 +629,7 @@ package pme_ref_model_pkg;
         end
         line_history = history[descriptor.source_line(line)];
         seen = read_memory(descriptor.destination_line(line));
-        match = line_history.matching(seen, low, descriptor.release_taken);
+        match = line_history.matching(seen, low, high);
         if (match != ALL_BYTES) begin
           bad_lines++;
           byte_index = first_zero(match);

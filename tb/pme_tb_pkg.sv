@@ -16,11 +16,12 @@ package pme_tb_pkg;
   int unsigned lanes = 4;
   longint cycle = 0;
   int unsigned errors = 0;
+  int unsigned error_lines = 40;
   string fault = "none";
 
   function automatic void fail(string check, string text);
     errors++;
-    if (errors <= 40)
+    if (errors <= error_lines)
       $display("ERROR %s, cycle %0d: %s", check, cycle, text);
   endfunction
 
