@@ -81,16 +81,16 @@ set_input_delay {*}$apb_clock -min 0 [get_ports presetn]
 # presetn reaches clk_core only as the APB side's synchronized level, which a
 # two-flop pme_sync takes in again. Its crossing bound counts from the pin, so
 # it is the pin's budget plus the one clk_core period of the crossings below.
-set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk_core] 4952
+set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk_core] [expr {4000 + $crossing_bound}]
 
 # clock-domain crossings
 # CTRL and the status snapshot cross between pclk and clk_core by
 # request/acknowledge handshakes, which hold the data until the other side has
 # synchronized the request. We bound each crossing to one clk_core period.
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core] 952
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core] $crossing_bound
 # Hold means nothing between asynchronous clocks.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # The status snapshot and the acknowledge, as above.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk] 952
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk] $crossing_bound
 # Hold means nothing between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]

@@ -18,6 +18,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # is high, so shift paths are timed with the enable held at 1.
 set_case_analysis 1 [get_ports scan_en]
 
+# The crossings keep their functional bound of one 1.05 GHz period.
+set crossing_bound 952
 source [file join [file dirname [info script]] interface.sdc]
 
 # scan ports
