@@ -21,6 +21,10 @@ ECO_SOURCE = $(ECO_DIR)/source
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = design.json rtl tb tests
 
+# The RTL with release 1.1's scheduler (below)
+SCHEDULER_1_1_DIR ?= $(BUILD)/scheduler_release_1_1
+SCHEDULER_1_1_PATCH = tests/cases/scheduler_release_1_1.patch
+
 include $(sort $(wildcard tools/*.mk))
 
 vt-share: $(SYNTH_NETLIST)
@@ -54,6 +58,17 @@ queue-once-proof:
 mutant-proofs-case:
 	python3 tests/mutants/prove.py --out $(MUTANT_PROOF_DIR) --expect different line_update_combining \
 	  line_update_cone_combining merge_back_entry5 merge_back_queue_twice queue_once_copying
+
+# A copy of the RTL with release 1.1's scheduler, on which the lane test and
+# the bench's completion run must fail. The stamp is written only once the
+# patch has applied, so that a patch that no longer fits stops the cases.
+$(SCHEDULER_1_1_DIR)/patched: $(SCHEDULER_1_1_PATCH) $(shell find rtl -type f)
+	rm -rf $(SCHEDULER_1_1_DIR)
+	mkdir -p $(SCHEDULER_1_1_DIR)
+	cp -r rtl $(SCHEDULER_1_1_DIR)/rtl
+	patch -s -p1 -d $(SCHEDULER_1_1_DIR) < $(SCHEDULER_1_1_PATCH)
+	! cmp -s rtl/pme_scheduler.sv $(SCHEDULER_1_1_DIR)/rtl/pme_scheduler.sv
+	touch $@
 
 # The RTL, the testbench, mutants and coverage. CI runs them beside the layout.
 signoff-ci:

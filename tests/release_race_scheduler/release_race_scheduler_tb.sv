@@ -1,6 +1,6 @@
 // One lane behind the host write tap and the scheduler, with host writes
 // after a fence request is taken, the release and the same slot loaded again
-module release_race_eco_tb;
+module release_race_scheduler_tb;
   import pme_pkg::*;
 
   localparam int LANES = 1;

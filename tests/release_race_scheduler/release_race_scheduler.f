@@ -22,4 +22,4 @@ rtl/pme_ram_128x64.sv
 rtl/pme_regfile_128x64.sv
 rtl/models/fakeregfile_128x64.sv
 rtl/models/fakeram7_128x64.sv
-tests/release_race_eco/release_race_eco_tb.sv
+tests/release_race_scheduler/release_race_scheduler_tb.sv
