@@ -87,8 +87,9 @@ bench-random-start-case:
 # The lane alone: host writes that hit a slot after its idle sample, then
 # the slot freed and loaded again for another page (release-race), and the
 # same writes drained before the release (release-race-promise). A run
-# passes when its last line is RACE PASS. release-race fails on the RTL of
-# release 1.1 and both are run by hand, outside CI and make signoff.
+# passes when its last line is RACE PASS. release-race fails by design,
+# because the tap no longer sends hits after the idle sample, and both are
+# run by hand, outside CI and make signoff.
 RACE_DIR ?= $(BUILD)/release_race
 
 .PHONY: release-race release-race-promise
@@ -100,3 +101,53 @@ release-race release-race-promise:
 	  || { tail -n 20 $(RACE_DIR)/$@.log; exit 1; }
 	@grep -E '^(ERROR|RACE)' $(RACE_DIR)/$@.log | head -n 20
 	@tail -n 1 $(RACE_DIR)/$@.log | grep -qx 'RACE PASS'
+
+# The lane behind the tap and the scheduler, with host writes after a fence
+# request is taken. A run passes when its last line is RACE PASS. On release
+# 1.1's scheduler it must end in RACE FAIL with a slot freed that was not idle.
+RACE_SCHEDULER_DIR ?= $(BUILD)/release_race_scheduler
+RACE_SCHEDULER_FILES = tests/release_race_scheduler/release_race_scheduler.f
+
+.PHONY: release-race-scheduler release-race-scheduler-case
+
+release-race-scheduler:
+	@mkdir -p $(RACE_SCHEDULER_DIR)
+	poppy sim -f $(RACE_SCHEDULER_FILES) --top release_race_scheduler_tb --threads $(THREADS) \
+	  --cache $(RACE_SCHEDULER_DIR)/cache > $(RACE_SCHEDULER_DIR)/$@.log 2>&1 \
+	  || { tail -n 20 $(RACE_SCHEDULER_DIR)/$@.log; exit 1; }
+	@grep -E '^(ERROR|RACE|INIT|tag)' $(RACE_SCHEDULER_DIR)/$@.log | head -n 20
+	@tail -n 1 $(RACE_SCHEDULER_DIR)/$@.log | grep -qx 'RACE PASS'
+
+release-race-scheduler-case: $(SCHEDULER_1_1_DIR)/patched
+	@mkdir -p $(RACE_SCHEDULER_DIR)
+	sed 's|^rtl/|$(SCHEDULER_1_1_DIR)/rtl/|' $(RACE_SCHEDULER_FILES) > $(RACE_SCHEDULER_DIR)/release_1_1.f
+	@log=$(RACE_SCHEDULER_DIR)/$@.log; \
+	poppy sim -f $(RACE_SCHEDULER_DIR)/release_1_1.f --top release_race_scheduler_tb --threads $(THREADS) \
+	  --cache $(RACE_SCHEDULER_DIR)/cache_release_1_1 > $$log 2>&1; status=$$?; \
+	grep -E '^(ERROR|RACE|INIT)' $$log | head -n 20; tail -n 2 $$log; \
+	if ! tail -n 1 $$log | grep -q '^RACE FAIL'; then \
+	  echo "$@: the run did not end in RACE FAIL (exit $$status, $$log)" >&2; exit 1; fi; \
+	if ! grep -q 'freed with slot_idle 0' $$log; then \
+	  echo "$@: no slot was freed while not idle ($$log)" >&2; exit 1; fi; \
+	echo "$@: failed as expected on release 1.1's scheduler"
+
+# The bench's completion run on release 1.1's scheduler must reach its end
+# and fail on the host writes after a fence request's take.
+COMPLETION_CASE_DIR ?= $(BUILD)/bench_completion_case
+
+.PHONY: bench-completion-case
+
+bench-completion-case: $(SCHEDULER_1_1_DIR)/patched
+	@mkdir -p $(COMPLETION_CASE_DIR)
+	sed 's|^rtl/|$(SCHEDULER_1_1_DIR)/rtl/|' tb/bench.f > $(COMPLETION_CASE_DIR)/bench.f
+	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	log=$(COMPLETION_CASE_DIR)/completion.log; \
+	poppy sim -f $(COMPLETION_CASE_DIR)/bench.f -v $(BENCH_CELLS) --top occlusion_pme_tb --seed $(BENCH_SEED) \
+	  --threads $(THREADS) --cache $(COMPLETION_CASE_DIR)/cache +test=completion +period_ns=$$period \
+	  +error_lines=100000 > $$log 2>&1; status=$$?; \
+	grep -E '^(ERROR late writes|ERROR copy write|ERROR watchdog|late writes)' $$log | head -n 20; \
+	if ! tail -n 1 $$log | grep -qx 'BENCH FAIL'; then \
+	  echo "$@: the run did not end in BENCH FAIL (exit $$status, $$log)" >&2; exit 1; fi; \
+	if ! grep -q '^ERROR late writes' $$log; then \
+	  echo "$@: no late-write check failed ($$log)" >&2; exit 1; fi; \
+	echo "$@: failed as expected on release 1.1's scheduler ($$(grep -c '^ERROR' $$log) errors)"
