@@ -1,6 +1,6 @@
 # Modes, macros, scan, crossings, allowed netlist items and the ports of the
-# reset, clock and scan pins: the part that release 1.1 and the ECO of
-# release 1.2 share.
+# reset, clock and scan pins, which every sign-off configuration of the block
+# shares
 
 [[mode]]
 name = "func"
