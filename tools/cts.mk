@@ -19,7 +19,7 @@ CLOCK_CASE = tests/cases/clock_detuned
 CLOCK_REPORT_RUN = CLOCK_DB=$(1) CLOCK_SDC=$(LAYOUT_SDC) CLOCK_SPEF=$(4) \
 	CLOCK_CORNER=$(2) CLOCK_LIBS="$(3)" $(PNR_RUN) scripts/clock_report.tcl
 
-# A miss that signoff/pending lists under clock_report is reported as open,
+# A miss that tb/pending lists under clock_report is reported as open,
 # and the row must go once the report passes
 clock-report: $(CLOCK_REPORT_SPEF) $(CLOCK_REPORT_DB)
 	@status=0; \
@@ -29,9 +29,9 @@ clock-report: $(CLOCK_REPORT_SPEF) $(CLOCK_REPORT_DB)
 	for corner in slow fast; do \
 	  grep -q "^CLOCK PASS $$corner" $(LAYOUT_DIR)/clock_report_$$corner.log || status=1; \
 	done; \
-	if grep -q '^clock_report ' signoff/pending; then \
-	  if [ $$status -eq 0 ]; then echo "clock-report: passes, so its row in signoff/pending must go"; exit 1; fi; \
-	  echo "clock-report: OPEN, listed in signoff/pending"; exit 0; \
+	if grep -q '^clock_report ' tb/pending; then \
+	  if [ $$status -eq 0 ]; then echo "clock-report: passes, so its row in tb/pending must go"; exit 1; fi; \
+	  echo "clock-report: OPEN, listed in tb/pending"; exit 0; \
 	fi; \
 	exit $$status
 
