@@ -628,3 +628,10 @@ different slots interleaving. No case harmed another page or hung a slot.
      - minor
      - None in release 1.2: documents only, not changed.
      - ``+test=reset_core`` (behaviour as built)
+
+Since the fold of release 1.2 into the trunk (commit a75a9ec), the scheduler
+fix is in the RTL and the tests named in rows P1 and E1 run on it directly.
+``make eco-release-race`` became ``make release-race-scheduler``, and
+``make eco-release-race-case`` and ``make eco-bench-case`` became ``make
+release-race-scheduler-case`` and ``make bench-completion-case``, which run
+on a copy of the RTL with release 1.1's scheduler put back.

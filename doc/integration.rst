@@ -10,9 +10,11 @@ and merges its GDS.
 
 Every figure below names the run that made it. Release 1.2 is an ECO on
 release 1.1's routed database, and its views come from the ECO's layout:
-``make signoff`` builds release 1.1's layout, applies the ECO and builds
-the views from the result (``build/eco/handoff``; run r93, whose release
-run r94 passed too). The ECO changes
+``make signoff`` at commit 251ed2a builds release 1.1's layout, applies the
+ECO and builds the views from the result (``build/eco/handoff``; run r93,
+whose release run r94 passed too). Since the fold (commit a75a9ec) the fix
+is in the RTL, and ``make signoff`` on the trunk builds the views from the
+layout that the checkout builds, which no run has made yet. The ECO changes
 eight registers' logic and the reset pins' buffering and moves no cell, so
 the pins, outline, clock tree and placement are release 1.1's. Section
 Release 1.2 gives what changed and its figures. The other figures come from
@@ -32,8 +34,9 @@ breaks the fence promise can no longer reach the slot's next load (the
 interface specification gives such a write's outcome). The tap's match
 entry for a slot is now cleared when its fence request is taken, not when
 its release is. The change was made as an ECO on release 1.1's routed
-database, which make still builds, and the same stage feeds the port gates
-of the reset pins ahead of their hold delay cells.
+database, and the same stage feeds the port gates of the reset pins ahead
+of their hold delay cells. Since the fold the change is in the RTL, and the
+ECO stage is no longer part of the trunk.
 
 Nothing changed at the ports: names, pins, their shapes, edges and order,
 and the outline are release 1.1's, which sign-off's frozen table checks

@@ -676,11 +676,16 @@ above stays.
 Release 1.2 ECO
 ---------------
 
-Release 1.2 changes the scheduler's match port as an ECO on release 1.1's
-routed database, so that the layout that was signed off is changed only
-where the patch needs it. make builds release 1.1's layout from the
-checkout, and the ECO stage (``make eco-layout``) checks its DEF against
-run r87's checksum before it starts.
+Release 1.2 changed the scheduler's match port as an ECO on release 1.1's
+routed database, so that the layout that was signed off was changed only
+where the patch needed it. At commit 251ed2a make builds release 1.1's
+layout from the checkout, and the ECO stage checks its DEF against run
+r87's checksum before it starts.
+
+Since the fold (commit a75a9ec) the change is in the RTL, and the next
+layout is built from it by the base flow. The ECO stage was removed from
+the trunk, because it starts only from release 1.1's routed database. The
+rest of this section describes the stage as release 1.2 ran it.
 
 The stage compares release 1.1's synthesised netlist with that of the
 patched RTL point by point: every register's next state, every macro input
@@ -694,7 +699,7 @@ that only the changed registers read are rewired where they stand, and 8
 gates that other logic shares are copied with their sizes. Before the
 layout is touched, the mended netlist is proved equal to the patched one at
 every point. Copying the whole cones from the patched netlist instead
-(``ECO_CONES_ARGS=--copy-cones``) lost over 500 ps of setup on these
+(the stage's whole-cone option) lost over 500 ps of setup on these
 registers (run r90), because its cells are unsized.
 
 The new cells start at the middle of their pins and are legalized with
