@@ -146,9 +146,7 @@ module pme_write_chain_stage
     end
   end
 
-  // At the east end out_ready follows the port readies late in the cycle, so
-  // it enters the ready only through the last gate. A push never meets a
-  // full FIFO, so after a pop there is always room.
+  // A push never meets a full FIFO, so after a pop there is always room.
   logic room_if_held;
   logic room;
 
