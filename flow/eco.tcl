@@ -11,6 +11,7 @@ foreach lib $::env(ECO_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ECO_DB)
+source [file join [file dirname [info script]] reset_pins.tcl]
 
 # Constraints with the built tree, as after the tree step
 set ::clock_tree_built 1
@@ -118,7 +119,18 @@ proc data_cells { path_end } {
 }
 
 # Hold ends that miss: data cells of the worst path, nearest the end first,
-# are made slower while setup keeps a slack of zero or more
+# are made slower while the paths through them keep a setup slack of zero or
+# more. Cells that drive a held net are left as they are, so that no reset
+# pin's port gate is slowed for the clear pins' removal checks.
+proc drives_held_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] isDoNotTouch] } {
+      return 1
+    }
+  }
+  return 0
+}
+hold_reset_nets 1
 set hold_swaps 0
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
   lappend hold_ends [list [$path_end pin] [data_cells $path_end]]
@@ -126,14 +138,22 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
 if { [info exists hold_ends] } {
   foreach entry $hold_ends {
     lassign $entry end_pin cells
-    foreach inst $cells {
+    foreach inst [lreverse $cells] {
       if { [get_property $end_pin slack_min] >= 0 } {
         break
+      }
+      if { [drives_held_net $inst] } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set output [sta::db_to_sta_pin $iterm]
+        }
       }
       while { [set master [slower $inst]] != "NULL" && [get_property $end_pin slack_min] < 0 } {
         set before [$inst getMaster]
         swap_to $inst $master
-        if { [sta::worst_slack_cmd max] < 0 } {
+        if { [get_property $output slack_max] < 0 } {
           swap_to $inst $before
           break
         }
@@ -434,6 +454,7 @@ proc check_clock_cells { } {
 }
 
 if { $slews + $caps + $setup + $hold + $want_pads == 0 } {
+  hold_reset_nets 0
   check_clock_cells
   write_db $::env(ECO_OUT)
   puts "eco: no router pass"
@@ -467,6 +488,7 @@ proc repair_round { } {
   if { $::round == 1 && $::want_pads } {
     clock_pads
   }
+  hold_reset_nets 0
   repair_design -slew_margin 0 -cap_margin 0
 
   # Port buffers are kept from repair, so those whose wire is over the slew
@@ -514,7 +536,9 @@ proc repair_round { } {
     puts [format "eco: %-16s %s to %s, slew %.1f ps" [$inst getName] $before [[$inst getMaster] getName] [worst_slew $inst]]
   }
 
+  hold_reset_nets 1
   repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+  hold_reset_nets 0
   repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_pin_swap -skip_gate_cloning
   detailed_placement
   check_placement -verbose
@@ -556,5 +580,6 @@ while { ($slews + $caps + $setup + $hold > 0 || ($round == 0 && $want_pads)) && 
   lassign [misses] slews caps setup hold
   puts "eco: left after round $round: $slews slew, $caps capacitance, setup miss $setup, hold miss $hold"
 }
+hold_reset_nets 0
 check_clock_cells
 write_db $::env(ECO_OUT)

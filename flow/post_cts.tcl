@@ -447,31 +447,19 @@ set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 estimate_parasitics -placement
 
-# Reset synchronizer branch. The synchronizer's removal check took hold
-# buffers on the reset pin's own net, ahead of the port buffer, and they
-# delayed every ready and valid that the pin gates by 145 ps (run r53). With
-# a lane column variant its reset pins get a buffer of their own, so that the
-# padding stays on their branch.
-if { $variant ne "" } {
-  set reset_pins {}
-  foreach inst [$block getInsts] {
-    if { [string match u_always_on.u_core_reset_sync.* [$inst getName]] && [$inst findITerm RESETN] != "NULL" } {
-      lappend reset_pins [sta::db_to_sta_pin [$inst findITerm RESETN]]
-      set reset_box [$inst getBBox]
-    }
-  }
-  if { [llength $reset_pins] == 0 } {
-    error "post_cts: the core reset synchronizer has no reset pins"
-  }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $reset_pins \
-    -location [list [expr { [$reset_box xMin] / double($dbu) }] [expr { [$reset_box yMin] / double($dbu) }]] \
-    -buffer_name core_reset_sync_buffer -net_name core_reset_sync_reset
-  puts "post_cts: [llength $reset_pins] reset pins of the core reset synchronizer on a buffer of their own"
+# Reset pins' clear pins on a branch of their own
+source [file join [file dirname [info script]] reset_pins.tcl]
+foreach bterm [reset_ports] {
+  reset_branch $bterm $port_cell
 }
 
-# Setup at the slow corner and hold at the fast one
+# Setup at the slow corner and hold at the fast one. The nets to the reset
+# pins' port gates are held from hold repair on, and the repair stage after
+# routing releases them for its other repairs.
 set cells_before [llength [$block getInsts]]
-repair_timing_helper
+repair_timing_helper -setup
+hold_reset_nets 1
+repair_timing_helper -hold
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
