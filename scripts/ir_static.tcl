@@ -123,11 +123,14 @@ if { $power_tsv ne "" } {
   puts [format "ir: power of %d instances from %s" [dict size $instance_watts] $power_tsv]
 } else {
 
-  # Every pin toggles at the timer's default activity and the clocks at their
-  # SDC period. A macro view carries its power as energy on the clock pins, so
-  # that is about the power at 1.05 GHz. Sign-off adds the specification's
+  # Every pin toggles at the timer's default activity, counted per clk_core
+  # period, and the clocks run at the periods of the constraints given. A
+  # macro view carries its power as energy on the clock pins, so that is its
+  # power at the constraints' clk_core. Sign-off adds the specification's
   # macro_mw to what the macro's own view gives, and so do we.
-  set_power_activity -global -activity 0.1
+  set_power_activity -global -activity 0.1 -clock [get_clocks clk_core]
+  puts [format "ir: activity 0.1 per clk_core period of %.1f ps" \
+    [expr { [get_property [get_clocks clk_core] period] * [sta::unit_scale time] / 1e-12 }]]
   with_output_to_variable power_report { report_power }
   puts $power_report
   if { ![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> total_watts]
