@@ -165,10 +165,14 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def
 	$(ORFS_MAKE) do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# Static IR drop at the floorplan from the bumps, with the macros' powers
+# Static IR drop at the floorplan from the bumps, with the macros' powers.
+# Both estimates run at the layout's own speed grade: the clocks of its
+# constraints and the limits of its level.
+IR_LIMITS ?= signoff/occlusion_pme_1150mhz.limits.toml
+
 ir-floorplan: $(LAYOUT_DIR)/floorplan.def
 	LAYOUT_DB=$(LAYOUT_DIR)/floorplan.odb LAYOUT_DIR=$(LAYOUT_DIR) IR_LIBS="$(TYPICAL_LIBS)" \
-	IR_SDC=$(LAYOUT_SDC) IR_LIMITS=signoff/occlusion_pme.limits.toml IR_VOLTS=$(TYPICAL_VOLTS) \
+	IR_SDC=$(LAYOUT_SDC) IR_LIMITS=$(IR_LIMITS) IR_VOLTS=$(TYPICAL_VOLTS) \
 	$(PNR_RUN) scripts/ir_static.tcl > $(LAYOUT_DIR)/ir_floorplan.log 2>&1 \
 	|| { tail -20 $(LAYOUT_DIR)/ir_floorplan.log; exit 1; }
 	@grep '^ir:\|^IR ' $(LAYOUT_DIR)/ir_floorplan.log
@@ -180,7 +184,7 @@ IR_POWER_TSV ?= $(if $(BUILD),$(BUILD),build)/signoff/power/instances.tsv
 ir-final: $(LAYOUT_DIR)/final.def
 	@test -s $(IR_POWER_TSV) || { echo "ir-final: no power report at $(IR_POWER_TSV)"; exit 1; }
 	LAYOUT_DB=$(LAYOUT_DIR)/final.odb LAYOUT_DIR=$(LAYOUT_DIR) IR_LIBS="$(TYPICAL_LIBS)" \
-	IR_SDC=$(LAYOUT_SDC) IR_LIMITS=signoff/occlusion_pme.limits.toml IR_VOLTS=$(TYPICAL_VOLTS) \
+	IR_SDC=$(LAYOUT_SDC) IR_LIMITS=$(IR_LIMITS) IR_VOLTS=$(TYPICAL_VOLTS) \
 	IR_POWER_TSV=$(IR_POWER_TSV) IR_PREFIX=ir_final \
 	$(PNR_RUN) scripts/ir_static.tcl > $(LAYOUT_DIR)/ir_final.log 2>&1 \
 	|| { tail -20 $(LAYOUT_DIR)/ir_final.log; exit 1; }

@@ -44,7 +44,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top occlusion_pme -parameter LANES=$lanes $sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The layout closes at the 1.15 GHz speed grade, so synthesis aims there too.
+read_sdc -read_dir /opt/signoff constraints/func_1150mhz.sdc
 
 # The regional clock gates are instantiated cells whose enables are held on
 # through reset, so they are kept as placed.
