@@ -1,14 +1,7 @@
-# Modes, macros, scan, crossings, allowed netlist items and the ports of the
-# reset, clock and scan pins: the part that release 1.1 and the ECO of
-# release 1.2 share.
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
+# Macros, scan, crossings, allowed netlist items and the ports of the reset,
+# clock and scan pins: the part that every configuration shares. The modes
+# stand in each configuration, since the functional mode's constraints
+# follow its level.
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,3 +1,5 @@
+# The specification's level at 1.05 GHz, judged on the layout of the
+# 1.15 GHz speed grade
 include = ["signoff/occlusion_pme.limits.toml", "signoff/power_sources.toml", "signoff/occlusion_pme.common.toml"]
 design = "design.json"
 
@@ -9,3 +11,11 @@ build = "build"
 synth = "$build/synth/occlusion_pme.v"
 def = "$build/layout/final.def"
 gds = "$build/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]

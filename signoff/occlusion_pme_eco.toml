@@ -13,6 +13,14 @@ synth = "$build/eco/synth/occlusion_pme.v"
 def = "$build/eco/layout/final.def"
 gds = "$build/eco/layout/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
 # The start is release 1.1's final layout as make builds it from this
 # checkout, which the ECO stage checks against run r87's checksum. The
 # patch changes the next state of eight scheduler registers. Their old
