@@ -91,6 +91,29 @@ signoff-layout-eco: $(ECO_DIR)/layout/final.def $(ECO_DIR)/layout/final.gds
 power-sources: $(BUILD)/layout/floorplan.def
 	cmp $(BUILD)/layout/power_sources.toml signoff/power_sources.toml
 
+# The 1.15 GHz speed grade's design description must name the same files,
+# bench and macros as design.json, in the same order, with clk_core at the
+# grade's period. The case leaves one RTL file out, and must fail on it. CI
+# runs both ahead of its two branches.
+GRADE_DESIGN = design_1150mhz.json
+GRADE_PERIOD_NS = 0.8696
+GRADE_DESIGN_CASE = tests/cases/design_1150mhz_bad.json
+
+.PHONY: grade-design grade-design-case
+
+grade-design:
+	python3 scripts/check_grade_design.py design.json $(GRADE_DESIGN) clk_core $(GRADE_PERIOD_NS)
+
+grade-design-case:
+	@status=0; output=$$(python3 scripts/check_grade_design.py design.json $(GRADE_DESIGN_CASE) clk_core \
+	  $(GRADE_PERIOD_NS)) || status=$$?; echo "$$output"; \
+	test $$status -eq 1 || { echo "grade-design-case: the check ended with $$status, not 1"; exit 1; }; \
+	echo "$$output" | grep -q "^FAIL files .*missing \['rtl/pme_reset_sync.sv'\]" \
+	  || { echo "grade-design-case: the missing RTL file was not failed"; exit 1; }; \
+	echo "grade-design-case: failed as expected"
+
+ci: grade-design grade-design-case
+
 # Everything CI runs, in two branches side by side: sign-off's checks of the
 # RTL and testbench, and the chain from synthesis through the routed layout
 # and its equivalence with the RTL
