@@ -7,7 +7,14 @@ HANDOFF_DIR ?= $(if $(BUILD),$(BUILD),build)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_DESIGN = occlusion_pme
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_MODES = func scan_shift
+# Views are named after their constraints: those of the 1.15 GHz speed grade
+# (func_1150mhz and scan_shift) and, beside them, the functional mode at
+# 1.05 GHz (func), all from the one layout. HANDOFF_MAIN_MODE is the grade's
+# functional mode, which the figures and the failing cases read.
+HANDOFF_GRADE_MODES = func_1150mhz scan_shift
+HANDOFF_BASE_MODES = func
+HANDOFF_MODES = $(HANDOFF_GRADE_MODES) $(HANDOFF_BASE_MODES)
+HANDOFF_MAIN_MODE = func_1150mhz
 HANDOFF_RUN = $(PNR_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_TIME = /usr/bin/time -f '%e s, %M kB'
 HANDOFF_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -15,7 +22,7 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_DB = $(HANDOFF_DIR)/$(HANDOFF_DESIGN).odb
 
 # The configuration whose layout goes out
-SIGNOFF_CONFIG ?= signoff/occlusion_pme.toml
+SIGNOFF_CONFIG ?= signoff/occlusion_pme_1150mhz.toml
 
 HANDOFF_LIBS_SS = $(SLOW_LIBS)
 HANDOFF_LIBS_TT = $(TYPICAL_LIBS)
@@ -38,7 +45,8 @@ ABSTRACT_RESULTS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_
 	$(HANDOFF_WORK)/ports_flat_$(mode)_$(corner).txt $(HANDOFF_WORK)/ports_abstract_$(mode)_$(corner).txt))
 
 VIEWS_CASE = tests/cases/views_bad
-VIEWS_CASE_RULES = files lef_pins lef_edge lef_supply lef_obs lib_pins lib_clock sdc_corners scan_en
+VIEWS_CASE_MODES = func scan_shift func_1150mhz
+VIEWS_CASE_RULES = files lef_pins lef_edge lef_supply lef_obs lib_pins lib_clock sdc_corners sdc_grade scan_en
 ABSTRACT_OPEN = tests/abstract_open
 
 .PHONY: handoff handoff-check handoff-check-case handoff-identity handoff-identity-case abstract-check abstract-check-case trunk-tables \
@@ -53,13 +61,13 @@ trunk-tables: $(HANDOFF_TABLES)
 
 # The figures that the integration notes quote, with the file that gives each
 trunk-summary: $(HANDOFF_TABLES)
-	python3 scripts/trunk_summary.py $(HANDOFF_DIR)/trunk func
+	python3 scripts/trunk_summary.py $(HANDOFF_DIR)/trunk $(HANDOFF_MAIN_MODE)
 
 handoff-figures: handoff
-	python3 scripts/handoff_figures.py $(if $(BUILD),$(BUILD),build) $(HANDOFF_DESIGN)
+	python3 scripts/handoff_figures.py $(if $(BUILD),$(BUILD),build) $(HANDOFF_DESIGN) $(HANDOFF_MAIN_MODE)
 
 handoff-check: $(HANDOFF_VIEWS)
-	tclsh scripts/check_views.tcl $(HANDOFF_DIR) $(HANDOFF_DESIGN) > $(HANDOFF_DIR)/check_views.log 2>&1; \
+	tclsh scripts/check_views.tcl $(HANDOFF_DIR) $(HANDOFF_DESIGN) "$(HANDOFF_MODES)" > $(HANDOFF_DIR)/check_views.log 2>&1; \
 	status=$$?; grep '^\(PASS\|FAIL\|CHECK\)' $(HANDOFF_DIR)/check_views.log; exit $$status
 
 # The database, DEF and GDS that go out must be those that sign-off judged.
@@ -183,7 +191,7 @@ abstract-check: $(ABSTRACT_RESULTS)
 	  "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)" > $(HANDOFF_DIR)/check_abstract.log 2>&1; \
 	status=$$?; grep '^\(PASS\|FAIL\|OPEN\|NOTE\|CHECK\)' $(HANDOFF_DIR)/check_abstract.log; exit $$status
 
-# The check must fail on a model of the functional mode at SS whose
+# The check must fail on a model of the grade's functional mode at SS whose
 # clock-to-output arcs on cpl_data are 10 ps late, on those ports alone, and
 # on that mode's model as the writer gives it, whose setup arcs from the
 # resets into the other clock count that clock's latency, on those alone.
@@ -191,18 +199,18 @@ abstract-check: $(ABSTRACT_RESULTS)
 # pin's own row, so it must fail in its row for pclk.
 ABSTRACT_CASE_DIR = $(HANDOFF_DIR)/abstract_case
 ABSTRACT_RAW_CASE_DIR = $(HANDOFF_DIR)/abstract_raw_case
-abstract-check-case: $(HANDOFF_WORK)/ports_flat_func_SS.txt $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_SS.lib
+abstract-check-case: $(HANDOFF_WORK)/ports_flat_$(HANDOFF_MAIN_MODE)_SS.txt $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(HANDOFF_MAIN_MODE)_SS.lib
 	@mkdir -p $(ABSTRACT_CASE_DIR)/work
-	tclsh scripts/skew_lib.tcl 'cpl_data\[*\]' 10 $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_SS.lib \
-	  $(ABSTRACT_CASE_DIR)/$(HANDOFF_DESIGN)_func_SS.lib
-	cp $(HANDOFF_WORK)/ports_flat_func_SS.txt $(ABSTRACT_CASE_DIR)/work/
-	ABSTRACT_VIEW=abstract ABSTRACT_LIBS="$(HANDOFF_LIBS_SS)" ABSTRACT_MODEL=$(ABSTRACT_CASE_DIR)/$(HANDOFF_DESIGN)_func_SS.lib \
+	tclsh scripts/skew_lib.tcl 'cpl_data\[*\]' 10 $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(HANDOFF_MAIN_MODE)_SS.lib \
+	  $(ABSTRACT_CASE_DIR)/$(HANDOFF_DESIGN)_$(HANDOFF_MAIN_MODE)_SS.lib
+	cp $(HANDOFF_WORK)/ports_flat_$(HANDOFF_MAIN_MODE)_SS.txt $(ABSTRACT_CASE_DIR)/work/
+	ABSTRACT_VIEW=abstract ABSTRACT_LIBS="$(HANDOFF_LIBS_SS)" ABSTRACT_MODEL=$(ABSTRACT_CASE_DIR)/$(HANDOFF_DESIGN)_$(HANDOFF_MAIN_MODE)_SS.lib \
 	ABSTRACT_TOP=$(HANDOFF_WORK)/top.v ABSTRACT_TOP_NAME=$(ABSTRACT_TOP) ABSTRACT_DESIGN=$(HANDOFF_DESIGN) \
-	ABSTRACT_SDC=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_SS.sdc PORT_SLACKS=$(ABSTRACT_CASE_DIR)/work/ports_abstract_func_SS.txt \
+	ABSTRACT_SDC=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(HANDOFF_MAIN_MODE)_SS.sdc PORT_SLACKS=$(ABSTRACT_CASE_DIR)/work/ports_abstract_$(HANDOFF_MAIN_MODE)_SS.txt \
 	$(HANDOFF_RUN) scripts/check_abstract.tcl > $(ABSTRACT_CASE_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(ABSTRACT_CASE_DIR)/abstract.log; exit 1; }
 	@status=0; tclsh scripts/compare_ports.tcl $(ABSTRACT_CASE_DIR)/work $(ABSTRACT_CASE_DIR) $(HANDOFF_DESIGN) \
-	  $(ABSTRACT_OPEN) func SS > $(ABSTRACT_CASE_DIR)/check.log 2>&1 || status=$$?; \
+	  $(ABSTRACT_OPEN) $(HANDOFF_MAIN_MODE) SS > $(ABSTRACT_CASE_DIR)/check.log 2>&1 || status=$$?; \
 	grep '^\(PASS\|FAIL\|OPEN\|CHECK\)' $(ABSTRACT_CASE_DIR)/check.log | cut -c1-160; \
 	test $$status -eq 1 || { echo "abstract-check-case: the check ended with $$status, not 1"; exit 1; }; \
 	grep -q '^FAIL abstract .* cpl_data\[' $(ABSTRACT_CASE_DIR)/check.log \
@@ -210,20 +218,20 @@ abstract-check-case: $(HANDOFF_WORK)/ports_flat_func_SS.txt $(HANDOFF_DIR)/$(HAN
 	! grep '^FAIL abstract ' $(ABSTRACT_CASE_DIR)/check.log | grep -v ' cpl_data\[' \
 	  || { echo "abstract-check-case: a port other than cpl_data failed"; exit 1; }
 	@mkdir -p $(ABSTRACT_RAW_CASE_DIR)/work
-	cp $(HANDOFF_WORK)/raw_func_SS.lib $(ABSTRACT_RAW_CASE_DIR)/$(HANDOFF_DESIGN)_func_SS.lib
-	cp $(HANDOFF_WORK)/ports_flat_func_SS.txt $(ABSTRACT_RAW_CASE_DIR)/work/
-	ABSTRACT_VIEW=abstract ABSTRACT_LIBS="$(HANDOFF_LIBS_SS)" ABSTRACT_MODEL=$(ABSTRACT_RAW_CASE_DIR)/$(HANDOFF_DESIGN)_func_SS.lib \
+	cp $(HANDOFF_WORK)/raw_$(HANDOFF_MAIN_MODE)_SS.lib $(ABSTRACT_RAW_CASE_DIR)/$(HANDOFF_DESIGN)_$(HANDOFF_MAIN_MODE)_SS.lib
+	cp $(HANDOFF_WORK)/ports_flat_$(HANDOFF_MAIN_MODE)_SS.txt $(ABSTRACT_RAW_CASE_DIR)/work/
+	ABSTRACT_VIEW=abstract ABSTRACT_LIBS="$(HANDOFF_LIBS_SS)" ABSTRACT_MODEL=$(ABSTRACT_RAW_CASE_DIR)/$(HANDOFF_DESIGN)_$(HANDOFF_MAIN_MODE)_SS.lib \
 	ABSTRACT_TOP=$(HANDOFF_WORK)/top.v ABSTRACT_TOP_NAME=$(ABSTRACT_TOP) ABSTRACT_DESIGN=$(HANDOFF_DESIGN) \
-	ABSTRACT_SDC=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_SS.sdc PORT_SLACKS=$(ABSTRACT_RAW_CASE_DIR)/work/ports_abstract_func_SS.txt \
+	ABSTRACT_SDC=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(HANDOFF_MAIN_MODE)_SS.sdc PORT_SLACKS=$(ABSTRACT_RAW_CASE_DIR)/work/ports_abstract_$(HANDOFF_MAIN_MODE)_SS.txt \
 	$(HANDOFF_RUN) scripts/check_abstract.tcl > $(ABSTRACT_RAW_CASE_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(ABSTRACT_RAW_CASE_DIR)/abstract.log; exit 1; }
 	@status=0; tclsh scripts/compare_ports.tcl $(ABSTRACT_RAW_CASE_DIR)/work $(ABSTRACT_RAW_CASE_DIR) $(HANDOFF_DESIGN) \
-	  $(ABSTRACT_OPEN) func SS > $(ABSTRACT_RAW_CASE_DIR)/check.log 2>&1 || status=$$?; \
+	  $(ABSTRACT_OPEN) $(HANDOFF_MAIN_MODE) SS > $(ABSTRACT_RAW_CASE_DIR)/check.log 2>&1 || status=$$?; \
 	grep '^\(PASS\|FAIL\|OPEN\|CHECK\)' $(ABSTRACT_RAW_CASE_DIR)/check.log | cut -c1-160; \
 	test $$status -eq 1 || { echo "abstract-check-case: the unmended model ended the check with $$status, not 1"; exit 1; }; \
-	grep -q '^FAIL abstract func SS rst_core_n@pclk setup ' $(ABSTRACT_RAW_CASE_DIR)/check.log \
+	grep -q '^FAIL abstract $(HANDOFF_MAIN_MODE) SS rst_core_n@pclk setup ' $(ABSTRACT_RAW_CASE_DIR)/check.log \
 	  || { echo "abstract-check-case: rst_core_n's setup into pclk was not failed"; exit 1; }; \
-	grep -q '^FAIL abstract func SS presetn setup ' $(ABSTRACT_RAW_CASE_DIR)/check.log \
+	grep -q '^FAIL abstract $(HANDOFF_MAIN_MODE) SS presetn setup ' $(ABSTRACT_RAW_CASE_DIR)/check.log \
 	  || { echo "abstract-check-case: presetn's setup was not failed"; exit 1; }; \
 	! grep '^FAIL abstract ' $(ABSTRACT_RAW_CASE_DIR)/check.log | grep -v ' \(presetn\|presetn@clk_core\|rst_core_n@pclk\) setup ' \
 	  || { echo "abstract-check-case: the unmended model failed on another port check"; exit 1; }
@@ -244,7 +252,8 @@ handoff-identity-case: $(LAYOUT_DIR)/drt.def
 # The check must fail on a set of views that breaks each of its rules
 handoff-check-case:
 	@mkdir -p $(HANDOFF_DIR)
-	@status=0; tclsh scripts/check_views.tcl $(VIEWS_CASE) $(HANDOFF_DESIGN) > $(HANDOFF_DIR)/check_views_case.log 2>&1 \
+	@status=0; tclsh scripts/check_views.tcl $(VIEWS_CASE) $(HANDOFF_DESIGN) "$(VIEWS_CASE_MODES)" \
+	  > $(HANDOFF_DIR)/check_views_case.log 2>&1 \
 	  || status=$$?; \
 	grep '^\(PASS\|FAIL\|CHECK\)' $(HANDOFF_DIR)/check_views_case.log; \
 	test $$status -eq 1 || { echo "handoff-check-case: the check ended with $$status, not 1"; exit 1; }; \
