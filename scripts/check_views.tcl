@@ -1,16 +1,18 @@
 #!/usr/bin/env tclsh
-# Hand-off views against the netlist's ports and one another: tclsh scripts/check_views.tcl FOLDER [DESIGN]
+# Hand-off views against the netlist's ports and one another: tclsh scripts/check_views.tcl FOLDER [DESIGN [MODES]]
 
-if {[llength $argv] < 1 || [llength $argv] > 2} {
-  puts stderr "usage: tclsh scripts/check_views.tcl FOLDER \[DESIGN\]"
+if {[llength $argv] < 1 || [llength $argv] > 3} {
+  puts stderr "usage: tclsh scripts/check_views.tcl FOLDER \[DESIGN \[MODES\]\]"
   exit 2
 }
-lassign $argv folder design
+lassign $argv folder design modes
 if {$design eq ""} {
   set design occlusion_pme
 }
+if {$modes eq ""} {
+  set modes {func scan_shift}
+}
 set corners {SS TT FF}
-set modes {func scan_shift}
 set clocks {clk_core pclk}
 
 set failures 0
@@ -385,6 +387,38 @@ foreach mode $modes {
   report [expr {[llength $faults] == 0 && $compared > 0 ? "PASS" : "FAIL"}] sdc_corners \
     "$mode: [expr {$compared + ($reference ne "")}] corners, [llength [lindex $reference 2]] port delays,\
     [llength $faults] faults[examples $faults]"
+}
+
+# A mode named after a speed grade (func_1150mhz) must run clk_core at that
+# grade's period, to 0.05 ps, in its constraints at every corner, so that
+# the file names tell the grades apart.
+set graded 0
+set faults {}
+foreach mode $modes {
+  if {![regexp {_([0-9]+)mhz$} $mode -> megahertz]} {
+    continue
+  }
+  incr graded
+  set period [expr {1e6 / $megahertz}]
+  foreach corner $corners {
+    set path [file join $folder ${design}_${mode}_$corner.sdc]
+    if {![usable $path]} {
+      lappend faults "$mode $corner can't be read"
+      continue
+    }
+    if {![regexp -line {^create_clock\s+-name\s+clk_core\s+-period\s+(\S+)} [read_text $path] -> value]
+      || ![string is double -strict $value]} {
+      lappend faults "$mode $corner creates no clk_core with a period"
+    } elseif {abs($value - $period) > 0.05} {
+      lappend faults [format "%s %s runs clk_core at %s ps, not %.2f" $mode $corner $value $period]
+    }
+  }
+}
+if {$graded > 0} {
+  report [expr {[llength $faults] == 0 ? "PASS" : "FAIL"}] sdc_grade \
+    "$graded modes named after a grade, [llength $faults] faults[examples $faults]"
+} else {
+  report NOTE sdc_grade "no mode is named after a speed grade, so no period was judged"
 }
 
 # The scan enable's measured arrivals

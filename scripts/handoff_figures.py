@@ -2,7 +2,7 @@
 """Every figure that the integration notes quote, read from the views and
 reports of one build, one line each: FIGURE NAME VALUE (SOURCE).
 
-usage: handoff_figures.py BUILD DESIGN
+usage: handoff_figures.py BUILD DESIGN MODE
 """
 import csv
 import pathlib
@@ -64,9 +64,9 @@ def tree_paths(path, clock, slew):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) != 4:
         sys.exit(__doc__.strip().splitlines()[-1])
-    build, design = pathlib.Path(sys.argv[1]), sys.argv[2]
+    build, design, mode = pathlib.Path(sys.argv[1]), sys.argv[2], sys.argv[3]
     views, layout = build / "handoff", build / "layout"
 
     lef_figures(views / f"{design}.lef")
@@ -76,30 +76,30 @@ def main():
             figure(f"straps_{match[1]}_{match[3]}", match[2], "logs/abstract.log")
 
     for corner in ("SS", "TT", "FF"):
-        for line in (views / "work" / f"arrivals_func_{corner}.txt").read_text().splitlines():
+        for line in (views / "work" / f"arrivals_{mode}_{corner}.txt").read_text().splitlines():
             if line.startswith("#"):
                 continue
             clock, early, late, mean, count = line.split()
             figure(f"arrival_{clock}_{corner}", f"mean {mean} early {early} late {late} ps over {count} registers",
-                   f"work/arrivals_func_{corner}.txt")
-        for line in (views / "logs" / f"measure_func_{corner}.log").read_text().splitlines():
+                   f"work/arrivals_{mode}_{corner}.txt")
+        for line in (views / "logs" / f"measure_{mode}_{corner}.log").read_text().splitlines():
             match = re.match(r"VIEWS slew (\S+) (\S+) rise ([\d.]+)", line)
             if match:
-                figure(f"port_slew_{match[2]}_{corner}", f"{match[3]} ps", f"logs/measure_func_{corner}.log")
-        rows = list(csv.DictReader(open(views / "trunk" / f"trunk_func_{corner}.csv")))
+                figure(f"port_slew_{match[2]}_{corner}", f"{match[3]} ps", f"logs/measure_{mode}_{corner}.log")
+        rows = list(csv.DictReader(open(views / "trunk" / f"trunk_{mode}_{corner}.csv")))
         for clock in ("clk_core", "pclk"):
             leaves = [row for row in rows if row["clock"] == clock and row["kind"] in ("flop", "macro")]
             early = [float(row["early_ps"]) for row in leaves]
             late = [float(row["late_ps"]) for row in leaves]
             middle = [(a + b) / 2 for a, b in zip(early, late)]
             figure(f"insertion_{clock}_{corner}", f"min {min(early):.1f} mean {statistics.fmean(middle):.1f} "
-                   f"max {max(late):.1f} ps over {len(leaves)} leaves", f"trunk/trunk_func_{corner}.csv")
+                   f"max {max(late):.1f} ps over {len(leaves)} leaves", f"trunk/trunk_{mode}_{corner}.csv")
             slew = next(float(line.split()[5]) for line in
-                        (views / "logs" / f"measure_func_{corner}.log").read_text().splitlines()
+                        (views / "logs" / f"measure_{mode}_{corner}.log").read_text().splitlines()
                         if line.startswith(f"VIEWS slew {corner} {clock} "))
-            paths = tree_paths(views / f"{design}_func_{corner}.lib", clock, slew)
+            paths = tree_paths(views / f"{design}_{mode}_{corner}.lib", clock, slew)
             figure(f"model_tree_{clock}_{corner}", f"min {paths['min_clock_tree_path']:.1f} max "
-                   f"{paths['max_clock_tree_path']:.1f} ps at {slew:.1f} ps of slew", f"{design}_func_{corner}.lib")
+                   f"{paths['max_clock_tree_path']:.1f} ps at {slew:.1f} ps of slew", f"{design}_{mode}_{corner}.lib")
 
     for line in (views / "check_abstract.log").read_text().splitlines():
         if line.startswith(("PASS", "NOTE", "CHECK")):

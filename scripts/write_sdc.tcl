@@ -123,11 +123,23 @@ proc all_inputs {args} { return {[all_inputs]} }
 proc all_outputs {args} { return {[all_outputs]} }
 proc all_clocks {args} { return {[all_clocks]} }
 
-foreach name {create_clock create_generated_clock set_clock_uncertainty set_propagated_clock set_case_analysis
+foreach name {create_generated_clock set_clock_uncertainty set_propagated_clock set_case_analysis
   set_timing_derate set_driving_cell set_load set_max_delay set_min_delay set_false_path set_multicycle_path
   set_clock_groups set_disable_timing set_input_transition set_clock_latency set_clock_transition
   set_max_transition set_max_capacitance set_max_fanout group_path set_sense set_clock_sense} {
   proc $name {args} "command $name {*}\$args"
+}
+
+# Each clock's period goes into the title, so that the files of two speed
+# grades tell themselves apart.
+proc create_clock {args} {
+  set name [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
+  set period [lindex $args [expr {[lsearch -exact $args -period] + 1}]]
+  if {"-name" ni $args || "-period" ni $args} {
+    error "write_sdc: create_clock without -name or -period: $args"
+  }
+  lappend ::periods "$name [number $period] ps"
+  command create_clock {*}$args
 }
 
 # The budgets count from the mean arrival at the registers. A number here
@@ -225,13 +237,15 @@ trace add execution set enter tool_variable
 
 set ::clock_tree_built 1
 set ::used {}
-emit "# Occlusion-PME, [file rootname [file tail $source_sdc]] mode at $corner (ps, fF)"
-emit "# Written by scripts/write_sdc.tcl from [file tail $source_sdc] and the arrivals of the routed layout"
+set ::periods {}
 if {[catch {source $source_sdc} message]} {
   puts stderr "write_sdc: $source_sdc: $message"
   exit 1
 }
 trace remove execution set enter tool_variable
+set output [concat [list "# Occlusion-PME, [file rootname [file tail $source_sdc]] mode at $corner (ps, fF)" \
+  "# Clocks: [join $::periods {, }]" \
+  "# Written by scripts/write_sdc.tcl from [file tail $source_sdc] and the arrivals of the routed layout"] $output]
 
 set file [open $out_sdc w]
 puts $file [join $output \n]
