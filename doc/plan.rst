@@ -554,6 +554,22 @@ legalizing has made a padded subtree the latest, its first pad is taken out
 again if the pad's delay is under twice that lateness, since the subtree
 would otherwise end further early than it was late (run r26).
 
+The reset pins need care in that repair. Each synchronizer's clear pins
+need about 100 ps of hold delay for their removal check at SS, and hold
+repair puts its delay cells on the first net of a path that it may change.
+Left alone, that was the reset pin's own net, ahead of its input buffer,
+and every ready and valid that the pin gates carried the delay as well
+(``rst_core_n`` to ``host_wr_ready`` at -18.1 ps in flat timing, run r87).
+So before repair the tree step finds every input that reaches a clear pin
+through buffers and inverters, and hangs its clear pins on a buffer of
+their own beside the input buffer, on the pin's own net
+(``flow/reset_pins.tcl``). That net is never changed again, and the nets
+from the pin to the port gates are held during every hold repair, here
+and in the repair stage after routing. The padding can then only go on
+the clear pins' branch, or behind a port gate where that gate's own output
+needs it, and the repair stage's threshold-voltage swaps for hold leave
+the cells on held nets alone.
+
 The tree step balances on estimated wires. The trunk, the gates and
 every cell of the subtrees are SLVT, so that they track across corners,
 and the repair stage after detailed routing (``flow/eco.tcl``) leaves
