@@ -102,18 +102,32 @@ File                                      Contents
 ``occlusion_pme.v``                       Netlist of the routed layout, with the scan chains
                                           stitched and the clock tree, without fill and tap cells
 ``occlusion_pme.spef``                    Parasitics of every signal net, for every corner
-``occlusion_pme_func_SS.sdc``             Constraints of the functional mode at SS, read without
-                                          any script of ours, and one such file for each mode
-                                          and corner (section Constraints at each corner)
-``occlusion_pme_func_SS.lib``             Timing model of the functional mode at SS (0.63 V,
-                                          100 C), and likewise ``scan_shift`` and TT (0.70 V,
-                                          25 C) and FF (0.77 V, 0 C)
-``trunk/trunk_func_SS.csv``               Clock arrival at every trunk cell, gate and leaf, for
+``occlusion_pme_func_1150mhz_SS.sdc``     Constraints of the 1.15 GHz grade's functional mode
+                                          at SS, read without any script of ours, and one such
+                                          file for each mode and corner (section Constraints at
+                                          each corner)
+``occlusion_pme_func_1150mhz_SS.lib``     Timing model of that mode at SS (0.63 V, 100 C), and
+                                          likewise at TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+``occlusion_pme_scan_shift_SS.sdc``,      Constraints and model of scan shift at each corner,
+``occlusion_pme_scan_shift_SS.lib``       the same for both grades
+``occlusion_pme_func_SS.sdc``,            Constraints and model of the functional mode at
+``occlusion_pme_func_SS.lib``             1.05 GHz at each corner, from the same layout
+``trunk/trunk_func_1150mhz_SS.csv``       Clock arrival at every trunk cell, gate and leaf, for
                                           each mode and corner (section Clock trunk)
-``trunk/gates_func_SS.csv``               Enable timing of each regional gate, likewise
+``trunk/gates_func_1150mhz_SS.csv``       Enable timing of each regional gate, likewise
 ``scan_en_arrival.txt``                   Arrival of ``scan_en`` at every scan-enable pin at SS,
                                           and when it may change (section Scan)
 ========================================  =====================================================
+
+The block is delivered at two levels from one layout, which is built for
+the 1.15 GHz speed grade (``clk_core`` at 869.6 ps). Its views carry the
+name of the constraints that they were written from: ``func_1150mhz`` and
+``scan_shift`` for the speed grade, and ``func`` for the functional mode
+at 1.05 GHz (952 ps), which a chip at the specification's level reads in
+place of ``func_1150mhz``. The port budgets are the same absolute delays in
+both. The title of each constraints file names the periods of its clocks,
+and the view check fails a mode named after a grade whose ``clk_core``
+runs at another period.
 
 One SPEF serves every corner. ASAP7 has one set of extraction rules, with
 no corner of its own, so an extraction for SS, TT or FF gives the same
