@@ -128,7 +128,7 @@ if { $power_tsv ne "" } {
   # macro view carries its power as energy on the clock pins, so that is its
   # power at the constraints' clk_core. Sign-off adds the specification's
   # macro_mw to what the macro's own view gives, and so do we.
-  set_power_activity -global -activity 0.1 -clock [get_clocks clk_core]
+  set_power_activity -global -activity 0.1 -clock clk_core
   puts [format "ir: activity 0.1 per clk_core period of %.1f ps" \
     [expr { [get_property [get_clocks clk_core] period] * [sta::unit_scale time] / 1e-12 }]]
   with_output_to_variable power_report { report_power }
