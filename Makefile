@@ -69,9 +69,13 @@ signoff-ci:
 	signoff run signoff/occlusion_pme.toml -j $(CI_SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff_ci
 
+# The layout is built for the 1.15 GHz speed grade, so CI judges it there.
+# The 1.05 GHz level differs only in the functional clock's period.
+GRADE_CONFIG = signoff/occlusion_pme_1150mhz.toml
+
 # constraints and taps on the placed design, in every mode and corner
 signoff-early: $(BUILD)/layout/place.def
-	signoff run signoff/occlusion_pme.toml -j $(CI_SIGNOFF_THREADS) --early $< --out $(BUILD)/signoff_early
+	signoff run $(GRADE_CONFIG) -j $(CI_SIGNOFF_THREADS) --early $< --out $(BUILD)/signoff_early
 
 # The routed layout: legal placement and macros, connected supplies, routes
 # without opens or router faults, and slack in both modes at both corners.
@@ -82,12 +86,33 @@ signoff-early: $(BUILD)/layout/place.def
 LAYOUT_CHECKS = placement,macros,grid,routing,slack
 
 signoff-layout: $(BUILD)/layout/final.def $(BUILD)/layout/final.gds
-	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --only $(LAYOUT_CHECKS) \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) -D build=$(BUILD) --only $(LAYOUT_CHECKS) \
 	  --out $(BUILD)/signoff_layout
 
 # The bump sources in the sign-off configuration must be those of this floorplan
 power-sources: $(BUILD)/layout/floorplan.def
 	cmp $(BUILD)/layout/power_sources.toml signoff/power_sources.toml
+
+# The 1.15 GHz speed grade's design description must name the same files,
+# bench and macros as design.json, in the same order, with clk_core at the
+# grade's period. The case leaves one RTL file out, and must fail on it. CI
+# runs both ahead of its two branches.
+GRADE_DESIGN = design_1150mhz.json
+GRADE_PERIOD_NS = 0.8696
+GRADE_DESIGN_CASE = tests/cases/design_1150mhz_bad.json
+
+.PHONY: grade-design grade-design-case
+
+grade-design:
+	python3 scripts/check_grade_design.py design.json $(GRADE_DESIGN) clk_core $(GRADE_PERIOD_NS)
+
+grade-design-case:
+	@status=0; output=$$(python3 scripts/check_grade_design.py design.json $(GRADE_DESIGN_CASE) clk_core \
+	  $(GRADE_PERIOD_NS)) || status=$$?; echo "$$output"; \
+	test $$status -eq 1 || { echo "grade-design-case: the check ended with $$status, not 1"; exit 1; }; \
+	echo "$$output" | grep -q "^FAIL files .*missing \['rtl/pme_reset_sync.sv'\]" \
+	  || { echo "grade-design-case: the missing RTL file was not failed"; exit 1; }; \
+	echo "grade-design-case: failed as expected"
 
 # Everything CI runs, in two branches side by side: sign-off's checks of the
 # RTL and testbench, and the chain from synthesis through the routed layout
@@ -95,14 +120,16 @@ power-sources: $(BUILD)/layout/floorplan.def
 ci:
 	$(MAKE) -j 3 ci-rtl ci-layout
 
-ci-rtl: signoff-ci xreset xreset-case bench-random-start bench-random-start-case mutant-proofs mutant-proofs-case \
+ci-rtl: grade-design grade-design-case signoff-ci xreset xreset-case bench-random-start bench-random-start-case mutant-proofs mutant-proofs-case \
 	release-race-scheduler release-race-scheduler-case bench-completion-case
 
 ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan check-floorplan-case place-report \
 	signoff-early final equivalence-final signoff-layout
 
-# The whole sign-off run on a layout built from this checkout, with its
-# figures recorded in runs/signoff.csv, then the project's own checks of what
+# The whole sign-off run on a layout built from this checkout, at the 1.15 GHz
+# speed grade and then at the specification's 1.05 GHz, one after the other
+# since each takes about 36 GB, with their figures recorded in
+# runs/signoff.csv, then the project's own checks of what
 # the command does not measure. Every one runs, and any failure fails the
 # target. The static IR estimate on sign-off's instance powers is printed
 # beside sign-off's own ir figure and not judged.
@@ -112,8 +139,10 @@ OWN_CHECKS = check-floorplan vt-share-final equivalence-final xreset-netlist sca
 
 signoff: final
 	status=0; \
-	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --record --out $(BUILD)/signoff \
-	  || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) -D build=$(BUILD) --record \
+	  --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/occlusion_pme.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --record \
+	  --out $(BUILD)/signoff_1050mhz || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) ir-final || echo "signoff: the IR estimate did not run"; \
 	exit $$status
