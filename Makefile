@@ -19,6 +19,12 @@ all: synth
 SCHEDULER_1_1_DIR ?= $(BUILD)/scheduler_release_1_1
 SCHEDULER_1_1_PATCH = tests/cases/scheduler_release_1_1.patch
 
+# Copies of the RTL for the failing cases of the unit tests (below)
+WRITE_CHAIN_CASE_DIR ?= $(BUILD)/write_chain_mutant_106
+WRITE_CHAIN_CASE_PATCH = tests/cases/write_chain_mutant_106.patch
+AXI_WRITE_CASE_DIR ?= $(BUILD)/axi_write_select
+AXI_WRITE_CASE_PATCH = tests/cases/axi_write_select.patch
+
 include $(sort $(wildcard tools/*.mk))
 
 vt-share: $(SYNTH_NETLIST)
@@ -63,6 +69,25 @@ $(SCHEDULER_1_1_DIR)/patched: $(SCHEDULER_1_1_PATCH) $(shell find rtl -type f)
 	patch -s -p1 -d $(SCHEDULER_1_1_DIR) < $(SCHEDULER_1_1_PATCH)
 	! cmp -s rtl/pme_scheduler.sv $(SCHEDULER_1_1_DIR)/rtl/pme_scheduler.sv
 	touch $@
+
+# A copy of the RTL with sign-off's mutant 106 in the write chain stage, and
+# one whose write back end moves its AW select without a handshake. The unit
+# tests must fail on each.
+# $(1): the patch, $(2): the file that it must change
+define patched_copy
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < $(1)
+	! cmp -s rtl/$(2) $(@D)/rtl/$(2)
+	touch $@
+endef
+
+$(WRITE_CHAIN_CASE_DIR)/patched: $(WRITE_CHAIN_CASE_PATCH) $(shell find rtl -type f)
+	$(call patched_copy,$(WRITE_CHAIN_CASE_PATCH),pme_write_chain_stage.sv)
+
+$(AXI_WRITE_CASE_DIR)/patched: $(AXI_WRITE_CASE_PATCH) $(shell find rtl -type f)
+	$(call patched_copy,$(AXI_WRITE_CASE_PATCH),pme_axi_write.sv)
 
 # The RTL, the testbench, mutants and coverage. CI runs them beside the layout.
 signoff-ci:
