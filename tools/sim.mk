@@ -151,3 +151,85 @@ bench-completion-case: $(SCHEDULER_1_1_DIR)/patched
 	if ! grep -q '^ERROR late writes' $$log; then \
 	  echo "$@: no late-write check failed ($$log)" >&2; exit 1; fi; \
 	echo "$@: failed as expected on release 1.1's scheduler ($$(grep -c '^ERROR' $$log) errors)"
+
+# Write chain stage alone, at every lane position with a west neighbour. A
+# run passes when the simulator exits 0 and its last line is WRITE CHAIN
+# PASS. write-chain-share also judges the share over every run in which both
+# sources offer, with the east always ready among them. It fails on rtl/,
+# because the lane wins whenever the west was taken in the cycle before, so
+# it is run by hand, outside CI and make signoff.
+WRITE_CHAIN_DIR ?= $(BUILD)/write_chain
+WRITE_CHAIN_FILES = tests/write_chain/write_chain.f
+WRITE_CHAIN_LANES ?= 1 2 3
+
+.PHONY: write-chain write-chain-share write-chain-case
+
+# $(1): the option file, $(2): the folder of the logs, $(3): plusargs
+define write_chain_runs
+	@mkdir -p $(2)
+	@failed=0; \
+	for lane in $(WRITE_CHAIN_LANES); do \
+	  log=$(2)/lane$$lane.log; \
+	  poppy sim -f $(1) --top write_chain_tb -G LANE_INDEX=$$lane --seed $(BENCH_SEED) --threads $(THREADS) \
+	    --cache $(2)/cache_lane$$lane $(3) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'WRITE CHAIN PASS'; then \
+	    echo "write chain, lane $$lane: pass"; \
+	  else \
+	    echo "write chain, lane $$lane: FAIL (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$failed failed" > $(2)/failed.txt
+endef
+
+write-chain write-chain-share:
+	$(call write_chain_runs,$(WRITE_CHAIN_FILES),$(WRITE_CHAIN_DIR)/$@,$(if $(filter write-chain-share,$@),+strict_share))
+	@test "$$(cat $(WRITE_CHAIN_DIR)/$@/failed.txt)" = "0 failed" || { \
+	  grep -h -E '^(ERROR|share)' $(WRITE_CHAIN_DIR)/$@/*.log | head -n 20; exit 1; }
+
+# The failing case: sign-off's mutant 106, whose stage takes its own idle
+# lane for a waiting one. Every run must fail, each on a west stream that
+# lost the ready to the idle lane.
+write-chain-case: $(WRITE_CHAIN_CASE_DIR)/patched
+	sed 's|^rtl/|$(WRITE_CHAIN_CASE_DIR)/rtl/|' $(WRITE_CHAIN_FILES) > $(WRITE_CHAIN_CASE_DIR)/write_chain.f
+	$(call write_chain_runs,$(WRITE_CHAIN_CASE_DIR)/write_chain.f,$(WRITE_CHAIN_CASE_DIR))
+	@for lane in $(WRITE_CHAIN_LANES); do \
+	  log=$(WRITE_CHAIN_CASE_DIR)/lane$$lane.log; \
+	  tail -n 1 $$log | grep -q '^WRITE CHAIN FAIL' || { \
+	    echo "$@: lane $$lane's run did not end in WRITE CHAIN FAIL ($$log)" >&2; exit 1; }; \
+	  grep -q 'w_ready rose while the lane was idle' $$log || { \
+	    echo "$@: lane $$lane's west stream kept the ready ($$log)" >&2; exit 1; }; \
+	done
+	@grep -h '^ERROR' $(WRITE_CHAIN_CASE_DIR)/lane*.log | head -n 4
+	@echo "$@: failed as expected on mutant 106 ($$(cat $(WRITE_CHAIN_CASE_DIR)/failed.txt) of $(words $(WRITE_CHAIN_LANES)) runs)"
+
+# Write back end alone, between the chain's tail and the destination port.
+# The run passes when the simulator exits 0 and its last line is AXI WRITE
+# PASS.
+AXI_WRITE_DIR ?= $(BUILD)/axi_write
+AXI_WRITE_FILES = tests/axi_write/axi_write.f
+
+.PHONY: axi-write axi-write-case
+
+axi-write:
+	@mkdir -p $(AXI_WRITE_DIR)
+	@log=$(AXI_WRITE_DIR)/$@.log; \
+	poppy sim -f $(AXI_WRITE_FILES) --top axi_write_tb --seed $(BENCH_SEED) --threads $(THREADS) \
+	  --cache $(AXI_WRITE_DIR)/cache > $$log 2>&1; status=$$?; \
+	grep -E '^(ERROR|checks)' $$log | head -n 20; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -qx 'AXI WRITE PASS'; then \
+	  echo "$@: FAIL (exit $$status, $$log)" >&2; exit 1; fi; \
+	echo "$@: pass"
+
+# The failing case: a back end whose AW select moves on every cycle of
+# awvalid. The run must fail on AW payload that changed while it waited.
+axi-write-case: $(AXI_WRITE_CASE_DIR)/patched
+	sed 's|^rtl/|$(AXI_WRITE_CASE_DIR)/rtl/|' $(AXI_WRITE_FILES) > $(AXI_WRITE_CASE_DIR)/axi_write.f
+	@log=$(AXI_WRITE_CASE_DIR)/$@.log; \
+	poppy sim -f $(AXI_WRITE_CASE_DIR)/axi_write.f --top axi_write_tb --seed $(BENCH_SEED) --threads $(THREADS) \
+	  --cache $(AXI_WRITE_CASE_DIR)/cache > $$log 2>&1; status=$$?; \
+	grep -m 4 '^ERROR: cycle' $$log; \
+	if ! tail -n 1 $$log | grep -q '^AXI WRITE FAIL'; then \
+	  echo "$@: the run did not end in AXI WRITE FAIL (exit $$status, $$log)" >&2; exit 1; fi; \
+	if ! grep -q 'AW payload changed while waiting' $$log; then \
+	  echo "$@: no AW payload change was reported ($$log)" >&2; exit 1; fi; \
+	echo "$@: failed as expected: $$(tail -n 1 $$log)"
