@@ -146,7 +146,8 @@ ci:
 	$(MAKE) -j 3 ci-rtl ci-layout
 
 ci-rtl: grade-design grade-design-case signoff-ci xreset xreset-case bench-random-start bench-random-start-case mutant-proofs mutant-proofs-case \
-	release-race-scheduler release-race-scheduler-case bench-completion-case
+	release-race-scheduler release-race-scheduler-case bench-completion-case \
+	write-chain write-chain-case axi-write axi-write-case
 
 ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan check-floorplan-case place-report \
 	signoff-early final equivalence-final signoff-layout
