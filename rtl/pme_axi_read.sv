@@ -1,10 +1,12 @@
 // Source read front end at the west edge.
-// Each lane's read request is caught in a holding register, and a round-robin
-// arbiter moves one request a cycle into the AR port register. R beats enter
-// a two-entry FIFO at the port and leave onto the read bus, which never
-// stalls, once their lane has a free R buffer entry. src_rready is a register
-// that stays high while the FIFO has room, so a lane without credit holds up
-// only the beats queued behind its own.
+// Each lane's read request waits in a holding register until a round-robin
+// arbiter moves it into a two-entry AR buffer, one request a cycle, and the
+// buffer drives the port from its head entry. src_arready reaches only the
+// buffer's select, occupancy and valid registers and the registered room flag
+// that the arbiter reads. R beats enter a two-entry FIFO at the port and leave
+// onto the read bus, which never stalls, once their lane has a free R buffer
+// entry. src_rready is a register that stays high while the FIFO has room, so
+// a lane without credit holds up only the beats queued behind its own.
 module pme_axi_read
   import pme_pkg::*;
 #(
@@ -54,14 +56,15 @@ module pme_axi_read
   logic [LANES-1:0][3:0]        held_lock;
   logic [LANES-1:0]             caught;
   logic [LANES-1:0]             granted;
-  logic [LANES-1:0]             held_if_free;
-  logic [LANES-1:0]             held_if_busy;
+  logic [LANES-1:0]             held_next;
   logic [3:0]                   held_wide;
   logic [1:0]                   last_lane;
   logic                         grant_any;
   logic [1:0]                   grant_lane;
-  logic                         port_free;
-  logic [LINE_ADDR_W-1:0]       ar_line;
+  logic [LINE_ADDR_W-1:0]       grant_line;
+  logic [3:0]                   grant_lock;
+  logic                         room;
+  logic                         push;
 
   // round robin, starting after the last grant
   assign held_wide = 4'(held);
@@ -77,29 +80,39 @@ module pme_axi_read
     end
   end
 
-  // request holding registers
-  // src_arready arrives late in the cycle, so we prepare the next state for
-  // both outcomes and let port_free choose.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      caught[lane] = ar_valid[lane] && ar_ready[lane];
-      granted[lane] = grant_any && grant_lane == 2'(lane);
+  assign push = grant_any && room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_lane <= '0;
+    end else if (push) begin
+      last_lane <= grant_lane;
     end
   end
 
-  assign held_if_free = (held & ~granted) | caught;
-  assign held_if_busy = held | caught;
+  // request holding registers
+  always_comb begin
+    grant_line = '0;
+    grant_lock = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      caught[lane] = ar_valid[lane] && ar_ready[lane];
+      granted[lane] = push && grant_lane == 2'(lane);
+      if (grant_lane == 2'(lane)) begin
+        grant_line = held_addr[lane];
+        grant_lock = held_lock[lane];
+      end
+    end
+  end
+
+  assign held_next = (held & ~granted) | caught;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= '0;
       ar_ready <= '0;
-    end else if (port_free) begin
-      held <= held_if_free;
-      ar_ready <= ~held_if_free;
     end else begin
-      held <= held_if_busy;
-      ar_ready <= ~held_if_busy;
+      held <= held_next;
+      ar_ready <= ~held_next;
     end
   end
 
@@ -113,32 +126,65 @@ module pme_axi_read
     end
   end
 
-  // AR port register
-  assign port_free = !src_arvalid || src_arready;
+  // AR buffer
+  // The entry that write_ptr names is empty whenever room is high.
+  logic [LINE_ADDR_W-1:0] ar_line [2];
+  logic [5:0]             ar_id [2];
+  logic                   write_ptr;
+  logic                   ar_select;
+  logic                   ar_full;
+  logic                   pop;
+  logic                   valid_next;
+  logic                   full_next;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      src_arvalid <= 1'b0;
-      last_lane <= '0;
-    end else if (port_free) begin
-      src_arvalid <= grant_any;
-      last_lane <= grant_lane;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (port_free && grant_lane == 2'(lane)) begin
-        ar_line <= held_addr[lane];
-        src_arid <= {2'(lane), held_lock[lane]};
+    for (int entry = 0; entry < 2; entry++) begin
+      if (push && write_ptr == 1'(entry)) begin
+        ar_line[entry] <= grant_line;
+        ar_id[entry] <= {grant_lane, grant_lock};
       end
     end
   end
 
-  assign src_araddr = {ar_line, 6'b000000};
+  assign src_araddr = {ar_line[ar_select], 6'b000000};
+  assign src_arid = ar_id[ar_select];
   assign src_arlen = 8'd0;
   assign src_arsize = 3'd6;
   assign src_arburst = 2'd1;
+
+  assign pop = src_arvalid && src_arready;
+
+  always_comb begin
+    valid_next = src_arvalid;
+    full_next = ar_full;
+    if (push && !pop) begin
+      valid_next = 1'b1;
+      full_next = src_arvalid;
+    end
+    if (pop && !push) begin
+      valid_next = ar_full;
+      full_next = 1'b0;
+    end
+  end
+
+  // room is the arbiter's own copy of !ar_full, set from the next occupancy.
+  // A push and a pop in one cycle keep the buffer at one entry, so the port
+  // takes a read every cycle while src_arready is high.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= 1'b0;
+      ar_select <= 1'b0;
+      src_arvalid <= 1'b0;
+      ar_full <= 1'b0;
+      room <= 1'b0;
+    end else begin
+      write_ptr <= write_ptr ^ push;
+      ar_select <= ar_select ^ pop;
+      src_arvalid <= valid_next;
+      ar_full <= full_next;
+      room <= !full_next;
+    end
+  end
 
   // R port FIFO
   logic              head_valid;
@@ -235,9 +281,22 @@ module pme_axi_read
   always_ff @(posedge clk) begin
     reset_applied <= reset_applied || rst;
     if (reset_applied && !rst) begin
+      push_has_room: assert (!(push && ar_full));
       fifo_room: assert (!(taken && second_valid));
     end
   end
+
+  // AXI4: a valid is raised without waiting for ready, and stays high with its
+  // payload until the handshake
+  ar_offered : assert property (
+    @(posedge clk) disable iff (rst || !reset_applied)
+    push |=> src_arvalid
+  );
+
+  ar_held : assert property (
+    @(posedge clk) disable iff (rst || !reset_applied)
+    src_arvalid && !src_arready |=> src_arvalid && $stable(src_araddr) && $stable(src_arid)
+  );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_credit_check
     always_ff @(posedge clk) begin
