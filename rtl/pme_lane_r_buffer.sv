@@ -1,4 +1,8 @@
-// Read beats waiting for their merge
+// Read beats waiting for their merge. Beats are decided in arrival order and
+// leave with their copy writes, which read them at the head. The data entry
+// at write_ptr captures the read bus in every cycle while the buffer is not
+// full, and a beat is kept by moving write_ptr past it, so the data enables
+// come from registers and the data needs no reset.
 module pme_lane_r_buffer
   import pme_pkg::*;
 (
@@ -47,16 +51,49 @@ module pme_lane_r_buffer
     return ptr + 1'b1;
   endfunction
 
-  // beat storage
+  // The entry at write_ptr holds no beat unless the buffer is full, and then
+  // write_ptr is on the head, so a full buffer captures nothing. The decode
+  // of the next pointer and count is registered, so that each entry's 512
+  // enables start at a flop.
+  function automatic logic [R_BUFFER-1:0] free_entry(input logic [PTR_W-1:0]   ptr,
+                                                     input logic [COUNT_W-1:0] count);
+    for (int i = 0; i < R_BUFFER; i++) begin
+      free_entry[i] = count != COUNT_W'(R_BUFFER) && ptr == PTR_W'(i);
+    end
+  endfunction
+
+  logic [PTR_W-1:0]    write_ptr_next;
+  logic [COUNT_W-1:0]  held_next;
+  logic [R_BUFFER-1:0] capture;
+
+  assign write_ptr_next = r_valid ? next_ptr(write_ptr) : write_ptr;
+  assign held_next = held + COUNT_W'(r_valid) - COUNT_W'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture <= free_entry('0, '0);
+    end else begin
+      capture <= free_entry(write_ptr_next, held_next);
+    end
+  end
+
+  // beat data
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < R_BUFFER; i++) begin
+      if (capture[i]) begin
+        data_q[i] <= r_data;
+      end
+    end
+  end
+
+  // beat fields
   always_ff @(posedge clk) begin
     for (int i = 0; i < R_BUFFER; i++) begin
       if (rst) begin
-        data_q[i] <= '0;
         slot_q[i] <= '0;
         line_q[i] <= '0;
         resp_q[i] <= '0;
       end else if (r_valid && write_ptr == PTR_W'(i)) begin
-        data_q[i] <= r_data;
         slot_q[i] <= r_slot;
         line_q[i] <= r_line;
         resp_q[i] <= r_resp;
@@ -74,16 +111,14 @@ module pme_lane_r_buffer
       pending <= '0;
       r_credit <= 1'b0;
     end else begin
-      if (r_valid) begin
-        write_ptr <= next_ptr(write_ptr);
-      end
+      write_ptr <= write_ptr_next;
       if (take) begin
         pend_ptr <= next_ptr(pend_ptr);
       end
       if (pop) begin
         head_ptr <= next_ptr(head_ptr);
       end
-      held <= held + COUNT_W'(r_valid) - COUNT_W'(pop);
+      held <= held_next;
       pending <= pending + COUNT_W'(r_valid) - COUNT_W'(take);
       r_credit <= pop;
     end
@@ -110,14 +145,30 @@ module pme_lane_r_buffer
   assign pend_valid = (pending != '0);
   assign busy = (held != '0);
 
-  // Checks from the first reset on. Only they read the flag, so synthesis
-  // drops it.
-  logic reset_applied = 1'b0;
+  // Checks from the first reset on. Only they read the flag and the entries'
+  // beat marks, so synthesis drops both.
+  logic                reset_applied = 1'b0;
+  logic [R_BUFFER-1:0] holds_beat;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < R_BUFFER; i++) begin
+      if (rst) begin
+        holds_beat[i] <= 1'b0;
+      end else if (r_valid && write_ptr == PTR_W'(i)) begin
+        holds_beat[i] <= 1'b1;
+      end else if (pop && head_ptr == PTR_W'(i)) begin
+        holds_beat[i] <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     reset_applied <= reset_applied || rst;
     if (reset_applied && !rst) begin
       beat_has_credit: assert (!(r_valid && held == COUNT_W'(R_BUFFER)));
+      head_holds_beat: assert (!pop || holds_beat[head_ptr]);
+      capture_decoded: assert (capture == free_entry(write_ptr, held));
+      capture_spares_beats: assert ((capture & holds_beat) == '0);
     end
   end
 
