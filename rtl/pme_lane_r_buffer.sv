@@ -2,7 +2,7 @@
 // leave with their copy writes, which read them at the head. The data entry
 // at write_ptr captures the read bus in every cycle while the buffer is not
 // full, and a beat is kept by moving write_ptr past it, so the data enables
-// come from registers and the data needs no reset.
+// come from registers and never from the late r_valid.
 module pme_lane_r_buffer
   import pme_pkg::*;
 (
@@ -77,10 +77,13 @@ module pme_lane_r_buffer
     end
   end
 
-  // beat data
+  // Beat data. The reset stays: without it synthesis gave about one cell
+  // more for every data bit.
   always_ff @(posedge clk) begin
     for (int i = 0; i < R_BUFFER; i++) begin
-      if (capture[i]) begin
+      if (rst) begin
+        data_q[i] <= '0;
+      end else if (capture[i]) begin
         data_q[i] <= r_data;
       end
     end
