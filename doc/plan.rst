@@ -30,12 +30,13 @@ Module                     Clock               Contents
                                                gate enables, completion queue and port.
 ``pme_apb_config``         ``pclk``            APB registers, request/acknowledge crossings
                                                into and out of ``clk_core``.
-``pme_axi_read``           shared gate         AR arbiter over the lanes, R port registers,
-                                               per-lane R credits, head of the read bus.
+``pme_axi_read``           shared gate         AR arbiter over the lanes, two-entry AR buffer,
+                                               R port registers, per-lane R credits, head of
+                                               the read bus.
 ``pme_read_bus_stage``     shared gate         One register stage of the read bus per lane.
 ``pme_write_chain_stage``  shared gate         One two-entry stage of the write chain per lane.
-``pme_axi_write``          shared gate         Tail of the write chain, AW, W and B port
-                                               registers, B return to the lanes.
+``pme_axi_write``          shared gate         Tail of the write chain, two-entry AW and W
+                                               buffers, B port register, B return to the lanes.
 ``pme_lane``               lane gate           Eight slots, line walker, lock table, line-update
                                                stage, state table, combining bank, merge,
                                                merge-back.
@@ -288,7 +289,7 @@ Lock-table reach
 A lane issues one read every five cycles and holds a lock entry from issue
 until the returning beat reaches the lane. Sixteen entries therefore
 cover a round trip of 80 cycles. The block's own stages on that path (AR
-skid and port register, R port register and FIFO, the read bus stages and
+holding register and AR buffer, R port register and FIFO, the read bus stages and
 the lane's R buffer and lookup) take about eight cycles, so full rate holds
 up to about 72 cycles of memory read latency. Beyond that the rate falls in
 proportion (the ``latency`` run shows it at 120 cycles).
@@ -688,6 +689,120 @@ lane 0's tag RAM, where the signal layers are fullest: finer M8 and M9 with
 M7 straps every 5.4 um read 1.67% and 2.02% (run r22), and with wider macro
 straps as well 1.88% and 1.80% with 179 router faults (run r20). The grid
 above stays.
+
+Speed grade 1.15 GHz
+--------------------
+
+The speed grade is one layout closed with ``clk_core`` at 869.6 ps and
+signed off at both clocks, on the outline, pin plan and lane floorplan of
+release 1.2. Port budgets keep their absolute delays, so a port path loses
+the whole 82.4 ps of the shorter period. The functional behaviour is
+release 1.2's.
+
+Timing plan
+~~~~~~~~~~~
+
+Release 1.2's routed database timed at 869.6 ps (run r95) fails at 616
+endpoints, worst -75.6 ps. Every failing endpoint falls in one of the
+classes below. The fix of each class goes to its cause.
+
+=====================================  =======  ======  ===================================================
+Class (worst endpoint)                 Failing  Worst   Cause and fix
+=====================================  =======  ======  ===================================================
+``dst_wready`` into the W port         557      -75.6   The port's ready enabled the 577 W port
+registers and the chain's last stage                    registers, spread over 246 um, and through
+                                                        ``chain_ready`` the chain's last stage and
+                                                        ``dst_awvalid`` in the same cycle. RTL: two-entry
+                                                        AW and W buffers whose enables and
+                                                        ``chain_ready`` come from registers.
+Lane 0's ``r_valid`` into its R        36       -74.2   Each 512-bit entry's enable decoded the late
+buffer data                                             valid and merged it with the data reset. RTL: the
+                                                        free entry captures the bus under a registered
+                                                        enable.
+Slot state into the completion         12       -55.1   Find-first over 24 slots and the record mux in
+record                                                  one cycle. Met by repair in the new layout
+                                                        (+77.2 ps in run r96), so left as it is.
+``rst_core_n`` into lane 2's read      1        -12.6   The reset's path through the synchronizer's
+stage                                                   clear arc and its tree. Repair in the tree step,
+                                                        with the reset pins' branches below.
+``src_arready`` into the AR port       10       -3.3    The AR port registers stood 150 um from their
+registers                                               pins. RTL: a two-entry AR buffer, as on the
+                                                        write side.
+Macro outputs, macro inputs, outputs   0        +12.7   No change. Vt by repair where short.
+=====================================  =======  ======  ===================================================
+
+Write back end
+~~~~~~~~~~~~~~
+
+A write leaves the chain into a two-entry AW buffer (line, lane) and a
+two-entry W buffer (data, strobes) at once, into the entry that a shared
+write pointer names. Each buffer drives its port from the head entry
+through a 2:1 multiplexer whose select flips on that port's handshake, and
+the W select is kept in nine copies, one for each 64 data bits and one for
+the strobes, so that no copy drives more than 64 inputs along the row of W
+pins. ``dst_awvalid``, ``dst_wvalid`` and ``chain_ready`` are registers set
+from the next occupancy, so ``dst_wready`` and ``dst_awready`` reach only
+those, the selects and two full flags, and the chain never sees a port
+input within the cycle. A write still reaches the port in the cycle after
+it leaves the last chain stage. The chain learns of freed room one cycle
+after the handshake that freed it, and the second entry covers that cycle,
+so with both readies high the port takes a write every cycle (a push and a
+handshake in one cycle keep each buffer at one entry). After the port has
+been held off both entries are full; the first handshake frees one, and the
+writes then leave in consecutive cycles. AW and W complete their handshakes
+independently and may drift apart by up to two writes. The chain stops
+while either buffer is full.
+
+Read front end
+~~~~~~~~~~~~~~
+
+Each lane's read request is caught in a holding register, and the
+round-robin arbiter moves one held request a cycle into a two-entry AR
+buffer (line address, ARID) at the west edge while the buffer's room
+register is high. Room is set from the next occupancy, so the arbiter never
+sees ``src_arready`` within the cycle. The port is driven from the head
+entry through a 2:1 multiplexer whose select flips on the handshake, and
+``src_arvalid`` is a register, so ``src_arready`` reaches four registers
+(select, full flag, valid and room). A read taken from a lane in cycle t is
+offered from cycle t+2, as with the single port register before, so the
+start latency and the lock-table reach are unchanged. With ``src_arready``
+high the port takes a read every cycle, against 0.6 needed at three lanes.
+While ``src_arready`` is low the buffer holds two reads and each lane one
+more.
+
+R buffer
+~~~~~~~~
+
+The data entry at the write pointer captures the read bus in every cycle
+while the buffer is not full, and a beat is kept by moving the pointer past
+it, so a beat is still committed in the cycle in which it arrives. Each
+entry's enable is a register loaded with the decode of the next pointer and
+count. A full buffer has its write pointer on the head and captures
+nothing. The data keeps its reset, since without it synthesis gave about one
+cell more for every data bit.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to RVT first, and the repairs after placement, after the
+tree and after routing take LVT and then SLVT only on paths that miss.
+Clock cells (trunk, gates and subtrees) are SLVT so that they track across
+corners, and the repair stage after routing swaps data cells within one
+footprint and never a clock cell. With the fixes above no path class needs
+a Vt plan of its own: the last short class, ``src_arready`` at -3.3 ps, is
+fixed in the RTL because its repair was already SLVT on every cell (run
+r96, +1.3 ps). Run r96 had 8.6% SLVT cells, against the limit of 32%.
+
+Clock budget at 869.6 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion, skew and gate-arrival limits do not depend on the period,
+so the clock budget of the Clocks section stands. What the shorter period
+changes is the gate enables' path: launched at leaf latency and captured
+at gate latency, each loses about 240 ps, which leaves about 600 ps of the
+869.6 ps period to cross up to half the die. Every gate enable had more
+than 100 ps of slack at 869.6 ps on release 1.2's layout (run r95), so the
+subtree budget is kept.
 
 Release 1.2 ECO
 ---------------
