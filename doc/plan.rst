@@ -635,8 +635,7 @@ Power grid
 
 Signals use M1 to M7. The grid has M1 and M2 rails, M5 straps over the
 macros to reach their M4 supply pins, via ladders down from M8 with M7
-straps every 10.8 um, and an M8 and
-M9 mesh. The chip's bump array is assumed to feed each rail through 16 um
+straps every 5.4 um, and an M8 and M9 mesh. The chip's bump array is assumed to feed each rail through 16 um
 pads on a 40 um pitch, given to sign-off as power sources. At the typical
 corner's 0.70 V, the 2% limit allows 14 mV of static drop on each rail.
 
@@ -780,6 +779,33 @@ entry's enable is a register loaded with the decode of the next pointer and
 count. A full buffer has its write pointer on the head and captures
 nothing. The data keeps its reset, since without it synthesis gave about one
 cell more for every data bit.
+
+Power grid at 1.15 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The power rises with the clock by about 9%. On release 1.2's grid the
+floorplan estimate at 1.15 GHz read 2.36% on VSS and 2.18% on VDD, and
+sign-off's ir check on run r96's routed layout 2.17% and 2.04%, both over
+the limit. The worst points lie at macro supply pins (lane 0's regfiles and
+lane 2's byte-valid RAM). Solving the estimate's grid again and reading each
+layer at the worst regfile showed where the drop lies: 16.5 mV at its M4
+pins, 15.9 on the macro's M5 straps, 11.3 on the M6 straps over it, and only
+4.6 and 3.7 mV on the M7 and M8 straps beside it. The pin rows at either
+end of a macro reach the first M6 strap only along the macro's M5 straps,
+up to 5.3 um in from its edge, and the current then runs along the narrow
+M6 straps to an M7 strap of its net, which at a pitch of 10.8 um was up to
+5 um away. The macro straps are therefore 0.312 um wide (0.12 before), and
+the M7 straps 0.288 um wide every 5.4 um (0.544 um every 10.8 um), which
+takes about as much of M7 as before. The estimate at 1.15 GHz then reads
+1.73% on VSS at the foot of lane 0's first stack (15.50, 24.96 um) and
+1.40% on VDD, and 1.58% and 1.28% at 1.05 GHz (run r98). Of the 12.1 mV at
+the worst VSS point, 7.7 mV is background, because the south band has no
+VSS bump row below y = 41 um and the M8 and M9 mesh is as dense as its
+rules allow. Global routing after placement overflows about as much as
+with the old grid (4,215 to 4,577 tracks over six routes against 4,105 to
+4,795 over nine), nearly all of it on M6. Run r20's wider macro straps had
+cost router faults beside lane 0's tag RAM, so the first routed layout of
+this grid is the test.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
