@@ -23,9 +23,10 @@ Clocks and resets
 ======================  =========  ===========================================
 Port                    Direction  Description
 ======================  =========  ===========================================
-``clk_core``            in         Core clock, 1.05 GHz (0.952 ns). In scan
-                                   shift mode it carries the 100 MHz scan
-                                   clock.
+``clk_core``            in         Core clock, 1.05 GHz (0.952 ns), or
+                                   1.15 GHz (869.6 ps) in the speed grade.
+                                   In scan shift mode it carries the
+                                   100 MHz scan clock.
 ``rst_core_n``          in         Core reset, active low. Asserted and
                                    released synchronously to ``clk_core``,
                                    and synchronized again inside the block.
@@ -222,7 +223,8 @@ has already been decided goes to the destination in a later merge-back write
 of that line, whose strobes are exactly the bytes that host writes set since
 the last write of that line. AW and W of one write are independent
 handshakes, and the engine may offer the AW before, with or after its W
-beat. Writes of one lane share one AWID, so the tier controller must
+beat. One handshake may run up to two writes ahead of the other, and the
+engine offers no further write while either is two ahead. Writes of one lane share one AWID, so the tier controller must
 complete them in order. A copy write always precedes the merge-backs of its
 line.
 
@@ -302,7 +304,10 @@ Throughput
 Each lane issues at most one source read every five cycles and sustains that
 rate while reads return within 72 cycles and the write port is ready. At
 four lanes that is 0.8 lines a cycle in each direction (53.8 GB/s at
-1.05 GHz).
+1.05 GHz, 58.9 GB/s at 1.15 GHz). Every figure in this specification is
+in ``clk_core`` cycles and holds at both clocks. The read latency that the
+lock table covers, 72 cycles, is 68.6 ns at 1.05 GHz and 62.6 ns at
+1.15 GHz.
 
 Host writes that hit a lane take priority over its copy traffic, but they
 cannot stop it. While the host writes in every cycle to lines of one lane,

@@ -291,8 +291,13 @@ until the returning beat reaches the lane. Sixteen entries therefore
 cover a round trip of 80 cycles. The block's own stages on that path (AR
 holding register and AR buffer, R port register and FIFO, the read bus stages and
 the lane's R buffer and lookup) take about eight cycles, so full rate holds
-up to about 72 cycles of memory read latency. Beyond that the rate falls in
-proportion (the ``latency`` run shows it at 120 cycles).
+up to about 72 cycles of memory read latency, 68.6 ns at 1.05 GHz and
+62.6 ns at 1.15 GHz. Beyond that the rate falls in proportion (the
+``latency`` run shows it at 120 cycles). A memory that answers in 65 ns
+keeps full rate at 1.05 GHz but takes 75 cycles at 1.15 GHz, where a lane
+then moves 16 lines in 83 cycles (193 lines per thousand cycles). The
+throughput goal is stated in cycles, so the speed grade keeps it while the
+memory answers within 62.6 ns.
 
 Floorplan
 ---------
@@ -825,10 +830,12 @@ Clock budget at 869.6 ps
 The insertion, skew and gate-arrival limits do not depend on the period,
 so the clock budget of the Clocks section stands. What the shorter period
 changes is the gate enables' path: launched at leaf latency and captured
-at gate latency, each loses about 240 ps, which leaves about 600 ps of the
-869.6 ps period to cross up to half the die. Every gate enable had more
-than 100 ps of slack at 869.6 ps on release 1.2's layout (run r95), so the
-subtree budget is kept.
+at gate latency, each loses the gated subtree and the gate, 264.5 ps on
+run r87's tree and 307.2 ps if the latest register stood at the 380 ps
+limit with the trunk unchanged. That leaves 532 ps of the 869.6 ps period,
+before the gate's setup, to cross up to half the die. On the speed grade's
+own tree (run r97) the four gate enables have 132.5 to 218.1 ps of slack at
+SS, so the subtree budget is kept.
 
 Release 1.2 ECO
 ---------------
