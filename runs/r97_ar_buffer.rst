@@ -13,8 +13,7 @@ Setup, func, SS at 869.6 ps    +1.29 ps      +4.07 ps
 Hold, FF                       -2.27 ps      -0.20 ps (1 end)
 Slew                           passed        2 pins over (0.342 ns)
 Router violations              0             0
-Synthesized cells              83,192 at     83,192
-                               the same RTL
+Synthesized cells              82,869        83,192
 =============================  ============  ============
 
 ``src_arready`` now reaches four registers, and its worst path has
