@@ -53,10 +53,13 @@ endif
 
 # Routing. The _trunk variants hold the clock nets that reach no register
 # or macro clock pin to CLOCK_LAYERS, in the tree step and in global routing.
+# The chains from the reset pins to their port gates keep to
+# RESET_TRUNK_LAYERS from the tree step on.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export CLOCK_LAYERS = M6-M7
+export RESET_TRUNK_LAYERS = M6-M7
 
 # Clock tree: our own trunk to the regional gates, the tree builder below
 # them, then the constraints read again with the tree's latencies and setup

@@ -32,9 +32,46 @@ proc eco_report { stage } {
   report_worst_slack -min -digits 1
   report_check_types -max_slew -max_capacitance -violators
 }
-eco_report before
 
 set block [ord::get_db_block]
+
+# Hold at the macros' inputs is aimed macro_hold_margin ps past the
+# constraints, by a larger hold uncertainty at the macros' clock pins. On
+# the grade's first layout this extraction read the macro input ends 2.2 ps
+# better than sign-off's on average and up to 4.7 ps, and the register ends
+# 0.5 ps worse on average, so that repair left the worst macro input at
+# +0.5 ps where sign-off found -1.9 ps at FF. The pin's uncertainty takes
+# the place of the clock's, which is read off one macro input first.
+set macro_hold_margin 6.0
+set macro_clock_pins {}
+set macro_data_pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    if { [[$iterm getNet] getSigType] eq "CLOCK" } {
+      lappend macro_clock_pins [sta::db_to_sta_pin $iterm]
+    } else {
+      lappend macro_data_pins [sta::db_to_sta_pin $iterm]
+    }
+  }
+}
+set probe [lindex [find_timing_paths -path_delay min -to $macro_data_pins] 0]
+if { [llength $macro_clock_pins] == 0 || $probe eq "" } {
+  error "eco: no macro input with a hold check"
+}
+set probe_pin [$probe pin]
+set probe_slack [get_property $probe_pin slack_min]
+set_clock_uncertainty -hold 0 $macro_clock_pins
+set hold_uncertainty [expr { [get_property $probe_pin slack_min] - $probe_slack }]
+set_clock_uncertainty -hold [expr { $hold_uncertainty + $macro_hold_margin }] $macro_clock_pins
+puts [format "eco: hold at %d macro clock pins aimed %.1f ps past the clock's uncertainty of %.1f ps" \
+  [llength $macro_clock_pins] $macro_hold_margin $hold_uncertainty]
+eco_report before
 
 # Data cells move between threshold voltages of one footprint, so that no
 # cell moves and no wire changes. Clock cells keep theirs: the trunk, the

@@ -33,24 +33,39 @@ if { [info exists ::env(TRUNK_SHIFT)] && $::env(TRUNK_SHIFT) ne "" } {
   puts "global_route: [llength $trunk] trunk cells moved by [expr { $shift / double([$block getDbUnitsPerMicron]) }] um"
 }
 
+# The router's bound on a net's length is not an OpenROAD command, so it
+# comes from the tool's include as ROUTE_BOUNDS_TCL.
+if { ![info exists ::env(ROUTE_BOUNDS_TCL)] || ![file readable $::env(ROUTE_BOUNDS_TCL)] } {
+  error "global_route: ROUTE_BOUNDS_TCL names no readable script"
+}
+source $::env(ROUTE_BOUNDS_TCL)
+set block [ord::get_db_block]
+
+# Bound of 5% plus 4 um over the half perimeter of a net's cells
+proc length_bound { net } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  }
+  set half_perimeter [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  return [expr { 1.05 * $half_perimeter + 4.0 }]
+}
+
 # Clock layers of the _trunk variants and of the spines below every gate, as
 # in the tree step (clock_trunk.tcl)
 if { ([info exists ::env(FLOORPLAN)] && [string match *_trunk $::env(FLOORPLAN)])
   || ([info exists ::env(CLOCK_SPINES)] && $::env(CLOCK_SPINES) ne "") } {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-  # Trunk nets go first, within the clock layers, and at most 5% plus 4 um
-  # over the half perimeter of their pins. Without a bound the lane 0 arm
-  # was globally routed round the crowded M6 band at the branch point, partly
-  # on M2 and M3, and reached its gate 31 ps behind the shared one once
-  # routed (run r62). The router's bound on a net's length is not an
-  # OpenROAD command, so it comes from the tool's include as ROUTE_BOUNDS_TCL.
-  if { ![info exists ::env(ROUTE_BOUNDS_TCL)] || ![file readable $::env(ROUTE_BOUNDS_TCL)] } {
-    error "global_route: ROUTE_BOUNDS_TCL names no readable script"
-  }
-  source $::env(ROUTE_BOUNDS_TCL)
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  # Trunk nets go first, within the clock layers, and within their length
+  # bound. Without a bound the lane 0 arm was globally routed round the
+  # crowded M6 band at the branch point, partly on M2 and M3, and reached
+  # its gate 31 ps behind the shared one once routed (run r62).
   set bounded 0
   foreach net [$block getNets] {
     set name [$net getName]
@@ -58,16 +73,7 @@ if { ([info exists ::env(FLOORPLAN)] && [string match *_trunk $::env(FLOORPLAN)]
       && ![string match clk_core_*_spine $name] } {
       continue
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-    }
-    set half_perimeter [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-    set limit [expr { 1.05 * $half_perimeter + 4.0 }]
+    set limit [length_bound $net]
     bound_net_length [get_nets $name] $limit $::env(CLOCK_LAYERS)
     puts [format "global_route: %-24s at most %6.1f um" $name $limit]
     incr bounded
@@ -76,3 +82,18 @@ if { ([info exists ::env(FLOORPLAN)] && [string match *_trunk $::env(FLOORPLAN)]
     error "global_route: no trunk nets found"
   }
 }
+
+# The chains from the reset pins to their port gates go first too, within
+# their layers and length bounds. With their layers alone, 8 of their 28
+# nets were routed 17% to 110% longer than their pins' half perimeter, on
+# the west and east runs, and rst_core_n reached src_rready 72 ps later
+# once routed than in the tree step's estimate.
+source [file join [file dirname [info script]] reset_pins.tcl]
+set bounded 0
+foreach bterm [reset_ports] {
+  foreach net [reset_gate_nets $bterm] {
+    bound_net_length [get_nets [$net getName]] [length_bound $net] $::env(RESET_TRUNK_LAYERS)
+    incr bounded
+  }
+}
+puts "global_route: $bounded nets of the reset pins' chains bounded"

@@ -447,14 +447,29 @@ set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 estimate_parasitics -placement
 
-# Reset pins' clear pins on a branch of their own
+# Reset pins' clear pins on a branch of their own, and their port gates at
+# the output pins on chains of inverters. The chains keep to the upper
+# layers, which the router's own command gives them, and the nets that
+# repair puts behind them take those layers over.
 source [file join [file dirname [info script]] reset_pins.tcl]
-foreach bterm [reset_ports] {
+if { ![info exists ::env(ROUTE_BOUNDS_TCL)] || ![file readable $::env(ROUTE_BOUNDS_TCL)] } {
+  error "post_cts: ROUTE_BOUNDS_TCL names no readable script"
+}
+source $::env(ROUTE_BOUNDS_TCL)
+set reset_ports [reset_ports]
+foreach bterm $reset_ports {
   reset_branch $bterm $port_cell
+  set trunk_nets [reset_trunk $bterm 60 70]
+  bound_net_layers [lmap net $trunk_nets { get_nets [$net getName] }] $::env(RESET_TRUNK_LAYERS)
+}
+estimate_parasitics -placement
+foreach bterm $reset_ports {
+  reset_size_trunk $bterm 60
 }
 
 # Setup at the slow corner and hold at the fast one. The nets to the reset
-# pins' port gates are held from hold repair on, and the repair stage after
+# pins' port gates are held from hold repair on, since global routing's
+# repair takes setup and hold in one call, and the repair stage after
 # routing releases them for its other repairs.
 set cells_before [llength [$block getInsts]]
 repair_timing_helper -setup
