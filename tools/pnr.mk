@@ -58,10 +58,11 @@ export ROUTE_BOUNDS_TCL = $(abspath tools/route_bounds.tcl)
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) flow/config.mk flow/outline.tcl flow/floorplan.tcl \
 	flow/lane_columns.tcl flow/pins.tcl flow/scan_swap.tcl flow/taps.tcl flow/pdn.tcl flow/unit_regions.tcl flow/bumps.tcl
 PLACE_INPUTS = flow/config.mk $(wildcard flow/scan_stitch.tcl flow/lane_release.tcl)
-CTS_INPUTS = flow/config.mk $(wildcard flow/clock_trunk.tcl flow/post_cts.tcl) $(wildcard constraints/*.sdc)
-GRT_INPUTS = flow/config.mk $(wildcard flow/global_route.tcl) tools/route_bounds.tcl
+CTS_INPUTS = flow/config.mk $(wildcard flow/clock_trunk.tcl flow/post_cts.tcl flow/reset_pins.tcl) tools/route_bounds.tcl \
+	$(wildcard constraints/*.sdc)
+GRT_INPUTS = flow/config.mk $(wildcard flow/global_route.tcl flow/reset_pins.tcl) tools/route_bounds.tcl
 DRT_INPUTS = flow/config.mk $(wildcard flow/detail_route.tcl)
-ECO_INPUTS = flow/config.mk flow/eco.tcl flow/extract.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
+ECO_INPUTS = flow/config.mk flow/eco.tcl flow/extract.tcl flow/reset_pins.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
 FINAL_INPUTS = flow/config.mk $(wildcard flow/final_rc.tcl)
 
 .PHONY: floorplan place cts grt drt route final ir-floorplan ir-final check-floorplan check-floorplan-case place-report pictures \

@@ -8,3 +8,8 @@ proc bound_net_length { nets limit { layers "" } } {
     set_net_routing -layers $layers -max_length [format %.1f $limit] $nets
   }
 }
+
+# Layers alone, which the placement estimates, the routers and repair keep to
+proc bound_net_layers { nets layers } {
+  set_net_routing -layers $layers $nets
+}
