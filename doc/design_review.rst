@@ -635,3 +635,88 @@ fix is in the RTL and the tests named in rows P1 and E1 run on it directly.
 ``make eco-release-race-case`` and ``make eco-bench-case`` became ``make
 release-race-scheduler-case`` and ``make bench-completion-case``, which run
 on a copy of the RTL with release 1.1's scheduler put back.
+
+Review of the speed grade
+-------------------------
+
+The plan's section on the 1.15 GHz speed grade (the AW, W and AR buffers,
+the R buffer's capture enable, the Vt plan and the gate enables' budget)
+was reviewed against the requirements by a reviewer who saw only the
+requirements, the interface specification and the plan. The reviewer
+worked cycle by cycle through the W port with ``dst_wready`` toggling every
+cycle and held low for 300 cycles, each reset alone in the middle of a W
+burst and of an AR burst, the two fixed latencies, the lock-table reach, and
+a full combining bank with the write port held and then released. The new
+buffers held in every case: no write or read was lost, repeated or
+reordered, payloads stayed still while waiting, both ports dropped their
+valids in the reset cycle, nothing on H0 to H6 or on the read bus moved,
+and the full bank drained without a dependency cycle. The findings lay
+elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Work per cycle is unchanged, so the power rises by 952.4/869.6 and
+       the VSS drop of 1.90% becomes about 2.07% at 1.15 GHz, while the
+       plan kept the grid and gave no drop at the new clock.
+     - serious
+     - The grid was reworked where the drop lay: wider macro M5 straps and
+       M7 straps every 5.4 um (plan, Power grid at 1.15 GHz).
+     - sign-off's ir check at 1.15 GHz: 2.04% and 2.17% on the old grid
+       (run r96), 1.87% and 1.88% on the new one (run r99)
+   * - G2
+     - Every ``dst_aw*``, ``dst_w*`` and ``src_ar*`` output now passes a
+       2:1 multiplexer and its select's fan-out, with no budget given. At
+       1.15 GHz 122 to 163 ps are left after the launch clock for both.
+     - serious
+     - The W select is kept in nine copies of at most 64 loads. The
+       outputs were measured on the routed layouts.
+     - sign-off's slack check at 869.6 ps: outputs at +48.1 ps or more
+       (run r97), every endpoint met (run r99)
+   * - G3
+     - The gate enables' loss was given as about 240 ps, where the plan's
+       own figures give 264.5 ps, and 307.2 ps with the latest register at
+       the insertion limit.
+     - minor
+     - The plan gives the loss at the limits (532 ps left) and the slack
+       on the grade's own tree.
+     - run r97: 132.5 to 218.1 ps of slack at the four gate enables
+   * - G4
+     - The lock table's reach is 72 cycles, which is 62.6 ns at 1.15 GHz
+       against 68.6 ns at 1.05 GHz. A memory that answers in 65 ns keeps
+       full rate at one clock and not at the other (193 lines per
+       thousand cycles).
+     - minor
+     - The specification and plan give the reach in ns at both clocks. The
+       throughput goal is in cycles and holds at both, so the entries stay
+       sixteen.
+     - documents only; the bench's memory answers in 40 to 60 cycles
+   * - G5
+     - The interface specification named only 1.05 GHz, and the AW and W
+       drift of up to two writes stood only in the plan.
+     - minor
+     - The specification gives both clocks and the drift bound.
+     - ``make axi-write`` (drift and order with random readies)
+   * - G6
+     - 1/1.15 GHz is 869.57 ps, so a grade at 869.6 ps is 0.035 ps loose.
+     - minor
+     - None: the speed grade's limits define the period as 869.6 ps, and
+       0.035 ps lies below every reported figure.
+     - none
+
+A unit test of the write chain stage, written from the plan for a surviving
+mutant, also found that the stage's share rule ("the lane wins once after
+every LANE_INDEX writes from the west", roughly equal shares of a saturated
+chain) holds only while both sources wait with the stage full. With the
+east always ready, a waiting lane wins at once after any west write, so a
+saturated chain of three stages gave lanes 0, 1 and 2 25%, 25% and 50% of
+3,000 cycles. The workload does not saturate the chain (0.6 writes a cycle
+at three lanes against one), and the design is unchanged. The strict check
+stays in as ``make write-chain-share``, which fails and is run by hand.
