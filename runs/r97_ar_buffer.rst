@@ -1,7 +1,7 @@
 r97: AR buffer and R buffer capture enable
 ==========================================
 
-``make final`` at commit 3dced88's RTL (the AR buffer at the source read
+``make final`` at commit 5e63e54 (the AR buffer at the source read
 port, the R buffer's data captured under a registered enable), grid and
 flow as in run r96, then ``signoff run signoff/occlusion_pme_1150mhz.toml
 --only slack,electrical``.
