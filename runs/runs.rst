@@ -711,3 +711,48 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - as r93
      - ``r94_release_1_2.rst``
 
+   * - r95 release 1.2's database timed at 869.6 ps
+     - timing only (sign-off's SS extraction)
+     - -75.6
+     - -21,931
+     - not read
+     - as r87
+     - as r93
+     - as r93
+     - ``r95_timing_plan_1150.rst``
+   * - r96 first layout at 1.15 GHz, W port buffers (eb155d6)
+     - detailed route, repair stage; sign-off's slack and ir
+     - +1.3
+     - 0
+     - -2.3
+     - 8,767 after the tree's repair (adjusted capacity)
+     - 0
+     - not read
+     - ``r96_first_layout_1150.rst``
+   * - r97 AR buffer and R buffer capture enable (5e63e54)
+     - detailed route, repair stage; sign-off's slack and electrical
+     - +4.1
+     - 0
+     - -0.2
+     - not read
+     - 0
+     - not read
+     - ``r97_ar_buffer.rst``
+   * - r98 grid at 1.15 GHz (floorplan estimates, cd699dd)
+     - floorplan, placement, global route
+     - not judged
+     - not judged
+     - not judged
+     - 4,215 to 4,577 after placement (old grid 4,105 to 4,795)
+     - not routed
+     - not read
+     - ``r98_grid_1150.rst``
+   * - r99 reinforced grid routed (d942490)
+     - detailed route; sign-off's slack, electrical, ir, drc, routing
+     - +16.9
+     - 0
+     - +1.7
+     - not read
+     - 0, DRC pass
+     - not read
+     - ``r99_grid_routed.rst``
