@@ -335,16 +335,16 @@ proc reset_trunk { bterm step cluster_span } {
     }
     set queue $next
   }
+  # A load that sees the pin inverted (synthesis may gate a valid with a NOR
+  # of the inverted pin) keeps that parity on a chain of its own.
   set loads {}
   foreach leaf $leaves {
     lassign $leaf iterm parity
     if { [reset_is_clear $iterm] } {
       error "reset_pins: [[$iterm getInst] getName] is a clear pin behind the input buffer of $name"
     }
-    if { $parity } {
-      error "reset_pins: [[$iterm getInst] getName] sees $name inverted"
-    }
     lappend loads $iterm
+    set load_parity($iterm) $parity
   }
   if { [llength $loads] == 0 } {
     return {}
@@ -398,21 +398,21 @@ proc reset_trunk { bterm step cluster_span } {
     reset_swap $input_cell INVx8_ASAP7_75t_SL
   }
 
-  # clusters of loads, each around its first load
+  # clusters of loads of one parity, each around its first load
   set clusters {}
   foreach iterm $loads {
     lassign [reset_centre [$iterm getInst]] x y
     set joined 0
     for { set index 0 } { $index < [llength $clusters] } { incr index } {
-      lassign [lindex $clusters $index] cx cy members
-      if { abs($x - $cx) + abs($y - $cy) <= $cluster_span * $dbu } {
+      lassign [lindex $clusters $index] cx cy members parity
+      if { $parity == $load_parity($iterm) && abs($x - $cx) + abs($y - $cy) <= $cluster_span * $dbu } {
         lset clusters $index 2 [concat $members [list $iterm]]
         set joined 1
         break
       }
     }
     if { !$joined } {
-      lappend clusters [list $x $y [list $iterm]]
+      lappend clusters [list $x $y [list $iterm] $load_parity($iterm)]
     }
   }
 
@@ -425,7 +425,7 @@ proc reset_trunk { bterm step cluster_span } {
   set count 0
   set chain 0
   foreach cluster $clusters {
-    lassign $cluster - - members
+    lassign $cluster - - members parity
     set sx 0
     set sy 0
     foreach iterm $members {
@@ -438,7 +438,13 @@ proc reset_trunk { bterm step cluster_span } {
     set rise [expr { $end_y - $start_y }]
     set run [expr { $end_x - $start_x }]
     set length [expr { abs($rise) + abs($run) }]
-    set stages [expr { max(1, 2 * int(round(($length / double($step * $dbu) - 1) / 2.0)) + 1) }]
+    # The input cell inverts, so an odd count gives the pin's own polarity
+    # and an even one its inverse.
+    if { $parity } {
+      set stages [expr { max(2, 2 * int(round($length / double($step * $dbu) / 2.0))) }]
+    } else {
+      set stages [expr { max(1, 2 * int(round(($length / double($step * $dbu) - 1) / 2.0)) + 1) }]
+    }
     set net $source
     set first [expr { $along_x ? abs($run) : abs($rise) }]
     for { set stage 0 } { $stage < $stages } { incr stage } {
