@@ -511,7 +511,13 @@ if { ([info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne "")
 # and a new wire can come out longer once routed: on run r19 one slew repair
 # left its own new buffer 59 ps over the limit under sign-off's extraction.
 # So each round is extracted again and judged on the routed wires, up to
-# three rounds.
+# five rounds (three left 3 slew misses on run r100).
+# Hold is aimed 2 ps past zero at the ends that come nearer. Sign-off's
+# extraction read a register end of the R buffer 2.7 ps worse than this
+# stage's (run r100: +0.3 ps here, -2.4 ps in sign-off), and the ends that
+# already keep 2 ps get nothing.
+set eco_hold_margin 2.0
+
 proc repair_round { } {
   global block
   set cells_before [llength [$block getInsts]]
@@ -574,7 +580,7 @@ proc repair_round { } {
   }
 
   hold_reset_nets 1
-  repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+  repair_timing -hold -hold_margin $::eco_hold_margin -hold_missed_only -skip_cell_moves
   hold_reset_nets 0
   repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_pin_swap -skip_gate_cloning
   detailed_placement
@@ -609,7 +615,7 @@ proc extract_again { } {
 }
 
 set round 0
-while { ($slews + $caps + $setup + $hold > 0 || ($round == 0 && $want_pads)) && $round < 3 } {
+while { ($slews + $caps + $setup + $hold > 0 || ($round == 0 && $want_pads)) && $round < 5 } {
   incr round
   repair_round
   extract_again

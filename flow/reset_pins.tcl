@@ -454,7 +454,7 @@ proc reset_trunk { bterm step cluster_span } {
       set x [expr { $start_x + ($run < 0 ? -$step_x : $step_x) }]
       set y [expr { $start_y + ($rise < 0 ? -$step_y : $step_y) }]
       set cell [odb::dbInst_create $block $master ${name}_trunk${chain}_${stage}]
-      set output [odb::dbNet_create $block ${name}_trunk${chain}_${stage}]
+      set output [odb::dbNet_create $block ${name}_trunk_net${chain}_${stage}]
       reset_connect [$cell findITerm A] $net
       [$cell findITerm Y] connect $output
       reset_place $cell $x $y
