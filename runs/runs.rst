@@ -756,3 +756,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0, DRC pass
      - not read
      - ``r99_grid_routed.rst``
+   * - r100 make signoff at 7cc3bc0, then 4410ae7 (stopped)
+     - tree step error, then sign-off at 1.15 GHz: netlist unreadable
+     - met (not read in full)
+     - 0
+     - -2.4
+     - not read
+     - 0 (router); DRC not run
+     - not read
+     - ``r100_signoff_attempt.rst``
