@@ -518,6 +518,25 @@ if { ([info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne "")
 # already keep 2 ps get nothing.
 set eco_hold_margin 2.0
 
+# Nets of the pins over the slew limit
+proc slew_nets { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  }
+  return [lsort -unique $nets]
+}
+
 proc repair_round { } {
   global block
   set cells_before [llength [$block getInsts]]
@@ -533,6 +552,27 @@ proc repair_round { } {
   }
   hold_reset_nets 0
   repair_design -slew_margin 0 -cap_margin 0
+
+  # A net that repair cannot bring under the slew limit was routed the long
+  # way round (run r101: a BUFx8 reaching a buffer 21 um away at 433 ps, in
+  # the channel between lane 0's stacks). Its driver takes the strongest
+  # size of its kind and its wires are routed again.
+  foreach net [slew_nets] {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set before [[$inst getMaster] getName]
+    if { ![$inst isDoNotTouch] && [regexp {^(BUF|INV)x} $before -> kind] } {
+      set strongest [expr { $kind eq "BUF" ? "BUFx16f_ASAP7_75t_SL" : "INVx13_ASAP7_75t_SL" }]
+      $inst swapMaster [[ord::get_db] findMaster $strongest]
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [$net getName] over the slew limit, [$inst getName] $before to [[$inst getMaster] getName], routed again"
+  }
 
   # Port buffers are kept from repair, so those whose wire is over the slew
   # limit are sized here
