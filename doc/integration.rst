@@ -8,23 +8,33 @@ pair, VDD and VSS, fed from bumps above the block. The chip places it from
 its LEF, times it by its Liberty models or flat from its netlist and SPEF,
 and merges its GDS.
 
-Every figure below names the run that made it. Release 1.2 is an ECO on
-release 1.1's routed database, and its views come from the ECO's layout:
-``make signoff`` at commit 251ed2a builds release 1.1's layout, applies the
-ECO and builds the views from the result (``build/eco/handoff``; run r93,
-whose release run r94 passed too). Since the fold (commit a75a9ec) the fix
-is in the RTL, and ``make signoff`` on the trunk builds the views from the
-layout that the checkout builds, which no run has made yet. The ECO changes
-eight registers' logic and the reset pins' buffering and moves no cell, so
-the pins, outline, clock tree and placement are release 1.1's. Section
-Release 1.2 gives what changed and its figures. The other figures come from
-release 1.1's build, run r87, ``make signoff`` from an empty build folder
-at commit 22d0eac, printed by ``make handoff-figures``, ``make
-trunk-summary`` and the trunk report (section Figures and their sources),
-except where they name run r93. Release 1.1 was signed off by run r87 and
-its release run r89. Sign-off found +6.8 ps of setup slack on release
-1.1's layout in the functional mode at SS and +4.3 ps of hold slack at FF
-(run r87).
+Release 2.0 is a 1.15 GHz speed grade of release 1.2: one layout, closed
+with ``clk_core`` at 869.6 ps and signed off both at that clock and at the
+specification's 1.05 GHz, so that the chip may run it at either. Its views
+come from ``make signoff`` from an empty build folder (run r101), which
+writes them from the layout that sign-off judged. Section Speed grade gives
+what changed and the figures at each clock. Every figure below names the
+run that made it. Sections that name run r87 or r93 describe release 1.1's
+or release 1.2's build and hold for release 2.0 where their text says so
+(the pin plan, outline, supplies, reset behaviour, scan and the trunk's
+structure are unchanged); release 1.1 was signed off by run r87 and its
+release run r89, release 1.2 by runs r93 and r94.
+
+Speed grade
+-----------
+
+Nothing changed at the ports: names, directions, edges, pin shapes and
+order, the outline and the port budgets are release 1.2's, and the
+behaviour that the interface specification gives is the same at both
+clocks (every figure of it is in ``clk_core`` cycles). Inside, the
+destination write port has two-entry AW and W buffers, the source read
+port a two-entry AR buffer, and the R buffer captures the read bus under a
+registered enable. The AW and W handshakes may now run up to two writes
+apart, which the interface specification states. The power grid has
+0.312 um macro straps and M7 straps every 5.4 um, and the reset pins reach
+their port gates through chains of inverters of their own.
+
+@@GRADE_TABLE@@
 
 Release 1.2
 -----------
