@@ -576,6 +576,19 @@ the clear pins' branch, or behind a port gate where that gate's own output
 needs it, and the repair stage's threshold-voltage swaps for hold leave
 the cells on held nets alone.
 
+At 869.6 ps the paths from the reset pins through the port gates to the
+ports have 164 ps between the pins' budgets, and placement had left the
+gates near the pin or halfway, with a small port buffer driving the rest of
+the way (``rst_core_n`` to ``host_wr_ready`` at -36.6 ps at SS in flat
+timing). The tree step therefore moves each port gate to its output pin and
+drives the gates from the pin's input cell, now an inverter, through
+chains of SLVT inverters of their own, a cell about every 60 um, gates
+closer than 70 um sharing a chain. A gate that sees the pin inverted (as
+synthesis gates ``src_arvalid`` with a NOR2) gets a chain with an even
+count of inverters. The chains are sized, held from repair, kept to M6 and
+M7 and bounded in length in global routing. An AND2 port gate with its
+port buffer becomes a NAND2 and an inverter.
+
 The tree step balances on estimated wires. The trunk, the gates and
 every cell of the subtrees are SLVT, so that they track across corners,
 and the repair stage after detailed routing (``flow/eco.tcl``) leaves
