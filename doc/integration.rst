@@ -34,7 +34,51 @@ apart, which the interface specification states. The power grid has
 0.312 um macro straps and M7 straps every 5.4 um, and the reset pins reach
 their port gates through chains of inverters of their own.
 
-@@GRADE_TABLE@@
+The table gives sign-off's figures on the one layout at each clock (run
+r101), beside release 1.2's at 1.05 GHz (run r93). The power is that of
+the workload at the typical corner, with the macros' views at each clock.
+
+==============================  ==================  ==================  ==================
+Figure                          1.15 GHz (r101)     1.05 GHz (r101)     Release 1.2 (r93)
+==============================  ==================  ==================  ==================
+Setup slack, func, SS           +8.8 ps             +91.2 ps            +6.8 ps
+Setup slack, scan shift, SS     +145.2 ps           +145.2 ps           +196.8 ps
+Hold slack, FF                  -2.26 ps (open)     -2.26 ps (open)     +4.3 ps
+Power, workload, TT             276.6 mW            255.5 mW            251.2 mW
+Of it in the macros             199.0 mW            184.2 mW            184.2 mW
+Static IR drop, VDD / VSS       2.016% (open) /     1.85% / 1.77%       1.59% / 1.90%
+                                1.916%
+==============================  ==================  ==================  ==================
+
+The timing views of both clocks come from the same layout and SPEF. A chip
+that runs the block at 1.15 GHz reads ``occlusion_pme_func_1150mhz_*.sdc``
+and ``.lib``, one at 1.05 GHz ``occlusion_pme_func_*.sdc`` and ``.lib``;
+scan shift has one set for both. The port budgets are the same absolute
+delays at both clocks, so a neighbour's launch and capture paths need no
+change, and the block's own margin at the ports is the 82.4 ps of period
+less. Two items of hold and slew fail at both clocks and the VDD drop at
+1.15 GHz, all listed as open in ``tb/pending``, so release 2.0 is not
+signed off yet.
+
+The reset pins' flat timing of the delivered netlist and SPEF under the
+delivered constraints, worst slack of every path from each pin in the
+functional mode at each clock, in ps (run r101):
+
+==============  ======  =====================  =====================
+Pin             Corner  1.15 GHz               1.05 GHz
+                        setup / hold           setup / hold
+==============  ======  =====================  =====================
+``rst_core_n``  SS      +12.14 / 33.11         +94.54 / 33.11
+``rst_core_n``  TT      +62.10 / 21.19         +144.50 / 21.19
+``rst_core_n``  FF      +83.55 / 14.33         +165.95 / 14.33
+``presetn``     SS      +330.22 / 32.53        +412.62 / 32.53
+``presetn``     TT      +503.14 / 22.88        +585.54 / 22.88
+``presetn``     FF      +598.43 / 18.06        +680.83 / 18.06
+==============  ======  =====================  =====================
+
+In scan shift every row reads at least +143.50 ps of setup and +14.33 ps
+of hold. No hold delay cell stands between a reset pin and its port gates,
+since the tree step builds those chains and holds them from hold repair.
 
 Release 1.2
 -----------

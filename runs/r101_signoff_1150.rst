@@ -48,3 +48,19 @@ routed database, ended its fourth round with none left; it stands behind
 from run r99's 1.87% at the same register, with the reset chains and the
 repair stage's changes between the two layouts; the reinforced grid does
 not reach that cluster of standard cells between the VDD bump rows.
+
+At 1.05 GHz on the same layout sign-off passed 26 checks and failed the
+same hold and slew items; setup at SS reads +91.2 ps, the drop 1.85% on
+VDD and 1.77% on VSS, the power 255.5 mW::
+
+    SIGNOFF FAIL occlusion_pme: 26 passed; failed: slack, electrical
+
+Every project check then passed except the floorplan check's utilization
+rule (63.23% of the core at the start against 62%, the speed grade's
+netlist on the frozen outline): SLVT 8.2%, equivalence of the final
+netlist, four-state reset, scan shift, the hand-off views of both clocks
+and their checks, the trunk report (350.3 ps of insertion and 43.1 ps of
+skew at SS, 233.3 and 35.0 ps at FF, gate inputs within 0.8 and 1.1 ps),
+and the reset pins' flat timing (worst ``rst_core_n`` +12.14 ps of setup at
+SS at 1.15 GHz, +94.54 ps at 1.05 GHz, +14.33 ps of hold at FF), with the
+failing case of each. The whole target took 106 minutes.

@@ -765,3 +765,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 (router); DRC not run
      - not read
      - ``r100_signoff_attempt.rst``
+   * - r101 make signoff at be7a6d9
+     - whole sign-off at 1.15 and 1.05 GHz, own checks
+     - +8.8 (1.15 GHz), +91.2 (1.05 GHz)
+     - 0
+     - -2.26 (one end)
+     - not read
+     - 0, DRC and LVS clean; 2 slew pins over
+     - 17,862.6 (cells)
+     - ``r101_signoff_1150.rst``
