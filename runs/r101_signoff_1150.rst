@@ -63,4 +63,4 @@ and their checks, the trunk report (350.3 ps of insertion and 43.1 ps of
 skew at SS, 233.3 and 35.0 ps at FF, gate inputs within 0.8 and 1.1 ps),
 and the reset pins' flat timing (worst ``rst_core_n`` +12.14 ps of setup at
 SS at 1.15 GHz, +94.54 ps at 1.05 GHz, +14.33 ps of hold at FF), with the
-failing case of each. The whole target took 106 minutes.
+failing case of each. The whole target took 104 minutes.
