@@ -555,11 +555,9 @@ proc repair_round { } {
 
   # A net that repair cannot bring under the slew limit was routed the long
   # way round (run r101: a BUFx8 reaching a buffer 21 um away at 433 ps, in
-  # the channel between lane 0's stacks). With ECO_SLEW_REROUTE=1 its driver
-  # takes the strongest size of its kind and its wires are routed again.
-  # Release 2.0's layout (run r101) was built without it.
-  set reroute [expr { [info exists ::env(ECO_SLEW_REROUTE)] && $::env(ECO_SLEW_REROUTE) eq "1" }]
-  foreach net [expr { $reroute ? [slew_nets] : {} }] {
+  # the channel between lane 0's stacks). Its driver takes the strongest
+  # size of its kind and its wires are routed again.
+  foreach net [slew_nets] {
     set driver [$net getFirstOutput]
     if { $driver == "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK" } {
       continue
