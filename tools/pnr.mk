@@ -83,8 +83,7 @@ $(LAYOUT_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS); $(if $(FLOORPLAN),echo "FLOORPLAN=$(FLOORPLAN)";) \
 	  $(if $(M7_STRAP_SHIFT),echo "M7_STRAP_SHIFT=$(M7_STRAP_SHIFT)";) \
-	  $(if $(CLOCK_SPINES),echo "CLOCK_SPINES=$(CLOCK_SPINES)";) \
-	  $(if $(ECO_SLEW_REROUTE),echo "ECO_SLEW_REROUTE=$(ECO_SLEW_REROUTE)";) } > $@.new
+	  $(if $(CLOCK_SPINES),echo "CLOCK_SPINES=$(CLOCK_SPINES)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .SECONDEXPANSION:
@@ -144,7 +143,7 @@ $(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/drt.def $(LAYOUT_DIR)/eco.inputs
 	ECO_DB=$(LAYOUT_DIR)/drt.odb ECO_SPEF=$(LAYOUT_DIR)/drt.spef ECO_SDC=$(LAYOUT_SDC) \
 	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO_SLEW_LIMIT=320 ECO_DRC=$(LAYOUT_DIR)/eco_drc.rpt \
-	ECO_RULES=$(ECO_RULES) ECO_ROUND_SPEF=$(LAYOUT_DIR)/eco_round.spef ECO_SLEW_REROUTE=$(ECO_SLEW_REROUTE) \
+	ECO_RULES=$(ECO_RULES) ECO_ROUND_SPEF=$(LAYOUT_DIR)/eco_round.spef \
 	ECO_OUT=$(ORFS_RESULTS)/5_2_route.odb $(PNR_RUN) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/eco.log; exit 1; }
 	@grep '^eco:' $(LAYOUT_DIR)/eco.log
