@@ -360,6 +360,13 @@ foreach region $spine_regions {
   set quarters 4
   set sink_count [llength $spine_sinks]
   lassign $tap($region) gate_x gate_y
+
+  # Spine buffers spread round their gate, each quarter's one M5 strap
+  # pitch further toward its root and each region's a row higher. Stacked at
+  # the gates, the sixteen buffers and the lane gates drew their current from
+  # a few rail segments, and static IR at 1.15 GHz read 2.02% there against
+  # under 1.3% in the rest of the spine (run r101).
+  set spine_row [expr { $gate_y + (1 + [lsearch $spine_regions $region]) * $row_height }]
   for { set quarter 0 } { $quarter < $quarters } { incr quarter } {
     set part [lrange $spine_sinks [expr { $quarter * $sink_count / $quarters }] \
       [expr { ($quarter + 1) * $sink_count / $quarters - 1 }]]
@@ -371,8 +378,9 @@ foreach region $spine_regions {
     set x [free_x [expr { $sum_x / [llength $part] }] $y]
     set spine_net [new_clock_net clk_core_${region}${quarter}_spine]
     lappend trunk_nets $spine_net
-    lappend trunk_cells [add_buffer clk_core_${region}${quarter}_spine $arm_cell $gate_x \
-      [expr { $gate_y + $row_height }] $gated_net $spine_net]
+    set spine_x [free_x [expr { $gate_x + ($quarter - ($quarters - 1) / 2.0) * 5.4 }] $spine_row]
+    lappend trunk_cells [add_buffer clk_core_${region}${quarter}_spine $arm_cell $spine_x $spine_row \
+      $gated_net $spine_net]
     set root_net [new_clock_net clk_core_${region}${quarter}_root]
     lappend trunk_cells [add_buffer clk_core_${region}${quarter}_root $arm_cell $x $y $spine_net $root_net]
     foreach entry $part {
