@@ -35,42 +35,14 @@ proc eco_report { stage } {
 
 set block [ord::get_db_block]
 
-# Hold at the macros' inputs is aimed macro_hold_margin ps past the
-# constraints, by a larger hold uncertainty at the macros' clock pins. On
-# the grade's first layout this extraction read the macro input ends 2.2 ps
-# better than sign-off's on average and up to 4.7 ps, and the register ends
-# 0.5 ps worse on average, so that repair left the worst macro input at
-# +0.5 ps where sign-off found -1.9 ps at FF. The pin's uncertainty takes
-# the place of the clock's, which is read off one macro input first.
-set macro_hold_margin 6.0
-set macro_clock_pins {}
-set macro_data_pins {}
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
-      continue
-    }
-    if { [[$iterm getNet] getSigType] eq "CLOCK" } {
-      lappend macro_clock_pins [sta::db_to_sta_pin $iterm]
-    } else {
-      lappend macro_data_pins [sta::db_to_sta_pin $iterm]
-    }
-  }
-}
-set probe [lindex [find_timing_paths -path_delay min -to $macro_data_pins] 0]
-if { [llength $macro_clock_pins] == 0 || $probe eq "" } {
-  error "eco: no macro input with a hold check"
-}
-set probe_pin [$probe pin]
-set probe_slack [get_property $probe_pin slack_min]
-set_clock_uncertainty -hold 0 $macro_clock_pins
-set hold_uncertainty [expr { [get_property $probe_pin slack_min] - $probe_slack }]
-set_clock_uncertainty -hold [expr { $hold_uncertainty + $macro_hold_margin }] $macro_clock_pins
-puts [format "eco: hold at %d macro clock pins aimed %.1f ps past the clock's uncertainty of %.1f ps" \
-  [llength $macro_clock_pins] $macro_hold_margin $hold_uncertainty]
+# Hold is aimed eco_hold_margin ps past the constraints at every end that
+# comes nearer, and a repair round runs while an end keeps less than half
+# of it. This extraction reads some ends better than sign-off's. On the
+# grade's first layout the macro inputs read 2.2 ps better on average and
+# up to 4.7 ps. On run r101 a 97 um arm from lane 2's gate to a quarter
+# root read 34.9 ps here and 40.5 ps in sign-off, so that an R buffer end
+# fed from the shared tree kept +4.7 ps here and missed by 2.3 ps there.
+set eco_hold_margin 8.0
 eco_report before
 
 # Data cells move between threshold voltages of one footprint, so that no
@@ -474,7 +446,7 @@ proc clock_pads { } {
 
 proc misses { } {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [expr { [sta::worst_slack_cmd max] < 0 }] [expr { [sta::worst_slack_cmd min] < 0 }]]
+    [expr { [sta::worst_slack_cmd max] < 0 }] [expr { [sta::worst_slack_cmd min] < $::eco_hold_margin / 2 }]]
 }
 eco_report "after threshold-voltage swaps"
 lassign [misses] slews caps setup hold
@@ -512,11 +484,6 @@ if { ([info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne "")
 # left its own new buffer 59 ps over the limit under sign-off's extraction.
 # So each round is extracted again and judged on the routed wires, up to
 # five rounds (three left 3 slew misses on run r100).
-# Hold is aimed 2 ps past zero at the ends that come nearer. Sign-off's
-# extraction read a register end of the R buffer 2.7 ps worse than this
-# stage's (run r100: +0.3 ps here, -2.4 ps in sign-off), and the ends that
-# already keep 2 ps get nothing.
-set eco_hold_margin 2.0
 
 # Nets of the pins over the slew limit
 proc slew_nets { } {
