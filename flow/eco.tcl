@@ -444,9 +444,10 @@ proc clock_pads { } {
   puts "eco: $pads clock pads"
 }
 
+# The timer's own slacks are in seconds
 proc misses { } {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [expr { [sta::worst_slack_cmd max] < 0 }] [expr { [sta::worst_slack_cmd min] < $::eco_hold_margin / 2 }]]
+    [expr { [sta::worst_slack_cmd max] < 0 }] [expr { [sta::worst_slack_cmd min] * 1e12 < $::eco_hold_margin / 2 }]]
 }
 eco_report "after threshold-voltage swaps"
 lassign [misses] slews caps setup hold
