@@ -798,6 +798,19 @@ count. A full buffer has its write pointer on the head and captures
 nothing. The data keeps its reset, since without it synthesis gave about one
 cell more for every data bit.
 
+Host data pipe
+~~~~~~~~~~~~~~
+
+The tap's data pipe is five plain register stages (576 bits each) behind
+the H0 port register. Every ASAP7 flop has only an inverted output, and
+synthesis keeps each register's polarity, so a stage that stored its input
+as is needed an inverter for every bit. Each stage therefore stores the
+complement of the stage before it, and the inverted output of one flop
+drives the next flop directly. With five stages the last one holds the
+complement, so the lanes read it through the flop's inverted output, again
+without an inverter. The pipe's timing and the data at the lanes are
+unchanged.
+
 Power grid at 1.15 GHz
 ~~~~~~~~~~~~~~~~~~~~~~
 

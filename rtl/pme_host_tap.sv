@@ -128,20 +128,29 @@ module pme_host_tap
   end
 
   // host data pipe, HOST_DATA_DELAY cycles behind H1
+  // Each stage stores the complement of the one before it. The flops have
+  // only an inverted output and synthesis keeps every register's polarity,
+  // so a stage that stored its input as is would need an inverter per bit.
   logic [DATA_W-1:0] data_stage [HOST_DATA_DELAY+1];
   logic [BE_W-1:0]   be_stage [HOST_DATA_DELAY+1];
 
   always_ff @(posedge clk_shared) begin
-    data_stage[0] <= h0_data;
-    be_stage[0] <= h0_be;
+    data_stage[0] <= ~h0_data;
+    be_stage[0] <= ~h0_be;
     for (int stage = 1; stage <= HOST_DATA_DELAY; stage++) begin
-      data_stage[stage] <= data_stage[stage-1];
-      be_stage[stage] <= be_stage[stage-1];
+      data_stage[stage] <= ~data_stage[stage-1];
+      be_stage[stage] <= ~be_stage[stage-1];
     end
   end
 
-  assign host_data = data_stage[HOST_DATA_DELAY];
-  assign host_be = be_stage[HOST_DATA_DELAY];
+  // the last stage holds the complement when the count of stages is odd
+  if (HOST_DATA_DELAY % 2 == 0) begin : g_pipe_inverted
+    assign host_data = ~data_stage[HOST_DATA_DELAY];
+    assign host_be = ~be_stage[HOST_DATA_DELAY];
+  end else begin : g_pipe_true
+    assign host_data = data_stage[HOST_DATA_DELAY];
+    assign host_be = be_stage[HOST_DATA_DELAY];
+  end
 
   // Bank credits. Every lane gives one for an admitted write, the lanes that
   // it missed get theirs back at H1, and the hit lane returns its own. A lane
