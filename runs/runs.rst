@@ -774,3 +774,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0, DRC and LVS clean; 2 slew pins over
      - 17,862.6 (cells)
      - ``r101_signoff_1150.rst``
+   * - r102 layout at 7ee4091, spread spine buffers, 8 ps hold aim
+     - routed; sign-off's power, ir, slack and electrical at 1.15 GHz
+     - +19.8
+     - 0
+     - +5.96
+     - not read
+     - 0 slew pins over; DRC not run
+     - not read
+     - ``r102_trunk_spread_hold_aim.rst``
