@@ -627,6 +627,19 @@ at their inputs, which the early clocks were to ease, then rests on the
 repair stage's hold repair, and sign-off's hold slack at FF was +4.3 ps on
 that layout, at a regfile's write data.
 
+The repair stage times the layout with its own extraction, and sign-off
+with another, and the two disagree by a few picoseconds on some ends. The
+macro inputs read up to 4.7 ps better in the stage. On run r101 the 97 um
+arm from lane 2's gate to its first quarter root read 34.9 ps in the stage
+and 40.5 ps in sign-off, with equal totals of resistance and capacitance
+cut into different segments, so an R buffer end fed from the shared tree
+kept +4.7 ps in the stage and missed by 2.3 ps at sign-off. Hold is
+therefore aimed 8 ps past the constraints at every end that comes nearer,
+and a round runs while any end keeps less than 4 ps. On run r103 that cost
+no visible setup (+19.97 ps at SS) and sign-off's hold at FF read
++3.08 ps, at the B port's valid register, whose input comes from the
+``dst_bvalid`` pin.
+
 ``make clock-report`` reports, at each corner, the arrival at each gate
 input and the earliest, mean and latest arrival in each region, and fails
 on the limits of the specification. It reads the routed layout with the
@@ -837,6 +850,18 @@ with the old grid (4,215 to 4,577 tracks over six routes against 4,105 to
 4,795 over nine), nearly all of it on M6. Run r20's wider macro straps had
 cost router faults beside lane 0's tag RAM, so the first routed layout of
 this grid is the test.
+
+The routed layouts then showed one more hot spot, which the floorplan
+estimate cannot see because it has no clock tree. The trunk's branch point
+held the four regional gates, their tap buffers and sixteen BUFx12f spine
+buffers, two of the gates and eight of the buffers within about 6 x 3 um,
+and together they draw some 0.3 mW from a few rail segments between two M5
+straps. Sign-off read 2.016% on VDD there at 1.15 GHz (run r101). Each
+spine buffer now stands one M5 strap pitch further toward its quarter's
+root than the last, which shortens its arm by as much, and each region's
+buffers one row higher, so that the sixteen spread over about 30 um. The
+drop there fell to below the rest of the spine, and the worst VDD point
+reads 1.73% (run r103).
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
