@@ -155,16 +155,18 @@ ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan-list
 # In CI a check of our own that fails passes as an open item when
 # tb/pending lists its target's name, as sign-off treats its own rows, and
 # fails once it passes while still listed. make signoff runs them strictly.
-# The case shows each of the three outcomes.
+# The case shows each of the three outcomes on a list of its own.
 .PHONY: check-floorplan-listed listed-case
 
 check-floorplan-listed: $(LAYOUT_DIR)/place.def
 	scripts/listed_check.sh check-floorplan $(MAKE) check-floorplan
 
 listed-case:
-	@scripts/listed_check.sh check-floorplan false
-	@if scripts/listed_check.sh check-floorplan true; then echo "listed-case: a listed check that passed was not failed"; exit 1; fi
-	@if scripts/listed_check.sh not-listed false; then echo "listed-case: an unlisted check that failed was passed"; exit 1; fi
+	@PENDING_LIST=tests/cases/pending_listed scripts/listed_check.sh check-floorplan false
+	@if PENDING_LIST=tests/cases/pending_listed scripts/listed_check.sh check-floorplan true; then \
+	  echo "listed-case: a listed check that passed was not failed"; exit 1; fi
+	@if PENDING_LIST=tests/cases/pending_listed scripts/listed_check.sh not-listed false; then \
+	  echo "listed-case: an unlisted check that failed was passed"; exit 1; fi
 	@echo "listed-case: failed as expected"
 
 # The whole sign-off run on a layout built from this checkout, at the 1.15 GHz

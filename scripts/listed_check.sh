@@ -3,8 +3,9 @@
 
 key=$1
 shift
+list=${PENDING_LIST:-tb/pending}
 listed=0
-if cut -f1 tb/pending | grep -qxF "$key"; then
+if cut -f1 "$list" | grep -qxF "$key"; then
   listed=1
 fi
 
@@ -14,10 +15,10 @@ status=0
 # A listed check that fails is an open item, and one that passes must lose its row.
 if [ $listed -eq 1 ]; then
   if [ $status -ne 0 ]; then
-    echo "OPEN $key: failed as listed in tb/pending"
+    echo "OPEN $key: failed as listed in $list"
     exit 0
   fi
-  echo "FAIL $key: passed, but tb/pending still lists it"
+  echo "FAIL $key: passed, but $list still lists it"
   exit 1
 fi
 exit $status
