@@ -182,9 +182,12 @@ proc under_strap { x y width } {
 # with the buffer beside the net's driver or beside the macro. The place is
 # kept that brings the pins closest to macro_lead before the registers'
 # midpoint, with an edge under macro_slew_limit there and least delay added
-# to the registers that the net already drives. The buffer's size is then
-# chosen the same way. Early macro clocks leave room for the macros' hold at
-# their inputs.
+# to any load that the net already drives. The buffer's size is then chosen
+# the same way. Early macro clocks leave room for the macros' hold at their
+# inputs. Judged at one load of the net alone, the eight regfiles of lane 1
+# all joined a net one level below their quarter's root that spanned the
+# column, 330 um once routed, and its far loads came 112 ps late, for
+# 446 ps of insertion at SS (run r103).
 set macro_lead 20.0
 set macro_slew_limit 50.0
 set macro_cell BUFx12f_ASAP7_75t_SL
@@ -253,12 +256,15 @@ dict for {key pin_names} $macro_pins {
   foreach candidate $places {
     lassign $candidate net - x y
     [$buffer findITerm A] disconnect
-    set neighbour [lindex [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]] 0]
-    set before [late_arrival $neighbour]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+    set before [lmap load $loads { late_arrival $load }]
     $buffer setLocation $x $y
     [$buffer findITerm A] connect $net
-    set error [expr { [macro_error [lindex $pins 0] $target $macro_slew_limit] \
-      + 4.0 * abs([late_arrival $neighbour] - $before) }]
+    set added 0.0
+    foreach load $loads arrival $before {
+      set added [expr { max($added, abs([late_arrival $load] - $arrival)) }]
+    }
+    set error [expr { [macro_error [lindex $pins 0] $target $macro_slew_limit] + 4.0 * $added }]
     if { $error < $best_error } {
       set best_error $error
       set best $candidate
