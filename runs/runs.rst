@@ -783,3 +783,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0 slew pins over; DRC not run
      - not read
      - ``r102_trunk_spread_hold_aim.rst``
+   * - r103 layout at 29d3d38, make signoff at cb06110
+     - whole sign-off at 1.15 and 1.05 GHz (both PASS), own checks (trunk report fails)
+     - +19.97 (1.15 GHz), +102.37 (1.05 GHz)
+     - 0
+     - +3.08
+     - not read
+     - 0, DRC and LVS clean
+     - 17,873 (cells)
+     - ``r103_signoff_both_levels.rst``
