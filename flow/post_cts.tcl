@@ -184,12 +184,16 @@ proc under_strap { x y width } {
 # midpoint, with an edge under macro_slew_limit there and least delay added
 # to any load that the net already drives. The buffer's size is then chosen
 # the same way. Early macro clocks leave room for the macros' hold at their
-# inputs. Judged at one load of the net alone, the eight regfiles of lane 1
-# all joined a net one level below their quarter's root that spanned the
-# column, 330 um once routed, and its far loads came 112 ps late, for
-# 446 ps of insertion at SS (run r103).
+# inputs. A buffer stands beside its macro only where the net's driver is
+# within macro_reach, and otherwise beside the driver, so that the long
+# wire is its own. The eight regfiles of lane 1 had all joined a net one
+# level below their quarter's root, each beside its macro, and that net
+# spanned the column, 330 um of M6 and M7 once routed. Its far loads came
+# 112 ps late, for 446 ps of insertion at SS (run r103), which the
+# estimate at this step did not show.
 set macro_lead 20.0
 set macro_slew_limit 50.0
+set macro_reach 30.0
 set macro_cell BUFx12f_ASAP7_75t_SL
 set macro_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -249,8 +253,11 @@ dict for {key pin_names} $macro_pins {
   }
   set places {}
   foreach net $candidates {
-    lappend places [list $net - {*}[iterm_centre [$net getFirstOutput]]]
-    lappend places [list $net - $pin_x $pin_y]
+    lassign [iterm_centre [$net getFirstOutput]] driver_x driver_y
+    lappend places [list $net - $driver_x $driver_y]
+    if { abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= $macro_reach * $dbu } {
+      lappend places [list $net - $pin_x $pin_y]
+    }
   }
   set best_error inf
   foreach candidate $places {
