@@ -182,18 +182,11 @@ proc under_strap { x y width } {
 # with the buffer beside the net's driver or beside the macro. The place is
 # kept that brings the pins closest to macro_lead before the registers'
 # midpoint, with an edge under macro_slew_limit there and least delay added
-# to any load that the net already drives. The buffer's size is then chosen
-# the same way. Early macro clocks leave room for the macros' hold at their
-# inputs. A buffer stands beside its macro only where the net's driver is
-# within macro_reach, and otherwise beside the driver, so that the long
-# wire is its own. The eight regfiles of lane 1 had all joined a net one
-# level below their quarter's root, each beside its macro, and that net
-# spanned the column, 330 um of M6 and M7 once routed. Its far loads came
-# 112 ps late, for 446 ps of insertion at SS (run r103), which the
-# estimate at this step did not show.
+# to the registers that the net already drives. The buffer's size is then
+# chosen the same way. Early macro clocks leave room for the macros' hold at
+# their inputs.
 set macro_lead 20.0
 set macro_slew_limit 50.0
-set macro_reach 30.0
 set macro_cell BUFx12f_ASAP7_75t_SL
 set macro_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -253,25 +246,19 @@ dict for {key pin_names} $macro_pins {
   }
   set places {}
   foreach net $candidates {
-    lassign [iterm_centre [$net getFirstOutput]] driver_x driver_y
-    lappend places [list $net - $driver_x $driver_y]
-    if { abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= $macro_reach * $dbu } {
-      lappend places [list $net - $pin_x $pin_y]
-    }
+    lappend places [list $net - {*}[iterm_centre [$net getFirstOutput]]]
+    lappend places [list $net - $pin_x $pin_y]
   }
   set best_error inf
   foreach candidate $places {
     lassign $candidate net - x y
     [$buffer findITerm A] disconnect
-    set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
-    set before [lmap load $loads { late_arrival $load }]
+    set neighbour [lindex [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]] 0]
+    set before [late_arrival $neighbour]
     $buffer setLocation $x $y
     [$buffer findITerm A] connect $net
-    set added 0.0
-    foreach load $loads arrival $before {
-      set added [expr { max($added, abs([late_arrival $load] - $arrival)) }]
-    }
-    set error [expr { [macro_error [lindex $pins 0] $target $macro_slew_limit] + 4.0 * $added }]
+    set error [expr { [macro_error [lindex $pins 0] $target $macro_slew_limit] \
+      + 4.0 * abs([late_arrival $neighbour] - $before) }]
     if { $error < $best_error } {
       set best_error $error
       set best $candidate
