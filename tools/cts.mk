@@ -29,7 +29,7 @@ clock-report: $(CLOCK_REPORT_SPEF) $(CLOCK_REPORT_DB)
 	for corner in slow fast; do \
 	  grep -q "^CLOCK PASS $$corner" $(LAYOUT_DIR)/clock_report_$$corner.log || status=1; \
 	done; \
-	if grep -q '^clock_report ' tb/pending; then \
+	if grep -qE '^clock_report[[:space:]]' tb/pending; then \
 	  if [ $$status -eq 0 ]; then echo "clock-report: passes, so its row in tb/pending must go"; exit 1; fi; \
 	  echo "clock-report: OPEN, listed in tb/pending"; exit 0; \
 	fi; \
