@@ -11,8 +11,10 @@ and merges its GDS.
 Release 2.0 is a 1.15 GHz speed grade of release 1.2: one layout, closed
 with ``clk_core`` at 869.6 ps and signed off both at that clock and at the
 specification's 1.05 GHz, so that the chip may run it at either. Its views
-come from ``make signoff`` from an empty build folder (run r101), which
-writes them from the layout that sign-off judged. Section Speed grade gives
+come from ``make signoff`` on the layout of run r103, which writes them
+from the layout that sign-off judged. Sign-off passes at both clocks on
+that layout, but the project's trunk report does not (section Speed
+grade), so release 2.0 is not signed off yet. Section Speed grade gives
 what changed and the figures at each clock. Every figure below names the
 run that made it. Sections that name run r87 or r93 describe release 1.1's
 or release 1.2's build and hold for release 2.0 where their text says so
@@ -31,23 +33,26 @@ destination write port has two-entry AW and W buffers, the source read
 port a two-entry AR buffer, and the R buffer captures the read bus under a
 registered enable. The AW and W handshakes may now run up to two writes
 apart, which the interface specification states. The power grid has
-0.312 um macro straps and M7 straps every 5.4 um, and the reset pins reach
-their port gates through chains of inverters of their own.
+0.312 um macro straps and M7 straps every 5.4 um, the trunk's spine
+buffers are spread round the branch point, and the reset pins reach their
+port gates through chains of inverters of their own. The host tap's data
+pipe stores alternate complements, which changes nothing at the ports.
 
 The table gives sign-off's figures on the one layout at each clock (run
-r101), beside release 1.2's at 1.05 GHz (run r93). The power is that of
+r103), beside release 1.2's at 1.05 GHz (run r93). The power is that of
 the workload at the typical corner, with the macros' views at each clock.
 
 ==============================  ==================  ==================  ==================
-Figure                          1.15 GHz (r101)     1.05 GHz (r101)     Release 1.2 (r93)
+Figure                          1.15 GHz (r103)     1.05 GHz (r103)     Release 1.2 (r93)
 ==============================  ==================  ==================  ==================
-Setup slack, func, SS           +8.8 ps             +91.2 ps            +6.8 ps
-Setup slack, scan shift, SS     +145.2 ps           +145.2 ps           +196.8 ps
-Hold slack, FF                  -2.26 ps (open)     -2.26 ps (open)     +4.3 ps
-Power, workload, TT             276.6 mW            255.5 mW            251.2 mW
+Setup slack, func, SS           +19.97 ps           +102.37 ps          +6.8 ps
+Setup slack, scan shift, SS     +134.25 ps          +134.25 ps          +196.8 ps
+Hold slack, FF                  +3.08 ps            +3.08 ps            +4.3 ps
+Power, workload, TT             276.7 mW            255.5 mW            251.2 mW
 Of it in the macros             199.0 mW            184.2 mW            184.2 mW
-Static IR drop, VDD / VSS       2.016% (open) /     1.85% / 1.77%       1.59% / 1.90%
-                                1.916%
+Static IR drop, VDD / VSS       1.73% / 1.90%       1.53% / 1.76%       1.59% / 1.90%
+Trunk report, SS insertion      446.0 ps (open)     the same tree       337.3 ps
+and skew                        109.6 ps (open)                         41.0 ps
 ==============================  ==================  ==================  ==================
 
 The timing views of both clocks come from the same layout and SPEF. A chip
@@ -56,27 +61,29 @@ and ``.lib``, one at 1.05 GHz ``occlusion_pme_func_*.sdc`` and ``.lib``;
 scan shift has one set for both. The port budgets are the same absolute
 delays at both clocks, so a neighbour's launch and capture paths need no
 change, and the block's own margin at the ports is the 82.4 ps of period
-less. Two items of hold and slew fail at both clocks and the VDD drop at
-1.15 GHz, all listed as open in ``tb/pending``, so release 2.0 is not
-signed off yet.
+less. The trunk report's insertion and skew fail on this layout, in lane
+1's second quarter, whose sinks hang below one net that routed to 330 um
+round lane 1's stacks. The item is listed as open in ``tb/pending``. The
+tree's slew and the skew at the port registers, which sign-off judges,
+pass (33.3 ps at SS against 43.5 ps).
 
 The reset pins' flat timing of the delivered netlist and SPEF under the
 delivered constraints, worst slack of every path from each pin in the
-functional mode at each clock, in ps (run r101):
+functional mode at each clock, in ps (run r103):
 
 ==============  ======  =====================  =====================
 Pin             Corner  1.15 GHz               1.05 GHz
                         setup / hold           setup / hold
 ==============  ======  =====================  =====================
-``rst_core_n``  SS      +12.14 / 33.11         +94.54 / 33.11
-``rst_core_n``  TT      +62.10 / 21.19         +144.50 / 21.19
-``rst_core_n``  FF      +83.55 / 14.33         +165.95 / 14.33
-``presetn``     SS      +330.22 / 32.53        +412.62 / 32.53
-``presetn``     TT      +503.14 / 22.88        +585.54 / 22.88
-``presetn``     FF      +598.43 / 18.06        +680.83 / 18.06
+``rst_core_n``  SS      +19.79 / 47.18         +102.19 / 47.18
+``rst_core_n``  TT      +60.69 / 34.40         +143.09 / 34.40
+``rst_core_n``  FF      +82.06 / 24.47         +164.46 / 24.47
+``presetn``     SS      +410.16 / 31.78        +492.56 / 31.78
+``presetn``     TT      +556.09 / 22.72        +638.49 / 22.72
+``presetn``     FF      +637.53 / 17.45        +719.93 / 17.45
 ==============  ======  =====================  =====================
 
-In scan shift every row reads at least +143.50 ps of setup and +14.33 ps
+In scan shift every row reads at least +130.66 ps of setup and +17.45 ps
 of hold. No hold delay cell stands between a reset pin and its port gates,
 since the tree step builds those chains and holds them from hold repair.
 

@@ -792,3 +792,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0, DRC and LVS clean
      - 17,873 (cells)
      - ``r103_signoff_both_levels.rst``
+   * - r104 tree step at 7a5610c (stopped after the tree) and e514c9f
+     - routed (e514c9f); trunk report only
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``r104_macro_clock_placement.rst``
