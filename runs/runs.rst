@@ -801,3 +801,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - not read
      - not read
      - ``r104_macro_clock_placement.rst``
+   * - r105 subtree wires bounded at 40 um (branch tree40, a2ed49d)
+     - routed; trunk report only
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``r105_tree_wire_40um.rst``
