@@ -810,3 +810,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - not read
      - not read
      - ``r105_tree_wire_40um.rst``
+   * - r106 split of long tree nets in the repair stage (branch longnets)
+     - repair stage, stopped in its first round
+     - -25.7 (repair stage's own timing)
+     - not read
+     - -89.8 (repair stage's own timing)
+     - not read
+     - not read
+     - not read
+     - ``r106_long_tree_net_split.rst``
