@@ -1,12 +1,13 @@
 r106: a split of long tree nets in the repair stage, stopped
 ============================================================
 
-A trial on branch ``longnets`` (commits 54f67a4 and bdcb7dc, not merged), on run r103's netlist and flow, built from an empty build folder.
-Before its repair rounds the repair stage looked for tree nets whose
-routed wire delays a load by more than 30 ps after the driver, moved the
-loads delayed by more than 15 ps behind a new BUFx16f at the far load
-nearest to their centre, routed and extracted again. It found one net,
-the one of run r103::
+A trial on branch ``longnets`` (commits 54f67a4 and bdcb7dc, not merged),
+on run r103's netlist and flow, built from an empty build folder. Before
+its repair rounds the repair stage looked for tree nets whose routed wire
+delays a load by more than 30 ps after the driver, moved the loads delayed
+by more than 15 ps behind a new BUFx16f at the far load nearest to their
+centre, routed and extracted again. It found one net, the one of run
+r103::
 
     eco: clknet_1_0_0_clk_core_lane11_root delays its loads by up to 94.3 ps, 11 of 15 far ones moved behind clknet_1_0_0_clk_core_lane11_root_far_buffer
     eco: after 1 long tree nets split, extracted
