@@ -596,7 +596,9 @@ every clock cell as it is. It fails if a clock cell has changed. That
 stage moves data cells between the threshold-voltage flavours of one
 footprint, for hold and setup ends that miss and for pins over the slew
 limit, and uses new or larger cells, with a router pass in each of up to
-three rounds, only for what the swaps leave. Run r25 had instead balanced its routed tree by swapping clock
+five rounds, only for what the swaps leave. A net that stays over the slew
+limit gets the strongest driver of its kind and is routed again. Run r25
+had instead balanced its routed tree by swapping clock
 cells between flavours, and its skew at FF (52.6 ps) came out above its
 skew at SS (51.0 ps). What the repair stage may still do to the tree is add
 structure: it measures every region's leaves on the extracted wires and puts
