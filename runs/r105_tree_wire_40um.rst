@@ -30,4 +30,17 @@ to 354 ps at SS, and the routed means came out 373 to 383 ps, so the
 estimate reads the routed tree about 30 ps early. The trial leaves the
 flow as it is: with the shorter bound the tree needs about 25 ps less
 elsewhere (for instance in the pads that bring every quarter to the
-latest), which was not tried. Sign-off was not run on this layout.
+latest), which was not tried.
+
+Sign-off at 1.15 GHz then ran on this layout and was stopped after 21 of
+its checks had reported, to land the session. Slack failed on four
+endpoints, all from the core reset pin into the configuration block's
+synchronizer, and everything else that had reported passed::
+
+    FAIL  slack        setup/func/SS: -0.001639 ns (at least 0), rst_core_n to
+                       u_config.u_core_up_sync.stage_first$_DFF_P_/D; 4 of 58030 endpoints miss
+
+Setup elsewhere at SS kept +16.8 ps or more, hold at FF +6.19 ps at a
+lane 0 byte-valid RAM input, and static IR read 1.66% on VDD and 1.88% on
+VSS. DRC, mutants, the constraint checks and the clock checks had not
+reported when the run was stopped.
