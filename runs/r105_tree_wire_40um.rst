@@ -40,7 +40,6 @@ synchronizer, and everything else that had reported passed::
     FAIL  slack        setup/func/SS: -0.001639 ns (at least 0), rst_core_n to
                        u_config.u_core_up_sync.stage_first$_DFF_P_/D; 4 of 58030 endpoints miss
 
-Setup elsewhere at SS kept +16.8 ps or more, hold at FF +6.19 ps at a
-lane 0 byte-valid RAM input, and static IR read 1.66% on VDD and 1.88% on
-VSS. DRC, mutants, the constraint checks and the clock checks had not
+Hold read +6.19 ps at FF, at a lane 0 byte-valid RAM input, and static
+IR 1.66% on VDD and 1.88% on VSS. DRC, mutants, the constraint checks and the clock checks had not
 reported when the run was stopped.
