@@ -515,9 +515,10 @@ CTRL.CLOCK_FORCE is set. No gate enable is therefore timed from the reset
 pin or the synchronizer (section Clock trunk).
 
 The minimum assertion is 4 ``pclk`` cycles (40 ns) for each reset, and the
-longer of the two when both are asserted. After the release the ports
-accept transfers from the fourth ``clk_core`` cycle, and ``apb_pready``
-stays low until the second ``pclk`` edge.
+longer of the two when both are asserted. ``desc_ready`` and
+``host_wr_ready`` are high from the fourth rising edge of ``clk_core`` that
+samples ``rst_core_n`` high, and ``apb_pready`` from the third ``pclk`` edge
+that samples ``presetn`` high.
 
 Scan
 ----

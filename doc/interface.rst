@@ -62,13 +62,16 @@ Bits          Field       Meaning
 ============  ==========  ==================================================
 ``[33:0]``    SRC_PAGE    Source page number.
 ``[67:34]``   DST_PAGE    Destination page number.
-``[83:68]``   TAG         Returned in both completions.
+``[83:68]``   TAG         Returned in both completions. Must differ
+                          from the TAG of every descriptor taken and
+                          not yet released.
 ``[127:84]``  reserved    Ignored.
 ============  ==========  ==================================================
 
 The queue holds 256 descriptors besides a two-entry skid buffer at the
-port. ``desc_ready`` is low while the queue is full and while ``rst_core_n``
-is asserted. Descriptors are started in the order in which they were taken.
+port. ``desc_ready`` falls once 258 descriptors wait (256 in the queue and
+two in the skid buffer), and STATUS counts all of them. It is also low while
+``rst_core_n`` is asserted. Descriptors are started in the order in which they were taken.
 The head of the queue waits while its source page or its destination page
 equals the source page or the destination page of any slot that is not free
 (overlap rule), and while CTRL.ENABLE is 0, so a later descriptor never
@@ -104,7 +107,8 @@ Each descriptor produces exactly two completions, first with RELEASE = 0,
 then with RELEASE = 1. Completions of different slots may interleave. The
 port serves the slots in turn: the record offered next is that of the first
 slot after the one offered last, in SLOT order and wrapping round from the
-last slot to slot 0, that has a record waiting. While one slot's record
+last slot to slot 0, that has a record waiting. A slot's record is waiting
+from at most 16 cycles after its condition holds. While one slot's record
 waits, every other slot therefore reports at most once.
 
 The fence request (RELEASE = 0) is offered once every one of the 64 copy
@@ -267,7 +271,9 @@ A host write after the release was taken               Not merged by the release
                                                        it like any other.
 A host write to a destination page                     Not seen by the engine. The host port must
                                                        not write a destination page before the
-                                                       release.
+                                                       release. A page that is also the
+                                                       descriptor's source may be written as a
+                                                       source until its fence request is taken.
 Descriptors whose pages overlap an active slot         The later one waits at the queue head until
                                                        the earlier slot is released (overlap rule).
 Two slots, one lane's bank full                        ``host_wr_ready`` stays low until an entry
@@ -293,7 +299,7 @@ after the write's port register (H1), one cycle after the tap accepted it.
 A host write accepted by the tap in cycle ``t`` is merged into the copy
 write of its line, rather than a later merge-back, whenever that line's read
 beat is accepted on ``src_r`` in cycle ``t + 1`` or later, while no other host
-write to the same lane is in the three cycles before it. Inside the block the
+write to the same lane was accepted in the three cycles before the write. Inside the block the
 write's data is in the combining bank, readable by any later merge, six
 cycles after its port register, within the nine cycles that the architecture
 allows.
@@ -358,9 +364,10 @@ Port                     Direction  Description
 =======================  =========  ================================================
 
 Every access completes in its first access cycle (no wait states), except
-that ``apb_pready`` stays low for two ``pclk`` cycles after ``presetn`` is
-released, while the APB side's reset synchronizer releases. An access in
-those cycles is extended by wait states until then.
+that ``apb_pready`` is low at the first two ``pclk`` edges that sample
+``presetn`` high, and high from the third, while the APB side's reset
+synchronizer releases. An access in those cycles is extended by wait states
+until then.
 
 =========  ============  ======  ==========  =================================================
 Offset     Name          Access  Reset       Fields
@@ -370,7 +377,7 @@ Offset     Name          Access  Reset       Fields
                                              descriptors. [1] CLOCK_FORCE: every
                                              regional clock gate is held on.
                                              Other bits read 0.
-``0x008``  STATUS        RO      0x2         [0] BUSY: a slot is not free. [1]
+``0x008``  STATUS        RO      0           [0] BUSY: a slot is not free. [1]
                                              QUEUE_EMPTY. [15:8] slots not free.
                                              [24:16] descriptors queued.
 ``0x00C``  PAGES         RO      0           Releases taken, modulo 2^32.
@@ -380,12 +387,18 @@ Offset     Name          Access  Reset       Fields
 
 Other offsets read 0 with PSLVERR high, and writes to them are ignored with
 PSLVERR high. Writes to the read-only registers are ignored with PSLVERR
-low. STATUS reads 0x2 (QUEUE_EMPTY) when the engine is idle, from the first
-status copy after either reset on. CTRL takes effect in ``clk_core`` within 8 ``pclk`` cycles of
-the write. STATUS, PAGES and ERRORS are sampled in ``clk_core`` and copied
-to ``pclk``, so a read returns a value from at most 8 ``pclk`` cycles
-earlier. Clearing ENABLE stops new descriptors from starting. Slots that
-were started finish their copies.
+low. STATUS reads 0x2 (QUEUE_EMPTY) when the engine is idle. CTRL takes
+effect in ``clk_core`` within 8 ``pclk`` cycles of the write. STATUS, PAGES
+and ERRORS are sampled in ``clk_core`` and copied to ``pclk``, so a read
+returns a value from at most 8 ``pclk`` cycles earlier, and each count
+follows its port handshake within 2 ``clk_core`` cycles. A descriptor that
+is being loaded into a slot may be counted in neither field of STATUS.
+After both resets STATUS, PAGES and ERRORS read 0 until the first status
+copy, within 8 ``pclk`` cycles of the later release. While ``rst_core_n``
+alone is asserted, and until the first status copy after its release,
+within 8 ``pclk`` cycles, STATUS, PAGES and ERRORS read the copy from
+before the reset. Clearing ENABLE stops new descriptors from starting.
+Slots that were started finish their copies.
 
 Resets
 ------
@@ -407,15 +420,18 @@ page of every slot that had started is undefined, so the host port must end
 the holds that it keeps for those pages. The same reset
 clears the tier controllers' ends of both AXI links, so no response of an
 earlier transaction arrives afterwards. CTRL keeps its value (it lives in
-``pclk``) and is copied into the core again after the release. The minimum
+``pclk``) and is copied into the core again within 8 ``pclk`` cycles of the
+release. The minimum
 assertion is 4 ``pclk`` cycles (40 ns), which covers the core's reset
 synchronizer, every pipeline and the crossing handshakes in both directions.
-Ports accept transfers from the fourth ``clk_core`` cycle after the release
-(``desc_ready`` and ``host_wr_ready`` high, given a free queue).
+``desc_ready`` and ``host_wr_ready`` are high from the fourth rising edge of
+``clk_core`` that samples ``rst_core_n`` high (given a free queue).
 
-``presetn`` alone. ``apb_pready`` falls in the cycle in which it is asserted
-and stays low until the second ``pclk`` edge after its release. CTRL returns to 0, so the scheduler
-starts no new descriptor, and slots that were started finish. The core's
+``presetn`` alone. ``apb_pready`` falls in the cycle in which it is asserted,
+is low at the first two ``pclk`` edges that sample ``presetn`` high, and is
+high from the third. CTRL returns to 0. From 8 ``pclk`` cycles after
+``presetn`` is asserted, the scheduler starts no new descriptor until
+ENABLE is written 1, and slots that were started finish. The core's
 own state is kept. The minimum assertion is 4 ``pclk`` cycles. An access that
 starts in the first two cycles after the release waits for ``apb_pready``.
 
