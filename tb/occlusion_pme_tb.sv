@@ -1,5 +1,7 @@
 // Occlusion-PME top-level testbench
-module occlusion_pme_tb;
+module occlusion_pme_tb #(
+  parameter int LANES = 3
+);
   import pme_tb_pkg::*;
   import pme_ref_model_pkg::*;
   import pme_axi_source_pkg::*;
@@ -79,7 +81,9 @@ module occlusion_pme_tb;
   assign dst_wready = dst_wready_q & rst_core_n;
   assign dst_bvalid = dst_bvalid_q & rst_core_n;
 
-  occlusion_pme dut (
+  occlusion_pme #(
+    .LANES(LANES)
+  ) dut (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
     .pclk         (pclk),
