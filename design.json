@@ -74,7 +74,8 @@
       "+test=reset_apb",
       "+test=latency",
       "+test=registers",
-      "+test=slots"
+      "+test=slots",
+      "+test=reset_apb_enable"
     ]
   },
   "spec": "doc/interface.rst",

@@ -176,6 +176,10 @@ module occlusion_pme_tb #(
   bit ready_pending = 1'b0;
   bit used_pages[page_t];
   longint first_offer = -1;
+  // first cycle in which a read of watch_page is offered
+  page_t watch_page = '0;
+  longint watch_offer = 0;
+  realtime watch_time = 0.0;
   bit collect_accepts = 1'b0;
   longint accept_cycles[$];
 
@@ -301,6 +305,10 @@ module occlusion_pme_tb #(
       descriptors.step(desc_ready);
       if (src_arvalid === 1'b1 && first_offer < 0)
         first_offer = cycle;
+      if (watch_offer < 0 && src_arvalid === 1'b1 && src_araddr[45:12] == watch_page) begin
+        watch_offer = cycle;
+        watch_time = $realtime;
+      end
     end
 
     if (cycle >= model.window_start && cycle < model.window_end) begin
@@ -2385,6 +2393,90 @@ module occlusion_pme_tb #(
     lanes_start_latency();
   endtask
 
+  // APB reset alone
+
+  // Page A is copying and page B, whose source is A's destination, waits
+  // behind it at the queue head. presetn alone is then asserted for 10 to
+  // 200 pclk cycles with cpl_ready high, so that A finishes during the reset
+  // in the longer rounds and may finish after it in the shorter ones. CTRL
+  // must read 0 after the release, and B must not start until ENABLE is
+  // written again.
+  task automatic run_reset_apb_enable();
+    light_traffic();
+    host.rate_percent = 0;
+    completions.ready_percent = 100;
+    for (int round = 0; round < 8; round++) begin
+      pme_descriptor first;
+      pme_descriptor second;
+      page_t pages[3];
+      int delay;
+      int hold;
+      longint asserted;
+      longint released;
+      longint start;
+      longint enabled;
+      realtime released_at;
+      string when;
+      drain(5000);
+      set_control(2'b01);
+      foreach (pages[i])
+        pages[i] = fresh_page();
+      first = push(pages[0], pages[1]);
+      second = push(pages[1], pages[2]);
+      watch_page = second.source;
+      watch_offer = -1;
+      start = cycle;
+      while (first.first_read < 0 && cycle - start < 2000)
+        cycles(1);
+      if (first.first_read < 0 || second.taken < 0) begin
+        fail("apb reset enable", $sformatf("%s not started or %s not taken", first.name(), second.name()));
+        break;
+      end
+
+      // holds of 10 to 40 pclk cycles may end before A's release, those of 60 to 200 end after it
+      delay = pick(10, 60);
+      hold = round % 2 == 0 ? pick(10, 40) : pick(60, 200);
+      cycles(int'(first.first_read + delay - cycle));
+      assert_apb_reset();
+      asserted = cycle;
+      pclk_cycles(hold - 1);
+      release_apb_reset();
+      released = cycle;
+      released_at = $realtime;
+      expect_register(12'h004, 32'h0, $sformatf("CTRL after an APB reset of %0d pclk cycles", hold));
+
+      start = cycle;
+      while ((first.release_taken < 0 || cycle - released < 300) && cycle - start < 5000)
+        cycles(1);
+      if (first.release_taken < 0)
+        fail("apb reset enable", $sformatf("%s not released", first.name()));
+      if (first.release_taken < released)
+        when = "inside";
+      else
+        when = "after";
+      $display("apb reset enable: round %0d, presetn low %0d cycles after the first read of %s for %0d pclk cycles, its release taken %0d cycles after the assertion (%s the reset)",
+               round, asserted - first.first_read, first.name(), hold, first.release_taken - asserted, when);
+      if (watch_offer >= released)
+        fail("apb reset enable", $sformatf("first source read of %s offered %0d cycles (%0.1f ns) after presetn was released, ENABLE not written since",
+             second.name(), watch_offer - released, watch_time - released_at));
+      else if (watch_offer >= 0)
+        fail("apb reset enable", $sformatf("first source read of %s offered %0d cycles after presetn was asserted, while it was low",
+             second.name(), watch_offer - asserted));
+
+      set_control(2'b01);
+      enabled = cycle;
+      wait_started(second, 600);
+      if (second.lane < 0)
+        fail("apb reset enable", $sformatf("%s not started within 600 cycles of ENABLE", second.name()));
+      else if (second.first_read >= enabled)
+        $display("apb reset enable: %s first read %0d cycles after ENABLE was written again", second.name(),
+                 second.first_read - enabled);
+    end
+    watch_page = '0;
+    watch_offer = 0;
+    drain(20000);
+  endtask
+
   initial begin
     int seed;
     model = new();
@@ -2418,6 +2510,7 @@ module occlusion_pme_tb #(
       "latency": run_latency();
       "registers": run_registers();
       "slots": run_slots();
+      "reset_apb_enable": run_reset_apb_enable();
       default: fail("bench", {"unknown test ", test});
     endcase
     finish_run();
