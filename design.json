@@ -75,7 +75,8 @@
       "+test=latency",
       "+test=registers",
       "+test=slots",
-      "+test=reset_apb_enable"
+      "+test=reset_apb_enable",
+      "+test=read_rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2393,6 +2393,169 @@ module occlusion_pme_tb #(
     lanes_start_latency();
   endtask
 
+  // Throughput runs
+
+  // fewest entries of a sorted list in any window of length cycles from first to last
+  function automatic void fewest_in_window(longint times[$], longint first, longint last, longint length,
+                                           output int fewest, output longint at);
+    int low;
+    int high;
+    fewest = -1;
+    at = first;
+    low = 0;
+    high = 0;
+    for (longint start = first; start + length <= last; start++) begin
+      while (low < times.size() && times[low] < start)
+        low++;
+      while (high < times.size() && times[high] < start + length)
+        high++;
+      if (fewest < 0 || high - low < fewest) begin
+        fewest = high - low;
+        at = start;
+      end
+    end
+  endfunction
+
+  function automatic int count_between(longint times[$], longint first, longint last);
+    int count;
+    count = 0;
+    foreach (times[i])
+      if (times[i] >= first && times[i] < last)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit lane_supplied(int lane);
+    if (not_started() > 0 || model.planned.size() > 0)
+      return 1'b1;
+    foreach (model.active[i])
+      if (model.active[i].lane == lane && model.active[i].read_issued != '1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every read answered exactly 72 cycles after its AR handshake, the
+  // longest latency at which the specification asks for the full rate of
+  // one read every five cycles. The steady span runs from 100 cycles after
+  // the last lane's first R beat until the last descriptor starts or a lane
+  // runs out of lines, whichever comes first. Over the span each lane must
+  // get one R beat and write one copy for every five cycles, less one line
+  // for the ends of the span. In every window of 1,000 cycles inside it a
+  // lane must get 200 R beats and write 200 copies, less one line, because
+  // the lanes share the AR port and the write path, so a lane's read or
+  // write can move by a cycle without any loss of rate.
+  task automatic run_read_rate();
+    pme_descriptor group[$];
+    int latency;
+    int fastest;
+    int slowest;
+    int late;
+    longint window;
+    longint start;
+    longint stop;
+    longint first_beat;
+    bit ready;
+    bit dry;
+    light_traffic();
+    if (!$value$plusargs("read_latency=%d", latency))
+      latency = 72;
+    window = 1000;
+    source.exact_latency = latency;
+    source.oldest_first = 1'b1;
+    destination.latency_min = 1;
+    destination.latency_max = 4;
+    completions.ready_percent = 100;
+    host.rate_percent = 0;
+    foreach (model.read_times[lane]) begin
+      model.read_times[lane].delete();
+      model.copy_times[lane].delete();
+    end
+    model.keep_times = 1'b1;
+    for (int i = 0; i < 16 * int'(lanes); i++)
+      group.push_back(push_fresh());
+
+    // the last lane's first R beat
+    start = cycle;
+    ready = 1'b0;
+    while (!ready && cycle - start < 3000) begin
+      cycles(1);
+      ready = 1'b1;
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (model.read_times[lane].size() == 0)
+          ready = 1'b0;
+    end
+    if (!ready) begin
+      fail("read rate", "not every lane read within 3000 cycles");
+      return;
+    end
+    first_beat = 0;
+    for (int lane = 0; lane < int'(lanes); lane++)
+      if (model.read_times[lane][0] > first_beat)
+        first_beat = model.read_times[lane][0];
+    start = first_beat + 100;
+
+    // the end of the supply
+    dry = 1'b0;
+    while (!dry && cycle - start < 20000) begin
+      cycles(1);
+      if (not_started() == 0 && model.planned.size() == 0)
+        dry = 1'b1;
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (!lane_supplied(lane))
+          dry = 1'b1;
+    end
+    stop = cycle;
+    if (stop - start < 2 * window)
+      fail("read rate", $sformatf("steady span of %0d cycles, too short to judge", stop - start));
+
+    for (int lane = 0; lane < int'(lanes); lane++) begin
+      int fewest_reads;
+      int fewest_copies;
+      int due;
+      int reads;
+      int copies;
+      longint reads_at;
+      longint copies_at;
+      fewest_in_window(model.read_times[lane], start, stop, window, fewest_reads, reads_at);
+      fewest_in_window(model.copy_times[lane], start, stop, window, fewest_copies, copies_at);
+      reads = count_between(model.read_times[lane], start, stop);
+      due = int'((stop - start) / 5) - 1;
+      copies = count_between(model.copy_times[lane], start, stop);
+      $display("read rate: lane %0d, %0d cycles of read latency, cycles %0d to %0d: %0d R beats (%0.1f a kcycle), %0d copy writes (%0.1f a kcycle), fewest in a window of %0d cycles %0d R beats (from cycle %0d) and %0d copy writes (from cycle %0d)",
+               lane, latency, start, stop - 1, reads, 1000.0 * reads / (stop - start), copies,
+               1000.0 * copies / (stop - start), window, fewest_reads, reads_at, fewest_copies, copies_at);
+      if (reads < due || copies < due)
+        fail("read rate", $sformatf("lane %0d got %0d R beats and wrote %0d copies in the %0d cycles from cycle %0d, %0d due, with reads answered after %0d cycles",
+             lane, reads, copies, stop - start, start, due, latency));
+      if (fewest_reads < 199 || fewest_copies < 199)
+        fail("read rate", $sformatf("lane %0d got %0d R beats in the %0d cycles from cycle %0d and wrote %0d copies in those from cycle %0d, 200 due, with reads answered after %0d cycles",
+             lane, fewest_reads, window, reads_at, fewest_copies, copies_at, latency));
+    end
+    model.keep_times = 1'b0;
+    drain(30000);
+
+    // the source kept the latency, and a beat came later only behind another one or a low src_rready
+    fastest = 1000000;
+    slowest = 0;
+    late = 0;
+    foreach (group[i])
+      for (int line = 0; line < PAGE_LINES; line++) begin
+        int taken;
+        taken = int'(group[i].return_cycle[line] - group[i].request_cycle[line]);
+        if (taken < fastest)
+          fastest = taken;
+        if (taken > slowest)
+          slowest = taken;
+        late += int'(taken > latency);
+      end
+    $display("read rate: R beats %0d to %0d cycles after their AR handshake, %0d of %0d later than %0d",
+             fastest, slowest, late, group.size() * PAGE_LINES, latency);
+    if (fastest != latency)
+      fail("read rate", $sformatf("an R beat came %0d cycles after its AR handshake, %0d set", fastest, latency));
+    source.exact_latency = 0;
+    source.oldest_first = 1'b0;
+  endtask
+
   // APB reset alone
 
   // Page A is copying and page B, whose source is A's destination, waits
@@ -2510,6 +2673,7 @@ module occlusion_pme_tb #(
       "latency": run_latency();
       "registers": run_registers();
       "slots": run_slots();
+      "read_rate": run_read_rate();
       "reset_apb_enable": run_reset_apb_enable();
       default: fail("bench", {"unknown test ", test});
     endcase

@@ -20,6 +20,9 @@ package pme_axi_source_pkg;
     // settings
     int latency_min = 40;
     int latency_max = 60;
+    // when above 0, every beat is offered this many cycles after its AR handshake
+    int exact_latency = 0;
+    bit oldest_first = 0;
     int ready_percent = 100;
     int late_capture_percent = 0;
     int error_percent = 0;
@@ -131,7 +134,11 @@ package pme_axi_source_pkg;
       if (fault == "read_limit" && requests == 30)
         open_reads[id[5:4]] += READS_PER_LANE;
       read.owner = model.read_request(seen_address, seen_id);
-      read.due = cycle + longint'(pick(latency_min, latency_max));
+      // rvalid is registered, so a read due in cycle d is offered in cycle d + 1
+      if (exact_latency > 0)
+        read.due = cycle + longint'(exact_latency) - 1;
+      else
+        read.due = cycle + longint'(pick(latency_min, latency_max));
       read.captured = 0;
       read.pinned = 0;
       if (pin_count.exists(address[45:12]) && pin_count[address[45:12]] > 0) begin
@@ -190,7 +197,10 @@ package pme_axi_source_pkg;
       end
       if (ready_reads.size() == 0)
         return;
-      read = ready_reads[$urandom_range(ready_reads.size() - 1, 0)];
+      if (oldest_first)
+        read = ready_reads[0];
+      else
+        read = ready_reads[$urandom_range(ready_reads.size() - 1, 0)];
       foreach (waiting[i])
         if (waiting[i] == read) begin
           waiting.delete(i);

@@ -166,6 +166,11 @@ package pme_ref_model_pkg;
     longint longest_gap[4];
     int unsigned block_copies[4][$];
 
+    // R beats and copy writes of each lane, kept while keep_times is set
+    bit keep_times = 0;
+    longint read_times[4][$];
+    longint copy_times[4][$];
+
     longint log_cycle[LOG_SIZE];
     pme_descriptor log_owner[LOG_SIZE];
 
@@ -321,6 +326,8 @@ package pme_ref_model_pkg;
         descriptor.read_error = 1;
       if (descriptor.lane >= 0 && descriptor.lane < 4) begin
         lane_reads[descriptor.lane]++;
+        if (keep_times)
+          read_times[descriptor.lane].push_back(cycle);
         if (cycle >= window_start && cycle < window_end)
           window_reads++;
       end
@@ -406,8 +413,11 @@ package pme_ref_model_pkg;
                line, descriptor.name()));
         descriptor.copy_written[line] = 1;
         descriptor.lines_written++;
-        if (descriptor.lane >= 0 && descriptor.lane < 4)
+        if (descriptor.lane >= 0 && descriptor.lane < 4) begin
           lane_copies[descriptor.lane]++;
+          if (keep_times)
+            copy_times[descriptor.lane].push_back(data_cycle);
+        end
         if (data_cycle >= window_start && data_cycle < window_end)
           window_copies++;
         if (data_cycle >= gap_start && data_cycle < gap_end && descriptor.lane >= 0 && descriptor.lane < 4)
