@@ -76,6 +76,7 @@
       "+test=registers",
       "+test=slots",
       "+test=reset_apb_enable",
+      "+test=storm",
       "+test=read_rate"
     ]
   },

@@ -186,17 +186,19 @@ module occlusion_pme_tb #(
   // The host port must not let the fence request of a page be taken while
   // a write to that page waits at the tap, so cpl_ready looks at the record.
   // fence_with_write lets it be taken in the cycle in which such a write is
-  // accepted.
+  // accepted. fence_on_accept holds the take while the tap's ready is low.
   page_t tag_source[65536];
   logic cpl_permit = 1'b0;
   logic hold_releases = 1'b0;
   logic fence_with_write = 1'b0;
+  logic fence_on_accept = 1'b0;
   logic cpl_block;
 
   always_comb begin
     cpl_block = 1'b0;
     if (cpl_valid === 1'b1 && cpl_data[16] === 1'b0 && host_wr_valid && !fence_with_write &&
-        tag_source[cpl_data[15:0]] == host_wr_addr[45:12])
+        tag_source[cpl_data[15:0]] == host_wr_addr[45:12] &&
+        !(fence_on_accept && host_wr_ready === 1'b1))
       cpl_block = 1'b1;
     if (cpl_valid === 1'b1 && cpl_data[16] === 1'b1 && hold_releases)
       cpl_block = 1'b1;
@@ -2434,6 +2436,126 @@ module occlusion_pme_tb #(
     return 1'b0;
   endfunction
 
+  // Host writes in every cycle to lane 1 for 9,000 cycles, each to the last
+  // line of a started page with random strobes. The storm moves to another
+  // started page of the lane once the fence request of its page has been
+  // taken. The last line is read last, so the writes hit the lane for most
+  // of a page's copy without a merge to make. The queue is kept filled, so
+  // that every lane has lines to read throughout. Every lane must copy at
+  // least 100 lines in every window of 2,000 cycles.
+  //
+  // The storm writes one line of each page it visits, so no bank comes near
+  // its 128 lines, and every low ready is a hole: at most three in any six
+  // cycles.
+  task automatic run_storm();
+    int unsigned reads_before[4];
+    int unsigned starved[4];
+    int unsigned accepted_before;
+    int unsigned moves_before;
+    int unsigned idle_before;
+    int unsigned low_ready;
+    int unsigned hole_faults;
+    longint first_hole_fault;
+    bit [HOLE_WINDOW-1:0] recent_low;
+    bit low;
+    longint length;
+    longint window;
+    longint start;
+    longint stop;
+    bit reading;
+    light_traffic();
+    source.latency_min = 8;
+    source.latency_max = 30;
+    destination.latency_min = 1;
+    destination.latency_max = 4;
+    completions.ready_percent = 100;
+    host.rate_percent = 0;
+    fence_on_accept = 1'b1;
+    if (!$value$plusargs("storm_cycles=%d", length))
+      length = 9000;
+    window = 2000;
+    if (lanes < 2) begin
+      fail("storm", "the storm needs a lane 1");
+      return;
+    end
+    foreach (reads_before[lane]) begin
+      reads_before[lane] = model.lane_reads[lane];
+      starved[lane] = 0;
+    end
+    for (int i = 0; i < 32; i++)
+      void'(push_fresh());
+
+    // every lane reading
+    start = cycle;
+    reading = 1'b0;
+    while (!reading && cycle - start < 3000) begin
+      cycles(1);
+      reading = 1'b1;
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (model.lane_reads[lane] == reads_before[lane])
+          reading = 1'b0;
+    end
+    if (!reading) begin
+      fail("storm", "not every lane read within 3000 cycles");
+      return;
+    end
+
+    foreach (model.copy_times[lane])
+      model.copy_times[lane].delete();
+    model.keep_times = 1'b1;
+    accepted_before = host.accepted;
+    moves_before = host.storm_moves;
+    idle_before = host.storm_idle;
+    low_ready = 0;
+    hole_faults = 0;
+    recent_low = '0;
+    host.storm_lane = 1;
+    start = cycle + 1;
+    stop = start + length;
+    while (cycle < stop) begin
+      if (not_started() + model.planned.size() < 8 && fault != "storm_supply")
+        void'(push_fresh());
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (!lane_supplied(lane))
+          starved[lane]++;
+      cycles(1);
+      low = host_wr_ready !== 1'b1 || (fault == "storm_holes" && cycle % 6 < 4);
+      low_ready += int'(low);
+      recent_low = {recent_low[HOLE_WINDOW-2:0], low};
+      if ($countones(recent_low) > HOLES_PER_WINDOW) begin
+        if (hole_faults == 0)
+          first_hole_fault = cycle;
+        hole_faults++;
+      end
+    end
+    host.storm_lane = -1;
+    model.keep_times = 1'b0;
+
+    for (int lane = 0; lane < int'(lanes); lane++) begin
+      int fewest;
+      longint at;
+      fewest_in_window(model.copy_times[lane], start, stop, window, fewest, at);
+      $display("storm: lane %0d copied %0d lines in %0d cycles, %0d in its worst window of %0d (cycles %0d to %0d)",
+               lane, count_between(model.copy_times[lane], start, stop), length, fewest, window, at,
+               at + window - 1);
+      if (fewest < 100)
+        fail("storm", $sformatf("lane %0d copied %0d lines in the %0d cycles from cycle %0d, while the host wrote lane 1 in every cycle",
+             lane, fewest, window, at));
+      if (starved[lane] > 0)
+        fail("storm", $sformatf("lane %0d had no line left to read in %0d cycles of the storm", lane, starved[lane]));
+    end
+    $display("storm: %0d host writes accepted in %0d cycles on %0d pages of lane 1, %0d cycles without a page to write, host_wr_ready low in %0d cycles",
+             host.accepted - accepted_before, length, host.storm_moves - moves_before,
+             host.storm_idle - idle_before, low_ready);
+    if (host.storm_moves - moves_before > 100)
+      fail("storm", $sformatf("the storm visited %0d pages, so a bank may have filled", host.storm_moves - moves_before));
+    if (hole_faults > 0)
+      fail("storm", $sformatf("host_wr_ready low in more than %0d of %0d cycles in %0d windows, the first ending in cycle %0d",
+           HOLES_PER_WINDOW, HOLE_WINDOW, hole_faults, first_hole_fault));
+    drain(30000);
+    fence_on_accept = 1'b0;
+  endtask
+
   // Every read answered exactly 72 cycles after its AR handshake, the
   // longest latency at which the specification asks for the full rate of
   // one read every five cycles. The steady span runs from 100 cycles after
@@ -2673,6 +2795,7 @@ module occlusion_pme_tb #(
       "latency": run_latency();
       "registers": run_registers();
       "slots": run_slots();
+      "storm": run_storm();
       "read_rate": run_read_rate();
       "reset_apb_enable": run_reset_apb_enable();
       default: fail("bench", {"unknown test ", test});

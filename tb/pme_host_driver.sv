@@ -23,6 +23,12 @@ package pme_host_driver_pkg;
     bit expect_full = 0;
     bit bank_free = 0;
     longint ready_due = 0;
+    // a write in every cycle to storm_line of a started page of this lane, until its fence request is taken
+    int storm_lane = -1;
+    int storm_line = PAGE_LINES - 1;
+    pme_descriptor storm_page;
+    int unsigned storm_moves = 0;
+    int unsigned storm_idle = 0;
 
     // port
     bit valid = 0;
@@ -98,12 +104,39 @@ package pme_host_driver_pkg;
       return 0;
     endfunction
 
+    // The fence request is taken before this runs in the same cycle, so a
+    // page leaves the storm with the write accepted in the cycle of its take.
+    function bit storm_target();
+      pme_descriptor candidates[$];
+      if (storm_page != null && storm_page.lane == storm_lane && storm_page.release_taken < 0 &&
+          model.host_may_write(storm_page.source))
+        return 1;
+      foreach (model.active[i])
+        if (model.active[i].lane == storm_lane && model.active[i].fence_offered < 0 &&
+            model.host_may_write(model.active[i].source))
+          candidates.push_back(model.active[i]);
+      if (candidates.size() == 0) begin
+        storm_page = null;
+        return 0;
+      end
+      storm_page = candidates[pick(0, candidates.size() - 1)];
+      storm_moves++;
+      return 1;
+    endfunction
+
     function void next();
       bit [45:0] write_address;
       if (directed.size() > 0) begin
         pme_host_write write;
         write = directed.pop_front();
         offer(write.address, write.data, write.strobes);
+        return;
+      end
+      if (storm_lane >= 0) begin
+        if (storm_target())
+          offer({storm_page.source, 6'(storm_line), 6'd0}, random_line(), random_strobes());
+        else
+          storm_idle++;
         return;
       end
       if (pause || rate_percent == 0 || !chance(rate_percent))
