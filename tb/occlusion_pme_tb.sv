@@ -1,7 +1,5 @@
 // Occlusion-PME top-level testbench
-module occlusion_pme_tb #(
-  parameter int LANES = 3
-);
+module occlusion_pme_tb;
   import pme_tb_pkg::*;
   import pme_ref_model_pkg::*;
   import pme_axi_source_pkg::*;
@@ -81,9 +79,7 @@ module occlusion_pme_tb #(
   assign dst_wready = dst_wready_q & rst_core_n;
   assign dst_bvalid = dst_bvalid_q & rst_core_n;
 
-  occlusion_pme #(
-    .LANES(LANES)
-  ) dut (
+  occlusion_pme dut (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
     .pclk         (pclk),
