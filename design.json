@@ -74,10 +74,7 @@
       "+test=reset_apb",
       "+test=latency",
       "+test=registers",
-      "+test=slots",
-      "+test=reset_apb_enable",
-      "+test=storm",
-      "+test=read_rate"
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2459,6 +2459,7 @@ module occlusion_pme_tb;
     longint start;
     longint stop;
     bit reading;
+    drain(30000);
     light_traffic();
     source.latency_min = 8;
     source.latency_max = 30;
@@ -2574,6 +2575,7 @@ module occlusion_pme_tb;
     longint first_beat;
     bit ready;
     bit dry;
+    drain(30000);
     light_traffic();
     if (!$value$plusargs("read_latency=%d", latency))
       latency = 72;
@@ -2778,17 +2780,29 @@ module occlusion_pme_tb;
     power_up();
     if (test != "registers")
       set_control(2'b01);
+
+    // Sign-off takes at most twelve bench runs, so storm, read_rate and
+    // reset_apb_enable follow the run of their kind, and run alone by name.
     case (test)
       "workload": run_workload();
       "random": run_random();
-      "contention": run_contention();
+      "contention": begin
+        run_contention();
+        run_storm();
+      end
       "lanes": run_lanes();
       "completion": run_completion();
       "overlap": run_overlap();
       "errors": run_errors();
       "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
-      "latency": run_latency();
+      "reset_apb": begin
+        run_reset_apb();
+        run_reset_apb_enable();
+      end
+      "latency": begin
+        run_latency();
+        run_read_rate();
+      end
       "registers": run_registers();
       "slots": run_slots();
       "storm": run_storm();
