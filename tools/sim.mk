@@ -233,3 +233,49 @@ axi-write-case: $(AXI_WRITE_CASE_DIR)/patched
 	if ! grep -q 'AW payload changed while waiting' $$log; then \
 	  echo "$@: no AW payload change was reported ($$log)" >&2; exit 1; fi; \
 	echo "$@: failed as expected: $$(tail -n 1 $$log)"
+
+# Throughput runs at other lane counts
+#
+# Each lane count runs on a copy of the RTL whose top has that default
+# LANES, because sign-off's design check refuses a bench that overrides the
+# design's parameters. The storm runs at two and three lanes for each seed
+# of STORM_SEEDS, and read_rate at two and four lanes, all at the speed
+# grade's period (at three lanes read_rate runs in design.json's bench, at
+# the end of the latency run). A run passes as a bench run does.
+LANE_RUNS_DIR ?= $(BUILD)/bench_lanes
+LANE_RUNS_PERIOD_NS ?= 0.8696
+STORM_SEEDS ?= 1 2 3 4 5 6 7 8
+STORM_LANES ?= 2 3
+READ_RATE_LANES ?= 2 4
+
+.PHONY: bench-storm bench-read-rate
+
+# $(1): test, $(2): lane counts, $(3): seeds, $(4): the folder of the logs
+define lane_runs
+	@mkdir -p $(4)
+	@failed=0; \
+	for lanes in $(2); do \
+	  copy=$(4)/lanes$$lanes; rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
+	  sed -i "s/^  parameter int LANES = 3,$$/  parameter int LANES = $$lanes,/" $$copy/rtl/occlusion_pme.sv; \
+	  grep -q "^  parameter int LANES = $$lanes,$$" $$copy/rtl/occlusion_pme.sv || { echo "$(1): LANES not set in $$copy"; exit 1; }; \
+	  sed "s|^rtl/|$$copy/rtl/|" $(BENCH_FILES) > $$copy/bench.f; \
+	  for seed in $(3); do \
+	    log=$(4)/$(1).lanes$$lanes.seed$$seed.log; \
+	    poppy sim -f $$copy/bench.f -v $(BENCH_CELLS) --top occlusion_pme_tb --seed $$seed --threads $(THREADS) \
+	      --cache $$copy/cache +test=$(1) +period_ns=$(LANE_RUNS_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	    grep -E '^(ERROR|storm: lane|read rate: lane)' $$log | cut -c 1-220; \
+	    if [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
+	      echo "$(1), $$lanes lanes, seed $$seed: pass"; \
+	    else \
+	      echo "$(1), $$lanes lanes, seed $$seed: FAIL (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0 || { echo "$(1): $$failed runs failed"; exit 1; }
+endef
+
+bench-storm:
+	$(call lane_runs,storm,$(STORM_LANES),$(STORM_SEEDS),$(LANE_RUNS_DIR)/storm)
+
+bench-read-rate:
+	$(call lane_runs,read_rate,$(READ_RATE_LANES),$(BENCH_SEED),$(LANE_RUNS_DIR)/read_rate)
