@@ -109,7 +109,8 @@ First review
      - Sixteen entries at one issue every five cycles cover 80 cycles of
        round trip, of which about eight are the block's own stages, so full
        rate holds to about 72 cycles.
-     - ``workload`` (inside the reach) and ``latency`` (beyond it)
+     - ``workload`` (inside the reach) and ``latency`` (beyond it), with
+       ``read_rate`` at the end of ``latency`` (exactly 72 cycles)
    * - R13
      - Port registers spread along the edges put shared sinks over 210 um
        from the centre.
@@ -191,7 +192,8 @@ Second review
      - ``contention``: the host writes one copied line in every cycle for
        2,000 cycles, every lane must copy at least 100 lines in that
        window, and ``host_wr_ready`` may be low in at most three of any six
-       cycles
+       cycles; ``storm`` at its end, with 9,000 cycles of writes to lane 1
+       and every window of 2,000 cycles judged
    * - S6
      - Both resets were asserted asynchronously, and the readies and valids
        were gated by the synchronizers' cleared outputs, so they fell at an
@@ -579,7 +581,9 @@ different slots interleaving. No case harmed another page or hung a slot.
      - moderate
      - None in release 1.2. The behaviour is unchanged from release 1.1,
        and the bounds are not derived in the documents.
-     - ``+test=reset_core``, ``+test=reset_apb`` (behaviour as built)
+     - ``+test=reset_core``, ``+test=reset_apb`` (behaviour as built);
+       ``+test=reset_apb_enable`` (no descriptor starts after ``presetn``
+       alone until ENABLE is written again)
    * - E4
      - A status read in the first access after ``presetn`` alone can only
        return a reset value or an old copy, and the specification gives
