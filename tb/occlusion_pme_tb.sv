@@ -2580,7 +2580,7 @@ module occlusion_pme_tb;
     if (!$value$plusargs("read_latency=%d", latency))
       latency = 72;
     window = 1000;
-    source.exact_latency = latency;
+    source.exact_latency = fault == "read_latency" ? latency - 1 : latency;
     source.oldest_first = 1'b1;
     destination.latency_min = 1;
     destination.latency_max = 4;
@@ -2746,7 +2746,7 @@ module occlusion_pme_tb;
         fail("apb reset enable", $sformatf("first source read of %s offered %0d cycles after presetn was asserted, while it was low",
              second.name(), watch_offer - asserted));
 
-      set_control(2'b01);
+      set_control(fault == "apb_enable_lost" ? 2'b00 : 2'b01);
       enabled = cycle;
       wait_started(second, 600);
       if (second.lane < 0)
