@@ -2461,10 +2461,13 @@ module occlusion_pme_tb;
     bit reading;
     drain(30000);
     light_traffic();
-    source.latency_min = 8;
-    source.latency_max = 30;
-    destination.latency_min = 1;
-    destination.latency_max = 4;
+    // Both ports answer from the cycle after the one they are due, so these
+    // offer each R beat 8 to 30 cycles after its AR and each response 1 to 4
+    // after its W beat.
+    source.latency_min = 7;
+    source.latency_max = 29;
+    destination.latency_min = 0;
+    destination.latency_max = 3;
     completions.ready_percent = 100;
     host.rate_percent = 0;
     fence_on_accept = 1'b1;
@@ -2582,8 +2585,8 @@ module occlusion_pme_tb;
     window = 1000;
     source.exact_latency = fault == "read_latency" ? latency - 1 : latency;
     source.oldest_first = 1'b1;
-    destination.latency_min = 1;
-    destination.latency_max = 4;
+    destination.latency_min = 0;
+    destination.latency_max = 3;
     completions.ready_percent = 100;
     host.rate_percent = 0;
     foreach (model.read_times[lane]) begin
