@@ -244,7 +244,7 @@ axi-write-case: $(AXI_WRITE_CASE_DIR)/patched
 # the end of the latency run). A run passes as a bench run does.
 LANE_RUNS_DIR ?= $(BUILD)/bench_lanes
 LANE_RUNS_PERIOD_NS ?= 0.8696
-STORM_SEEDS ?= 1 2 3 4 5 6 7 8
+STORM_SEEDS ?= $(shell seq 1 32)
 STORM_LANES ?= 2 3
 READ_RATE_LANES ?= 2 4
 
