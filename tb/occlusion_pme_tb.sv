@@ -2432,11 +2432,12 @@ module occlusion_pme_tb;
     return 1'b0;
   endfunction
 
-  // Host writes in every cycle to lane 1 for 9,000 cycles, each to the last
-  // line of a started page with random strobes. The storm moves to another
-  // started page of the lane once the fence request of its page has been
-  // taken. The last line is read last, so the writes hit the lane for most
-  // of a page's copy without a merge to make. The queue is kept filled, so
+  // Host writes in every cycle to lane 1 for 9,000 cycles, each to one line
+  // of a started page, drawn for each page, with random strobes. The storm
+  // moves to another started page of the lane once the fence request of its
+  // page has been taken. Depending on the line drawn, the writes are dropped
+  // while it waits to be read, merged while it is copied, or drained by
+  // merge-backs once it is done. The queue is kept filled, so
   // that every lane has lines to read throughout. Every lane must copy at
   // least 100 lines in every window of 2,000 cycles.
   //

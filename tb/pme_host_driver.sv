@@ -23,9 +23,9 @@ package pme_host_driver_pkg;
     bit expect_full = 0;
     bit bank_free = 0;
     longint ready_due = 0;
-    // a write in every cycle to storm_line of a started page of this lane, until its fence request is taken
+    // a write in every cycle to one line, drawn for each page, of a started page of this lane, until its fence request is taken
     int storm_lane = -1;
-    int storm_line = PAGE_LINES - 1;
+    int storm_line = 0;
     pme_descriptor storm_page;
     int unsigned storm_moves = 0;
     int unsigned storm_idle = 0;
@@ -120,6 +120,7 @@ package pme_host_driver_pkg;
         return 0;
       end
       storm_page = candidates[pick(0, candidates.size() - 1)];
+      storm_line = pick(0, PAGE_LINES - 1);
       storm_moves++;
       return 1;
     endfunction
