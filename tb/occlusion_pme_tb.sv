@@ -172,23 +172,29 @@ module occlusion_pme_tb;
   bit ready_pending = 1'b0;
   bit used_pages[page_t];
   longint first_offer = -1;
+  // first cycle in which a read of watch_page is offered
+  page_t watch_page = '0;
+  longint watch_offer = 0;
+  realtime watch_time = 0.0;
   bit collect_accepts = 1'b0;
   longint accept_cycles[$];
 
   // The host port must not let the fence request of a page be taken while
   // a write to that page waits at the tap, so cpl_ready looks at the record.
   // fence_with_write lets it be taken in the cycle in which such a write is
-  // accepted.
+  // accepted. fence_on_accept holds the take while the tap's ready is low.
   page_t tag_source[65536];
   logic cpl_permit = 1'b0;
   logic hold_releases = 1'b0;
   logic fence_with_write = 1'b0;
+  logic fence_on_accept = 1'b0;
   logic cpl_block;
 
   always_comb begin
     cpl_block = 1'b0;
     if (cpl_valid === 1'b1 && cpl_data[16] === 1'b0 && host_wr_valid && !fence_with_write &&
-        tag_source[cpl_data[15:0]] == host_wr_addr[45:12])
+        tag_source[cpl_data[15:0]] == host_wr_addr[45:12] &&
+        !(fence_on_accept && host_wr_ready === 1'b1))
       cpl_block = 1'b1;
     if (cpl_valid === 1'b1 && cpl_data[16] === 1'b1 && hold_releases)
       cpl_block = 1'b1;
@@ -297,6 +303,10 @@ module occlusion_pme_tb;
       descriptors.step(desc_ready);
       if (src_arvalid === 1'b1 && first_offer < 0)
         first_offer = cycle;
+      if (watch_offer < 0 && src_arvalid === 1'b1 && src_araddr[45:12] == watch_page) begin
+        watch_offer = cycle;
+        watch_time = $realtime;
+      end
     end
 
     if (cycle >= model.window_start && cycle < model.window_end) begin
@@ -2381,6 +2391,379 @@ module occlusion_pme_tb;
     lanes_start_latency();
   endtask
 
+  // Throughput runs
+
+  // fewest entries of a sorted list in any window of length cycles from first to last
+  function automatic void fewest_in_window(longint times[$], longint first, longint last, longint length,
+                                           output int fewest, output longint at);
+    int low;
+    int high;
+    fewest = -1;
+    at = first;
+    low = 0;
+    high = 0;
+    for (longint start = first; start + length <= last; start++) begin
+      while (low < times.size() && times[low] < start)
+        low++;
+      while (high < times.size() && times[high] < start + length)
+        high++;
+      if (fewest < 0 || high - low < fewest) begin
+        fewest = high - low;
+        at = start;
+      end
+    end
+  endfunction
+
+  function automatic int count_between(longint times[$], longint first, longint last);
+    int count;
+    count = 0;
+    foreach (times[i])
+      if (times[i] >= first && times[i] < last)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit lane_supplied(int lane);
+    if (not_started() > 0 || model.planned.size() > 0)
+      return 1'b1;
+    foreach (model.active[i])
+      if (model.active[i].lane == lane && model.active[i].read_issued != '1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Host writes in every cycle to lane 1 for 9,000 cycles, each to one line
+  // of a started page, drawn for each page, with random strobes. The storm
+  // moves to another started page of the lane once the fence request of its
+  // page has been taken. Depending on the line drawn, the writes are dropped
+  // while it waits to be read, merged while it is copied, or drained by
+  // merge-backs once it is done. The queue is kept filled, so
+  // that every lane has lines to read throughout. Every lane must copy at
+  // least 100 lines in every window of 2,000 cycles.
+  //
+  // The storm writes one line of each page it visits, so no bank comes near
+  // its 128 lines, and every low ready is a hole: at most three in any six
+  // cycles.
+  task automatic run_storm();
+    int unsigned reads_before[4];
+    int unsigned starved[4];
+    int unsigned accepted_before;
+    int unsigned moves_before;
+    int unsigned idle_before;
+    int unsigned low_ready;
+    int unsigned hole_faults;
+    longint first_hole_fault;
+    bit [HOLE_WINDOW-1:0] recent_low;
+    bit low;
+    longint length;
+    longint window;
+    longint start;
+    longint stop;
+    bit reading;
+    drain(30000);
+    light_traffic();
+    // Both ports answer from the cycle after the one they are due, so these
+    // offer each R beat 8 to 30 cycles after its AR and each response 1 to 4
+    // after its W beat.
+    source.latency_min = 7;
+    source.latency_max = 29;
+    destination.latency_min = 0;
+    destination.latency_max = 3;
+    completions.ready_percent = 100;
+    host.rate_percent = 0;
+    fence_on_accept = 1'b1;
+    if (!$value$plusargs("storm_cycles=%d", length))
+      length = 9000;
+    window = 2000;
+    if (lanes < 2) begin
+      fail("storm", "the storm needs a lane 1");
+      return;
+    end
+    foreach (reads_before[lane]) begin
+      reads_before[lane] = model.lane_reads[lane];
+      starved[lane] = 0;
+    end
+    for (int i = 0; i < 32; i++)
+      void'(push_fresh());
+
+    // every lane reading
+    start = cycle;
+    reading = 1'b0;
+    while (!reading && cycle - start < 3000) begin
+      cycles(1);
+      reading = 1'b1;
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (model.lane_reads[lane] == reads_before[lane])
+          reading = 1'b0;
+    end
+    if (!reading) begin
+      fail("storm", "not every lane read within 3000 cycles");
+      return;
+    end
+
+    foreach (model.copy_times[lane])
+      model.copy_times[lane].delete();
+    model.keep_times = 1'b1;
+    accepted_before = host.accepted;
+    moves_before = host.storm_moves;
+    idle_before = host.storm_idle;
+    low_ready = 0;
+    hole_faults = 0;
+    recent_low = '0;
+    host.storm_lane = 1;
+    start = cycle + 1;
+    stop = start + length;
+    while (cycle < stop) begin
+      if (not_started() + model.planned.size() < 8 && fault != "storm_supply")
+        void'(push_fresh());
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (!lane_supplied(lane))
+          starved[lane]++;
+      cycles(1);
+      low = host_wr_ready !== 1'b1 || (fault == "storm_holes" && cycle % 6 < 4);
+      low_ready += int'(low);
+      recent_low = {recent_low[HOLE_WINDOW-2:0], low};
+      if ($countones(recent_low) > HOLES_PER_WINDOW) begin
+        if (hole_faults == 0)
+          first_hole_fault = cycle;
+        hole_faults++;
+      end
+    end
+    host.storm_lane = -1;
+    model.keep_times = 1'b0;
+
+    for (int lane = 0; lane < int'(lanes); lane++) begin
+      int fewest;
+      longint at;
+      fewest_in_window(model.copy_times[lane], start, stop, window, fewest, at);
+      $display("storm: lane %0d copied %0d lines in %0d cycles, %0d in its worst window of %0d (cycles %0d to %0d)",
+               lane, count_between(model.copy_times[lane], start, stop), length, fewest, window, at,
+               at + window - 1);
+      if (fewest < 100)
+        fail("storm", $sformatf("lane %0d copied %0d lines in the %0d cycles from cycle %0d, while the host wrote lane 1 in every cycle",
+             lane, fewest, window, at));
+      if (starved[lane] > 0)
+        fail("storm", $sformatf("lane %0d had no line left to read in %0d cycles of the storm", lane, starved[lane]));
+    end
+    $display("storm: %0d host writes accepted in %0d cycles on %0d pages of lane 1, %0d cycles without a page to write, host_wr_ready low in %0d cycles",
+             host.accepted - accepted_before, length, host.storm_moves - moves_before,
+             host.storm_idle - idle_before, low_ready);
+    if (host.storm_moves - moves_before > 100)
+      fail("storm", $sformatf("the storm visited %0d pages, so a bank may have filled", host.storm_moves - moves_before));
+    if (hole_faults > 0)
+      fail("storm", $sformatf("host_wr_ready low in more than %0d of %0d cycles in %0d windows, the first ending in cycle %0d",
+           HOLES_PER_WINDOW, HOLE_WINDOW, hole_faults, first_hole_fault));
+    drain(30000);
+    fence_on_accept = 1'b0;
+  endtask
+
+  // Every read answered exactly 72 cycles after its AR handshake, the
+  // longest latency at which the specification asks for the full rate of
+  // one read every five cycles. The steady span runs from 100 cycles after
+  // the last lane's first R beat until the last descriptor starts or a lane
+  // runs out of lines, whichever comes first. Over the span each lane must
+  // get one R beat and write one copy for every five cycles, less one line
+  // for the ends of the span. In every window of 1,000 cycles inside it a
+  // lane must get 200 R beats and write 200 copies, less one line, because
+  // the lanes share the AR port and the write path, so a lane's read or
+  // write can move by a cycle without any loss of rate.
+  task automatic run_read_rate();
+    pme_descriptor group[$];
+    int latency;
+    int fastest;
+    int slowest;
+    int late;
+    longint window;
+    longint start;
+    longint stop;
+    longint first_beat;
+    bit ready;
+    bit dry;
+    drain(30000);
+    light_traffic();
+    if (!$value$plusargs("read_latency=%d", latency))
+      latency = 72;
+    window = 1000;
+    source.exact_latency = fault == "read_latency" ? latency - 1 : latency;
+    source.oldest_first = 1'b1;
+    destination.latency_min = 0;
+    destination.latency_max = 3;
+    completions.ready_percent = 100;
+    host.rate_percent = 0;
+    foreach (model.read_times[lane]) begin
+      model.read_times[lane].delete();
+      model.copy_times[lane].delete();
+    end
+    model.keep_times = 1'b1;
+    for (int i = 0; i < 16 * int'(lanes); i++)
+      group.push_back(push_fresh());
+
+    // the last lane's first R beat
+    start = cycle;
+    ready = 1'b0;
+    while (!ready && cycle - start < 3000) begin
+      cycles(1);
+      ready = 1'b1;
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (model.read_times[lane].size() == 0)
+          ready = 1'b0;
+    end
+    if (!ready) begin
+      fail("read rate", "not every lane read within 3000 cycles");
+      return;
+    end
+    first_beat = 0;
+    for (int lane = 0; lane < int'(lanes); lane++)
+      if (model.read_times[lane][0] > first_beat)
+        first_beat = model.read_times[lane][0];
+    start = first_beat + 100;
+
+    // the end of the supply
+    dry = 1'b0;
+    while (!dry && cycle - start < 20000) begin
+      cycles(1);
+      if (not_started() == 0 && model.planned.size() == 0)
+        dry = 1'b1;
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (!lane_supplied(lane))
+          dry = 1'b1;
+    end
+    stop = cycle;
+    if (stop - start < 2 * window)
+      fail("read rate", $sformatf("steady span of %0d cycles, too short to judge", stop - start));
+
+    for (int lane = 0; lane < int'(lanes); lane++) begin
+      int fewest_reads;
+      int fewest_copies;
+      int due;
+      int reads;
+      int copies;
+      longint reads_at;
+      longint copies_at;
+      fewest_in_window(model.read_times[lane], start, stop, window, fewest_reads, reads_at);
+      fewest_in_window(model.copy_times[lane], start, stop, window, fewest_copies, copies_at);
+      reads = count_between(model.read_times[lane], start, stop);
+      due = int'((stop - start) / 5) - 1;
+      copies = count_between(model.copy_times[lane], start, stop);
+      $display("read rate: lane %0d, %0d cycles of read latency, cycles %0d to %0d: %0d R beats (%0.1f a kcycle), %0d copy writes (%0.1f a kcycle), fewest in a window of %0d cycles %0d R beats (from cycle %0d) and %0d copy writes (from cycle %0d)",
+               lane, latency, start, stop - 1, reads, 1000.0 * reads / (stop - start), copies,
+               1000.0 * copies / (stop - start), window, fewest_reads, reads_at, fewest_copies, copies_at);
+      if (reads < due || copies < due)
+        fail("read rate", $sformatf("lane %0d got %0d R beats and wrote %0d copies in the %0d cycles from cycle %0d, %0d due, with reads answered after %0d cycles",
+             lane, reads, copies, stop - start, start, due, latency));
+      if (fewest_reads < 199 || fewest_copies < 199)
+        fail("read rate", $sformatf("lane %0d got %0d R beats in the %0d cycles from cycle %0d and wrote %0d copies in those from cycle %0d, 200 due, with reads answered after %0d cycles",
+             lane, fewest_reads, window, reads_at, fewest_copies, copies_at, latency));
+    end
+    model.keep_times = 1'b0;
+    drain(30000);
+
+    // the source kept the latency, and a beat came later only behind another one or a low src_rready
+    fastest = 1000000;
+    slowest = 0;
+    late = 0;
+    foreach (group[i])
+      for (int line = 0; line < PAGE_LINES; line++) begin
+        int taken;
+        taken = int'(group[i].return_cycle[line] - group[i].request_cycle[line]);
+        if (taken < fastest)
+          fastest = taken;
+        if (taken > slowest)
+          slowest = taken;
+        late += int'(taken > latency);
+      end
+    $display("read rate: R beats %0d to %0d cycles after their AR handshake, %0d of %0d later than %0d",
+             fastest, slowest, late, group.size() * PAGE_LINES, latency);
+    if (fastest != latency)
+      fail("read rate", $sformatf("an R beat came %0d cycles after its AR handshake, %0d set", fastest, latency));
+    source.exact_latency = 0;
+    source.oldest_first = 1'b0;
+  endtask
+
+  // APB reset alone
+
+  // Page A is copying and page B, whose source is A's destination, waits
+  // behind it at the queue head. presetn alone is then asserted for 10 to
+  // 200 pclk cycles with cpl_ready high, so that A finishes during the reset
+  // in the longer rounds and may finish after it in the shorter ones. CTRL
+  // must read 0 after the release, and B must not start until ENABLE is
+  // written again.
+  task automatic run_reset_apb_enable();
+    light_traffic();
+    host.rate_percent = 0;
+    completions.ready_percent = 100;
+    for (int round = 0; round < 8; round++) begin
+      pme_descriptor first;
+      pme_descriptor second;
+      page_t pages[3];
+      int delay;
+      int hold;
+      longint asserted;
+      longint released;
+      longint start;
+      longint enabled;
+      realtime released_at;
+      string when;
+      drain(5000);
+      set_control(2'b01);
+      foreach (pages[i])
+        pages[i] = fresh_page();
+      first = push(pages[0], pages[1]);
+      second = push(pages[1], pages[2]);
+      watch_page = second.source;
+      watch_offer = -1;
+      start = cycle;
+      while (first.first_read < 0 && cycle - start < 2000)
+        cycles(1);
+      if (first.first_read < 0 || second.taken < 0) begin
+        fail("apb reset enable", $sformatf("%s not started or %s not taken", first.name(), second.name()));
+        break;
+      end
+
+      // holds of 10 to 40 pclk cycles may end before A's release, those of 60 to 200 end after it
+      delay = pick(10, 60);
+      hold = round % 2 == 0 ? pick(10, 40) : pick(60, 200);
+      cycles(int'(first.first_read + delay - cycle));
+      assert_apb_reset();
+      asserted = cycle;
+      pclk_cycles(hold - 1);
+      release_apb_reset();
+      released = cycle;
+      released_at = $realtime;
+      expect_register(12'h004, 32'h0, $sformatf("CTRL after an APB reset of %0d pclk cycles", hold));
+
+      start = cycle;
+      while ((first.release_taken < 0 || cycle - released < 300) && cycle - start < 5000)
+        cycles(1);
+      if (first.release_taken < 0)
+        fail("apb reset enable", $sformatf("%s not released", first.name()));
+      if (first.release_taken < released)
+        when = "inside";
+      else
+        when = "after";
+      $display("apb reset enable: round %0d, presetn low %0d cycles after the first read of %s for %0d pclk cycles, its release taken %0d cycles after the assertion (%s the reset)",
+               round, asserted - first.first_read, first.name(), hold, first.release_taken - asserted, when);
+      if (watch_offer >= released)
+        fail("apb reset enable", $sformatf("first source read of %s offered %0d cycles (%0.1f ns) after presetn was released, ENABLE not written since",
+             second.name(), watch_offer - released, watch_time - released_at));
+      else if (watch_offer >= 0)
+        fail("apb reset enable", $sformatf("first source read of %s offered %0d cycles after presetn was asserted, while it was low",
+             second.name(), watch_offer - asserted));
+
+      set_control(fault == "apb_enable_lost" ? 2'b00 : 2'b01);
+      enabled = cycle;
+      wait_started(second, 600);
+      if (second.lane < 0)
+        fail("apb reset enable", $sformatf("%s not started within 600 cycles of ENABLE", second.name()));
+      else if (second.first_read >= enabled)
+        $display("apb reset enable: %s first read %0d cycles after ENABLE was written again", second.name(),
+                 second.first_read - enabled);
+    end
+    watch_page = '0;
+    watch_offer = 0;
+    drain(20000);
+  endtask
+
   initial begin
     int seed;
     model = new();
@@ -2401,19 +2784,34 @@ module occlusion_pme_tb;
     power_up();
     if (test != "registers")
       set_control(2'b01);
+
+    // Sign-off takes at most twelve bench runs, so storm, read_rate and
+    // reset_apb_enable follow the run of their kind, and run alone by name.
     case (test)
       "workload": run_workload();
       "random": run_random();
-      "contention": run_contention();
+      "contention": begin
+        run_contention();
+        run_storm();
+      end
       "lanes": run_lanes();
       "completion": run_completion();
       "overlap": run_overlap();
       "errors": run_errors();
       "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
-      "latency": run_latency();
+      "reset_apb": begin
+        run_reset_apb();
+        run_reset_apb_enable();
+      end
+      "latency": begin
+        run_latency();
+        run_read_rate();
+      end
       "registers": run_registers();
       "slots": run_slots();
+      "storm": run_storm();
+      "read_rate": run_read_rate();
+      "reset_apb_enable": run_reset_apb_enable();
       default: fail("bench", {"unknown test ", test});
     endcase
     finish_run();
