@@ -108,6 +108,14 @@ module pme_apb_config #(
   end
 
   // CTRL to the core
+  logic       apb_alive;
+
+  pme_sync u_apb_alive_sync (
+    .clk      (clk_core),
+    .async_in (apb_rst_n),
+    .sync_out (apb_alive)
+  );
+
   logic       ctrl_request;
   logic [1:0] ctrl_held;
   logic       ctrl_acknowledge;
@@ -124,27 +132,26 @@ module pme_apb_config #(
     .acknowledge (ctrl_acknowledge)
   );
 
+  // The receiver is held in reset while the APB side is, so that no copy of
+  // CTRL from before presetn can act after it. The sender restarts its
+  // toggle from 0 at the same time, which keeps the pair in step.
+  logic ctrl_receive_reset;
+
+  assign ctrl_receive_reset = core_reset || !apb_alive;
+
   pme_cdc_receive #(
     .WIDTH (2)
   ) u_ctrl_receive (
     .clk         (clk_core),
-    .rst         (core_reset),
+    .rst         (ctrl_receive_reset),
     .request     (ctrl_request),
     .held        (ctrl_held),
     .acknowledge (ctrl_acknowledge),
     .data        (ctrl_core)
   );
 
-  // The core drops CTRL as soon as it sees the APB reset, rather than after
-  // the reset ends and the next handshake brings the cleared value.
-  logic apb_alive;
-
-  pme_sync u_apb_alive_sync (
-    .clk      (clk_core),
-    .async_in (apb_rst_n),
-    .sync_out (apb_alive)
-  );
-
+  // The core drops CTRL as soon as it sees the APB reset, a cycle ahead of
+  // the receiver's own clear.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       cfg_enable <= 1'b0;
