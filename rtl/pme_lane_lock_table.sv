@@ -1,4 +1,5 @@
-// Lock entries of the lane's outstanding source reads
+// Lock entries of the lane's outstanding source reads. With every entry in
+// use, an entry released in this cycle can be allocated again at once.
 module pme_lane_lock_table
   import pme_pkg::*;
 (
@@ -9,7 +10,7 @@ module pme_lane_lock_table
   input  logic [2:0]        alloc_slot,
   input  logic [LINE_W-1:0] alloc_line,
   output logic [3:0]        alloc_index,
-  output logic              full,
+  output logic              available,
 
   input  logic              release_valid,
   input  logic [3:0]        release_index,
@@ -25,14 +26,18 @@ module pme_lane_lock_table
   logic [2:0]              slot_q [LOCK_ENTRIES];
   logic [LINE_W-1:0]       line_q [LOCK_ENTRIES];
   logic                    free_found;
+  logic [3:0]              free_index;
 
   pme_lane_find_first #(
     .WIDTH (LOCK_ENTRIES)
   ) u_first_free (
     .bits  (~used_q),
     .found (free_found),
-    .index (alloc_index)
+    .index (free_index)
   );
+
+  assign alloc_index = free_found ? free_index : release_index;
+  assign available = free_found || release_valid;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LOCK_ENTRIES; i++) begin
@@ -50,7 +55,6 @@ module pme_lane_lock_table
     end
   end
 
-  assign full = !free_found;
   assign lookup_slot = slot_q[lookup_index];
   assign lookup_line = line_q[lookup_index];
   assign busy = |used_q;
@@ -62,7 +66,7 @@ module pme_lane_lock_table
   always_ff @(posedge clk) begin
     reset_applied <= reset_applied || rst;
     if (reset_applied && !rst) begin
-      lock_alloc_free: assert (!alloc || free_found);
+      lock_alloc_free: assert (!alloc || available);
       lock_release_used: assert (!release_valid || used_q[release_index]);
     end
   end

@@ -1,13 +1,17 @@
 // Line walker: picks the next unread line of a started slot, round robin,
-// at most once every ISSUE_INTERVAL cycles, and issues its source read.
-// The pick is registered, a cycle behind the positions, which the issue
-// spacing hides. The line-update stage grants it a cycle and decides it two
-// cycles later,
-// when we take a lock entry and load the AR register. A lock entry is free
-// again as soon as its beat arrives and has been looked up.
+// and issues its source read, at most once every ISSUE_INTERVAL cycles. The
+// line-update stage grants the pick and decides it two cycles later, when we
+// take a lock entry and load the AR register. With every entry in use the
+// decided read waits for the next entry to be released, which the lock table
+// hands on in the cycle of its release. An entry is released when its beat
+// arrives, or in the far lanes at the earlier notice from the west edge,
+// whose slot and line then travel beside the beat's own delay.
 module pme_lane_walker
   import pme_pkg::*;
-(
+#(
+  // cycles from the release notice to the beat, or 0 to release at the beat
+  parameter int NOTICE_DELAY = 0
+) (
   input  logic              clk,
   input  logic              rst,
 
@@ -25,9 +29,14 @@ module pme_lane_walker
   output logic [LINE_W-1:0] want_line,
   input  logic              grant,
 
-  // lock entry of an arriving beat
+  // lock entry of an arriving beat, and its earlier notice
   input  logic              r_valid,
   input  logic [3:0]        r_lock,
+  // the notice is unused where the lane releases at the beat
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic              notice_valid,
+  input  logic [3:0]        notice_lock,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [2:0]        r_slot,
   output logic [LINE_W-1:0] r_line,
 
@@ -50,7 +59,9 @@ module pme_lane_walker
   logic [2:0]                issue_slot [2];
   logic [LINE_W-1:0]         issue_line [2];
   logic                      decide;
-  logic                      lock_full;
+  logic                      issue;
+  logic                      waiting;
+  logic                      lock_available;
   logic [3:0]                lock_index;
   logic                      lock_busy;
 
@@ -99,7 +110,7 @@ module pme_lane_walker
 
   assign want_slot = pick_slot;
   assign want_line = position[pick_slot][LINE_W-1:0];
-  assign want = pick_valid && (gap == '0) && !lock_full && (!ar_valid || ar_ready);
+  assign want = pick_valid && (gap == '0) && !waiting && (!ar_valid || ar_ready);
 
   // slot positions
   always_ff @(posedge clk) begin
@@ -127,11 +138,17 @@ module pme_lane_walker
   end
 
   // issue spacing and the two cycles to the decision
+  // A read that waited for its lock entry restarts the spacing when it
+  // issues, so that the next decision comes ISSUE_INTERVAL cycles later.
+  assign decide = granted[1] || waiting;
+  assign issue = decide && lock_available;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       gap <= '0;
       last_slot <= '0;
       granted <= '0;
+      waiting <= 1'b0;
       issue_slot[0] <= '0;
       issue_slot[1] <= '0;
       issue_line[0] <= '0;
@@ -140,32 +157,92 @@ module pme_lane_walker
       if (grant) begin
         gap <= GAP_W'(ISSUE_INTERVAL - 1);
         last_slot <= want_slot;
+      end else if (waiting && issue) begin
+        gap <= GAP_W'(ISSUE_INTERVAL - 3);
       end else if (gap != '0) begin
         gap <= gap - 1'b1;
       end
       granted <= {granted[0], grant};
+      waiting <= decide && !lock_available;
       issue_slot[0] <= want_slot;
-      issue_slot[1] <= issue_slot[0];
       issue_line[0] <= want_line;
-      issue_line[1] <= issue_line[0];
+      if (!(decide && !lock_available)) begin
+        issue_slot[1] <= issue_slot[0];
+        issue_line[1] <= issue_line[0];
+      end
     end
   end
 
-  assign decide = granted[1];
+  // lock release, at the beat or at its notice
+  logic              release_valid;
+  logic [3:0]        release_lock;
+  logic [2:0]        lookup_slot;
+  logic [LINE_W-1:0] lookup_line;
+
+  if (NOTICE_DELAY == 0) begin : g_release_at_beat
+    assign release_valid = r_valid;
+    assign release_lock = r_lock;
+    assign r_slot = lookup_slot;
+    assign r_line = lookup_line;
+  end else begin : g_release_at_notice
+    logic              delay_valid [NOTICE_DELAY];
+    logic [3:0]        delay_lock [NOTICE_DELAY];
+    logic [2:0]        delay_slot [NOTICE_DELAY];
+    logic [LINE_W-1:0] delay_line [NOTICE_DELAY];
+
+    assign release_valid = notice_valid;
+    assign release_lock = notice_lock;
+
+    always_ff @(posedge clk) begin
+      for (int stage = 0; stage < NOTICE_DELAY; stage++) begin
+        if (rst) begin
+          delay_valid[stage] <= 1'b0;
+        end else if (stage == 0) begin
+          delay_valid[stage] <= notice_valid;
+        end else begin
+          delay_valid[stage] <= delay_valid[stage-1];
+        end
+        if (stage == 0) begin
+          delay_lock[stage] <= notice_lock;
+          delay_slot[stage] <= lookup_slot;
+          delay_line[stage] <= lookup_line;
+        end else begin
+          delay_lock[stage] <= delay_lock[stage-1];
+          delay_slot[stage] <= delay_slot[stage-1];
+          delay_line[stage] <= delay_line[stage-1];
+        end
+      end
+    end
+
+    assign r_slot = delay_slot[NOTICE_DELAY-1];
+    assign r_line = delay_line[NOTICE_DELAY-1];
+
+    // Checks from the first reset on. Only they read the delayed valid and
+    // lock entry, so synthesis drops them.
+    logic reset_applied = 1'b0;
+
+    always_ff @(posedge clk) begin
+      reset_applied <= reset_applied || rst;
+      if (reset_applied && !rst) begin
+        notice_meets_beat: assert (r_valid == delay_valid[NOTICE_DELAY-1]
+                                   && (!r_valid || r_lock == delay_lock[NOTICE_DELAY-1]));
+      end
+    end
+  end
 
   pme_lane_lock_table u_lock_table (
     .clk           (clk),
     .rst           (rst),
-    .alloc         (decide),
+    .alloc         (issue),
     .alloc_slot    (issue_slot[1]),
     .alloc_line    (issue_line[1]),
     .alloc_index   (lock_index),
-    .full          (lock_full),
-    .release_valid (r_valid),
-    .release_index (r_lock),
-    .lookup_index  (r_lock),
-    .lookup_slot   (r_slot),
-    .lookup_line   (r_line),
+    .available     (lock_available),
+    .release_valid (release_valid),
+    .release_index (release_lock),
+    .lookup_index  (release_lock),
+    .lookup_slot   (lookup_slot),
+    .lookup_line   (lookup_line),
     .busy          (lock_busy)
   );
 
@@ -175,7 +252,7 @@ module pme_lane_walker
       ar_valid <= 1'b0;
       ar_addr <= '0;
       ar_lock <= '0;
-    end else if (decide) begin
+    end else if (issue) begin
       ar_valid <= 1'b1;
       ar_addr <= {src_page[issue_slot[1]], issue_line[1], 6'b0};
       ar_lock <= lock_index;
@@ -184,7 +261,7 @@ module pme_lane_walker
     end
   end
 
-  assign busy = ar_valid || lock_busy || (granted != '0);
+  assign busy = ar_valid || lock_busy || waiting || (granted != '0);
 
   // Checks from the first reset on. Only they read the flag, so synthesis
   // drops it.
@@ -193,7 +270,7 @@ module pme_lane_walker
   always_ff @(posedge clk) begin
     reset_applied <= reset_applied || rst;
     if (reset_applied && !rst) begin
-      ar_register_free: assert (!decide || !ar_valid || ar_ready);
+      ar_register_free: assert (!issue || !ar_valid || ar_ready);
     end
   end
 

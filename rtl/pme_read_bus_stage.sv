@@ -1,9 +1,11 @@
 // Read bus register stage in one lane's band, with the westward credit return
+// and, in the far lanes, the lane's end of the lock release notice
 module pme_read_bus_stage
   import pme_pkg::*;
 #(
   parameter int LANES = 4,
-  parameter int LANE_INDEX = 0
+  parameter int LANE_INDEX = 0,
+  parameter bit NOTICE = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -28,6 +30,15 @@ module pme_read_bus_stage
   output logic [DATA_W-1:0] r_data,
   output logic [1:0]        r_resp,
   input  logic              r_credit,
+
+  // lock release notice from the west edge, and this lane's copy
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic              notice_in_valid,
+  input  logic [1:0]        notice_in_lane,
+  input  logic [3:0]        notice_in_lock,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic              notice_valid,
+  output logic [3:0]        notice_lock,
 
   // credit return from the east, and on to the west
   // bits of lanes to the west of this stage are unused
@@ -68,6 +79,20 @@ module pme_read_bus_stage
     end
   end else begin : g_last
     assign out_valid = 1'b0;
+  end
+
+  if (NOTICE) begin : g_notice
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        notice_valid <= 1'b0;
+      end else begin
+        notice_valid <= notice_in_valid && notice_in_lane == 2'(LANE_INDEX);
+      end
+      notice_lock <= notice_in_lock;
+    end
+  end else begin : g_no_notice
+    assign notice_valid = 1'b0;
+    assign notice_lock = '0;
   end
 
   // credits of lanes further east take one register per band; our own lane's
