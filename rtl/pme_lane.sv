@@ -112,6 +112,7 @@ module pme_lane
 
   // R buffer
   logic              beat_valid;
+  logic              beat_urgent;
   logic [2:0]        beat_slot;
   logic [LINE_W-1:0] beat_line;
   logic [1:0]        beat_resp;
@@ -227,6 +228,7 @@ module pme_lane
     .head_data  (beat_data),
     .pop        (beat_pop),
     .r_credit   (r_credit),
+    .full       (beat_urgent),
     .busy       (beat_busy)
   );
 
@@ -270,6 +272,7 @@ module pme_lane
     .walker_line       (walker_line),
     .walker_grant      (walker_grant),
     .beat_valid        (beat_valid),
+    .beat_urgent       (beat_urgent),
     .beat_resp         (beat_resp),
     .beat_slot         (beat_slot),
     .beat_line         (beat_line),

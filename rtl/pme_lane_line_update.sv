@@ -4,9 +4,12 @@
 // the writes of the two decisions before it forwarded, and is decided in M2
 // with the write of the decision just before it forwarded. The field write,
 // the bank write and the tag write follow in W, the cycle after the decision.
-// Host hits have fixed priority in M0, so they never wait. A request that
-// has waited HOLE_WAIT cycles asks the tap to hold one host write off, which
-// frees one M0 cycle in every lane HOLE_DELAY cycles later.
+// M0 serves host hits first, so they never wait, then walker issues, copy
+// merges and merge-backs, with merges ahead of the walker while the R buffer
+// is full. A request that has waited HOLE_WAIT cycles asks the tap to hold
+// one host write off, which frees one M0 cycle in every lane HOLE_DELAY
+// cycles later. A merge asks at once while the R buffer is full, since the
+// lane's next beat can then hold the shared R channel.
 module pme_lane_line_update
   import pme_pkg::*;
 (
@@ -22,6 +25,7 @@ module pme_lane_line_update
   input  logic [LINE_W-1:0] walker_line,
   output logic              walker_grant,
   input  logic              beat_valid,
+  input  logic              beat_urgent,
   input  logic [1:0]        beat_resp,
   input  logic [2:0]        beat_slot,
   input  logic [LINE_W-1:0] beat_line,
@@ -124,9 +128,16 @@ module pme_lane_line_update
   assign m2_job = 3'(m2_valid && (m2.op == OP_COPY || m2.op == OP_MERGE_BACK));
   assign jobs_room = (job_count + m1_job + m2_job) < 3'(JOBS);
 
-  assign walker_grant = !host_valid && walker_want;
-  assign beat_take = !host_valid && !walker_want && beat_valid && jobs_room;
-  assign merge_back_take = !host_valid && !walker_want && !beat_valid && merge_back_valid && jobs_room;
+  // A merge goes ahead of the walker only while the R buffer is full, so
+  // that the read spacing is otherwise kept. Merge-backs stay behind the
+  // walker, because a line that the host keeps writing asks for a merge-back
+  // after every drain.
+  logic beat_first;
+
+  assign beat_first = beat_valid && jobs_room && beat_urgent;
+  assign beat_take = !host_valid && beat_valid && jobs_room && (beat_urgent || !walker_want);
+  assign walker_grant = !host_valid && !beat_first && walker_want;
+  assign merge_back_take = !host_valid && !beat_take && !walker_want && merge_back_valid && jobs_room;
   assign m0_valid = host_valid || walker_grant || beat_take || merge_back_take;
 
   always_comb begin
@@ -135,15 +146,15 @@ module pme_lane_line_update
       m0.op = OP_HOST;
       m0.slot = host_slot;
       m0.line = host_line;
-    end else if (walker_want) begin
-      m0.op = OP_WALK;
-      m0.slot = walker_slot;
-      m0.line = walker_line;
-    end else if (beat_valid) begin
+    end else if (beat_take) begin
       m0.op = OP_COPY;
       m0.slot = beat_slot;
       m0.line = beat_line;
       m0.resp = beat_resp;
+    end else if (walker_want) begin
+      m0.op = OP_WALK;
+      m0.slot = walker_slot;
+      m0.line = walker_line;
     end else begin
       m0.op = OP_MERGE_BACK;
       m0.slot = merge_back_slot;
@@ -154,8 +165,10 @@ module pme_lane_line_update
 
   assign state_read = host_valid || beat_take || merge_back_take;
 
-  // Starvation holes. Every request that has waited HOLE_WAIT cycles and
-  // still waits after this cycle needs a hole of its own, and the holes
+  // Starvation holes. A request counts the cycles that it loses to host
+  // hits, keeps its count while another request of the lane goes first, and
+  // clears it once served. Every request that has lost HOLE_WAIT cycles and
+  // loses this one to a host hit needs a hole of its own, and the holes
   // asked for in the last HOLE_DELAY - 1 cycles are still on their way, so
   // we ask again only while the first count exceeds the second. A hole that
   // arrives after its request was served elsewhere costs the host one cycle.
@@ -180,16 +193,19 @@ module pme_lane_line_update
     if (!waits) begin
       return '0;
     end
-    if (count == WAIT_W'(HOLE_WAIT - 1)) begin
+    if (!host_valid || count == WAIT_W'(HOLE_WAIT - 1)) begin
       return count;
     end
     return count + 1'b1;
   endfunction
 
   always_comb begin
-    overdue = 2'(walker_waits && walker_wait == WAIT_W'(HOLE_WAIT - 1))
-            + 2'(beat_waits && beat_wait == WAIT_W'(HOLE_WAIT - 1))
-            + 2'(merge_back_waits && merge_back_wait == WAIT_W'(HOLE_WAIT - 1));
+    overdue = '0;
+    if (host_valid) begin
+      overdue = 2'(walker_waits && walker_wait == WAIT_W'(HOLE_WAIT - 1))
+              + 2'(beat_waits && (beat_urgent || beat_wait == WAIT_W'(HOLE_WAIT - 1)))
+              + 2'(merge_back_waits && merge_back_wait == WAIT_W'(HOLE_WAIT - 1));
+    end
     holes_on_way = '0;
     for (int i = 0; i < HOLE_DELAY - 1; i++) begin
       holes_on_way = holes_on_way + 3'(holes_sent[i]);

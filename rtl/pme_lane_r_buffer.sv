@@ -28,6 +28,7 @@ module pme_lane_r_buffer
   input  logic              pop,
 
   output logic              r_credit,
+  output logic              full,
   output logic              busy
 );
 
@@ -146,6 +147,7 @@ module pme_lane_r_buffer
   end
 
   assign pend_valid = (pending != '0);
+  assign full = (held == COUNT_W'(R_BUFFER));
   assign busy = (held != '0);
 
   // Checks from the first reset on. Only they read the flag and the entries'

@@ -11,6 +11,7 @@ module line_update_miter
   input logic [2:0]                walker_slot,
   input logic [LINE_W-1:0]         walker_line,
   input logic                      beat_valid,
+  input logic                      beat_urgent,
   input logic [1:0]                beat_resp,
   input logic [2:0]                beat_slot,
   input logic [LINE_W-1:0]         beat_line,
@@ -75,7 +76,7 @@ module line_update_miter
 
   pme_lane_line_update original (
     .clk, .rst, .host_valid, .host_slot, .host_line, .walker_want, .walker_slot, .walker_line,
-    .beat_valid, .beat_resp, .beat_slot, .beat_line, .merge_back_valid, .merge_back_entry,
+    .beat_valid, .beat_urgent, .beat_resp, .beat_slot, .beat_line, .merge_back_valid, .merge_back_entry,
     .merge_back_slot, .merge_back_line, .job_count, .slot_open, .pick_valid, .pick_entry,
     .init_valid, .init_slot, .init_word,
     .walker_grant      (g_copy[0].walker_grant),
@@ -112,7 +113,7 @@ module line_update_miter
 
   pme_lane_line_update_mutant mutant (
     .clk, .rst, .host_valid, .host_slot, .host_line, .walker_want, .walker_slot, .walker_line,
-    .beat_valid, .beat_resp, .beat_slot, .beat_line, .merge_back_valid, .merge_back_entry,
+    .beat_valid, .beat_urgent, .beat_resp, .beat_slot, .beat_line, .merge_back_valid, .merge_back_entry,
     .merge_back_slot, .merge_back_line, .job_count, .slot_open, .pick_valid, .pick_entry,
     .init_valid, .init_slot, .init_word,
     .walker_grant      (g_copy[1].walker_grant),
