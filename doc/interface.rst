@@ -315,7 +315,10 @@ every lane still copies at least 100 lines in any 2,000 cycles, one line
 every 20 cycles on average. To keep this, a
 lane whose read issue, copy merge or merge-back has waited 4 cycles behind
 host writes makes ``host_wr_ready`` low for one cycle, once for each such
-request. The cycle that this leaves free reaches the lanes 6 cycles later,
+request. A copy merge does so after one such cycle, and goes ahead of the
+lane's read issue, while the lane holds three read beats that wait for
+their copy writes, because its next beat then holds ``src_rready`` low for
+every lane. The cycle that this leaves free reaches the lanes 6 cycles later,
 so a request that is first in line waits at most 4 + 5 = 9 cycles. A lane
 that is hit in every cycle then issues a read every 5 + 9 = 14 cycles, and
 each of its merges is served within the next 15 cycles. A lane asks for

@@ -152,10 +152,17 @@ Lane and read front end:
 ``r_resp[1:0]``            bus
 ``r_credit``               lane    Pulse: one entry of the lane's R buffer
                                    (``R_BUFFER`` entries) was freed.
+``notice_valid``           front   Lanes 2 and 3 only. A beat for this lane
+                                   left the R port FIFO two cycles earlier.
+``notice_lock[3:0]``       front   Its lock entry.
 =========================  ======  ==============================================
 
 The read front end never delivers a beat to a lane that has no credit, so the
-read bus is a pipeline without stalls.
+read bus is a pipeline without stalls. The notice is registered at the R
+port and again in the lane's read stage, one cycle of wire apart, so it
+reaches every lane two cycles after the beat leaves the FIFO. A beat
+reaches lane ``k`` in ``k + 1`` cycles, which puts the notice ahead of it
+from lane 2 on.
 
 Lane and write chain:
 
@@ -234,7 +241,8 @@ cycle ``a`` in which the R beat reaches the lane:
 =====  ===================================================================
 Cycle  Work
 =====  ===================================================================
-a      Lock entry looked up and freed, beat written to the R buffer.
+a      Lock entry looked up and freed (lanes 0 and 1), beat written to
+       the R buffer.
 a+1    State-table read (waits while a host write has the port).
 a+2    State word back with forwarding.
 a+3    Merge decision. The line becomes DONE, and a bank entry that the line
@@ -245,9 +253,21 @@ a+5    Valid bank bytes replace the read data in the W register.
 a+6    ``w_valid`` to the write chain, ``r_credit`` to the read front end.
 =====  ===================================================================
 
-Starvation holes. A walker, merge or merge-back request that has waited
-``HOLE_WAIT`` = 4 cycles behind host hits sets the lane's hole request, one
-cycle for each such request beyond those whose hole is still on its way.
+Lanes 2 and 3 free the lock entry at the notice instead, one or two cycles
+before ``a``, and carry its slot and line in a short delay line to meet the
+beat.
+
+M0 serves host hits first, then the walker, copy merges and merge-backs.
+While the lane's R buffer is full, merges go ahead of the walker, because
+the lane's next beat then holds the shared R channel until a merge frees
+an entry.
+
+Starvation holes. A walker, merge or merge-back request counts the cycles
+that it loses to host hits, and keeps the count while another request of
+the lane goes first. One that has lost ``HOLE_WAIT`` = 4 cycles, or a merge
+that loses one while the R buffer is full, sets the lane's hole request in
+the next cycle that it loses to a host hit, one cycle for each such request
+beyond those whose hole is still on its way.
 The request is registered in the lane and again beside the tap's ready
 register, which drops for one cycle. No write enters H0 in the next cycle,
 so M0 is free in every lane ``HOLE_DELAY`` = 6 cycles after the request. A
@@ -286,18 +306,21 @@ costs about two cells. That is why the cell count is high for the area.
 Lock-table reach
 ----------------
 
-A lane issues one read every five cycles and holds a lock entry from issue
-until the returning beat reaches the lane. Sixteen entries therefore
-cover a round trip of 80 cycles. The block's own stages on that path (AR
-holding register and AR buffer, R port register and FIFO, the read bus stages and
-the lane's R buffer and lookup) take about eight cycles, so full rate holds
-up to about 72 cycles of memory read latency, 68.6 ns at 1.05 GHz and
-62.6 ns at 1.15 GHz. Beyond that the rate falls in proportion (the
-``latency`` run shows it at 120 cycles). A memory that answers in 65 ns
-keeps full rate at 1.05 GHz but takes 75 cycles at 1.15 GHz, where a lane
-then moves 16 lines in 83 cycles (193 lines per thousand cycles). The
-throughput goal is stated in cycles, so the speed grade keeps it while the
-memory answers within 62.6 ns.
+A lane issues one read every five cycles and holds a lock entry from the
+read's decision until its beat reaches the lane, or its notice in lanes 2
+and 3. Sixteen entries therefore cover a round trip of 80 cycles. The
+block's own stages on that path (AR register, holding register and AR
+buffer, R port FIFO and the read bus or notice registers) take 5 cycles in
+lane 0 and 6 in every other lane, because a decided read that finds every
+entry in use takes the next one in the cycle of its release. Full rate then
+holds up to 74 cycles of memory read latency, and the 72 cycles of the
+specification (68.6 ns at 1.05 GHz, 62.6 ns at 1.15 GHz) leave two cycles
+for queueing at the ports when four lanes share them. Beyond that the rate
+falls in proportion (the ``latency`` run shows it at 120 cycles). A memory
+that answers in 65 ns keeps full rate at 1.05 GHz but takes 75 cycles at
+1.15 GHz, where lanes 1 to 3 then move 16 lines in 81 cycles (198 lines per
+thousand cycles). The throughput goal is stated in cycles, so the speed
+grade keeps it while the memory answers within 62.6 ns.
 
 Floorplan
 ---------
