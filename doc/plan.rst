@@ -162,7 +162,12 @@ read bus is a pipeline without stalls. The notice is registered at the R
 port and again in the lane's read stage, one cycle of wire apart, so it
 reaches every lane two cycles after the beat leaves the FIFO. A beat
 reaches lane ``k`` in ``k + 1`` cycles, which puts the notice ahead of it
-from lane 2 on.
+from lane 2 on. Credits go back the same way: a lane's ``r_credit``
+register drives a wire to one register in the west end stage, so the front
+end counts a freed R buffer entry three cycles after its copy write takes
+it, in every lane but lane 0, which needs two. One register per lane would
+take five cycles in lane 3, whose three entries would then run short at
+full rate.
 
 Lane and write chain:
 

@@ -95,10 +95,14 @@ module pme_read_bus_stage
     assign notice_lock = '0;
   end
 
-  // credits of lanes further east take one register per band; our own lane's
-  // pulse comes from its register next to this stage and passes straight on
+  // Credits of lanes further east cross the die as wire from the lane's own
+  // register to one register in the west end stage, so that the far lanes'
+  // R buffers are not short of credit at full rate. Our own lane's pulse
+  // passes straight on.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_credit
-    if (lane > LANE_INDEX) begin : g_east
+    if (lane > LANE_INDEX && LANE_INDEX > 0) begin : g_pass
+      assign credit_out[lane] = credit_in[lane];
+    end else if (lane > LANE_INDEX) begin : g_east
       logic credit_q;
 
       always_ff @(posedge clk) begin
