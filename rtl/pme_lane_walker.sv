@@ -263,14 +263,26 @@ module pme_lane_walker
 
   assign busy = ar_valid || lock_busy || waiting || (granted != '0);
 
-  // Checks from the first reset on. Only they read the flag, so synthesis
-  // drops it.
-  logic reset_applied = 1'b0;
+  // Checks from the first reset on. Only they read the flag and the count
+  // of cycles since the last issue, so synthesis drops both.
+  logic       reset_applied = 1'b0;
+  logic [2:0] since_issue;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      since_issue <= 3'(ISSUE_INTERVAL);
+    end else if (issue) begin
+      since_issue <= 3'd1;
+    end else if (since_issue != 3'(ISSUE_INTERVAL)) begin
+      since_issue <= since_issue + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     reset_applied <= reset_applied || rst;
     if (reset_applied && !rst) begin
       ar_register_free: assert (!issue || !ar_valid || ar_ready);
+      issue_spacing: assert (!issue || since_issue == 3'(ISSUE_INTERVAL));
     end
   end
 
