@@ -2455,6 +2455,9 @@ module occlusion_pme_tb;
     longint first_hole_fault;
     bit [HOLE_WINDOW-1:0] recent_low;
     bit low;
+    int unsigned rready_low_run;
+    int unsigned rready_low_longest;
+    longint rready_low_at;
     longint length;
     longint window;
     longint start;
@@ -2510,6 +2513,9 @@ module occlusion_pme_tb;
     low_ready = 0;
     hole_faults = 0;
     recent_low = '0;
+    rready_low_run = 0;
+    rready_low_longest = 0;
+    rready_low_at = 0;
     host.storm_lane = 1;
     start = cycle + 1;
     stop = start + length;
@@ -2520,6 +2526,14 @@ module occlusion_pme_tb;
         if (!lane_supplied(lane))
           starved[lane]++;
       cycles(1);
+      if (src_rready !== 1'b1 && src_rvalid === 1'b1)
+        rready_low_run++;
+      else
+        rready_low_run = 0;
+      if (rready_low_run > rready_low_longest) begin
+        rready_low_longest = rready_low_run;
+        rready_low_at = cycle;
+      end
       low = host_wr_ready !== 1'b1 || (fault == "storm_holes" && cycle % 6 < 4);
       low_ready += int'(low);
       recent_low = {recent_low[HOLE_WINDOW-2:0], low};
@@ -2548,6 +2562,11 @@ module occlusion_pme_tb;
     $display("storm: %0d host writes accepted in %0d cycles on %0d pages of lane 1, %0d cycles without a page to write, host_wr_ready low in %0d cycles",
              host.accepted - accepted_before, length, host.storm_moves - moves_before,
              host.storm_idle - idle_before, low_ready);
+    $display("storm: src_rready low for at most %0d cycles in a row while a beat was offered, ending in cycle %0d",
+             rready_low_longest, rready_low_at);
+    if (rready_low_longest > RREADY_LOW_LIMIT)
+      fail("storm", $sformatf("src_rready low for %0d cycles in a row while a beat was offered, ending in cycle %0d",
+           rready_low_longest, rready_low_at));
     if (host.storm_moves - moves_before > 100)
       fail("storm", $sformatf("the storm visited %0d pages, so a bank may have filled", host.storm_moves - moves_before));
     if (hole_faults > 0)

@@ -21,6 +21,8 @@ package pme_ref_model_pkg;
   // up to 16 cycles after the last write to a page in flight.
   localparam int HOLES_PER_WINDOW = 3;
   localparam longint HOLE_WINDOW = 6;
+  // src_rready may stay low this many cycles in a row while the write port is ready
+  localparam int RREADY_LOW_LIMIT = 20;
   localparam longint HOLE_REACH = 16;
 
   localparam int LOG_SIZE = 4096;
