@@ -307,32 +307,36 @@ allows.
 Throughput
 ----------
 
-Each lane issues at most one source read every five cycles and sustains that
-rate while reads return within 72 cycles and the write port is ready. At
-four lanes that is 0.8 lines a cycle in each direction (53.8 GB/s at
-1.05 GHz, 58.9 GB/s at 1.15 GHz). Every figure in this specification is
-in ``clk_core`` cycles and holds at both clocks. The read latency that the
-lock table covers, 72 cycles, is 68.6 ns at 1.05 GHz and 62.6 ns at
-1.15 GHz.
+Each lane issues at most one source read every five cycles, counted where
+the lane issues them. At ``src_ar``, reads that waited for the port may
+leave closer together. A lane sustains that rate while the beat of every
+read is offered on ``src_r`` within 72 cycles of its AR handshake and the
+write port is ready. At four lanes that is 0.8 lines a cycle in each
+direction (53.8 GB/s at 1.05 GHz, 58.9 GB/s at 1.15 GHz). Every figure in
+this specification is in ``clk_core`` cycles and holds at both clocks. The
+read latency that the lock table covers, 72 cycles, is 68.6 ns at 1.05 GHz
+and 62.6 ns at 1.15 GHz.
 
 Host writes that hit a lane take priority over its copy traffic, but they
 cannot stop it. While the host writes in every cycle to lines of one lane,
 every lane still copies at least 100 lines in any 2,000 cycles, one line
-every 20 cycles on average. To keep this, a
+every 20 cycles on average, while the beat of every read is offered within
+72 cycles of its AR handshake and the write port is ready. To keep this, a
 lane whose read issue, copy merge or merge-back has waited 4 cycles behind
 host writes makes ``host_wr_ready`` low for one cycle, once for each such
 request. A copy merge does so after one such cycle, and goes ahead of the
 lane's read issue, while the lane holds three read beats that wait for
 their copy writes, because its next beat then holds ``src_rready`` low for
-every lane. The cycle that this leaves free reaches the lanes 6 cycles later,
-so a request that is first in line waits at most 4 + 5 = 9 cycles. A lane
-that is hit in every cycle then issues a read every 5 + 9 = 14 cycles, and
-each of its merges is served within the next 15 cycles. A lane asks for
-at most three free cycles in any six, one for each kind of request that
-waits, so while the host keeps one lane busy it loses at most three write
-cycles in any six to these holes. A line that the host writes in every
-cycle keeps its merge-back busy, and the merge-back asks again after each
-drain, so the host can lose that many.
+every lane. The cycle that this leaves free reaches the lanes 6 cycles
+later, so a request that is first in line waits at most 4 + 5 = 9 cycles
+behind host writes. Outside reset and while ``dst_awready`` and
+``dst_wready`` are high, ``src_rready`` is never low for more than 20
+cycles in a row. A lane asks for at most three free cycles in any six, one
+for each kind of request that waits, so while every host write hits one
+lane and no lane's bank is full, ``host_wr_ready`` is low in at most three
+cycles of any six. A line that the host writes in every cycle keeps its
+merge-back busy, and the merge-back asks again after each drain, so the
+host can lose that many.
 
 The lanes share a write path that carries one line a cycle to the
 destination port. Writes that waited while the port was held off leave one
