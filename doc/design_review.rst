@@ -107,8 +107,9 @@ First review
      - The lock table's reach was given as 80 cycles of memory latency.
      - minor
      - Sixteen entries at one issue every five cycles cover 80 cycles of
-       round trip, of which about eight are the block's own stages, so full
-       rate holds to about 72 cycles.
+       round trip. An entry is freed by a notice when its beat leaves the R
+       port and reused in the same cycle, so the round trip is the latency
+       and 5 or 6 cycles, and full rate holds to 74 cycles.
      - ``workload`` (inside the reach) and ``latency`` (beyond it), with
        ``read_rate`` at the end of ``latency`` (exactly 72 cycles)
    * - R13
@@ -187,8 +188,11 @@ Second review
        host hits asks the tap for a hole, one for each waiting request and
        none while its hole is on the way. The request is registered in the
        lane and again beside the ready register, which then drops for one
-       cycle, so the M0 cycle six cycles later is free in every lane. The
-       interface specification gives the rate that this holds.
+       cycle, so the M0 cycle six cycles later is free in every lane. While
+       the lane's R buffer is full its copy merge asks after one lost cycle
+       and goes ahead of the walker, so a lane's beat holds ``src_rready``
+       for at most 20 cycles. The interface specification gives the rate
+       and the bound that this holds.
      - ``contention``: the host writes one copied line in every cycle for
        2,000 cycles, every lane must copy at least 100 lines in that
        window, and ``host_wr_ready`` may be low in at most three of any six
@@ -579,9 +583,10 @@ different slots interleaving. No case harmed another page or hung a slot.
        copy across the crossing, so the first descriptor's latency after
        ``rst_core_n`` and the stop after ``presetn`` have no defined cycle.
      - moderate
-     - None in release 1.2. The behaviour is unchanged from release 1.1,
-       and the bounds are not derived in the documents.
-     - ``+test=reset_core``, ``+test=reset_apb`` (behaviour as built);
+     - The specification bounds both at 8 ``pclk`` cycles. The CTRL
+       receiver is held in reset while the core sees the APB reset, so no
+       copy from before ``presetn`` acts after it.
+     - ``+test=reset_core``, ``+test=reset_apb``;
        ``+test=reset_apb_enable`` (no descriptor starts after ``presetn``
        alone until ENABLE is written again)
    * - E4
@@ -589,7 +594,9 @@ different slots interleaving. No case harmed another page or hung a slot.
        return a reset value or an old copy, and the specification gives
        neither the window nor the value.
      - moderate
-     - None in release 1.2, as E3.
+     - The specification says that ``presetn`` alone keeps the status
+       copy, so reads follow the core as in operation, and gives the
+       window of zero or old status after the other resets.
      - ``+test=reset_apb`` (behaviour as built)
    * - E5
      - The specification counts the hit register (H1) one cycle after the
@@ -630,7 +637,8 @@ different slots interleaving. No case harmed another page or hung a slot.
        does not follow from the plan's two-flop synchronizer without
        saying which edge counts as the first.
      - minor
-     - None in release 1.2: documents only, not changed.
+     - The specification counts from the first rising edge that samples
+       the reset high, for ``rst_core_n`` and ``presetn``.
      - ``+test=reset_core`` (behaviour as built)
 
 Since the fold of release 1.2 into the trunk (commit a75a9ec), the scheduler
@@ -696,7 +704,7 @@ elsewhere.
      - The lock table's reach is 72 cycles, which is 62.6 ns at 1.15 GHz
        against 68.6 ns at 1.05 GHz. A memory that answers in 65 ns keeps
        full rate at one clock and not at the other (193 lines per
-       thousand cycles).
+       thousand cycles before the lock notice, 198 since).
      - minor
      - The specification and plan give the reach in ns at both clocks. The
        throughput goal is in cycles and holds at both, so the entries stay

@@ -439,7 +439,8 @@ is low at the first two ``pclk`` edges that sample ``presetn`` high, and is
 high from the third. CTRL returns to 0. From 8 ``pclk`` cycles after
 ``presetn`` is asserted, the scheduler starts no new descriptor until
 ENABLE is written 1, and slots that were started finish. The core's
-own state is kept. The minimum assertion is 4 ``pclk`` cycles. An access that
+own state is kept, and so is the status copy in ``pclk``, so STATUS,
+PAGES and ERRORS keep following the core. The minimum assertion is 4 ``pclk`` cycles. An access that
 starts in the first two cycles after the release waits for ``apb_pready``.
 
 Both together. The block returns to its state after power-up reset. The
