@@ -310,8 +310,9 @@ Throughput
 Each lane issues at most one source read every five cycles, counted where
 the lane issues them. At ``src_ar``, reads that waited for the port may
 leave closer together. A lane sustains that rate while the beat of every
-read is offered on ``src_r`` within 72 cycles of its AR handshake and the
-write port is ready. At four lanes that is 0.8 lines a cycle in each
+read is offered on ``src_r`` within 72 cycles of its AR handshake, no more
+than three beats of one lane are offered in any 12 cycles, and
+``src_arready``, ``dst_awready`` and ``dst_wready`` are high. At four lanes that is 0.8 lines a cycle in each
 direction (53.8 GB/s at 1.05 GHz, 58.9 GB/s at 1.15 GHz). Every figure in
 this specification is in ``clk_core`` cycles and holds at both clocks. The
 read latency that the lock table covers, 72 cycles, is 68.6 ns at 1.05 GHz

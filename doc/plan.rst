@@ -269,15 +269,26 @@ an entry.
 
 Starvation holes. A walker, merge or merge-back request counts the cycles
 that it loses to host hits, and keeps the count while another request of
-the lane goes first. One that has lost ``HOLE_WAIT`` = 4 cycles, or a merge
-that loses one while the R buffer is full, sets the lane's hole request in
-the next cycle that it loses to a host hit, one cycle for each such request
+the lane goes first. One that loses its fourth cycle (``HOLE_WAIT`` = 4)
+to a host hit, or a merge that loses any cycle while the R buffer is full,
+sets the lane's hole request in that cycle, one cycle for each such request
 beyond those whose hole is still on its way.
 The request is registered in the lane and again beside the tap's ready
 register, which drops for one cycle. No write enters H0 in the next cycle,
 so M0 is free in every lane ``HOLE_DELAY`` = 6 cycles after the request. A
-hole that arrives after its request has been served costs the host one
-write cycle and nothing else.
+request first in line therefore waits at most 4 + 5 = 9 cycles, and a
+merge while the R buffer is full at most 6. A hole that arrives after its
+request has been served costs the host one write cycle and nothing else.
+
+The R port holds two beats (head and second entry), and ``src_rready``
+falls once both wait. A beat whose lane has no free R buffer entry waits
+at the head until the lane's oldest beat is merged: at most 6 cycles to
+its M0, five more until its copy write takes the entry (``a+1`` to
+``a+5`` above), three for the credit to reach the front end and one to
+leave, about 15 cycles in all while the write path takes the copy write
+at once. The specification's bound of 20 cycles on ``src_rready`` low
+leaves the rest for a copy write that waits a few cycles for the write
+chain, which carries one line a cycle for every lane.
 
 A decision in cycle k writes the bank in k+1, and a merge or merge-back
 decided in k reads it no earlier than k+1 and never at the edge of a write
@@ -320,7 +331,14 @@ lane 0 and 6 in every other lane, because a decided read that finds every
 entry in use takes the next one in the cycle of its release. Full rate then
 holds up to 74 cycles of memory read latency, and the 72 cycles of the
 specification (68.6 ns at 1.05 GHz, 62.6 ns at 1.15 GHz) leave two cycles
-for queueing at the ports when four lanes share them. Beyond that the rate
+for queueing at the ports. At four lanes, where every lane decides a read in
+the same cycle, the last waits three cycles for the AR port and its entry
+takes 81 cycles once. That lane then keeps a phase one cycle later than
+the others and keeps the rate (``read_rate`` at four lanes). A lane's R
+buffer frees an entry 8 to 12 cycles after its beat left the port (lane 0
+to lane 3), so a memory that offers more than three beats of one lane in
+12 cycles holds the R port meanwhile, and the other lanes' entries take
+that much longer. Beyond that the rate
 falls in proportion (the ``latency`` run shows it at 120 cycles). A memory
 that answers in 65 ns keeps full rate at 1.05 GHz but takes 75 cycles at
 1.15 GHz, where lanes 1 to 3 then move 16 lines in 81 cycles (198 lines per
