@@ -732,3 +732,69 @@ saturated chain of three stages gave lanes 0, 1 and 2 25%, 25% and 50% of
 3,000 cycles. The workload does not saturate the chain (0.6 writes a cycle
 at three lanes against one), and the design is unchanged. The strict check
 stays in as ``make write-chain-share``, which fails and is run by hand.
+
+Review of the port fixes
+------------------------
+
+The changes for three port cases (``presetn`` alone, the R channel under a
+host storm, the lock table at 72 cycles) and the settled readings of the
+interface specification were reviewed by a reviewer who saw only the
+requirements, the interface specification and the plan. The reviewer
+worked through a ``presetn`` pulse of minimum length in each cycle of the
+CTRL handshake, a core reset during the APB reset, one lane's beats
+arriving in a burst, all four lanes deciding reads in one cycle at exactly
+72 cycles of latency, and a lane whose merges wait behind host hits. The
+``presetn`` stop, the lock notice's release ahead of the beat, the hole
+limit of three in six and the arithmetic of the rates were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Lane 2's reads answered in 72, 68, 64 and 60 cycles offer four
+       beats in four cycles. Its R buffer frees an entry only about 11
+       cycles after its beat left the port, so the fourth beat holds the R
+       port, and a lane 0 beat offered behind it is taken about 9 cycles
+       late. Lane 0's entry then takes more than 80 cycles, although every
+       beat was offered within 72.
+     - moderate
+     - The specification's full rate also asks for at most three beats of
+       one lane in any 12 cycles, and ``src_arready`` high. A deeper R
+       buffer would cost about 1,500 registers a lane.
+     - ``read_rate`` (72 cycles, one beat every five cycles a lane)
+   * - F2
+     - At four lanes every lane decides a read in one cycle. The last
+       waits three cycles for the AR port, so lanes 1 to 3 need 81 cycles
+       of round trip once, where the plan allowed two cycles of queueing.
+     - minor
+     - The plan says so: the lane keeps a phase one cycle later after that,
+       and keeps the rate.
+     - ``make bench-read-rate`` (four lanes, 200 in every window)
+   * - F3
+     - The plan's wording set a hole request in the cycle after the fourth
+       lost one, which gives 10 cycles of wait against the specification's
+       nine.
+     - minor
+     - The plan now says the request is set in the fourth lost cycle, as
+       the RTL does.
+     - ``contention``, ``storm`` (hole rule)
+   * - F4
+     - The status read in the first access after ``presetn`` alone had no
+       stated value.
+     - minor
+     - The specification says that ``presetn`` alone keeps the status copy,
+       so reads follow the core.
+     - ``reset_apb`` (behaviour as built)
+   * - F5
+     - The 20-cycle bound on ``src_rready`` rested on the R port's depth and
+       the write chain, which the plan did not give.
+     - minor
+     - The plan derives the bound from the R port's two entries, the hole
+       wait and the credit loop.
+     - ``storm`` (12 to 15 cycles at two to four lanes)
