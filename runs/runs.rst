@@ -819,3 +819,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - not read
      - not read
      - ``r106_long_tree_net_split.rst``
+   * - r107 three port cases, before and after their RTL fixes
+     - simulation and synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,179.7 (synthesis, cells and macros; 24,154.5 before)
+     - ``r107_port_cases.rst``
