@@ -46,28 +46,31 @@ $(BUILD)/eqcheck/pass: $(SYNTH_NETLIST) tools/eqcheck.yaml.in
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -n 3 eqcheck.out; exit $$status
 	touch $@
 
-# The final netlist of the layout against the RTL. The chains drive scan_out
-# in the netlist, where the RTL ties it low, so the port is taken off both
-# sides, and scan_en is held at 0 as above. Synthesis's stages no longer
-# match the cells after placement, repair and the clock tree, so this job
-# has no hints.
+# The final netlist of the layout against the RTL, in two steps: the
+# synthesized netlist against the RTL (make equivalence, above), then the
+# final netlist against the synthesized one, register by register, since
+# placement, repair, scan and the clock tree keep every register and its
+# name. The direct search of a register relation between the final netlist
+# and the RTL found none within 2,539 s on run r108's netlist, where both
+# steps take minutes. The chains drive scan_out in the final netlist and
+# not in the synthesized one, so the port is taken off both, and scan_en is
+# held at 0 as above.
 EQ_FINAL_DIR = $(realpath $(BUILD))/eqcheck_final
 
 EQ_FINAL_STAMP ?= $(BUILD)/eqcheck_final/pass
 
 equivalence-final: $(EQ_FINAL_STAMP)
 
-$(EQ_FINAL_STAMP): $(LAYOUT_DIR)/final.def tools/eqcheck.yaml.in
+$(EQ_FINAL_STAMP): $(LAYOUT_DIR)/final.def $(BUILD)/eqcheck/pass tools/eqcheck_pair.yaml.in
 	rm -rf $(EQ_FINAL_DIR)
 	mkdir -p $(EQ_FINAL_DIR)/in
-	gatesyn ref --top occlusion_pme -G LANES=$(LANES) $$(sed 's/^/--lib /' $(SYNTH_DIR)/liberty.txt) \
-	  --remove-port scan_out -o $(EQ_FINAL_DIR)/in/reference.v --findings $(EQ_FINAL_DIR)/in/reference.found \
-	  $(RTL) 2> $(EQ_FINAL_DIR)/reference.log
+	sed -e '/^module occlusion_pme(/,/);/s/ scan_out,//' -e 's/^  output \[16:0\] scan_out;/  wire [16:0] scan_out;/' \
+	  $(SYNTH_NETLIST) > $(EQ_FINAL_DIR)/in/synth.v
 	sed -e '/^module occlusion_pme/,/);/{/^ *scan_out,$$/d}' -e 's/^ output \[16:0\] scan_out;/ wire [16:0] scan_out;/' \
-	  $(LAYOUT_DIR)/final.v > $(EQ_FINAL_DIR)/in/netlist.v
-	! grep -q '^ *output .*scan_out' $(EQ_FINAL_DIR)/in/netlist.v
+	  $(LAYOUT_DIR)/final.v > $(EQ_FINAL_DIR)/in/final.v
+	! grep -q '^ *output .*scan_out' $(EQ_FINAL_DIR)/in/synth.v $(EQ_FINAL_DIR)/in/final.v
+	cp $(EQ_DIR)/in/reference.v.boxes $(EQ_FINAL_DIR)/in/macros.boxes
 	sed -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd, -)|" \
-	  -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' -e '/^hints:/d' \
-	  tools/eqcheck.yaml.in > $(EQ_FINAL_DIR)/job.yaml
+	  -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck_pair.yaml.in > $(EQ_FINAL_DIR)/job.yaml
 	cd $(EQ_FINAL_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -n 3 eqcheck.out; exit $$status
 	touch $@
