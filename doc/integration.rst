@@ -11,11 +11,10 @@ and merges its GDS.
 Release 2.0 is a 1.15 GHz speed grade of release 1.2: one layout, closed
 with ``clk_core`` at 869.6 ps and signed off both at that clock and at the
 specification's 1.05 GHz, so that the chip may run it at either. Its views
-come from ``make signoff`` on the layout of run r103, which writes them
-from the layout that sign-off judged. Sign-off passes at both clocks on
-that layout, but the project's trunk report does not (section Speed
-grade), so release 2.0 is not signed off yet. Section Speed grade gives
-what changed and the figures at each clock. Every figure below names the
+come from ``make signoff`` on the layout of run r108, which writes them
+from the layout that sign-off judged. Sign-off and the project's own checks
+pass at both clocks on that layout. Section Speed grade gives what changed
+and the figures at each clock. Every figure below names the
 run that made it. Sections that name run r87 or r93 describe release 1.1's
 or release 1.2's build and hold for release 2.0 where their text says so
 (the pin plan, outline, supplies, reset behaviour, scan and the trunk's
@@ -25,10 +24,15 @@ release run r89, release 1.2 by runs r93 and r94.
 Speed grade
 -----------
 
-Nothing changed at the ports: names, directions, edges, pin shapes and
-order, the outline and the port budgets are release 1.2's, and the
-behaviour that the interface specification gives is the same at both
-clocks (every figure of it is in ``clk_core`` cycles). Inside, the
+The ports' names, directions, edges, pin shapes and order, the outline and
+the port budgets are release 1.2's, and the behaviour that the interface
+specification gives is the same at both clocks (every figure of it is in
+``clk_core`` cycles). Three fixes change what is seen at the ports: a
+reset of the APB side alone now stops the scheduler's starts until ENABLE
+is written again, ``src_rready`` is never low for more than 20 cycles in
+a row while the write port is ready, and every lane keeps one read every
+five cycles at 72 cycles of read latency (the interface specification,
+sections Resets and Throughput). Inside, the
 destination write port has two-entry AW and W buffers, the source read
 port a two-entry AR buffer, and the R buffer captures the read bus under a
 registered enable. The AW and W handshakes may now run up to two writes
@@ -39,20 +43,20 @@ port gates through chains of inverters of their own. The host tap's data
 pipe stores alternate complements, which changes nothing at the ports.
 
 The table gives sign-off's figures on the one layout at each clock (run
-r103), beside release 1.2's at 1.05 GHz (run r93). The power is that of
+r108), beside release 1.2's at 1.05 GHz (run r93). The power is that of
 the workload at the typical corner, with the macros' views at each clock.
 
 ==============================  ==================  ==================  ==================
-Figure                          1.15 GHz (r103)     1.05 GHz (r103)     Release 1.2 (r93)
+Figure                          1.15 GHz (r108)     1.05 GHz (r108)     Release 1.2 (r93)
 ==============================  ==================  ==================  ==================
-Setup slack, func, SS           +19.97 ps           +102.37 ps          +6.8 ps
-Setup slack, scan shift, SS     +134.25 ps          +134.25 ps          +196.8 ps
-Hold slack, FF                  +3.08 ps            +3.08 ps            +4.3 ps
-Power, workload, TT             276.7 mW            255.5 mW            251.2 mW
+Setup slack, func, SS           +10.61 ps           +93.01 ps           +6.8 ps
+Setup slack, scan shift, SS     +150.60 ps          +150.60 ps        +196.8 ps
+Hold slack, FF                  +3.94 ps            +3.94 ps           +4.3 ps
+Power, workload, TT             275.8 mW            254.7 mW            251.2 mW
 Of it in the macros             199.0 mW            184.2 mW            184.2 mW
-Static IR drop, VDD / VSS       1.73% / 1.90%       1.53% / 1.76%       1.59% / 1.90%
-Trunk report, SS insertion      446.0 ps (open)     the same tree       337.3 ps
-and skew                        109.6 ps (open)                         41.0 ps
+Static IR drop, VDD / VSS       1.53% / 1.86%       1.40% / 1.72%            1.59% / 1.90%
+Trunk report, SS insertion      348.6 ps            the same tree       337.3 ps
+and skew                        30.6 ps                                 41.0 ps
 ==============================  ==================  ==================  ==================
 
 The timing views of both clocks come from the same layout and SPEF. A chip
@@ -61,29 +65,26 @@ and ``.lib``, one at 1.05 GHz ``occlusion_pme_func_*.sdc`` and ``.lib``;
 scan shift has one set for both. The port budgets are the same absolute
 delays at both clocks, so a neighbour's launch and capture paths need no
 change, and the block's own margin at the ports is the 82.4 ps of period
-less. The trunk report's insertion and skew fail on this layout, in lane
-1's second quarter, whose sinks hang below one net that routed to 330 um
-round lane 1's stacks. The item is listed as open in ``tb/pending``. The
-tree's slew and the skew at the port registers, which sign-off judges,
-pass (33.3 ps at SS against 43.5 ps).
+less. The tree's slew and the skew at the port registers, which sign-off
+judges, pass (14.7 ps at SS against 43.5 ps).
 
 The reset pins' flat timing of the delivered netlist and SPEF under the
 delivered constraints, worst slack of every path from each pin in the
-functional mode at each clock, in ps (run r103):
+functional mode at each clock, in ps (run r108):
 
 ==============  ======  =====================  =====================
 Pin             Corner  1.15 GHz               1.05 GHz
                         setup / hold           setup / hold
 ==============  ======  =====================  =====================
-``rst_core_n``  SS      +19.79 / 47.18         +102.19 / 47.18
-``rst_core_n``  TT      +60.69 / 34.40         +143.09 / 34.40
-``rst_core_n``  FF      +82.06 / 24.47         +164.46 / 24.47
-``presetn``     SS      +410.16 / 31.78        +492.56 / 31.78
-``presetn``     TT      +556.09 / 22.72        +638.49 / 22.72
-``presetn``     FF      +637.53 / 17.45        +719.93 / 17.45
+``rst_core_n``  SS      +16.01 / 47.58         +98.41 / 47.58
+``rst_core_n``  TT      +59.64 / 36.70         +142.04 / 36.70
+``rst_core_n``  FF      +81.24 / 25.23         +163.64 / 25.23
+``presetn``     SS      +348.23 / 31.55        +430.63 / 31.55
+``presetn``     TT      +518.09 / 22.18        +600.49 / 22.18
+``presetn``     FF      +613.32 / 17.44        +695.72 / 17.44
 ==============  ======  =====================  =====================
 
-In scan shift every row reads at least +130.66 ps of setup and +17.45 ps
+In scan shift every row reads at least +150.04 ps of setup and +17.44 ps
 of hold. No hold delay cell stands between a reset pin and its port gates,
 since the tree step builds those chains and holds them from hold repair.
 

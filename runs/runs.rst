@@ -828,3 +828,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - n/a
      - 24,179.7 (synthesis, cells and macros; 24,154.5 before)
      - ``r107_port_cases.rst``
+   * - r108 layout and sign-off of the port cases' RTL (fe06501, 28ed3b3)
+     - sign-off at 1.15 and 1.05 GHz, project checks
+     - +10.61 (1.15 GHz), +93.01 (1.05 GHz)
+     - 0
+     - +3.94
+     - 0 (repair stage closed in one round)
+     - 0
+     - 24,431.0 (floorplan check, 62.94%)
+     - ``r108_port_cases_layout.rst``
