@@ -67,7 +67,11 @@ the cycle of assertion. The top ANDs every outgoing ready and valid
 with the reset pin, so they fall in the cycle in which reset is asserted,
 and the registers behind them stay at 0 until ``core_rst_n`` is released.
 The pclk side does the same with ``presetn``, its own synchronizer and
-``apb_pready``.
+``apb_pready``. The core's copy of CTRL is the data register of the
+crossing's receiver, which is held in reset while the core sees the APB
+reset (its level through a two-flop synchronizer) as well as in the core
+reset, so no copy of ENABLE or CLOCK_FORCE from before ``presetn`` acts
+after it.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -775,7 +779,10 @@ The speed grade is one layout closed with ``clk_core`` at 869.6 ps and
 signed off at both clocks, on the outline, pin plan and lane floorplan of
 release 1.2. Port budgets keep their absolute delays, so a port path loses
 the whole 82.4 ps of the shorter period. The functional behaviour is
-release 1.2's.
+release 1.2's, with the fixes of three port cases: the CTRL receiver held
+in reset during the APB reset, copy merges ahead of the walker while a
+lane's R buffer is full, and the lock notice (the copy path and section
+Lock-table reach).
 
 Timing plan
 ~~~~~~~~~~~
