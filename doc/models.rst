@@ -247,7 +247,11 @@ taking H2 from a waiting operation, a merge waiting for room in the write
 chain, and the tap out of credits.
 
 The model leaves out other slots and lanes, the walker's rate, the lock
-table, B responses and the slot's completion conditions. Latencies from the
+table, B responses and the slot's completion conditions. Its order in H2
+after the host (merge, merge-back, walker) is not the RTL's, which serves
+the walker ahead of merges unless the lane's R buffer is full, and
+merge-backs last, so a sequence that only the RTL's order makes is not
+explored. Latencies from the
 R port and to the write port are outside the lane, so the nine-cycle
 visibility bound is not checked here. Host data travel with the hit rather
 than on a separate delayed pipe. With three entries at most three host
