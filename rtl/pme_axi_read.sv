@@ -3,10 +3,12 @@
 // arbiter moves it into a two-entry AR buffer, one request a cycle, and the
 // buffer drives the port from its head entry. src_arready reaches only the
 // buffer's select, occupancy and valid registers and the registered room flag
-// that the arbiter reads. R beats enter a two-entry FIFO at the port and leave
-// onto the read bus, which never stalls, once their lane has a free R buffer
-// entry. src_rready is a register that stays high while the FIFO has room, so
-// a lane without credit holds up only the beats queued behind its own.
+// that the arbiter reads. An R beat enters the head register at the port and
+// leaves onto the read bus, which never stalls, once its lane has a free R
+// buffer entry. A head beat whose lane has no credit moves aside into a park
+// register, so the beats of other lanes pass it, and comes back to the head
+// in a cycle with src_rready low once its lane has a credit again, trading
+// places with a head beat that has none.
 module pme_axi_read
   import pme_pkg::*;
 #(
@@ -191,51 +193,44 @@ module pme_axi_read
     end
   end
 
-  // R port FIFO
+  // R port head and park registers
   logic              head_valid;
   logic [1:0]        head_lane;
   logic [3:0]        head_lock;
   logic [1:0]        head_resp;
   logic [DATA_W-1:0] head_data;
-  logic              second_valid;
-  logic [1:0]        second_lane;
-  logic [3:0]        second_lock;
-  logic [1:0]        second_resp;
-  logic [DATA_W-1:0] second_data;
+  logic              park_valid;
+  logic [1:0]        park_lane;
+  logic [3:0]        park_lock;
+  logic [1:0]        park_resp;
+  logic [DATA_W-1:0] park_data;
   logic              taken;
   logic              leave;
-  logic              head_open;
-  logic              second_next;
+  logic              park;
+  logic              head_free;
+  logic              unpark;
+  logic              swap;
   logic [3:0]        lane_has_credit;
 
   assign taken = src_rvalid && src_rready;
   assign leave = head_valid && lane_has_credit[head_lane];
-  assign head_open = !head_valid || leave;
-  assign second_next = !head_open && (second_valid || taken);
+  assign park = head_valid && !lane_has_credit[head_lane] && !park_valid;
+  assign head_free = !head_valid || leave || park;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= 1'b0;
-      second_valid <= 1'b0;
-      src_rready <= 1'b0;
-    end else begin
-      if (head_open) begin
-        head_valid <= second_valid || taken;
-      end
-      second_valid <= second_next;
-      src_rready <= !second_next;
-    end
-  end
+  // With src_rready low no beat can arrive, so the head then loads from the
+  // park register.
+  assign unpark = park_valid && !src_rready && head_free;
+  assign swap = park_valid && !src_rready && head_valid && !lane_has_credit[head_lane] && lane_has_credit[park_lane];
 
-  // src_rvalid arrives late, so the entries load on register state alone and
-  // the valid bits decide what they hold
+  // src_rvalid arrives late, so the registers load on register state alone
+  // and the valid bits decide what they hold
   always_ff @(posedge clk) begin
-    if (head_open) begin
-      if (second_valid) begin
-        head_lane <= second_lane;
-        head_lock <= second_lock;
-        head_resp <= second_resp;
-        head_data <= second_data;
+    if (head_free || swap) begin
+      if (!src_rready) begin
+        head_lane <= park_lane;
+        head_lock <= park_lock;
+        head_resp <= park_resp;
+        head_data <= park_data;
       end else begin
         head_lane <= src_rid[5:4];
         head_lock <= src_rid[3:0];
@@ -243,11 +238,45 @@ module pme_axi_read
         head_data <= src_rdata;
       end
     end
-    if (!second_valid) begin
-      second_lane <= src_rid[5:4];
-      second_lock <= src_rid[3:0];
-      second_resp <= src_rresp;
-      second_data <= src_rdata;
+    if (!park_valid || swap) begin
+      park_lane <= head_lane;
+      park_lock <= head_lock;
+      park_resp <= head_resp;
+      park_data <= head_data;
+    end
+  end
+
+  // Next cycle's state, for the registered src_rready. The head takes a
+  // beat next cycle if it will be empty, leave or park. A parked beat whose
+  // lane will have a credit, two where the head holds a beat of the same
+  // lane, is brought back with src_rready low.
+  logic                         head_valid_next;
+  logic [1:0]                   head_lane_next;
+  logic                         park_valid_next;
+  logic [1:0]                   park_lane_next;
+  logic [3:0]                   one_credit_next;
+  logic [3:0]                   two_credits_next;
+  logic                         head_goes_next;
+  logic                         park_back_next;
+
+  assign head_valid_next = taken || unpark || (head_valid && !leave && !park);
+  assign head_lane_next = src_rready ? src_rid[5:4] : ((unpark || swap) ? park_lane : head_lane);
+  assign park_valid_next = park || (park_valid && !unpark);
+  assign park_lane_next = (park_valid && !swap) ? park_lane : head_lane;
+  assign head_goes_next = !head_valid_next || !park_valid_next || one_credit_next[head_lane_next];
+  assign park_back_next = park_valid_next
+                       && ((head_valid_next && head_lane_next == park_lane_next) ? two_credits_next[park_lane_next]
+                                                                                 : one_credit_next[park_lane_next]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      park_valid <= 1'b0;
+      src_rready <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      park_valid <= park_valid_next;
+      src_rready <= head_goes_next && !park_back_next;
     end
   end
 
@@ -272,10 +301,17 @@ module pme_axi_read
   // R buffer credits, taken when a beat leaves for its lane
   logic [LANES-1:0][CREDIT_W-1:0] credit;
 
+  logic [LANES-1:0][CREDIT_W-1:0] credit_next;
+
   always_comb begin
     lane_has_credit = '0;
+    one_credit_next = '0;
+    two_credits_next = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_has_credit[lane] = credit[lane] != '0;
+      credit_next[lane] = credit[lane] + CREDIT_W'(rbus_credit[lane]) - CREDIT_W'(leave && head_lane == 2'(lane));
+      one_credit_next[lane] = credit_next[lane] != '0;
+      two_credits_next[lane] = credit_next[lane] > CREDIT_W'(1);
     end
   end
 
@@ -283,10 +319,8 @@ module pme_axi_read
     for (int lane = 0; lane < LANES; lane++) begin
       if (rst) begin
         credit[lane] <= CREDIT_W'(R_BUFFER);
-      end else if (leave && head_lane == 2'(lane)) begin
-        credit[lane] <= credit[lane] + CREDIT_W'(rbus_credit[lane]) - 1'b1;
       end else begin
-        credit[lane] <= credit[lane] + CREDIT_W'(rbus_credit[lane]);
+        credit[lane] <= credit_next[lane];
       end
     end
   end
@@ -299,7 +333,7 @@ module pme_axi_read
     reset_applied <= reset_applied || rst;
     if (reset_applied && !rst) begin
       push_has_room: assert (!(push && ar_full));
-      fifo_room: assert (!(taken && second_valid));
+      head_room: assert (!taken || head_free);
     end
   end
 

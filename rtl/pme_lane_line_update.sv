@@ -5,11 +5,12 @@
 // with the write of the decision just before it forwarded. The field write,
 // the bank write and the tag write follow in W, the cycle after the decision.
 // M0 serves host hits first, so they never wait, then walker issues, copy
-// merges and merge-backs, with merges ahead of the walker while the R buffer
-// is full. A request that has waited HOLE_WAIT cycles asks the tap to hold
-// one host write off, which frees one M0 cycle in every lane HOLE_DELAY
-// cycles later. A merge asks at once while the R buffer is full, since the
-// lane's next beat can then hold the shared R channel.
+// merges and merge-backs. A merge goes ahead of the walker only while the R
+// buffer is full and host hits have already cost it a cycle. A request that
+// has waited HOLE_WAIT cycles asks the tap to hold one host write off, which
+// frees one M0 cycle in every lane HOLE_DELAY cycles later. A merge asks at
+// once while the R buffer is full, since the lane's next beat then waits at
+// the R port.
 module pme_lane_line_update
   import pme_pkg::*;
 (
@@ -79,6 +80,7 @@ module pme_lane_line_update
 );
 
   localparam int JOBS = 4;
+  localparam int WAIT_W = $clog2(HOLE_WAIT);
 
   typedef enum logic [1:0] {
     OP_HOST,
@@ -128,14 +130,16 @@ module pme_lane_line_update
   assign m2_job = 3'(m2_valid && (m2.op == OP_COPY || m2.op == OP_MERGE_BACK));
   assign jobs_room = (job_count + m1_job + m2_job) < 3'(JOBS);
 
-  // A merge goes ahead of the walker only while the R buffer is full, so
-  // that the read spacing is otherwise kept. Merge-backs stay behind the
-  // walker, because a line that the host keeps writing asks for a merge-back
-  // after every drain.
-  logic beat_first;
+  // A merge goes ahead of the walker only while the R buffer is full and
+  // the merge has lost a cycle to a host hit. Without host hits it waits one
+  // cycle behind the walker, which then keeps its five-cycle spacing. Merge-
+  // backs stay behind the walker, because a line that the host keeps writing
+  // asks for a merge-back after every drain.
+  logic              beat_first;
+  logic [WAIT_W-1:0] beat_wait;
 
-  assign beat_first = beat_valid && jobs_room && beat_urgent;
-  assign beat_take = !host_valid && beat_valid && jobs_room && (beat_urgent || !walker_want);
+  assign beat_first = beat_valid && jobs_room && beat_urgent && beat_wait != '0;
+  assign beat_take = !host_valid && beat_valid && jobs_room && (beat_first || !walker_want);
   assign walker_grant = !host_valid && !beat_first && walker_want;
   assign merge_back_take = !host_valid && !beat_take && !walker_want && merge_back_valid && jobs_room;
   assign m0_valid = host_valid || walker_grant || beat_take || merge_back_take;
@@ -172,13 +176,10 @@ module pme_lane_line_update
   // asked for in the last HOLE_DELAY - 1 cycles are still on their way, so
   // we ask again only while the first count exceeds the second. A hole that
   // arrives after its request was served elsewhere costs the host one cycle.
-  localparam int WAIT_W = $clog2(HOLE_WAIT);
-
   logic              walker_waits;
   logic              beat_waits;
   logic              merge_back_waits;
   logic [WAIT_W-1:0] walker_wait;
-  logic [WAIT_W-1:0] beat_wait;
   logic [WAIT_W-1:0] merge_back_wait;
   logic [1:0]        overdue;
   logic [HOLE_DELAY-2:0] holes_sent;
