@@ -178,6 +178,10 @@ module occlusion_pme_tb;
   realtime watch_time = 0.0;
   bit collect_accepts = 1'b0;
   longint accept_cycles[$];
+  // AR handshakes of each lane, and the lane of the handshake in each cycle
+  bit keep_issues = 1'b0;
+  longint issue_times[4][$];
+  int issue_lane[longint];
 
   // The host port must not let the fence request of a page be taken while
   // a write to that page waits at the tap, so cpl_ready looks at the record.
@@ -299,6 +303,10 @@ module occlusion_pme_tb;
       completions.step(cpl_valid, cpl_data, cpl_ready);
       if (collect_accepts && host_wr_valid === 1'b1 && host_wr_ready === 1'b1)
         accept_cycles.push_back(cycle);
+      if (keep_issues && src_arvalid === 1'b1 && src_arready === 1'b1) begin
+        issue_times[src_arid[5:4]].push_back(cycle);
+        issue_lane[cycle] = int'(src_arid[5:4]);
+      end
       host.step(host_wr_ready);
       descriptors.step(desc_ready);
       if (src_arvalid === 1'b1 && first_offer < 0)
@@ -2699,6 +2707,323 @@ module occlusion_pme_tb;
     source.oldest_first = 1'b0;
   endtask
 
+  // the handshake follows one of another lane in the cycle before, so it may have waited for the port
+  function automatic bit issue_followed(int lane, longint when);
+    return issue_lane.exists(when - 1) && issue_lane[when - 1] != lane;
+  endfunction
+
+  // fewest AR handshakes of a lane in any window of length cycles from first
+  // to last, and the windows with fewer than one for every five cycles, less
+  // one where a handshake of the lane followed another lane's
+  function automatic void issue_windows(int lane, longint first, longint last, longint length,
+                                        output int fewest, output longint at, output int short_windows,
+                                        output longint short_at, output int short_count);
+    longint times[$];
+    int low;
+    int high;
+    int followed;
+    times = issue_times[lane];
+    fewest = -1;
+    at = first;
+    short_windows = 0;
+    short_at = -1;
+    short_count = 0;
+    low = 0;
+    high = 0;
+    followed = 0;
+    for (longint start = first; start + length <= last; start++) begin
+      int need;
+      while (high < times.size() && times[high] < start + length) begin
+        followed += int'(issue_followed(lane, times[high]));
+        high++;
+      end
+      while (low < times.size() && times[low] < start) begin
+        followed -= int'(issue_followed(lane, times[low]));
+        low++;
+      end
+      need = int'(length / 5) - int'(followed > 0);
+      if (fewest < 0 || high - low < fewest) begin
+        fewest = high - low;
+        at = start;
+      end
+      if (high - low < need) begin
+        if (short_windows == 0) begin
+          short_at = start;
+          short_count = high - low;
+        end
+        short_windows++;
+      end
+    end
+  endfunction
+
+  // Handshakes more than five cycles after the lane's previous one that did
+  // not follow another lane's. A gap that did is still counted in
+  // unexplained, by the cycles it has beyond five and the other lanes'
+  // handshakes right before it.
+  function automatic int lost_issues(int lane, longint first, longint last, output longint first_lost,
+                                     output longint longest_gap, output int unexplained);
+    int lost;
+    lost = 0;
+    first_lost = -1;
+    longest_gap = 0;
+    unexplained = 0;
+    for (int i = 1; i < issue_times[lane].size(); i++) begin
+      longint when;
+      longint gap;
+      int waited;
+      when = issue_times[lane][i];
+      gap = when - issue_times[lane][i - 1];
+      if (when < first || when >= last)
+        continue;
+      if (gap > longest_gap)
+        longest_gap = gap;
+      if (gap <= 5)
+        continue;
+      if (!issue_followed(lane, when)) begin
+        if (lost == 0)
+          first_lost = when;
+        lost++;
+      end
+      waited = 0;
+      while (waited < gap - 5 && issue_followed(lane, when - waited))
+        waited++;
+      if (gap - 5 > waited)
+        unexplained += int'(gap - 5) - waited;
+    end
+    return lost;
+  endfunction
+
+  // most entries of a sorted list in any window of length cycles
+  function automatic int most_within(longint times[$], longint length, output longint at);
+    int most;
+    int low;
+    most = 0;
+    at = -1;
+    low = 0;
+    for (int high = 0; high < times.size(); high++) begin
+      while (times[low] <= times[high] - length)
+        low++;
+      if (high - low + 1 > most) begin
+        most = high - low + 1;
+        at = times[high];
+      end
+    end
+    return most;
+  endfunction
+
+  function automatic void end_read_shape();
+    model.keep_times = 1'b0;
+    keep_issues = 1'b0;
+    source.keep_offers = 1'b0;
+    source.oldest_first = 1'b0;
+    source.latency_bound = 0;
+    source.beat_limit = 0;
+    source.ready_percent = 100;
+    foreach (source.lane_latencies[lane])
+      source.lane_latencies[lane].delete();
+  endfunction
+
+  // Reads answered within 72 cycles of their AR handshake in three shapes,
+  // with no host writes, each with its own rule in the source:
+  //   spaced  ready 1 to 60 cycles after the handshake and offered oldest
+  //           first, but never more than three beats of a lane in 12 cycles
+  //   random  offered 66 to 72 cycles after it (64 to 72 at four lanes),
+  //           oldest first, so up to four beats of a lane come in 12 cycles
+  //   burst   the last lane's reads at 72, 68, 64 and 60 cycles in turn,
+  //           four of its beats in four cycles every 20, the others' at 70 to 72
+  // A beat may come later than 72 cycles only while the port holds another.
+  //
+  // The rate is judged at the AR port. The steady span runs from 100 cycles
+  // after the last lane's first AR handshake until the last descriptor
+  // starts or a lane runs out of lines. In every window of 1,000 cycles
+  // inside it a lane must have 200 handshakes, or 199 when one of them came
+  // right after another lane's, because that read may have waited a cycle
+  // for the port. A handshake more than five cycles after the lane's
+  // previous one is a lost issue cycle unless the port carried another
+  // lane's in the cycle before, and there must be none. R beats and copy
+  // writes are judged as in read_rate, less one for every five cycles of
+  // spread in the read latency, since the beats move with it.
+  task automatic run_read_shape(string shape);
+    pme_descriptor group[$];
+    int last_lane;
+    int lowest;
+    int fastest;
+    int slowest;
+    int need;
+    int most;
+    int most_lane;
+    longint most_at;
+    longint window;
+    longint start;
+    longint stop;
+    longint first_issue;
+    bit ready;
+    bit dry;
+    drain(30000);
+    light_traffic();
+    window = 1000;
+    last_lane = int'(lanes) - 1;
+    source.clear_offers();
+    source.oldest_first = 1'b1;
+    source.latency_bound = 72;
+
+    // a beat is offered in the cycle after it is due
+    case (shape)
+      "spaced": begin
+        source.latency_min = 0;
+        source.latency_max = 59;
+        source.beat_limit = 3;
+        lowest = 1;
+      end
+      "random": begin
+        source.latency_min = lanes == 4 ? 63 : 65;
+        source.latency_max = 71;
+        lowest = source.latency_min + 1;
+      end
+      "burst": begin
+        source.latency_min = 69;
+        source.latency_max = 71;
+        source.lane_latencies[last_lane].push_back(72);
+        source.lane_latencies[last_lane].push_back(fault == "burst_flat" ? 72 : 68);
+        source.lane_latencies[last_lane].push_back(fault == "burst_flat" ? 72 : 64);
+        source.lane_latencies[last_lane].push_back(fault == "burst_flat" ? 72 : 60);
+        lowest = 60;
+      end
+      default: begin
+        fail("read shape", {"unknown shape ", shape});
+        end_read_shape();
+        return;
+      end
+    endcase
+    destination.latency_min = 0;
+    destination.latency_max = 3;
+    completions.ready_percent = 100;
+    host.rate_percent = 0;
+    foreach (model.read_times[lane]) begin
+      model.read_times[lane].delete();
+      model.copy_times[lane].delete();
+      issue_times[lane].delete();
+    end
+    issue_lane.delete();
+    model.keep_times = 1'b1;
+    keep_issues = 1'b1;
+    source.keep_offers = 1'b1;
+    for (int i = 0; i < 16 * int'(lanes); i++)
+      group.push_back(push_fresh());
+
+    // the last lane's first AR handshake
+    start = cycle;
+    ready = 1'b0;
+    while (!ready && cycle - start < 3000) begin
+      cycles(1);
+      ready = 1'b1;
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (issue_times[lane].size() == 0)
+          ready = 1'b0;
+    end
+    if (!ready) begin
+      fail("read issue", $sformatf("%s: not every lane read within 3000 cycles", shape));
+      end_read_shape();
+      drain(30000);
+      return;
+    end
+    first_issue = 0;
+    for (int lane = 0; lane < int'(lanes); lane++)
+      if (issue_times[lane][0] > first_issue)
+        first_issue = issue_times[lane][0];
+    start = first_issue + 100;
+
+    // the end of the supply
+    dry = 1'b0;
+    while (!dry && cycle - start < 20000) begin
+      // src_arready low for ten cycles breaks the input, so the lanes must be seen to lose issue cycles
+      if (fault == "ar_pause")
+        source.ready_percent = cycle >= start + 500 && cycle < start + 510 ? 0 : 100;
+      cycles(1);
+      if (not_started() == 0 && model.planned.size() == 0)
+        dry = 1'b1;
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (!lane_supplied(lane))
+          dry = 1'b1;
+    end
+    stop = cycle;
+    if (stop - start < 2 * window)
+      fail("read issue", $sformatf("%s: steady span of %0d cycles, too short to judge", shape, stop - start));
+    model.keep_times = 1'b0;
+    keep_issues = 1'b0;
+    drain(30000);
+
+    // latency of the accepted beats
+    fastest = 1000000;
+    slowest = 0;
+    foreach (group[i])
+      for (int line = 0; line < PAGE_LINES; line++) begin
+        int taken;
+        taken = int'(group[i].return_cycle[line] - group[i].request_cycle[line]);
+        if (taken < fastest)
+          fastest = taken;
+        if (taken > slowest)
+          slowest = taken;
+      end
+    need = int'(window / 5) - 1 - (slowest - fastest + 4) / 5;
+
+    for (int lane = 0; lane < int'(lanes); lane++) begin
+      int fewest;
+      int short_windows;
+      int short_count;
+      int lost;
+      int unexplained;
+      int fewest_reads;
+      int fewest_copies;
+      longint at;
+      longint short_at;
+      longint first_lost;
+      longint longest_gap;
+      longint reads_at;
+      longint copies_at;
+      issue_windows(lane, start, stop, window, fewest, at, short_windows, short_at, short_count);
+      lost = lost_issues(lane, start, stop, first_lost, longest_gap, unexplained);
+      fewest_in_window(model.read_times[lane], start, stop, window, fewest_reads, reads_at);
+      fewest_in_window(model.copy_times[lane], start, stop, window, fewest_copies, copies_at);
+      $display("read %s: lane %0d, cycles %0d to %0d: %0d reads, fewest %0d in a window of %0d cycles (from cycle %0d), %0d lost issue cycles (longest gap %0d, %0d cycles of gaps not explained by other lanes' handshakes), fewest %0d R beats (from cycle %0d) and %0d copy writes (from cycle %0d), %0d due",
+               shape, lane, start, stop - 1, count_between(issue_times[lane], start, stop), fewest, window, at,
+               lost, longest_gap, unexplained, fewest_reads, reads_at, fewest_copies, copies_at, need);
+      if (short_windows > 0)
+        fail("read issue", $sformatf("%s: lane %0d had %0d AR handshakes in the %0d cycles from cycle %0d, and %0d windows fell short of one read for every five cycles",
+             shape, lane, short_count, window, short_at, short_windows));
+      if (lost > 0)
+        fail("read issue", $sformatf("%s: lane %0d lost %0d issue cycles, the first at its AR handshake in cycle %0d",
+             shape, lane, lost, first_lost));
+      if (fewest_reads < need || fewest_copies < need)
+        fail("read rate", $sformatf("%s: lane %0d got %0d R beats in the %0d cycles from cycle %0d and wrote %0d copies in those from cycle %0d, %0d due",
+             shape, lane, fewest_reads, window, reads_at, fewest_copies, copies_at, need));
+    end
+
+    // the input as the source offered it
+    most = 0;
+    most_lane = 0;
+    most_at = -1;
+    for (int lane = 0; lane < int'(lanes); lane++) begin
+      int count;
+      longint at;
+      count = most_within(source.offer_times[lane], 12, at);
+      if (count > most || (shape == "burst" && lane == last_lane)) begin
+        most = count;
+        most_lane = lane;
+        most_at = at;
+      end
+    end
+    $display("read %s: beats offered %0d to %0d cycles and accepted %0d to %0d cycles after their AR handshake, %0d offered past 72 cycles while the port was free, %0d beats of lane %0d in the 12 cycles to cycle %0d",
+             shape, source.fastest_offer, source.slowest_offer, fastest, slowest, source.late_offers, most,
+             most_lane, most_at);
+    if (source.fastest_offer < lowest)
+      fail("read shape", $sformatf("%s: a beat offered %0d cycles after its AR handshake, %0d set", shape,
+           source.fastest_offer, lowest));
+    if (shape == "burst" && most < 4)
+      fail("read shape", $sformatf("burst: lane %0d never had four beats offered in 12 cycles", last_lane));
+    end_read_shape();
+  endtask
+
   // APB reset alone
 
   // Page A is copying and page B, whose source is A's destination, waits
@@ -2804,8 +3129,9 @@ module occlusion_pme_tb;
     if (test != "registers")
       set_control(2'b01);
 
-    // Sign-off takes at most twelve bench runs, so storm, read_rate and
-    // reset_apb_enable follow the run of their kind, and run alone by name.
+    // Sign-off takes at most twelve bench runs, so storm, the read rate
+    // cases and reset_apb_enable follow the run of their kind, and run alone
+    // by name.
     case (test)
       "workload": run_workload();
       "random": run_random();
@@ -2825,11 +3151,17 @@ module occlusion_pme_tb;
       "latency": begin
         run_latency();
         run_read_rate();
+        run_read_shape("spaced");
+        run_read_shape("random");
+        run_read_shape("burst");
       end
       "registers": run_registers();
       "slots": run_slots();
       "storm": run_storm();
       "read_rate": run_read_rate();
+      "read_rate_spaced": run_read_shape("spaced");
+      "read_rate_random": run_read_shape("random");
+      "read_rate_burst": run_read_shape("burst");
       "reset_apb_enable": run_reset_apb_enable();
       default: fail("bench", {"unknown test ", test});
     endcase

@@ -7,7 +7,9 @@ package pme_axi_source_pkg;
     bit [5:0] id;
     bit [45:0] address;
     pme_descriptor owner;
+    longint requested;
     longint due;
+    int late;
     bit captured;
     bit pinned;
     line_t data;
@@ -22,7 +24,14 @@ package pme_axi_source_pkg;
     int latency_max = 60;
     // when above 0, every beat is offered this many cycles after its AR handshake
     int exact_latency = 0;
+    // offer latencies that a lane's reads take in turn, where its list is not empty
+    int lane_latencies[4][$];
     bit oldest_first = 0;
+    // when above 0, at most beat_limit beats of one lane are offered in any beat_window cycles
+    int beat_limit = 0;
+    int beat_window = 12;
+    // when above 0, a beat may come later than this only while the port holds another beat
+    int latency_bound = 0;
     int ready_percent = 100;
     int late_capture_percent = 0;
     int error_percent = 0;
@@ -49,6 +58,16 @@ package pme_axi_source_pkg;
     int unsigned requests = 0;
     int unsigned beats = 0;
     int unsigned injected = 0;
+    int unsigned bounded_requests = 0;
+    int latency_turn[4];
+    longint recent_offers[4][$];
+
+    // offers of each lane, kept while keep_offers is set
+    bit keep_offers = 0;
+    longint offer_times[4][$];
+    int fastest_offer = 0;
+    int slowest_offer = 0;
+    int late_offers = 0;
 
     function new(pme_ref_model model);
       this.model = model;
@@ -56,6 +75,20 @@ package pme_axi_source_pkg;
         hold_lane[i] = 0;
       foreach (open_reads[i])
         open_reads[i] = 0;
+      foreach (latency_turn[i])
+        latency_turn[i] = 0;
+    endfunction
+
+    function void clear_offers();
+      for (int lane = 0; lane < 4; lane++) begin
+        offer_times[lane].delete();
+        recent_offers[lane].delete();
+        lane_latencies[lane].delete();
+        latency_turn[lane] = 0;
+      end
+      fastest_offer = 1000000;
+      slowest_offer = 0;
+      late_offers = 0;
     endfunction
 
     // the tier controller's end is cleared by the core reset
@@ -129,6 +162,8 @@ package pme_axi_source_pkg;
       read = new();
       read.id = id;
       read.address = address;
+      read.requested = cycle;
+      read.late = 0;
       if (fault == "read_lane" && requests == 45)
         seen_id[4] = !seen_id[4];
       if (fault == "read_limit" && requests == 30)
@@ -137,8 +172,19 @@ package pme_axi_source_pkg;
       // rvalid is registered, so a read due in cycle d is offered in cycle d + 1
       if (exact_latency > 0)
         read.due = cycle + longint'(exact_latency) - 1;
+      else if (lane_latencies[id[5:4]].size() > 0) begin
+        read.due = cycle + longint'(lane_latencies[id[5:4]][latency_turn[id[5:4]]]) - 1;
+        latency_turn[id[5:4]] = (latency_turn[id[5:4]] + 1) % lane_latencies[id[5:4]].size();
+      end
       else
         read.due = cycle + longint'(pick(latency_min, latency_max));
+      if (latency_bound > 0) begin
+        bounded_requests++;
+        if (fault == "offer_late" && bounded_requests == 200)
+          read.due = cycle + longint'(latency_bound) + 4;
+        if (fault == "offer_early" && bounded_requests == 200)
+          read.due = cycle;
+      end
       read.captured = 0;
       read.pinned = 0;
       if (pin_count.exists(address[45:12]) && pin_count[address[45:12]] > 0) begin
@@ -184,6 +230,52 @@ package pme_axi_source_pkg;
       end
     endfunction
 
+    // beats of the lane offered in the beat_window - 1 cycles up to this one
+    function int recent_beats(int lane);
+      int count;
+      count = 0;
+      for (int i = 0; i < recent_offers[lane].size(); i++)
+        if (recent_offers[lane][i] > cycle + 1 - longint'(beat_window))
+          count++;
+      return count;
+    endfunction
+
+    function bit crowded(int lane);
+      if (beat_limit <= 0)
+        return 0;
+      if (fault == "beat_spacing")
+        return recent_beats(lane) > beat_limit;
+      return recent_beats(lane) >= beat_limit;
+    endfunction
+
+    // the beat goes on the port in the next cycle
+    function void note_offer(pme_read read);
+      int lane;
+      int taken;
+      longint offered;
+      lane = int'(read.id[5:4]);
+      offered = cycle + 1;
+      taken = int'(offered - read.requested);
+      if (read.late > 0) begin
+        late_offers++;
+        fail("read latency", $sformatf("beat of read %02h at %011h offered %0d cycles after its AR handshake, in %0d cycles past %0d with the R port free",
+             read.id, read.address, taken, read.late, latency_bound));
+      end
+      recent_offers[lane].push_back(offered);
+      while (recent_offers[lane][0] <= offered - longint'(beat_window))
+        void'(recent_offers[lane].pop_front());
+      if (beat_limit > 0 && recent_offers[lane].size() > beat_limit)
+        fail("read spacing", $sformatf("%0d beats of lane %0d offered in the %0d cycles to cycle %0d, %0d allowed",
+             recent_offers[lane].size(), lane, beat_window, offered, beat_limit));
+      if (keep_offers) begin
+        offer_times[lane].push_back(offered);
+        if (taken < fastest_offer)
+          fastest_offer = taken;
+        if (taken > slowest_offer)
+          slowest_offer = taken;
+      end
+    endfunction
+
     function void choose_beat();
       pme_read ready_reads[$];
       bit [63:0] seen_ids;
@@ -191,7 +283,7 @@ package pme_axi_source_pkg;
       seen_ids = '0;
       foreach (waiting[i]) begin
         read = waiting[i];
-        if (!seen_ids[read.id] && read.due <= cycle && !held(read))
+        if (!seen_ids[read.id] && read.due <= cycle && !held(read) && !crowded(int'(read.id[5:4])))
           ready_reads.push_back(read);
         seen_ids[read.id] = 1;
       end
@@ -208,6 +300,7 @@ package pme_axi_source_pkg;
         end
       if (!read.captured)
         take_data(read);
+      note_offer(read);
       current = read;
       rvalid = 1;
       rid = read.id;
@@ -227,6 +320,12 @@ package pme_axi_source_pkg;
       address_waiting = arvalid && !arready;
       waiting_address = araddr;
       waiting_id = arid;
+
+      // cycles past the bound in which a waiting beat found the port free
+      if (latency_bound > 0 && !rvalid)
+        foreach (waiting[i])
+          if (cycle >= waiting[i].requested + longint'(latency_bound))
+            waiting[i].late++;
 
       if (rvalid && rready) begin
         if (current.owner != null)
