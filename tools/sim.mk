@@ -250,7 +250,11 @@ READ_RATE_LANES ?= 2 4
 
 .PHONY: bench-storm bench-read-rate
 
-# $(1): test, $(2): lane counts, $(3): seeds, $(4): the folder of the logs
+# $(1): test, $(2): lane counts, $(3): seeds, $(4): the folder of the logs,
+# $(5): periods in ns, LANE_RUNS_PERIOD_NS alone when empty (the log names
+# then carry no period). LANE_RUNS_ARGS adds plusargs to every run, for
+# example +fault=NAME.
+LANE_RUNS_ARGS ?=
 define lane_runs
 	@mkdir -p $(4)
 	@failed=0; \
@@ -259,17 +263,17 @@ define lane_runs
 	  sed -i "s/^  parameter int LANES = 3,$$/  parameter int LANES = $$lanes,/" $$copy/rtl/occlusion_pme.sv; \
 	  grep -q "^  parameter int LANES = $$lanes,$$" $$copy/rtl/occlusion_pme.sv || { echo "$(1): LANES not set in $$copy"; exit 1; }; \
 	  sed "s|^rtl/|$$copy/rtl/|" $(BENCH_FILES) > $$copy/bench.f; \
-	  for seed in $(3); do \
-	    log=$(4)/$(1).lanes$$lanes.seed$$seed.log; \
+	  for seed in $(3); do for period in $(or $(5),$(LANE_RUNS_PERIOD_NS)); do \
+	    log=$(4)/$(1).lanes$$lanes.seed$$seed$(if $(5),.period$$period).log; \
 	    poppy sim -f $$copy/bench.f -v $(BENCH_CELLS) --top occlusion_pme_tb --seed $$seed --threads $(THREADS) \
-	      --cache $$copy/cache +test=$(1) +period_ns=$(LANE_RUNS_PERIOD_NS) > $$log 2>&1; status=$$?; \
-	    grep -E '^(ERROR|storm: lane|read rate: lane)' $$log | cut -c 1-220; \
+	      --cache $$copy/cache +test=$(1) +period_ns=$$period $(LANE_RUNS_ARGS) > $$log 2>&1; status=$$?; \
+	    grep -E '^(ERROR|storm: lane|read rate: lane|read (spaced|random|burst): )' $$log | cut -c 1-220; \
 	    if [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
-	      echo "$(1), $$lanes lanes, seed $$seed: pass"; \
+	      echo "$(1), $$lanes lanes, seed $$seed, $$period ns: pass"; \
 	    else \
-	      echo "$(1), $$lanes lanes, seed $$seed: FAIL (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	      echo "$(1), $$lanes lanes, seed $$seed, $$period ns: FAIL (exit $$status, $$log)"; failed=$$((failed + 1)); \
 	    fi; \
-	  done; \
+	  done; done; \
 	done; \
 	test $$failed -eq 0 || { echo "$(1): $$failed runs failed"; exit 1; }
 endef
@@ -279,3 +283,19 @@ bench-storm:
 
 bench-read-rate:
 	$(call lane_runs,read_rate,$(READ_RATE_LANES),$(BENCH_SEED),$(LANE_RUNS_DIR)/read_rate)
+
+# The read shapes (read_rate_spaced, read_rate_random and read_rate_burst)
+# at two and four lanes, at both clocks' periods. At three lanes they run in
+# design.json's bench after read_rate, and READ_SHAPE_LANES=3 runs them
+# alone. They fail on the RTL as it stands, so these targets stay out of CI
+# and make signoff; make -k bench-read-shapes runs all three.
+READ_SHAPE_LANES ?= 2 4
+READ_SHAPE_SEEDS ?= $(BENCH_SEED)
+READ_SHAPE_PERIODS_NS ?= 0.952 0.8696
+
+.PHONY: bench-read-shapes bench-read-spaced bench-read-random bench-read-burst
+
+bench-read-shapes: bench-read-spaced bench-read-random bench-read-burst
+
+bench-read-spaced bench-read-random bench-read-burst:
+	$(call lane_runs,$(subst bench-read-,read_rate_,$@),$(READ_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/$(subst bench-read-,read_rate_,$@),$(READ_SHAPE_PERIODS_NS))
