@@ -204,41 +204,34 @@ module pme_axi_read
   logic [3:0]        park_lock;
   logic [1:0]        park_resp;
   logic [DATA_W-1:0] park_data;
+  logic              park_load;
   logic              taken;
   logic              leave;
-  logic              park;
-  logic              head_free;
-  logic              unpark;
-  logic              swap;
+  logic              head_blocked;
   logic [3:0]        lane_has_credit;
 
   assign taken = src_rvalid && src_rready;
   assign leave = head_valid && lane_has_credit[head_lane];
-  assign park = head_valid && !lane_has_credit[head_lane] && !park_valid;
-  assign head_free = !head_valid || leave || park;
+  assign head_blocked = head_valid && !lane_has_credit[head_lane];
 
-  // With src_rready low no beat can arrive, so the head then loads from the
-  // park register.
-  assign unpark = park_valid && !src_rready && head_free;
-  assign swap = park_valid && !src_rready && head_valid && !lane_has_credit[head_lane] && lane_has_credit[park_lane];
-
-  // src_rvalid arrives late, so the registers load on register state alone
-  // and the valid bits decide what they hold
+  // The head loads in every cycle: the port's beat while src_rready is high,
+  // else the park register's. src_rready is high only while the head's beat
+  // leaves or can move into an empty park register. With src_rready low a
+  // blocked head beat and the parked one trade places. src_rvalid arrives
+  // late, so the valid bits, not the enables, decide what the registers hold.
   always_ff @(posedge clk) begin
-    if (head_free || swap) begin
-      if (!src_rready) begin
-        head_lane <= park_lane;
-        head_lock <= park_lock;
-        head_resp <= park_resp;
-        head_data <= park_data;
-      end else begin
-        head_lane <= src_rid[5:4];
-        head_lock <= src_rid[3:0];
-        head_resp <= src_rresp;
-        head_data <= src_rdata;
-      end
+    if (src_rready) begin
+      head_lane <= src_rid[5:4];
+      head_lock <= src_rid[3:0];
+      head_resp <= src_rresp;
+      head_data <= src_rdata;
+    end else begin
+      head_lane <= park_lane;
+      head_lock <= park_lock;
+      head_resp <= park_resp;
+      head_data <= park_data;
     end
-    if (!park_valid || swap) begin
+    if (park_load) begin
       park_lane <= head_lane;
       park_lock <= head_lock;
       park_resp <= head_resp;
@@ -246,10 +239,10 @@ module pme_axi_read
     end
   end
 
-  // Next cycle's state, for the registered src_rready. The head takes a
-  // beat next cycle if it will be empty, leave or park. A parked beat whose
-  // lane will have a credit, two where the head holds a beat of the same
-  // lane, is brought back with src_rready low.
+  // Next cycle's state, for the registered src_rready and park load. The
+  // head takes a port beat next cycle if it will be empty, leave or park. A
+  // parked beat whose lane will have a credit, two where the head holds a
+  // beat of the same lane, is brought back with src_rready low.
   logic                         head_valid_next;
   logic [1:0]                   head_lane_next;
   logic                         park_valid_next;
@@ -258,25 +251,29 @@ module pme_axi_read
   logic [3:0]                   two_credits_next;
   logic                         head_goes_next;
   logic                         park_back_next;
+  logic                         src_rready_next;
 
-  assign head_valid_next = taken || unpark || (head_valid && !leave && !park);
-  assign head_lane_next = src_rready ? src_rid[5:4] : ((unpark || swap) ? park_lane : head_lane);
-  assign park_valid_next = park || (park_valid && !unpark);
-  assign park_lane_next = (park_valid && !swap) ? park_lane : head_lane;
+  assign head_valid_next = src_rready ? taken : park_valid;
+  assign head_lane_next = src_rready ? src_rid[5:4] : park_lane;
+  assign park_valid_next = head_blocked || (src_rready && park_valid);
+  assign park_lane_next = (src_rready && park_valid) ? park_lane : head_lane;
   assign head_goes_next = !head_valid_next || !park_valid_next || one_credit_next[head_lane_next];
   assign park_back_next = park_valid_next
                        && ((head_valid_next && head_lane_next == park_lane_next) ? two_credits_next[park_lane_next]
                                                                                  : one_credit_next[park_lane_next]);
+  assign src_rready_next = head_goes_next && !park_back_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       park_valid <= 1'b0;
       src_rready <= 1'b0;
+      park_load <= 1'b1;
     end else begin
       head_valid <= head_valid_next;
       park_valid <= park_valid_next;
-      src_rready <= head_goes_next && !park_back_next;
+      src_rready <= src_rready_next;
+      park_load <= !park_valid_next || (!src_rready_next && head_valid_next && !one_credit_next[head_lane_next]);
     end
   end
 
@@ -333,7 +330,8 @@ module pme_axi_read
     reset_applied <= reset_applied || rst;
     if (reset_applied && !rst) begin
       push_has_room: assert (!(push && ar_full));
-      head_room: assert (!taken || head_free);
+      head_room: assert (!src_rready || !head_blocked || !park_valid);
+      park_load_exact: assert (park_load == (!park_valid || (!src_rready && head_blocked)));
     end
   end
 

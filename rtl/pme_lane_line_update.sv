@@ -80,7 +80,6 @@ module pme_lane_line_update
 );
 
   localparam int JOBS = 4;
-  localparam int WAIT_W = $clog2(HOLE_WAIT);
 
   typedef enum logic [1:0] {
     OP_HOST,
@@ -135,10 +134,10 @@ module pme_lane_line_update
   // cycle behind the walker, which then keeps its five-cycle spacing. Merge-
   // backs stay behind the walker, because a line that the host keeps writing
   // asks for a merge-back after every drain.
-  logic              beat_first;
-  logic [WAIT_W-1:0] beat_wait;
+  logic beat_first;
+  logic beat_lost;
 
-  assign beat_first = beat_valid && jobs_room && beat_urgent && beat_wait != '0;
+  assign beat_first = beat_valid && jobs_room && beat_urgent && beat_lost;
   assign beat_take = !host_valid && beat_valid && jobs_room && (beat_first || !walker_want);
   assign walker_grant = !host_valid && !beat_first && walker_want;
   assign merge_back_take = !host_valid && !beat_take && !walker_want && merge_back_valid && jobs_room;
@@ -176,10 +175,13 @@ module pme_lane_line_update
   // asked for in the last HOLE_DELAY - 1 cycles are still on their way, so
   // we ask again only while the first count exceeds the second. A hole that
   // arrives after its request was served elsewhere costs the host one cycle.
+  localparam int WAIT_W = $clog2(HOLE_WAIT);
+
   logic              walker_waits;
   logic              beat_waits;
   logic              merge_back_waits;
   logic [WAIT_W-1:0] walker_wait;
+  logic [WAIT_W-1:0] beat_wait;
   logic [WAIT_W-1:0] merge_back_wait;
   logic [1:0]        overdue;
   logic [HOLE_DELAY-2:0] holes_sent;
@@ -214,6 +216,7 @@ module pme_lane_line_update
   end
 
   assign hole_needed = 3'(overdue) > holes_on_way;
+  assign beat_lost = beat_wait != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
