@@ -63,7 +63,10 @@ set_clock_latency 0 [all_clocks]
 # placement and the clock tree will lose.
 set_timing_derate -late 1.10 -cell_delay
 
-synthesize -effort high -stages $out/stages
+# Four builds from different seeds, keeping the best by period and area:
+# the netlist's area moves by about 0.2% with the order in which gates are
+# met, and the outline's utilization window leaves less than that.
+synthesize -effort high -tries 4 -stages $out/stages
 write_netlist $out/occlusion_pme.v
 write_register_record $out/registers.tsv
 
