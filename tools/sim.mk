@@ -285,12 +285,11 @@ bench-read-rate:
 	$(call lane_runs,read_rate,$(READ_RATE_LANES),$(BENCH_SEED),$(LANE_RUNS_DIR)/read_rate)
 
 # The read shapes (read_rate_spaced, read_rate_random and read_rate_burst)
-# at two and four lanes, at both clocks' periods. At three lanes they run in
-# design.json's bench after read_rate, and READ_SHAPE_LANES=3 runs them
-# alone. They fail on the RTL as it stands, so these targets stay out of CI
-# and make signoff; make -k bench-read-shapes runs all three.
+# at two and four lanes, for seeds 1 to 4, at both clocks' periods. At three
+# lanes they run in design.json's bench after read_rate, and
+# READ_SHAPE_LANES=3 runs them alone.
 READ_SHAPE_LANES ?= 2 4
-READ_SHAPE_SEEDS ?= $(BENCH_SEED)
+READ_SHAPE_SEEDS ?= 1 2 3 4
 READ_SHAPE_PERIODS_NS ?= 0.952 0.8696
 
 .PHONY: bench-read-shapes bench-read-spaced bench-read-random bench-read-burst
