@@ -190,9 +190,11 @@ Second review
        lane and again beside the ready register, which then drops for one
        cycle, so the M0 cycle six cycles later is free in every lane. While
        the lane's R buffer is full its copy merge asks after one lost cycle
-       and goes ahead of the walker, so a lane's beat holds ``src_rready``
-       for at most 20 cycles. The interface specification gives the rate
-       and the bound that this holds.
+       and then goes ahead of the walker, and a beat of a lane without an R
+       buffer entry waits in the R port's park register while other lanes'
+       beats pass, so ``src_rready`` is low for at most 20 cycles while the
+       write path drains. The interface specification gives the rate and
+       the bound that this holds.
      - ``contention``: the host writes one copied line in every cycle for
        2,000 cycles, every lane must copy at least 100 lines in that
        window, and ``host_wr_ready`` may be low in at most three of any six
@@ -764,10 +766,13 @@ limit of three in six and the arithmetic of the rates were found sound.
        late. Lane 0's entry then takes more than 80 cycles, although every
        beat was offered within 72.
      - moderate
-     - The specification's full rate also asks for at most three beats of
-       one lane in any 12 cycles, and ``src_arready`` high. A deeper R
-       buffer would cost about 1,500 registers a lane.
-     - ``read_rate`` (72 cycles, one beat every five cycles a lane)
+     - The R port sets a beat whose lane has no R buffer entry aside in a
+       park register, and the other lanes' beats pass it. The specification
+       states what is left: a fifth beat of one lane, or fourth beats of
+       two lanes at once, within a lane's credit loop still make
+       ``src_rready`` low (latencies spread by more than about ten cycles).
+     - ``read_rate_burst`` (this case, at two to four lanes, both clocks),
+       ``read_rate_random``
    * - F2
      - At four lanes every lane decides a read in one cycle. The last
        waits three cycles for the AR port, so lanes 1 to 3 need 81 cycles
@@ -795,6 +800,7 @@ limit of three in six and the arithmetic of the rates were found sound.
      - The 20-cycle bound on ``src_rready`` rested on the R port's depth and
        the write chain, which the plan did not give.
      - minor
-     - The plan derives the bound from the R port's two entries, the hole
-       wait and the credit loop.
-     - ``storm`` (12 to 15 cycles at two to four lanes)
+     - The plan derives the bound from the R port's head and park
+       registers, the hole wait and the credit loop, and states the
+       conditions on the write path.
+     - ``storm`` (7 to 14 cycles at two and three lanes, run r109)

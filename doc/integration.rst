@@ -30,12 +30,14 @@ specification gives is the same at both clocks (every figure of it is in
 ``clk_core`` cycles). Three fixes change what is seen at the ports: a
 reset of the APB side alone now stops the scheduler's starts until ENABLE
 is written again, ``src_rready`` is never low for more than 20 cycles in
-a row while the write port is ready, and every lane keeps one read every
-five cycles at 72 cycles of read latency (the interface specification,
-sections Resets and Throughput). Inside, the
-destination write port has two-entry AW and W buffers, the source read
-port a two-entry AR buffer, and the R buffer captures the read bus under a
-registered enable. The AW and W handshakes may now run up to two writes
+a row while the write port is ready, its responses come within 4 cycles
+and no write is left from a hold of the port, and every lane keeps one
+read every five cycles at 72 cycles of read latency, with the beats of
+one lane's reads free to come close together (the interface
+specification, sections Resets and Throughput). Inside, the destination
+write port has two-entry AW and W buffers, the source read port a
+two-entry AR buffer and a park register beside its R head, and the R
+buffer captures the read bus under a registered enable. The AW and W handshakes may now run up to two writes
 apart, which the interface specification states. The power grid has
 0.312 um macro straps and M7 straps every 5.4 um, the trunk's spine
 buffers are spread round the branch point, and the reset pins reach their

@@ -157,14 +157,14 @@ Lane and read front end:
 ``r_credit``               lane    Pulse: one entry of the lane's R buffer
                                    (``R_BUFFER`` entries) was freed.
 ``notice_valid``           front   Lanes 2 and 3 only. A beat for this lane
-                                   left the R port FIFO two cycles earlier.
+                                   left the R port two cycles earlier.
 ``notice_lock[3:0]``       front   Its lock entry.
 =========================  ======  ==============================================
 
 The read front end never delivers a beat to a lane that has no credit, so the
 read bus is a pipeline without stalls. The notice is registered at the R
 port and again in the lane's read stage, one cycle of wire apart, so it
-reaches every lane two cycles after the beat leaves the FIFO. A beat
+reaches every lane two cycles after the beat leaves the R port. A beat
 reaches lane ``k`` in ``k + 1`` cycles, which puts the notice ahead of it
 from lane 2 on. Credits go back the same way: a lane's ``r_credit``
 register drives a wire to one register in the west end stage, so the front
@@ -267,9 +267,12 @@ before ``a``, and carry its slot and line in a short delay line to meet the
 beat.
 
 M0 serves host hits first, then the walker, copy merges and merge-backs.
-While the lane's R buffer is full, merges go ahead of the walker, because
-the lane's next beat then holds the shared R channel until a merge frees
-an entry.
+A merge goes ahead of the walker only while the lane's R buffer is full
+and a host hit has already taken a cycle from it, because the lane's next
+beats then wait at the R port until a merge frees an entry. Without host
+hits a merge waits at most one cycle behind the walker, and the walker
+keeps its five-cycle spacing. A merge that went ahead of the walker cost
+it its cycle for good, since the walker spaces its issues from its grant.
 
 Starvation holes. A walker, merge or merge-back request counts the cycles
 that it loses to host hits, and keeps the count while another request of
@@ -284,15 +287,24 @@ request first in line therefore waits at most 4 + 5 = 9 cycles, and a
 merge while the R buffer is full at most 6. A hole that arrives after its
 request has been served costs the host one write cycle and nothing else.
 
-The R port holds two beats (head and second entry), and ``src_rready``
-falls once both wait. A beat whose lane has no free R buffer entry waits
-at the head until the lane's oldest beat is merged: at most 6 cycles to
-its M0, five more until its copy write takes the entry (``a+1`` to
-``a+5`` above), three for the credit to reach the front end and one to
-leave, about 15 cycles in all while the write path takes the copy write
-at once. The specification's bound of 20 cycles on ``src_rready`` low
-leaves the rest for a copy write that waits a few cycles for the write
-chain, which carries one line a cycle for every lane.
+The R port has a head register, which drives the read bus, and a park
+register. A head beat whose lane has no free R buffer entry moves into the
+empty park register, and the next beat of any lane takes the head, so the
+other lanes' beats pass it. Once its lane has a credit again, the parked
+beat comes back to the head in a cycle with ``src_rready`` low, and a
+blocked head beat and the parked one trade places in such a cycle.
+``src_rready`` therefore falls only while both registers hold beats that
+wait for R buffer entries, and for one cycle to bring a parked beat back.
+A beat waits for an entry until the lane's oldest beat is merged: at most 6
+cycles to its M0, five more until its copy write takes the entry (``a+1``
+to ``a+5`` above), three for the credit to reach the front end and one to
+leave, about 15 cycles in all while the write path takes the copy write at
+once. The specification's bound of 20 cycles on ``src_rready`` low leaves
+the rest for a copy write that waits a few cycles for the write chain,
+which carries one line a cycle for every lane. It holds only while the
+write path drains: after the port was held off, the writes left from the
+hold fill the chain for a while, and a lane with 32 writes without a
+response stops its copy writes, so the R buffers then wait longer.
 
 A decision in cycle k writes the bank in k+1, and a merge or merge-back
 decided in k reads it no earlier than k+1 and never at the edge of a write
@@ -330,7 +342,7 @@ A lane issues one read every five cycles and holds a lock entry from the
 read's decision until its beat reaches the lane, or its notice in lanes 2
 and 3. Sixteen entries therefore cover a round trip of 80 cycles. The
 block's own stages on that path (AR register, holding register and AR
-buffer, R port FIFO and the read bus or notice registers) take 5 cycles in
+buffer, R port head and the read bus or notice registers) take 5 cycles in
 lane 0 and 6 in every other lane, because a decided read that finds every
 entry in use takes the next one in the cycle of its release. Full rate then
 holds up to 74 cycles of memory read latency, and the 72 cycles of the
@@ -338,11 +350,20 @@ specification (68.6 ns at 1.05 GHz, 62.6 ns at 1.15 GHz) leave two cycles
 for queueing at the ports. At four lanes, where every lane decides a read in
 the same cycle, the last waits three cycles for the AR port and its entry
 takes 81 cycles once. That lane then keeps a phase one cycle later than
-the others and keeps the rate (``read_rate`` at four lanes). A lane's R
-buffer frees an entry 8 to 12 cycles after its beat left the port (lane 0
-to lane 3), so a memory that offers more than three beats of one lane in
-12 cycles holds the R port meanwhile, and the other lanes' entries take
-that much longer. Beyond that the rate
+the others and keeps the rate (``read_rate`` at four lanes).
+
+A lane's R buffer frees an entry 8 to 12 cycles after its beat left the
+port (lane 0 to lane 3). A fourth beat of one lane within that time waits
+in the park register while the other lanes' beats pass, and its own entry
+can afford the wait: it was issued at least 15 cycles after the first of
+the four, so it came back that much sooner. A fifth beat, or a fourth beat
+of a second lane at the same time, makes ``src_rready`` low, and a beat of
+a third lane offered at 72 cycles behind it then takes its entry past 80
+cycles. Five beats of one lane in 12 cycles need latencies that differ by
+more than eight cycles. In runs with latencies drawn from 50 to 72 cycles
+two and three lanes kept 200 reads in every window, and at four lanes a
+lane lost one issue cycle in about 3,500 cycles in 4 of 12 runs; from 60
+to 72 cycles no lane lost one (run r109). Beyond 74 cycles the rate
 falls in proportion (the ``latency`` run shows it at 120 cycles). A memory
 that answers in 65 ns keeps full rate at 1.05 GHz but takes 75 cycles at
 1.15 GHz, where lanes 1 to 3 then move 16 lines in 81 cycles (198 lines per
@@ -781,8 +802,9 @@ release 1.2. Port budgets keep their absolute delays, so a port path loses
 the whole 82.4 ps of the shorter period. The functional behaviour is
 release 1.2's, with the fixes of three port cases: the CTRL receiver held
 in reset during the APB reset, copy merges ahead of the walker while a
-lane's R buffer is full, and the lock notice (the copy path and section
-Lock-table reach).
+lane's R buffer is full and host hits hold them back, with a park register
+at the R port, and the lock notice (the copy path and section Lock-table
+reach).
 
 Timing plan
 ~~~~~~~~~~~
@@ -854,6 +876,16 @@ start latency and the lock-table reach are unchanged. With ``src_arready``
 high the port takes a read every cycle, against 0.6 needed at three lanes.
 While ``src_arready`` is low the buffer holds two reads and each lane one
 more.
+
+The R port's head register loads in every cycle, from the port while
+``src_rready`` is high and from the park register otherwise, so it has no
+hold path, and the park register loads from the head under a registered
+enable. ``src_rready`` and that enable are set from next cycle's state:
+which registers will hold beats, of which lanes, and each lane's credit
+count after this cycle's departure and returns. ``src_rvalid`` and
+``src_rid`` reach only those two registers and the valid bits. The two data
+registers cost two multiplexers a bit, as the two-entry FIFO before them
+did.
 
 R buffer
 ~~~~~~~~

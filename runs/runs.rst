@@ -837,3 +837,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0
      - 24,431.0 (floorplan check, 62.94%)
      - ``r108_port_cases_layout.rst``
+   * - r109 read rate with close beats, before and after the R port's park register
+     - simulation and synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,451.0 (synthesis, cells and macros, 62.99%; 24,431.0 before)
+     - ``r109_read_shapes.rst``
