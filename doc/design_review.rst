@@ -804,3 +804,93 @@ limit of three in six and the arithmetic of the rates were found sound.
        registers, the hole wait and the credit loop, and states the
        conditions on the write path.
      - ``storm`` (7 to 14 cycles at two and three lanes, run r109)
+
+Review of the R port's park register
+------------------------------------
+
+The R port's park register, the line-update stage's rule for copy merges
+without host writes and the rewritten section Throughput of the interface
+specification were reviewed by a reviewer who saw only the requirements,
+the interface specification and the plan. The reviewer worked through a
+blocked head beat with the park register empty, both registers blocked
+(also with two beats of one lane), trades and returns, a core reset in the
+middle of a park or trade, bursts of one lane at two to four lanes, and
+host storms on a lane whose R buffer is full. No beat is lost, duplicated
+or delivered to a lane without a credit, two blocked registers cannot
+deadlock, since credits depend only on M0 and the write path, and
+``src_rready`` is never high when no register can take a beat. The lock
+table's reach, the rates in GB/s and the 65 ns case were recomputed and
+found right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Host writes hit lane 0 in every cycle. The walker asks for its hole
+       after four lost cycles, but its R buffer is full, so two copy merges
+       that each lost a cycle take the holes at cycles 9 and 12 and the
+       walker issues at cycle 16, against the specification's nine cycles
+       for a request first in line.
+     - moderate
+     - The specification now says that a read issue is not first in line
+       while merges of a full R buffer go ahead of it, and waits one freed
+       cycle longer for each of them, up to three. The RTL keeps the rule,
+       which holds the R channel's bound under a storm.
+     - ``storm`` (rate and ``src_rready`` bound); the walker's wait itself
+       is not measured
+   * - H2
+     - The full-rate condition was stated at the offer, but the engine's
+       own low ``src_rready`` delays offers, and its limits were given as
+       "about ten cycles" and "now and then". The reviewer's model of four
+       lanes, lanes 0 to 2 answered in 72 cycles and lane 3 in 72, 68, 64
+       and 60, showed ``src_rready`` low 3 cycles in every 20.
+     - moderate
+     - The specification states the condition as a memory that has every
+       beat ready within 72 cycles and offers ready beats oldest first, as
+       the bench's memory does, and states the exception by its cause. The
+       reviewer's case kept 200 reads in every window in simulation at
+       three and four lanes, with every beat accepted within 73 cycles of
+       its AR (run r109).
+     - ``read_rate_burst``, ``read_rate_random``; the reviewer's case by
+       hand (run r109)
+   * - H3
+     - The plan counted about 15 cycles for the 20-cycle bound on
+       ``src_rready``, but a lane's third beat still has to cross the read
+       bus, so lane 2 takes 17. Copy writes can also wait behind other
+       lanes' merge-backs in the write chain, which the bound's conditions
+       do not exclude.
+     - moderate
+     - The plan counts the wait for each lane (14 to 18 cycles). The
+       bound keeps the specification's conditions on the write path, and
+       other lanes' merge-backs are not bounded apart.
+     - ``storm`` (at most 14 cycles at two and three lanes, run r109)
+   * - H4
+     - A parked beat returns while a beat of its own lane at the head takes
+       the lane's one credit, so the return is wasted, and newer beats of
+       the lane can keep the parked one waiting.
+     - minor
+     - The RTL asks for two credits where the head holds a beat of the
+       parked beat's lane, and the plan now says so. A parked beat can wait
+       while newer beats of its lane pass it, at most until the lane's lock
+       entries run out.
+     - ``read_rate_burst`` (five beats of one lane in 12 cycles occur)
+   * - H5
+     - One host write that costs a merge a cycle lets that merge go ahead
+       of the walker in a later cycle with no host write.
+     - minor
+     - The specification says the merge goes ahead from its first lost
+       cycle until it is served.
+     - documents only
+   * - H6
+     - At four lanes, after the AR port's one-time slip, lanes 0 to 2 still
+       share a phase and lane 2's round trip at 72 cycles is exactly 80, so
+       any wait at the R port costs it an issue.
+     - minor
+     - None: as row F2, the rate holds.
+     - ``make bench-read-rate`` and the read shapes at four lanes

@@ -309,20 +309,21 @@ Throughput
 
 Each lane issues at most one source read every five cycles, counted where
 the lane issues them. At ``src_ar``, reads that waited for the port may
-leave closer together. A lane sustains that rate while the beat of every
-read is offered on ``src_r`` within 72 cycles of its AR handshake, and
-``src_arready``, ``dst_awready`` and ``dst_wready`` are high, for example
-with latencies drawn from 66 to 72 cycles (64 to 72 at four lanes), with one
-lane's reads answered in 72, 68, 64 and 60 cycles in turn so that four of
-its beats come in four cycles, or with latencies of 1 to 60 cycles and at
-most three beats of one lane in any 12 cycles. The beats may return in any
-order. A lane holds up to four beats that wait for their copy writes, three
-in its R buffer and one beside the R port, and frees each about 8 to 12
-cycles after it took it. A fifth beat of one lane within that time, or a
-fourth beat of each of two lanes at once, makes ``src_rready`` low until an
-entry is free, and a beat of another lane that waits behind it can then
-cost that lane an issue cycle. Latencies that differ by more than about ten
-cycles among one lane's reads can do that now and then. At four lanes the full rate is
+leave closer together. A lane sustains that rate while ``src_arready``,
+``dst_awready`` and ``dst_wready`` are high and the source memory has the
+beat of every read ready within 72 cycles of its AR handshake and offers
+ready beats on ``src_r`` oldest first, one a cycle. The one exception comes
+from the buffering of read beats. A lane holds up to four beats that wait
+for their copy writes, three in its R buffer and one beside the R port,
+and frees each 8 to 12 cycles after it took it, lane 0 first. A fifth beat
+of one lane within that time, or a fourth beat of each of two lanes at
+once, makes ``src_rready`` low until an entry is free, and a beat of
+another lane that waits behind it can then cost that lane an issue cycle.
+Random latencies of 66 to 72 cycles (64 to 72 at four lanes), one lane's
+reads answered in 72, 68, 64 and 60 cycles in turn so that four of its
+beats come in four cycles, and latencies of 1 to 60 cycles with at most
+three beats of one lane in any 12 cycles all keep the rate at two to four
+lanes. At four lanes the full rate is
 0.8 lines a cycle in each
 direction (53.8 GB/s at 1.05 GHz, 58.9 GB/s at 1.15 GHz). Every figure in
 this specification is in ``clk_core`` cycles and holds at both clocks. The
@@ -337,12 +338,14 @@ every 20 cycles on average, while the beat of every read is offered within
 lane whose read issue, copy merge or merge-back has waited 4 cycles behind
 host writes makes ``host_wr_ready`` low for one cycle, once for each such
 request. While the lane holds three read beats that wait for their copy
-writes, a copy merge does so after one such cycle, and then goes ahead of
-the lane's read issue, because the lane's next beat waits at the R port
-meanwhile. Without host writes a copy merge never delays a read issue. The
-cycle that a request leaves free reaches the lanes 6 cycles later, so a
-request that is first in line waits at most 4 + 5 = 9 cycles behind host
-writes. Outside reset, while ``dst_awready`` and ``dst_wready`` are high,
+writes, a copy merge does so after one such cycle, and from then until it
+is served it goes ahead of the lane's read issue, because the lane's next
+beat waits at the R port meanwhile. Without host writes a copy merge never
+delays a read issue. The cycle that a request leaves free reaches the lanes
+6 cycles later, so a request that is first in line waits at most 4 + 5 = 9
+cycles behind host writes. A read issue is not first in line while such
+merges go ahead of it, and then waits one freed cycle longer for each of
+them, up to three. Outside reset, while ``dst_awready`` and ``dst_wready`` are high,
 every write response comes within 4 cycles of its W beat, and no write
 that waited while the port was held off is left, ``src_rready`` is never
 low for more than 20 cycles in a row. A lane asks for at most three free cycles in any six, one

@@ -292,16 +292,22 @@ register. A head beat whose lane has no free R buffer entry moves into the
 empty park register, and the next beat of any lane takes the head, so the
 other lanes' beats pass it. Once its lane has a credit again, the parked
 beat comes back to the head in a cycle with ``src_rready`` low, and a
-blocked head beat and the parked one trade places in such a cycle.
-``src_rready`` therefore falls only while both registers hold beats that
-wait for R buffer entries, and for one cycle to bring a parked beat back.
-A beat waits for an entry until the lane's oldest beat is merged: at most 6
-cycles to its M0, five more until its copy write takes the entry (``a+1``
-to ``a+5`` above), three for the credit to reach the front end and one to
-leave, about 15 cycles in all while the write path takes the copy write at
-once. The specification's bound of 20 cycles on ``src_rready`` low leaves
-the rest for a copy write that waits a few cycles for the write chain,
-which carries one line a cycle for every lane. It holds only while the
+blocked head beat and the parked one trade places in such a cycle. Where
+the head will hold a beat of the parked beat's lane, the lane needs two
+credits for the return, since the head's beat takes the first. A parked
+beat can so wait while newer beats of its lane pass it, at most until the
+lane's lock entries run out and its reads stop. ``src_rready`` falls only
+while both registers hold beats that wait for R buffer entries, and for
+one cycle to bring a parked beat back. Those beats wait until the lane's
+oldest beat is merged. Counted from the cycle in which the blocked head
+stops the port, in lane 2: two cycles until the lane's third beat is in
+its R buffer, at most 6 cycles to that beat's M0, five more until its copy
+write takes the entry (``a+1`` to ``a+5`` above), three for the credit to
+reach the front end and one to leave, 17 cycles in all while the write
+path takes the copy write at once (16 in lane 1, 14 in lane 0, 18 in lane
+3). The specification's bound of 20 cycles on ``src_rready`` low leaves
+the rest for a copy write that waits for the write chain, which carries
+one line a cycle for every lane. It holds only while the
 write path drains: after the port was held off, the writes left from the
 hold fill the chain for a while, and a lane with 32 writes without a
 response stops its copy writes, so the R buffers then wait longer.

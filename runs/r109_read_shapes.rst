@@ -72,6 +72,13 @@ Latencies         2 lanes      3 lanes      4 lanes
 60 to 72 cycles   200, 0 lost  200, 0 lost  200, 0 lost
 ================  ===========  ===========  ===========================
 
+A review of the change (design review rows H1 to H6) modelled four lanes
+with lanes 0 to 2 answered in exactly 72 cycles and lane 3 in 72, 68, 64
+and 60, and expected ``src_rready`` low 3 cycles in every 20. The same copy
+of the bench, with the burst case's other lanes at 72 cycles, kept 200
+reads in every window with no lost issue cycle at three and four lanes,
+seeds 1 and 2, every beat accepted within 73 cycles of its AR.
+
 The interface specification states this limit. Removing it would take a
 second park entry (another 520 registers) or a shorter credit loop for
 the far lanes.
