@@ -613,8 +613,8 @@ tree spans about 70 um of the die's width, with registers up to about
 356.4 and 337.3 ps (runs r84 and r85). The spine arms, like the trunk, are
 held to M6 and M7, where they cross the M7 straps of the grid, and bounded
 in the router to 5% plus 4 um over the half perimeter of their pins, so
-that a detour cannot move one quarter alone. The repair stage pads whole
-gates and single macros, not single quarters. ``CLOCK_SPINES=`` builds the
+that a detour cannot move one quarter alone. The repair stage pads single
+quarters and single macros after routing. ``CLOCK_SPINES=`` builds the
 tree of release 1.0, with one tree below each gate.
 
 The tree builder grows each quarter root's net, the ungated leaf net and
@@ -695,7 +695,18 @@ and 2 came out up to 37 ps ahead of their quarters' earliest registers,
 for 78.7 ps of skew at SS (runs r73 and r80). The repair stage therefore
 also counts each macro's clock as a region of its own and pads it in the
 same way, with a copy of the macro's own buffer placed at that buffer,
-under its strap pair, since the pad takes over the buffer's wire. Each pad
+under its strap pair, since the pad takes over the buffer's wire. Each
+quarter tree is a region too, padded after its root buffer: on run r110
+lane 2's westmost quarter, whose leaves include the R buffer's middle
+bytes far west of the lane's column, came out 55 ps after the lane's
+earliest leaf, so no pad after the whole gate could narrow the skew, which
+stayed at 60.1 ps against 60. That quarter was late because the tree step
+had padded its root on estimated wires with a BUFx2 that drove 49 um once
+routed. So before any pad goes in, the root pads of the quarter that holds
+the latest leaf take the strongest buffer, one at a time, each kept only
+if the latest leaf comes earlier. On run r110 three such swaps brought the
+latest leaf from 385.5 to 357.5 ps in the stage's timing, and the trunk
+report then read 360.5 ps of insertion and 40.4 ps of skew at SS. Each pad
 is timed as it goes in and taken back unless the skew narrows and the
 latest leaf stays where it was (a BUFx2 there made one macro 110 ps later
 and was taken back, run r82). The pads go in at the start of the first

@@ -311,6 +311,34 @@ set spines [expr { [info exists ::env(CLOCK_SPINES)] && $::env(CLOCK_SPINES) ne 
 set pad_limit 4
 set pad_cell_of {}
 if { $spines } {
+  # Each quarter tree below a spine counts as a region of its own, padded
+  # after its root buffer. One quarter's tree can come out much later than
+  # its gate's other three once routed: on run r110 lane 2's westmost
+  # quarter reached its last leaves 55 ps after the lane's earliest, and a
+  # pad after the whole gate would have moved those leaves too.
+  foreach region [dict keys $regions] {
+    if { ![dict exists $gate_of $region] } {
+      continue
+    }
+    set quarter_sinks {}
+    for { set quarter 0 } { $quarter < 4 } { incr quarter } {
+      set root_net [$block findNet clk_core_${region}${quarter}_root]
+      set root_buffer [$block findInst clk_core_${region}${quarter}_root_buffer]
+      if { $root_net == "NULL" || $root_buffer == "NULL" } {
+        continue
+      }
+      set sinks [leaf_sinks $root_net 0]
+      dict set gate_of $region$quarter $root_buffer
+      dict set regions $region$quarter $sinks
+      foreach iterm $sinks {
+        dict set quarter_sinks $iterm 1
+      }
+    }
+    dict set regions $region [lmap iterm [dict get $regions $region] {
+      if { [dict exists $quarter_sinks $iterm] } { continue }
+      set iterm }]
+  }
+
   set macro_pins {}
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] } {
@@ -373,10 +401,63 @@ puts [format "eco: clock leaves %.1f to %.1f ps at SS, skew %.1f ps, earliest in
 set want_pads [dict exists $gate_of $first]
 set pads 0
 
+# Root pads of the latest quarter. The tree step pads the quarter roots to
+# one another on estimated wires, and once routed a padded quarter can hold
+# the latest leaf of all: on run r110 lane 2's westmost quarter lost 40 ps in
+# a BUFx2 pad that drove 49 um of wire, and its last leaf came at 380.5 ps.
+# Such pads take the strongest buffer, one at a time, each kept only if the
+# latest leaf comes earlier.
+proc speed_latest_quarter { } {
+  global block clock_masters
+  set strongest [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  while { 1 } {
+    set spans [clock_spans]
+    lassign [domain_of $spans] early late first
+    set latest ""
+    dict for {region span} $spans {
+      if { [lindex $span 1] == $late } {
+        set latest $region
+      }
+    }
+    set pads {}
+    foreach inst [$block getInsts] {
+      if { [string match "clk_core_${latest}_root_pad*_buffer" [$inst getName]]
+        && [[$inst getMaster] getName] ne [$strongest getName] } {
+        lappend pads $inst
+      }
+    }
+    if { [llength $pads] == 0 } {
+      return
+    }
+    set kept 0
+    foreach inst $pads {
+      set before [$inst getMaster]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $strongest
+      lassign [domain_of [clock_spans]] trial_early trial_late
+      if { $trial_late < $late - 0.5 } {
+        dict set clock_masters [$inst getName] [$strongest getName]
+        puts [format "eco: %s %s to %s, latest leaf %.1f to %.1f ps" [$inst getName] [$before getName] \
+          [$strongest getName] $late $trial_late]
+        $inst setDoNotTouch $held
+        set kept 1
+        break
+      }
+      $inst swapMaster $before
+      $inst setDoNotTouch $held
+    }
+    if { !$kept } {
+      return
+    }
+  }
+}
+
 # Called in the first repair round, after incremental routing has started,
 # so that the router sees the new nets
 proc clock_pads { } {
   global block gate_of pads pad_limit pad_cell_of
+  speed_latest_quarter
   set spans [clock_spans]
   lassign [domain_of $spans] early late first
   set units [$block getDbUnitsPerMicron]
