@@ -6,21 +6,21 @@ occlusion_pme,bench_long_latency_read_lines_per_kcycle,379
 occlusion_pme,bench_long_latency_write_lines_per_kcycle,379
 occlusion_pme,bench_read_lines_per_kcycle,600
 occlusion_pme,bench_write_lines_per_kcycle,600
-occlusion_pme,cell_area_um2,17523.8
+occlusion_pme,cell_area_um2,17730.5
 occlusion_pme,core_area_um2,38817.8
 occlusion_pme,die_area_um2,40646.7
 occlusion_pme,die_aspect,2
 occlusion_pme,excepted_endpoints,366
 occlusion_pme,exceptions,7
-occlusion_pme,hold_slack_ns,0.003936
+occlusion_pme,hold_slack_ns,0.004271
 occlusion_pme,max_delays_ns,5.904
 occlusion_pme,period_ns,0.952
-occlusion_pme,power_mw,254.725
+occlusion_pme,power_mw,255.183
 occlusion_pme,read_lines_per_kcycle_per_lane,200
-occlusion_pme,setup_slack_ns,0.093012
-occlusion_pme,synth_cells,80467
-occlusion_pme,timed_endpoints,117654
-occlusion_pme,wire_length_um,1.32469e+06
+occlusion_pme,setup_slack_ns,0.087547
+occlusion_pme,synth_cells,80772
+occlusion_pme,timed_endpoints,117658
+occlusion_pme,wire_length_um,1.36235e+06
 occlusion_pme,write_lines_per_kcycle_per_lane,200
 occlusion_pme_1150mhz,bench_cycles,5829
 occlusion_pme_1150mhz,bench_lanes,3
@@ -29,21 +29,21 @@ occlusion_pme_1150mhz,bench_long_latency_read_lines_per_kcycle,379
 occlusion_pme_1150mhz,bench_long_latency_write_lines_per_kcycle,379
 occlusion_pme_1150mhz,bench_read_lines_per_kcycle,600
 occlusion_pme_1150mhz,bench_write_lines_per_kcycle,600
-occlusion_pme_1150mhz,cell_area_um2,17523.8
+occlusion_pme_1150mhz,cell_area_um2,17730.5
 occlusion_pme_1150mhz,core_area_um2,38817.8
 occlusion_pme_1150mhz,die_area_um2,40646.7
 occlusion_pme_1150mhz,die_aspect,2
 occlusion_pme_1150mhz,excepted_endpoints,366
 occlusion_pme_1150mhz,exceptions,7
-occlusion_pme_1150mhz,hold_slack_ns,0.003936
+occlusion_pme_1150mhz,hold_slack_ns,0.004271
 occlusion_pme_1150mhz,max_delays_ns,11.6432
 occlusion_pme_1150mhz,period_ns,0.8696
-occlusion_pme_1150mhz,power_mw,275.815
+occlusion_pme_1150mhz,power_mw,276.248
 occlusion_pme_1150mhz,read_lines_per_kcycle_per_lane,200
-occlusion_pme_1150mhz,setup_slack_ns,0.010612
-occlusion_pme_1150mhz,synth_cells,80467
-occlusion_pme_1150mhz,timed_endpoints,117654
-occlusion_pme_1150mhz,wire_length_um,1.32469e+06
+occlusion_pme_1150mhz,setup_slack_ns,0.005147
+occlusion_pme_1150mhz,synth_cells,80772
+occlusion_pme_1150mhz,timed_endpoints,117658
+occlusion_pme_1150mhz,wire_length_um,1.36235e+06
 occlusion_pme_1150mhz,write_lines_per_kcycle_per_lane,200
 occlusion_pme_eco,bench_cycles,5800
 occlusion_pme_eco,bench_lanes,3
