@@ -8,15 +8,15 @@ pair, VDD and VSS, fed from bumps above the block. The chip places it from
 its LEF, times it by its Liberty models or flat from its netlist and SPEF,
 and merges its GDS.
 
-Release 2.0 is a 1.15 GHz speed grade of release 1.2: one layout, closed
+Release 2.1 is a 1.15 GHz speed grade of release 1.2: one layout, closed
 with ``clk_core`` at 869.6 ps and signed off both at that clock and at the
 specification's 1.05 GHz, so that the chip may run it at either. Its views
-come from ``make signoff`` on the layout of run r108, which writes them
+come from ``make signoff`` on the layout of run r110, which writes them
 from the layout that sign-off judged. Sign-off and the project's own checks
 pass at both clocks on that layout. Section Speed grade gives what changed
 and the figures at each clock. Every figure below names the
 run that made it. Sections that name run r87 or r93 describe release 1.1's
-or release 1.2's build and hold for release 2.0 where their text says so
+or release 1.2's build and hold for release 2.1 where their text says so
 (the pin plan, outline, supplies, reset behaviour, scan and the trunk's
 structure are unchanged); release 1.1 was signed off by run r87 and its
 release run r89, release 1.2 by runs r93 and r94.
@@ -45,20 +45,20 @@ port gates through chains of inverters of their own. The host tap's data
 pipe stores alternate complements, which changes nothing at the ports.
 
 The table gives sign-off's figures on the one layout at each clock (run
-r108), beside release 1.2's at 1.05 GHz (run r93). The power is that of
+r110), beside release 1.2's at 1.05 GHz (run r93). The power is that of
 the workload at the typical corner, with the macros' views at each clock.
 
 ==============================  ==================  ==================  ==================
-Figure                          1.15 GHz (r108)     1.05 GHz (r108)     Release 1.2 (r93)
+Figure                          1.15 GHz (r110)     1.05 GHz (r110)     Release 1.2 (r93)
 ==============================  ==================  ==================  ==================
-Setup slack, func, SS           +10.61 ps           +93.01 ps           +6.8 ps
-Setup slack, scan shift, SS     +150.60 ps          +150.60 ps        +196.8 ps
-Hold slack, FF                  +3.94 ps            +3.94 ps           +4.3 ps
-Power, workload, TT             275.8 mW            254.7 mW            251.2 mW
+Setup slack, func, SS           +5.15 ps            +87.55 ps           +6.8 ps
+Setup slack, scan shift, SS     +161.57 ps          +161.57 ps          +196.8 ps
+Hold slack, FF                  +4.27 ps            +4.27 ps            +4.3 ps
+Power, workload, TT             276.2 mW            255.2 mW            251.2 mW
 Of it in the macros             199.0 mW            184.2 mW            184.2 mW
-Static IR drop, VDD / VSS       1.53% / 1.86%       1.40% / 1.72%            1.59% / 1.90%
-Trunk report, SS insertion      348.6 ps            the same tree       337.3 ps
-and skew                        30.6 ps                                 41.0 ps
+Static IR drop, VDD / VSS       1.57% / 1.81%       1.44% / 1.68%       1.59% / 1.90%
+Trunk report, SS insertion      360.5 ps            the same tree       337.3 ps
+and skew                        40.4 ps                                 41.0 ps
 ==============================  ==================  ==================  ==================
 
 The timing views of both clocks come from the same layout and SPEF. A chip
@@ -68,25 +68,25 @@ scan shift has one set for both. The port budgets are the same absolute
 delays at both clocks, so a neighbour's launch and capture paths need no
 change, and the block's own margin at the ports is the 82.4 ps of period
 less. The tree's slew and the skew at the port registers, which sign-off
-judges, pass (14.7 ps at SS against 43.5 ps).
+judges, pass (18.0 ps at SS against 43.5 ps, run r110).
 
 The reset pins' flat timing of the delivered netlist and SPEF under the
 delivered constraints, worst slack of every path from each pin in the
-functional mode at each clock, in ps (run r108):
+functional mode at each clock, in ps (run r110):
 
 ==============  ======  =====================  =====================
 Pin             Corner  1.15 GHz               1.05 GHz
                         setup / hold           setup / hold
 ==============  ======  =====================  =====================
-``rst_core_n``  SS      +16.01 / 47.58         +98.41 / 47.58
-``rst_core_n``  TT      +59.64 / 36.70         +142.04 / 36.70
-``rst_core_n``  FF      +81.24 / 25.23         +163.64 / 25.23
-``presetn``     SS      +348.23 / 31.55        +430.63 / 31.55
-``presetn``     TT      +518.09 / 22.18        +600.49 / 22.18
-``presetn``     FF      +613.32 / 17.44        +695.72 / 17.44
+``rst_core_n``  SS      +2.14 / 15.50          +84.54 / 15.50
+``rst_core_n``  TT      +52.01 / 8.19          +134.41 / 8.19
+``rst_core_n``  FF      +78.79 / 4.32          +161.19 / 4.32
+``presetn``     SS      +346.05 / 28.87        +428.45 / 28.87
+``presetn``     TT      +516.05 / 19.83        +598.45 / 19.83
+``presetn``     FF      +611.52 / 15.19        +693.92 / 15.19
 ==============  ======  =====================  =====================
 
-In scan shift every row reads at least +150.04 ps of setup and +17.44 ps
+In scan shift every row reads at least +157.90 ps of setup and +4.32 ps
 of hold. No hold delay cell stands between a reset pin and its port gates,
 since the tree step builds those chains and holds them from hold repair.
 

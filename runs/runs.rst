@@ -846,3 +846,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - n/a
      - 24,451.0 (synthesis, cells and macros, 62.99%; 24,431.0 before)
      - ``r109_read_shapes.rst``
+   * - r110 layout and sign-off of the park register's RTL (84f54fe, make signoff from empty)
+     - sign-off at 1.15 and 1.05 GHz, project checks
+     - +5.15 (1.15 GHz), +87.55 (1.05 GHz)
+     - 0
+     - +4.27
+     - 0 (repair stage: five rounds, one hold end under its 4 ps aim)
+     - 0
+     - 24,451.0 (floorplan check, 62.99%)
+     - ``r110_park_register_layout.rst``
