@@ -289,12 +289,6 @@ module occlusion_pme #(
   logic [1:0]                   read_head_resp;
   logic [DATA_W-1:0]            read_head_data;
   logic [LANES-1:0]             read_head_credit;
-  // unused below three lanes
-  // verilator lint_off UNUSEDSIGNAL
-  logic                         notice_valid;
-  logic [1:0]                   notice_lane;
-  logic [3:0]                   notice_lock;
-  // verilator lint_on UNUSEDSIGNAL
   logic                         front_arvalid;
   logic                         front_rready;
 
@@ -313,9 +307,6 @@ module occlusion_pme #(
     .rbus_resp   (read_head_resp),
     .rbus_data   (read_head_data),
     .rbus_credit (read_head_credit),
-    .notice_valid (notice_valid),
-    .notice_lane (notice_lane),
-    .notice_lock (notice_lock),
     .src_arvalid (front_arvalid),
     .src_arready (src_arready),
     .src_araddr  (src_araddr),
@@ -423,8 +414,6 @@ module occlusion_pme #(
     logic [DATA_W-1:0] r_data;
     logic [1:0]        r_resp;
     logic              r_credit;
-    logic              lane_notice_valid;
-    logic [3:0]        lane_notice_lock;
 
     if (lane == 0) begin : g_west_end
       assign bus_in_valid = read_head_valid;
@@ -446,11 +435,9 @@ module occlusion_pme #(
       assign credit_in = read_credit[lane+1];
     end
 
-    // From the third lane on, the release notice comes ahead of the beat.
     pme_read_bus_stage #(
       .LANES      (LANES),
-      .LANE_INDEX (lane),
-      .NOTICE     (lane >= 2)
+      .LANE_INDEX (lane)
     ) u_read_stage (
       .clk        (clk_shared),
       .rst        (core_reset),
@@ -469,11 +456,6 @@ module occlusion_pme #(
       .r_data     (r_data),
       .r_resp     (r_resp),
       .r_credit   (r_credit),
-      .notice_in_valid (notice_valid),
-      .notice_in_lane  (notice_lane),
-      .notice_in_lock  (notice_lock),
-      .notice_valid    (lane_notice_valid),
-      .notice_lock     (lane_notice_lock),
       .credit_in  (credit_in),
       .credit_out (read_credit[lane])
     );
@@ -572,8 +554,7 @@ module occlusion_pme #(
 
     // lane
     pme_lane #(
-      .LANE_INDEX   (lane),
-      .NOTICE_DELAY (lane >= 2 ? lane - 1 : 0)
+      .LANE_INDEX (lane)
     ) u_lane (
       .clk           (clk_lane[lane]),
       .rst           (lane_reset),
@@ -607,8 +588,6 @@ module occlusion_pme #(
       .r_data        (r_data),
       .r_resp        (r_resp),
       .r_credit      (r_credit),
-      .notice_valid  (lane_notice_valid),
-      .notice_lock   (lane_notice_lock),
       .w_valid       (w_valid),
       .w_ready       (w_ready),
       .w_addr        (w_addr),

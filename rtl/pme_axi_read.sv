@@ -34,11 +34,6 @@ module pme_axi_read
   output logic [DATA_W-1:0]            rbus_data,
   input  logic [LANES-1:0]             rbus_credit,
 
-  // lock release notice, one cycle behind the beat's departure
-  output logic                         notice_valid,
-  output logic [1:0]                   notice_lane,
-  output logic [3:0]                   notice_lock,
-
   // AXI4 AR
   output logic                         src_arvalid,
   input  logic                         src_arready,
@@ -282,18 +277,6 @@ module pme_axi_read
   assign rbus_lock = head_lock;
   assign rbus_resp = head_resp;
   assign rbus_data = head_data;
-
-  // The notice crosses the die in one cycle to a register in every far lane,
-  // ahead of the beat, which takes one register per lane on the read bus.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      notice_valid <= 1'b0;
-    end else begin
-      notice_valid <= leave;
-    end
-    notice_lane <= head_lane;
-    notice_lock <= head_lock;
-  end
 
   // R buffer credits, taken when a beat leaves for its lane
   logic [LANES-1:0][CREDIT_W-1:0] credit;

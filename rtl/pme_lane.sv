@@ -7,10 +7,8 @@ module pme_lane
 #(
   // names the instance only
   // verilator lint_off UNUSEDPARAM
-  parameter int LANE_INDEX = 0,
+  parameter int LANE_INDEX = 0
   // verilator lint_on UNUSEDPARAM
-  // cycles from the lock release notice to the beat, 0 where there is none
-  parameter int NOTICE_DELAY = 0
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -50,8 +48,6 @@ module pme_lane
   input  logic [DATA_W-1:0]   r_data,
   input  logic [1:0]          r_resp,
   output logic                r_credit,
-  input  logic                notice_valid,
-  input  logic [3:0]          notice_lock,
 
   // destination writes
   output logic                w_valid,
@@ -183,9 +179,7 @@ module pme_lane
   logic              b_error;
   logic              write_busy;
 
-  pme_lane_walker #(
-    .NOTICE_DELAY (NOTICE_DELAY)
-  ) u_walker (
+  pme_lane_walker u_walker (
     .clk                (clk),
     .rst                (rst),
     .load_valid         (load_valid_q),
@@ -203,8 +197,6 @@ module pme_lane
     .r_lock             (r_lock),
     .r_slot             (r_slot),
     .r_line             (r_line),
-    .notice_valid       (notice_valid),
-    .notice_lock        (notice_lock),
     .ar_valid           (ar_valid),
     .ar_ready           (ar_ready),
     .ar_addr            (ar_addr),

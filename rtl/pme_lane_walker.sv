@@ -4,14 +4,10 @@
 // take a lock entry and load the AR register. With every entry in use the
 // decided read waits for the next entry to be released, which the lock table
 // hands on in the cycle of its release. An entry is released when its beat
-// arrives, or in the far lanes at the earlier notice from the west edge,
-// whose slot and line then travel beside the beat's own delay.
+// arrives.
 module pme_lane_walker
   import pme_pkg::*;
-#(
-  // cycles from the release notice to the beat, or 0 to release at the beat
-  parameter int NOTICE_DELAY = 0
-) (
+(
   input  logic              clk,
   input  logic              rst,
 
@@ -29,14 +25,9 @@ module pme_lane_walker
   output logic [LINE_W-1:0] want_line,
   input  logic              grant,
 
-  // lock entry of an arriving beat, and its earlier notice
+  // lock entry of an arriving beat
   input  logic              r_valid,
   input  logic [3:0]        r_lock,
-  // the notice is unused where the lane releases at the beat
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic              notice_valid,
-  input  logic [3:0]        notice_lock,
-  // verilator lint_on UNUSEDSIGNAL
   output logic [2:0]        r_slot,
   output logic [LINE_W-1:0] r_line,
 
@@ -173,63 +164,6 @@ module pme_lane_walker
     end
   end
 
-  // lock release, at the beat or at its notice
-  logic              release_valid;
-  logic [3:0]        release_lock;
-  logic [2:0]        lookup_slot;
-  logic [LINE_W-1:0] lookup_line;
-
-  if (NOTICE_DELAY == 0) begin : g_release_at_beat
-    assign release_valid = r_valid;
-    assign release_lock = r_lock;
-    assign r_slot = lookup_slot;
-    assign r_line = lookup_line;
-  end else begin : g_release_at_notice
-    logic              delay_valid [NOTICE_DELAY];
-    logic [3:0]        delay_lock [NOTICE_DELAY];
-    logic [2:0]        delay_slot [NOTICE_DELAY];
-    logic [LINE_W-1:0] delay_line [NOTICE_DELAY];
-
-    assign release_valid = notice_valid;
-    assign release_lock = notice_lock;
-
-    always_ff @(posedge clk) begin
-      for (int stage = 0; stage < NOTICE_DELAY; stage++) begin
-        if (rst) begin
-          delay_valid[stage] <= 1'b0;
-        end else if (stage == 0) begin
-          delay_valid[stage] <= notice_valid;
-        end else begin
-          delay_valid[stage] <= delay_valid[stage-1];
-        end
-        if (stage == 0) begin
-          delay_lock[stage] <= notice_lock;
-          delay_slot[stage] <= lookup_slot;
-          delay_line[stage] <= lookup_line;
-        end else begin
-          delay_lock[stage] <= delay_lock[stage-1];
-          delay_slot[stage] <= delay_slot[stage-1];
-          delay_line[stage] <= delay_line[stage-1];
-        end
-      end
-    end
-
-    assign r_slot = delay_slot[NOTICE_DELAY-1];
-    assign r_line = delay_line[NOTICE_DELAY-1];
-
-    // Checks from the first reset on. Only they read the delayed valid and
-    // lock entry, so synthesis drops them.
-    logic reset_applied = 1'b0;
-
-    always_ff @(posedge clk) begin
-      reset_applied <= reset_applied || rst;
-      if (reset_applied && !rst) begin
-        notice_meets_beat: assert (r_valid == delay_valid[NOTICE_DELAY-1]
-                                   && (!r_valid || r_lock == delay_lock[NOTICE_DELAY-1]));
-      end
-    end
-  end
-
   pme_lane_lock_table u_lock_table (
     .clk           (clk),
     .rst           (rst),
@@ -238,11 +172,11 @@ module pme_lane_walker
     .alloc_line    (issue_line[1]),
     .alloc_index   (lock_index),
     .available     (lock_available),
-    .release_valid (release_valid),
-    .release_index (release_lock),
-    .lookup_index  (release_lock),
-    .lookup_slot   (lookup_slot),
-    .lookup_line   (lookup_line),
+    .release_valid (r_valid),
+    .release_index (r_lock),
+    .lookup_index  (r_lock),
+    .lookup_slot   (r_slot),
+    .lookup_line   (r_line),
     .busy          (lock_busy)
   );
 
