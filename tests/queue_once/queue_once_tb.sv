@@ -47,13 +47,6 @@ module queue_once_tb
   logic [DATA_W-1:0] w_data;
   logic [BE_W-1:0]   w_strb;
 
-  // lane 0 releases its lock entries at the beat, without a notice
-  logic              notice_valid;
-  logic [3:0]        notice_lock;
-
-  assign notice_valid = 1'b0;
-  assign notice_lock = '0;
-
   pme_lane lane (.*);
 
   // The lane and the blocks around it leave reset together.

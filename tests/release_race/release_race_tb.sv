@@ -38,8 +38,6 @@ module release_race_tb;
   logic [DATA_W-1:0]   r_data = '0;
   logic [1:0]          r_resp = '0;
   logic                r_credit;
-  logic                notice_valid = 1'b0;
-  logic [3:0]          notice_lock = '0;
   logic                w_valid;
   logic                w_ready = 1'b1;
   logic [ADDR_W-1:0]   w_addr;

@@ -187,8 +187,6 @@ module release_race_scheduler_tb;
     .r_data        (r_data),
     .r_resp        (r_resp),
     .r_credit      (r_credit),
-    .notice_valid  (1'b0),
-    .notice_lock   (4'd0),
     .w_valid       (w_valid),
     .w_ready       (w_ready),
     .w_addr        (w_addr),
