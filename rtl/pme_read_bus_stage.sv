@@ -1,6 +1,7 @@
-// Read bus stage in one lane's band, with the westward credit return. Only
-// every other lane registers the bus, so a beat reaches lanes 0 and 1 one
-// cycle after it leaves the R port and lanes 2 and 3 two cycles after.
+// Read bus stage in one lane's band, with the westward credit return. Lanes
+// 0 and 2 register the bus where a lane lies east of them, and the other
+// lanes take their beats from the register to their west. At three lanes a
+// beat so reaches every lane one cycle after it leaves the R port.
 module pme_read_bus_stage
   import pme_pkg::*;
 #(
@@ -39,7 +40,7 @@ module pme_read_bus_stage
   output logic [LANES-1:0]  credit_out
 );
 
-  if (LANE_INDEX % 2 == 0) begin : g_register
+  if (LANE_INDEX % 2 == 0 && LANE_INDEX < LANES - 1) begin : g_register
     // beat register, loaded every cycle
     always_ff @(posedge clk) begin
       out_lane <= in_lane;
@@ -57,16 +58,12 @@ module pme_read_bus_stage
     end
 
     // pass east only what lanes further east can use
-    if (LANE_INDEX < LANES - 1) begin : g_pass
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          out_valid <= 1'b0;
-        end else begin
-          out_valid <= in_valid && in_lane != 2'(LANE_INDEX);
-        end
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_valid <= 1'b0;
+      end else begin
+        out_valid <= in_valid && in_lane != 2'(LANE_INDEX);
       end
-    end else begin : g_last
-      assign out_valid = 1'b0;
     end
 
     assign r_lock = out_lock;
