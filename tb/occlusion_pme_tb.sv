@@ -2823,7 +2823,7 @@ module occlusion_pme_tb;
       source.lane_latencies[lane].delete();
   endfunction
 
-  // Reads answered within 72 cycles of their AR handshake in three shapes,
+  // Reads answered within 72 cycles of their AR handshake in four shapes,
   // with no host writes, each with its own rule in the source:
   //   spaced  ready 1 to 60 cycles after the handshake and offered oldest
   //           first, but never more than three beats of a lane in 12 cycles
@@ -2831,6 +2831,8 @@ module occlusion_pme_tb;
   //           oldest first, so up to four beats of a lane come in 12 cycles
   //   burst   the last lane's reads at 72, 68, 64 and 60 cycles in turn,
   //           four of its beats in four cycles every 20, the others' at 70 to 72
+  //   wide    offered 45 to 72 cycles after it, oldest first, so five or
+  //           more beats of a lane can come in 12 cycles
   // A beat may come later than 72 cycles only while the port holds another.
   //
   // The rate is judged at the AR port. The steady span runs from 100 cycles
@@ -2888,6 +2890,11 @@ module occlusion_pme_tb;
         source.lane_latencies[last_lane].push_back(fault == "burst_flat" ? 72 : 64);
         source.lane_latencies[last_lane].push_back(fault == "burst_flat" ? 72 : 60);
         lowest = 60;
+      end
+      "wide": begin
+        source.latency_min = 44;
+        source.latency_max = 71;
+        lowest = 45;
       end
       default: begin
         fail("read shape", {"unknown shape ", shape});
@@ -3131,7 +3138,7 @@ module occlusion_pme_tb;
 
     // Sign-off takes at most twelve bench runs, so storm, the read rate
     // cases and reset_apb_enable follow the run of their kind, and run alone
-    // by name.
+    // by name. The wide read shape runs alone only.
     case (test)
       "workload": run_workload();
       "random": run_random();
@@ -3162,6 +3169,7 @@ module occlusion_pme_tb;
       "read_rate_spaced": run_read_shape("spaced");
       "read_rate_random": run_read_shape("random");
       "read_rate_burst": run_read_shape("burst");
+      "read_rate_wide": run_read_shape("wide");
       "reset_apb_enable": run_reset_apb_enable();
       default: fail("bench", {"unknown test ", test});
     endcase
