@@ -267,7 +267,7 @@ define lane_runs
 	    log=$(4)/$(1).lanes$$lanes.seed$$seed$(if $(5),.period$$period).log; \
 	    poppy sim -f $$copy/bench.f -v $(BENCH_CELLS) --top occlusion_pme_tb --seed $$seed --threads $(THREADS) \
 	      --cache $$copy/cache +test=$(1) +period_ns=$$period $(LANE_RUNS_ARGS) > $$log 2>&1; status=$$?; \
-	    grep -E '^(ERROR|storm: lane|read rate: lane|read (spaced|random|burst): )' $$log | cut -c 1-220; \
+	    grep -E '^(ERROR|storm: lane|read rate: lane|read (spaced|random|burst|wide): )' $$log | cut -c 1-220; \
 	    if [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
 	      echo "$(1), $$lanes lanes, seed $$seed, $$period ns: pass"; \
 	    else \
@@ -284,17 +284,18 @@ bench-storm:
 bench-read-rate:
 	$(call lane_runs,read_rate,$(READ_RATE_LANES),$(BENCH_SEED),$(LANE_RUNS_DIR)/read_rate)
 
-# The read shapes (read_rate_spaced, read_rate_random and read_rate_burst)
-# at two and four lanes, for seeds 1 to 4, at both clocks' periods. At three
-# lanes they run in design.json's bench after read_rate, and
-# READ_SHAPE_LANES=3 runs them alone.
+# The read shapes (read_rate_spaced, read_rate_random, read_rate_burst and
+# read_rate_wide) at two and four lanes, for seeds 1 to 4, at both clocks'
+# periods. At three lanes the first three run in design.json's bench after
+# read_rate, and READ_SHAPE_LANES=3 runs them alone. read_rate_wide is not in
+# that bench, so READ_SHAPE_LANES=3 is its only run at three lanes.
 READ_SHAPE_LANES ?= 2 4
 READ_SHAPE_SEEDS ?= 1 2 3 4
 READ_SHAPE_PERIODS_NS ?= 0.952 0.8696
 
-.PHONY: bench-read-shapes bench-read-spaced bench-read-random bench-read-burst
+.PHONY: bench-read-shapes bench-read-spaced bench-read-random bench-read-burst bench-read-wide
 
-bench-read-shapes: bench-read-spaced bench-read-random bench-read-burst
+bench-read-shapes: bench-read-spaced bench-read-random bench-read-burst bench-read-wide
 
-bench-read-spaced bench-read-random bench-read-burst:
+bench-read-spaced bench-read-random bench-read-burst bench-read-wide:
 	$(call lane_runs,$(subst bench-read-,read_rate_,$@),$(READ_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/$(subst bench-read-,read_rate_,$@),$(READ_SHAPE_PERIODS_NS))
