@@ -288,8 +288,9 @@ bench-read-rate:
 # read_rate_wide) at two and four lanes, for seeds 1 to 4, at both clocks'
 # periods. At three lanes the first three run in design.json's bench after
 # read_rate, and READ_SHAPE_LANES=3 runs them alone. read_rate_wide is not in
-# that bench, so READ_SHAPE_LANES=3 is its only run at three lanes.
+# that bench, so it runs at three lanes here too.
 READ_SHAPE_LANES ?= 2 4
+WIDE_SHAPE_LANES ?= 2 3 4
 READ_SHAPE_SEEDS ?= 1 2 3 4
 READ_SHAPE_PERIODS_NS ?= 0.952 0.8696
 
@@ -297,5 +298,8 @@ READ_SHAPE_PERIODS_NS ?= 0.952 0.8696
 
 bench-read-shapes: bench-read-spaced bench-read-random bench-read-burst bench-read-wide
 
-bench-read-spaced bench-read-random bench-read-burst bench-read-wide:
+bench-read-spaced bench-read-random bench-read-burst:
 	$(call lane_runs,$(subst bench-read-,read_rate_,$@),$(READ_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/$(subst bench-read-,read_rate_,$@),$(READ_SHAPE_PERIODS_NS))
+
+bench-read-wide:
+	$(call lane_runs,read_rate_wide,$(WIDE_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/read_rate_wide,$(READ_SHAPE_PERIODS_NS))
