@@ -303,3 +303,12 @@ bench-read-spaced bench-read-random bench-read-burst:
 
 bench-read-wide:
 	$(call lane_runs,read_rate_wide,$(WIDE_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/read_rate_wide,$(READ_SHAPE_PERIODS_NS))
+
+# read_rate_wide at three and four lanes for seeds 1 to 40 at both periods,
+# which shows how often a run loses an issue cycle
+WIDE_SEEDS ?= $(shell seq 1 40)
+
+.PHONY: bench-read-wide-seeds
+
+bench-read-wide-seeds:
+	$(call lane_runs,read_rate_wide,3 4,$(WIDE_SEEDS),$(LANE_RUNS_DIR)/read_rate_wide_seeds,$(READ_SHAPE_PERIODS_NS))
