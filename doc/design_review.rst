@@ -107,9 +107,10 @@ First review
      - The lock table's reach was given as 80 cycles of memory latency.
      - minor
      - Sixteen entries at one issue every five cycles cover 80 cycles of
-       round trip. An entry is freed by a notice when its beat leaves the R
-       port and reused in the same cycle, so the round trip is the latency
-       and 5 or 6 cycles, and full rate holds to 74 cycles.
+       round trip. An entry is freed when its beat reaches the lane, one
+       cycle after it leaves the R port, and reused in the same cycle, so
+       the round trip is the latency and 5 cycles, and full rate holds to
+       75 cycles.
      - ``workload`` (inside the reach) and ``latency`` (beyond it), with
        ``read_rate`` at the end of ``latency`` (exactly 72 cycles)
    * - R13
@@ -770,7 +771,7 @@ limit of three in six and the arithmetic of the rates were found sound.
        park register, and the other lanes' beats pass it. The specification
        states what is left: a fifth beat of one lane, or fourth beats of
        two lanes at once, within a lane's credit loop still make
-       ``src_rready`` low (latencies spread by more than about ten cycles).
+       ``src_rready`` low (latencies spread by more than 12 cycles).
      - ``read_rate_burst`` (this case, at two to four lanes, both clocks),
        ``read_rate_random``
    * - F2
@@ -894,3 +895,56 @@ found right.
      - minor
      - None: as row F2, the rate holds.
      - ``make bench-read-rate`` and the read shapes at four lanes
+
+Review of the read bus with one register
+----------------------------------------
+
+The read bus with one register, the credit wires to the R port and the
+release of lock entries at the beat were reviewed by a reviewer who saw
+only the requirements, the interface specification and the plan. The
+reviewer worked through lock entry reuse against the beat's lookup in
+every lane, a lane whose gate is off while other lanes' beats pass, beats
+on the bus at a core reset, the credit loop against the R buffer's depth,
+the 20-cycle bound on ``src_rready`` low, the nine-cycle visibility bound
+and the lock table's reach. No entry can be reused before its beat's
+lookup, since every lane now frees it in the cycle of the lookup, the R
+buffer cannot overrun, ``src_rready`` is low for at most 15 cycles, and the
+reach is 75 cycles (74 in lanes 2 and 3 at four lanes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The specification still gave a lane's credit loop as 8 to 12 cycles,
+       so a test written from it would accept ``src_rready`` low after a
+       fifth beat of lane 2 that now finds an entry (five beats taken at
+       c, c+2, c+4, c+6 and c+9: the fifth leaves at c+10).
+     - minor
+     - The specification gives 8 cycles, and 9 in lanes 2 and 3 at four
+       lanes.
+     - ``read_rate_wide`` (rate only; the loop itself is not measured)
+   * - J2
+     - The plan still described the notice, a register per lane, the west
+       end's credit register, the 14 to 18 cycles of the ``src_rready``
+       bound and the old reach, and its figures came from the old RTL.
+     - minor
+     - The plan now counts 14 cycles (15 in lanes 2 and 3 at four lanes)
+       and 5 cycles of own stages, and cites runs of the new RTL.
+     - ``storm``; run r111
+   * - J3
+     - The span that the bus register drives was put at 90 to 150 um. The
+       floorplan's regions give 110 um just to cross lane 1 and the spine
+       and up to 265 um from lane 0's west edge to lane 2's east edge, with
+       seven loads a bit at four lanes.
+     - minor
+     - None in the RTL: the register's paths are timed in the layout like
+       any other. At 1.15 GHz they keep +115.1 ps to lane 2's R buffer and
+       the credit wires +179.9 ps.
+     - run r112 (sign-off's slack check, and an own session for these
+       paths)

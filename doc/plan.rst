@@ -33,7 +33,8 @@ Module                     Clock               Contents
 ``pme_axi_read``           shared gate         AR arbiter over the lanes, two-entry AR buffer,
                                                R port registers, per-lane R credits, head of
                                                the read bus.
-``pme_read_bus_stage``     shared gate         One register stage of the read bus per lane.
+``pme_read_bus_stage``     shared gate         The read bus in one lane's band: a register in
+                                               lane 0 (and lane 2 at four lanes), or wires.
 ``pme_write_chain_stage``  shared gate         One two-entry stage of the write chain per lane.
 ``pme_axi_write``          shared gate         Tail of the write chain, two-entry AW and W
                                                buffers, B port register, B return to the lanes.
@@ -156,22 +157,22 @@ Lane and read front end:
 ``r_resp[1:0]``            bus
 ``r_credit``               lane    Pulse: one entry of the lane's R buffer
                                    (``R_BUFFER`` entries) was freed.
-``notice_valid``           front   Lanes 2 and 3 only. A beat for this lane
-                                   left the R port two cycles earlier.
-``notice_lock[3:0]``       front   Its lock entry.
 =========================  ======  ==============================================
 
 The read front end never delivers a beat to a lane that has no credit, so the
-read bus is a pipeline without stalls. The notice is registered at the R
-port and again in the lane's read stage, one cycle of wire apart, so it
-reaches every lane two cycles after the beat leaves the R port. A beat
-reaches lane ``k`` in ``k + 1`` cycles, which puts the notice ahead of it
-from lane 2 on. Credits go back the same way: a lane's ``r_credit``
-register drives a wire to one register in the west end stage, so the front
-end counts a freed R buffer entry three cycles after its copy write takes
-it, in every lane but lane 0, which needs two. One register per lane would
-take five cycles in lane 3, whose three entries would then run short at
-full rate.
+read bus is a pipeline without stalls. It has one register, which the
+placer puts in lane 0's band, and that register feeds the lock tables and R
+buffers of all three lanes, so a beat reaches every lane one cycle after it
+leaves the R port head. At four lanes a second register in lane 2's band
+feeds lanes 2 and 3, which a beat reaches a cycle later. Each lane's
+``r_credit`` register drives a wire straight to the credit counters at the
+R port, so the front end counts a freed R buffer entry two cycles after its
+copy write takes it. A register in every lane's band and one more at the
+west end for the credit made lane 2's credit loop four cycles longer, and
+a lane whose beats came close together then ran out of R buffer entries
+more often (run r111). The bus register drives up to 265 um of wire, from
+lane 0's west edge to lane 2's east edge, and at 1.15 GHz its paths keep
+at least 115 ps of setup slack (run r112).
 
 Lane and write chain:
 
@@ -250,8 +251,7 @@ cycle ``a`` in which the R beat reaches the lane:
 =====  ===================================================================
 Cycle  Work
 =====  ===================================================================
-a      Lock entry looked up and freed (lanes 0 and 1), beat written to
-       the R buffer.
+a      Lock entry looked up and freed, beat written to the R buffer.
 a+1    State-table read (waits while a host write has the port).
 a+2    State word back with forwarding.
 a+3    Merge decision. The line becomes DONE, and a bank entry that the line
@@ -261,10 +261,6 @@ a+4    Bank read, after every earlier decision's bank write. The entry
 a+5    Valid bank bytes replace the read data in the W register.
 a+6    ``w_valid`` to the write chain, ``r_credit`` to the read front end.
 =====  ===================================================================
-
-Lanes 2 and 3 free the lock entry at the notice instead, one or two cycles
-before ``a``, and carry its slot and line in a short delay line to meet the
-beat.
 
 M0 serves host hits first, then the walker, copy merges and merge-backs.
 A merge goes ahead of the walker only while the lane's R buffer is full
@@ -300,12 +296,11 @@ lane's lock entries run out and its reads stop. ``src_rready`` falls only
 while both registers hold beats that wait for R buffer entries, and for
 one cycle to bring a parked beat back. Those beats wait until the lane's
 oldest beat is merged. Counted from the cycle in which the blocked head
-stops the port, in lane 2: two cycles until the lane's third beat is in
-its R buffer, at most 6 cycles to that beat's M0, five more until its copy
-write takes the entry (``a+1`` to ``a+5`` above), three for the credit to
-reach the front end and one to leave, 17 cycles in all while the write
-path takes the copy write at once (16 in lane 1, 14 in lane 0, 18 in lane
-3). The specification's bound of 20 cycles on ``src_rready`` low leaves
+stops the port, the lane's third beat is already in its R buffer, at most
+6 cycles pass to that beat's M0, five more until its copy write takes the
+entry (``a+1`` to ``a+5`` above), two for the credit to reach the front
+end and one to leave, 14 cycles in all while the write path takes the copy
+write at once (15 in lanes 2 and 3 at four lanes). The specification's bound of 20 cycles on ``src_rready`` low leaves
 the rest for a copy write that waits for the write chain, which carries
 one line a cycle for every lane. It holds only while the
 write path drains: after the port was held off, the writes left from the
@@ -317,7 +312,7 @@ decided in k reads it no earlier than k+1 and never at the edge of a write
 of the same entry. An entry returns to the free list only once its read has
 been issued. The RTL asserts the visibility bound, the bank read order and
 that no entry is allocated twice. The read front end adds two cycles from
-the R port to lane 0 and one more for each lane further east.
+the R port to every lane (three to lanes 2 and 3 at four lanes).
 
 Sizing
 ------
@@ -345,36 +340,35 @@ Lock-table reach
 ----------------
 
 A lane issues one read every five cycles and holds a lock entry from the
-read's decision until its beat reaches the lane, or its notice in lanes 2
-and 3. Sixteen entries therefore cover a round trip of 80 cycles. The
-block's own stages on that path (AR register, holding register and AR
-buffer, R port head and the read bus or notice registers) take 5 cycles in
-lane 0 and 6 in every other lane, because a decided read that finds every
-entry in use takes the next one in the cycle of its release. Full rate then
-holds up to 74 cycles of memory read latency, and the 72 cycles of the
-specification (68.6 ns at 1.05 GHz, 62.6 ns at 1.15 GHz) leave two cycles
-for queueing at the ports. At four lanes, where every lane decides a read in
-the same cycle, the last waits three cycles for the AR port and its entry
-takes 81 cycles once. That lane then keeps a phase one cycle later than
-the others and keeps the rate (``read_rate`` at four lanes).
+read's decision until its beat reaches the lane. Sixteen entries therefore
+cover a round trip of 80 cycles. The block's own stages on that path (AR
+register, holding register and AR buffer, R port head and the read bus
+register) take 5 cycles, because a decided read that finds every entry in
+use takes the next one in the cycle of its release (6 cycles in lanes 2
+and 3 at four lanes). Full rate then holds up to 75 cycles of memory read
+latency, and the 72 cycles of the specification (68.6 ns at 1.05 GHz,
+62.6 ns at 1.15 GHz) leave three cycles for queueing at the ports. At four
+lanes, where every lane decides a read in the same cycle, the last waits
+three cycles for the AR port and its entry takes 81 cycles once. That lane
+then keeps a phase one cycle later than the others and keeps the rate
+(``read_rate`` at four lanes).
 
-A lane's R buffer frees an entry 8 to 12 cycles after its beat left the
-port (lane 0 to lane 3). A fourth beat of one lane within that time waits
-in the park register while the other lanes' beats pass, and its own entry
-can afford the wait: it was issued at least 15 cycles after the first of
-the four, so it came back that much sooner. A fifth beat, or a fourth beat
-of a second lane at the same time, makes ``src_rready`` low, and a beat of
-a third lane offered at 72 cycles behind it then takes its entry past 80
-cycles. Five beats of one lane in 12 cycles need latencies that differ by
-more than eight cycles. In runs with latencies drawn from 50 to 72 cycles
-two and three lanes kept 200 reads in every window, and at four lanes a
-lane lost one issue cycle in about 3,500 cycles in 4 of 12 runs; from 60
-to 72 cycles no lane lost one (run r109). Beyond 74 cycles the rate
-falls in proportion (the ``latency`` run shows it at 120 cycles). A memory
-that answers in 65 ns keeps full rate at 1.05 GHz but takes 75 cycles at
-1.15 GHz, where lanes 1 to 3 then move 16 lines in 81 cycles (198 lines per
-thousand cycles). The throughput goal is stated in cycles, so the speed
-grade keeps it while the memory answers within 62.6 ns.
+A lane's R buffer frees an entry 8 cycles after its beat left the port (9
+in lanes 2 and 3 at four lanes). A fourth beat of one lane within that time
+waits in the park register while the other lanes' beats pass, and its own
+entry can afford the wait: it was issued at least 15 cycles after the
+first of the four, so it came back that much sooner. A fifth beat, or a
+fourth beat of a second lane at the same time, makes ``src_rready`` low,
+and a beat of another lane offered at 72 cycles behind it then takes its
+entry past 80 cycles once the port has been low for more than three
+cycles. Five beats of one lane within 8 cycles need latencies that differ
+by more than 12 cycles. With beats offered 45 to 72 cycles after their AR
+handshakes (``read_rate_wide``), seeds 1 to 40 at both clocks, a lane lost
+an issue cycle in 2 of 80 runs at three lanes, 1 of 80 at four and none at
+two, against 5, 22 and 1 of 80 with a register in every lane (run r111). Beyond 75 cycles the rate
+falls in proportion (the ``latency`` run shows it at 120 cycles). The
+throughput goal is stated in cycles, so the speed grade keeps it while the
+memory answers within 62.6 ns.
 
 Floorplan
 ---------
@@ -820,8 +814,8 @@ the whole 82.4 ps of the shorter period. The functional behaviour is
 release 1.2's, with the fixes of three port cases: the CTRL receiver held
 in reset during the APB reset, copy merges ahead of the walker while a
 lane's R buffer is full and host hits hold them back, with a park register
-at the R port, and the lock notice (the copy path and section Lock-table
-reach).
+at the R port, and a read bus with one register and credits wired to the R
+port (the copy path and section Lock-table reach).
 
 Timing plan
 ~~~~~~~~~~~
