@@ -855,3 +855,21 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0
      - 24,451.0 (floorplan check, 62.99%)
      - ``r110_park_register_layout.rst``
+   * - r111 read rate with beats offered 45 to 72 cycles, register in every lane against one bus register
+     - simulation and synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 23,907.2 cells (synthesis estimate; 24,199.7 before)
+     - ``r111_read_bus.rst``
+   * - r112 layout and sign-off of the read bus change (7ee1c49, make signoff from empty)
+     - sign-off at 1.15 and 1.05 GHz, project checks
+     - +37.95 (1.15 GHz), +120.35 (1.05 GHz)
+     - 0
+     - +2.77
+     - 0 (repair stage closed in one round)
+     - 0
+     - 24,158.5 (floorplan check, 62.24%)
+     - ``r112_read_bus_layout.rst``
