@@ -8,15 +8,15 @@ pair, VDD and VSS, fed from bumps above the block. The chip places it from
 its LEF, times it by its Liberty models or flat from its netlist and SPEF,
 and merges its GDS.
 
-Release 2.1 is a 1.15 GHz speed grade of release 1.2: one layout, closed
+Release 2.2 is a 1.15 GHz speed grade of release 1.2: one layout, closed
 with ``clk_core`` at 869.6 ps and signed off both at that clock and at the
 specification's 1.05 GHz, so that the chip may run it at either. Its views
-come from ``make signoff`` on the layout of run r110, which writes them
+come from ``make signoff`` on the layout of run r112, which writes them
 from the layout that sign-off judged. Sign-off and the project's own checks
 pass at both clocks on that layout. Section Speed grade gives what changed
 and the figures at each clock. Every figure below names the
 run that made it. Sections that name run r87 or r93 describe release 1.1's
-or release 1.2's build and hold for release 2.1 where their text says so
+or release 1.2's build and hold for release 2.2 where their text says so
 (the pin plan, outline, supplies, reset behaviour, scan and the trunk's
 structure are unchanged); release 1.1 was signed off by run r87 and its
 release run r89, release 1.2 by runs r93 and r94.
@@ -32,12 +32,14 @@ reset of the APB side alone now stops the scheduler's starts until ENABLE
 is written again, ``src_rready`` is never low for more than 20 cycles in
 a row while the write port is ready, its responses come within 4 cycles
 and no write is left from a hold of the port, and every lane keeps one
-read every five cycles at 72 cycles of read latency, with the beats of
-one lane's reads free to come close together (the interface
-specification, sections Resets and Throughput). Inside, the destination
+read every five cycles at 72 cycles of read latency, apart from the case
+of five beats of one lane within its credit loop that the specification
+states (the interface specification, sections Resets and Throughput). Inside, the destination
 write port has two-entry AW and W buffers, the source read port a
-two-entry AR buffer and a park register beside its R head, and the R
-buffer captures the read bus under a registered enable. The AW and W handshakes may now run up to two writes
+two-entry AR buffer and a park register beside its R head, the R buffer
+captures the read bus under a registered enable, and the read bus has one
+register, in lane 0's band, with the lanes' R buffer credits wired to the
+R port (release 2.2, run r111). The AW and W handshakes may now run up to two writes
 apart, which the interface specification states. The power grid has
 0.312 um macro straps and M7 straps every 5.4 um, the trunk's spine
 buffers are spread round the branch point, and the reset pins reach their
@@ -45,20 +47,20 @@ port gates through chains of inverters of their own. The host tap's data
 pipe stores alternate complements, which changes nothing at the ports.
 
 The table gives sign-off's figures on the one layout at each clock (run
-r110), beside release 1.2's at 1.05 GHz (run r93). The power is that of
+r112), beside release 1.2's at 1.05 GHz (run r93). The power is that of
 the workload at the typical corner, with the macros' views at each clock.
 
 ==============================  ==================  ==================  ==================
-Figure                          1.15 GHz (r110)     1.05 GHz (r110)     Release 1.2 (r93)
+Figure                          1.15 GHz (r112)     1.05 GHz (r112)     Release 1.2 (r93)
 ==============================  ==================  ==================  ==================
-Setup slack, func, SS           +5.15 ps            +87.55 ps           +6.8 ps
-Setup slack, scan shift, SS     +161.57 ps          +161.57 ps          +196.8 ps
-Hold slack, FF                  +4.27 ps            +4.27 ps            +4.3 ps
-Power, workload, TT             276.2 mW            255.2 mW            251.2 mW
-Of it in the macros             199.0 mW            184.2 mW            184.2 mW
-Static IR drop, VDD / VSS       1.57% / 1.81%       1.44% / 1.68%       1.59% / 1.90%
-Trunk report, SS insertion      360.5 ps            the same tree       337.3 ps
-and skew                        40.4 ps                                 41.0 ps
+Setup slack, func, SS           +37.95 ps           +120.35 ps          +6.8 ps
+Setup slack, scan shift, SS     +164.12 ps          +164.12 ps          +196.8 ps
+Hold slack, FF                  +2.77 ps            +2.77 ps            +4.3 ps
+Power, workload, TT             273.3 mW            252.3 mW            251.2 mW
+Of it in the macros             199.3 mW            184.3 mW            184.2 mW
+Static IR drop, VDD / VSS       1.27% / 1.79%       1.17% / 1.68%       1.59% / 1.90%
+Trunk report, SS insertion      326.9 ps            the same tree       337.3 ps
+and skew                        27.5 ps                                 41.0 ps
 ==============================  ==================  ==================  ==================
 
 The timing views of both clocks come from the same layout and SPEF. A chip
@@ -68,25 +70,25 @@ scan shift has one set for both. The port budgets are the same absolute
 delays at both clocks, so a neighbour's launch and capture paths need no
 change, and the block's own margin at the ports is the 82.4 ps of period
 less. The tree's slew and the skew at the port registers, which sign-off
-judges, pass (18.0 ps at SS against 43.5 ps, run r110).
+judges, pass (9.0 ps at SS against 43.5 ps, run r112).
 
 The reset pins' flat timing of the delivered netlist and SPEF under the
 delivered constraints, worst slack of every path from each pin in the
-functional mode at each clock, in ps (run r110):
+functional mode at each clock, in ps (run r112):
 
 ==============  ======  =====================  =====================
 Pin             Corner  1.15 GHz               1.05 GHz
                         setup / hold           setup / hold
 ==============  ======  =====================  =====================
-``rst_core_n``  SS      +2.14 / 15.50          +84.54 / 15.50
-``rst_core_n``  TT      +52.01 / 8.19          +134.41 / 8.19
-``rst_core_n``  FF      +78.79 / 4.32          +161.19 / 4.32
-``presetn``     SS      +346.05 / 28.87        +428.45 / 28.87
-``presetn``     TT      +516.05 / 19.83        +598.45 / 19.83
-``presetn``     FF      +611.52 / 15.19        +693.92 / 15.19
+``rst_core_n``  SS      +30.96 / 51.16         +113.36 / 51.16
+``rst_core_n``  TT      +73.23 / 37.74         +155.63 / 37.74
+``rst_core_n``  FF      +95.47 / 31.28         +177.87 / 31.28
+``presetn``     SS      +334.92 / 46.42        +417.32 / 46.42
+``presetn``     TT      +498.28 / 26.78        +580.68 / 26.78
+``presetn``     FF      +593.80 / 17.20        +676.20 / 17.20
 ==============  ======  =====================  =====================
 
-In scan shift every row reads at least +157.90 ps of setup and +4.32 ps
+In scan shift every row reads at least +162.44 ps of setup and +17.20 ps
 of hold. No hold delay cell stands between a reset pin and its port gates,
 since the tree step builds those chains and holds them from hold repair.
 
