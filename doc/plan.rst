@@ -168,7 +168,7 @@ feeds lanes 2 and 3, which a beat reaches a cycle later. Each lane's
 ``r_credit`` register drives a wire straight to the credit counters at the
 R port, so the front end counts a freed R buffer entry two cycles after its
 copy write takes it. A register in every lane's band and one more at the
-west end for the credit made lane 2's credit loop four cycles longer, and
+west end for the credit made lane 2's credit loop three cycles longer, and
 a lane whose beats came close together then ran out of R buffer entries
 more often (run r111). The bus register drives up to 265 um of wire, from
 lane 0's west edge to lane 2's east edge, and at 1.15 GHz its paths keep
@@ -363,10 +363,11 @@ and a beat of another lane offered at 72 cycles behind it then takes its
 entry past 80 cycles once the port has been low for more than three
 cycles. Five beats of one lane within 8 cycles need latencies that differ
 by more than 12 cycles. With beats offered 45 to 72 cycles after their AR
-handshakes (``read_rate_wide``), seeds 1 to 40 at both clocks, a lane lost
-an issue cycle in 2 of 80 runs at three lanes, 1 of 80 at four and none at
-two, against 5, 22 and 1 of 80 with a register in every lane (run r111). Beyond 75 cycles the rate
-falls in proportion (the ``latency`` run shows it at 120 cycles). The
+handshakes (``read_rate_wide``), seeds 1 to 40 at both clocks, a lane fell
+short of the rate in 2 of 80 runs at three lanes, 1 of 80 at four and none
+at two, against 5, 22 and 1 of 80 with a register in every lane (run
+r111). Beyond 75 cycles the rate falls in proportion (the ``latency`` run
+shows it at 120 cycles). The
 throughput goal is stated in cycles, so the speed grade keeps it while the
 memory answers within 62.6 ns.
 

@@ -18,7 +18,7 @@ added) and on the changed RTL (commit 7ee1c49).
 Cause. A trace of release 2.1's RTL (lane 1 losing its issue at cycle 1,403
 of a four-lane run) showed lanes 2 and 3 out of credit at once: lane 2 had
 taken six beats in 15 cycles, lane 3 four, and the head and park registers
-held one beat of each for six cycles. Their credit loops were 11 and 13
+held one beat of each for six cycles. Their credit loops were 12 and 13
 cycles, measured from the beat's R handshake to the count at the R port:
 one bus register per lane put a beat into lane 3 four cycles after it left
 the port, and the credit took a register in the lane and another at the
