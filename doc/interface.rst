@@ -319,8 +319,8 @@ Each is free again 9 cycles after the beat's R handshake while its copy
 write goes ahead at once (10 cycles in lanes 2 and 3 at four lanes). A
 fifth beat of one lane within that time, or a fourth beat of each of two
 lanes at once, makes ``src_rready`` low until an entry is free, and a beat
-of another lane that waits behind it for more than three cycles can then
-cost that lane an issue cycle.
+of another lane that waits behind it for more than three cycles (two in
+lanes 2 and 3 at four lanes) can then cost that lane an issue cycle.
 Random latencies of 66 to 72 cycles (64 to 72 at four lanes), one lane's
 reads answered in 72, 68, 64 and 60 cycles in turn so that four of its
 beats come in four cycles, and latencies of 1 to 60 cycles with at most

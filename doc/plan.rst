@@ -361,7 +361,7 @@ first of the four, so it came back that much sooner. A fifth beat, or a
 fourth beat of a second lane at the same time, makes ``src_rready`` low,
 and a beat of another lane offered at 72 cycles behind it then takes its
 entry past 80 cycles once the port has been low for more than three
-cycles. Five beats of one lane within 8 cycles need latencies that differ
+cycles (two in lanes 2 and 3 at four lanes). Five beats of one lane within 8 cycles need latencies that differ
 by more than 12 cycles. With beats offered 45 to 72 cycles after their AR
 handshakes (``read_rate_wide``), seeds 1 to 40 at both clocks, a lane fell
 short of the rate in 2 of 80 runs at three lanes, 1 of 80 at four and none
