@@ -113,7 +113,6 @@ module pme_lane_r_buffer
       head_ptr <= '0;
       held <= '0;
       pending <= '0;
-      r_credit <= 1'b0;
     end else begin
       write_ptr <= write_ptr_next;
       if (take) begin
@@ -124,7 +123,6 @@ module pme_lane_r_buffer
       end
       held <= held_next;
       pending <= pending + COUNT_W'(r_valid) - COUNT_W'(take);
-      r_credit <= pop;
     end
   end
 
@@ -146,6 +144,9 @@ module pme_lane_r_buffer
     end
   end
 
+  // The credit leaves in the cycle of the pop, so that the R port counts the
+  // entry one cycle sooner. Its next beat still arrives two cycles later.
+  assign r_credit = pop;
   assign pend_valid = (pending != '0);
   assign full = (held == COUNT_W'(R_BUFFER));
   assign busy = (held != '0);
