@@ -2823,7 +2823,7 @@ module occlusion_pme_tb;
       source.lane_latencies[lane].delete();
   endfunction
 
-  // Reads answered within 72 cycles of their AR handshake in four shapes,
+  // Reads answered within 72 cycles of their AR handshake in five shapes,
   // with no host writes, each with its own rule in the source:
   //   spaced  ready 1 to 60 cycles after the handshake and offered oldest
   //           first, but never more than three beats of a lane in 12 cycles
@@ -2833,6 +2833,8 @@ module occlusion_pme_tb;
   //           four of its beats in four cycles every 20, the others' at 70 to 72
   //   wide    offered 45 to 72 cycles after it, oldest first, so five or
   //           more beats of a lane can come in 12 cycles
+  //   flood   the last lane's reads at 72, 67, 62, 57, 52 and 47 cycles in
+  //           turn, six of its beats due at once every 30, the others' at 70 to 72
   // A beat may come later than 72 cycles only while the port holds another.
   //
   // The rate is judged at the AR port. The steady span runs from 100 cycles
@@ -2849,6 +2851,7 @@ module occlusion_pme_tb;
     pme_descriptor group[$];
     int last_lane;
     int lowest;
+    int together;
     int fastest;
     int slowest;
     int need;
@@ -2868,6 +2871,7 @@ module occlusion_pme_tb;
     source.clear_offers();
     source.oldest_first = 1'b1;
     source.latency_bound = 72;
+    together = 0;
 
     // a beat is offered in the cycle after it is due
     case (shape)
@@ -2890,11 +2894,20 @@ module occlusion_pme_tb;
         source.lane_latencies[last_lane].push_back(fault == "burst_flat" ? 72 : 64);
         source.lane_latencies[last_lane].push_back(fault == "burst_flat" ? 72 : 60);
         lowest = 60;
+        together = 4;
       end
       "wide": begin
         source.latency_min = 44;
         source.latency_max = 71;
         lowest = 45;
+      end
+      "flood": begin
+        source.latency_min = 69;
+        source.latency_max = 71;
+        for (int turn = 0; turn < 6; turn++)
+          source.lane_latencies[last_lane].push_back(fault == "flood_flat" ? 72 : 72 - 5 * turn);
+        lowest = 48;
+        together = 6;
       end
       default: begin
         fail("read shape", {"unknown shape ", shape});
@@ -3014,7 +3027,7 @@ module occlusion_pme_tb;
       int count;
       longint at;
       count = most_within(source.offer_times[lane], 12, at);
-      if (count > most || (shape == "burst" && lane == last_lane)) begin
+      if (count > most || (together > 0 && lane == last_lane)) begin
         most = count;
         most_lane = lane;
         most_at = at;
@@ -3026,8 +3039,9 @@ module occlusion_pme_tb;
     if (source.fastest_offer < lowest)
       fail("read shape", $sformatf("%s: a beat offered %0d cycles after its AR handshake, %0d set", shape,
            source.fastest_offer, lowest));
-    if (shape == "burst" && most < 4)
-      fail("read shape", $sformatf("burst: lane %0d never had four beats offered in 12 cycles", last_lane));
+    if (most < together)
+      fail("read shape", $sformatf("%s: lane %0d never had %0d beats offered in 12 cycles", shape, last_lane,
+           together));
     end_read_shape();
   endtask
 
@@ -3138,7 +3152,7 @@ module occlusion_pme_tb;
 
     // Sign-off takes at most twelve bench runs, so storm, the read rate
     // cases and reset_apb_enable follow the run of their kind, and run alone
-    // by name. The wide read shape runs alone only.
+    // by name. The wide and flood read shapes run alone only.
     case (test)
       "workload": run_workload();
       "random": run_random();
@@ -3170,6 +3184,7 @@ module occlusion_pme_tb;
       "read_rate_random": run_read_shape("random");
       "read_rate_burst": run_read_shape("burst");
       "read_rate_wide": run_read_shape("wide");
+      "read_rate_flood": run_read_shape("flood");
       "reset_apb_enable": run_reset_apb_enable();
       default: fail("bench", {"unknown test ", test});
     endcase
