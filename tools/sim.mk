@@ -267,7 +267,7 @@ define lane_runs
 	    log=$(4)/$(1).lanes$$lanes.seed$$seed$(if $(5),.period$$period).log; \
 	    poppy sim -f $$copy/bench.f -v $(BENCH_CELLS) --top occlusion_pme_tb --seed $$seed --threads $(THREADS) \
 	      --cache $$copy/cache +test=$(1) +period_ns=$$period $(LANE_RUNS_ARGS) > $$log 2>&1; status=$$?; \
-	    grep -E '^(ERROR|storm: lane|read rate: lane|read (spaced|random|burst|wide): )' $$log | cut -c 1-220; \
+	    grep -E '^(ERROR|storm: lane|read rate: lane|read (spaced|random|burst|wide|flood): )' $$log | cut -c 1-220; \
 	    if [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
 	      echo "$(1), $$lanes lanes, seed $$seed, $$period ns: pass"; \
 	    else \
@@ -312,3 +312,12 @@ WIDE_SEEDS ?= $(shell seq 1 40)
 
 bench-read-wide-seeds:
 	$(call lane_runs,read_rate_wide,3 4,$(WIDE_SEEDS),$(LANE_RUNS_DIR)/read_rate_wide_seeds,$(READ_SHAPE_PERIODS_NS))
+
+# read_rate_flood at two, three and four lanes for seeds 1 to 4 at both
+# periods. It is run by hand, outside CI and make signoff.
+FLOOD_SHAPE_LANES ?= 2 3 4
+
+.PHONY: bench-read-flood
+
+bench-read-flood:
+	$(call lane_runs,read_rate_flood,$(FLOOD_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/read_rate_flood,$(READ_SHAPE_PERIODS_NS))
