@@ -410,4 +410,16 @@ module pme_lane
     end
   end
 
+  // r_credit is the copy write's pop, not a register, so it must stay low
+  // whenever the scheduler may stop this lane's clock. Only the check reads
+  // the flag, so synthesis drops it.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_applied <= reset_applied || rst;
+    if (reset_applied && !rst) begin
+      credit_while_busy: assert (!r_credit || lane_busy);
+    end
+  end
+
 endmodule
