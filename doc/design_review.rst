@@ -944,7 +944,64 @@ reach is 75 cycles (74 in lanes 2 and 3 at four lanes).
        seven loads a bit at four lanes.
      - minor
      - None in the RTL: the register's paths are timed in the layout like
-       any other. At 1.15 GHz they keep +115.1 ps to lane 2's R buffer and
-       the credit wires +179.9 ps.
-     - run r112 (sign-off's slack check, and an own session for these
+       any other. At 1.15 GHz they keep +129.7 ps to lane 2's R buffer and
+       the credit paths, now from the copy write's pop, +112.2 ps.
+     - run r114 (sign-off's slack check, and an own session for these
        paths)
+
+Review of the credit at the copy write
+--------------------------------------
+
+The lanes' ``r_credit``, which became the copy write's pop instead of a
+register one cycle later, was reviewed by a reviewer who saw only the
+requirements, the interface specification and the plan. The reviewer
+worked through the R buffer against a beat that follows its credit, a
+core reset and its release with the lane's reset one register behind, a
+lane whose gate is off, the 20-cycle bound and the lock table's reach. The
+R buffer cannot overrun, since the freed entry is written two cycles after
+the pop at the earliest, nothing is counted twice, and the bound improves
+to 13 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The specification gave an entry as free 9 cycles after its beat's R
+       handshake. With the change a beat taken in cycle h is counted in
+       h+7 and the next beat of the lane can be taken in h+8.
+     - moderate
+     - The specification gives 8 cycles (9 in lanes 2 and 3 at four lanes).
+     - ``read_rate_wide``, ``read_rate_flood`` (rate only)
+   * - K2
+     - The plan still gave ``r_credit`` at a+6, the credit two cycles after
+       the copy write, 14 cycles for the ``src_rready`` bound, the entry
+       free 8 cycles after its beat left the port and five beats within 8
+       cycles.
+     - minor
+     - The plan now gives a+5, one cycle, 13 cycles (14 in lanes 2 and 3 at
+       four lanes), 8 cycles after the R handshake, and five beats within 7
+       cycles (latencies more than 13 cycles apart).
+     - documents only
+   * - K3
+     - The plan said that every lane output is a register and holds while
+       the lane's clock is stopped. ``r_credit`` no longer is, and while
+       the gate is off the write chain's ready still moves. It stays low
+       only because the pop also needs a copy write in the write-out stage.
+     - minor
+     - The plan names the exception, and the RTL asserts that ``r_credit``
+       is low while ``lane_busy`` is low.
+     - the assertion in every bench run (seen to fail on a copy of the RTL
+       that raised ``r_credit`` with the R buffer empty)
+   * - K4
+     - The figures of runs r111 and r112 were measured with the credit a
+       register later.
+     - minor
+     - New runs on the changed RTL: r113 (read shapes) and r114 (layout
+       and sign-off, which times the new path).
+     - runs r113 and r114

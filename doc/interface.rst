@@ -315,19 +315,19 @@ beat of every read ready within 72 cycles of its AR handshake and offers
 ready beats on ``src_r`` oldest first, one a cycle. The one exception comes
 from the buffering of read beats. A lane holds up to four beats that wait
 for their copy writes, three in its R buffer and one beside the R port.
-Each is free again 9 cycles after the beat's R handshake while its copy
-write goes ahead at once (10 cycles in lanes 2 and 3 at four lanes). A
+Each is free again 8 cycles after the beat's R handshake while its copy
+write goes ahead at once (9 cycles in lanes 2 and 3 at four lanes). A
 fifth beat of one lane within that time, or a fourth beat of each of two
 lanes at once, makes ``src_rready`` low until an entry is free, and a beat
 of another lane that waits behind it for more than three cycles (two in
-lanes 2 and 3 at four lanes) can then cost that lane an issue cycle.
-Random latencies of 66 to 72 cycles (64 to 72 at four lanes), one lane's
-reads answered in 72, 68, 64 and 60 cycles in turn so that four of its
-beats come in four cycles, and latencies of 1 to 60 cycles with at most
-three beats of one lane in any 12 cycles all keep the rate at two to four
-lanes. At four lanes the full rate is
-0.8 lines a cycle in each
-direction (53.8 GB/s at 1.05 GHz, 58.9 GB/s at 1.15 GHz). Every figure in
+lanes 2 and 3 at four lanes) can then cost that lane an issue cycle. One
+lane's reads answered in 72, 67, 62, 57, 52 and 47 cycles in turn, so that
+six of its beats are ready in one cycle, do so at two and three lanes.
+Random latencies of 45 to 72 cycles, one lane's reads answered in 72, 68,
+64 and 60 cycles in turn so that four of its beats come in four cycles,
+and latencies of 1 to 60 cycles with at most three beats of one lane in
+any 12 cycles all keep the rate at two to four lanes. At four lanes the
+full rate is 0.8 lines a cycle in each direction (53.8 GB/s at 1.05 GHz, 58.9 GB/s at 1.15 GHz). Every figure in
 this specification is in ``clk_core`` cycles and holds at both clocks. The
 read latency that the lock table covers, 72 cycles, is 68.6 ns at 1.05 GHz
 and 62.6 ns at 1.15 GHz.

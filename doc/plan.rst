@@ -141,7 +141,9 @@ Scheduler and lane (slot control). Every pulse is one cycle long.
 The scheduler turns a lane's gate on at least two cycles before it sends
 ``load_valid`` to it, and turns it off only while ``lane_busy`` is low and
 no slot of the lane is loaded. A lane's outputs are registers, so they hold
-their values while its clock is stopped.
+their values while its clock is stopped. The one exception is ``r_credit``,
+which is high only while the lane's write-out stage passes a copy write
+on, and so low while ``lane_busy`` is low (asserted in the RTL).
 
 Lane and read front end:
 
@@ -155,8 +157,9 @@ Lane and read front end:
 ``r_lock[3:0]``            bus
 ``r_data[511:0]``          bus
 ``r_resp[1:0]``            bus
-``r_credit``               lane    Pulse: one entry of the lane's R buffer
-                                   (``R_BUFFER`` entries) was freed.
+``r_credit``               lane    Not registered: the copy write takes one
+                                   entry of the lane's R buffer (``R_BUFFER``
+                                   entries) in this cycle.
 =========================  ======  ==============================================
 
 The read front end never delivers a beat to a lane that has no credit, so the
@@ -164,15 +167,19 @@ read bus is a pipeline without stalls. It has one register, which the
 placer puts in lane 0's band, and that register feeds the lock tables and R
 buffers of all three lanes, so a beat reaches every lane one cycle after it
 leaves the R port head. At four lanes a second register in lane 2's band
-feeds lanes 2 and 3, which a beat reaches a cycle later. Each lane's
-``r_credit`` register drives a wire straight to the credit counters at the
-R port, so the front end counts a freed R buffer entry two cycles after its
-copy write takes it. A register in every lane's band and one more at the
-west end for the credit made lane 2's credit loop three cycles longer, and
-a lane whose beats came close together then ran out of R buffer entries
-more often (run r111). The bus register drives up to 265 um of wire, from
-lane 0's west edge to lane 2's east edge, and at 1.15 GHz its paths keep
-at least 115 ps of setup slack (run r112).
+feeds lanes 2 and 3, which a beat reaches a cycle later. Each lane's copy
+write drives ``r_credit`` in the cycle in which it takes its R buffer
+entry, and a wire takes it straight to the credit counters at the R port,
+so the front end counts the entry free one cycle later. The lane's next
+beat then reaches the buffer two cycles after the count at the earliest.
+A register in every lane's band, one in the lane for the credit and one
+more at the west end made lane 2's credit loop four cycles longer, and a
+lane whose beats came close together then ran out of R buffer entries more
+often (runs r111 and r113). The bus register drives up to 265 um of wire,
+from lane 0's west edge to lane 2's east edge, and the credit wire about
+270 um from lane 2 into the logic of ``src_rready``. At 1.15 GHz the bus
+register's paths keep at least 129 ps of setup slack and the credit paths
+at least 112 ps (run r114).
 
 Lane and write chain:
 
@@ -258,8 +265,9 @@ a+3    Merge decision. The line becomes DONE, and a bank entry that the line
        holds is claimed in the same decision.
 a+4    Bank read, after every earlier decision's bank write. The entry
        returns to the free list and its credit to the tap.
-a+5    Valid bank bytes replace the read data in the W register.
-a+6    ``w_valid`` to the write chain, ``r_credit`` to the read front end.
+a+5    Valid bank bytes replace the read data in the W register, and
+       ``r_credit`` goes to the read front end.
+a+6    ``w_valid`` to the write chain.
 =====  ===================================================================
 
 M0 serves host hits first, then the walker, copy merges and merge-backs.
@@ -298,9 +306,9 @@ one cycle to bring a parked beat back. Those beats wait until the lane's
 oldest beat is merged. Counted from the cycle in which the blocked head
 stops the port, the lane's third beat is already in its R buffer, at most
 6 cycles pass to that beat's M0, five more until its copy write takes the
-entry (``a+1`` to ``a+5`` above), two for the credit to reach the front
-end and one to leave, 14 cycles in all while the write path takes the copy
-write at once (15 in lanes 2 and 3 at four lanes). The specification's bound of 20 cycles on ``src_rready`` low leaves
+entry (``a+1`` to ``a+5`` above), one for the credit to reach the front
+end and one to leave, 13 cycles in all while the write path takes the copy
+write at once (14 in lanes 2 and 3 at four lanes). The specification's bound of 20 cycles on ``src_rready`` low leaves
 the rest for a copy write that waits for the write chain, which carries
 one line a cycle for every lane. It holds only while the
 write path drains: after the port was held off, the writes left from the
@@ -353,7 +361,7 @@ three cycles for the AR port and its entry takes 81 cycles once. That lane
 then keeps a phase one cycle later than the others and keeps the rate
 (``read_rate`` at four lanes).
 
-A lane's R buffer frees an entry 8 cycles after its beat left the port (9
+A lane's R buffer frees an entry 8 cycles after its beat's R handshake (9
 in lanes 2 and 3 at four lanes). A fourth beat of one lane within that time
 waits in the park register while the other lanes' beats pass, and its own
 entry can afford the wait: it was issued at least 15 cycles after the
@@ -361,15 +369,19 @@ first of the four, so it came back that much sooner. A fifth beat, or a
 fourth beat of a second lane at the same time, makes ``src_rready`` low,
 and a beat of another lane offered at 72 cycles behind it then takes its
 entry past 80 cycles once the port has been low for more than three
-cycles (two in lanes 2 and 3 at four lanes). Five beats of one lane within 8 cycles need latencies that differ
-by more than 12 cycles. With beats offered 45 to 72 cycles after their AR
-handshakes (``read_rate_wide``), seeds 1 to 40 at both clocks, a lane fell
-short of the rate in 2 of 80 runs at three lanes, 1 of 80 at four and none
-at two, against 5, 22 and 1 of 80 with a register in every lane (run
-r111). Beyond 75 cycles the rate falls in proportion (the ``latency`` run
-shows it at 120 cycles). The
-throughput goal is stated in cycles, so the speed grade keeps it while the
-memory answers within 62.6 ns.
+cycles (two in lanes 2 and 3 at four lanes). Five beats of one lane within
+7 cycles need latencies that differ by more than 13 cycles. With beats
+offered 45 to 72 cycles after their AR handshakes (``read_rate_wide``),
+seeds 1 to 40 at both clocks, no run fell short of the rate at two to four
+lanes (run r113). With the credit a register later 2 of 80 runs at three
+lanes and 1 of 80 at four fell short, and with a register in every lane of
+the bus 5 and 22 of 80 (run r111). Six beats of one lane ready in one
+cycle (``read_rate_flood``, its reads answered in 72, 67, 62, 57, 52 and
+47 cycles in turn) still cost another lane an issue cycle in 7 of 8 runs
+at two lanes and 2 of 8 at three, and in none of 8 at four (run r113).
+Beyond 75 cycles the rate falls in proportion (the ``latency`` run shows
+it at 120 cycles). The throughput goal is stated in cycles, so the speed
+grade keeps it while the memory answers within 62.6 ns.
 
 Floorplan
 ---------
