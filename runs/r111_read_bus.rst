@@ -32,7 +32,7 @@ counters. The loop is so 9 cycles from the handshake in every lane at
 three lanes (10 in lanes 2 and 3 at four). Since the beat now arrives as
 early as the lock release notice did, every lane frees its entry at the
 beat and the notice path is gone. Synthesis gives 23,907.2 um2 of cells
-against 24,199.7 um2, 82,232 cells, 25,749 registers (541 fewer).
+against 24,199.7 um2, 82,232 cells, 25,749 registers (1,060 fewer).
 
 =========================  ================  ================
 ``read_rate_wide``         8a53dfb           7ee1c49

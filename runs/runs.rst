@@ -873,3 +873,21 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0
      - 24,158.5 (floorplan check, 62.24%)
      - ``r112_read_bus_layout.rst``
+   * - r113 R buffer credit at the copy write: wide and flood read shapes
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r113_credit_at_pop.rst``
+   * - r114 layout and sign-off of the credit at the copy write (7f7f072, make signoff from empty)
+     - sign-off at 1.15 and 1.05 GHz, project checks
+     - +14.12 (1.15 GHz), +96.52 (1.05 GHz)
+     - 0
+     - +6.02
+     - 0 (repair stage closed in two rounds)
+     - 0
+     - 24,104.0 (floorplan check, 62.10%)
+     - ``r114_credit_layout.rst``
