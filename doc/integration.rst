@@ -11,7 +11,7 @@ and merges its GDS.
 Release 2.2 is a 1.15 GHz speed grade of release 1.2: one layout, closed
 with ``clk_core`` at 869.6 ps and signed off both at that clock and at the
 specification's 1.05 GHz, so that the chip may run it at either. Its views
-come from ``make signoff`` on the layout of run r112, which writes them
+come from ``make signoff`` on the layout of run r114, which writes them
 from the layout that sign-off judged. Sign-off and the project's own checks
 pass at both clocks on that layout. Section Speed grade gives what changed
 and the figures at each clock. Every figure below names the
@@ -39,7 +39,7 @@ write port has two-entry AW and W buffers, the source read port a
 two-entry AR buffer and a park register beside its R head, the R buffer
 captures the read bus under a registered enable, and the read bus has one
 register, in lane 0's band, with the lanes' R buffer credits wired to the
-R port (release 2.2, run r111). The AW and W handshakes may now run up to two writes
+R port from their copy writes (release 2.2, runs r111 and r113). The AW and W handshakes may now run up to two writes
 apart, which the interface specification states. The power grid has
 0.312 um macro straps and M7 straps every 5.4 um, the trunk's spine
 buffers are spread round the branch point, and the reset pins reach their
@@ -47,20 +47,20 @@ port gates through chains of inverters of their own. The host tap's data
 pipe stores alternate complements, which changes nothing at the ports.
 
 The table gives sign-off's figures on the one layout at each clock (run
-r112), beside release 1.2's at 1.05 GHz (run r93). The power is that of
+r114), beside release 1.2's at 1.05 GHz (run r93). The power is that of
 the workload at the typical corner, with the macros' views at each clock.
 
 ==============================  ==================  ==================  ==================
-Figure                          1.15 GHz (r112)     1.05 GHz (r112)     Release 1.2 (r93)
+Figure                          1.15 GHz (r114)     1.05 GHz (r114)     Release 1.2 (r93)
 ==============================  ==================  ==================  ==================
-Setup slack, func, SS           +37.95 ps           +120.35 ps          +6.8 ps
-Setup slack, scan shift, SS     +164.12 ps          +164.12 ps          +196.8 ps
-Hold slack, FF                  +2.77 ps            +2.77 ps            +4.3 ps
-Power, workload, TT             273.3 mW            252.3 mW            251.2 mW
+Setup slack, func, SS           +14.12 ps           +96.52 ps           +6.8 ps
+Setup slack, scan shift, SS     +150.77 ps          +150.77 ps          +196.8 ps
+Hold slack, FF                  +6.02 ps            +6.02 ps            +4.3 ps
+Power, workload, TT             272.0 mW            251.1 mW            251.2 mW
 Of it in the macros             199.3 mW            184.3 mW            184.2 mW
-Static IR drop, VDD / VSS       1.27% / 1.79%       1.17% / 1.68%       1.59% / 1.90%
-Trunk report, SS insertion      326.9 ps            the same tree       337.3 ps
-and skew                        27.5 ps                                 41.0 ps
+Static IR drop, VDD / VSS       1.57% / 1.92%       1.45% / 1.78%       1.59% / 1.90%
+Trunk report, SS insertion      339.2 ps            the same tree       337.3 ps
+and skew                        35.2 ps                                 41.0 ps
 ==============================  ==================  ==================  ==================
 
 The timing views of both clocks come from the same layout and SPEF. A chip
@@ -70,25 +70,25 @@ scan shift has one set for both. The port budgets are the same absolute
 delays at both clocks, so a neighbour's launch and capture paths need no
 change, and the block's own margin at the ports is the 82.4 ps of period
 less. The tree's slew and the skew at the port registers, which sign-off
-judges, pass (9.0 ps at SS against 43.5 ps, run r112).
+judges, pass (16.7 ps at SS against 43.5 ps, run r114).
 
 The reset pins' flat timing of the delivered netlist and SPEF under the
 delivered constraints, worst slack of every path from each pin in the
-functional mode at each clock, in ps (run r112):
+functional mode at each clock, in ps (run r114):
 
 ==============  ======  =====================  =====================
 Pin             Corner  1.15 GHz               1.05 GHz
                         setup / hold           setup / hold
 ==============  ======  =====================  =====================
-``rst_core_n``  SS      +30.96 / 51.16         +113.36 / 51.16
-``rst_core_n``  TT      +73.23 / 37.74         +155.63 / 37.74
-``rst_core_n``  FF      +95.47 / 31.28         +177.87 / 31.28
-``presetn``     SS      +334.92 / 46.42        +417.32 / 46.42
-``presetn``     TT      +498.28 / 26.78        +580.68 / 26.78
-``presetn``     FF      +593.80 / 17.20        +676.20 / 17.20
+``rst_core_n``  SS      +13.02 / 33.13         +95.42 / 33.13
+``rst_core_n``  TT      +58.09 / 22.21         +140.49 / 22.21
+``rst_core_n``  FF      +81.57 / 16.58         +163.97 / 16.58
+``presetn``     SS      +307.99 / 53.17        +390.39 / 53.17
+``presetn``     TT      +492.83 / 34.94        +575.23 / 34.94
+``presetn``     FF      +593.52 / 25.53        +675.92 / 25.53
 ==============  ======  =====================  =====================
 
-In scan shift every row reads at least +162.44 ps of setup and +17.20 ps
+In scan shift every row reads at least +147.57 ps of setup and +16.58 ps
 of hold. No hold delay cell stands between a reset pin and its port gates,
 since the tree step builds those chains and holds them from hold repair.
 
