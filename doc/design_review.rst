@@ -193,9 +193,9 @@ Second review
        the lane's R buffer is full its copy merge asks after one lost cycle
        and then goes ahead of the walker, and a beat of a lane without an R
        buffer entry waits in the R port's park register while other lanes'
-       beats pass, so ``src_rready`` is low for at most 20 cycles while the
-       write path drains. The interface specification gives the rate and
-       the bound that this holds.
+       beats pass, so ``src_rready`` is low for more than 20 cycles only
+       while a W beat leaves in every one of them. The interface
+       specification gives the rate and the bound that this holds.
      - ``contention``: the host writes one copied line in every cycle for
        2,000 cycles, every lane must copy at least 100 lines in that
        window, and ``host_wr_ready`` may be low in at most three of any six

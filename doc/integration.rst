@@ -29,12 +29,13 @@ the port budgets are release 1.2's, and the behaviour that the interface
 specification gives is the same at both clocks (every figure of it is in
 ``clk_core`` cycles). Three fixes change what is seen at the ports: a
 reset of the APB side alone now stops the scheduler's starts until ENABLE
-is written again, ``src_rready`` is never low for more than 20 cycles in
-a row while the write port is ready, its responses come within 4 cycles
-and no write is left from a hold of the port, and every lane keeps one
-read every five cycles at 72 cycles of read latency, apart from the case
-of five beats of one lane within its credit loop that the specification
-states (the interface specification, sections Resets and Throughput). Inside, the destination
+is written again, ``src_rready`` stays low for more than 20 cycles in a
+row only while the write port takes a W beat in every one of them (with
+the port ready and its responses within 4 cycles), and every lane keeps
+one read every five cycles at 72 cycles of read latency, apart from the
+case of five beats of one lane within its credit loop that the
+specification states (the interface specification, sections Resets and
+Throughput). Inside, the destination
 write port has two-entry AW and W buffers, the source read port a
 two-entry AR buffer and a park register beside its R head, the R buffer
 captures the read bus under a registered enable, and the read bus has one

@@ -347,10 +347,10 @@ delays a read issue. The cycle that a request leaves free reaches the lanes
 6 cycles later, so a request that is first in line waits at most 4 + 5 = 9
 cycles behind host writes. A read issue is not first in line while such
 merges go ahead of it, and then waits one freed cycle longer for each of
-them, up to three. Outside reset, while ``dst_awready`` and ``dst_wready`` are high,
-every write response comes within 4 cycles of its W beat, and no write
-that waited while the port was held off is left, ``src_rready`` is never
-low for more than 20 cycles in a row. A lane asks for at most three free cycles in any six, one
+them, up to three. Outside reset, while ``dst_awready`` and ``dst_wready`` are high and
+every write response comes within 4 cycles of its W beat, ``src_rready``
+is low for more than 20 cycles in a row only while a W beat is taken in
+every one of those cycles. A lane asks for at most three free cycles in any six, one
 for each kind of request that waits, so while every host write hits one
 lane and no lane's bank is full, ``host_wr_ready`` is low in at most three
 cycles of any six. A line that the host writes in every cycle keeps its

@@ -308,12 +308,16 @@ stops the port, the lane's third beat is already in its R buffer, at most
 6 cycles pass to that beat's M0, five more until its copy write takes the
 entry (``a+1`` to ``a+5`` above), one for the credit to reach the front
 end and one to leave, 13 cycles in all while the write path takes the copy
-write at once (14 in lanes 2 and 3 at four lanes). The specification's bound of 20 cycles on ``src_rready`` low leaves
-the rest for a copy write that waits for the write chain, which carries
-one line a cycle for every lane. It holds only while the
-write path drains: after the port was held off, the writes left from the
-hold fill the chain for a while, and a lane with 32 writes without a
-response stops its copy writes, so the R buffers then wait longer.
+write at once (14 in lanes 2 and 3 at four lanes). The specification's
+bound of 20 cycles on ``src_rready`` low leaves the rest for a copy write
+that waits for the write chain, which carries one line a cycle for every
+lane. A copy write can wait longer only while the chain is full, so the
+bound is stated as a stretch of more than 20 cycles only while a W beat
+leaves in every cycle of it. That happens after the port was held off,
+while the writes left from the hold drain, and at four lanes when the
+copy writes of every lane and the merge-backs of host writes to every
+lane fill the chain. A lane with 32 writes without a response stops its
+copy writes, which is why the bound needs responses within 4 cycles.
 
 A decision in cycle k writes the bank in k+1, and a merge or merge-back
 decided in k reads it no earlier than k+1 and never at the edge of a write
