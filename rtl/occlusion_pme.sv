@@ -286,6 +286,8 @@ module occlusion_pme #(
   logic                         read_head_valid;
   logic [1:0]                   read_head_lane;
   logic [3:0]                   read_head_lock;
+  logic [LANES-1:0]             read_release_valid;
+  logic [3:0]                   read_release_lock;
   logic [1:0]                   read_head_resp;
   logic [DATA_W-1:0]            read_head_data;
   logic [LANES-1:0]             read_head_credit;
@@ -307,6 +309,8 @@ module occlusion_pme #(
     .rbus_resp   (read_head_resp),
     .rbus_data   (read_head_data),
     .rbus_credit (read_head_credit),
+    .release_valid (read_release_valid),
+    .release_lock  (read_release_lock),
     .src_arvalid (front_arvalid),
     .src_arready (src_arready),
     .src_araddr  (src_araddr),
@@ -553,8 +557,10 @@ module occlusion_pme #(
     );
 
     // lane
+    // read bus registers on the way, one in every even lane with a lane east of it
     pme_lane #(
-      .LANE_INDEX (lane)
+      .LANE_INDEX (lane),
+      .BUS_DELAY  ((lane < LANES - 2 ? lane : LANES - 2) / 2 + 1)
     ) u_lane (
       .clk           (clk_lane[lane]),
       .rst           (lane_reset),
@@ -583,6 +589,8 @@ module occlusion_pme #(
       .ar_ready      (ar_ready[lane]),
       .ar_addr       (ar_addr[lane]),
       .ar_lock       (ar_lock[lane]),
+      .release_valid (read_release_valid[lane]),
+      .release_lock  (read_release_lock),
       .r_valid       (r_valid),
       .r_lock        (r_lock),
       .r_data        (r_data),

@@ -8,7 +8,8 @@
 // buffer entry. A head beat whose lane has no credit moves aside into a park
 // register, so the beats of other lanes pass it, and comes back to the head
 // in a cycle with src_rready low once its lane has a credit again, trading
-// places with a head beat that has none.
+// places with a head beat that has none. A leaving beat's lock entry goes to
+// its lane from a register, so that the lane can issue into it at once.
 module pme_axi_read
   import pme_pkg::*;
 #(
@@ -33,6 +34,10 @@ module pme_axi_read
   output logic [1:0]                   rbus_resp,
   output logic [DATA_W-1:0]            rbus_data,
   input  logic [LANES-1:0]             rbus_credit,
+
+  // lock entry of the beat that leaves, to its lane
+  output logic [LANES-1:0]             release_valid,
+  output logic [3:0]                   release_lock,
 
   // AXI4 AR
   output logic                         src_arvalid,
@@ -258,6 +263,27 @@ module pme_axi_read
                                                                                  : one_credit_next[park_lane_next]);
   assign src_rready_next = head_goes_next && !park_back_next;
 
+  // The lane's release register is set for the cycle in which its beat
+  // leaves, from the same next state as the head, so that the lane frees the
+  // lock entry one cycle before the beat reaches it.
+  logic [LANES-1:0] release_next;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      release_next[lane] = head_valid_next && one_credit_next[head_lane_next] && head_lane_next == 2'(lane);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_valid <= '0;
+    end else begin
+      release_valid <= release_next;
+    end
+  end
+
+  assign release_lock = head_lock;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
@@ -334,6 +360,7 @@ module pme_axi_read
     always_ff @(posedge clk) begin
       if (reset_applied && !rst) begin
         credit_in_range: assert (!(rbus_credit[lane] && credit[lane] == CREDIT_W'(R_BUFFER)));
+        release_exact: assert (release_valid[lane] == (leave && head_lane == 2'(lane)));
       end
     end
   end

@@ -7,8 +7,10 @@ module pme_lane
 #(
   // names the instance only
   // verilator lint_off UNUSEDPARAM
-  parameter int LANE_INDEX = 0
+  parameter int LANE_INDEX = 0,
   // verilator lint_on UNUSEDPARAM
+  // read bus registers between the R port and the lane
+  parameter int BUS_DELAY = 1
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -43,6 +45,8 @@ module pme_lane
   input  logic                ar_ready,
   output logic [ADDR_W-1:0]   ar_addr,
   output logic [3:0]          ar_lock,
+  input  logic                release_valid,
+  input  logic [3:0]          release_lock,
   input  logic                r_valid,
   input  logic [3:0]          r_lock,
   input  logic [DATA_W-1:0]   r_data,
@@ -179,7 +183,9 @@ module pme_lane
   logic              b_error;
   logic              write_busy;
 
-  pme_lane_walker u_walker (
+  pme_lane_walker #(
+    .BUS_DELAY (BUS_DELAY)
+  ) u_walker (
     .clk                (clk),
     .rst                (rst),
     .load_valid         (load_valid_q),
@@ -193,6 +199,8 @@ module pme_lane
     .want_slot          (walker_slot),
     .want_line          (walker_line),
     .grant              (walker_grant),
+    .release_valid      (release_valid),
+    .release_lock       (release_lock),
     .r_valid            (r_valid),
     .r_lock             (r_lock),
     .r_slot             (r_slot),

@@ -3,11 +3,14 @@
 // line-update stage grants the pick and decides it two cycles later, when we
 // take a lock entry and load the AR register. With every entry in use the
 // decided read waits for the next entry to be released, which the lock table
-// hands on in the cycle of its release. An entry is released when its beat
-// arrives.
+// hands on in the cycle of its release. The R port releases an entry in the
+// cycle in which its beat leaves for the lane, a cycle or two before the
+// beat arrives.
 module pme_lane_walker
   import pme_pkg::*;
-(
+#(
+  parameter int BUS_DELAY = 1
+) (
   input  logic              clk,
   input  logic              rst,
 
@@ -25,7 +28,9 @@ module pme_lane_walker
   output logic [LINE_W-1:0] want_line,
   input  logic              grant,
 
-  // lock entry of an arriving beat
+  // lock entry of a beat leaving the R port, and of the beat arriving
+  input  logic              release_valid,
+  input  logic [3:0]        release_lock,
   input  logic              r_valid,
   input  logic [3:0]        r_lock,
   output logic [2:0]        r_slot,
@@ -164,6 +169,13 @@ module pme_lane_walker
     end
   end
 
+  logic [2:0]        lookup_slot;
+  logic [LINE_W-1:0] lookup_line;
+  logic [2:0]        beat_slot [BUS_DELAY];
+  logic [LINE_W-1:0] beat_line [BUS_DELAY];
+  logic [3:0]        beat_lock [BUS_DELAY];
+  logic [BUS_DELAY-1:0] beat_coming;
+
   pme_lane_lock_table u_lock_table (
     .clk           (clk),
     .rst           (rst),
@@ -172,13 +184,39 @@ module pme_lane_walker
     .alloc_line    (issue_line[1]),
     .alloc_index   (lock_index),
     .available     (lock_available),
-    .release_valid (r_valid),
-    .release_index (r_lock),
-    .lookup_index  (r_lock),
-    .lookup_slot   (r_slot),
-    .lookup_line   (r_line),
+    .release_valid (release_valid),
+    .release_index (release_lock),
+    .lookup_index  (release_lock),
+    .lookup_slot   (lookup_slot),
+    .lookup_line   (lookup_line),
     .busy          (lock_busy)
   );
+
+  // The entry is looked up as it is released, and its slot and line wait
+  // for the beat, which arrives BUS_DELAY cycles later.
+
+  always_ff @(posedge clk) begin
+    beat_slot[0] <= lookup_slot;
+    beat_line[0] <= lookup_line;
+    beat_lock[0] <= release_lock;
+    for (int stage = 1; stage < BUS_DELAY; stage++) begin
+      beat_slot[stage] <= beat_slot[stage-1];
+      beat_line[stage] <= beat_line[stage-1];
+      beat_lock[stage] <= beat_lock[stage-1];
+    end
+  end
+
+  // a released entry's beat is still on the read bus
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_coming <= '0;
+    end else begin
+      beat_coming <= BUS_DELAY'({beat_coming, release_valid});
+    end
+  end
+
+  assign r_slot = beat_slot[BUS_DELAY-1];
+  assign r_line = beat_line[BUS_DELAY-1];
 
   // AR register
   always_ff @(posedge clk) begin
@@ -195,7 +233,7 @@ module pme_lane_walker
     end
   end
 
-  assign busy = ar_valid || lock_busy || waiting || (granted != '0);
+  assign busy = ar_valid || lock_busy || (beat_coming != '0) || waiting || (granted != '0);
 
   // Checks from the first reset on. Only they read the flag and the count
   // of cycles since the last issue, so synthesis drops both.
@@ -217,6 +255,7 @@ module pme_lane_walker
     if (reset_applied && !rst) begin
       ar_register_free: assert (!issue || !ar_valid || ar_ready);
       issue_spacing: assert (!issue || since_issue == 3'(ISSUE_INTERVAL));
+      beat_as_released: assert (r_valid == beat_coming[BUS_DELAY-1] && (!r_valid || r_lock == beat_lock[BUS_DELAY-1]));
     end
   end
 

@@ -21,8 +21,8 @@ module queue_once_tb
   input  logic              free_valid,
   input  logic [2:0]        free_slot,
   input  logic              ar_ready,
-  input  logic              r_valid,
-  input  logic [3:0]        r_lock,
+  input  logic              release_valid,
+  input  logic [3:0]        release_lock,
   input  logic [DATA_W-1:0] r_data,
   input  logic [1:0]        r_resp,
   input  logic              w_ready,
@@ -47,7 +47,20 @@ module queue_once_tb
   logic [DATA_W-1:0] w_data;
   logic [BE_W-1:0]   w_strb;
 
+  logic              r_valid;
+  logic [3:0]        r_lock;
+
   pme_lane lane (.*);
+
+  // The beat reaches the lane a cycle after the R port releases its lock entry.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_valid <= 1'b0;
+    end else begin
+      r_valid <= release_valid;
+    end
+    r_lock <= release_lock;
+  end
 
   // The lane and the blocks around it leave reset together.
   logic started = 1'b0;
@@ -80,13 +93,13 @@ module queue_once_tb
       reads_open <= '0;
       beats_held <= '0;
     end else begin
-      if (r_valid) begin
-        reads_open[r_lock] <= 1'b0;
+      if (release_valid) begin
+        reads_open[release_lock] <= 1'b0;
       end
       if (ar_valid && ar_ready) begin
         reads_open[ar_lock] <= 1'b1;
       end
-      beats_held <= beats_held + 3'(r_valid) - 3'(r_credit);
+      beats_held <= beats_held + 3'(release_valid) - 3'(r_credit);
     end
   end
 
@@ -131,8 +144,8 @@ module queue_once_tb
   formal_assume hit_credit (.enable(checked), .holds(!hit_valid || bank_credits != '0));
   formal_assume hit_cleared_slot (.enable(checked),
                                   .holds(!hit_valid || slots_cleared[hit_slot] || !slots_loaded[hit_slot]));
-  formal_assume beat_read_open (.enable(checked), .holds(!r_valid || reads_open[r_lock]));
-  formal_assume beat_room (.enable(checked), .holds(!r_valid || beats_held < 3'(R_BUFFER) + 3'(r_credit)));
+  formal_assume beat_read_open (.enable(checked), .holds(!release_valid || reads_open[release_lock]));
+  formal_assume beat_room (.enable(checked), .holds(!release_valid || beats_held < 3'(R_BUFFER)));
   formal_assume response_write_open (.enable(checked), .holds(!b_valid || writes_open != '0));
   formal_assume load_free_slot (.enable(checked), .holds(!load_valid || !slots_loaded[load_slot]));
   formal_assume go_cleared_slot (.enable(checked), .holds(!go_valid || slots_cleared[go_slot]));

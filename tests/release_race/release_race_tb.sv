@@ -33,6 +33,8 @@ module release_race_tb;
   logic                ar_ready = 1'b1;
   logic [ADDR_W-1:0]   ar_addr;
   logic [3:0]          ar_lock;
+  logic                release_valid = 1'b0;
+  logic [3:0]          release_lock = '0;
   logic                r_valid = 1'b0;
   logic [3:0]          r_lock = '0;
   logic [DATA_W-1:0]   r_data = '0;
@@ -54,6 +56,12 @@ module release_race_tb;
   int cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
+  // The beat reaches the lane a cycle after the R port releases its lock entry.
+  always @(posedge clk) begin
+    r_valid <= release_valid;
+    r_lock <= release_lock;
+  end
+
   // Source reads in order after six cycles, within the R buffer's credits,
   // and write responses three cycles after each write
   int read_locks[$];
@@ -68,10 +76,10 @@ module release_race_tb;
       if (r_credit) begin
         credits++;
       end
-      r_valid = 1'b0;
+      release_valid = 1'b0;
       if (read_locks.size() > 0 && credits > 0 && cycle - read_times[0] >= 6) begin
-        r_valid = 1'b1;
-        r_lock = 4'(read_locks.pop_front());
+        release_valid = 1'b1;
+        release_lock = 4'(read_locks.pop_front());
         void'(read_times.pop_front());
         credits--;
       end

@@ -71,6 +71,8 @@ module release_race_scheduler_tb;
   logic                ar_ready = 1'b1;
   logic [ADDR_W-1:0]   ar_addr;
   logic [3:0]          ar_lock;
+  logic                release_valid = 1'b0;
+  logic [3:0]          release_lock = '0;
   logic                r_valid = 1'b0;
   logic [3:0]          r_lock = '0;
   logic [DATA_W-1:0]   r_data = '0;
@@ -182,6 +184,8 @@ module release_race_scheduler_tb;
     .ar_ready      (ar_ready),
     .ar_addr       (ar_addr),
     .ar_lock       (ar_lock),
+    .release_valid (release_valid),
+    .release_lock  (release_lock),
     .r_valid       (r_valid),
     .r_lock        (r_lock),
     .r_data        (r_data),
@@ -332,15 +336,21 @@ module release_race_scheduler_tb;
     end
   end
 
+  // The beat reaches the lane a cycle after the R port releases its lock entry.
+  always @(posedge clk) begin
+    r_valid <= release_valid;
+    r_lock <= release_lock;
+  end
+
   always @(negedge clk) begin
     if (!rst) begin
       if (r_credit) begin
         credits++;
       end
-      r_valid = 1'b0;
+      release_valid = 1'b0;
       if (read_locks.size() > 0 && credits > 0 && cycle - read_times[0] >= 6) begin
-        r_valid = 1'b1;
-        r_lock = 4'(read_locks.pop_front());
+        release_valid = 1'b1;
+        release_lock = 4'(read_locks.pop_front());
         r_data = read_data.pop_front();
         void'(read_times.pop_front());
         credits--;
