@@ -148,7 +148,7 @@ ci:
 ci-rtl: grade-design grade-design-case listed-case signoff-ci xreset xreset-case bench-random-start bench-random-start-case mutant-proofs mutant-proofs-case \
 	release-race-scheduler release-race-scheduler-case bench-completion-case \
 	write-chain write-chain-case axi-write axi-write-case bench-storm bench-read-rate bench-read-shapes \
-	bench-read-wide-seeds bench-read-flood-listed
+	bench-read-wide-seeds bench-read-flood
 
 ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan-listed check-floorplan-case place-report \
 	signoff-early final equivalence-final signoff-layout
@@ -161,12 +161,6 @@ ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan-list
 
 check-floorplan-listed: $(LAYOUT_DIR)/place.def
 	scripts/listed_check.sh check-floorplan $(MAKE) check-floorplan
-
-# The flood read shape, an open item while tb/pending lists it
-.PHONY: bench-read-flood-listed
-
-bench-read-flood-listed:
-	scripts/listed_check.sh bench-read-flood $(MAKE) bench-read-flood
 
 listed-case:
 	@PENDING_LIST=tests/cases/pending_listed scripts/listed_check.sh check-floorplan false
