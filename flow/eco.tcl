@@ -43,6 +43,15 @@ set block [ord::get_db_block]
 # root read 34.9 ps here and 40.5 ps in sign-off, so that an R buffer end
 # fed from the shared tree kept +4.7 ps here and missed by 2.3 ps there.
 set eco_hold_margin 8.0
+
+# The threshold-voltage swaps for setup aim eco_setup_margin ps past the
+# constraints, for the same reason. On run r116 the R port's data inputs
+# read -0.0 ps here and -4.1 ps in sign-off at 1.15 GHz, behind hold
+# buffers that kept 69 ps of hold slack at FF. With 5 ps of margin an own
+# session still read them at +1.2 ps, with 10 ps at +6.2 ps. Only the swaps
+# take the margin. New cells still aim at zero, because each one needs the
+# router again.
+set eco_setup_margin 10.0
 eco_report before
 
 # Data cells move between threshold voltages of one footprint, so that no
@@ -172,22 +181,39 @@ if { [info exists hold_ends] } {
   }
 }
 
-# Setup ends that miss: data cells of the worst path are made faster
+# Setup ends within the margin: data cells of the worst path are made
+# faster, unless that takes a path through the cell within the hold margin
+set ps_unit [expr { 1e-12 / [sta::unit_scale time] }]
+set setup_margin_unit [expr { $eco_setup_margin * $ps_unit }]
+set hold_margin_unit [expr { $eco_hold_margin * $ps_unit }]
 set setup_swaps 0
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin_unit -group_path_count 10000 \
+  -endpoint_path_count 1] {
   lappend setup_ends [list [$path_end pin] [data_cells $path_end]]
 }
 if { [info exists setup_ends] } {
   foreach entry $setup_ends {
     lassign $entry end_pin cells
     foreach inst $cells {
-      if { [get_property $end_pin slack_max] >= 0 } {
+      if { [get_property $end_pin slack_max] >= $setup_margin_unit } {
         break
       }
-      if { [set master [faster $inst]] != "NULL" } {
-        swap_to $inst $master
-        incr setup_swaps
+      if { [set master [faster $inst]] == "NULL" } {
+        continue
       }
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set output [sta::db_to_sta_pin $iterm]
+        }
+      }
+      set before [$inst getMaster]
+      set hold_before [get_property $output slack_min]
+      swap_to $inst $master
+      if { [get_property $output slack_min] < min($hold_margin_unit, $hold_before) } {
+        swap_to $inst $before
+        continue
+      }
+      incr setup_swaps
     }
   }
 }
