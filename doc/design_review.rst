@@ -768,12 +768,12 @@ limit of three in six and the arithmetic of the rates were found sound.
        beat was offered within 72.
      - moderate
      - The R port sets a beat whose lane has no R buffer entry aside in a
-       park register, and the other lanes' beats pass it. The specification
-       states what is left: a fifth beat of one lane, or fourth beats of
-       two lanes at once, within a lane's credit loop still make
-       ``src_rready`` low (latencies spread by more than 12 cycles).
+       park register, and the other lanes' beats pass it. A fifth beat of
+       one lane within its credit loop still makes ``src_rready`` low, so
+       the lock entry now leaves the R port head with its beat, and the
+       lock table covers a wait of up to four cycles there.
      - ``read_rate_burst`` (this case, at two to four lanes, both clocks),
-       ``read_rate_random``
+       ``read_rate_random``, ``read_rate_wide``, ``read_rate_flood``
    * - F2
      - At four lanes every lane decides a read in one cycle. The last
        waits three cycles for the AR port, so lanes 1 to 3 need 81 cycles
@@ -867,9 +867,10 @@ found right.
        lanes' merge-backs in the write chain, which the bound's conditions
        do not exclude.
      - moderate
-     - The plan counts the wait for each lane (14 to 18 cycles). The
-       bound keeps the specification's conditions on the write path, and
-       other lanes' merge-backs are not bounded apart.
+     - The plan counts the wait for each lane (14 to 18 cycles). Other
+       lanes' merge-backs are not bounded apart, so the specification
+       allows a longer stretch only while a W beat leaves in every cycle
+       of it.
      - ``storm`` (at most 14 cycles at two and three lanes, run r109)
    * - H4
      - A parked beat returns while a beat of its own lane at the head takes
@@ -893,7 +894,8 @@ found right.
        share a phase and lane 2's round trip at 72 cycles is exactly 80, so
        any wait at the R port costs it an issue.
      - minor
-     - None: as row F2, the rate holds.
+     - Lane 2's lock entry now comes free as its beat leaves the R port
+       head, two cycles earlier, so that round trip is 78 cycles.
      - ``make bench-read-rate`` and the read shapes at four lanes
 
 Review of the read bus with one register
@@ -1005,3 +1007,59 @@ to 13 cycles.
      - New runs on the changed RTL: r113 (read shapes) and r114 (layout
        and sign-off, which times the new path).
      - runs r113 and r114
+
+Review of the lock release at the R port head
+---------------------------------------------
+
+The release of each lock entry in the cycle in which its beat leaves the R
+port head, from a register of the read front end, was reviewed by a
+reviewer who saw only the requirements, the interface specification and
+the plan. The reviewer worked through the reuse of an entry against the
+old beat's slot and line, two beats of one lane in consecutive cycles, a
+beat that waits in the park register, a lane's gate and a core reset with
+a beat on the bus, the reach at two to four lanes and the 20-cycle bound.
+An entry cannot be reused before its beat is written with the right slot
+and line, an ARID repeats at least four cycles after its old R handshake,
+and the credit loop, the fifth-beat condition and the 20-cycle bound are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The specification gave 76 cycles from every AR handshake to its R
+       handshake. The entry is held from the decision, so a read that
+       waited at the AR arbiter has less. Two lanes in one phase decide in
+       cycle d, lane 1's read is taken in d+4, its beat is ready at 72
+       cycles and waits four cycles for ``src_rready``, and the entry comes
+       free in d+81, one cycle after lane 1's next decision.
+     - moderate
+     - The specification gives the reach less the read's wait at
+       ``src_ar`` (up to one, two or three cycles at two, three and four
+       lanes), and that a longer wait costs one issue cycle. No change of
+       the RTL recovers it within 16 entries. The plan says that the margin
+       rests on runs at every lane count, and the README lists it.
+     - no directed test; the read shapes keep the rate (run r115)
+   * - N2
+     - The plan still said that at four lanes the last of four reads
+       decided in one cycle holds its entry 81 cycles and shifts its phase.
+       With the new release it holds it 79 cycles and loses nothing.
+     - minor
+     - The plan gives 79 cycles and the one cycle of wait that is left.
+     - ``make bench-read-rate`` at four lanes (run r115, CI)
+   * - N3
+     - The plan gave no setup figure for the release wires, which run from
+       the west edge to lane 2's lock table and AR register through the
+       free logic and the same-cycle grant.
+     - minor
+     - Timed on the routed layout at 1.15 GHz: at least 135 ps to the AR
+       registers and 116 ps to the slot and line registers, 55 ps from
+       lane 2's credit wire to its release register. The plan's section
+       Internal interfaces gives the figures.
+     - runs r116 and r117 (own sessions on the routed layout)

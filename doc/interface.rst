@@ -312,25 +312,29 @@ the lane issues them. At ``src_ar``, reads that waited for the port may
 leave closer together. A lane sustains that rate while ``src_arready``,
 ``dst_awready`` and ``dst_wready`` are high and the source memory has the
 beat of every read ready within 72 cycles of its AR handshake and offers
-ready beats on ``src_r`` oldest first, one a cycle. The one exception comes
-from the buffering of read beats. A lane holds up to four beats that wait
-for their copy writes, three in its R buffer and one beside the R port.
-Each is free again 8 cycles after the beat's R handshake while its copy
-write goes ahead at once (9 cycles in lanes 2 and 3 at four lanes). A
-fifth beat of one lane within that time, or a fourth beat of each of two
-lanes at once, makes ``src_rready`` low until an entry is free, and a beat
-of another lane that waits behind it for more than three cycles (two in
-lanes 2 and 3 at four lanes) can then cost that lane an issue cycle. One
-lane's reads answered in 72, 67, 62, 57, 52 and 47 cycles in turn, so that
-six of its beats are ready in one cycle, do so at two and three lanes.
-Random latencies of 45 to 72 cycles, one lane's reads answered in 72, 68,
-64 and 60 cycles in turn so that four of its beats come in four cycles,
-and latencies of 1 to 60 cycles with at most three beats of one lane in
-any 12 cycles all keep the rate at two to four lanes. At four lanes the
-full rate is 0.8 lines a cycle in each direction (53.8 GB/s at 1.05 GHz, 58.9 GB/s at 1.15 GHz). Every figure in
-this specification is in ``clk_core`` cycles and holds at both clocks. The
-read latency that the lock table covers, 72 cycles, is 68.6 ns at 1.05 GHz
-and 62.6 ns at 1.15 GHz.
+ready beats on ``src_r`` oldest first, one a cycle, as long as no beat
+waits for ``src_rready`` longer than the lock table covers. The lock
+table covers 76 cycles from a read's AR handshake to its R handshake,
+less one for each cycle that the read waited at ``src_ar`` behind other
+lanes' reads decided in the same cycle (at most one at two lanes, two at
+three and three at four). A beat that was ready within 72 cycles can so
+wait four cycles for ``src_rready``, less its read's wait at ``src_ar``,
+and a longer wait costs its lane one issue cycle. A lane holds up to
+four beats that wait for their copy writes, three in its R buffer and one
+beside the R port. Each is free again 8 cycles after the beat's R
+handshake while its copy write goes ahead at once (9 cycles in lanes 2 and
+3 at four lanes). ``src_rready`` is low with a beat on offer only while a
+fifth beat of one lane, or a fourth beat of each of two lanes, comes
+within that time, and for one cycle to bring back the beat beside the
+port. Random latencies of 45 to 72 cycles, one lane's reads answered in
+72, 68, 64 and 60 cycles in turn so that four of its beats come in four
+cycles, and six reads answered in 72, 67, 62, 57, 52 and 47 cycles so
+that six beats of one lane are ready in one cycle, all keep the rate at
+two to four lanes. At four lanes the full rate is 0.8 lines a cycle in
+each direction (53.8 GB/s at 1.05 GHz, 58.9 GB/s at 1.15 GHz). Every
+figure in this specification is in ``clk_core`` cycles and holds at both
+clocks. The read latency of 72 cycles is 68.6 ns at 1.05 GHz and 62.6 ns
+at 1.15 GHz.
 
 Host writes that hit a lane take priority over its copy traffic, but they
 cannot stop it. While the host writes in every cycle to lines of one lane,

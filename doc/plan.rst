@@ -153,8 +153,11 @@ Lane and read front end:
                                    ready.
 ``ar_addr[45:0]``          lane    Line address.
 ``ar_lock[3:0]``           lane    Lock entry. ARID is ``{lane, ar_lock}``.
+``release_valid``          front   Registered. This lane's beat leaves the R
+                                   port head in this cycle.
+``release_lock[3:0]``      front   Its lock entry (the head's register).
 ``r_valid``                bus     An R beat for this lane.
-``r_lock[3:0]``            bus
+``r_lock[3:0]``            bus     Checked against the release only.
 ``r_data[511:0]``          bus
 ``r_resp[1:0]``            bus
 ``r_credit``               lane    Not registered: the copy write takes one
@@ -164,10 +167,16 @@ Lane and read front end:
 
 The read front end never delivers a beat to a lane that has no credit, so the
 read bus is a pipeline without stalls. It has one register, which the
-placer puts in lane 0's band, and that register feeds the lock tables and R
-buffers of all three lanes, so a beat reaches every lane one cycle after it
-leaves the R port head. At four lanes a second register in lane 2's band
-feeds lanes 2 and 3, which a beat reaches a cycle later. Each lane's copy
+placer puts in lane 0's band, and that register feeds the R buffers of all
+three lanes, so a beat reaches every lane one cycle after it leaves the R
+port head. At four lanes a second register in lane 2's band feeds lanes 2
+and 3, which a beat reaches a cycle later. The lock entry goes ahead of its
+beat. The front end sets a lane's ``release_valid`` register from the same
+next state as the head, so it is high in exactly the cycle in which that
+lane's beat leaves, and the lane frees and looks up the entry then. The
+slot and line wait in one register (two in lanes 2 and 3 at four lanes)
+until the beat arrives, and the RTL asserts that every beat arrives that
+many cycles after its release with the same entry. Each lane's copy
 write drives ``r_credit`` in the cycle in which it takes its R buffer
 entry, and a wire takes it straight to the credit counters at the R port,
 so the front end counts the entry free one cycle later. The lane's next
@@ -179,7 +188,9 @@ often (runs r111 and r113). The bus register drives up to 265 um of wire,
 from lane 0's west edge to lane 2's east edge, and the credit wire about
 270 um from lane 2 into the logic of ``src_rready``. At 1.15 GHz the bus
 register's paths keep at least 129 ps of setup slack and the credit paths
-at least 112 ps (run r114).
+at least 112 ps (run r114). The release registers reach the lanes' AR
+registers with at least 135 ps and the head's lock entry reaches their
+slot and line registers with at least 116 ps (run r117).
 
 Lane and write chain:
 
@@ -258,7 +269,9 @@ cycle ``a`` in which the R beat reaches the lane:
 =====  ===================================================================
 Cycle  Work
 =====  ===================================================================
-a      Lock entry looked up and freed, beat written to the R buffer.
+a      Beat written to the R buffer, with the slot and line looked up
+       when its lock entry was freed, one cycle earlier (two in lanes 2
+       and 3 at four lanes).
 a+1    State-table read (waits while a host write has the port).
 a+2    State word back with forwarding.
 a+3    Merge decision. The line becomes DONE, and a bank entry that the line
@@ -352,17 +365,21 @@ Lock-table reach
 ----------------
 
 A lane issues one read every five cycles and holds a lock entry from the
-read's decision until its beat reaches the lane. Sixteen entries therefore
-cover a round trip of 80 cycles. The block's own stages on that path (AR
-register, holding register and AR buffer, R port head and the read bus
-register) take 5 cycles, because a decided read that finds every entry in
-use takes the next one in the cycle of its release (6 cycles in lanes 2
-and 3 at four lanes). Full rate then holds up to 75 cycles of memory read
-latency, and the 72 cycles of the specification (68.6 ns at 1.05 GHz,
-62.6 ns at 1.15 GHz) leave three cycles for queueing at the ports. At four
-lanes, where every lane decides a read in the same cycle, the last waits
-three cycles for the AR port and its entry takes 81 cycles once. That lane
-then keeps a phase one cycle later than the others and keeps the rate
+read's decision until its beat leaves the R port head. Sixteen entries
+therefore cover a round trip of 80 cycles. The block's own stages on that
+path (AR register, holding register and AR buffer, and the R port head)
+take 4 cycles, because a decided read that finds every entry in use takes
+the next one in the cycle of its release, in every lane. Full rate then
+holds up to 76 cycles from a read's AR handshake to its R handshake, and
+the 72 cycles of the specification (68.6 ns at 1.05 GHz, 62.6 ns at
+1.15 GHz) leave four cycles for a beat to wait at the R port. The entry is
+held from the decision, so a read that waits at the AR arbiter behind
+other lanes' reads decided in the same cycle loses that wait from the
+four. Lanes whose walkers share a five-cycle phase keep sharing it, and
+then every read but the first of each such cycle waits one to three
+cycles. At four lanes, with every lane in one phase, the last read waits
+three cycles for the AR port and holds its entry 79 cycles at 72 cycles
+of latency, which leaves it one cycle of wait at the R port
 (``read_rate`` at four lanes).
 
 A lane's R buffer frees an entry 8 cycles after its beat's R handshake (9
@@ -370,21 +387,20 @@ in lanes 2 and 3 at four lanes). A fourth beat of one lane within that time
 waits in the park register while the other lanes' beats pass, and its own
 entry can afford the wait: it was issued at least 15 cycles after the
 first of the four, so it came back that much sooner. A fifth beat, or a
-fourth beat of a second lane at the same time, makes ``src_rready`` low,
-and a beat of another lane offered at 72 cycles behind it then takes its
-entry past 80 cycles once the port has been low for more than three
-cycles (two in lanes 2 and 3 at four lanes). Five beats of one lane within
-7 cycles need latencies that differ by more than 13 cycles. With beats
-offered 45 to 72 cycles after their AR handshakes (``read_rate_wide``),
-seeds 1 to 40 at both clocks, no run fell short of the rate at two to four
-lanes (run r113). With the credit a register later 2 of 80 runs at three
-lanes and 1 of 80 at four fell short, and with a register in every lane of
-the bus 5 and 22 of 80 (run r111). Six beats of one lane ready in one
-cycle (``read_rate_flood``, its reads answered in 72, 67, 62, 57, 52 and
-47 cycles in turn) still cost another lane an issue cycle in 7 of 8 runs
-at two lanes and 2 of 8 at three, and in none of 8 at four (run r113).
-Beyond 75 cycles the rate falls in proportion (the ``latency`` run shows
-it at 120 cycles). The throughput goal is stated in cycles, so the speed
+fourth beat of a second lane at the same time, makes ``src_rready`` low
+until the lane's oldest copy write takes its entry, and a beat of another
+lane offered at 72 cycles behind it then takes its entry past 80 cycles
+once the port has been low for more than four cycles. Six beats of one
+lane ready in one cycle (``read_rate_flood``, its reads answered in 72, 67,
+62, 57, 52 and 47 cycles in turn) kept the port low for at most three
+cycles in a row, and beats offered 45 to 72 cycles after their AR
+handshakes (``read_rate_wide``, seeds 1 to 40 at both clocks) for at most
+four at two and three lanes and five at four lanes, and no lane lost an
+issue cycle in any of them (run r115). A beat offered at 72 cycles at the
+end of such a stretch, longer than four cycles less its read's wait at the
+AR port, would cost its lane one issue cycle, so at every lane count the
+margin rests on those runs and not on a bound. Beyond 76 cycles the rate
+falls in proportion (the ``latency`` run shows it at 120 cycles). The throughput goal is stated in cycles, so the speed
 grade keeps it while the memory answers within 62.6 ns.
 
 Floorplan
