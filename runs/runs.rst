@@ -891,3 +891,30 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0
      - 24,104.0 (floorplan check, 62.10%)
      - ``r114_credit_layout.rst``
+   * - r115 lock entry released as its beat leaves the R port: flood read shape
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r115_release_at_head.rst``
+   * - r116 layout of the release at the R port head (0a17766, make signoff from empty, stopped)
+     - sign-off at 1.15 GHz failed (slack)
+     - -4.14 (1.15 GHz), 103 ends
+     - -162.9
+     - +5.21
+     - 0 (repair stage gave up after five rounds, one setup miss)
+     - 0
+     - 17,485.4 placed cells (sign-off); the floorplan check did not run
+     - ``r116_release_layout.rst``
+   * - r117 layout and sign-off of the release at the R port head, swaps aimed 10 ps (8a76bd8, make signoff from empty)
+     - sign-off at 1.15 and 1.05 GHz, project checks
+     - +5.21 (1.15 GHz), +87.61 (1.05 GHz)
+     - 0
+     - +2.38
+     - 0 (repair stage closed in one round)
+     - 0
+     - 24,122.2 (floorplan check, 62.14%)
+     - ``r117_release_signoff.rst``
