@@ -57,19 +57,19 @@ A copy of the bench with extra plusargs and a copy of the RTL that prints
 the longest stretch of ``src_rready`` low with a beat on offer (neither
 committed) gave:
 
-=====================================================  ========  =========
-Case (both clocks unless noted)                        Runs      Longest
-=====================================================  ========  =========
-wide, seeds 1 to 40, 2 and 3 lanes                     160       4
-wide, seeds 1 to 40, 4 lanes                           80        5 (3 runs)
-flood, seeds 1 to 6, 2 to 4 lanes                      36        3
-flood of 7, 8, 10 and 14 beats, 2 to 4 lanes, 952 ps   36        4
-flood of 5 to 8 beats, 1 to 5 cycles apart, others
-at 71 or 72 cycles, 2 to 4 lanes, 869.6 ps             288       4
-wide with 30, 50 or 70% of beats at exactly 72 cycles,
-seeds 1 to 12, 2 to 4 lanes                            216       5 (1 run,
-                                                                 4 lanes)
-=====================================================  ========  =========
+==============================================================  ====  ==========
+Case (both clocks unless noted)                                 Runs  Longest
+==============================================================  ====  ==========
+wide, seeds 1 to 40, 2 and 3 lanes                              160   4
+wide, seeds 1 to 40, 4 lanes                                    80    5 (3 runs)
+flood, seeds 1 to 6, 2 to 4 lanes                               36    3
+flood of 7, 8, 10 and 14 beats, 2 to 4 lanes, 952 ps            36    4
+flood of 5 to 8 beats, 1 to 5 cycles apart, others at 71 or
+72 cycles, 2 to 4 lanes, 869.6 ps                               288   4
+wide with 30, 50 or 70% of beats at exactly 72 cycles, seeds
+1 to 12, 2 to 4 lanes                                           216   5 (1 run,
+                                                                      4 lanes)
+==============================================================  ====  ==========
 
 No run of the copy lost an issue cycle. Floods of more than eight beats
 fail only the shape's own check that all of them came within 12 cycles,

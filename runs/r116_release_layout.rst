@@ -1,5 +1,5 @@
 r116: layout of the lock release at the R port head, setup missed at the R port's data inputs
-===========================================================================================
+=============================================================================================
 
 ``make signoff`` from an empty build folder at commit 0a17766 (the RTL of
 run r115). The layout came through routing and the repair stage, and

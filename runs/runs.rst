@@ -918,3 +918,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0
      - 24,122.2 (floorplan check, 62.14%)
      - ``r117_release_signoff.rst``
+   * - r118 release runs of release 2.3 at 1.15 and 1.05 GHz (r117's build)
+     - sign-off with --release, both configurations
+     - +5.21 (1.15 GHz), +87.61 (1.05 GHz)
+     - 0
+     - +2.38
+     - as r117
+     - 0
+     - as r117
+     - ``r118_release_2_3.rst``
