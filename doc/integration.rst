@@ -8,15 +8,16 @@ pair, VDD and VSS, fed from bumps above the block. The chip places it from
 its LEF, times it by its Liberty models or flat from its netlist and SPEF,
 and merges its GDS.
 
-Release 2.2 is a 1.15 GHz speed grade of release 1.2: one layout, closed
+Release 2.3 is a 1.15 GHz speed grade of release 1.2: one layout, closed
 with ``clk_core`` at 869.6 ps and signed off both at that clock and at the
 specification's 1.05 GHz, so that the chip may run it at either. Its views
-come from ``make signoff`` on the layout of run r114, which writes them
+come from ``make signoff`` on the layout of run r117, which writes them
 from the layout that sign-off judged. Sign-off and the project's own checks
-pass at both clocks on that layout. Section Speed grade gives what changed
+pass at both clocks on that layout, and so do sign-off's release runs
+(run r118). Section Speed grade gives what changed
 and the figures at each clock. Every figure below names the
 run that made it. Sections that name run r87 or r93 describe release 1.1's
-or release 1.2's build and hold for release 2.2 where their text says so
+or release 1.2's build and hold for release 2.3 where their text says so
 (the pin plan, outline, supplies, reset behaviour, scan and the trunk's
 structure are unchanged); release 1.1 was signed off by run r87 and its
 release run r89, release 1.2 by runs r93 and r94.
@@ -32,15 +33,17 @@ reset of the APB side alone now stops the scheduler's starts until ENABLE
 is written again, ``src_rready`` stays low for more than 20 cycles in a
 row only while the write port takes a W beat in every one of them (with
 the port ready and its responses within 4 cycles), and every lane keeps
-one read every five cycles at 72 cycles of read latency, apart from the
-case of five beats of one lane within its credit loop that the
-specification states (the interface specification, sections Resets and
-Throughput). Inside, the destination
+one read every five cycles while beats come within 72 cycles of their
+reads and wait no longer for ``src_rready`` than the lock table covers
+(the interface specification, sections Resets and Throughput). Inside, the destination
 write port has two-entry AW and W buffers, the source read port a
 two-entry AR buffer and a park register beside its R head, the R buffer
 captures the read bus under a registered enable, and the read bus has one
 register, in lane 0's band, with the lanes' R buffer credits wired to the
-R port from their copy writes (release 2.2, runs r111 and r113). The AW and W handshakes may now run up to two writes
+R port from their copy writes (release 2.2, runs r111 and r113). The R
+port frees each lock entry from a register of its own in the cycle in
+which the beat leaves for its lane (release 2.3, run r115). The AW and W
+handshakes may now run up to two writes
 apart, which the interface specification states. The power grid has
 0.312 um macro straps and M7 straps every 5.4 um, the trunk's spine
 buffers are spread round the branch point, and the reset pins reach their
@@ -48,20 +51,20 @@ port gates through chains of inverters of their own. The host tap's data
 pipe stores alternate complements, which changes nothing at the ports.
 
 The table gives sign-off's figures on the one layout at each clock (run
-r114), beside release 1.2's at 1.05 GHz (run r93). The power is that of
+r117), beside release 1.2's at 1.05 GHz (run r93). The power is that of
 the workload at the typical corner, with the macros' views at each clock.
 
 ==============================  ==================  ==================  ==================
-Figure                          1.15 GHz (r114)     1.05 GHz (r114)     Release 1.2 (r93)
+Figure                          1.15 GHz (r117)     1.05 GHz (r117)     Release 1.2 (r93)
 ==============================  ==================  ==================  ==================
-Setup slack, func, SS           +14.12 ps           +96.52 ps           +6.8 ps
-Setup slack, scan shift, SS     +150.77 ps          +150.77 ps          +196.8 ps
-Hold slack, FF                  +6.02 ps            +6.02 ps            +4.3 ps
-Power, workload, TT             272.0 mW            251.1 mW            251.2 mW
+Setup slack, func, SS           +5.21 ps            +87.61 ps           +6.8 ps
+Setup slack, scan shift, SS     +194.88 ps          +194.88 ps          +196.8 ps
+Hold slack, FF                  +2.38 ps            +2.38 ps            +4.3 ps
+Power, workload, TT             273.8 mW            252.7 mW            251.2 mW
 Of it in the macros             199.3 mW            184.3 mW            184.2 mW
-Static IR drop, VDD / VSS       1.57% / 1.92%       1.45% / 1.78%       1.59% / 1.90%
-Trunk report, SS insertion      339.2 ps            the same tree       337.3 ps
-and skew                        35.2 ps                                 41.0 ps
+Static IR drop, VDD / VSS       1.45% / 1.92%       1.33% / 1.77%       1.59% / 1.90%
+Trunk report, SS insertion      335.1 ps            the same tree       337.3 ps
+and skew                        38.4 ps                                 41.0 ps
 ==============================  ==================  ==================  ==================
 
 The timing views of both clocks come from the same layout and SPEF. A chip
@@ -71,25 +74,25 @@ scan shift has one set for both. The port budgets are the same absolute
 delays at both clocks, so a neighbour's launch and capture paths need no
 change, and the block's own margin at the ports is the 82.4 ps of period
 less. The tree's slew and the skew at the port registers, which sign-off
-judges, pass (16.7 ps at SS against 43.5 ps, run r114).
+judges, pass (17.7 ps at SS against 43.5 ps, run r117).
 
 The reset pins' flat timing of the delivered netlist and SPEF under the
 delivered constraints, worst slack of every path from each pin in the
-functional mode at each clock, in ps (run r114):
+functional mode at each clock, in ps (run r117):
 
 ==============  ======  =====================  =====================
 Pin             Corner  1.15 GHz               1.05 GHz
                         setup / hold           setup / hold
 ==============  ======  =====================  =====================
-``rst_core_n``  SS      +13.02 / 33.13         +95.42 / 33.13
-``rst_core_n``  TT      +58.09 / 22.21         +140.49 / 22.21
-``rst_core_n``  FF      +81.57 / 16.58         +163.97 / 16.58
-``presetn``     SS      +307.99 / 53.17        +390.39 / 53.17
-``presetn``     TT      +492.83 / 34.94        +575.23 / 34.94
-``presetn``     FF      +593.52 / 25.53        +675.92 / 25.53
+``rst_core_n``  SS      +9.49 / 49.47          +91.89 / 49.47
+``rst_core_n``  TT      +55.85 / 31.96         +138.25 / 31.96
+``rst_core_n``  FF      +80.35 / 23.86         +162.75 / 23.86
+``presetn``     SS      +416.78 / 29.61        +499.18 / 29.61
+``presetn``     TT      +551.94 / 20.74        +634.34 / 20.74
+``presetn``     FF      +626.48 / 16.23        +708.88 / 16.23
 ==============  ======  =====================  =====================
 
-In scan shift every row reads at least +147.57 ps of setup and +16.58 ps
+In scan shift every row reads at least +192.46 ps of setup and +16.23 ps
 of hold. No hold delay cell stands between a reset pin and its port gates,
 since the tree step builds those chains and holds them from hold repair.
 
