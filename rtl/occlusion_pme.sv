@@ -233,6 +233,7 @@ module occlusion_pme #(
   logic [LANES-1:0][SLOTS_PER_LANE-1:0] slot_rd_err;
   logic [LANES-1:0][SLOTS_PER_LANE-1:0] slot_wr_err;
   logic [LANES-1:0]                     lane_busy;
+  logic [LANES-1:0]                     issue_tick;
   logic                                 scheduler_cpl_valid;
 
   pme_scheduler #(
@@ -269,6 +270,7 @@ module occlusion_pme #(
     .lane_busy      (lane_busy),
     .shared_request (shared_request),
     .lane_request   (lane_request),
+    .issue_tick     (issue_tick),
     .cpl_valid      (scheduler_cpl_valid),
     .cpl_ready      (cpl_ready),
     .cpl_data       (cpl_data),
@@ -585,6 +587,7 @@ module occlusion_pme #(
       .slot_rd_err   (slot_rd_err[lane]),
       .slot_wr_err   (slot_wr_err[lane]),
       .lane_busy     (lane_busy[lane]),
+      .issue_tick    (issue_tick[lane]),
       .ar_valid      (ar_valid[lane]),
       .ar_ready      (ar_ready[lane]),
       .ar_addr       (ar_addr[lane]),

@@ -39,6 +39,7 @@ module pme_lane
   output logic [7:0]          slot_rd_err,
   output logic [7:0]          slot_wr_err,
   output logic                lane_busy,
+  input  logic                issue_tick,
 
   // source reads
   output logic                ar_valid,
@@ -63,18 +64,23 @@ module pme_lane
   input  logic [1:0]          b_resp
 );
 
-  // Slot loads are registered on arrival. The scheduler sits about 100 um
-  // away in the spine, and this costs the start latency one cycle.
+  // Slot loads and the issue tick are registered on arrival. The scheduler
+  // sits about 100 um away in the spine, and this costs the start latency
+  // one cycle.
   logic              load_valid_q;
   logic [2:0]        load_slot_q;
   logic [PAGE_W-1:0] load_src_page_q;
   logic [PAGE_W-1:0] load_dst_page_q;
 
+  logic              issue_tick_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       load_valid_q <= 1'b0;
+      issue_tick_q <= 1'b0;
     end else begin
       load_valid_q <= load_valid;
+      issue_tick_q <= issue_tick;
     end
   end
 
@@ -195,6 +201,7 @@ module pme_lane
     .go_slot            (go_slot),
     .free_valid         (free_valid),
     .free_slot          (free_slot),
+    .tick               (issue_tick_q),
     .want               (walker_want),
     .want_slot          (walker_slot),
     .want_line          (walker_line),

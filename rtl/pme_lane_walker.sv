@@ -1,11 +1,11 @@
 // Line walker: picks the next unread line of a started slot, round robin,
-// and issues its source read, at most once every ISSUE_INTERVAL cycles. The
-// line-update stage grants the pick and decides it two cycles later, when we
-// take a lock entry and load the AR register. With every entry in use the
-// decided read waits for the next entry to be released, which the lock table
-// hands on in the cycle of its release. The R port releases an entry in the
-// cycle in which its beat leaves for the lane, a cycle or two before the
-// beat arrives.
+// and issues its source read, one for each tick of the lane's five-cycle
+// schedule. The line-update stage grants the pick and decides it two cycles
+// later, when we take a lock entry and load the AR register. With every entry
+// in use the decided read waits for the next entry to be released, which the
+// lock table hands on in the cycle of its release. The R port releases an
+// entry in the cycle in which its beat leaves for the lane, a cycle or two
+// before the beat arrives.
 module pme_lane_walker
   import pme_pkg::*;
 #(
@@ -21,6 +21,7 @@ module pme_lane_walker
   input  logic [2:0]        go_slot,
   input  logic              free_valid,
   input  logic [2:0]        free_slot,
+  input  logic              tick,
 
   // request to the line-update stage
   output logic              want,
@@ -44,12 +45,10 @@ module pme_lane_walker
   output logic              busy
 );
 
-  localparam int GAP_W = $clog2(ISSUE_INTERVAL);
-
   logic [SLOTS_PER_LANE-1:0] active;
   logic [LINE_W:0]           position [SLOTS_PER_LANE];
   logic [PAGE_W-1:0]         src_page [SLOTS_PER_LANE];
-  logic [GAP_W-1:0]          gap;
+  logic                      due;
   logic [2:0]                last_slot;
   logic [1:0]                granted;
   logic [2:0]                issue_slot [2];
@@ -106,7 +105,7 @@ module pme_lane_walker
 
   assign want_slot = pick_slot;
   assign want_line = position[pick_slot][LINE_W-1:0];
-  assign want = pick_valid && (gap == '0) && !waiting && (!ar_valid || ar_ready);
+  assign want = pick_valid && due && !waiting && (granted == '0) && (!ar_valid || ar_ready);
 
   // slot positions
   always_ff @(posedge clk) begin
@@ -133,15 +132,17 @@ module pme_lane_walker
     end
   end
 
-  // issue spacing and the two cycles to the decision
-  // A read that waited for its lock entry restarts the spacing when it
-  // issues, so that the next decision comes ISSUE_INTERVAL cycles later.
+  // schedule and the two cycles to the decision
+  // A tick leaves one grant due until the next tick. A read granted late,
+  // behind host writes or a full lock table, so keeps the next one on its
+  // tick, and the lane loses a read only when a whole tick passes without a
+  // grant. Grants are at least three cycles apart, one decision at a time.
   assign decide = granted[1] || waiting;
   assign issue = decide && lock_available;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      gap <= '0;
+      due <= 1'b1;
       last_slot <= '0;
       granted <= '0;
       waiting <= 1'b0;
@@ -150,13 +151,9 @@ module pme_lane_walker
       issue_line[0] <= '0;
       issue_line[1] <= '0;
     end else begin
+      due <= tick || (due && !grant);
       if (grant) begin
-        gap <= GAP_W'(ISSUE_INTERVAL - 1);
         last_slot <= want_slot;
-      end else if (waiting && issue) begin
-        gap <= GAP_W'(ISSUE_INTERVAL - 3);
-      end else if (gap != '0) begin
-        gap <= gap - 1'b1;
       end
       granted <= {granted[0], grant};
       waiting <= decide && !lock_available;
@@ -235,18 +232,18 @@ module pme_lane_walker
 
   assign busy = ar_valid || lock_busy || (beat_coming != '0) || waiting || (granted != '0);
 
-  // Checks from the first reset on. Only they read the flag and the count
-  // of cycles since the last issue, so synthesis drops both.
-  logic       reset_applied = 1'b0;
-  logic [2:0] since_issue;
+  // Checks from the first reset on. Only they read the flag and the record
+  // of ticks, so synthesis drops both.
+  logic reset_applied = 1'b0;
+  logic ticked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      since_issue <= 3'(ISSUE_INTERVAL);
-    end else if (issue) begin
-      since_issue <= 3'd1;
-    end else if (since_issue != 3'(ISSUE_INTERVAL)) begin
-      since_issue <= since_issue + 1'b1;
+      ticked <= 1'b1;
+    end else if (grant) begin
+      ticked <= tick;
+    end else if (tick) begin
+      ticked <= 1'b1;
     end
   end
 
@@ -254,7 +251,8 @@ module pme_lane_walker
     reset_applied <= reset_applied || rst;
     if (reset_applied && !rst) begin
       ar_register_free: assert (!issue || !ar_valid || ar_ready);
-      issue_spacing: assert (!issue || since_issue == 3'(ISSUE_INTERVAL));
+      grant_per_tick: assert (!grant || ticked);
+      one_decision: assert (!grant || (granted == '0 && !waiting));
       beat_as_released: assert (r_valid == beat_coming[BUS_DELAY-1] && (!r_valid || r_lock == beat_lock[BUS_DELAY-1]));
     end
   end

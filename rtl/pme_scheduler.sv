@@ -49,6 +49,9 @@ module pme_scheduler
   output logic                                        shared_request,
   output logic [LANES-1:0]                            lane_request,
 
+  // read issue schedule, one lane a cycle
+  output logic [LANES-1:0]                            issue_tick,
+
   // completions
   output logic                                        cpl_valid,
   input  logic                                        cpl_ready,
@@ -462,6 +465,26 @@ module pme_scheduler
     .lane_request   (lane_request),
     .lane_warm      (lane_warm)
   );
+
+  // Issue schedule. Each lane's walker reads on its own phase of a common
+  // five-cycle ring, so that reads issued on time never meet at src_ar.
+  // Lanes take phases 0, 2, 4 and 1, so that two or three lanes do not
+  // read in neighbouring cycles, which held the rate better in trials.
+  logic [ISSUE_INTERVAL-1:0] issue_phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_phase <= ISSUE_INTERVAL'(1);
+    end else begin
+      issue_phase <= {issue_phase[ISSUE_INTERVAL-2:0], issue_phase[ISSUE_INTERVAL-1]};
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      issue_tick[lane] = issue_phase[(2 * lane) % ISSUE_INTERVAL];
+    end
+  end
 
   // Checks from the first reset on. Only they read the flag, so synthesis
   // drops it.

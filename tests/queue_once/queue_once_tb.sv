@@ -20,6 +20,7 @@ module queue_once_tb
   input  logic [2:0]        go_slot,
   input  logic              free_valid,
   input  logic [2:0]        free_slot,
+  input  logic              issue_tick,
   input  logic              ar_ready,
   input  logic              release_valid,
   input  logic [3:0]        release_lock,

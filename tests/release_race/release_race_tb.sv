@@ -29,6 +29,7 @@ module release_race_tb;
   logic                free_valid = 1'b0;
   logic [2:0]          free_slot = '0;
   logic                lane_busy;
+  logic                issue_tick;
   logic                ar_valid;
   logic                ar_ready = 1'b1;
   logic [ADDR_W-1:0]   ar_addr;
@@ -55,6 +56,9 @@ module release_race_tb;
 
   int cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
+
+  // the scheduler's issue ring
+  assign issue_tick = cycle % 5 == 0;
 
   // The beat reaches the lane a cycle after the R port releases its lock entry.
   always @(posedge clk) begin

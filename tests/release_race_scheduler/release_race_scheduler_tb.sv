@@ -58,6 +58,7 @@ module release_race_scheduler_tb;
   logic [LANES-1:0]                     lane_busy;
   logic                                 shared_request;
   logic [LANES-1:0]                     lane_request;
+  logic [LANES-1:0]                     issue_tick;
   logic                                 cpl_valid;
   logic                                 cpl_ready = 1'b0;
   logic [31:0]                          cpl_data;
@@ -147,6 +148,7 @@ module release_race_scheduler_tb;
     .lane_busy      (lane_busy),
     .shared_request (shared_request),
     .lane_request   (lane_request),
+    .issue_tick     (issue_tick),
     .cpl_valid      (cpl_valid),
     .cpl_ready      (cpl_ready),
     .cpl_data       (cpl_data),
@@ -180,6 +182,7 @@ module release_race_scheduler_tb;
     .slot_rd_err   (slot_rd_err[0]),
     .slot_wr_err   (slot_wr_err[0]),
     .lane_busy     (lane_busy[0]),
+    .issue_tick    (issue_tick[0]),
     .ar_valid      (ar_valid),
     .ar_ready      (ar_ready),
     .ar_addr       (ar_addr),
