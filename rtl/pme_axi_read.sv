@@ -1,6 +1,7 @@
 // Source read front end at the west edge.
-// Each lane's read request waits in a holding register until a round-robin
-// arbiter moves it into a two-entry AR buffer, one request a cycle, and the
+// Each lane's read request waits in a holding register until the arbiter
+// moves it into a two-entry AR buffer, one request a cycle, the lane whose
+// turn it is in the issue schedule first and the others round robin, and the
 // buffer drives the port from its head entry. src_arready reaches only the
 // buffer's select, occupancy and valid registers and the registered room flag
 // that the arbiter reads. An R beat enters the head register at the port and
@@ -73,7 +74,36 @@ module pme_axi_read
   logic                         room;
   logic                         push;
 
-  // round robin, starting after the last grant
+  // Phase owner. This ring runs ISSUE_TO_ARBITER cycles behind the
+  // scheduler's issue ring, so its owner is the lane whose read, issued on
+  // time, reaches the arbiter now. That read goes first, and a read that
+  // left its lane late waits for a cycle that no other lane's read owns.
+  localparam int OWNER_START = (ISSUE_INTERVAL - ISSUE_TO_ARBITER % ISSUE_INTERVAL) % ISSUE_INTERVAL;
+
+  logic [ISSUE_INTERVAL-1:0] owner_phase;
+  logic                      owner_valid;
+  logic [1:0]                owner_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owner_phase <= ISSUE_INTERVAL'(1) << OWNER_START;
+    end else begin
+      owner_phase <= {owner_phase[ISSUE_INTERVAL-2:0], owner_phase[ISSUE_INTERVAL-1]};
+    end
+  end
+
+  always_comb begin
+    owner_valid = 1'b0;
+    owner_lane = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (owner_phase[(ISSUE_PHASE_STEP * lane) % ISSUE_INTERVAL] && held[lane]) begin
+        owner_valid = 1'b1;
+        owner_lane = 2'(lane);
+      end
+    end
+  end
+
+  // owner first, then round robin after the last grant
   assign held_wide = 4'(held);
 
   always_comb begin
@@ -84,6 +114,10 @@ module pme_axi_read
         grant_any = 1'b1;
         grant_lane = last_lane + 2'(step);
       end
+    end
+    if (owner_valid) begin
+      grant_any = 1'b1;
+      grant_lane = owner_lane;
     end
   end
 

@@ -482,7 +482,7 @@ module pme_scheduler
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      issue_tick[lane] = issue_phase[(2 * lane) % ISSUE_INTERVAL];
+      issue_tick[lane] = issue_phase[(ISSUE_PHASE_STEP * lane) % ISSUE_INTERVAL];
     end
   end
 
