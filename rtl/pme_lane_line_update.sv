@@ -131,9 +131,9 @@ module pme_lane_line_update
 
   // A merge goes ahead of the walker only while the R buffer is full and
   // the merge has lost a cycle to a host hit. Without host hits it waits one
-  // cycle behind the walker, which then keeps its schedule. Merge-
-  // backs stay behind the walker, because a line that the host keeps writing
-  // asks for a merge-back after every drain.
+  // cycle behind the walker, which then keeps its schedule. Merge-backs
+  // stay behind the walker, because a line that the host keeps writing asks
+  // for a merge-back after every drain.
   logic beat_first;
   logic beat_lost;
 
