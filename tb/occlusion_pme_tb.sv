@@ -181,7 +181,7 @@ module occlusion_pme_tb;
   // AR handshakes of each lane, and the lane of the handshake in each cycle
   bit keep_issues = 1'b0;
   longint issue_times[4][$];
-  int issue_lane[longint];
+  int read_phase[4];
 
   // The host port must not let the fence request of a page be taken while
   // a write to that page waits at the tap, so cpl_ready looks at the record.
@@ -305,7 +305,6 @@ module occlusion_pme_tb;
         accept_cycles.push_back(cycle);
       if (keep_issues && src_arvalid === 1'b1 && src_arready === 1'b1) begin
         issue_times[src_arid[5:4]].push_back(cycle);
-        issue_lane[cycle] = int'(src_arid[5:4]);
       end
       host.step(host_wr_ready);
       descriptors.step(desc_ready);
@@ -2707,22 +2706,47 @@ module occlusion_pme_tb;
     source.oldest_first = 1'b0;
   endtask
 
-  // the handshake follows one of another lane in the cycle before, so it may have waited for the port
-  function automatic bit issue_followed(int lane, longint when);
-    return issue_lane.exists(when - 1) && issue_lane[when - 1] != lane;
+  // the phase of a lane's places, as the commonest remainder modulo five of its AR handshakes from first to last
+  function automatic int lane_phase(int lane, longint first, longint last);
+    int count[5];
+    int best;
+    foreach (count[i])
+      count[i] = 0;
+    for (int i = 0; i < issue_times[lane].size(); i++)
+      if (issue_times[lane][i] >= first && issue_times[lane][i] < last)
+        count[int'(issue_times[lane][i] % 5)]++;
+    best = 0;
+    for (int phase = 1; phase < 5; phase++)
+      if (count[phase] > count[best])
+        best = phase;
+    return best;
+  endfunction
+
+  // the lane's latest place at or before the cycle
+  function automatic longint place_of(int lane, longint when);
+    return when - (when - longint'(read_phase[lane]) + 5) % 5;
+  endfunction
+
+  function automatic bit issue_late(int lane, longint when);
+    return when % 5 != longint'(read_phase[lane]);
   endfunction
 
   // fewest AR handshakes of a lane in any window of length cycles from first
   // to last, and the windows with fewer than one for every five cycles, less
-  // one where a handshake of the lane followed another lane's
+  // one where a read of the lane left late in the window or for a place in it
   function automatic void issue_windows(int lane, longint first, longint last, longint length,
                                         output int fewest, output longint at, output int short_windows,
                                         output longint short_at, output int short_count);
     longint times[$];
+    longint late[$];
     int low;
     int high;
-    int followed;
+    int late_low;
+    int late_high;
     times = issue_times[lane];
+    foreach (times[i])
+      if (issue_late(lane, times[i]))
+        late.push_back(times[i]);
     fewest = -1;
     at = first;
     short_windows = 0;
@@ -2730,18 +2754,19 @@ module occlusion_pme_tb;
     short_count = 0;
     low = 0;
     high = 0;
-    followed = 0;
+    late_low = 0;
+    late_high = 0;
     for (longint start = first; start + length <= last; start++) begin
       int need;
-      while (high < times.size() && times[high] < start + length) begin
-        followed += int'(issue_followed(lane, times[high]));
+      while (high < times.size() && times[high] < start + length)
         high++;
-      end
-      while (low < times.size() && times[low] < start) begin
-        followed -= int'(issue_followed(lane, times[low]));
+      while (low < times.size() && times[low] < start)
         low++;
-      end
-      need = int'(length / 5) - int'(followed > 0);
+      while (late_high < late.size() && place_of(lane, late[late_high]) < start + length)
+        late_high++;
+      while (late_low < late.size() && late[late_low] < start)
+        late_low++;
+      need = int'(length / 5) - int'(late_high > late_low);
       if (fewest < 0 || high - low < fewest) begin
         fewest = high - low;
         at = start;
@@ -2756,41 +2781,46 @@ module occlusion_pme_tb;
     end
   endfunction
 
-  // Handshakes more than five cycles after the lane's previous one that did
-  // not follow another lane's. A gap that did is still counted in
-  // unexplained, by the cycles it has beyond five and the other lanes'
-  // handshakes right before it.
-  function automatic int lost_issues(int lane, longint first, longint last, output longint first_lost,
-                                     output longint longest_gap, output int unexplained);
-    int lost;
-    lost = 0;
-    first_lost = -1;
-    longest_gap = 0;
-    unexplained = 0;
-    for (int i = 1; i < issue_times[lane].size(); i++) begin
-      longint when;
-      longint gap;
-      int waited;
-      when = issue_times[lane][i];
-      gap = when - issue_times[lane][i - 1];
-      if (when < first || when >= last)
-        continue;
-      if (gap > longest_gap)
-        longest_gap = gap;
-      if (gap <= 5)
-        continue;
-      if (!issue_followed(lane, when)) begin
-        if (lost == 0)
-          first_lost = when;
-        lost++;
+  // Places of the lane from first to last with no AR handshake before the
+  // next place. A late read counts for the place before it.
+  function automatic int missed_reads(int lane, longint first, longint last, output longint first_missed);
+    int missed;
+    int next;
+    longint place;
+    missed = 0;
+    first_missed = -1;
+    next = 0;
+    place = place_of(lane, first + 4);
+    while (place + 5 <= last) begin
+      while (next < issue_times[lane].size() && issue_times[lane][next] < place)
+        next++;
+      if (next >= issue_times[lane].size() || issue_times[lane][next] >= place + 5) begin
+        if (missed == 0)
+          first_missed = place;
+        missed++;
       end
-      waited = 0;
-      while (waited < gap - 5 && issue_followed(lane, when - waited))
-        waited++;
-      if (gap - 5 > waited)
-        unexplained += int'(gap - 5) - waited;
+      place += 5;
     end
-    return lost;
+    return missed;
+  endfunction
+
+  function automatic int late_reads(int lane, longint first, longint last);
+    int count;
+    count = 0;
+    for (int i = 0; i < issue_times[lane].size(); i++)
+      if (issue_times[lane][i] >= first && issue_times[lane][i] < last && issue_late(lane, issue_times[lane][i]))
+        count++;
+    return count;
+  endfunction
+
+  // Lane n's places come 2n cycles after lane 0's, modulo five
+  function automatic void check_phases(string shape, longint first, longint last);
+    for (int lane = 0; lane < int'(lanes); lane++)
+      read_phase[lane] = (lane_phase(lane, first, last) + int'(fault == "read_phase" && lane == int'(lanes) - 1)) % 5;
+    for (int lane = 1; lane < int'(lanes); lane++)
+      if ((read_phase[lane] - read_phase[0] + 5) % 5 != (2 * lane) % 5)
+        fail("read issue", $sformatf("%s: lane %0d reads at phase %0d and lane 0 at phase %0d, %0d cycles apart modulo five where %0d are due",
+             shape, lane, read_phase[lane], read_phase[0], (read_phase[lane] - read_phase[0] + 5) % 5, (2 * lane) % 5));
   endfunction
 
   // most entries of a sorted list in any window of length cycles
@@ -2823,7 +2853,65 @@ module occlusion_pme_tb;
       source.lane_latencies[lane].delete();
   endfunction
 
-  // Reads answered within 72 cycles of their AR handshake in five shapes,
+  // Two lanes started in one phase of five, and a third with the flood's
+  // burst. The second page is pushed so that, at the first page's start
+  // latency, its first read comes one cycle after one of the first lane's.
+  // Release 2.3 then kept both lanes' decisions in one phase for good, and
+  // the second lane's read waited a cycle at src_ar every time. A read
+  // starting in exactly the first lane's cycle moved that lane away instead.
+  task automatic phase_pair_start(ref pme_descriptor group[$], output int pair[2], output int burst_lane);
+    pme_descriptor descriptor;
+    longint pushed;
+    longint lead;
+    longint first_read;
+    burst_lane = -1;
+    if (lanes < 3) begin
+      fail("read shape", "phase: the case needs three lanes");
+      return;
+    end
+
+    // the pair
+    for (int turn = 0; turn < 2; turn++) begin
+      if (turn == 1)
+        while ((cycle + lead - first_read) % 5 != 1)
+          cycles(1);
+      pushed = cycle;
+      descriptor = push_fresh();
+      group.push_back(descriptor);
+      wait_started(descriptor, 2000);
+      pair[turn] = descriptor.lane;
+      if (pair[turn] < 0) begin
+        fail("read shape", $sformatf("phase: %s never read", descriptor.name()));
+        return;
+      end
+      if (turn == 0) begin
+        first_read = issue_times[pair[0]][0];
+        lead = first_read - pushed;
+      end
+    end
+    if (pair[1] == pair[0]) begin
+      fail("read shape", $sformatf("phase: both pages of the pair went to lane %0d", pair[0]));
+      return;
+    end
+
+    // the burst
+    descriptor = push_fresh();
+    group.push_back(descriptor);
+    wait_started(descriptor, 2000);
+    burst_lane = descriptor.lane;
+    if (burst_lane < 0 || burst_lane == pair[0] || burst_lane == pair[1]) begin
+      fail("read shape", $sformatf("phase: the third page went to lane %0d", burst_lane));
+      burst_lane = -1;
+      return;
+    end
+    source.lane_latencies[burst_lane].delete();
+    for (int turn = 0; turn < 6; turn++)
+      source.lane_latencies[burst_lane].push_back(72 - 5 * turn);
+    source.latency_turn[burst_lane] = 0;
+  endtask
+
+
+  // Reads answered within 72 cycles of their AR handshake in six shapes,
   // with no host writes, each with its own rule in the source:
   //   spaced  ready 1 to 60 cycles after the handshake and offered oldest
   //           first, but never more than three beats of a lane in 12 cycles
@@ -2835,21 +2923,25 @@ module occlusion_pme_tb;
   //           more beats of a lane can come in 12 cycles
   //   flood   the last lane's reads at 72, 67, 62, 57, 52 and 47 cycles in
   //           turn, six of its beats due at once every 30, the others' at 70 to 72
+  //   phase   the flood's burst on one lane and every other read at 72
+  //           cycles, with two of the other lanes started in one phase
   // A beat may come later than 72 cycles only while the port holds another.
   //
   // The rate is judged at the AR port. The steady span runs from 100 cycles
   // after the last lane's first AR handshake until the last descriptor
-  // starts or a lane runs out of lines. In every window of 1,000 cycles
-  // inside it a lane must have 200 handshakes, or 199 when one of them came
-  // right after another lane's, because that read may have waited a cycle
-  // for the port. A handshake more than five cycles after the lane's
-  // previous one is a lost issue cycle unless the port carried another
-  // lane's in the cycle before, and there must be none. R beats and copy
-  // writes are judged as in read_rate, less one for every five cycles of
-  // spread in the read latency, since the beats move with it.
+  // starts or a lane runs out of lines. We take each lane's phase as the
+  // commonest one of its handshakes in the span, and lane n's must be 2n
+  // cycles after lane 0's, modulo five. A handshake out of its lane's phase
+  // is a late read, and a place with no handshake before the next place is
+  // a missed read, of which there must be none. In every window of 1,000
+  // cycles inside the span a lane must have 200 handshakes, or 199 when one
+  // of its reads left late, either in the window or for a place in it. R
+  // beats and copy writes are judged as in read_rate, less one for every
+  // five cycles of spread in the read latency, since the beats move with it.
   task automatic run_read_shape(string shape);
     pme_descriptor group[$];
-    int last_lane;
+    int pair[2];
+    int burst_lane;
     int lowest;
     int together;
     int fastest;
@@ -2867,7 +2959,7 @@ module occlusion_pme_tb;
     drain(30000);
     light_traffic();
     window = 1000;
-    last_lane = int'(lanes) - 1;
+    burst_lane = int'(lanes) - 1;
     source.clear_offers();
     source.oldest_first = 1'b1;
     source.latency_bound = 72;
@@ -2889,10 +2981,10 @@ module occlusion_pme_tb;
       "burst": begin
         source.latency_min = 69;
         source.latency_max = 71;
-        source.lane_latencies[last_lane].push_back(72);
-        source.lane_latencies[last_lane].push_back(fault == "burst_flat" ? 72 : 68);
-        source.lane_latencies[last_lane].push_back(fault == "burst_flat" ? 72 : 64);
-        source.lane_latencies[last_lane].push_back(fault == "burst_flat" ? 72 : 60);
+        source.lane_latencies[burst_lane].push_back(72);
+        source.lane_latencies[burst_lane].push_back(fault == "burst_flat" ? 72 : 68);
+        source.lane_latencies[burst_lane].push_back(fault == "burst_flat" ? 72 : 64);
+        source.lane_latencies[burst_lane].push_back(fault == "burst_flat" ? 72 : 60);
         lowest = 60;
         together = 4;
       end
@@ -2905,7 +2997,13 @@ module occlusion_pme_tb;
         source.latency_min = 69;
         source.latency_max = 71;
         for (int turn = 0; turn < 6; turn++)
-          source.lane_latencies[last_lane].push_back(fault == "flood_flat" ? 72 : 72 - 5 * turn);
+          source.lane_latencies[burst_lane].push_back(fault == "flood_flat" ? 72 : 72 - 5 * turn);
+        lowest = 48;
+        together = 6;
+      end
+      "phase": begin
+        for (int lane = 0; lane < int'(lanes); lane++)
+          source.lane_latencies[lane].push_back(72);
         lowest = 48;
         together = 6;
       end
@@ -2924,11 +3022,12 @@ module occlusion_pme_tb;
       model.copy_times[lane].delete();
       issue_times[lane].delete();
     end
-    issue_lane.delete();
     model.keep_times = 1'b1;
     keep_issues = 1'b1;
     source.keep_offers = 1'b1;
-    for (int i = 0; i < 16 * int'(lanes); i++)
+    if (shape == "phase")
+      phase_pair_start(group, pair, burst_lane);
+    for (int i = group.size(); i < 16 * int'(lanes); i++)
       group.push_back(push_fresh());
 
     // the last lane's first AR handshake
@@ -2987,36 +3086,57 @@ module occlusion_pme_tb;
       end
     need = int'(window / 5) - 1 - (slowest - fastest + 4) / 5;
 
+    // one read taken out of the record breaks the schedule with no late read, so the windows must fall short
+    if (fault == "read_dropped")
+      for (int i = 0; i < issue_times[0].size(); i++)
+        if (issue_times[0][i] >= start + 500) begin
+          issue_times[0].delete(i);
+          break;
+        end
+    check_phases(shape, start, stop);
     for (int lane = 0; lane < int'(lanes); lane++) begin
       int fewest;
       int short_windows;
       int short_count;
-      int lost;
-      int unexplained;
+      int missed;
+      int late;
       int fewest_reads;
       int fewest_copies;
       longint at;
       longint short_at;
-      longint first_lost;
-      longint longest_gap;
+      longint first_missed;
       longint reads_at;
       longint copies_at;
       issue_windows(lane, start, stop, window, fewest, at, short_windows, short_at, short_count);
-      lost = lost_issues(lane, start, stop, first_lost, longest_gap, unexplained);
+      missed = missed_reads(lane, start, stop, first_missed);
+      late = late_reads(lane, start, stop);
       fewest_in_window(model.read_times[lane], start, stop, window, fewest_reads, reads_at);
       fewest_in_window(model.copy_times[lane], start, stop, window, fewest_copies, copies_at);
-      $display("read %s: lane %0d, cycles %0d to %0d: %0d reads, fewest %0d in a window of %0d cycles (from cycle %0d), %0d lost issue cycles (longest gap %0d, %0d cycles of gaps not explained by other lanes' handshakes), fewest %0d R beats (from cycle %0d) and %0d copy writes (from cycle %0d), %0d due",
-               shape, lane, start, stop - 1, count_between(issue_times[lane], start, stop), fewest, window, at,
-               lost, longest_gap, unexplained, fewest_reads, reads_at, fewest_copies, copies_at, need);
+      $display("read %s: lane %0d, cycles %0d to %0d: %0d reads at phase %0d, %0d late, %0d missed, fewest %0d in a window of %0d cycles (from cycle %0d), fewest %0d R beats (from cycle %0d) and %0d copy writes (from cycle %0d), %0d due",
+               shape, lane, start, stop - 1, count_between(issue_times[lane], start, stop), read_phase[lane], late,
+               missed, fewest, window, at, fewest_reads, reads_at, fewest_copies, copies_at, need);
       if (short_windows > 0)
         fail("read issue", $sformatf("%s: lane %0d had %0d AR handshakes in the %0d cycles from cycle %0d, and %0d windows fell short of one read for every five cycles",
              shape, lane, short_count, window, short_at, short_windows));
-      if (lost > 0)
-        fail("read issue", $sformatf("%s: lane %0d lost %0d issue cycles, the first at its AR handshake in cycle %0d",
-             shape, lane, lost, first_lost));
+      if (missed > 0)
+        fail("read issue", $sformatf("%s: lane %0d missed %0d reads, the first in its place at cycle %0d",
+             shape, lane, missed, first_missed));
       if (fewest_reads < need || fewest_copies < need)
         fail("read rate", $sformatf("%s: lane %0d got %0d R beats in the %0d cycles from cycle %0d and wrote %0d copies in those from cycle %0d, %0d due",
              shape, lane, fewest_reads, window, reads_at, fewest_copies, copies_at, need));
+    end
+
+    // the pair at the port
+    if (shape == "phase" && burst_lane >= 0) begin
+      int close;
+      close = 0;
+      for (int i = 0; i < issue_times[pair[1]].size(); i++)
+        for (int j = 0; j < issue_times[pair[0]].size(); j++)
+          if (issue_times[pair[1]][i] - issue_times[pair[0]][j] <= 1 && issue_times[pair[0]][j] - issue_times[pair[1]][i] <= 1)
+            close++;
+      $display("read phase: lanes %0d and %0d, pages taken %0d cycles apart, first reads in cycles %0d and %0d, %0d of %0d reads of lane %0d within a cycle of one of lane %0d, burst on lane %0d",
+               pair[0], pair[1], group[1].taken - group[0].taken, issue_times[pair[0]][0], issue_times[pair[1]][0],
+               close, issue_times[pair[1]].size(), pair[1], pair[0], burst_lane);
     end
 
     // the input as the source offered it
@@ -3027,7 +3147,7 @@ module occlusion_pme_tb;
       int count;
       longint at;
       count = most_within(source.offer_times[lane], 12, at);
-      if (count > most || (together > 0 && lane == last_lane)) begin
+      if (count > most || (together > 0 && lane == burst_lane)) begin
         most = count;
         most_lane = lane;
         most_at = at;
@@ -3040,7 +3160,7 @@ module occlusion_pme_tb;
       fail("read shape", $sformatf("%s: a beat offered %0d cycles after its AR handshake, %0d set", shape,
            source.fastest_offer, lowest));
     if (most < together)
-      fail("read shape", $sformatf("%s: lane %0d never had %0d beats offered in 12 cycles", shape, last_lane,
+      fail("read shape", $sformatf("%s: lane %0d never had %0d beats offered in 12 cycles", shape, burst_lane,
            together));
     end_read_shape();
   endtask
@@ -3185,6 +3305,7 @@ module occlusion_pme_tb;
       "read_rate_burst": run_read_shape("burst");
       "read_rate_wide": run_read_shape("wide");
       "read_rate_flood": run_read_shape("flood");
+      "read_rate_phase": run_read_shape("phase");
       "reset_apb_enable": run_reset_apb_enable();
       default: fail("bench", {"unknown test ", test});
     endcase
