@@ -253,13 +253,14 @@ READ_RATE_LANES ?= 2 4
 # $(1): test, $(2): lane counts, $(3): seeds, $(4): the folder of the logs,
 # $(5): periods in ns, LANE_RUNS_PERIOD_NS alone when empty (the log names
 # then carry no period). LANE_RUNS_ARGS adds plusargs to every run, for
-# example +fault=NAME.
+# example +fault=NAME, and LANE_RUNS_RTL names another copy of the RTL.
 LANE_RUNS_ARGS ?=
+LANE_RUNS_RTL ?= rtl
 define lane_runs
 	@mkdir -p $(4)
 	@failed=0; \
 	for lanes in $(2); do \
-	  copy=$(4)/lanes$$lanes; rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
+	  copy=$(4)/lanes$$lanes; rm -rf $$copy; mkdir -p $$copy; cp -r $(LANE_RUNS_RTL) $$copy/rtl; \
 	  sed -i "s/^  parameter int LANES = 3,$$/  parameter int LANES = $$lanes,/" $$copy/rtl/occlusion_pme.sv; \
 	  grep -q "^  parameter int LANES = $$lanes,$$" $$copy/rtl/occlusion_pme.sv || { echo "$(1): LANES not set in $$copy"; exit 1; }; \
 	  sed "s|^rtl/|$$copy/rtl/|" $(BENCH_FILES) > $$copy/bench.f; \
@@ -267,7 +268,7 @@ define lane_runs
 	    log=$(4)/$(1).lanes$$lanes.seed$$seed$(if $(5),.period$$period).log; \
 	    poppy sim -f $$copy/bench.f -v $(BENCH_CELLS) --top occlusion_pme_tb --seed $$seed --threads $(THREADS) \
 	      --cache $$copy/cache +test=$(1) +period_ns=$$period $(LANE_RUNS_ARGS) > $$log 2>&1; status=$$?; \
-	    grep -E '^(ERROR|storm: lane|read rate: lane|read (spaced|random|burst|wide|flood): )' $$log | cut -c 1-220; \
+	    grep -E '^(ERROR|storm: lane|read rate: lane|read (spaced|random|burst|wide|flood|phase): )' $$log | cut -c 1-220; \
 	    if [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
 	      echo "$(1), $$lanes lanes, seed $$seed, $$period ns: pass"; \
 	    else \
@@ -321,3 +322,29 @@ FLOOD_SHAPE_LANES ?= 2 3 4
 
 bench-read-flood:
 	$(call lane_runs,read_rate_flood,$(FLOOD_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/read_rate_flood,$(READ_SHAPE_PERIODS_NS))
+
+# read_rate_phase at three and four lanes for seeds 1 to 4 at both periods
+PHASE_SHAPE_LANES ?= 3 4
+
+.PHONY: bench-read-phase bench-read-phase-case
+
+bench-read-phase:
+	$(call lane_runs,read_rate_phase,$(PHASE_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/read_rate_phase,$(READ_SHAPE_PERIODS_NS))
+
+# The failing case: release 2.3's RTL, whose lanes keep the phase they
+# start in. Every run must end in BENCH FAIL on the read schedule.
+PHASE_CASE_DIR ?= $(BUILD)/read_rate_phase_release_2_3
+
+bench-read-phase-case:
+	rm -rf $(PHASE_CASE_DIR)
+	mkdir -p $(PHASE_CASE_DIR)
+	git archive 211764b rtl | tar -x -C $(PHASE_CASE_DIR)
+	-@$(MAKE) --no-print-directory bench-read-phase LANE_RUNS_RTL=$(PHASE_CASE_DIR)/rtl LANE_RUNS_DIR=$(PHASE_CASE_DIR)/runs \
+	  > $(PHASE_CASE_DIR)/runs.txt 2>&1
+	@grep -h '^ERROR read issue' $(PHASE_CASE_DIR)/runs/read_rate_phase/*.log | sort | uniq | head -n 6
+	@runs=$$(ls $(PHASE_CASE_DIR)/runs/read_rate_phase/*.log | wc -l); \
+	failed=$$(grep -l -x 'BENCH FAIL' $(PHASE_CASE_DIR)/runs/read_rate_phase/*.log | wc -l); \
+	scheduled=$$(grep -l '^ERROR read issue' $(PHASE_CASE_DIR)/runs/read_rate_phase/*.log | wc -l); \
+	if [ $$runs -eq 0 ] || [ $$failed -ne $$runs ] || [ $$scheduled -ne $$runs ]; then \
+	  echo "$@: $$failed of $$runs runs failed, $$scheduled on the read schedule" >&2; exit 1; fi; \
+	echo "$@: failed as expected on release 2.3 ($$runs of $$runs runs)"
