@@ -2911,7 +2911,7 @@ module occlusion_pme_tb;
   endtask
 
 
-  // Reads answered within 72 cycles of their AR handshake in six shapes,
+  // Reads answered within 72 cycles of their AR handshake in seven shapes,
   // with no host writes, each with its own rule in the source:
   //   spaced  ready 1 to 60 cycles after the handshake and offered oldest
   //           first, but never more than three beats of a lane in 12 cycles
@@ -2925,6 +2925,8 @@ module occlusion_pme_tb;
   //           turn, six of its beats due at once every 30, the others' at 70 to 72
   //   phase   the flood's burst on one lane and every other read at 72
   //           cycles, with two of the other lanes started in one phase
+  //   held    every read at 72 cycles, and host writes to lane 1 in every
+  //           cycle for six cycles 1,000 cycles into the span
   // A beat may come later than 72 cycles only while the port holds another.
   //
   // The rate is judged at the AR port. The steady span runs from 100 cycles
@@ -2940,6 +2942,8 @@ module occlusion_pme_tb;
   // five cycles of spread in the read latency, since the beats move with it.
   task automatic run_read_shape(string shape);
     pme_descriptor group[$];
+    int held_cycles;
+    longint held_last;
     int pair[2];
     int burst_lane;
     int lowest;
@@ -2964,6 +2968,9 @@ module occlusion_pme_tb;
     source.oldest_first = 1'b1;
     source.latency_bound = 72;
     together = 0;
+    if (!$value$plusargs("held_cycles=%d", held_cycles))
+      held_cycles = 6;
+    held_last = -1;
 
     // a beat is offered in the cycle after it is due
     case (shape)
@@ -3006,6 +3013,11 @@ module occlusion_pme_tb;
           source.lane_latencies[lane].push_back(72);
         lowest = 48;
         together = 6;
+      end
+      "held": begin
+        for (int lane = 0; lane < int'(lanes); lane++)
+          source.lane_latencies[lane].push_back(72);
+        lowest = 72;
       end
       default: begin
         fail("read shape", {"unknown shape ", shape});
@@ -3058,6 +3070,12 @@ module occlusion_pme_tb;
       // src_arready low for ten cycles breaks the input, so the lanes must be seen to lose issue cycles
       if (fault == "ar_pause")
         source.ready_percent = cycle >= start + 500 && cycle < start + 510 ? 0 : 100;
+      if (shape == "held") begin
+        host.target_lane = 1;
+        host.rate_percent = cycle >= start + 1000 && cycle < start + 1000 + held_cycles ? 100 : 0;
+        if (host.rate_percent > 0)
+          held_last = cycle;
+      end
       cycles(1);
       if (not_started() == 0 && model.planned.size() == 0)
         dry = 1'b1;
@@ -3066,6 +3084,8 @@ module occlusion_pme_tb;
           dry = 1'b1;
     end
     stop = cycle;
+    host.rate_percent = 0;
+    host.target_lane = -1;
     if (stop - start < 2 * window)
       fail("read issue", $sformatf("%s: steady span of %0d cycles, too short to judge", shape, stop - start));
     model.keep_times = 1'b0;
@@ -3124,6 +3144,22 @@ module occlusion_pme_tb;
       if (fewest_reads < need || fewest_copies < need)
         fail("read rate", $sformatf("%s: lane %0d got %0d R beats in the %0d cycles from cycle %0d and wrote %0d copies in those from cycle %0d, %0d due",
              shape, lane, fewest_reads, window, reads_at, fewest_copies, copies_at, need));
+    end
+
+    // lane 1 back in its phase from before the host writes within five places of the last one
+    if (shape == "held") begin
+      int earlier_phase;
+      int moved;
+      earlier_phase = lane_phase(1, start, start + 1000);
+      moved = 0;
+      for (int i = 0; i < issue_times[1].size(); i++)
+        if (issue_times[1][i] >= held_last + 25 && issue_times[1][i] < stop && issue_times[1][i] % 5 != earlier_phase)
+          moved++;
+      $display("read held: host writes to lane 1 offered until cycle %0d, %0d reads of lane 1 out of its earlier phase %0d from 25 cycles later",
+               held_last, moved, earlier_phase);
+      if (held_last < 0 || moved > 0)
+        fail("read issue", $sformatf("held: lane 1 had %0d reads out of its phase %0d from cycle %0d, 25 cycles after the last host write",
+             moved, earlier_phase, held_last + 25));
     end
 
     // the pair at the port
@@ -3306,6 +3342,7 @@ module occlusion_pme_tb;
       "read_rate_wide": run_read_shape("wide");
       "read_rate_flood": run_read_shape("flood");
       "read_rate_phase": run_read_shape("phase");
+      "read_rate_held": run_read_shape("held");
       "reset_apb_enable": run_reset_apb_enable();
       default: fail("bench", {"unknown test ", test});
     endcase
