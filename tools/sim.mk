@@ -268,7 +268,7 @@ define lane_runs
 	    log=$(4)/$(1).lanes$$lanes.seed$$seed$(if $(5),.period$$period).log; \
 	    poppy sim -f $$copy/bench.f -v $(BENCH_CELLS) --top occlusion_pme_tb --seed $$seed --threads $(THREADS) \
 	      --cache $$copy/cache +test=$(1) +period_ns=$$period $(LANE_RUNS_ARGS) > $$log 2>&1; status=$$?; \
-	    grep -E '^(ERROR|storm: lane|read rate: lane|read (spaced|random|burst|wide|flood|phase): )' $$log | cut -c 1-220; \
+	    grep -E '^(ERROR|storm: lane|read rate: lane|read (spaced|random|burst|wide|flood|phase|held): )' $$log | cut -c 1-220; \
 	    if [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
 	      echo "$(1), $$lanes lanes, seed $$seed, $$period ns: pass"; \
 	    else \
@@ -348,3 +348,10 @@ bench-read-phase-case:
 	if [ $$runs -eq 0 ] || [ $$failed -ne $$runs ] || [ $$scheduled -ne $$runs ]; then \
 	  echo "$@: $$failed of $$runs runs failed, $$scheduled on the read schedule" >&2; exit 1; fi; \
 	echo "$@: failed as expected on release 2.3 ($$runs of $$runs runs)"
+
+# read_rate_held at three and four lanes for seeds 1 to 4 at both periods.
+# It is run by hand, outside CI and make signoff.
+.PHONY: bench-read-held
+
+bench-read-held:
+	$(call lane_runs,read_rate_held,$(PHASE_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/read_rate_held,$(READ_SHAPE_PERIODS_NS))
