@@ -307,19 +307,33 @@ allows.
 Throughput
 ----------
 
-Each lane issues at most one source read every five cycles, counted where
-the lane issues them. At ``src_ar``, reads that waited for the port may
-leave closer together. A lane sustains that rate while ``src_arready``,
-``dst_awready`` and ``dst_wready`` are high and the source memory has the
-beat of every read ready within 72 cycles of its AR handshake and offers
-ready beats on ``src_r`` oldest first, one a cycle, as long as no beat
-waits for ``src_rready`` longer than the lock table covers. The lock
-table covers 76 cycles from a read's AR handshake to its R handshake,
-less one for each cycle that the read waited at ``src_ar`` behind other
-lanes' reads decided in the same cycle (at most one at two lanes, two at
-three and three at four). A beat that was ready within 72 cycles can so
-wait four cycles for ``src_rready``, less its read's wait at ``src_ar``,
-and a longer wait costs its lane one issue cycle. A lane holds up to
+Each lane reads on a schedule of one source read every five cycles, and
+the lanes' schedules are fixed against each other. At ``src_ar`` the places
+of lane n come 2n cycles after those of lane 0, modulo five (lanes 0 to 3
+take phases 0, 2, 4 and 1). A read that leaves its lane on time is offered
+in its place, because the read front end serves it ahead of any read that
+is late. A read leaves its lane late when host writes to the lane hold it
+back, when it waits for a free lock entry, or when the lane let a place
+pass with nothing to read and sends its next read at once (the start
+latency above counts on this). A late read is offered in the first cycle
+that no other lane's read in its place takes, so it never delays another
+lane. A lane's reads leave it at least three cycles apart, so a late read
+can make the next one or two late as well. A lane misses a place, and
+issues one read fewer, only when a read leaves it five or more cycles
+after its place, or seven or more after a wait for its lock entry. Any
+1,000 cycles of ``src_ar`` hold 200 reads of a lane whose reads in and
+around them were all in their places. Each late read whose place and
+handshake fall on opposite sides of an edge of the window moves the count
+by one, and each missed place takes one off.
+
+A lane keeps the full rate while ``src_arready``, ``dst_awready`` and
+``dst_wready`` are high and the source memory has the beat of every read
+ready within 72 cycles of its AR handshake and offers ready beats on
+``src_r`` oldest first, one a cycle. The lock table covers 76 cycles from
+the AR handshake of a read in its place to its R handshake, and as many
+cycles less for a read that was late. A beat that waits longer for
+``src_rready`` makes the lane's read 16 places later wait that much longer
+for its lock entry, so an excess of up to six cycles costs no read. A lane holds up to
 four beats that wait for their copy writes, three in its R buffer and one
 beside the R port. Each is free again 8 cycles after the beat's R
 handshake while its copy write goes ahead at once (9 cycles in lanes 2 and

@@ -136,6 +136,8 @@ Scheduler and lane (slot control). Every pulse is one cycle long.
 ``slot_rd_err[7:0]``       lane    Level: sticky read error.
 ``slot_wr_err[7:0]``       lane    Level: sticky write error.
 ``lane_busy``              lane    Level: any slot loaded or anything in flight.
+``issue_tick``             sched   Pulse every five cycles, the lane's phase of
+                                   the issue ring. Registered on arrival.
 =========================  ======  ==============================================
 
 The scheduler turns a lane's gate on at least two cycles before it sends
@@ -263,7 +265,18 @@ H6     The bank is readable by any later merge, three cycles inside the
 
 Copy path of a lane. The walker takes the next READY line of a started slot
 once every five cycles, round robin over slots, sets it to COPYING with its
-lock bit through the line-update stage and then issues the read. From the
+lock bit through the line-update stage and then issues the read. The five
+cycles are a schedule rather than a spacing. The scheduler keeps a
+one-hot ring of five registers and sends each lane one of its bits (lane n
+takes bit 2n modulo five), which the lane registers on arrival. Each tick
+leaves one grant due until the next tick, and the walker asks for M0 while
+a grant is due, no decision is in flight and its AR register is free. A
+read held back by host hits or by the lock table so leaves late but does
+not move the lane's later reads, and the lanes' reads never meet at the AR
+arbiter while they keep their places. A tick that finds the last one's
+grant still due drops it, and the lane issues one read fewer. Grants are
+at least three cycles apart, two for the decision and one for the AR
+register. From the
 cycle ``a`` in which the R beat reaches the lane:
 
 =====  ===================================================================
@@ -288,8 +301,7 @@ A merge goes ahead of the walker only while the lane's R buffer is full
 and a host hit has already taken a cycle from it, because the lane's next
 beats then wait at the R port until a merge frees an entry. Without host
 hits a merge waits at most one cycle behind the walker, and the walker
-keeps its five-cycle spacing. A merge that went ahead of the walker cost
-it its cycle for good, since the walker spaces its issues from its grant.
+keeps its schedule.
 
 Starvation holes. A walker, merge or merge-back request counts the cycles
 that it loses to host hits, and keeps the count while another request of
@@ -372,15 +384,24 @@ take 4 cycles, because a decided read that finds every entry in use takes
 the next one in the cycle of its release, in every lane. Full rate then
 holds up to 76 cycles from a read's AR handshake to its R handshake, and
 the 72 cycles of the specification (68.6 ns at 1.05 GHz, 62.6 ns at
-1.15 GHz) leave four cycles for a beat to wait at the R port. The entry is
-held from the decision, so a read that waits at the AR arbiter behind
-other lanes' reads decided in the same cycle loses that wait from the
-four. Lanes whose walkers share a five-cycle phase keep sharing it, and
-then every read but the first of each such cycle waits one to three
-cycles. At four lanes, with every lane in one phase, the last read waits
-three cycles for the AR port and holds its entry 79 cycles at 72 cycles
-of latency, which leaves it one cycle of wait at the R port
-(``read_rate`` at four lanes).
+1.15 GHz) leave four cycles for a beat to wait at the R port. The lanes
+read on separate phases of the ring, so a read that keeps its place never
+waits at the AR arbiter and keeps all four.
+
+A beat that takes longer holds back the read 16 places later. With the
+grant at ``g`` and its tick a cycle earlier, that read is decided in
+``g+2`` and waits ``x`` cycles for the entry. The lane's next read can be
+granted from ``g+3+x``, and its grant is due from ``g+5`` to ``g+9``, so
+it keeps its place for ``x`` up to two and is late by ``x-2`` beyond, and
+the one after it by ``x-4``. The lane loses a read only when ``x`` reaches
+seven. The read that waited has its AR handshake ``x`` cycles late, and
+its own entry covers as many cycles less on its next round trip, so an
+excess is worked off by four cycles a round trip while later beats come
+within 72 cycles. In the shared-phase case of release 2.3, two lanes
+started in one phase stayed in it, because a walker spaced its reads from
+its last grant. The second lane's reads then waited a cycle at the AR
+arbiter every time, so its beats had three cycles and not four, and any
+hold moved a lane's phase for good (design review row N1).
 
 A lane's R buffer frees an entry 8 cycles after its beat's R handshake (9
 in lanes 2 and 3 at four lanes). A fourth beat of one lane within that time
@@ -397,9 +418,8 @@ cycles in a row, and beats offered 45 to 72 cycles after their AR
 handshakes (``read_rate_wide``, seeds 1 to 40 at both clocks) for at most
 four at two and three lanes and five at four lanes, and no lane lost an
 issue cycle in any of them (run r115). A beat offered at 72 cycles at the
-end of such a stretch, longer than four cycles less its read's wait at the
-AR port, would cost its lane one issue cycle, so at every lane count the
-margin rests on those runs and not on a bound. Beyond 76 cycles the rate
+end of a stretch longer than four cycles makes one read leave late, and
+the lane loses a read only past ten. Beyond 76 cycles the rate
 falls in proportion (the ``latency`` run shows it at 120 cycles). The throughput goal is stated in cycles, so the speed
 grade keeps it while the memory answers within 62.6 ns.
 
