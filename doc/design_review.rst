@@ -1040,19 +1040,20 @@ unchanged.
        cycles and waits four cycles for ``src_rready``, and the entry comes
        free in d+81, one cycle after lane 1's next decision.
      - moderate
-     - The specification gives the reach less the read's wait at
-       ``src_ar`` (up to one, two or three cycles at two, three and four
-       lanes), and that a longer wait costs one issue cycle. No change of
-       the RTL recovers it within 16 entries. The plan says that the margin
-       rests on runs at every lane count, and the README lists it.
-     - no directed test; the read shapes keep the rate (run r115)
+     - Fixed by the read schedule (rows P1 to P8 below). Each lane reads
+       on its own phase of a common five-cycle ring and the AR arbiter
+       serves the phase's owner first, so a read in its place never waits
+       at ``src_ar``, and a hold no longer moves a lane's phase for good.
+     - ``make bench-read-phase`` and its failing case on release 2.3
+       (run r119)
    * - N2
      - The plan still said that at four lanes the last of four reads
        decided in one cycle holds its entry 81 cycles and shifts its phase.
        With the new release it holds it 79 cycles and loses nothing.
      - minor
-     - The plan gives 79 cycles and the one cycle of wait that is left.
-     - ``make bench-read-rate`` at four lanes (run r115, CI)
+     - The plan gave 79 cycles and the one cycle of wait that was left.
+       The read schedule then removed the shared phase (row N1).
+     - ``make bench-read-rate`` at four lanes (runs r115 and r119, CI)
    * - N3
      - The plan gave no setup figure for the release wires, which run from
        the west edge to lane 2's lock table and AR register through the
@@ -1063,3 +1064,91 @@ unchanged.
        lane 2's credit wire to its release register. The plan's section
        Internal interfaces gives the figures.
      - runs r116 and r117 (own sessions on the routed layout)
+
+Review of the read schedule
+---------------------------
+
+The walker's five-cycle spacing from its last grant became a schedule. A
+ring of five registers in the scheduler gives each lane a tick on its own
+phase, each tick leaves one grant due until the next, and the AR arbiter
+serves the lane whose phase it is ahead of the round robin. The change was
+reviewed by a reviewer who saw only the requirements, the interface
+specification and the plan, and worked holds of one to eight cycles, lock
+waits, the first read after an idle lane, gated lanes, core reset, the
+host-storm bounds, the credit loop and every figure of the two documents.
+The first review saw the schedule without the arbiter's owner rule, and
+row P3 led to that rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A decided read that waits seven cycles for its lock entry. The
+       specification's rule for the next reads (late by ``x-2`` and
+       ``x-4``) gave reads that the design drops.
+     - moderate
+     - The specification says when a place is missed (a read leaving five
+       or more cycles late, or seven or more after a lock wait), and the
+       plan gives the reads dropped for longer waits.
+     - reasoning; no run makes a lock wait of seven
+   * - P2
+     - After a lock wait of six cycles a 1,000-cycle window holds 198 or
+       202 reads, where the specification allowed 199 to 200.
+     - moderate
+     - The specification counts a window from its places, each late read
+       whose place and handshake lie across an edge, and missed places,
+       and the bench checks that count.
+     - every read shape run (run r119)
+   * - P3
+     - Lane 1's read held two cycles by host hits meets lane 2's read at
+       the round-robin arbiter. Lane 2's read in its place then waits, and
+       lane 1's next read leaves two cycles after the late one.
+     - moderate
+     - The arbiter keeps a copy of the ring six cycles behind and serves
+       the phase's owner first (commit d60f19d), so a late read never
+       delays another lane. The specification says a lane's late read can
+       make its own next reads late.
+     - ``make bench-read-held`` (run r119)
+   * - P4
+     - The three-cycle spacing of grants holds only if the AR register
+       counts as free in the cycle in which the front end takes it.
+     - moderate
+     - The plan gives the condition. The walker's assertions
+       ``one_decision`` and ``ar_register_free`` hold it in every run.
+     - every bench run
+   * - P5
+     - A read waiting for its lock entry must not stop copy merges, or a
+       lane with a full R buffer and its own beats at the R port never
+       frees an entry.
+     - moderate
+     - The plan says where the read waits (in the walker, beside the AR
+       register) and that M0 goes on serving merges meanwhile.
+     - the ``latency`` run (120 cycles, the lock table full throughout);
+       no run fills the R buffer at the same time
+   * - P6
+     - If a dropped grant restarted the walker's count of cycles lost to
+       host hits, its read would wait 12 cycles against the bound of 9.
+     - minor
+     - The request stays up across the tick, so the count carries on. The
+       plan says so.
+     - ``make bench-storm`` (64 runs)
+   * - P7
+     - The cover of a read sent at once after an idle place, the ``past
+       ten`` figure and the park argument's 15 cycles held only for reads
+       in their places.
+     - minor
+     - The plan gives each for a read that left ``L`` cycles late.
+     - reasoning
+   * - P8
+     - The plan's evidence counted lost issue cycles, a measure of the old
+       walker.
+     - minor
+     - The read shapes were run again on the schedule with late and
+       missed reads counted.
+     - run r119

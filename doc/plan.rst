@@ -269,14 +269,29 @@ lock bit through the line-update stage and then issues the read. The five
 cycles are a schedule rather than a spacing. The scheduler keeps a
 one-hot ring of five registers and sends each lane one of its bits (lane n
 takes bit 2n modulo five), which the lane registers on arrival. Each tick
-leaves one grant due until the next tick, and the walker asks for M0 while
-a grant is due, no decision is in flight and its AR register is free. A
-read held back by host hits or by the lock table so leaves late but does
-not move the lane's later reads, and the lanes' reads never meet at the AR
-arbiter while they keep their places. A tick that finds the last one's
-grant still due drops it, and the lane issues one read fewer. Grants are
-at least three cycles apart, two for the decision and one for the AR
-register. From the
+leaves one grant due until the next tick. The walker asks for M0 while a
+grant is due, no decision is in flight and its AR register is empty or
+taken by the read front end in that cycle, so grants are at least three
+cycles apart (grant, state read, decision). A tick that finds the last
+grant still due drops it, and the lane issues one read fewer. The
+request stays up across the tick, so its count of cycles lost to host hits
+carries on. A decided read that finds every lock entry in use waits in the
+walker beside the AR register, with its line already COPYING, and M0 goes
+on serving host hits, merges and merge-backs meanwhile, so the beats that
+free the entries keep moving.
+
+An on-time read reaches the AR arbiter six cycles after its ring bit
+(tick register, grant, two cycles to the decision, AR register, holding
+register). The arbiter keeps its own copy of the ring, six cycles behind,
+and serves the lane whose bit is set ahead of the round robin. So a read
+in its place never waits, and a late read (held back by host hits or the
+lock table, or the first read of a lane that had nothing to read) waits
+for a cycle that no other lane's on-time read takes. At four lanes phase 3
+is free in every five cycles, and a late read also goes in its own lane's
+next place, so it waits at most four cycles there. A lane's own late read
+can make its next read late as well, but never another lane's.
+
+From the
 cycle ``a`` in which the R beat reaches the lane:
 
 =====  ===================================================================
@@ -385,8 +400,11 @@ the next one in the cycle of its release, in every lane. Full rate then
 holds up to 76 cycles from a read's AR handshake to its R handshake, and
 the 72 cycles of the specification (68.6 ns at 1.05 GHz, 62.6 ns at
 1.15 GHz) leave four cycles for a beat to wait at the R port. The lanes
-read on separate phases of the ring, so a read that keeps its place never
-waits at the AR arbiter and keeps all four.
+read on separate phases of the ring and the arbiter serves the phase's
+owner first, so a read that keeps its place never waits at the AR arbiter
+and keeps all four. A late read has as many cycles less. The first read
+of a lane that let a place pass with nothing to read goes at once and
+takes the grant of that place, so it counts as 1 to 4 cycles late.
 
 A beat that takes longer holds back the read 16 places later. With the
 grant at ``g`` and its tick a cycle earlier, that read is decided in
@@ -394,10 +412,12 @@ grant at ``g`` and its tick a cycle earlier, that read is decided in
 granted from ``g+3+x``, and its grant is due from ``g+5`` to ``g+9``, so
 it keeps its place for ``x`` up to two and is late by ``x-2`` beyond, and
 the one after it by ``x-4``. The lane loses a read only when ``x`` reaches
-seven. The read that waited has its AR handshake ``x`` cycles late, and
-its own entry covers as many cycles less on its next round trip, so an
-excess is worked off by four cycles a round trip while later beats come
-within 72 cycles. In the shared-phase case of release 2.3, two lanes
+seven, and then drops a read for every five cycles, or part of five,
+beyond six. A read that was already ``L`` cycles late has ``L`` cycles
+less of all these. The read that waited has its AR handshake ``x`` cycles
+late, and its own entry covers as many cycles less on its next round trip,
+so an excess is worked off by four cycles a round trip while later beats
+come within 72 cycles. In the shared-phase case of release 2.3, two lanes
 started in one phase stayed in it, because a walker spaced its reads from
 its last grant. The second lane's reads then waited a cycle at the AR
 arbiter every time, so its beats had three cycles and not four, and any
@@ -407,7 +427,9 @@ A lane's R buffer frees an entry 8 cycles after its beat's R handshake (9
 in lanes 2 and 3 at four lanes). A fourth beat of one lane within that time
 waits in the park register while the other lanes' beats pass, and its own
 entry can afford the wait: it was issued at least 15 cycles after the
-first of the four, so it came back that much sooner. A fifth beat, or a
+first of the four, less the cycles by which the first one was late, and
+the first one's cover is shorter by as many, so the fourth came back that
+much sooner. A fifth beat, or a
 fourth beat of a second lane at the same time, makes ``src_rready`` low
 until the lane's oldest copy write takes its entry, and a beat of another
 lane offered at 72 cycles behind it then takes its entry past 80 cycles
@@ -419,7 +441,8 @@ handshakes (``read_rate_wide``, seeds 1 to 40 at both clocks) for at most
 four at two and three lanes and five at four lanes, and no lane lost an
 issue cycle in any of them (run r115). A beat offered at 72 cycles at the
 end of a stretch longer than four cycles makes one read leave late, and
-the lane loses a read only past ten. Beyond 76 cycles the rate
+the lane loses a read only past ten (past ``10 - L`` for a read that left
+``L`` cycles late). Beyond 76 cycles the rate
 falls in proportion (the ``latency`` run shows it at 120 cycles). The throughput goal is stated in cycles, so the speed
 grade keeps it while the memory answers within 62.6 ns.
 
