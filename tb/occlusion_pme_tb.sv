@@ -2731,77 +2731,130 @@ module occlusion_pme_tb;
     return when % 5 != longint'(read_phase[lane]);
   endfunction
 
-  // fewest AR handshakes of a lane in any window of length cycles from first
-  // to last, and the windows with fewer than one for every five cycles, less
-  // one where a read of the lane left late in the window or for a place in it
+  // The place of every late read of the lane, and the places left without
+  // a read. A read in its phase holds its place. A late read takes the
+  // latest free place at most 14 cycles before its handshake, because the
+  // front end serves later on-time reads of the lane ahead of it. Places
+  // are judged up to 15 cycles before last.
+  function automatic void place_reads(int lane, longint first, longint last, ref longint late_times[$],
+                                      ref longint late_places[$], ref longint missed[$]);
+    bit held[longint];
+    longint place;
+    late_times.delete();
+    late_places.delete();
+    missed.delete();
+    for (int i = 0; i < issue_times[lane].size(); i++)
+      if (!issue_late(lane, issue_times[lane][i]))
+        held[issue_times[lane][i]] = 1'b1;
+    for (int i = 0; i < issue_times[lane].size(); i++)
+      if (issue_late(lane, issue_times[lane][i])) begin
+        longint handshake;
+        handshake = issue_times[lane][i];
+        place = place_of(lane, handshake);
+        while (place >= handshake - 14 && held.exists(place))
+          place -= 5;
+        if (place < handshake - 14)
+          place = place_of(lane, handshake);
+        held[place] = 1'b1;
+        if (handshake >= first - 15 && handshake < last + 15) begin
+          late_times.push_back(handshake);
+          late_places.push_back(place);
+        end
+      end
+    place = place_of(lane, first + 4);
+    while (place + 15 <= last) begin
+      if (!held.exists(place))
+        missed.push_back(place);
+      place += 5;
+    end
+  endfunction
+
+  function automatic void missed_places(int lane, longint first, longint last, ref longint places[$]);
+    longint late_times[$];
+    longint late_places[$];
+    place_reads(lane, first, last, late_times, late_places, places);
+  endfunction
+
+  function automatic int missed_reads(int lane, longint first, longint last, output longint first_missed);
+    longint places[$];
+    missed_places(lane, first, last, places);
+    first_missed = places.size() > 0 ? places[0] : -1;
+    return places.size();
+  endfunction
+
+  // Every window of length cycles from first to last must hold one AR
+  // handshake for each of its places, less its missed places, less the late
+  // reads whose place is inside and handshake after it, plus those whose
+  // place is before it and handshake inside. No window ends in the last 15
+  // cycles, where a place may still see its late read.
   function automatic void issue_windows(int lane, longint first, longint last, longint length,
-                                        output int fewest, output longint at, output int short_windows,
-                                        output longint short_at, output int short_count);
+                                        output int fewest, output longint at, output int wrong_windows,
+                                        output longint wrong_at, output int wrong_count, output int wrong_due,
+                                        output int wrong_missed, output int wrong_in, output int wrong_out);
     longint times[$];
-    longint late[$];
+    longint late_times[$];
+    longint late_places[$];
+    longint missed[$];
     int low;
     int high;
+    int missed_low;
+    int missed_high;
     int late_low;
-    int late_high;
     times = issue_times[lane];
-    foreach (times[i])
-      if (issue_late(lane, times[i]))
-        late.push_back(times[i]);
+    place_reads(lane, first, last, late_times, late_places, missed);
     fewest = -1;
     at = first;
-    short_windows = 0;
-    short_at = -1;
-    short_count = 0;
+    wrong_windows = 0;
+    wrong_at = -1;
+    wrong_count = 0;
+    wrong_due = 0;
+    wrong_missed = 0;
+    wrong_in = 0;
+    wrong_out = 0;
     low = 0;
     high = 0;
+    missed_low = 0;
+    missed_high = 0;
     late_low = 0;
-    late_high = 0;
-    for (longint start = first; start + length <= last; start++) begin
-      int need;
+    for (longint start = first; start + length + 15 <= last; start++) begin
+      int due;
+      int come_in;
+      int go_out;
       while (high < times.size() && times[high] < start + length)
         high++;
       while (low < times.size() && times[low] < start)
         low++;
-      while (late_high < late.size() && place_of(lane, late[late_high]) < start + length)
-        late_high++;
-      while (late_low < late.size() && late[late_low] < start)
+      while (missed_high < missed.size() && missed[missed_high] < start + length)
+        missed_high++;
+      while (missed_low < missed.size() && missed[missed_low] < start)
+        missed_low++;
+      while (late_low < late_times.size() && late_times[late_low] < start)
         late_low++;
-      need = int'(length / 5) - int'(late_high > late_low);
+      come_in = 0;
+      go_out = 0;
+      for (int i = late_low; i < late_times.size() && late_times[i] < start + length + 15; i++) begin
+        if (late_places[i] < start)
+          come_in++;
+        if (late_times[i] >= start + length && late_places[i] < start + length)
+          go_out++;
+      end
+      due = int'(length / 5) - (missed_high - missed_low) - go_out + come_in;
       if (fewest < 0 || high - low < fewest) begin
         fewest = high - low;
         at = start;
       end
-      if (high - low < need) begin
-        if (short_windows == 0) begin
-          short_at = start;
-          short_count = high - low;
+      if (high - low != due) begin
+        if (wrong_windows == 0) begin
+          wrong_at = start;
+          wrong_count = high - low;
+          wrong_due = due;
+          wrong_missed = missed_high - missed_low;
+          wrong_in = come_in;
+          wrong_out = go_out;
         end
-        short_windows++;
+        wrong_windows++;
       end
     end
-  endfunction
-
-  // Places of the lane from first to last with no AR handshake before the
-  // next place. A late read counts for the place before it.
-  function automatic int missed_reads(int lane, longint first, longint last, output longint first_missed);
-    int missed;
-    int next;
-    longint place;
-    missed = 0;
-    first_missed = -1;
-    next = 0;
-    place = place_of(lane, first + 4);
-    while (place + 5 <= last) begin
-      while (next < issue_times[lane].size() && issue_times[lane][next] < place)
-        next++;
-      if (next >= issue_times[lane].size() || issue_times[lane][next] >= place + 5) begin
-        if (missed == 0)
-          first_missed = place;
-        missed++;
-      end
-      place += 5;
-    end
-    return missed;
   endfunction
 
   function automatic int late_reads(int lane, longint first, longint last);
@@ -2911,8 +2964,66 @@ module occlusion_pme_tb;
   endtask
 
 
-  // Reads answered within 72 cycles of their AR handshake in seven shapes,
-  // with no host writes, each with its own rule in the source:
+  // Host writes to lines of the lane whose reads are in flight, one a cycle.
+  // Every one takes the lane's state-table port ahead of its read issue.
+  function automatic bit held_writes(int lane, int count);
+    pme_descriptor pages[$];
+    foreach (model.active[i])
+      if (model.active[i].lane == lane && model.active[i].fence_offered < 0 &&
+          model.host_may_write(model.active[i].source) &&
+          (model.active[i].read_issued & ~model.active[i].read_returned) != '0)
+        pages.push_back(model.active[i]);
+    if (pages.size() == 0)
+      return 1'b0;
+    for (int i = 0; i < count; i++) begin
+      bit [63:0] open_lines;
+      int line;
+      open_lines = pages[i % pages.size()].read_issued & ~pages[i % pages.size()].read_returned;
+      line = pick(0, PAGE_LINES - 1);
+      while (!open_lines[line])
+        line = (line + 1) % PAGE_LINES;
+      host.push({pages[i % pages.size()].source, 6'(line), 6'd0}, random_line(), random_strobes());
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic longint first_late(int lane, longint first, longint last);
+    for (int i = 0; i < issue_times[lane].size(); i++)
+      if (issue_times[lane][i] >= first && issue_times[lane][i] < last && issue_late(lane, issue_times[lane][i]))
+        return issue_times[lane][i];
+    return -1;
+  endfunction
+
+  // Two pages for every lane and a third for every lane but the one that
+  // took the last of the first two rounds, so that lane runs dry a page
+  // before the others. Pages go to the lanes in turn while slots are free.
+  task automatic idle_lane_start(ref pme_descriptor group[$], output int idle_lane);
+    int pages[4];
+    idle_lane = -1;
+    foreach (pages[lane])
+      pages[lane] = 0;
+    for (int i = 0; i < 3 * int'(lanes) - 1; i++)
+      group.push_back(push_fresh());
+    foreach (group[i]) begin
+      wait_started(group[i], 2000);
+      if (group[i].lane < 0) begin
+        fail("read shape", $sformatf("idle: %s never read", group[i].name()));
+        return;
+      end
+      pages[group[i].lane]++;
+    end
+    idle_lane = group[2 * int'(lanes) - 1].lane;
+    for (int lane = 0; lane < int'(lanes); lane++)
+      if (lane != idle_lane && pages[lane] <= pages[idle_lane]) begin
+        fail("read shape", $sformatf("idle: lane %0d took %0d pages and lane %0d %0d, so no lane runs dry first",
+             lane, pages[lane], idle_lane, pages[idle_lane]));
+        idle_lane = -1;
+        return;
+      end
+  endtask
+
+  // Reads answered within 72 cycles of their AR handshake in eight shapes,
+  // with no host writes unless named, each with its own rule in the source:
   //   spaced  ready 1 to 60 cycles after the handshake and offered oldest
   //           first, but never more than three beats of a lane in 12 cycles
   //   random  offered 66 to 72 cycles after it (64 to 72 at four lanes),
@@ -2925,8 +3036,13 @@ module occlusion_pme_tb;
   //           turn, six of its beats due at once every 30, the others' at 70 to 72
   //   phase   the flood's burst on one lane and every other read at 72
   //           cycles, with two of the other lanes started in one phase
-  //   held    every read at 72 cycles, and host writes to lane 1 in every
-  //           cycle for six cycles 1,000 cycles into the span
+  //   held    every read at 72 cycles, and 30 stretches of host writes to
+  //           lane 1's lines in flight, one write a cycle, 80 cycles apart:
+  //           one to four writes at each of the five offsets to lane 1's
+  //           places, then six and eight writes at each offset
+  //   idle    every read at 72 cycles, and one lane left with nothing to
+  //           read for 40 to 60 cycles while the others copy, then given
+  //           a page
   // A beat may come later than 72 cycles only while the port holds another.
   //
   // The rate is judged at the AR port. The steady span runs from 100 cycles
@@ -2934,16 +3050,30 @@ module occlusion_pme_tb;
   // starts or a lane runs out of lines. We take each lane's phase as the
   // commonest one of its handshakes in the span, and lane n's must be 2n
   // cycles after lane 0's, modulo five. A handshake out of its lane's phase
-  // is a late read, and a place with no handshake before the next place is
-  // a missed read, of which there must be none. In every window of 1,000
-  // cycles inside the span a lane must have 200 handshakes, or 199 when one
-  // of its reads left late, either in the window or for a place in it. R
-  // beats and copy writes are judged as in read_rate, less one for every
-  // five cycles of spread in the read latency, since the beats move with it.
+  // is a late read and belongs to the lane's place before it. A place with
+  // no handshake before the next place is missed, and only held reads may
+  // miss one. Every window of 1,000 cycles inside the span must hold exactly
+  // 200 handshakes of a lane, less its missed places and the late reads
+  // whose place is in the window and handshake after it, plus those whose
+  // place is before the window and handshake in it. R beats and copy writes
+  // are judged as in read_rate, less one for every five cycles of spread in
+  // the read latency, since the beats move with it.
   task automatic run_read_shape(string shape);
     pme_descriptor group[$];
-    int held_cycles;
-    longint held_last;
+    pme_descriptor refill;
+    int episode_lengths[$];
+    int episode_offsets[$];
+    int episode_index[$];
+    int episode;
+    int held_lane;
+    int held_phase;
+    int idle_lane;
+    int idle_gap;
+    int pages_per_lane;
+    longint next_episode;
+    longint idle_from;
+    longint refill_at;
+    longint judge_from[4];
     int pair[2];
     int burst_lane;
     int lowest;
@@ -2968,9 +3098,16 @@ module occlusion_pme_tb;
     source.oldest_first = 1'b1;
     source.latency_bound = 72;
     together = 0;
-    if (!$value$plusargs("held_cycles=%d", held_cycles))
-      held_cycles = 6;
-    held_last = -1;
+    held_lane = 1;
+    held_phase = -1;
+    episode = 0;
+    next_episode = -1;
+    idle_lane = -1;
+    idle_from = -1;
+    refill = null;
+    refill_at = -1;
+    pages_per_lane = 16;
+    idle_gap = 40 + pick(0, 20);
 
     // a beat is offered in the cycle after it is due
     case (shape)
@@ -3018,6 +3155,22 @@ module occlusion_pme_tb;
         for (int lane = 0; lane < int'(lanes); lane++)
           source.lane_latencies[lane].push_back(72);
         lowest = 72;
+        pages_per_lane = 20;
+        for (int length = 1; length <= 4; length++)
+          for (int offset = 0; offset < 5; offset++) begin
+            episode_lengths.push_back(fault == "held_short_long" ? 8 : length);
+            episode_offsets.push_back(offset);
+          end
+        for (int length = 6; length <= 8; length += 2)
+          for (int offset = 0; offset < 5; offset++) begin
+            episode_lengths.push_back(length);
+            episode_offsets.push_back(offset);
+          end
+      end
+      "idle": begin
+        for (int lane = 0; lane < int'(lanes); lane++)
+          source.lane_latencies[lane].push_back(72);
+        lowest = 72;
       end
       default: begin
         fail("read shape", {"unknown shape ", shape});
@@ -3037,10 +3190,15 @@ module occlusion_pme_tb;
     model.keep_times = 1'b1;
     keep_issues = 1'b1;
     source.keep_offers = 1'b1;
+    accept_cycles.delete();
+    collect_accepts = 1'b1;
     if (shape == "phase")
       phase_pair_start(group, pair, burst_lane);
-    for (int i = group.size(); i < 16 * int'(lanes); i++)
-      group.push_back(push_fresh());
+    if (shape == "idle")
+      idle_lane_start(group, idle_lane);
+    else
+      for (int i = group.size(); i < pages_per_lane * int'(lanes); i++)
+        group.push_back(push_fresh());
 
     // the last lane's first AR handshake
     start = cycle;
@@ -3070,22 +3228,55 @@ module occlusion_pme_tb;
       // src_arready low for ten cycles breaks the input, so the lanes must be seen to lose issue cycles
       if (fault == "ar_pause")
         source.ready_percent = cycle >= start + 500 && cycle < start + 510 ? 0 : 100;
-      if (shape == "held") begin
-        host.target_lane = 1;
-        host.rate_percent = cycle >= start + 1000 && cycle < start + 1000 + held_cycles ? 100 : 0;
-        if (host.rate_percent > 0)
-          held_last = cycle;
+
+      // the next stretch of host writes, at its offset to lane 1's places
+      if (shape == "held" && episode < episode_lengths.size() && cycle >= start + 200 && cycle >= next_episode &&
+          host.directed.size() == 0 && !host.valid) begin
+        if (held_phase < 0)
+          held_phase = lane_phase(held_lane, first_issue, cycle);
+        if ((cycle - longint'(held_phase) - longint'(episode_offsets[episode])) % 5 == 0) begin
+          if (held_writes(fault == "held_elsewhere" ? 0 : held_lane, episode_lengths[episode])) begin
+            episode_index.push_back(accept_cycles.size());
+            episode++;
+            next_episode = cycle + 80;
+          end else begin
+            fail("read shape", $sformatf("held: lane %0d had no line in flight to write in cycle %0d", held_lane, cycle));
+            while (episode_lengths.size() > episode)
+              void'(episode_lengths.pop_back());
+          end
+        end
       end
+
+      // the idle lane's page, 40 to 60 cycles after it ran dry, and enough for every lane after it
+      if (shape == "idle" && idle_lane >= 0 && refill == null) begin
+        if (idle_from < 0 && !lane_supplied(idle_lane))
+          idle_from = cycle;
+        if (idle_from >= 0 && cycle >= idle_from + longint'(idle_gap)) begin
+          refill = push_fresh();
+          refill_at = cycle;
+          group.push_back(refill);
+          for (int i = 0; i < 14 * int'(lanes); i++)
+            group.push_back(push_fresh());
+        end
+      end
+
       cycles(1);
-      if (not_started() == 0 && model.planned.size() == 0)
-        dry = 1'b1;
-      for (int lane = 0; lane < int'(lanes); lane++)
-        if (!lane_supplied(lane))
+      if (shape == "idle" && refill == null) begin
+        for (int lane = 0; lane < int'(lanes); lane++)
+          if (lane != idle_lane && !lane_supplied(lane))
+            dry = 1'b1;
+        if (idle_lane < 0)
           dry = 1'b1;
+      end else begin
+        if (not_started() == 0 && model.planned.size() == 0)
+          dry = 1'b1;
+        for (int lane = 0; lane < int'(lanes); lane++)
+          if (!lane_supplied(lane))
+            dry = 1'b1;
+      end
     end
     stop = cycle;
-    host.rate_percent = 0;
-    host.target_lane = -1;
+    collect_accepts = 1'b0;
     if (stop - start < 2 * window)
       fail("read issue", $sformatf("%s: steady span of %0d cycles, too short to judge", shape, stop - start));
     model.keep_times = 1'b0;
@@ -3106,60 +3297,231 @@ module occlusion_pme_tb;
       end
     need = int'(window / 5) - 1 - (slowest - fastest + 4) / 5;
 
-    // one read taken out of the record breaks the schedule with no late read, so the windows must fall short
-    if (fault == "read_dropped")
+    // record faults: a read taken out misses a place, and a read put in beside another breaks the window count
+    if (fault == "read_dropped" || fault == "read_extra")
       for (int i = 0; i < issue_times[0].size(); i++)
         if (issue_times[0][i] >= start + 500) begin
-          issue_times[0].delete(i);
+          if (fault == "read_dropped")
+            issue_times[0].delete(i);
+          else
+            issue_times[0].insert(i + 1, issue_times[0][i] + 2);
           break;
         end
+
+    // the idle lane is judged from its first read after the page that ended its idle time
+    foreach (judge_from[lane])
+      judge_from[lane] = start;
+    if (shape == "idle" && idle_lane >= 0) begin
+      judge_from[idle_lane] = stop;
+      for (int i = 0; i < issue_times[idle_lane].size(); i++)
+        if (refill_at >= 0 && issue_times[idle_lane][i] >= refill_at) begin
+          judge_from[idle_lane] = issue_times[idle_lane][i];
+          break;
+        end
+      if (stop - judge_from[idle_lane] < window + 105)
+        fail("read issue", $sformatf("idle: lane %0d read again from cycle %0d, %0d cycles before the span ended, too few to judge",
+             idle_lane, judge_from[idle_lane], stop - judge_from[idle_lane]));
+    end
+
+    // lane 1's first read after a short stretch of host writes taken out, so a place near it is missed
+    if (fault == "held_short_missed" && shape == "held" && episode_index.size() > 0)
+      for (int i = 0; i < issue_times[held_lane].size(); i++)
+        if (issue_times[held_lane][i] > accept_cycles[episode_index[0]]) begin
+          issue_times[held_lane].delete(i);
+          break;
+        end
+
+    // one read of the lane under test moved a cycle, well after the writes or the idle time
+    if (fault == "read_moved") begin
+      int lane;
+      longint after;
+      lane = shape == "idle" ? idle_lane : held_lane;
+      after = shape == "idle" || accept_cycles.size() == 0 ? judge_from[idle_lane] + 40 : accept_cycles[accept_cycles.size() - 1] + 40;
+      if (lane >= 0)
+        for (int i = 0; i < issue_times[lane].size(); i++)
+          if (issue_times[lane][i] >= after) begin
+            issue_times[lane][i]++;
+            break;
+          end
+    end
+
     check_phases(shape, start, stop);
     for (int lane = 0; lane < int'(lanes); lane++) begin
       int fewest;
-      int short_windows;
-      int short_count;
+      int wrong_windows;
+      int wrong_count;
+      int wrong_due;
+      int wrong_missed;
+      int wrong_in;
+      int wrong_out;
       int missed;
       int late;
       int fewest_reads;
       int fewest_copies;
+      longint from;
+      longint beats_from;
       longint at;
-      longint short_at;
+      longint wrong_at;
       longint first_missed;
       longint reads_at;
       longint copies_at;
-      issue_windows(lane, start, stop, window, fewest, at, short_windows, short_at, short_count);
-      missed = missed_reads(lane, start, stop, first_missed);
-      late = late_reads(lane, start, stop);
-      fewest_in_window(model.read_times[lane], start, stop, window, fewest_reads, reads_at);
-      fewest_in_window(model.copy_times[lane], start, stop, window, fewest_copies, copies_at);
+      from = judge_from[lane];
+      beats_from = lane == idle_lane ? from + 100 : from;
+      issue_windows(lane, from, stop, window, fewest, at, wrong_windows, wrong_at, wrong_count, wrong_due, wrong_missed,
+                    wrong_in, wrong_out);
+      missed = missed_reads(lane, from, stop, first_missed);
+      late = late_reads(lane, from, stop);
+      fewest_in_window(model.read_times[lane], beats_from, stop, window, fewest_reads, reads_at);
+      fewest_in_window(model.copy_times[lane], beats_from, stop, window, fewest_copies, copies_at);
       $display("read %s: lane %0d, cycles %0d to %0d: %0d reads at phase %0d, %0d late, %0d missed, fewest %0d in a window of %0d cycles (from cycle %0d), fewest %0d R beats (from cycle %0d) and %0d copy writes (from cycle %0d), %0d due",
-               shape, lane, start, stop - 1, count_between(issue_times[lane], start, stop), read_phase[lane], late,
-               missed, fewest, window, at, fewest_reads, reads_at, fewest_copies, copies_at, need);
-      if (short_windows > 0)
-        fail("read issue", $sformatf("%s: lane %0d had %0d AR handshakes in the %0d cycles from cycle %0d, and %0d windows fell short of one read for every five cycles",
-             shape, lane, short_count, window, short_at, short_windows));
-      if (missed > 0)
+               shape, lane, from, stop - 1, count_between(issue_times[lane], from, stop), read_phase[lane], late,
+               missed, fewest, window, at, fewest_reads, reads_at, fewest_copies, copies_at, need - missed);
+      if (wrong_windows > 0)
+        fail("read issue", $sformatf("%s: lane %0d had %0d AR handshakes in the %0d cycles from cycle %0d, where its places less %0d missed and %0d late reads out at the end, plus %0d late reads in at the start, make %0d, and %0d windows differed",
+             shape, lane, wrong_count, window, wrong_at, wrong_missed, wrong_out, wrong_in, wrong_due, wrong_windows));
+      if (missed > 0 && !(shape == "held" && lane == held_lane))
         fail("read issue", $sformatf("%s: lane %0d missed %0d reads, the first in its place at cycle %0d",
              shape, lane, missed, first_missed));
-      if (fewest_reads < need || fewest_copies < need)
+      if (fewest_reads < need - missed || fewest_copies < need - missed)
         fail("read rate", $sformatf("%s: lane %0d got %0d R beats in the %0d cycles from cycle %0d and wrote %0d copies in those from cycle %0d, %0d due",
-             shape, lane, fewest_reads, window, reads_at, fewest_copies, copies_at, need));
+             shape, lane, fewest_reads, window, reads_at, fewest_copies, copies_at, need - missed));
     end
 
-    // lane 1 back in its phase from before the host writes within five places of the last one
+    // held reads of lane 1 near each stretch of host writes, and none of any other lane
     if (shape == "held") begin
-      int earlier_phase;
-      int moved;
-      earlier_phase = lane_phase(1, start, start + 1000);
-      moved = 0;
-      for (int i = 0; i < issue_times[1].size(); i++)
-        if (issue_times[1][i] >= held_last + 25 && issue_times[1][i] < stop && issue_times[1][i] % 5 != earlier_phase)
-          moved++;
-      $display("read held: host writes to lane 1 offered until cycle %0d, %0d reads of lane 1 out of its earlier phase %0d from 25 cycles later",
-               held_last, moved, earlier_phase);
-      if (held_last < 0 || moved > 0)
-        fail("read issue", $sformatf("held: lane 1 had %0d reads out of its phase %0d from cycle %0d, 25 cycles after the last host write",
-             moved, earlier_phase, held_last + 25));
+      longint missed[$];
+      longint late_times[$];
+      longint late_places[$];
+      int late_short;
+      int late_long;
+      int written;
+      written = 0;
+      foreach (episode_lengths[e])
+        written += episode_lengths[e];
+      if (episode_index.size() != episode_lengths.size() || accept_cycles.size() != written) begin
+        fail("read shape", $sformatf("held: %0d of %0d stretches written, %0d of %0d host writes accepted",
+             episode_index.size(), episode_lengths.size(), accept_cycles.size(), written));
+        episode_index.delete();
+        episode_lengths.delete();
+      end
+      late_short = 0;
+      late_long = 0;
+      place_reads(held_lane, start, stop, late_times, late_places, missed);
+      for (int length = 1; length <= 8; length++) begin
+        int stretches;
+        int stretches_late;
+        int late;
+        int worst;
+        int missed_near;
+        stretches = 0;
+        stretches_late = 0;
+        late = 0;
+        worst = 0;
+        missed_near = 0;
+        foreach (episode_lengths[e])
+          if (episode_lengths[e] == length) begin
+            longint first;
+            longint last;
+            int late_here;
+            int missed_here;
+            missed_here = 0;
+            first = accept_cycles[episode_index[e]];
+            last = accept_cycles[episode_index[e] + length - 1];
+            late_here = 0;
+            stretches++;
+            foreach (late_times[i])
+              if (late_times[i] >= first && late_times[i] <= last + 25) begin
+                late_here++;
+                if (late_times[i] - late_places[i] > worst)
+                  worst = int'(late_times[i] - late_places[i]);
+              end
+            foreach (missed[i])
+              if (missed[i] >= first - 5 && missed[i] <= last + 25) begin
+                missed_near++;
+                missed_here++;
+              end
+            late += late_here;
+            stretches_late += int'(late_here > 0);
+
+            // a read held five cycles lands in the next place, which shows as a missed place instead
+            if (length >= 5 && late_here == 0 && missed_here == 0)
+              fail("read issue", $sformatf("held: host writes to lane %0d's lines in cycles %0d to %0d made none of its reads late, so the case held nothing back",
+                   held_lane, first, last));
+          end
+        if (stretches == 0)
+          continue;
+        if (length < 5)
+          late_short += late;
+        else
+          late_long += late;
+        $display("read held: %0d stretches of %0d host writes to lane %0d, %0d of them with a late read, %0d late reads up to %0d cycles after their place, %0d missed places",
+                 stretches, length, held_lane, stretches_late, late, worst, missed_near);
+        if (length < 5 && missed_near > 0)
+          fail("read issue", $sformatf("held: lane %0d missed %0d places near stretches of %0d host writes, which hold a read back less than five cycles",
+               held_lane, missed_near, length));
+      end
+      if (late_short == 0)
+        fail("read issue", $sformatf("held: no stretch of one to four host writes made a read of lane %0d late, so the case held nothing back",
+             held_lane));
+
+      // a place is missed only near a hold of five cycles or more
+      foreach (missed[i]) begin
+        bit near;
+        near = 1'b0;
+        foreach (episode_lengths[e])
+          if (episode_lengths[e] >= 5 && missed[i] >= accept_cycles[episode_index[e]] - 5 &&
+              missed[i] <= accept_cycles[episode_index[e] + episode_lengths[e] - 1] + 25)
+            near = 1'b1;
+        if (!near)
+          fail("read issue", $sformatf("held: lane %0d missed its place at cycle %0d with no stretch of five or more host writes near it",
+               held_lane, missed[i]));
+      end
+
+      // back in place within five places of each stretch
+      for (int i = 0; i < issue_times[held_lane].size(); i++)
+        if (issue_times[held_lane][i] >= start && issue_times[held_lane][i] < stop &&
+            issue_late(held_lane, issue_times[held_lane][i])) begin
+          bit near;
+          near = 1'b0;
+          foreach (episode_index[e])
+            if (issue_times[held_lane][i] >= accept_cycles[episode_index[e]] &&
+                issue_times[held_lane][i] <= accept_cycles[episode_index[e] + episode_lengths[e] - 1] + 25)
+              near = 1'b1;
+          if (!near)
+            fail("read issue", $sformatf("held: lane %0d read in cycle %0d, %0d cycles after its place and more than five places after any host write",
+                 held_lane, issue_times[held_lane][i], issue_times[held_lane][i] - place_of(held_lane, issue_times[held_lane][i])));
+        end
+
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (lane != held_lane && late_reads(lane, start, stop) > 0)
+          fail("read issue", $sformatf("held: lane %0d had %0d late reads, the first in cycle %0d, while host writes held back lane %0d only",
+               lane, late_reads(lane, start, stop), first_late(lane, start, stop), held_lane));
+    end
+
+    // the idle lane's return, and the busy lanes kept in place
+    if (shape == "idle" && idle_lane >= 0) begin
+      if (refill == null)
+        fail("read shape", $sformatf("idle: lane %0d never ran dry while the others copied", idle_lane));
+      else begin
+        $display("read idle: lane %0d ran dry in cycle %0d, %s taken in cycle %0d went to lane %0d and read in cycle %0d, %0d cycles after its place",
+                 idle_lane, idle_from, refill.name(), refill.taken, refill.lane, judge_from[idle_lane],
+                 judge_from[idle_lane] - place_of(idle_lane, judge_from[idle_lane]));
+        if (refill.lane != idle_lane)
+          fail("read shape", $sformatf("idle: %s went to lane %0d, not to the idle lane %0d", refill.name(), refill.lane, idle_lane));
+      end
+
+      // a late read after the first only where the three-cycle spacing pushed it
+      for (int i = 1; i < issue_times[idle_lane].size(); i++)
+        if (issue_times[idle_lane][i] > judge_from[idle_lane] && issue_times[idle_lane][i] < stop &&
+            issue_late(idle_lane, issue_times[idle_lane][i]) && issue_times[idle_lane][i] - issue_times[idle_lane][i - 1] != 3)
+          fail("read issue", $sformatf("idle: lane %0d read in cycle %0d, %0d cycles after its place and %0d after its previous read",
+               idle_lane, issue_times[idle_lane][i], issue_times[idle_lane][i] - place_of(idle_lane, issue_times[idle_lane][i]),
+               issue_times[idle_lane][i] - issue_times[idle_lane][i - 1]));
+
+      for (int lane = 0; lane < int'(lanes); lane++)
+        if (lane != idle_lane && late_reads(lane, start, stop) > 0)
+          fail("read issue", $sformatf("idle: lane %0d had %0d late reads, the first in cycle %0d, while lane %0d came back from idle",
+               lane, late_reads(lane, start, stop), first_late(lane, start, stop), idle_lane));
     end
 
     // the pair at the port
@@ -3343,6 +3705,7 @@ module occlusion_pme_tb;
       "read_rate_flood": run_read_shape("flood");
       "read_rate_phase": run_read_shape("phase");
       "read_rate_held": run_read_shape("held");
+      "read_rate_idle": run_read_shape("idle");
       "reset_apb_enable": run_reset_apb_enable();
       default: fail("bench", {"unknown test ", test});
     endcase
