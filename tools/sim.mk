@@ -268,7 +268,7 @@ define lane_runs
 	    log=$(4)/$(1).lanes$$lanes.seed$$seed$(if $(5),.period$$period).log; \
 	    poppy sim -f $$copy/bench.f -v $(BENCH_CELLS) --top occlusion_pme_tb --seed $$seed --threads $(THREADS) \
 	      --cache $$copy/cache +test=$(1) +period_ns=$$period $(LANE_RUNS_ARGS) > $$log 2>&1; status=$$?; \
-	    grep -E '^(ERROR|storm: lane|read rate: lane|read (spaced|random|burst|wide|flood|phase|held): )' $$log | cut -c 1-220; \
+	    grep -E '^(ERROR|storm: lane|read rate: lane|read (spaced|random|burst|wide|flood|phase|held|idle): )' $$log | cut -c 1-220; \
 	    if [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
 	      echo "$(1), $$lanes lanes, seed $$seed, $$period ns: pass"; \
 	    else \
@@ -349,9 +349,37 @@ bench-read-phase-case:
 	  echo "$@: $$failed of $$runs runs failed, $$scheduled on the read schedule" >&2; exit 1; fi; \
 	echo "$@: failed as expected on release 2.3 ($$runs of $$runs runs)"
 
-# read_rate_held at three and four lanes for seeds 1 to 4 at both periods.
-# It is run by hand, outside CI and make signoff.
-.PHONY: bench-read-held
+# read_rate_held at two to four lanes for seeds 1 to 4 at both periods
+HELD_SHAPE_LANES ?= 2 3 4
+
+.PHONY: bench-read-held bench-read-held-case
 
 bench-read-held:
-	$(call lane_runs,read_rate_held,$(PHASE_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/read_rate_held,$(READ_SHAPE_PERIODS_NS))
+	$(call lane_runs,read_rate_held,$(HELD_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/read_rate_held,$(READ_SHAPE_PERIODS_NS))
+
+# The failing case: the RTL of the common ring without the front end's
+# owner rule, where a held read of lane 1 takes another lane's place. Every
+# run at three lanes must end in BENCH FAIL with another lane's read late.
+HELD_CASE_DIR ?= $(BUILD)/read_rate_held_ring
+
+bench-read-held-case:
+	rm -rf $(HELD_CASE_DIR)
+	mkdir -p $(HELD_CASE_DIR)
+	git archive 644df36 rtl | tar -x -C $(HELD_CASE_DIR)
+	-@$(MAKE) --no-print-directory bench-read-held HELD_SHAPE_LANES=3 LANE_RUNS_RTL=$(HELD_CASE_DIR)/rtl \
+	  LANE_RUNS_DIR=$(HELD_CASE_DIR)/runs > $(HELD_CASE_DIR)/runs.txt 2>&1
+	@grep -h '^ERROR read issue.*while host writes held back' $(HELD_CASE_DIR)/runs/read_rate_held/*.log | sort | uniq | head -n 6
+	@runs=$$(ls $(HELD_CASE_DIR)/runs/read_rate_held/*.log | wc -l); \
+	failed=$$(grep -l -x 'BENCH FAIL' $(HELD_CASE_DIR)/runs/read_rate_held/*.log | wc -l); \
+	delayed=$$(grep -l '^ERROR read issue.*while host writes held back' $(HELD_CASE_DIR)/runs/read_rate_held/*.log | wc -l); \
+	if [ $$runs -eq 0 ] || [ $$failed -ne $$runs ] || [ $$delayed -ne $$runs ]; then \
+	  echo "$@: $$failed of $$runs runs failed, $$delayed with another lane late" >&2; exit 1; fi; \
+	echo "$@: failed as expected on the ring without the owner rule ($$runs of $$runs runs)"
+
+# read_rate_idle at two to four lanes for seeds 1 to 4 at both periods
+IDLE_SHAPE_LANES ?= 2 3 4
+
+.PHONY: bench-read-idle
+
+bench-read-idle:
+	$(call lane_runs,read_rate_idle,$(IDLE_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/read_rate_idle,$(READ_SHAPE_PERIODS_NS))
