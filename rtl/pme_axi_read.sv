@@ -1,7 +1,6 @@
 // Source read front end at the west edge.
-// Each lane's read request waits in a holding register until the arbiter
-// moves it into a two-entry AR buffer, one request a cycle, the lane whose
-// turn it is in the issue schedule first and the others round robin, and the
+// Each lane's read request waits in a holding register until a round-robin
+// arbiter moves it into a two-entry AR buffer, one request a cycle, and the
 // buffer drives the port from its head entry. src_arready reaches only the
 // buffer's select, occupancy and valid registers and the registered room flag
 // that the arbiter reads. An R beat enters the head register at the port and
@@ -65,7 +64,6 @@ module pme_axi_read
   logic [LANES-1:0]             caught;
   logic [LANES-1:0]             granted;
   logic [LANES-1:0]             held_next;
-  logic [3:0]                   held_wide;
   logic [1:0]                   last_lane;
   logic                         grant_any;
   logic [1:0]                   grant_lane;
@@ -74,52 +72,24 @@ module pme_axi_read
   logic                         room;
   logic                         push;
 
-  // Phase owner. This ring runs ISSUE_TO_ARBITER cycles behind the
-  // scheduler's issue ring, so its owner is the lane whose read, issued on
-  // time, reaches the arbiter now. That read goes first, and a read that
-  // left its lane late waits for a cycle that no other lane's read owns.
-  localparam int OWNER_START = (ISSUE_INTERVAL - ISSUE_TO_ARBITER % ISSUE_INTERVAL) % ISSUE_INTERVAL;
-
-  logic [ISSUE_INTERVAL-1:0] owner_phase;
-  logic                      owner_valid;
-  logic [1:0]                owner_lane;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      owner_phase <= ISSUE_INTERVAL'(1) << OWNER_START;
-    end else begin
-      owner_phase <= {owner_phase[ISSUE_INTERVAL-2:0], owner_phase[ISSUE_INTERVAL-1]};
-    end
-  end
-
-  always_comb begin
-    owner_valid = 1'b0;
-    owner_lane = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (owner_phase[(ISSUE_PHASE_STEP * lane) % ISSUE_INTERVAL] && held[lane]) begin
-        owner_valid = 1'b1;
-        owner_lane = 2'(lane);
-      end
-    end
-  end
-
-  // owner first, then round robin after the last grant
-  assign held_wide = 4'(held);
-
-  always_comb begin
-    grant_any = 1'b0;
-    grant_lane = last_lane;
+  // round robin after the last grant; returns {any, lane}
+  function automatic logic [2:0] arbitrate(input logic [LANES-1:0] requests, input logic [1:0] last);
+    logic [3:0] wide;
+    logic       any;
+    logic [1:0] lane;
+    wide = 4'(requests);
+    any = 1'b0;
+    lane = last;
     for (int step = 4; step > 0; step--) begin
-      if (held_wide[last_lane + 2'(step)]) begin
-        grant_any = 1'b1;
-        grant_lane = last_lane + 2'(step);
+      if (wide[last + 2'(step)]) begin
+        any = 1'b1;
+        lane = last + 2'(step);
       end
     end
-    if (owner_valid) begin
-      grant_any = 1'b1;
-      grant_lane = owner_lane;
-    end
-  end
+    return {any, lane};
+  endfunction
+
+  assign {grant_any, grant_lane} = arbitrate(held, last_lane);
 
   assign push = grant_any && room;
 
@@ -150,14 +120,12 @@ module pme_axi_read
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= '0;
-      ar_ready <= '0;
     end else begin
       held <= held_next;
-      ar_ready <= ~held_next;
     end
   end
 
-  // ready is high only while the register is empty, so it doubles as the load enable
+  // ready is high only while the register is empty or leaving, so it doubles as the load enable
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (ar_ready[lane]) begin
@@ -224,6 +192,28 @@ module pme_axi_read
       src_arvalid <= valid_next;
       ar_full <= full_next;
       room <= !full_next;
+    end
+  end
+
+  // Request ready. A held request that the arbiter takes in the next cycle
+  // leaves room, so that the lane's next read is caught as it goes. Without
+  // this a read right behind a late one of its lane lost a cycle more.
+  logic [2:0]       arbiter_next;
+  logic [LANES-1:0] leaving_next;
+
+  assign arbiter_next = arbitrate(held_next, push ? grant_lane : last_lane);
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      leaving_next[lane] = arbiter_next[2] && !full_next && arbiter_next[1:0] == 2'(lane);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_ready <= '0;
+    end else begin
+      ar_ready <= ~held_next | leaving_next;
     end
   end
 

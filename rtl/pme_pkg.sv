@@ -25,11 +25,6 @@ package pme_pkg;
   // phases between the read schedules of neighbouring lanes
   localparam int ISSUE_PHASE_STEP = 2;
 
-  // cycles from a lane's bit of the issue ring to its on-time read at the
-  // AR arbiter: tick register, grant, two to the decision, AR register,
-  // holding register
-  localparam int ISSUE_TO_ARBITER = 6;
-
   // cycles that a walker, merge or merge-back request waits behind host hits
   // before its lane asks the tap for a free cycle
   localparam int HOLE_WAIT = 4;
