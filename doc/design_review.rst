@@ -1041,9 +1041,10 @@ unchanged.
        free in d+81, one cycle after lane 1's next decision.
      - moderate
      - Fixed by the read schedule (rows P1 to P8 below). Each lane reads
-       on its own phase of a common five-cycle ring and the AR arbiter
-       serves the phase's owner first, so a read in its place never waits
-       at ``src_ar``, and a hold no longer moves a lane's phase for good.
+       on its own phase of a common five-cycle ring, so reads on time
+       never meet at ``src_ar``, and a hold no longer moves a lane's phase
+       for good. Only a late read can still make another lane's wait, once
+       and for a few cycles.
      - ``make bench-read-phase`` and its failing case on release 2.3
        (run r119)
    * - N2
@@ -1070,14 +1071,14 @@ Review of the read schedule
 
 The walker's five-cycle spacing from its last grant became a schedule. A
 ring of five registers in the scheduler gives each lane a tick on its own
-phase, each tick leaves one grant due until the next, and the AR arbiter
-serves the lane whose phase it is ahead of the round robin. The change was
+phase, and each tick leaves one grant due until the next. The change was
 reviewed by a reviewer who saw only the requirements, the interface
 specification and the plan, and worked holds of one to eight cycles, lock
 waits, the first read after an idle lane, gated lanes, core reset, the
 host-storm bounds, the credit loop and every figure of the two documents.
-The first review saw the schedule without the arbiter's owner rule, and
-row P3 led to that rule.
+Row P3 led to a rule that served the phase's owner first at the AR
+arbiter. It was taken back after the held read shape showed its cost at
+four lanes (run r119), and the specification now bounds the wait instead.
 
 .. list-table::
    :header-rows: 1
@@ -1110,10 +1111,12 @@ row P3 led to that rule.
        the round-robin arbiter. Lane 2's read in its place then waits, and
        lane 1's next read leaves two cycles after the late one.
      - moderate
-     - The arbiter keeps a copy of the ring six cycles behind and serves
-       the phase's owner first (commit d60f19d), so a late read never
-       delays another lane. The specification says a lane's late read can
-       make its own next reads late.
+     - The specification bounds the wait. A late read and the reads it
+       meets are served round robin until a phase that no lane owns, so
+       a read waits at most one, two or four cycles at two, three and four
+       lanes. Serving the phase's owner first (commit d60f19d) kept other
+       lanes in place but made the late lane's next reads queue behind
+       its late one, up to 11 cycles, and was taken back (commit e7b002f).
      - ``make bench-read-held`` (run r119)
    * - P4
      - The three-cycle spacing of grants holds only if the AR register

@@ -310,14 +310,16 @@ Throughput
 Each lane reads on a schedule of one source read every five cycles, and
 the lanes' schedules are fixed against each other. At ``src_ar`` the places
 of lane n come 2n cycles after those of lane 0, modulo five (lanes 0 to 3
-take phases 0, 2, 4 and 1). A read that leaves its lane on time is offered
-in its place, because the read front end serves it ahead of any read that
-is late. A read leaves its lane late when host writes to the lane hold it
-back, when it waits for a free lock entry, or when the lane let a place
-pass with nothing to read and sends its next read at once (the start
-latency above counts on this). A late read is offered in the first cycle
-that no other lane's read in its place takes, so it never delays another
-lane. A lane's reads leave it at least three cycles apart, so a late read
+take phases 0, 2, 4 and 1), so reads that leave their lanes on time never
+meet at the port. A read leaves its lane late when host writes to the lane
+hold it back, when it waits for a free lock entry, or when the lane let a
+place pass with nothing to read and sends its next read at once (the start
+latency above counts on this). A late read can meet another lane's read
+at the port, and the read front end then serves them in turn, round robin,
+so one of them leaves a cycle later, and it can meet the next lane's read
+in the same way. This ends at the next cycle that no lane's place takes,
+so such a wait is at most one cycle at two lanes, two at three lanes and
+four at four lanes. A lane's reads leave it at least three cycles apart, so a late read
 can make the next one or two late as well. A lane misses a place, and
 issues one read fewer, only when a read leaves it five or more cycles
 after its place, or seven or more after a wait for its lock entry. Any

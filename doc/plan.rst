@@ -282,14 +282,18 @@ free the entries keep moving.
 
 An on-time read reaches the AR arbiter six cycles after its ring bit
 (tick register, grant, two cycles to the decision, AR register, holding
-register). The arbiter keeps its own copy of the ring, six cycles behind,
-and serves the lane whose bit is set ahead of the round robin. So a read
-in its place never waits, and a late read (held back by host hits or the
-lock table, or the first read of a lane that had nothing to read) waits
-for a cycle that no other lane's on-time read takes. At four lanes phase 3
-is free in every five cycles, and a late read also goes in its own lane's
-next place, so it waits at most four cycles there. A lane's own late read
-can make its next read late as well, but never another lane's.
+register), in its own phase, so reads on time never meet there. A late
+read (held back by host hits or the lock table, or the first read of a
+lane that had nothing to read) can meet another lane's on-time read. The
+round robin then takes one, and the other waits a cycle and may meet the
+next phase's read, until a phase that no lane owns (one, two or three of
+the five at four, three and two lanes). We tried serving the phase's owner
+first, which keeps every other lane in place, but at four lanes the late
+read then waited for the one free phase or its own next place, and the
+lane's following reads queued behind it (up to 11 cycles late after a
+hold of four cycles, run r119). The holding register's ready also rises
+when the arbiter takes the held request in the next cycle, so a lane's
+read right behind its own late one is caught as that one leaves.
 
 From the
 cycle ``a`` in which the R beat reaches the lane:
@@ -400,9 +404,9 @@ the next one in the cycle of its release, in every lane. Full rate then
 holds up to 76 cycles from a read's AR handshake to its R handshake, and
 the 72 cycles of the specification (68.6 ns at 1.05 GHz, 62.6 ns at
 1.15 GHz) leave four cycles for a beat to wait at the R port. The lanes
-read on separate phases of the ring and the arbiter serves the phase's
-owner first, so a read that keeps its place never waits at the AR arbiter
-and keeps all four. A late read has as many cycles less. The first read
+read on separate phases of the ring, so a read that keeps its place keeps
+all four unless another lane's late read meets it at the AR arbiter. A
+late read, or one that waited at the arbiter, has as many cycles less. The first read
 of a lane that let a place pass with nothing to read goes at once and
 takes the grant of that place, so it counts as 1 to 4 cycles late.
 
