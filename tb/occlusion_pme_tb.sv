@@ -2987,11 +2987,106 @@ module occlusion_pme_tb;
     return 1'b1;
   endfunction
 
-  function automatic longint first_late(int lane, longint first, longint last);
-    for (int i = 0; i < issue_times[lane].size(); i++)
-      if (issue_times[lane][i] >= first && issue_times[lane][i] < last && issue_late(lane, issue_times[lane][i]))
-        return issue_times[lane][i];
+  // The round robin at src_ar ends at the next phase that no lane owns
+  function automatic int port_wait_limit();
+    case (lanes)
+      2: return 1;
+      3: return 2;
+      default: return 4;
+    endcase
+  endfunction
+
+  // Late reads of the lanes other than subject, from first to last. Each
+  // must have waited at src_ar behind a late read of subject, so it is at
+  // most port_wait_limit() cycles after its place and no further from a
+  // late read of subject than that.
+  function automatic void check_port_waits(string shape, int subject, longint first, longint last);
+    longint subject_late[$];
+    int limit;
+    int count;
+    int worst_wait;
+    int worst_distance;
+    limit = port_wait_limit();
+    for (int i = 0; i < issue_times[subject].size(); i++)
+      if (issue_times[subject][i] >= first - 15 && issue_times[subject][i] < last + 15 &&
+          issue_late(subject, issue_times[subject][i]))
+        subject_late.push_back(issue_times[subject][i]);
+    count = 0;
+    worst_wait = 0;
+    worst_distance = 0;
+    for (int lane = 0; lane < int'(lanes); lane++) begin
+      longint late_times[$];
+      longint late_places[$];
+      longint missed[$];
+      if (lane == subject)
+        continue;
+      place_reads(lane, first, last, late_times, late_places, missed);
+      foreach (late_times[i]) begin
+        int wait_cycles;
+        int distance;
+        if (late_times[i] < first || late_times[i] >= last)
+          continue;
+        count++;
+        wait_cycles = int'(late_times[i] - late_places[i]);
+        distance = -1;
+        foreach (subject_late[j]) begin
+          longint apart;
+          apart = late_times[i] > subject_late[j] ? late_times[i] - subject_late[j] : subject_late[j] - late_times[i];
+          if (distance < 0 || apart < distance)
+            distance = int'(apart);
+        end
+        if (wait_cycles > worst_wait)
+          worst_wait = wait_cycles;
+        if (distance > worst_distance)
+          worst_distance = distance;
+        if (wait_cycles > limit)
+          fail("read issue", $sformatf("%s: lane %0d read in cycle %0d, %0d cycles after its place, where a wait at src_ar behind another lane's late read is at most %0d cycles at %0d lanes",
+               shape, lane, late_times[i], wait_cycles, limit, lanes));
+        if (distance < 0 || distance > limit)
+          fail("read issue", $sformatf("%s: lane %0d read in cycle %0d, %0d cycles after its place, with no late read of lane %0d within %0d cycles",
+               shape, lane, late_times[i], wait_cycles, subject, limit));
+      end
+    end
+    $display("read %s: %0d late reads of the lanes other than lane %0d, up to %0d cycles after their place and %0d cycles from a late read of lane %0d, %0d allowed",
+             shape, count, subject, worst_wait, worst_distance, subject, limit);
+  endfunction
+
+  // the first read of the lane's first page taken from the cycle on
+  function automatic longint first_read_after(pme_descriptor group[$], int lane, longint from);
+    foreach (group[i])
+      if (group[i].lane == lane && group[i].taken >= from)
+        return group[i].first_read;
     return -1;
+  endfunction
+
+  // lines of the lane's pages taken before the cycle that were read from the given cycle on
+  function automatic int lines_left(pme_descriptor group[$], int lane, longint taken_before, longint from);
+    int count;
+    count = 0;
+    foreach (group[i])
+      if (group[i].lane == lane && group[i].taken >= 0 && group[i].taken < taken_before)
+        foreach (group[i].request_cycle[line])
+          if (group[i].request_cycle[line] >= from)
+            count++;
+    return count;
+  endfunction
+
+  // a page of the lane read before the place and after it
+  function automatic bit page_open(pme_descriptor group[$], int lane, longint place);
+    foreach (group[i])
+      if (group[i].lane == lane && group[i].first_read >= 0 && group[i].first_read < place)
+        foreach (group[i].request_cycle[line])
+          if (group[i].request_cycle[line] > place)
+            return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string next_page_note(pme_descriptor group[$], int lane, longint place);
+    foreach (group[i])
+      if (group[i].lane == lane && group[i].first_read > place)
+        return $sformatf("next page %s taken in cycle %0d and first read in cycle %0d", group[i].name(),
+                         group[i].taken, group[i].first_read);
+    return "no later page";
   endfunction
 
   // Two pages for every lane and a third for every lane but the one that
@@ -3041,8 +3136,9 @@ module occlusion_pme_tb;
   //           one to four writes at each of the five offsets to lane 1's
   //           places, then six and eight writes at each offset
   //   idle    every read at 72 cycles, and one lane left with nothing to
-  //           read for 40 to 60 cycles while the others copy, then given
-  //           a page
+  //           read while the others copy, then given a page 5 to 15
+  //           cycles after its last read (it reads again some 80 cycles
+  //           after that read)
   // A beat may come later than 72 cycles only while the port holds another.
   //
   // The rate is judged at the AR port. The steady span runs from 100 cycles
@@ -3052,12 +3148,15 @@ module occlusion_pme_tb;
   // cycles after lane 0's, modulo five. A handshake out of its lane's phase
   // is a late read and belongs to the lane's place before it. A place with
   // no handshake before the next place is missed, and only held reads may
-  // miss one. Every window of 1,000 cycles inside the span must hold exactly
-  // 200 handshakes of a lane, less its missed places and the late reads
-  // whose place is in the window and handshake after it, plus those whose
-  // place is before the window and handshake in it. R beats and copy writes
-  // are judged as in read_rate, less one for every five cycles of spread in
-  // the read latency, since the beats move with it.
+  // miss one. A read of another lane may be late only behind a late read of
+  // the held or idle lane, by the port's round robin, and a busy lane's
+  // missed place with no line left to read is a gap in the input. Every
+  // window of 1,000 cycles inside the span must hold exactly 200 handshakes
+  // of a lane, less its missed places and the late reads whose place is in
+  // the window and handshake after it, plus those whose place is before the
+  // window and handshake in it. R beats and copy writes are judged as in
+  // read_rate, less one for every five cycles of spread in the read latency,
+  // since the beats move with it.
   task automatic run_read_shape(string shape);
     pme_descriptor group[$];
     pme_descriptor refill;
@@ -3107,7 +3206,7 @@ module occlusion_pme_tb;
     refill = null;
     refill_at = -1;
     pages_per_lane = 16;
-    idle_gap = 40 + pick(0, 20);
+    idle_gap = fault == "idle_supply_late" ? 40 + pick(0, 20) : 5 + pick(0, 10);
 
     // a beat is offered in the cycle after it is due
     case (shape)
@@ -3247,7 +3346,9 @@ module occlusion_pme_tb;
         end
       end
 
-      // the idle lane's page, 40 to 60 cycles after it ran dry, and enough for every lane after it
+      // The idle lane's page and those after it go in together, and the idle lane takes pages until it
+      // holds as many as a busy lane. Pushed 40 cycles or more after its last read, the busy lanes' next
+      // pages started after they had run dry at four lanes, so the push comes 5 to 15 cycles after it.
       if (shape == "idle" && idle_lane >= 0 && refill == null) begin
         if (idle_from < 0 && !lane_supplied(idle_lane))
           idle_from = cycle;
@@ -3345,6 +3446,35 @@ module occlusion_pme_tb;
           end
     end
 
+    // one on-time read of the next lane moved past the longest port wait, next to the first late read of
+    // the lane under test, or a cycle late well after the writes or the idle lane's return
+    if ((fault == "port_wait_long" || fault == "port_wait_far") &&
+        ((shape == "held" && accept_cycles.size() > 0) || (shape == "idle" && idle_lane >= 0))) begin
+      int subject;
+      int other;
+      int subject_phase;
+      int other_phase;
+      longint after;
+      subject = shape == "idle" ? idle_lane : held_lane;
+      other = (subject + 1) % int'(lanes);
+      subject_phase = lane_phase(subject, start, stop);
+      other_phase = lane_phase(other, start, stop);
+      after = shape == "idle" ? judge_from[idle_lane] : accept_cycles[0];
+      if (fault == "port_wait_far")
+        after = shape == "idle" ? after + 200 : accept_cycles[accept_cycles.size() - 1] + 40;
+      else
+        foreach (issue_times[subject][i])
+          if (issue_times[subject][i] >= after && issue_times[subject][i] % 5 != subject_phase) begin
+            after = issue_times[subject][i] - 2;
+            break;
+          end
+        for (int i = 0; i < issue_times[other].size(); i++)
+          if (issue_times[other][i] >= after && issue_times[other][i] % 5 == other_phase) begin
+            issue_times[other][i] += fault == "port_wait_far" ? 1 : port_wait_limit() + 1;
+            break;
+          end
+    end
+
     check_phases(shape, start, stop);
     for (int lane = 0; lane < int'(lanes); lane++) begin
       int fewest;
@@ -3379,7 +3509,7 @@ module occlusion_pme_tb;
       if (wrong_windows > 0)
         fail("read issue", $sformatf("%s: lane %0d had %0d AR handshakes in the %0d cycles from cycle %0d, where its places less %0d missed and %0d late reads out at the end, plus %0d late reads in at the start, make %0d, and %0d windows differed",
              shape, lane, wrong_count, window, wrong_at, wrong_missed, wrong_out, wrong_in, wrong_due, wrong_windows));
-      if (missed > 0 && !(shape == "held" && lane == held_lane))
+      if (missed > 0 && !(shape == "held" && lane == held_lane) && !(shape == "idle" && lane != idle_lane))
         fail("read issue", $sformatf("%s: lane %0d missed %0d reads, the first in its place at cycle %0d",
              shape, lane, missed, first_missed));
       if (fewest_reads < need - missed || fewest_copies < need - missed)
@@ -3492,10 +3622,7 @@ module occlusion_pme_tb;
                  held_lane, issue_times[held_lane][i], issue_times[held_lane][i] - place_of(held_lane, issue_times[held_lane][i])));
         end
 
-      for (int lane = 0; lane < int'(lanes); lane++)
-        if (lane != held_lane && late_reads(lane, start, stop) > 0)
-          fail("read issue", $sformatf("held: lane %0d had %0d late reads, the first in cycle %0d, while host writes held back lane %0d only",
-               lane, late_reads(lane, start, stop), first_late(lane, start, stop), held_lane));
+      check_port_waits(shape, held_lane, start, stop);
     end
 
     // the idle lane's return, and the busy lanes kept in place
@@ -3518,10 +3645,47 @@ module occlusion_pme_tb;
                idle_lane, issue_times[idle_lane][i], issue_times[idle_lane][i] - place_of(idle_lane, issue_times[idle_lane][i]),
                issue_times[idle_lane][i] - issue_times[idle_lane][i - 1]));
 
-      for (int lane = 0; lane < int'(lanes); lane++)
-        if (lane != idle_lane && late_reads(lane, start, stop) > 0)
-          fail("read issue", $sformatf("idle: lane %0d had %0d late reads, the first in cycle %0d, while lane %0d came back from idle",
-               lane, late_reads(lane, start, stop), first_late(lane, start, stop), idle_lane));
+      check_port_waits(shape, idle_lane, start, stop);
+
+      // a busy lane's missed place is a gap in the input when none of its pages had a line left to read
+      for (int lane = 0; lane < int'(lanes); lane++) begin
+        longint missed[$];
+        longint longest;
+        longint longest_at;
+        if (lane == idle_lane)
+          continue;
+        missed_places(lane, start, stop, missed);
+        foreach (missed[i]) begin
+          longint last_read;
+          longint next_read;
+          last_read = -1;
+          next_read = -1;
+          foreach (issue_times[lane][j]) begin
+            if (issue_times[lane][j] < missed[i])
+              last_read = issue_times[lane][j];
+            if (issue_times[lane][j] > missed[i] && next_read < 0)
+              next_read = issue_times[lane][j];
+          end
+          if (page_open(group, lane, missed[i]))
+            fail("read issue", $sformatf("idle: lane %0d missed its place at cycle %0d with lines left to read, reads in cycles %0d and %0d",
+                 lane, missed[i], last_read, next_read));
+          else
+            fail("input gap", $sformatf("idle: lane %0d had no line to read at its place at cycle %0d, reads in cycles %0d and %0d, %s",
+                 lane, missed[i], last_read, next_read, next_page_note(group, lane, missed[i])));
+        end
+
+        longest = 0;
+        longest_at = -1;
+        for (int j = 1; j < issue_times[lane].size(); j++)
+          if (issue_times[lane][j] >= start && issue_times[lane][j] < stop &&
+              issue_times[lane][j] - issue_times[lane][j - 1] > longest) begin
+            longest = issue_times[lane][j] - issue_times[lane][j - 1];
+            longest_at = issue_times[lane][j];
+          end
+        $display("read idle: lane %0d, %0d missed places, longest time between reads %0d cycles (to cycle %0d), first read of its first page taken after lane %0d's in cycle %0d, with %0d lines of its earlier pages left",
+                 lane, missed.size(), longest, longest_at, idle_lane, first_read_after(group, lane, refill_at),
+                 lines_left(group, lane, refill_at, first_read_after(group, lane, refill_at)));
+      end
     end
 
     // the pair at the port
