@@ -357,24 +357,30 @@ HELD_SHAPE_LANES ?= 2 3 4
 bench-read-held:
 	$(call lane_runs,read_rate_held,$(HELD_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/read_rate_held,$(READ_SHAPE_PERIODS_NS))
 
-# The failing case: the RTL of the common ring without the front end's
-# owner rule, where a held read of lane 1 takes another lane's place. Every
-# run at three lanes must end in BENCH FAIL with another lane's read late.
-HELD_CASE_DIR ?= $(BUILD)/read_rate_held_ring
+# The failing case: release 2.3's RTL, where a hold by host writes moved
+# lane 1's phase for good, so its reads before the writes are out of the
+# place it keeps afterwards, and holds of under five cycles cost it places.
+# Every run must end in BENCH FAIL with both.
+HELD_CASE_DIR ?= $(BUILD)/read_rate_held_release_2_3
+HELD_CASE_MOVED = ^ERROR read issue.*more than five places after any host write
+HELD_CASE_SHORT = ^ERROR read issue.*which hold a read back less than five cycles
 
 bench-read-held-case:
 	rm -rf $(HELD_CASE_DIR)
 	mkdir -p $(HELD_CASE_DIR)
-	git archive 644df36 rtl | tar -x -C $(HELD_CASE_DIR)
-	-@$(MAKE) --no-print-directory bench-read-held HELD_SHAPE_LANES=3 LANE_RUNS_RTL=$(HELD_CASE_DIR)/rtl \
-	  LANE_RUNS_DIR=$(HELD_CASE_DIR)/runs > $(HELD_CASE_DIR)/runs.txt 2>&1
-	@grep -h '^ERROR read issue.*while host writes held back' $(HELD_CASE_DIR)/runs/read_rate_held/*.log | sort | uniq | head -n 6
+	git archive 211764b rtl | tar -x -C $(HELD_CASE_DIR)
+	-@$(MAKE) --no-print-directory bench-read-held LANE_RUNS_RTL=$(HELD_CASE_DIR)/rtl LANE_RUNS_DIR=$(HELD_CASE_DIR)/runs \
+	  > $(HELD_CASE_DIR)/runs.txt 2>&1
+	@grep -h -m 1 '$(HELD_CASE_MOVED)' $(HELD_CASE_DIR)/runs/read_rate_held/*.log | head -n 3
+	@grep -h -m 1 '$(HELD_CASE_SHORT)' $(HELD_CASE_DIR)/runs/read_rate_held/*.log | head -n 3
 	@runs=$$(ls $(HELD_CASE_DIR)/runs/read_rate_held/*.log | wc -l); \
 	failed=$$(grep -l -x 'BENCH FAIL' $(HELD_CASE_DIR)/runs/read_rate_held/*.log | wc -l); \
-	delayed=$$(grep -l '^ERROR read issue.*while host writes held back' $(HELD_CASE_DIR)/runs/read_rate_held/*.log | wc -l); \
-	if [ $$runs -eq 0 ] || [ $$failed -ne $$runs ] || [ $$delayed -ne $$runs ]; then \
-	  echo "$@: $$failed of $$runs runs failed, $$delayed with another lane late" >&2; exit 1; fi; \
-	echo "$@: failed as expected on the ring without the owner rule ($$runs of $$runs runs)"
+	moved=$$(grep -l '$(HELD_CASE_MOVED)' $(HELD_CASE_DIR)/runs/read_rate_held/*.log | wc -l); \
+	short=$$(grep -l '$(HELD_CASE_SHORT)' $(HELD_CASE_DIR)/runs/read_rate_held/*.log | wc -l); \
+	if [ $$runs -eq 0 ] || [ $$failed -ne $$runs ] || [ $$moved -ne $$runs ] || [ $$short -ne $$runs ]; then \
+	  echo "$@: $$failed of $$runs runs failed, $$moved with lane 1 out of its place, $$short with places missed under short holds" >&2; \
+	  exit 1; fi; \
+	echo "$@: failed as expected on release 2.3 ($$runs of $$runs runs)"
 
 # read_rate_idle at two to four lanes for seeds 1 to 4 at both periods
 IDLE_SHAPE_LANES ?= 2 3 4
