@@ -148,14 +148,8 @@ ci:
 ci-rtl: grade-design grade-design-case listed-case signoff-ci xreset xreset-case bench-random-start bench-random-start-case mutant-proofs mutant-proofs-case \
 	release-race-scheduler release-race-scheduler-case bench-completion-case \
 	write-chain write-chain-case axi-write axi-write-case bench-storm bench-read-rate bench-read-shapes \
-	bench-read-wide-seeds bench-read-flood bench-read-phase bench-read-phase-case bench-read-held-listed \
-	bench-read-held-case bench-read-idle-listed
-
-# The held and idle read shapes, open items while tb/pending lists them
-.PHONY: bench-read-held-listed bench-read-idle-listed
-
-bench-read-held-listed bench-read-idle-listed:
-	scripts/listed_check.sh $(@:-listed=) $(MAKE) $(@:-listed=)
+	bench-read-wide-seeds bench-read-flood bench-read-phase bench-read-phase-case bench-read-held \
+	bench-read-held-case bench-read-idle
 
 ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan-listed check-floorplan-case place-report \
 	signoff-early final equivalence-final signoff-layout
