@@ -3094,6 +3094,7 @@ module occlusion_pme_tb;
   // before the others. Pages go to the lanes in turn while slots are free.
   task automatic idle_lane_start(ref pme_descriptor group[$], output int idle_lane);
     int pages[4];
+    int last_page;
     idle_lane = -1;
     foreach (pages[lane])
       pages[lane] = 0;
@@ -3107,7 +3108,8 @@ module occlusion_pme_tb;
       end
       pages[group[i].lane]++;
     end
-    idle_lane = group[2 * int'(lanes) - 1].lane;
+    last_page = 2 * int'(lanes) - 1;
+    idle_lane = group[last_page].lane;
     for (int lane = 0; lane < int'(lanes); lane++)
       if (lane != idle_lane && pages[lane] <= pages[idle_lane]) begin
         fail("read shape", $sformatf("idle: lane %0d took %0d pages and lane %0d %0d, so no lane runs dry first",
