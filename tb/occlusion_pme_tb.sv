@@ -183,6 +183,15 @@ module occlusion_pme_tb;
   longint issue_times[4][$];
   int read_phase[4];
 
+  // src_rready low with a beat on offer, and whether a W beat was taken in every cycle of it
+  bit watch_stalls = 1'b0;
+  int stall_run = 0;
+  bit stall_written = 1'b0;
+  int stall_longest = 0;
+  longint stall_longest_end = -1;
+  int stall_bare = 0;
+  longint stall_bare_end = -1;
+
   // The host port must not let the fence request of a page be taken while
   // a write to that page waits at the tap, so cpl_ready looks at the record.
   // fence_with_write lets it be taken in the cycle in which such a write is
@@ -305,6 +314,24 @@ module occlusion_pme_tb;
         accept_cycles.push_back(cycle);
       if (keep_issues && src_arvalid === 1'b1 && src_arready === 1'b1) begin
         issue_times[src_arid[5:4]].push_back(cycle);
+      end
+      if (watch_stalls) begin
+        if (src_rvalid === 1'b1 && src_rready !== 1'b1) begin
+          if (stall_run == 0)
+            stall_written = 1'b1;
+          stall_run++;
+          stall_written = stall_written && dst_wvalid === 1'b1 && dst_wready === 1'b1;
+        end
+        else
+          stall_run = 0;
+        if (stall_run > stall_longest) begin
+          stall_longest = stall_run;
+          stall_longest_end = cycle;
+        end
+        if (stall_run > 20 && !stall_written && stall_run > stall_bare) begin
+          stall_bare = stall_run;
+          stall_bare_end = cycle;
+        end
       end
       host.step(host_wr_ready);
       descriptors.step(desc_ready);
@@ -2902,8 +2929,13 @@ module occlusion_pme_tb;
     source.latency_bound = 0;
     source.beat_limit = 0;
     source.ready_percent = 100;
-    foreach (source.lane_latencies[lane])
+    foreach (source.lane_latencies[lane]) begin
       source.lane_latencies[lane].delete();
+      source.flood_latencies[lane].delete();
+      source.flood_armed[lane] = 1'b0;
+    end
+    watch_stalls = 1'b0;
+    destination.stop = 1'b0;
   endfunction
 
   // Two lanes started in one phase of five, and a third with the flood's
@@ -3119,7 +3151,7 @@ module occlusion_pme_tb;
       end
   endtask
 
-  // Reads answered within 72 cycles of their AR handshake in eight shapes,
+  // Reads answered within 72 cycles of their AR handshake in nine shapes,
   // with no host writes unless named, each with its own rule in the source:
   //   spaced  ready 1 to 60 cycles after the handshake and offered oldest
   //           first, but never more than three beats of a lane in 12 cycles
@@ -3141,6 +3173,13 @@ module occlusion_pme_tb;
   //           read while the others copy, then given a page 5 to 15
   //           cycles after its last read (it reads again some 80 cycles
   //           after that read)
+  //   flood_all  every read at 72 cycles, except that the lanes flood in
+  //           turn: 6 to 10 reads of a lane answered at 72, 67, 62 and so
+  //           on, so that all their beats are due at once, and the next
+  //           lane's flood armed 0 to size - 1 cycles after the first read
+  //           of the last, so that its beats come due while the last still
+  //           drains. A round of the lanes starts again 72 cycles after the
+  //           first read of its last flood.
   // A beat may come later than 72 cycles only while the port holds another.
   //
   // The rate is judged at the AR port. The steady span runs from 100 cycles
@@ -3159,6 +3198,12 @@ module occlusion_pme_tb;
   // window and handshake in it. R beats and copy writes are judged as in
   // read_rate, less one for every five cycles of spread in the read latency,
   // since the beats move with it.
+  //
+  // The lock table covers a read for 76 cycles from its place to its R
+  // handshake, so we report each read's excess over that cover. A missed
+  // place must follow a read of its lane 16 or 17 places earlier whose
+  // excess was over six. src_rready may stay low with a beat on offer for
+  // more than 20 cycles only while a W beat is taken in every one of them.
   task automatic run_read_shape(string shape);
     pme_descriptor group[$];
     pme_descriptor refill;
@@ -3191,6 +3236,13 @@ module occlusion_pme_tb;
     longint first_issue;
     bit ready;
     bit dry;
+    int flood_lane;
+    int flood_waiting;
+    int flood_size;
+    int flood_sizes[$];
+    int flood_lanes[$];
+    longint flood_starts[$];
+    longint flood_next;
     drain(30000);
     light_traffic();
     window = 1000;
@@ -3273,6 +3325,13 @@ module occlusion_pme_tb;
           source.lane_latencies[lane].push_back(72);
         lowest = 72;
       end
+      "flood_all": begin
+        for (int lane = 0; lane < int'(lanes); lane++)
+          source.lane_latencies[lane].push_back(72);
+        lowest = 27;
+        together = 6;
+        burst_lane = -1;
+      end
       default: begin
         fail("read shape", {"unknown shape ", shape});
         end_read_shape();
@@ -3322,6 +3381,16 @@ module occlusion_pme_tb;
       if (issue_times[lane][0] > first_issue)
         first_issue = issue_times[lane][0];
     start = first_issue + 100;
+    flood_lane = 0;
+    flood_waiting = -1;
+    flood_size = 0;
+    flood_next = start;
+    stall_run = 0;
+    stall_longest = 0;
+    stall_longest_end = -1;
+    stall_bare = 0;
+    stall_bare_end = -1;
+    watch_stalls = 1'b1;
 
     // the end of the supply
     dry = 1'b0;
@@ -3329,6 +3398,33 @@ module occlusion_pme_tb;
       // src_arready low for ten cycles breaks the input, so the lanes must be seen to lose issue cycles
       if (fault == "ar_pause")
         source.ready_percent = cycle >= start + 500 && cycle < start + 510 ? 0 : 100;
+
+      // The write port held off for 100 cycles breaks the input too, so that src_rready must stay low
+      // with a beat on offer and no W beat taken.
+      if (fault == "write_pause")
+        destination.stop = cycle >= start + 500 && cycle < start + 600;
+
+      // the floods, one lane after another
+      if (shape == "flood_all" && fault != "flood_all_off") begin
+        if (flood_waiting >= 0 && !source.flood_armed[flood_waiting]) begin
+          flood_starts.push_back(source.flood_start[flood_waiting]);
+          if (flood_lane == 0)
+            flood_next = source.flood_start[flood_waiting] + 72;
+          else
+            flood_next = source.flood_start[flood_waiting] + longint'(pick(0, flood_size - 1));
+          flood_waiting = -1;
+        end
+        if (flood_waiting < 0 && cycle >= flood_next && source.flood_latencies[flood_lane].size() == 0) begin
+          flood_size = pick(6, 10);
+          for (int turn = 0; turn < flood_size; turn++)
+            source.flood_latencies[flood_lane].push_back(fault == "flood_all_flat" ? 72 : 72 - 5 * turn);
+          source.flood_armed[flood_lane] = 1'b1;
+          flood_sizes.push_back(flood_size);
+          flood_lanes.push_back(flood_lane);
+          flood_waiting = flood_lane;
+          flood_lane = (flood_lane + 1) % int'(lanes);
+        end
+      end
 
       // the next stretch of host writes, at its offset to lane 1's places
       if (shape == "held" && episode < episode_lengths.size() && cycle >= start + 200 && cycle >= next_episode &&
@@ -3380,6 +3476,12 @@ module occlusion_pme_tb;
     end
     stop = cycle;
     collect_accepts = 1'b0;
+    watch_stalls = 1'b0;
+    destination.stop = 1'b0;
+    foreach (source.flood_latencies[lane]) begin
+      source.flood_latencies[lane].delete();
+      source.flood_armed[lane] = 1'b0;
+    end
     if (stop - start < 2 * window)
       fail("read issue", $sformatf("%s: steady span of %0d cycles, too short to judge", shape, stop - start));
     model.keep_times = 1'b0;
@@ -3517,6 +3619,108 @@ module occlusion_pme_tb;
       if (fewest_reads < need - missed || fewest_copies < need - missed)
         fail("read rate", $sformatf("%s: lane %0d got %0d R beats in the %0d cycles from cycle %0d and wrote %0d copies in those from cycle %0d, %0d due",
              shape, lane, fewest_reads, window, reads_at, fewest_copies, copies_at, need - missed));
+    end
+
+    // each read's excess over the lock table's cover
+    begin
+      int largest;
+      int largest_lane;
+      longint largest_issue;
+      longint largest_place;
+      longint largest_return;
+      int over_six;
+      largest = -1000000;
+      largest_lane = -1;
+      largest_issue = -1;
+      largest_place = -1;
+      largest_return = -1;
+      over_six = 0;
+      for (int lane = 0; lane < int'(lanes); lane++) begin
+        longint late_times[$];
+        longint late_places[$];
+        longint missed[$];
+        longint place_at[longint];
+        int excess_at[longint];
+        int lane_largest;
+        place_at.delete();
+        excess_at.delete();
+        place_reads(lane, judge_from[lane], stop, late_times, late_places, missed);
+        foreach (late_times[i])
+          place_at[late_times[i]] = late_places[i];
+        lane_largest = -1000000;
+        foreach (group[i])
+          if (group[i].lane == lane)
+            for (int line = 0; line < PAGE_LINES; line++) begin
+              longint issued;
+              longint place;
+              int excess;
+              issued = group[i].request_cycle[line];
+              if (issued < judge_from[lane] || issued >= stop)
+                continue;
+              place = issued;
+              if (issue_late(lane, issued))
+                place = place_at.exists(issued) ? place_at[issued] : place_of(lane, issued);
+              excess = int'(group[i].return_cycle[line] - place - 76);
+              excess_at[place] = excess;
+              over_six += int'(excess > 6);
+              if (excess > lane_largest)
+                lane_largest = excess;
+              if (excess > largest) begin
+                largest = excess;
+                largest_lane = lane;
+                largest_issue = issued;
+                largest_place = place;
+                largest_return = group[i].return_cycle[line];
+              end
+            end
+        $display("read %s: lane %0d, largest excess over the lock table's cover %0d cycles, %0d missed places",
+                 shape, lane, lane_largest, missed.size());
+
+        // A read that waits longer for its lock entry may take the next place, so a missed place is
+        // laid to the reads 16 and 17 places before it.
+        if (shape == "flood_all")
+          foreach (missed[i]) begin
+            int earlier;
+            earlier = -1000000;
+            for (longint place = missed[i] - 85; place <= missed[i] - 80; place += 5)
+              if (excess_at.exists(place) && excess_at[place] > earlier)
+                earlier = excess_at[place];
+            if (earlier > 6)
+              $display("read %s: lane %0d missed its place at cycle %0d after an excess of %0d cycles 16 or 17 places before",
+                       shape, lane, missed[i], earlier);
+            else
+              fail("read excess", $sformatf("%s: lane %0d missed its place at cycle %0d, where its reads 16 and 17 places earlier had an excess of at most %0d cycles over the lock table's cover, six allowed",
+                   shape, lane, missed[i], earlier));
+          end
+      end
+      $display("read %s: src_rready low for at most %0d cycles in a row while a beat was offered, ending in cycle %0d, largest excess %0d cycles (lane %0d, read in cycle %0d for its place at cycle %0d, R handshake in cycle %0d), %0d reads over six",
+               shape, stall_longest, stall_longest_end, largest, largest_lane, largest_issue, largest_place,
+               largest_return, over_six);
+      if (stall_bare > 0)
+        fail("read stall", $sformatf("%s: src_rready low for %0d cycles in a row while a beat was offered, ending in cycle %0d, with a cycle among them in which no W beat was taken",
+             shape, stall_bare, stall_bare_end));
+    end
+
+    // the floods as they came
+    if (shape == "flood_all") begin
+      int floods[4];
+      int fewest;
+      int overlapped;
+      foreach (floods[lane])
+        floods[lane] = 0;
+      foreach (flood_lanes[i])
+        floods[flood_lanes[i]]++;
+      overlapped = 0;
+      for (int i = 1; i < flood_starts.size(); i++)
+        overlapped += int'(flood_starts[i] - flood_starts[i - 1] < longint'(flood_sizes[i - 1]) + 5);
+      fewest = floods[0];
+      for (int lane = 1; lane < int'(lanes); lane++)
+        if (floods[lane] < fewest)
+          fewest = floods[lane];
+      $display("read %s: %0d floods of 6 to 10 reads, %0d to %0d a lane, %0d started within a flood's size plus five cycles of the one before",
+               shape, flood_lanes.size(), fewest, floods[0], overlapped);
+      if (fewest < 5)
+        fail("read shape", $sformatf("%s: a lane flooded %0d times in the span, too few to judge", shape, fewest));
     end
 
     // held reads of lane 1 near each stretch of host writes, and none of any other lane
@@ -3724,7 +3928,7 @@ module occlusion_pme_tb;
       fail("read shape", $sformatf("%s: a beat offered %0d cycles after its AR handshake, %0d set", shape,
            source.fastest_offer, lowest));
     if (most < together)
-      fail("read shape", $sformatf("%s: lane %0d never had %0d beats offered in 12 cycles", shape, burst_lane,
+      fail("read shape", $sformatf("%s: lane %0d never had %0d beats offered in 12 cycles", shape, most_lane,
            together));
     end_read_shape();
   endtask
@@ -3872,6 +4076,7 @@ module occlusion_pme_tb;
       "read_rate_phase": run_read_shape("phase");
       "read_rate_held": run_read_shape("held");
       "read_rate_idle": run_read_shape("idle");
+      "read_rate_flood_all": run_read_shape("flood_all");
       "reset_apb_enable": run_reset_apb_enable();
       default: fail("bench", {"unknown test ", test});
     endcase

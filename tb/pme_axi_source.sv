@@ -26,6 +26,10 @@ package pme_axi_source_pkg;
     int exact_latency = 0;
     // offer latencies that a lane's reads take in turn, where its list is not empty
     int lane_latencies[4][$];
+    // latencies of a lane's next reads, ahead of lane_latencies, and the first read of each flood
+    int flood_latencies[4][$];
+    bit flood_armed[4];
+    longint flood_start[4];
     bit oldest_first = 0;
     // when above 0, at most beat_limit beats of one lane are offered in any beat_window cycles
     int beat_limit = 0;
@@ -84,6 +88,9 @@ package pme_axi_source_pkg;
         offer_times[lane].delete();
         recent_offers[lane].delete();
         lane_latencies[lane].delete();
+        flood_latencies[lane].delete();
+        flood_armed[lane] = 0;
+        flood_start[lane] = -1;
         latency_turn[lane] = 0;
       end
       fastest_offer = 1000000;
@@ -152,8 +159,10 @@ package pme_axi_source_pkg;
       pme_read read;
       bit [45:0] seen_address;
       bit [5:0] seen_id;
+      int lane;
       seen_address = address;
       seen_id = id;
+      lane = int'(id[5:4]);
       requests++;
       if (fault == "read_twice" && requests == 50)
         void'(model.read_request(seen_address, seen_id));
@@ -172,6 +181,13 @@ package pme_axi_source_pkg;
       // rvalid is registered, so a read due in cycle d is offered in cycle d + 1
       if (exact_latency > 0)
         read.due = cycle + longint'(exact_latency) - 1;
+      else if (flood_latencies[lane].size() > 0) begin
+        read.due = cycle + longint'(flood_latencies[lane].pop_front()) - 1;
+        if (flood_armed[lane]) begin
+          flood_armed[lane] = 0;
+          flood_start[lane] = cycle;
+        end
+      end
       else if (lane_latencies[id[5:4]].size() > 0) begin
         read.due = cycle + longint'(lane_latencies[id[5:4]][latency_turn[id[5:4]]]) - 1;
         latency_turn[id[5:4]] = (latency_turn[id[5:4]] + 1) % lane_latencies[id[5:4]].size();
