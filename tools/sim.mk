@@ -268,7 +268,7 @@ define lane_runs
 	    log=$(4)/$(1).lanes$$lanes.seed$$seed$(if $(5),.period$$period).log; \
 	    poppy sim -f $$copy/bench.f -v $(BENCH_CELLS) --top occlusion_pme_tb --seed $$seed --threads $(THREADS) \
 	      --cache $$copy/cache +test=$(1) +period_ns=$$period $(LANE_RUNS_ARGS) > $$log 2>&1; status=$$?; \
-	    grep -E '^(ERROR|storm: lane|read rate: lane|read (spaced|random|burst|wide|flood|phase|held|idle): )' $$log | cut -c 1-220; \
+	    grep -E '^(ERROR|storm: lane|read rate: lane|read (spaced|random|burst|wide|flood|phase|held|idle|flood_all): )' $$log | cut -c 1-220; \
 	    if [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
 	      echo "$(1), $$lanes lanes, seed $$seed, $$period ns: pass"; \
 	    else \
@@ -322,6 +322,15 @@ FLOOD_SHAPE_LANES ?= 2 3 4
 
 bench-read-flood:
 	$(call lane_runs,read_rate_flood,$(FLOOD_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/read_rate_flood,$(READ_SHAPE_PERIODS_NS))
+
+# read_rate_flood_all at two, three and four lanes for seeds 1 to 4 at both
+# periods
+FLOOD_ALL_SHAPE_LANES ?= 2 3 4
+
+.PHONY: bench-read-flood-all
+
+bench-read-flood-all:
+	$(call lane_runs,read_rate_flood_all,$(FLOOD_ALL_SHAPE_LANES),$(READ_SHAPE_SEEDS),$(LANE_RUNS_DIR)/read_rate_flood_all,$(READ_SHAPE_PERIODS_NS))
 
 # read_rate_phase at three and four lanes for seeds 1 to 4 at both periods
 PHASE_SHAPE_LANES ?= 3 4
