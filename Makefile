@@ -149,7 +149,7 @@ ci-rtl: grade-design grade-design-case listed-case signoff-ci xreset xreset-case
 	release-race-scheduler release-race-scheduler-case bench-completion-case \
 	write-chain write-chain-case axi-write axi-write-case bench-storm bench-read-rate bench-read-shapes \
 	bench-read-wide-seeds bench-read-flood bench-read-phase bench-read-phase-case bench-read-held \
-	bench-read-held-case bench-read-idle
+	bench-read-held-case bench-read-idle bench-read-flood-all
 
 ci-layout: synth floorplan power-sources ir-floorplan place check-floorplan-listed check-floorplan-case place-report \
 	signoff-early final equivalence-final signoff-layout
