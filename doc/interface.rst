@@ -344,9 +344,10 @@ fifth beat of one lane, or a fourth beat of each of two lanes, comes
 within that time, and for one cycle to bring back the beat beside the
 port. Random latencies of 45 to 72 cycles, one lane's reads answered in
 72, 68, 64 and 60 cycles in turn so that four of its beats come in four
-cycles, and six reads answered in 72, 67, 62, 57, 52 and 47 cycles so
-that six beats of one lane are ready in one cycle, all keep the rate at
-two to four lanes. At four lanes the full rate is 0.8 lines a cycle in
+cycles, six reads answered in 72, 67, 62, 57, 52 and 47 cycles so
+that six beats of one lane are ready in one cycle, and such floods of six
+to ten beats on every lane in turn with all other beats at exactly 72
+cycles, all keep the rate at two to four lanes. At four lanes the full rate is 0.8 lines a cycle in
 each direction (53.8 GB/s at 1.05 GHz, 58.9 GB/s at 1.15 GHz). Every
 figure in this specification is in ``clk_core`` cycles and holds at both
 clocks. The read latency of 72 cycles is 68.6 ns at 1.05 GHz and 62.6 ns

@@ -437,16 +437,18 @@ much sooner. A fifth beat, or a
 fourth beat of a second lane at the same time, makes ``src_rready`` low
 until the lane's oldest copy write takes its entry, and a beat of another
 lane offered at 72 cycles behind it then takes its entry past 80 cycles
-once the port has been low for more than four cycles. Six beats of one
-lane ready in one cycle (``read_rate_flood``, its reads answered in 72, 67,
-62, 57, 52 and 47 cycles in turn) kept the port low for at most three
-cycles in a row, and beats offered 45 to 72 cycles after their AR
-handshakes (``read_rate_wide``, seeds 1 to 40 at both clocks) for at most
-four at two and three lanes and five at four lanes, and no lane lost an
-issue cycle in any of them (run r115). A beat offered at 72 cycles at the
-end of a stretch longer than four cycles makes one read leave late, and
-the lane loses a read only past ten (past ``10 - L`` for a read that left
-``L`` cycles late). Beyond 76 cycles the rate
+once the port has been low for more than four cycles. On the read
+schedule (run r119) six beats of one lane ready in one cycle
+(``read_rate_flood``) kept the port low for at most three cycles in a row,
+floods of six to ten beats on every lane in turn (``read_rate_flood_all``)
+for three, and beats offered 45 to 72 cycles after their AR handshakes
+(``read_rate_wide``, seeds 1 to 40 at both clocks) for five at four lanes.
+No read's R handshake came later than its cover in any read shape (the
+largest excess was 0 cycles), and no lane missed a place. A beat offered
+at 72 cycles at the end of a stretch longer than four cycles makes one
+read leave late, and the lane loses a read only past ten (past ``10 - L``
+for a read that left ``L`` cycles late). So at every lane count the
+margin rests on those runs and not on a bound on the port's stalls. Beyond 76 cycles the rate
 falls in proportion (the ``latency`` run shows it at 120 cycles). The throughput goal is stated in cycles, so the speed
 grade keeps it while the memory answers within 62.6 ns.
 

@@ -74,3 +74,50 @@ ring, early ready (e7b002f)     180         178         181
 
 A walker held by host writes now catches up when they stop, where it
 used to lose the cycles for good.
+
+Tests. The bench's read shapes now judge the schedule: each lane's phase
+is learned from its handshakes and must be 2n cycles after lane 0's, a
+handshake out of phase is a late read, a place of the steady span with no
+read is a missed place (none allowed), and every 1,000-cycle window must
+hold exactly 200 reads, less missed places and late reads that leave after
+its end, plus late reads of earlier places that land in it. Each rule was
+seen to fail on a fault of the bench's own record (``read_extra``,
+``read_dropped``, ``read_phase``, ``read_moved``). Five new shapes, all in
+CI:
+
+================================  ==========================================  ===============  ===================
+Shape (make target)               Input                                       2.4 (f7afa13)    release 2.3
+================================  ==========================================  ===============  ===================
+``read_rate_phase``               two lanes started on one phase, beats at   16 of 16 pass    16 of 16 fail: the
+(``bench-read-phase``)            72, a burst on a third lane                                  lanes share a phase
+``read_rate_held``                30 stretches of 1 to 8 host writes to      24 of 24 pass    24 of 24 fail: reads
+(``bench-read-held``)             lane 1's lines, beats at 72                                  out of place after
+                                                                                               the writes, places
+                                                                                               missed under short
+                                                                                               holds
+``read_rate_idle``                one lane idle, then started while the      24 of 24 pass    not run
+(``bench-read-idle``)             others copy with beats at 72
+``read_rate_flood_all``           floods of 6 to 10 beats on every lane in   24 of 24 pass    not run
+(``bench-read-flood-all``)        turn, every other beat at exactly 72
+================================  ==========================================  ===============  ===================
+
+In the held shape at four lanes the other lanes had 23 late reads, at
+most 2 cycles after their places and each within a cycle of one of lane
+1's. In flood_all the port stalled for at most 3 cycles in a row and the
+largest excess of an R handshake over its read's cover was 0 cycles (−1 at
+two and three lanes); in every other read shape the longest stall was 5
+cycles (wide, seeds 1 to 40, four lanes) and the largest excess 0. The
+idle shape needed its busy lanes kept supplied: at four lanes the idle
+lane took the next two pages, and the busy lanes ran out of lines for a
+few cycles, which the bench now fails as an input gap.
+
+CI's RTL branch passed on e7b002f with the held and idle shapes (``make
+-k ci-rtl``, 12 min 50 s at four threads): sign-off's lock, design,
+bench, mutants and coverage and every other target. Sign-off's own bench
+build rejected one expression of the idle shape (commit 37a94df fixed it).
+
+Not shown: a case that makes a beat wait more than ten cycles past its
+72, or a lock wait of seven cycles. No input of the bench stalled the R
+port that long, and no proof bounds the stalls.
+
+Synthesis of e7b002f at three lanes: see run r120.
