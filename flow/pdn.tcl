@@ -10,7 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 carries the rails' ladders. Beside a macro the halo below removes the
+# last strap, and the rails then ran up to 5 um past a ladder to the macro's
+# side, where a strong clock buffer at a rail end raised VSS by 4 mV (run
+# r120). At half the pitch they end at most 2.2 um past one.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 # M6 is the only horizontal layer over the regfile stacks, so its straps
 # are narrow. The macros' current runs along them to the nearest M7 strap,
 # so the M7 straps come at the M6 pitch, about half as wide as they were at
