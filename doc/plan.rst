@@ -830,9 +830,9 @@ r42 with the same 130 registers.
 Power grid
 ----------
 
-Signals use M1 to M7. The grid has M1 and M2 rails, M5 straps over the
-macros to reach their M4 supply pins, via ladders down from M8 with M7
-straps every 5.4 um, and an M8 and M9 mesh. The chip's bump array is assumed to feed each rail through 16 um
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 straps every
+2.7 um and over the macros to reach their M4 supply pins, via ladders down
+from M8 with M6 and M7 straps every 5.4 um, and an M8 and M9 mesh. The chip's bump array is assumed to feed each rail through 16 um
 pads on a 40 um pitch, given to sign-off as power sources. At the typical
 corner's 0.70 V, the 2% limit allows 14 mV of static drop on each rail.
 
@@ -869,15 +869,21 @@ from sign-off's power report, but the grid's resistances are the
 platform's, and it reads higher than sign-off (1.80% and 1.97% on run r87). Neither
 figure is judged.
 
-The M1 and M2 rails carry current sideways to the nearest M5 strap pair,
-every 5.4 um. The halo keeps those straps 1 um clear of a macro, so a
-channel can end in up to 6.4 um of bare rail beside a regfile stack. A
-macro's clock buffer (up to BUFx16f) stood there, beside the RAM's
+The M1 and M2 rails carry current sideways to the nearest M5 strap pair.
+The halo keeps those straps 1 um clear of a macro, so at the first pitch of
+5.4 um a channel could end in up to 6.4 um of bare rail beside a regfile
+stack. A macro's clock buffer (up to BUFx16f) stood there, beside the RAM's
 clock pin, and the rail under it dropped 16 mV against 4 mV on the rows
 around it (run r39). The tree step therefore puts each macro clock buffer
 under the nearest strap pair once its net and place are chosen, a move of
 at most 2.7 um (run r42). The estimate on the routed layout fell from 2.24%
-to 1.97% on VSS.
+to 1.97% on VSS. Other tree buffers still landed at rail ends: a BUFx16f
+of the shared tree 4.9 um past the last ladder beside lane 0's regfile
+``g_data[2]`` took VSS to 2.14% at 1.15 GHz (run r120), and run r117's
+1.92% had the same cause a row lower. The core's M5 straps now come every
+2.7 um, so a rail ends at most 3.7 um past a ladder, and the same RTL read
+1.86% on VSS with the worst point at a tag RAM's pins (runs r120 and
+r121).
 
 When sign-off still added 3 mW to every regfile, it read 2.48% and 2.36% on
 run r25, and denser grids were tried. Each cost routing at the gap beside

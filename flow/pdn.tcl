@@ -11,9 +11,9 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 carries the rails' ladders. Beside a macro the halo below removes the
-# last strap, and the rails then ran up to 5 um past a ladder to the macro's
-# side, where a strong clock buffer at a rail end raised VSS by 4 mV (run
-# r120). At half the pitch they end at most 2.2 um past one.
+# last strap, and at a 5.4 um pitch the rails ran up to 6.4 um past a ladder
+# to the macro's side, where a strong clock buffer at a rail end raised VSS
+# by 4 mV (run r120). At half the pitch a rail ends at most 3.7 um past one.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 # M6 is the only horizontal layer over the regfile stacks, so its straps
 # are narrow. The macros' current runs along them to the nearest M7 strap,
