@@ -1,49 +1,49 @@
 name,figure,value
-occlusion_pme,bench_cycles,5789
+occlusion_pme,bench_cycles,5779
 occlusion_pme,bench_lanes,3
 occlusion_pme,bench_long_latency_lanes,3
 occlusion_pme,bench_long_latency_read_lines_per_kcycle,384
 occlusion_pme,bench_long_latency_write_lines_per_kcycle,384
 occlusion_pme,bench_read_lines_per_kcycle,600
 occlusion_pme,bench_write_lines_per_kcycle,600
-occlusion_pme,cell_area_um2,17485.2
+occlusion_pme,cell_area_um2,17437
 occlusion_pme,core_area_um2,38817.8
 occlusion_pme,die_area_um2,40646.7
 occlusion_pme,die_aspect,2
 occlusion_pme,excepted_endpoints,366
 occlusion_pme,exceptions,7
-occlusion_pme,hold_slack_ns,0.002378
+occlusion_pme,hold_slack_ns,0.003037
 occlusion_pme,max_delays_ns,5.904
 occlusion_pme,period_ns,0.952
-occlusion_pme,power_mw,252.724
+occlusion_pme,power_mw,253.227
 occlusion_pme,read_lines_per_kcycle_per_lane,200
-occlusion_pme,setup_slack_ns,0.087605
-occlusion_pme,synth_cells,81369
-occlusion_pme,timed_endpoints,113522
-occlusion_pme,wire_length_um,1.35742e+06
+occlusion_pme,setup_slack_ns,0.092891
+occlusion_pme,synth_cells,81429
+occlusion_pme,timed_endpoints,113530
+occlusion_pme,wire_length_um,1.33685e+06
 occlusion_pme,write_lines_per_kcycle_per_lane,200
-occlusion_pme_1150mhz,bench_cycles,5818
+occlusion_pme_1150mhz,bench_cycles,5829
 occlusion_pme_1150mhz,bench_lanes,3
 occlusion_pme_1150mhz,bench_long_latency_lanes,3
 occlusion_pme_1150mhz,bench_long_latency_read_lines_per_kcycle,384
 occlusion_pme_1150mhz,bench_long_latency_write_lines_per_kcycle,384
 occlusion_pme_1150mhz,bench_read_lines_per_kcycle,600
 occlusion_pme_1150mhz,bench_write_lines_per_kcycle,600
-occlusion_pme_1150mhz,cell_area_um2,17485.2
+occlusion_pme_1150mhz,cell_area_um2,17437
 occlusion_pme_1150mhz,core_area_um2,38817.8
 occlusion_pme_1150mhz,die_area_um2,40646.7
 occlusion_pme_1150mhz,die_aspect,2
 occlusion_pme_1150mhz,excepted_endpoints,366
 occlusion_pme_1150mhz,exceptions,7
-occlusion_pme_1150mhz,hold_slack_ns,0.002378
+occlusion_pme_1150mhz,hold_slack_ns,0.003037
 occlusion_pme_1150mhz,max_delays_ns,11.6432
 occlusion_pme_1150mhz,period_ns,0.8696
-occlusion_pme_1150mhz,power_mw,273.837
+occlusion_pme_1150mhz,power_mw,273.564
 occlusion_pme_1150mhz,read_lines_per_kcycle_per_lane,200
-occlusion_pme_1150mhz,setup_slack_ns,0.005205
-occlusion_pme_1150mhz,synth_cells,81369
-occlusion_pme_1150mhz,timed_endpoints,113522
-occlusion_pme_1150mhz,wire_length_um,1.35742e+06
+occlusion_pme_1150mhz,setup_slack_ns,0.010491
+occlusion_pme_1150mhz,synth_cells,81429
+occlusion_pme_1150mhz,timed_endpoints,113530
+occlusion_pme_1150mhz,wire_length_um,1.33685e+06
 occlusion_pme_1150mhz,write_lines_per_kcycle_per_lane,200
 occlusion_pme_eco,bench_cycles,5800
 occlusion_pme_eco,bench_lanes,3
