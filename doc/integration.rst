@@ -8,17 +8,17 @@ pair, VDD and VSS, fed from bumps above the block. The chip places it from
 its LEF, times it by its Liberty models or flat from its netlist and SPEF,
 and merges its GDS.
 
-Release 2.3 is a 1.15 GHz speed grade of release 1.2: one layout, closed
+Release 2.4 is a 1.15 GHz speed grade of release 1.2: one layout, closed
 with ``clk_core`` at 869.6 ps and signed off both at that clock and at the
 specification's 1.05 GHz, so that the chip may run it at either. Its views
-come from ``make signoff`` on the layout of run r117, which writes them
+come from ``make signoff`` on the layout of run r121, which writes them
 from the layout that sign-off judged. Sign-off and the project's own checks
-pass at both clocks on that layout, and so do sign-off's release runs
-(run r118). Section Speed grade gives what changed
-and the figures at each clock. Every figure below names the
-run that made it. Sections that name run r87 or r93 describe release 1.1's
-or release 1.2's build and hold for release 2.3 where their text says so
-(the pin plan, outline, supplies, reset behaviour, scan and the trunk's
+pass at both clocks on that layout; sign-off's release runs were not run
+on it (release 2.3's passed, run r118). Section Speed grade gives what
+changed and the figures at each clock. Every figure below names the run
+that made it. Sections that name run r87 or r93 describe release 1.1's or
+release 1.2's build and hold for release 2.4 where their text says so (the
+pin plan, outline, supplies, reset behaviour, scan and the trunk's
 structure are unchanged); release 1.1 was signed off by run r87 and its
 release run r89, release 1.2 by runs r93 and r94.
 
@@ -32,39 +32,44 @@ specification gives is the same at both clocks (every figure of it is in
 reset of the APB side alone now stops the scheduler's starts until ENABLE
 is written again, ``src_rready`` stays low for more than 20 cycles in a
 row only while the write port takes a W beat in every one of them (with
-the port ready and its responses within 4 cycles), and every lane keeps
-one read every five cycles while beats come within 72 cycles of their
-reads and wait no longer for ``src_rready`` than the lock table covers
-(the interface specification, sections Resets and Throughput). Inside, the destination
+the port ready and its responses within 4 cycles), and every lane reads on
+a fixed schedule of one read every five cycles, lane n two cycles after
+lane n-1 modulo five at ``src_ar``, keeping it while beats come within 72
+cycles of their reads (the interface specification, sections Resets and
+Throughput). Inside, the destination
 write port has two-entry AW and W buffers, the source read port a
 two-entry AR buffer and a park register beside its R head, the R buffer
 captures the read bus under a registered enable, and the read bus has one
 register, in lane 0's band, with the lanes' R buffer credits wired to the
 R port from their copy writes (release 2.2, runs r111 and r113). The R
 port frees each lock entry from a register of its own in the cycle in
-which the beat leaves for its lane (release 2.3, run r115). The AW and W
+which the beat leaves for its lane (release 2.3, run r115). Each lane's
+walker takes its read schedule from a ring in the scheduler, and a read
+held back no longer moves the lane's later reads (release 2.4, run
+r119). The AW and W
 handshakes may now run up to two writes
 apart, which the interface specification states. The power grid has
-0.312 um macro straps and M7 straps every 5.4 um, the trunk's spine
+0.312 um macro straps, M5 straps every 2.7 um and M7 straps every
+5.4 um (the M5 pitch halved in release 2.4, run r120), the trunk's spine
 buffers are spread round the branch point, and the reset pins reach their
 port gates through chains of inverters of their own. The host tap's data
 pipe stores alternate complements, which changes nothing at the ports.
 
 The table gives sign-off's figures on the one layout at each clock (run
-r117), beside release 1.2's at 1.05 GHz (run r93). The power is that of
+r121), beside release 1.2's at 1.05 GHz (run r93). The power is that of
 the workload at the typical corner, with the macros' views at each clock.
 
 ==============================  ==================  ==================  ==================
-Figure                          1.15 GHz (r117)     1.05 GHz (r117)     Release 1.2 (r93)
+Figure                          1.15 GHz (r121)     1.05 GHz (r121)     Release 1.2 (r93)
 ==============================  ==================  ==================  ==================
-Setup slack, func, SS           +5.21 ps            +87.61 ps           +6.8 ps
-Setup slack, scan shift, SS     +194.88 ps          +194.88 ps          +196.8 ps
-Hold slack, FF                  +2.38 ps            +2.38 ps            +4.3 ps
-Power, workload, TT             273.8 mW            252.7 mW            251.2 mW
-Of it in the macros             199.3 mW            184.3 mW            184.2 mW
-Static IR drop, VDD / VSS       1.45% / 1.92%       1.33% / 1.77%       1.59% / 1.90%
-Trunk report, SS insertion      335.1 ps            the same tree       337.3 ps
-and skew                        38.4 ps                                 41.0 ps
+Setup slack, func, SS           +10.49 ps           +92.89 ps           +6.8 ps
+Setup slack, scan shift, SS     +125.70 ps          +125.70 ps          +196.8 ps
+Hold slack, FF                  +3.04 ps            +3.04 ps            +4.3 ps
+Power, workload, TT             273.6 mW            253.2 mW            251.2 mW
+Of it in the macros             199.0 mW            184.6 mW            184.2 mW
+Static IR drop, VDD / VSS       1.20% / 1.86%       1.11% / 1.77%       1.59% / 1.90%
+Trunk report, SS insertion      359.2 ps            the same tree       337.3 ps
+and skew                        45.0 ps                                 41.0 ps
 ==============================  ==================  ==================  ==================
 
 The timing views of both clocks come from the same layout and SPEF. A chip
@@ -74,25 +79,25 @@ scan shift has one set for both. The port budgets are the same absolute
 delays at both clocks, so a neighbour's launch and capture paths need no
 change, and the block's own margin at the ports is the 82.4 ps of period
 less. The tree's slew and the skew at the port registers, which sign-off
-judges, pass (17.7 ps at SS against 43.5 ps, run r117).
+judges, pass (29.0 ps at SS against 43.5 ps, run r121).
 
 The reset pins' flat timing of the delivered netlist and SPEF under the
 delivered constraints, worst slack of every path from each pin in the
-functional mode at each clock, in ps (run r117):
+functional mode at each clock, in ps (run r121):
 
 ==============  ======  =====================  =====================
 Pin             Corner  1.15 GHz               1.05 GHz
                         setup / hold           setup / hold
 ==============  ======  =====================  =====================
-``rst_core_n``  SS      +9.49 / 49.47          +91.89 / 49.47
-``rst_core_n``  TT      +55.85 / 31.96         +138.25 / 31.96
-``rst_core_n``  FF      +80.35 / 23.86         +162.75 / 23.86
-``presetn``     SS      +416.78 / 29.61        +499.18 / 29.61
-``presetn``     TT      +551.94 / 20.74        +634.34 / 20.74
-``presetn``     FF      +626.48 / 16.23        +708.88 / 16.23
+``rst_core_n``  SS      +14.59 / 42.02         +96.99 / 42.02
+``rst_core_n``  TT      +59.73 / 27.78         +142.13 / 27.78
+``rst_core_n``  FF      +82.65 / 19.85         +165.05 / 19.85
+``presetn``     SS      +280.45 / 54.25        +362.85 / 54.25
+``presetn``     TT      +471.85 / 36.06        +554.25 / 36.06
+``presetn``     FF      +578.11 / 25.18        +660.51 / 25.18
 ==============  ======  =====================  =====================
 
-In scan shift every row reads at least +192.46 ps of setup and +16.23 ps
+In scan shift every row reads at least +122.76 ps of setup and +19.85 ps
 of hold. No hold delay cell stands between a reset pin and its port gates,
 since the tree step builds those chains and holds them from hold repair.
 

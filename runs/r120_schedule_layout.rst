@@ -1,5 +1,5 @@
 r120: layout and sign-off of the read schedule, static IR over the limit
-=======================================================================
+========================================================================
 
 ``make signoff`` from an empty build folder at commit 37a94df (the read
 schedule of run r119). Synthesis, the layout and the repair stage closed

@@ -927,3 +927,30 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0
      - as r117
      - ``r118_release_2_3.rst``
+   * - r119 the lanes' read schedule: placements on the ring, owner rule, read shapes (644df36 to f7afa13)
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r119_read_schedule.rst``
+   * - r120 layout and sign-off of the read schedule (37a94df, make signoff from empty, stopped)
+     - sign-off at 1.15 GHz failed (static IR, VSS 2.136%)
+     - +7.72 (1.15 GHz)
+     - 0
+     - +2.65
+     - 0 (repair stage closed in one round)
+     - 0
+     - the floorplan check did not run
+     - ``r120_schedule_layout.rst``
+   * - r121 layout and sign-off of release 2.4, the read schedule with M5 straps every 2.7 um (430a685, make signoff from empty)
+     - sign-off at 1.15 and 1.05 GHz, project checks
+     - +10.49 (1.15 GHz), +92.89 (1.05 GHz)
+     - 0
+     - +3.04
+     - 0 (repair stage closed in three rounds)
+     - 0
+     - 24,158.0 (floorplan check, 62.23%)
+     - ``r121_schedule_signoff.rst``
