@@ -13,8 +13,8 @@ with ``clk_core`` at 869.6 ps and signed off both at that clock and at the
 specification's 1.05 GHz, so that the chip may run it at either. Its views
 come from ``make signoff`` on the layout of run r121, which writes them
 from the layout that sign-off judged. Sign-off and the project's own checks
-pass at both clocks on that layout; sign-off's release runs were not run
-on it (release 2.3's passed, run r118). Section Speed grade gives what
+pass at both clocks on that layout, and so do sign-off's release runs
+(run r122). Section Speed grade gives what
 changed and the figures at each clock. Every figure below names the run
 that made it. Sections that name run r87 or r93 describe release 1.1's or
 release 1.2's build and hold for release 2.4 where their text says so (the

@@ -53,5 +53,4 @@ table reads ``dst_wdata[68]`` at -0.10 ps at SS (-4.44 ps at
 +50.07 ps; the README lists the difference. The IR estimate on the routed
 layout reads 1.19% on VDD and 1.82% on VSS.
 
-Not run: sign-off's release runs (``signoff run --release``) on this
-build.
+Sign-off's release runs on this build passed at both clocks (run r122).

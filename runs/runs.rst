@@ -954,3 +954,12 @@ row says otherwise. Overflow is global-route overflow in tracks.
      - 0
      - 24,158.0 (floorplan check, 62.23%)
      - ``r121_schedule_signoff.rst``
+   * - r122 release runs of release 2.4 at 1.15 and 1.05 GHz (r121's build)
+     - sign-off with --release, both configurations
+     - +10.49 (1.15 GHz), +92.89 (1.05 GHz)
+     - 0
+     - +3.04
+     - as r121
+     - 0
+     - as r121
+     - ``r122_release_2_4.rst``
